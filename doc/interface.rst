@@ -101,6 +101,10 @@ sample_out, cross_out                  A(k) + 4
 mask_hit, burst_window                 A(k) + 14
 ====================================== =================
 
+From the rx_clk edge that captures word ``k`` at the pins to ``A(k)`` takes 5
+to 8 core cycles, depending on the rx_clk phase and the lane's deskew. The
+latency from the rx pins to ``trig_pulse`` is therefore 22 to 25 cycles.
+
 The strobe word that the lane needs for word ``k`` arrives on ``strobe_in``
 in cycle ``A(k) + 6`` (the top's input register and one broadcast register),
 and is taken into the lane's input register. For an invalid word all four
@@ -186,8 +190,8 @@ their reset values with the run's word 0.
 Crossing finder
 ---------------
 
-Registers ``THR_MID`` (mid), ``THR_HYST`` (lo, hi) set the thresholds, with
-``lo < mid < hi`` expected. The finder runs over the samples of a run in order,
+Registers ``THR_MID`` (mid), ``THR_HYST`` (lo, hi) set the thresholds. The
+rules below hold for ``lo < mid < hi``; other settings give unspecified edges. The finder runs over the samples of a run in order,
 ``x[n]`` for n = 0, 1, 2 and so on, with a hysteresis state ``h`` that starts at
 0 (low). For every n of 1 and up, with ``x0 = x[n-1]`` and ``x1 = x[n]``:
 
@@ -323,8 +327,9 @@ READOUT     history frozen and streamed out on the readout port
   and then goes to IDLE.
 * In ARMED, the ``EVENT_COUNT``-th counted event (0 counts as 1) triggers:
   ``trig_pulse``, ``trig_timestamp`` and ``trig_lane`` at the port in the same
-  cycle, then READOUT. ``trig_timestamp`` and ``trig_lane`` hold until the next
-  trigger. ``TRIG_COUNT`` counts triggers.
+  cycle, then READOUT. ``trig_timestamp`` is the timestamp counter's value in
+  the cycle of ``trig_pulse``. ``trig_timestamp`` and ``trig_lane`` hold until
+  the next trigger. ``TRIG_COUNT`` counts triggers.
 * After the last readout word is accepted, the qualifier goes to FILL when
   ``CONTROL.run`` is 1, else to IDLE.
 * The apply guard of 32 cycles covers the words that the lanes' pipelines
@@ -378,6 +383,8 @@ Node 0 is the top and node ``1 + L`` is lane L. Opcodes: 1 write, 2 read,
   four lanes in the same core cycle, where every active register takes its
   shadow value.
 * A command addressed to a node that does not exist comes back unchanged.
+* A byte with bit 7 clear outside a command is ignored. A command with opcode
+  0, 5, 6 or 7 is forwarded unchanged by every node.
 
 The host keeps one command in the ring: it sends the next command only after
 the previous one has come back on ``ring_out``. A node drops bytes that reach it
@@ -404,32 +411,32 @@ Addr   Name          Access Reset        Fields
 Lane registers (node 1 + L)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-====== ============= ====== ============ ============================================
-Addr   Name          Access Reset        Fields
-====== ============= ====== ============ ============================================
-0x00   THR_MID       RW/A   0x0080       [7:0] mid
-0x01   THR_HYST      RW/A   0x9070       [7:0] lo, [15:8] hi
-0x02   UI_TIME       RW/A   0x1008       [5:0] half_ui, [15:8] ui_len (eighths)
-0x03   DFE_TAP       RW/A   0x0000       [6:0] tap
-0x04   PREAMBLE      RW/A   0x0F02       [7:0] pattern, [15:8] mask
-0x05   BURST         RW/A   0x0010       [5:0] uis
-0x06   RECT_EN       RW/A   0x0000       [MASK_RECTS-1:0] enables
-0x10+2r RECT_TIME r  RW/A   0x0000       [7:0] t_lo, [15:8] t_hi
-0x11+2r RECT_AMP r   RW/A   0x0000       [7:0] a_lo, [15:8] a_hi
-0x20   STATUS        RW1C   0x0000       [0] status_run, [1] align_ready;
-                                         sticky [8] edge_overflow, [9] underflow,
-                                         [10] align_error; write 1 to [8], [9],
-                                         [10] to clear; write 1 to [15] to clear
-                                         BITCNT and BITSIG
-0x21   BITCNT_LO     RO     0x0000       [15:0]; reading it holds bits 31:16
-0x22   BITCNT_HI     RO     0x0000       [15:0] the held bits 31:16
-0x23   BITSIG_LO     RO     0x0000       [15:0]; reading it holds bits 31:16
-0x24   BITSIG_HI     RO     0x0000       [15:0] the held bits 31:16
-====== ============= ====== ============ ============================================
+========= ============= ====== ======= ==============================================
+Addr      Name          Access Reset   Fields
+========= ============= ====== ======= ==============================================
+0x00      THR_MID       RW/A   0x0080  [7:0] mid
+0x01      THR_HYST      RW/A   0x9070  [7:0] lo, [15:8] hi
+0x02      UI_TIME       RW/A   0x1008  [5:0] half_ui, [15:8] ui_len (eighths)
+0x03      DFE_TAP       RW/A   0x0000  [6:0] tap
+0x04      PREAMBLE      RW/A   0x0F02  [7:0] pattern, [15:8] mask
+0x05      BURST         RW/A   0x0010  [5:0] uis
+0x06      RECT_EN       RW/A   0x0000  [MASK_RECTS-1:0] enables
+0x10+2r   RECT_TIME r   RW/A   0x0000  [7:0] t_lo, [15:8] t_hi
+0x11+2r   RECT_AMP r    RW/A   0x0000  [7:0] a_lo, [15:8] a_hi
+0x20      STATUS        RW1C   0x0000  [0] status_run, [1] align_ready; sticky
+                                       [8] edge_overflow, [9] underflow,
+                                       [10] align_error; write 1 to [8], [9] or
+                                       [10] to clear it; write 1 to [15] to clear
+                                       BITCNT and BITSIG
+0x21      BITCNT_LO     RO     0x0000  [15:0]; reading it holds bits 31:16
+0x22      BITCNT_HI     RO     0x0000  [15:0] the held bits 31:16
+0x23      BITSIG_LO     RO     0x0000  [15:0]; reading it holds bits 31:16
+0x24      BITSIG_HI     RO     0x0000  [15:0] the held bits 31:16
+========= ============= ====== ======= ==============================================
 
 RW/A registers are written into a shadow copy and used from the next
-``config_apply``; a read returns the shadow copy. Writes to read-only or
-unlisted addresses are ignored, and reads of unlisted addresses return 0.
+``conf  ig_apply``; a read returns the shadow copy. Writes to read-only or
+unlist  ed addresses are ignored, and reads of unlisted addresses return 0.
 Field bits that are not listed read as 0.
 
 Where requests meet
@@ -464,18 +471,20 @@ synchronous reset, so the clocks named below must run during the reset.
 No port accepts a transfer while the logic behind it is in reset: the ring
 master drops ring bytes and ``hist_valid`` is 0.
 
-============ ========================================================= ==========================
-Reset        What it clears                                            Minimum low time
-============ ========================================================= ==========================
-core_rst_n   every core_clk register of the top and lanes (state,      8 core_clk cycles and 8
-             shadow and active registers, history pointer, timestamp, rx_clk cycles of every lane
-             counters, alignment), and each lane's FIFO write pointer
-             in rx_clk
-rx_rst_nN    lane N's rx_clk capture of rx_valid; words written        8 rx_clkN cycles
-             meanwhile are forced lows; the FIFO pointers run on
-ring_rst_n   every ring_clk register of the top and lanes; the core    8 ring_clk cycles
-             side of a cut handshake completes on its own
-============ ========================================================= ==========================
+============ ============================================================ ============================
+Reset        What it clears                                               Minimum low time
+============ ============================================================ ============================
+core_rst_n   every core_clk register of the top and lanes (state, shadow  8 core_clk cycles and 8
+             and active registers, history pointer, timestamp, counters,  rx_clk cycles of every lane
+             alignment), and each lane's FIFO write pointer in rx_clk
+rx_rst_nN    lane N's rx_clk capture of rx_valid; words written meanwhile 8 rx_clkN cycles
+             are forced lows; the FIFO pointers run on
+ring_rst_n   every ring_clk register of the top and lanes; the core side  8 ring_clk cycles
+             of a cut handshake completes on its own
+============ ============================================================ ============================
+
+After core reset ``trig_pulse``, ``trig_timestamp``, ``trig_lane``,
+``hist_valid`` and ``hist_data`` are 0. After ring reset ``ring_out`` is 0.
 
 The minimum covers the two-stage reset synchronizer, the synchronous clear and
 a handshake return (a core side finishes its return to zero in under 4 core
