@@ -1,0 +1,932 @@
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from trg_model import (  # noqa: E402
+    BITCNT_LO, BITSIG_HI, BITSIG_LO, BURST, CONTROL, DFE_TAP, EVENT_COUNT, HOLDOFF, LANES,
+    OP_APPLY, OP_READ, OP_WRITE, PREAMBLE, RECT_EN, READOUT_WORDS, STATE, STATUS, THR_HYST, THR_MID,
+    TRIG_CFG, TRIG_COUNT, TRIGGER_LATENCY, UI_TIME, ModelError, Top, pack_samples, rect_amp, rect_time)
+
+SAMPLE_PS = 62.5
+WORD_PS = 1000.0
+LOW, HIGH, OVERSHOOT = 36, 220, 275
+RUNT = 8
+SETUP = 0xFFFFFFFF
+
+# Ring round trip bounds in core cycles, used to place the quiet stretches around every command.
+RING_MIN = 150
+RING_MAX = 400
+RING_FIRST = 30
+
+PREAMBLES = {1: [1, 0], 2: [0, 0, 1, 0], 3: [0, 0, 0, 0, 1, 0], 4: [0, 0, 0, 0, 1, 0, 1, 0]}
+PREAMBLE_REG = {1: 0x0302, 2: 0x0F02, 3: 0x3F02, 4: 0xFF0A}
+RATES = {8000: (0x1008, 20), 4800: (0x1B0D, 10)}
+
+
+def header(opcode, node):
+    return 0x80 | (opcode << 4) | node
+
+
+# ANALOG LANES
+
+class Wave:
+    def __init__(self, level, rise_ps, tail, tau_ps, noise):
+        self.initial = level
+        self.sigma = rise_ps / 2.563
+        self.tail = tail
+        self.tau = tau_ps
+        self.noise = noise
+        self.changes = []
+
+    def set(self, t, level):
+        self.changes.append((t, level))
+
+    def step(self, t):
+        gauss = 0.5 * (1.0 + math.erf(t / (self.sigma * math.sqrt(2.0))))
+        slow = 1.0 - math.exp(-t / self.tau) if t > 0 else 0.0
+        return (1.0 - self.tail) * gauss + self.tail * slow
+
+    def render(self, count, rng):
+        shaped = [0.0] * count
+        settle = [0.0] * (count + 1)
+        level = self.initial
+        span_before = 5.0 * self.sigma
+        span_after = 5.0 * self.sigma + 8.0 * self.tau
+        for t, new in sorted(self.changes):
+            delta = new - level
+            level = new
+            first = max(0, math.ceil((t - span_before) / SAMPLE_PS))
+            last = min(count - 1, math.floor((t + span_after) / SAMPLE_PS))
+            if first >= count:
+                continue
+            for n in range(first, last + 1):
+                shaped[n] += delta * self.step(n * SAMPLE_PS - t)
+            settle[last + 1] += delta
+        codes = []
+        settled = self.initial
+        for n in range(count):
+            settled += settle[n]
+            value = settled + shaped[n] + rng.gauss(0.0, self.noise)
+            codes.append(max(0, min(255, int(round(value)))))
+        return codes
+
+
+class Traffic:
+    """DDR5 read traffic as the four ADC channels see it."""
+
+    def __init__(self, words, seed, rate=8000, ppm=0.0, jitter_ps=0.0, rise_ps=35.0, dq_rise_ps=40.0,
+                 dqs_idle=122, phase_ps=20.0, dqs=0):
+        self.words = words
+        self.rng = random.Random(seed)
+        self.rate = rate
+        self.ppm = ppm
+        self.jitter = jitter_ps
+        self.phase = phase_ps
+        self.dqs_idle = dqs_idle
+        self.dq_idle = [self.rng.choice([126, 127, 129, 130]) for _ in range(LANES)]
+        self.waves = []
+        for l in range(LANES):
+            if l == dqs:
+                self.waves.append(Wave(self.dqs_idle, rise_ps, 0.2, 60.0, 1.2))
+            else:
+                self.waves.append(Wave(self.dq_idle[l], dq_rise_ps, 0.3, 60.0, 1.5))
+        self.valid = [[1] * words for _ in range(LANES)]
+        self.bursts = []
+
+    def ui_ps(self, rate):
+        return 1e6 / rate * (1.0 - self.ppm * 1e-6)
+
+    def idle(self, lane, t, level):
+        self.waves[lane].set(t, level)
+
+    def read(self, word, dqs=0, preamble=2, bursts=1, rate=None, runts=(), overshoot=(), postamble=(1, 0),
+             idle_after=None):
+        """One read: preamble, bursts x BL16 seamless, postamble. runts are (lane, ui) pairs, overshoot UIs of DQS."""
+        rate = rate or self.rate
+        ui = self.ui_ps(rate)
+        target = word * WORD_PS
+        index = math.ceil((target - self.phase) / ui)
+        start = self.phase + index * ui
+        levels = list(PREAMBLES[preamble]) + [1, 0] * (8 * bursts) + list(postamble)
+        times = [start + i * ui + self._jitter() for i in range(len(levels) + 1)]
+        first = len(PREAMBLES[preamble])
+        data_uis = 16 * bursts
+
+        dqs_wave = self.waves[dqs]
+        for i, level in enumerate(levels):
+            value = HIGH if level else LOW
+            if (i - first) in overshoot:
+                value = OVERSHOOT
+            dqs_wave.set(times[i], value)
+        dqs_wave.set(times[len(levels)], self.dqs_idle if idle_after is None else idle_after)
+
+        runt_set = set(runts)
+        bits = {}
+        for l in range(LANES):
+            if l == dqs:
+                continue
+            wave = self.waves[l]
+            bits[l] = [self.rng.randint(0, 1) for _ in range(data_uis)]
+            for i in range(data_uis):
+                value = HIGH if bits[l][i] else LOW
+                if (l, i) in runt_set:
+                    value = 128 + (RUNT if self.rng.random() < 0.5 else -RUNT)
+                wave.set(times[first + i] + self.rng.uniform(-3.0, 3.0), value)
+            wave.set(times[first + data_uis], self.dq_idle[l])
+        burst = {"word": word, "dqs": dqs, "start": times[first], "end": times[len(levels)],
+                 "first_edge_word": int(times[first] // WORD_PS), "runts": list(runts),
+                 "overshoot": list(overshoot), "times": times, "first": first}
+        self.bursts.append(burst)
+        return burst
+
+    def ui_word(self, burst, ui):
+        return int((burst["times"][burst["first"] + ui] + 0.5 * (burst["times"][1] - burst["times"][0])) // WORD_PS)
+
+    def glitch(self, word, lane=0, toggles=2):
+        """A short strobe disturbance outside any burst. toggles > 9 puts more than nine edges into one word."""
+        wave = self.waves[lane]
+        t = word * WORD_PS + 200.0
+        if toggles <= 2:
+            wave.set(t, OVERSHOOT)
+            wave.set(t + 90.0, 10)
+            wave.set(t + 190.0, self.dqs_idle)
+            return
+        t = word * WORD_PS + 0.5 * SAMPLE_PS
+        level = 0
+        for i in range(toggles):
+            level ^= 1
+            wave.set(t + i * SAMPLE_PS, 250 if level else 8)
+        wave.set(t + toggles * SAMPLE_PS, self.dqs_idle)
+
+    def restart(self, word, low=12):
+        for l in range(LANES):
+            for w in range(word, min(self.words, word + low)):
+                self.valid[l][w] = 0
+
+    def _jitter(self):
+        if not self.jitter:
+            return 0.0
+        return max(-3.0 * self.jitter, min(3.0 * self.jitter, self.rng.gauss(0.0, self.jitter)))
+
+    def render(self):
+        samples = []
+        for l in range(LANES):
+            codes = self.waves[l].render(16 * self.words, self.rng)
+            samples.append([codes[16 * w:16 * w + 16] for w in range(self.words)])
+        return samples
+
+
+# RUN DESCRIPTION
+
+class Op:
+    def __init__(self, word, command, mask=0xFFFFFFFF, note=""):
+        self.word = word
+        self.command = command
+        self.mask = mask
+        self.note = note
+        self.expected = None
+        self.window = None
+
+
+class Event:
+    def __init__(self, word, kind, low, offset=0, flags=0):
+        self.word = word
+        self.kind = kind
+        self.low = low
+        self.offset = offset
+        self.flags = flags
+        self.op = None
+        self.after = None
+
+
+class Case:
+    def __init__(self, name, traffic, phases=(0, 0, 0, 0), jitter=0, stall=0, flags=0):
+        self.name = name
+        self.traffic = traffic
+        self.words = traffic.words
+        self.phases = phases
+        self.jitter = jitter
+        self.stall = stall
+        self.flags = flags
+        self.ops = []
+        self.events = []
+        self.planned = []
+        self.checks = []
+        self.links = []
+
+    def _add(self, op):
+        index = len(self.ops)
+        self.ops.append(op)
+        for event in list(self.links):
+            if event.offset and event.op is None:
+                event.op = index
+                op.word = max(op.word, event.word) if op.word != SETUP else event.word
+                if not event.flags & 1:
+                    self.links.remove(event)
+            elif event.flags & 1:
+                event.after = index
+                self.links.remove(event)
+        return op
+
+    def write(self, word, node, addr, data, note=""):
+        return self._add(Op(word, [header(OP_WRITE, node), addr, (data >> 8) & 0xFF, data & 0xFF], note=note))
+
+    def read(self, word, node, addr, mask=0xFFFFFFFF, note=""):
+        return self._add(Op(word, [header(OP_READ, node), addr, 0, 0], mask, note))
+
+    def apply(self, word, node=0):
+        return self._add(Op(word, [header(OP_APPLY, node), 0, 0, 0]))
+
+    def reset(self, word, kind, low, offset=0, flags=0):
+        event = Event(word, kind, low, offset, flags)
+        self.events.append(event)
+        if offset or flags & 1:
+            self.links.append(event)
+        return event
+
+    def program(self, word, dqs=0, lane_enable=0xF, rate=8000, taps=None, rects=(), holdoff=0, events=1,
+                preamble=2, arm=True, burst_uis=None):
+        """Writes what differs from the reset values, applies and arms."""
+        ui_time, tap = RATES[rate]
+        for l in range(LANES):
+            node = l + 1
+            if ui_time != 0x1008:
+                self.write(word, node, UI_TIME, ui_time)
+            lane_tap = 0 if l == dqs else (tap if taps is None else taps[l])
+            if lane_tap:
+                self.write(word, node, DFE_TAP, lane_tap)
+            if PREAMBLE_REG[preamble] != 0x0F02:
+                self.write(word, node, PREAMBLE, PREAMBLE_REG[preamble])
+            if burst_uis is not None:
+                self.write(word, node, BURST, burst_uis)
+        for l, enables in rects:
+            mask_rectangles(self, word, l + 1, enables, rate)
+        self.write(word, 0, TRIG_CFG, lane_enable | dqs << 4)
+        if holdoff:
+            self.write(word, 0, HOLDOFF, holdoff)
+        if events != 1:
+            self.write(word, 0, EVENT_COUNT, events)
+        self.apply(word)
+        if arm:
+            self.write(word, 0, CONTROL, 1)
+
+    def plan(self, word, lane):
+        self.planned.append((word, lane))
+
+
+def mask_rectangles(case, word, node, enables, rate):
+    """Rectangle 0 is the eye centre box, rectangle 1 the overshoot band, both around the UI centre."""
+    half = RATES[rate][0] & 0x3F
+    timing = ((half + 4) << 8) | (half - 4)
+    case.write(word, node, RECT_EN, enables)
+    if enables & 1:
+        case.write(word, node, rect_time(0), timing)
+        case.write(word, node, rect_amp(0), (152 << 8) | 104)
+    if enables & 2:
+        case.write(word, node, rect_time(1), timing)
+        case.write(word, node, rect_amp(1), (255 << 8) | 240)
+
+
+# EXPECTED RESULTS
+
+class Outcome:
+    def __init__(self):
+        self.triggers = []
+        self.records = []
+        self.returns = []
+        self.stats = {}
+
+
+def run_model(case, samples, timing):
+    """Runs the model with every uncertain time at its early or late bound, or a seeded mix of both."""
+    draw = random.Random(case.name) if timing == "mixed" else None
+
+    def pick():
+        return draw.random() < 0.5 if draw else timing == "late"
+
+    top = Top()
+    outcome = Outcome()
+    returns = [None] * len(case.ops)
+    actions = []
+
+    # setup commands before rx traffic
+    index = 0
+    while index < len(case.ops) and case.ops[index].word == SETUP:
+        returns[index] = top.ring(case.ops[index].command)
+        index += 1
+    for k in range(-(0 if pick() else 700), 0):
+        top.step(k, [None] * LANES, [[0] * 16] * LANES)
+
+    lost = []
+    forced = [[] for _ in range(LANES)]
+
+    def reset_windows(event, start):
+        late = pick()
+        end = start + event.low * (10 if event.kind == 2 else 1)
+        if event.kind in (1, 32):
+            begin = start - 20 if not late else start + 2
+            lost.append((begin, end + (4 if not late else 10)))
+            actions.append((begin, 0, "core", None))
+        if 16 <= event.kind < 20 or event.kind == 32:
+            for l in (range(LANES) if event.kind == 32 else [event.kind - 16]):
+                forced[l].append((start + (0 if not late else 2), end + (2 if not late else 5)))
+        return end + 1
+
+    # command times, with the resets that hold or hit them
+    held = {}
+    hits = {}
+    for event in case.events:
+        if event.op is not None:
+            hits[event.op] = event
+        else:
+            end = reset_windows(event, event.word)
+            if event.after is not None:
+                held[event.after] = end
+    ready = -1
+    for i in range(index, len(case.ops)):
+        op = case.ops[i]
+        send = max(op.word, ready)
+        if i in held:
+            send = max(send, held[i])
+        late = pick()
+        effect = send + (RING_MAX - 1 if late else RING_FIRST)
+        done = send + (RING_MAX if late else RING_MIN)
+        event = hits.get(i)
+        if event is not None:
+            start = send + event.offset
+            end = reset_windows(event, start)
+            if event.after is not None:
+                held[event.after] = end
+            if event.kind == 2:
+                if not late:
+                    actions.append((effect, 1, "ring", i))
+                ready = end
+                continue
+            effect = start - 25 if not late else end + 12
+            done = max(done, end + 12 + RING_MIN)
+        op.window = (send, done)
+        actions.append((effect, 1, "ring", i))
+        ready = done
+
+    actions.sort(key=lambda a: (a[0], a[1]))
+    total = case.words + 1
+    if actions:
+        total = max(total, max(a[0] for a in actions) + 2)
+    position = 0
+    readouts = []
+    stall = case.stall / 100.0
+    nine = 0
+    k = 0
+    while True:
+        while position < len(actions) and actions[position][0] <= k:
+            _, _, kind, item = actions[position]
+            position += 1
+            if kind == "core":
+                top.core_reset()
+                readouts = []
+            else:
+                returns[item] = top.ring(case.ops[item].command)
+        for end in list(readouts):
+            if end <= k:
+                top.readout_done()
+                readouts.remove(end)
+        kinds = []
+        data = []
+        for l in range(LANES):
+            if any(a <= k <= b for a, b in lost):
+                kinds.append(None)
+            elif any(a <= k <= b for a, b in forced[l]):
+                kinds.append("forced")
+            elif k < case.words and case.traffic.valid[l][k]:
+                kinds.append("valid")
+            else:
+                kinds.append("low")
+            data.append(samples[l][k] if k < case.words else [0] * 16)
+        before = len(top.triggers)
+        top.step(k, kinds, data)
+        strobe_lane = (top.active[TRIG_CFG] >> 4) & 3
+        if _flag_count(top.lanes[strobe_lane].cross_word(k - 1)) == 9:
+            nine += 1
+        for trigger_word, _ in top.triggers[before:]:
+            base = trigger_word + TRIGGER_LATENCY
+            if pick():
+                readouts.append(base + math.ceil(READOUT_WORDS / (1.0 - stall) * 1.1) + 100)
+            else:
+                readouts.append(base + READOUT_WORDS)
+        k += 1
+        if k > total and not readouts and position >= len(actions) and top.pending_record is None:
+            break
+    outcome.triggers = list(top.triggers)
+    outcome.records = list(top.records)
+    outcome.returns = returns
+    outcome.stats.update(nine_edge_words=nine, end=k, state=top.state,
+                         overflow=[lane.edge_overflow for lane in top.lanes],
+                         straddles=sum(lane.straddles for lane in top.lanes),
+                         fallbacks=sum(lane.fallbacks for lane in top.lanes))
+    return outcome
+
+
+def _flag_count(cross_word):
+    return sum(1 for s in range(16) if (cross_word >> (4 * s + 3)) & 1)
+
+
+def masked(value, mask):
+    return [b & ((mask >> (24 - 8 * i)) & 0xFF) for i, b in enumerate(value)]
+
+
+def check_order(case):
+    words = [op.word for op in case.ops if op.word != SETUP]
+    if any(b < a for a, b in zip(words, words[1:])):
+        raise ModelError("%s: ring commands out of word order" % case.name)
+    if any(op.word == SETUP for op in case.ops[len(case.ops) - len(words):]):
+        raise ModelError("%s: set-up command after traffic commands" % case.name)
+
+
+def check_ties(case):
+    """A reset that waits for a command, or holds the next one, must find every earlier command back."""
+    for event in case.events:
+        linked = event.op if event.op is not None else event.after
+        if linked is None:
+            continue
+        for i in range(linked):
+            window = case.ops[i].window
+            if window is not None and window[1] > event.word and case.ops[i].word != SETUP:
+                raise ModelError("%s: command %d still in flight at the reset of word %d" %
+                                 (case.name, i, event.word))
+
+
+def expect(case, samples):
+    check_order(case)
+    late = run_model(case, samples, "late")
+    check_ties(case)
+    early = run_model(case, samples, "early")
+    problems = []
+    for other in (late, run_model(case, samples, "mixed")):
+        if early.triggers != other.triggers:
+            problems.append("triggers differ: %s / %s" % (early.triggers, other.triggers))
+        elif early.records != other.records:
+            problems.append("records differ")
+        for i, op in enumerate(case.ops):
+            a, b = early.returns[i], other.returns[i]
+            if op.mask == 0:
+                continue
+            if a is None or b is None:
+                problems.append("op %d (%s) has no return" % (i, op.note))
+            elif masked(a, op.mask) != masked(b, op.mask):
+                problems.append("op %d %s W=%s: %s / %s" % (i, op.note, op.word, a, b))
+    if problems:
+        raise ModelError("%s: outcome depends on timing: %s" % (case.name, "; ".join(problems)))
+    for i, op in enumerate(case.ops):
+        op.expected = early.returns[i] if early.returns[i] is not None else [0, 0, 0, 0]
+    planned = [(w, l) for w, l in case.planned]
+    got = [(w, l) for w, l in early.triggers]
+    if len(planned) != len(got) or any(abs(p[0] - g[0]) > 1 or p[1] != g[1] for p, g in zip(planned, got)):
+        raise ModelError("%s: triggers %s, planned %s" % (case.name, got, planned))
+    for check in case.checks:
+        check(early)
+    early.stats["late_end"] = late.stats["end"]
+    return early
+
+
+# FILES
+
+def write_case(root, case, samples, outcome):
+    folder = os.path.join(root, case.name)
+    os.makedirs(folder, exist_ok=True)
+    stamp = "// generated by model/gen_cases.py\n"
+    flags = case.flags
+    meta = [case.words, len(case.ops), len(outcome.triggers), len(case.events)] + list(case.phases)
+    meta += [case.jitter, case.stall, flags, case.words - 1]
+    with open(os.path.join(folder, "meta.hex"), "w") as f:
+        f.write(stamp)
+        for value in meta:
+            f.write("%08x\n" % value)
+    for l in range(LANES):
+        with open(os.path.join(folder, "rx%d.hex" % l), "w") as f:
+            f.write(stamp)
+            for w in range(case.words):
+                word = pack_samples(samples[l][w]) | (case.traffic.valid[l][w] << 128)
+                f.write("%033x\n" % word)
+    with open(os.path.join(folder, "ring.hex"), "w") as f:
+        f.write(stamp)
+        for op in case.ops:
+            command = int.from_bytes(bytes(op.command), "big")
+            returned = int.from_bytes(bytes(masked(op.expected, op.mask)), "big")
+            f.write("%08x%08x%08x%08x\n" % (op.word, command, returned, op.mask))
+    with open(os.path.join(folder, "trig.hex"), "w") as f:
+        f.write(stamp)
+        for word, lane in outcome.triggers:
+            f.write("%08x%08x\n" % (word, lane))
+    with open(os.path.join(folder, "hist.hex"), "w") as f:
+        f.write(stamp)
+        for record in outcome.records:
+            for value in record:
+                f.write("%016x\n" % value)
+    with open(os.path.join(folder, "events.hex"), "w") as f:
+        f.write(stamp)
+        for event in case.events:
+            f.write("%08x%08x%08x%04x%04x\n" % (event.word, event.kind, event.low, event.offset, event.flags))
+
+
+# RUNS
+
+def fill(case, first, last, dqs=0, rate=None, preamble=2, groups=(1, 2, 4), gap=(2, 6), runt_every=0,
+         runt_lanes=(1, 2, 3)):
+    """Reads back to back between two words, optionally with a runt in the first burst of every read."""
+    traffic = case.traffic
+    rate = rate or traffic.rate
+    ui_words = 1e6 / rate / WORD_PS
+    word = first
+    count = 0
+    reads = []
+    while True:
+        bursts = traffic.rng.choice(groups)
+        length = (len(PREAMBLES[preamble]) + 16 * bursts + 3) * ui_words + 2
+        if word + length > last:
+            return reads
+        runts = ()
+        if runt_every and count % runt_every == runt_every - 1:
+            runts = [(traffic.rng.choice([l for l in runt_lanes if l != dqs]), traffic.rng.randint(2, 13))]
+        read = traffic.read(word, dqs=dqs, preamble=preamble, bursts=bursts, rate=rate, runts=runts)
+        reads.append(read)
+        count += 1
+        word = int(read["end"] // WORD_PS) + traffic.rng.randint(*gap)
+
+
+def violation(case, word, lane, ui=6, dqs=0, rate=None, preamble=2, planned=True, bursts=1):
+    traffic = case.traffic
+    if lane == dqs:
+        read = traffic.read(word, dqs=dqs, rate=rate, preamble=preamble, bursts=bursts, overshoot=[ui])
+    else:
+        read = traffic.read(word, dqs=dqs, rate=rate, preamble=preamble, bursts=bursts, runts=[(lane, ui)])
+    if planned:
+        case.plan(traffic.ui_word(read, ui), lane)
+    return int(read["end"] // WORD_PS) + 3
+
+
+def spaced(word, step=RING_MAX + 20):
+    """Next free word for a command that must not wait behind the one before."""
+    return word + step
+
+
+def read_signatures(case, word, lanes=range(LANES)):
+    for l in lanes:
+        case.read(word, l + 1, BITCNT_LO, note="bitcnt lane %d" % l)
+        case.read(word, l + 1, BITSIG_LO, note="bitsig lo lane %d" % l)
+        case.read(word, l + 1, BITSIG_HI, note="bitsig hi lane %d" % l)
+
+
+def read_status(case, word, lanes=range(LANES)):
+    for l in lanes:
+        case.read(word, l + 1, STATUS, note="status lane %d" % l)
+
+
+def check_stat(key, test, text):
+    def check(outcome):
+        if not test(outcome.stats[key]):
+            raise ModelError("%s: %s = %s" % (text, key, outcome.stats[key]))
+    return check
+
+
+def workload():
+    traffic = Traffic(6000, 101)
+    case = Case("workload", traffic, phases=(137, 412, 688, 903), flags=1)
+    case.program(SETUP, rects=[(1, 1), (2, 1), (3, 1)])
+    traffic.restart(0, 16)
+    fill(case, 40, 560, groups=(2, 4, 4))
+    # runt in the second burst of a seamless read lies outside the window
+    read = traffic.read(570, bursts=2, runts=[(2, 20)])
+    fill(case, int(read["end"] // WORD_PS) + 3, 690, groups=(4,))
+    after = violation(case, 700, 2)
+    fill(case, after, 3600, groups=(2, 4, 4), runt_every=3)
+    fill(case, 3610, 4600, groups=(2, 4, 4))
+    traffic.read(4620, runts=[(3, 9), (1, 9)])
+    case.plan(traffic.ui_word(traffic.bursts[-1], 9), 1)
+    fill(case, 4650, 5990, groups=(2, 4, 4), runt_every=2)
+    read_signatures(case, 5999)
+    case.read(5999, 0, TRIG_COUNT)
+    return case
+
+
+def rx_phases():
+    traffic = Traffic(5200, 202, jitter_ps=1.0)
+    case = Case("rx_phases", traffic, phases=(996, 4, 2, 500), jitter=20)
+    case.program(SETUP, arm=False)
+    traffic.restart(0, 16)
+    fill(case, 40, 590)
+    traffic.restart(600, 10)
+    fill(case, 630, 1190)
+    traffic.restart(1200, 14)
+    word = 300
+    for l in range(LANES):
+        case.write(word, l + 1, UI_TIME, RATES[4800][0])
+        word = spaced(word)
+    fill(case, 1240, 2150)
+    case.apply(2200)
+    traffic.restart(2700, 8)
+    fill(case, 2730, 3590, rate=4800, preamble=2)
+    traffic.restart(3600, 9)
+    fill(case, 3630, 4390, rate=4800, preamble=2)
+    traffic.restart(4400, 12)
+    fill(case, 4430, 5190, rate=4800, preamble=2)
+    read_signatures(case, 5199)
+    read_status(case, 5199)
+    return case
+
+
+def strobe_drift():
+    traffic = Traffic(6000, 303, ppm=100.0, jitter_ps=3.0, phase_ps=7.0)
+    case = Case("strobe_drift", traffic, phases=(61, 333, 777, 512), jitter=10)
+    case.program(SETUP, rects=[(3, 1)])
+    traffic.restart(0, 16)
+    fill(case, 40, 5600, groups=(4, 4, 2), gap=(1, 3))
+    violation(case, 5640, 3)
+    fill(case, 5680, 5990, groups=(4,), gap=(1, 3))
+    read_signatures(case, 5999)
+    read_status(case, 5999)
+    case.checks.append(check_stat("nine_edge_words", lambda n: n >= 3, "too few words with nine edges"))
+    case.checks.append(check_stat("overflow", lambda o: not any(o), "unexpected edge overflow"))
+    return case
+
+
+def lane_violations():
+    traffic = Traffic(5200, 404)
+    case = Case("lane_violations", traffic, phases=(250, 750, 500, 0), jitter=5)
+    case.program(SETUP, rects=[(0, 2), (1, 1), (2, 1), (3, 1)])
+    traffic.restart(0, 16)
+    fill(case, 40, 500)
+    traffic.glitch(520)
+    traffic.read(527)
+    read = traffic.read(640, bursts=2, runts=[(1, 16)])
+    fill(case, int(read["end"] // WORD_PS) + 3, 930)
+    after = violation(case, 950, 0, ui=4)
+    # A toggle train after idle matches the preamble, so the overflow glitch goes where events do not count.
+    fill(case, after, 1980, runt_every=2)
+    traffic.glitch(2000, toggles=12)
+    fill(case, 2020, 3700, runt_every=2)
+    fill(case, 3710, 4780)
+    after = violation(case, 4800, 2, ui=11)
+    fill(case, after, 5190)
+    read_status(case, 5199)
+    case.checks.append(check_stat("overflow", lambda o: all(o), "glitch did not overflow"))
+    return case
+
+
+def slow_edges():
+    traffic = Traffic(3000, 505, rate=4800, rise_ps=150.0, dq_rise_ps=150.0, dqs_idle=136)
+    case = Case("slow_edges", traffic, phases=(420, 420, 421, 419), jitter=2)
+    case.program(SETUP, rate=4800, preamble=1, rects=[(0, 2)])
+    traffic.restart(0, 16)
+    word = 40
+    while word < 2600:
+        preamble = traffic.rng.choice([1, 1, 2])
+        read = traffic.read(word, preamble=preamble, bursts=traffic.rng.choice([1, 2]))
+        word = int(read["end"] // WORD_PS) + traffic.rng.choice([0, 1, 3, 7])
+    after = violation(case, word + 2, 0, ui=6, preamble=1)
+    fill(case, after, 2990, preamble=1)
+    read_signatures(case, 2999)
+    case.checks.append(check_stat("straddles", lambda n: n >= 20, "too few edges across a word boundary"))
+    case.checks.append(check_stat("fallbacks", lambda n: n >= 5, "too few threshold fallbacks"))
+    return case
+
+
+def role_change():
+    traffic = Traffic(5600, 606)
+    case = Case("role_change", traffic, phases=(900, 100, 300, 700), jitter=5)
+    case.program(SETUP, rects=[(0, 1), (1, 1), (2, 1), (3, 1)])
+    traffic.restart(0, 16)
+    fill(case, 40, 2780)
+    word = 300
+    for node in (1, 2, 3):
+        case.write(word, node, UI_TIME, RATES[4800][0])
+        word = spaced(word)
+    case.write(word, 1, DFE_TAP, RATES[4800][1])
+    word = spaced(word)
+    case.write(word, 3, DFE_TAP, 0)
+    word = spaced(word)
+    case.write(word, 0, TRIG_CFG, 0x2F)
+    case.write(2800, 4, UI_TIME, RATES[4800][0], note="last lane write before the apply")
+    case.apply(2800)
+    # The new DQS lane's own matcher ran on data edges, so a window may still be open there: restart the lanes.
+    traffic.restart(3640, 12)
+    fill(case, 3700, 5200, dqs=2, rate=4800)
+    after = violation(case, 5220, 1, dqs=2, rate=4800)
+    fill(case, after, 5590, dqs=2, rate=4800)
+    read_signatures(case, 5599)
+    return case
+
+
+def rearm_stalls():
+    traffic = Traffic(5900, 707)
+    case = Case("rearm_stalls", traffic, phases=(10, 510, 260, 760), jitter=8, stall=25)
+    case.program(SETUP, rects=[(0, 2), (1, 1), (2, 1), (3, 1)], holdoff=200, events=2)
+    traffic.restart(0, 16)
+    fill(case, 40, 500)
+    word = 520
+    reads = 0
+    while word < 3840:
+        lane = traffic.rng.choice([0, 1, 2, 3])
+        after = violation(case, word, lane, ui=traffic.rng.randint(2, 13), planned=False)
+        if reads == 1:
+            case.plan(traffic.ui_word(traffic.bursts[-1], 0), lane)
+        reads += 1
+        word = after + traffic.rng.randint(20, 60)
+    word = 5700
+    reads = 0
+    while word < 5880:
+        lane = traffic.rng.choice([0, 1, 2, 3])
+        after = violation(case, word, lane, ui=traffic.rng.randint(2, 13), planned=False)
+        if reads == 1:
+            case.plan(traffic.ui_word(traffic.bursts[-1], 0), lane)
+        reads += 1
+        word = after + traffic.rng.randint(20, 40)
+    case.read(5899, 0, TRIG_COUNT)
+    return case
+
+
+def reset_defaults():
+    traffic = Traffic(3900, 808)
+    case = Case("reset_defaults", traffic, phases=(333, 666, 999, 0), jitter=3)
+    case.program(SETUP, rects=[(1, 1), (2, 1)], holdoff=7, events=3, arm=False)
+    traffic.restart(0, 16)
+    fill(case, 40, 980, runt_every=4)
+    traffic.restart(985, 760)
+    case.reset(1000, 32, 100, flags=1)
+    case.read(1000, 0, STATE, note="first access after the reset")
+    fill(case, 1760, 3890, runt_every=2)
+    case.read(1800, 0, STATE)
+    read_status(case, 1800)
+    for addr in (CONTROL, TRIG_CFG, HOLDOFF, EVENT_COUNT, TRIG_COUNT):
+        case.read(1800, 0, addr)
+    for node in range(1, 5):
+        for addr in (THR_MID, THR_HYST, UI_TIME, DFE_TAP, PREAMBLE, BURST, RECT_EN, rect_time(0), rect_amp(1)):
+            if node == 2 or addr in (RECT_EN, rect_amp(1)):
+                case.read(1800, node, addr)
+    case.read(1800, 6, STATE, note="no such node")
+    case.read(1800, 1, 0x1C, note="rectangle 6 does not exist")
+    return case
+
+
+def resets_alone():
+    traffic = Traffic(5700, 909)
+    case = Case("resets_alone", traffic, phases=(120, 620, 370, 870), jitter=5)
+    case.program(SETUP, rects=[(2, 1)])
+    traffic.restart(0, 16)
+    fill(case, 40, 780)
+
+    # ring reset alone
+    case.reset(300, 2, 8, flags=1)
+    case.read(300, 0, TRIG_CFG, note="first access after the ring reset")
+
+    # core reset with rx_valid held high, then programming while the lanes wait
+    case.reset(800, 1, 8, flags=1)
+    case.read(800, 0, STATE, note="first access after the core reset")
+    case.write(800, 0, TRIG_CFG, 0x0F)
+    mask_rectangles(case, 800, 3, 1, 8000)
+    case.apply(800)
+    case.write(800, 0, CONTROL, 1)
+    case.read(800, 0, STATE, mask=0xFFFFFFFC, note="lanes still wait with rx_valid high")
+    fill(case, 820, 4030, runt_every=2, runt_lanes=(2,))
+    traffic.restart(4100, 12)
+    fill(case, 4130, 4380)
+
+    # rx reset of lane 2 with rx_valid held high
+    case.reset(4400, 18, 8, flags=1)
+    case.read(4400, 3, STATUS, note="lane 2 waits for a pin low")
+    fill(case, 4440, 4880, runt_every=1, runt_lanes=(2,))
+    traffic.restart(4900, 12)
+    fill(case, 4930, 5280)
+    case.read(5000, 3, STATUS, note="lane 2 runs again")
+    after = violation(case, 5300, 2)
+    fill(case, after, 5690)
+    return case
+
+
+def resets_min():
+    traffic = Traffic(5850, 1010)
+    rng = random.Random(1011)
+    case = Case("resets_min", traffic, phases=(0, 250, 500, 750), jitter=10, flags=2)
+    mid = rng.randint(122, 134)
+    for node in range(1, 5):
+        case.write(SETUP, node, THR_MID, mid)
+        case.write(SETUP, node, THR_HYST, (mid + rng.randint(10, 24)) << 8 | (mid - rng.randint(10, 24)))
+        if node != 1:
+            case.write(SETUP, node, DFE_TAP, rng.randint(5, 30))
+    case.write(SETUP, 0, TRIG_CFG, 0x0F)
+    case.apply(SETUP)
+    traffic.restart(0, 16)
+    fill(case, 40, 2680)
+
+    # ring resets at several points of a write
+    word = 300
+    for offset, node in zip((7, 61, 139, 233), (1, 3, 0, 4)):
+        addr = rect_amp(5) if node else HOLDOFF
+        case.reset(word, 2, 8, offset=offset, flags=1)
+        lost = case.write(word, node, addr, 0x1234 + offset, note="hit by a ring reset")
+        lost.mask = 0
+        case.write(word, node, addr, 0x0100 + offset, note="first access after the ring reset")
+        word += offset + 81 + RING_MAX + 20
+    case.read(word, 4, rect_amp(5))
+
+    # rx resets of every lane at successive FIFO slots, rx_valid high
+    for l in range(LANES):
+        case.reset(2700 + l, 16 + l, 8)
+    traffic.restart(2780, 12)
+    fill(case, 2810, 3390)
+    for l in range(LANES):
+        case.read(3400, l + 1, BITSIG_LO, note="bitsig lo lane %d" % l)
+
+    # core reset inside a write, then every reset together inside another
+    case.reset(5000, 1, 8, offset=37, flags=1)
+    case.write(5000, 3, DFE_TAP, 0x55, note="hit by a core reset")
+    case.write(5000, 3, DFE_TAP, 0x11, note="first access after the core reset")
+    case.reset(5800, 32, 80, offset=11, flags=1)
+    lost = case.write(5800, 2, DFE_TAP, 0x22, note="hit by every reset")
+    lost.mask = 0
+    case.read(5800, 0, STATE, note="first access after all resets")
+    case.read(5800, 3, DFE_TAP)
+    read_status(case, 5800)
+    return case
+
+
+def rate_4800():
+    traffic = Traffic(5000, 1111, rate=4800, dqs=1)
+    case = Case("rate_4800", traffic, phases=(640, 140, 890, 390), jitter=12, stall=50)
+    case.program(SETUP, dqs=1, rate=4800, preamble=4, events=3,
+                 rects=[(0, 1), (1, 2), (2, 1), (3, 1)])
+    traffic.restart(0, 16)
+    fill(case, 40, 600, dqs=1, preamble=4)
+    word = 620
+    for count in range(3):
+        lane = (0, 2, 3)[count]
+        word = violation(case, word, lane, dqs=1, preamble=4, planned=count == 2) + 5
+    fill(case, word, 3900, dqs=1, preamble=4, runt_every=2, runt_lanes=(0, 2, 3))
+    fill(case, 3910, 4990, dqs=1, preamble=4)
+    read_signatures(case, 4999)
+    case.read(4999, 0, TRIG_COUNT)
+    return case
+
+
+def ring_order():
+    traffic = Traffic(3300, 1212)
+    case = Case("ring_order", traffic, phases=(500, 500, 500, 500))
+    case.write(SETUP, 0, TRIG_CFG, 0x0F)
+    case.apply(SETUP)
+    for node in range(5):
+        case.read(SETUP, node, 0x00)
+    for node, addr, data in ((0, TRIG_CFG, 0xFFFF), (0, HOLDOFF, 0xBEEF), (0, STATE, 0x1234),
+                             (0, TRIG_COUNT, 0x00FF), (1, UI_TIME, 0xFFFF), (2, DFE_TAP, 0xFFFF),
+                             (3, BURST, 0xFFFF), (4, RECT_EN, 0xFFFF), (4, 0x1C, 0xFFFF), (1, BITCNT_LO, 0xFFFF),
+                             (9, THR_MID, 0x0011)):
+        case.write(SETUP, node, addr, data)
+        case.read(SETUP, node, addr)
+    case.write(SETUP, 0, TRIG_CFG, 0x0F)
+    case.write(SETUP, 0, HOLDOFF, 0)
+    case.write(SETUP, 1, UI_TIME, 0x1008)
+    case.write(SETUP, 3, BURST, 0x10)
+    case.write(SETUP, 4, RECT_EN, 0)
+
+    # writes to every lane, the last to lane 3, then the apply
+    for node, tap in ((1, 0), (2, 25), (3, 5), (4, 40)):
+        case.write(SETUP, node, DFE_TAP, tap)
+        case.read(SETUP, node, DFE_TAP, note="shadow before the apply")
+    case.apply(SETUP, node=7)
+    traffic.restart(0, 16)
+    fill(case, 40, 1480)
+
+    # the same mid-traffic
+    for node in range(1, 5):
+        case.write(200, node, THR_MID, 0x7C + node)
+    case.write(1500, 4, DFE_TAP, 3, note="last lane write before the apply")
+    case.apply(1500)
+    fill(case, 2640, 3290)
+    read_signatures(case, 3299)
+    return case
+
+
+RUNS = [workload, rx_phases, strobe_drift, lane_violations, slow_edges, role_change, rearm_stalls,
+        reset_defaults, resets_alone, resets_min, rate_4800, ring_order]
+
+
+
+
+def main():
+    root = os.path.join("tests", "cases")
+    names = sys.argv[1:]
+    for build in RUNS:
+        case = build()
+        if names and case.name not in names:
+            continue
+        samples = case.traffic.render()
+        outcome = expect(case, samples)
+        write_case(root, case, samples, outcome)
+        print("%-16s words %5d  commands %3d  triggers %d  resets %2d  nine-edge words %3d  cycles %d to %d" % (
+            case.name, case.words, len(case.ops), len(outcome.triggers), len(case.events),
+            outcome.stats["nine_edge_words"], outcome.stats["end"], outcome.stats["late_end"]))
+
+
+if __name__ == "__main__":
+    main()
