@@ -143,10 +143,11 @@ low, as against a pin low, which the deserializer sends.
 The reader starts in the first core cycle in which the synchronized write
 pointer shows one entry, and then reads one word every core cycle. A single
 cycle in which the synchronized pointer shows no entry is read through, since
-the word was written well before. When the pointer shows no entry in two
-cycles in a row, the lane counts an underflow: the word read in the first of
-the two and every later word are invalid, the sticky ``underflow`` bit is set,
-and the reader waits again for one visible entry. An rx reset never moves
+the word was written well before. When in the next cycle the synchronized
+pointer still does not cover the word that was read through, the lane counts
+an underflow: that word and every later word are invalid, the sticky
+``underflow`` bit is set, and the reader waits again for one visible entry. A
+pointer that keeps advancing, however late by one, never gives an underflow. An rx reset never moves
 either pointer. A core reset clears both.
 
 Alignment
