@@ -469,8 +469,10 @@ Resets
 Each reset is asynchronous at the pin and released through a reset
 synchronizer in each domain that it clears. Functional registers use
 synchronous reset, so the clocks named below must run during the reset.
-No port accepts a transfer while the logic behind it is in reset: the ring
-master drops ring bytes and ``hist_valid`` is 0.
+No port accepts a transfer while the logic behind it is in reset: ring bytes
+that arrive while ``ring_rst_n`` is low are dropped and ``hist_valid`` is 0. The
+ring input passes two stages before the node's state machine, so a command whose
+first byte arrives in the first ring cycle after ``ring_rst_n`` rises is taken.
 
 ============ ============================================================ ============================
 Reset        What it clears                                               Minimum low time

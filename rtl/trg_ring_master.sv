@@ -121,8 +121,6 @@ module trg_ring_master (
           end else if (return_byte[7]) begin
             ring_out <= {return_byte[7:4], sent_node};
             position <= 2'd1;
-          end else begin
-            ring_out <= return_byte;
           end
         end
 

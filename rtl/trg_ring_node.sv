@@ -44,6 +44,7 @@ module trg_ring_node #(
   } ring_state_t;
 
   ring_state_t ring_state;
+  logic [7:0]  in_port;
   logic [7:0]  in_byte;
   logic [1:0]  position;          // byte of the current command
   logic        held_write;
@@ -62,12 +63,12 @@ module trg_ring_node #(
 
   wire addressed = in_byte[7] && in_byte[3:0] == NODE && (in_byte[6:4] == OP_WRITE || in_byte[6:4] == OP_READ);
 
+  // The input stages have no reset and are two deep, so a command whose first byte comes in
+  // the first ring cycle after the reset pin rises reaches the state machine after the reset
+  // synchronizer has released it. The minimum reset length flushes them with idle bytes.
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
-      in_byte <= 8'h00;
-    end else begin
-      in_byte <= ring_in;
-    end
+    in_port <= ring_in;
+    in_byte <= in_port;
   end
 
   // Held address and data keep their value through a ring reset, so a core side that is
@@ -108,8 +109,6 @@ module trg_ring_node #(
           end else if (in_byte[7]) begin
             ring_out <= passed_header(in_byte);
             position <= 2'd1;
-          end else begin
-            ring_out <= in_byte;
           end
         end
 
