@@ -1,0 +1,120 @@
+include = "signoff/trg_lane.limits.toml"
+design = "designs/trg_lane.json"
+
+[files]
+synth = "build/trg_lane/1_synth.v"
+def = "build/trg_lane/6_final.def"
+gds = "build/trg_lane/6_final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trg_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trg_lane.sdc"]
+
+# PORT BUDGETS
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["strobe_in*", "config_apply", "align_start"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["sample_out*", "cross_out*", "align_ready", "burst_window*", "mask_hit*", "status_run"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["ring_in*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["ring_out*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["rx_data*", "rx_valid*"]
+modes = ["shift"]
+input_ns = [0.12, 0.45]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["scan_out[3]"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray"]
+reason = "The FIFO write pointer crosses into core_clk in Gray code, one bit changing per rx_clk cycle."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry"]
+reason = "A FIFO word is read only once the synchronized write pointer shows it, and it holds for at least two core cycles after that."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request"]
+reason = "Ring side request of the four-phase register handshake."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge"]
+reason = "Core side acknowledge of the four-phase register handshake."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_write", "u_ring_node.held_addr", "u_ring_node.held_data"]
+reason = "The ring command is held from before the request rises until the acknowledge returns, and the core side takes it on the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_data"]
+reason = "Read data is held from before the acknowledge rises until the next access, and the ring side takes it on the synchronized acknowledge."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "ring_rst_n"]
+reason = "Resets are asynchronous at the pins and each reaches only the two-stage reset synchronizers of the domains it clears."
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in and stitched into chains during layout, so the RTL ties scan_out low."
+
+# POWER
+
+# The lane is fed over its M6 block pins, which the top joins from M7, so no sources are given.
+[power]
+mode = "func"

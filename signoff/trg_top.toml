@@ -1,0 +1,147 @@
+include = "signoff/trg_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/trg_top/1_synth.v"
+def = "build/trg_top/6_final.def"
+gds = "build/trg_top/6_final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trg_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trg_top.sdc"]
+
+# PORT BUDGETS
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["trig_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["hist_data*", "hist_valid"]
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["hist_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["ring_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["ring_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["rx_data*", "rx_valid*"]
+modes = ["shift"]
+input_ns = [0.12, 0.45]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out[3]", "scan_out[7]", "scan_out[11]", "scan_out[15]", "scan_out[19]"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+# MACROS
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "trg_lane"
+lef = "build/trg_lane/views/trg_lane.lef"
+gds = "build/trg_lane/6_final.gds"
+lib = { slow = "build/trg_lane/views/trg_lane_SS.lib", typical = "build/trg_lane/views/trg_lane_TT.lib", fast = "build/trg_lane/views/trg_lane_FF.lib" }
+model = [
+    "rtl/trg_pkg.sv",
+    "rtl/trg_clock_gate.sv",
+    "rtl/trg_clock_mux.sv",
+    "rtl/trg_crossing_finder.sv",
+    "rtl/trg_dfe.sv",
+    "rtl/trg_lane.sv",
+    "rtl/trg_lane_align.sv",
+    "rtl/trg_lane_regs.sv",
+    "rtl/trg_mask_slice.sv",
+    "rtl/trg_mask_tester.sv",
+    "rtl/trg_preamble_matcher.sv",
+    "rtl/trg_reset_sync.sv",
+    "rtl/trg_ring_node.sv",
+    "rtl/trg_rx_capture.sv",
+    "rtl/trg_rx_fifo.sv",
+    "rtl/trg_strobe_timer.sv",
+    "rtl/trg_sync.sv",
+    "rtl/trg_ui_sampler.sv",
+]
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_master.u_node.request", "u_ring_master.apply_request"]
+reason = "Ring side requests of the four-phase handshakes for node 0 accesses and for the apply."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_master.u_node.acknowledge", "u_ring_master.apply_acknowledge"]
+reason = "Core side acknowledges of the same handshakes."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.u_node.held_write", "u_ring_master.u_node.held_addr", "u_ring_master.u_node.held_data"]
+reason = "The ring command is held from before the request rises until the acknowledge returns, and the core side takes it on the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.u_node.read_data"]
+reason = "Read data is held from before the acknowledge rises until the next access, and the ring side takes it on the synchronized acknowledge."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "Resets are asynchronous at the pins and each reaches only the two-stage reset synchronizers of the domains it clears."
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The top's own chains are stitched during layout and the lanes bring theirs from their own layout, so the RTL ties the top's scan_out bits low."
+
+# POWER
+
+[power]
+mode = "func"
+macro_mw.fakeram_256x64 = 4.0
