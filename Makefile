@@ -1,0 +1,164 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDARY:
+
+include flow/config.mk
+include tools/flow.mk
+
+BUILD = build
+LANE = trg_lane
+TOP = trg_top
+STAMP = python3 scripts/stamp.py --text "$(TOOL_VERSIONS)"
+
+RTL_FILES = $(filter %/trg_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %/trg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SDC_HELPER_DIR = /opt/signoff
+
+# SETTINGS BY LEVEL
+SDC_$(LANE) = constraints/$(LANE).sdc
+SDC_$(TOP) = constraints/$(TOP).sdc
+FLOORPLAN_$(LANE) = flow/floorplan_lane.tcl
+FLOORPLAN_$(TOP) = flow/floorplan_top.tcl
+PDN_$(LANE) = flow/pdn_lane.tcl
+PDN_$(TOP) = flow/pdn_top.tcl
+
+LANE_VIEWS = $(BUILD)/$(LANE)/views/$(LANE).lef $(foreach corner,SS TT FF,$(BUILD)/$(LANE)/views/$(LANE)_$(corner).lib)
+MACRO_LIBS_$(LANE) =
+MACRO_LIBS_$(TOP) = $(BUILD)/$(LANE)/views/$(LANE)_SS.lib $(SRAM_LIB)
+MACRO_LEFS_$(LANE) =
+MACRO_LEFS_$(TOP) = $(BUILD)/$(LANE)/views/$(LANE).lef $(SRAM_LEF)
+BLACKBOXES_$(LANE) =
+BLACKBOXES_$(TOP) = $(LANE)
+LEVEL_$(LANE) = SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) SCAN_CHAINS="$(LANE_SCAN_CHAINS)"
+LEVEL_$(TOP) = SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SCAN_CHAINS="$(TOP_SCAN_CHAINS)"
+
+.PHONY: all synth-lane place-lane views-lane synth-top place-top check check-fault ci-flow clean-lane clean-top FORCE
+all: place-lane place-top check
+
+synth-lane: $(BUILD)/$(LANE)/1_synth.v
+place-lane: $(BUILD)/$(LANE)/3_place.odb $(BUILD)/$(LANE)/reports/3_place_timing.rpt
+views-lane: $(LANE_VIEWS)
+synth-top: $(BUILD)/$(TOP)/1_synth.v
+place-top: $(BUILD)/$(TOP)/3_place.odb $(BUILD)/$(TOP)/reports/3_place_timing.rpt
+
+# SYNTHESIS
+# The stamp of a stage holds the contents of everything the stage reads.
+$(BUILD)/%/1_synth.sha: FORCE
+	@$(STAMP) $@ tools/synth.tcl tools/flow.mk flow/config.mk $(RTL_FILES) $(SDC_$*) $(MACRO_LIBS_$*) \
+	  --text "$(LIBS_SS) $(SYNTH_DONT_USE)"
+
+$(BUILD)/$(TOP)/1_synth.sha: $(MACRO_LIBS_$(TOP))
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sha
+	@echo "== $* 1_synth"
+	@mkdir -p $(@D)/logs $(@D)/synth
+	@DESIGN=$* SYNTH_DIR=$(@D)/synth THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_$*) \
+	SYNTH_LIBS="$(LIBS_SS)" MACRO_LIBS="$(MACRO_LIBS_$*)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	BLACKBOXES="$(BLACKBOXES_$*)" \
+	$(run_synthesis) 2>&1 | tee $(@D)/logs/1_synth.log
+	cp $(@D)/synth/1_synth.v $@
+
+# LAYOUT STAGES
+# One router session for each stage, which reads the database or netlist of the
+# stage before and writes its own.
+define layout_stage
+$(BUILD)/$(1)/$(2).sha: FORCE $(BUILD)/$(1)/$(4)
+	@$$(STAMP) $$@ $(3) flow/load.tcl flow/config.mk tools/flow.mk $(SDC_$(1)) $(BUILD)/$(1)/$(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) \
+	  --text "$$(LIBS_SS) $$(LAYOUT_DONT_USE)"
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
+	@echo "== $(1) $(2)"
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@DESIGN=$(1) INPUT=$(BUILD)/$(1)/$(4) OUTPUT=$$@ STAGE=$(2) SDC_FILE=$(SDC_$(1)) LIB_FILES="$$(LIBS_SS)" \
+	MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" REPORTS=$$(@D)/reports $(LEVEL_$(1)) \
+	$$(run_layout) $(3) 2>&1 | tee $$(@D)/logs/$(2).log
+endef
+
+$(foreach level,$(LANE) $(TOP),$(eval $(call layout_stage,$(level),2_floorplan,$(FLOORPLAN_$(level)),1_synth.v)))
+$(foreach level,$(LANE) $(TOP),$(eval $(call layout_stage,$(level),2_taps,flow/taps.tcl,2_floorplan.odb)))
+$(foreach level,$(LANE) $(TOP),$(eval $(call layout_stage,$(level),2_pdn,$(PDN_$(level)),2_taps.odb)))
+$(foreach level,$(LANE) $(TOP),$(eval $(call layout_stage,$(level),2_scan,flow/scan_swap.tcl,2_pdn.odb)))
+$(foreach level,$(LANE) $(TOP),$(eval $(call layout_stage,$(level),3_gpl,flow/global_place.tcl,2_scan.odb)))
+$(foreach level,$(LANE) $(TOP),$(eval $(call layout_stage,$(level),3_stitch,flow/scan_stitch.tcl,3_gpl.odb)))
+$(foreach level,$(LANE) $(TOP),$(eval $(call layout_stage,$(level),3_repair,flow/repair.tcl,3_stitch.odb)))
+$(foreach level,$(LANE) $(TOP),$(eval $(call layout_stage,$(level),3_place,flow/detail_place.tcl,3_repair.odb)))
+
+$(BUILD)/%/reports/3_place_timing.sha: FORCE $(BUILD)/%/3_place.odb
+	@$(STAMP) $@ flow/report_place.tcl flow/load.tcl flow/config.mk $(SDC_$*) $(BUILD)/$*/3_place.odb
+
+$(BUILD)/%/reports/3_place_timing.rpt: $(BUILD)/%/reports/3_place_timing.sha
+	@echo "== $* placed timing"
+	@DESIGN=$* INPUT=$(BUILD)/$*/3_place.odb SDC_FILE=$(SDC_$*) LIB_FILES="$(LIBS_SS)" MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	MACRO_LIBS="$(MACRO_LIBS_$*)" REPORTS=$(@D) $(LEVEL_$*) \
+	$(run_layout) flow/report_place.tcl 2>&1 | tee $(BUILD)/$*/logs/3_place_timing.log
+
+# LANE VIEWS
+# Each corner is written in a session of its own, and the constraints leave
+# out the input drivers under TIMING_VIEWS, so that no arc carries a driver.
+VIEWS = $(BUILD)/$(LANE)/views
+$(VIEWS)/views.sha: FORCE $(BUILD)/$(LANE)/3_place.odb
+	@$(STAMP) $@ flow/write_abstract.tcl flow/write_timing_model.tcl flow/load.tcl flow/config.mk $(SDC_$(LANE)) \
+	  $(BUILD)/$(LANE)/3_place.odb --text "$(LIBS_SS) $(LIBS_TT) $(LIBS_FF)"
+
+$(VIEWS)/$(LANE).lef: $(VIEWS)/views.sha
+	@echo "== $(LANE) abstract"
+	@DESIGN=$(LANE) INPUT=$(BUILD)/$(LANE)/3_place.odb OUTPUT=$@ $(run_layout) flow/write_abstract.tcl \
+	  2>&1 | tee $(VIEWS)/abstract.log
+
+$(VIEWS)/$(LANE)_%.lib: $(VIEWS)/views.sha
+	@echo "== $(LANE) timing model $*"
+	@DESIGN=$(LANE) INPUT=$(BUILD)/$(LANE)/3_place.odb OUTPUT=$@ CORNER=$* TIMING_VIEWS=1 SDC_FILE=$(SDC_$(LANE)) \
+	LIB_FILES="$(LIBS_$*)" MACRO_LEFS= MACRO_LIBS= $(LEVEL_$(LANE)) $(run_layout) flow/write_timing_model.tcl \
+	  2>&1 | tee $(VIEWS)/model_$*.log
+
+$(BUILD)/$(TOP)/1_synth.sha $(BUILD)/$(TOP)/2_floorplan.sha: $(LANE_VIEWS)
+
+# CHECKS
+# The floorplan targets are read before placement adds cells, the placed
+# design for pins, keep-outs and chains.
+check: check-$(LANE) check-$(TOP)
+
+check-%: $(BUILD)/%/2_scan.odb $(BUILD)/%/3_place.odb
+	@CHECK_STAGE=floorplan INPUT=$(BUILD)/$*/2_scan.odb $(LEVEL_$*) $(run_layout) scripts/check_floorplan.tcl \
+	  2>&1 | grep -v '^read ' | tee $(BUILD)/$*/logs/check_floorplan.log
+	@CHECK_STAGE=placed INPUT=$(BUILD)/$*/3_place.odb $(LEVEL_$*) $(run_layout) scripts/check_floorplan.tcl \
+	  2>&1 | grep -v '^read ' | tee $(BUILD)/$*/logs/check_placed.log
+
+# The check must fail on a lane whose first two receive pins trade places.
+check-fault: $(BUILD)/$(LANE)/3_place.odb
+	@INPUT=$< OUTPUT=$(BUILD)/$(LANE)/check_fault.odb $(run_layout) scripts/swap_receive_pins.tcl > /dev/null
+	@CHECK_STAGE=placed INPUT=$(BUILD)/$(LANE)/check_fault.odb $(LEVEL_$(LANE)) $(run_layout) scripts/check_floorplan.tcl \
+	  > $(BUILD)/$(LANE)/logs/check_fault.log 2>&1 || true
+	@grep -q '^FAIL receive_pin_order' $(BUILD)/$(LANE)/logs/check_fault.log
+	@echo "check-fault: the swapped receive pins were found"
+
+# CI FLOW
+# The lane through global placement and scan stitching, held to its
+# constraints, macros and supplies, then proved against the RTL.
+CI = $(BUILD)/$(LANE)/ci
+ci-flow: $(CI)/equivalence.done
+
+$(CI)/checks.sha: FORCE $(BUILD)/$(LANE)/3_stitch.odb
+	@$(STAMP) $@ flow/ci_checks.tcl flow/config.mk $(SDC_$(LANE)) $(BUILD)/$(LANE)/3_stitch.odb
+
+$(CI)/checks.done: $(CI)/checks.sha
+	@echo "== $(LANE) ci checks"
+	@INPUT=$(BUILD)/$(LANE)/3_stitch.odb SDC_FILE=$(SDC_$(LANE)) LIB_FILES="$(LIBS_SS)" MACRO_LIBS= NETLIST=$(CI)/3_stitch.v \
+	$(run_layout) flow/ci_checks.tcl 2>&1 | grep -v '^read ' | tee $(CI)/checks.log
+	@touch $@
+
+$(CI)/equivalence.sha: FORCE $(CI)/checks.done
+	@$(STAMP) $@ $(CI)/3_stitch.v $(RTL_FILES) scripts/remove_ports.py tools/flow.mk
+
+$(CI)/equivalence.done: $(CI)/equivalence.sha
+	@echo "== $(LANE) equivalence"
+	$(call equivalence_check,$(CI)/3_stitch.v,$(LANE),$(CI)/equivalence,core_clk rx_clk ring_clk scan_clk)
+	@touch $@
+
+clean-lane:
+	rm -rf $(BUILD)/$(LANE)
+clean-top:
+	rm -rf $(BUILD)/$(TOP)
+
+FORCE:

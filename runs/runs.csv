@@ -1,0 +1,5 @@
+stage,WNS,TNS,hold,overflow,DRC count,area
+trg_lane 1_synth,0,,,,,5786.6
+trg_lane 3_place,70.4,0.0,10.2,0.0998,,6526.3
+trg_top 1_synth,53,,,,,944.9
+trg_top 3_place,195.2,0.0,-8.5,0.0987,,1163.5
