@@ -296,7 +296,11 @@ length ``UI_TIME.ui_len`` in eighths.
   lies in a window: ``E(open) <= T`` and either the closing edge has not come or
   ``T < E(close)``.
 
-A window still open when the run ends closes with it.
+A window still open when the run ends closes with it. A ``config_apply``
+restarts the matcher of every lane as a run start does: the history, the last
+edge and any open window are cleared. Without this, a window that a DQ lane
+opened on data edges could outlast a change of DQS lane and qualify the next
+burst's violations.
 
 Trigger qualifier
 -----------------

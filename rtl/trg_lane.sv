@@ -291,6 +291,7 @@ module trg_lane
     .cross_dir       (cross_dir),
     .cross_valid     (cross_valid),
     .cross_run_start (cross_run_start),
+    .restart         (apply),
     .pattern         (pattern),
     .mask            (mask),
     .ui_len          (ui_len),

@@ -199,6 +199,11 @@ module trg_mask_slice
 
   assign history = {decision, prior_last, prior_second};
 
+  // Padded to the count's full range, so that the select never reads past the end.
+  logic [15:0]                history_wide;
+
+  assign history_wide = 16'(history);
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       raised[i] = saturate({1'b0, samples_t[i]} + {2'b00, copy_tap});
@@ -218,7 +223,7 @@ module trg_mask_slice
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      level[i] <= history[count_t[i]] ? lowered[i] : raised[i];
+      level[i] <= history_wide[count_t[i]] ? lowered[i] : raised[i];
     end
   end
 

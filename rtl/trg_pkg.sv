@@ -1,7 +1,7 @@
 // Sizes and types shared by the lane modules.
 package trg_pkg;
 
-  localparam int MASK_RECTS = 6;
+  localparam int MASK_RECTS = 4;
   localparam int UI_SLOTS = 9;
 
   // BOUNDS OF ONE MASK RECTANGLE

@@ -6,6 +6,7 @@ module trg_preamble_matcher (
   input  logic [15:0] cross_dir,
   input  logic        cross_valid,
   input  logic        cross_run_start,
+  input  logic        restart,          // config_apply, as registered at the lane input
   input  logic [7:0]  pattern,
   input  logic [7:0]  mask,
   input  logic [7:0]  ui_len,
@@ -79,7 +80,9 @@ module trg_preamble_matcher (
 
   always_comb begin
     in_info.valid = cross_valid;
-    in_info.start = cross_run_start;
+    // An apply restarts the matcher as a run start does, so that no window that a lane
+    // opened on data edges outlasts a change of DQS lane.
+    in_info.start = cross_run_start || restart;
     for (int s = 0; s < 16; s++) begin
       in_info.flag[s]      = cross_word[4*s+3];
       in_info.on_sample[s] = cross_word[4*s +: 3] == 3'd0;
