@@ -6,7 +6,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from trg_model import (  # noqa: E402
-    BITCNT_LO, BITSIG_HI, BITSIG_LO, BURST, CONTROL, DFE_TAP, EVENT_COUNT, HOLDOFF, LANES,
+    BITCNT_HI, BITCNT_LO, BITSIG_HI, BITSIG_LO, BURST, CONTROL, DFE_TAP, EVENT_COUNT, HOLDOFF, LANES,
     OP_APPLY, OP_READ, OP_WRITE, PREAMBLE, RECT_EN, READOUT_WORDS, STATE, STATUS, THR_HYST, THR_MID,
     TRIG_CFG, TRIG_COUNT, TRIGGER_LATENCY, UI_TIME, ModelError, Top, pack_samples, rect_amp, rect_time)
 
@@ -20,6 +20,9 @@ SETUP = 0xFFFFFFFF
 RING_MIN = 150
 RING_MAX = 400
 RING_FIRST = 30
+
+# With hist_ready held high the readout is one unbroken stream, so only the pipeline adds to it.
+READOUT_SLACK = 64
 
 PREAMBLES = {1: [1, 0], 2: [0, 0, 1, 0], 3: [0, 0, 0, 0, 1, 0], 4: [0, 0, 0, 0, 1, 0, 1, 0]}
 PREAMBLE_REG = {1: 0x0302, 2: 0x0F02, 3: 0x3F02, 4: 0xFF0A}
@@ -102,17 +105,21 @@ class Traffic:
     def idle(self, lane, t, level):
         self.waves[lane].set(t, level)
 
+    def start(self, word, rate):
+        ui = self.ui_ps(rate)
+        return self.phase + math.ceil((word * WORD_PS - self.phase) / ui) * ui
+
     def read(self, word, dqs=0, preamble=2, bursts=1, rate=None, runts=(), overshoot=(), postamble=(1, 0),
-             idle_after=None):
-        """One read: preamble, bursts x BL16 seamless, postamble. runts are (lane, ui) pairs, overshoot UIs of DQS."""
+             idle_after=None, shape=None, lead=0):
+        """One read: preamble, bursts x BL16 seamless, postamble. runts are (lane, ui) pairs, overshoot UIs of DQS.
+        shape replaces the preamble levels, and lead delays the read by whole UIs."""
         rate = rate or self.rate
         ui = self.ui_ps(rate)
-        target = word * WORD_PS
-        index = math.ceil((target - self.phase) / ui)
-        start = self.phase + index * ui
-        levels = list(PREAMBLES[preamble]) + [1, 0] * (8 * bursts) + list(postamble)
+        start = self.start(word, rate) + lead * ui
+        before = list(PREAMBLES[preamble]) if shape is None else list(shape)
+        levels = before + [1, 0] * (8 * bursts) + list(postamble)
         times = [start + i * ui + self._jitter() for i in range(len(levels) + 1)]
-        first = len(PREAMBLES[preamble])
+        first = len(before)
         data_uis = 16 * bursts
 
         dqs_wave = self.waves[dqs]
@@ -216,6 +223,7 @@ class Case:
         self.planned = []
         self.checks = []
         self.links = []
+        self.spans = []
 
     def _add(self, op):
         index = len(self.ops)
@@ -275,6 +283,10 @@ class Case:
 
     def plan(self, word, lane):
         self.planned.append((word, lane))
+
+    def keep_inside(self, ops, read):
+        """The commands must be sent and back while the read's strobe still toggles."""
+        self.spans.append((ops, read))
 
 
 def mask_rectangles(case, word, node, enables, rate):
@@ -412,10 +424,12 @@ def run_model(case, samples, timing):
             nine += 1
         for trigger_word, _ in top.triggers[before:]:
             base = trigger_word + TRIGGER_LATENCY
-            if pick():
+            if not pick():
+                readouts.append(base + READOUT_WORDS)
+            elif stall:
                 readouts.append(base + math.ceil(READOUT_WORDS / (1.0 - stall) * 1.1) + 100)
             else:
-                readouts.append(base + READOUT_WORDS)
+                readouts.append(base + READOUT_WORDS + READOUT_SLACK)
         k += 1
         if k > total and not readouts and position >= len(actions) and top.pending_record is None:
             break
@@ -458,10 +472,20 @@ def check_ties(case):
                                  (case.name, i, event.word))
 
 
+def check_spans(case):
+    for ops, read in case.spans:
+        for op in ops:
+            send, done = op.window
+            if send < read["start"] / WORD_PS or done > read["end"] / WORD_PS - 1:
+                raise ModelError("%s: %s from word %d to %d leaves the read of words %d to %d" % (
+                    case.name, op.note, send, done, read["start"] // WORD_PS, read["end"] // WORD_PS))
+
+
 def expect(case, samples):
     check_order(case)
     late = run_model(case, samples, "late")
     check_ties(case)
+    check_spans(case)
     early = run_model(case, samples, "early")
     problems = []
     for other in (late, run_model(case, samples, "mixed")):
@@ -488,6 +512,7 @@ def expect(case, samples):
     for check in case.checks:
         check(early)
     early.stats["late_end"] = late.stats["end"]
+
     return early
 
 
@@ -572,6 +597,26 @@ def spaced(word, step=RING_MAX + 20):
     return word + step
 
 
+def stream(case, first, last, runt_every=0, runt_lanes=(1, 2, 3)):
+    """One read of seamless bursts from word first to about word last, with runts only after the window."""
+    traffic = case.traffic
+    ui_words = 1e6 / traffic.rate / WORD_PS
+    bursts = int((last - first) / ui_words - 6) // 16
+    runts = []
+    if runt_every:
+        for ui in range(48, 16 * bursts - 8, runt_every):
+            runts.append((traffic.rng.choice(runt_lanes), ui + traffic.rng.randint(0, 7)))
+    return traffic.read(first, bursts=bursts, runts=runts)
+
+
+def read_bitcnt(case, word, lanes=(1, 2, 3)):
+    """BITCNT of live lanes: only the response header is fixed, and the LO reads are returned for timing."""
+    lows = [case.read(word, l + 1, BITCNT_LO, mask=0xFFFF0000, note="live bitcnt lo lane %d" % l) for l in lanes]
+    for l in lanes:
+        case.read(word, l + 1, BITCNT_HI, mask=0xFFFF0000, note="live bitcnt hi lane %d" % l)
+    return lows
+
+
 def read_signatures(case, word, lanes=range(LANES)):
     for l in lanes:
         case.read(word, l + 1, BITCNT_LO, note="bitcnt lane %d" % l)
@@ -592,7 +637,7 @@ def check_stat(key, test, text):
 
 
 def workload():
-    traffic = Traffic(6000, 101)
+    traffic = Traffic(9600, 101)
     case = Case("workload", traffic, phases=(137, 412, 688, 903), flags=1)
     case.program(SETUP, rects=[(1, 1), (2, 1), (3, 1)])
     traffic.restart(0, 16)
@@ -601,13 +646,23 @@ def workload():
     read = traffic.read(570, bursts=2, runts=[(2, 20)])
     fill(case, int(read["end"] // WORD_PS) + 3, 690, groups=(4,))
     after = violation(case, 700, 2)
-    fill(case, after, 3600, groups=(2, 4, 4), runt_every=3)
-    fill(case, 3610, 4600, groups=(2, 4, 4))
-    traffic.read(4620, runts=[(3, 9), (1, 9)])
+    fill(case, after, 3880, groups=(2, 4, 4), runt_every=3)
+
+    # The readout ends by word 3854 and ARMED comes 256 words later, so this violation falls in FILL.
+    violation(case, 3985, 3, planned=False)
+
+    # UI rate over a seamless train, armed again early on, with runts outside the window
+    read = stream(case, 4000, 8080, runt_every=150)
+    first = read_bitcnt(case, 4080)
+    last = read_bitcnt(case, 6780)
+    case.keep_inside(first + last, read)
+
+    fill(case, int(read["end"] // WORD_PS) + 3, 8280, groups=(2, 4, 4))
+    traffic.read(8300, runts=[(3, 9), (1, 9)])
     case.plan(traffic.ui_word(traffic.bursts[-1], 9), 1)
-    fill(case, 4650, 5990, groups=(2, 4, 4), runt_every=2)
-    read_signatures(case, 5999)
-    case.read(5999, 0, TRIG_COUNT)
+    fill(case, 8330, 9590, groups=(2, 4, 4), runt_every=2)
+    read_signatures(case, 9599)
+    case.read(9599, 0, TRIG_COUNT)
     return case
 
 
@@ -640,10 +695,10 @@ def rx_phases():
 def strobe_drift():
     traffic = Traffic(6000, 303, ppm=100.0, jitter_ps=3.0, phase_ps=7.0)
     case = Case("strobe_drift", traffic, phases=(61, 333, 777, 512), jitter=10)
-    case.program(SETUP, rects=[(3, 1)])
+    case.program(SETUP, rects=[(3, 1)], burst_uis=32)
     traffic.restart(0, 16)
     fill(case, 40, 5600, groups=(4, 4, 2), gap=(1, 3))
-    violation(case, 5640, 3)
+    violation(case, 5640, 3, bursts=2)
     fill(case, 5680, 5990, groups=(4,), gap=(1, 3))
     read_signatures(case, 5999)
     read_status(case, 5999)
@@ -653,40 +708,54 @@ def strobe_drift():
 
 
 def lane_violations():
-    traffic = Traffic(5200, 404)
+    traffic = Traffic(5600, 404)
     case = Case("lane_violations", traffic, phases=(250, 750, 500, 0), jitter=5)
-    case.program(SETUP, rects=[(0, 2), (1, 1), (2, 1), (3, 1)])
+    case.program(SETUP, rects=[(0, 2), (1, 1), (2, 1), (3, 1)], preamble=4)
     traffic.restart(0, 16)
-    fill(case, 40, 500)
+    fill(case, 40, 500, preamble=4)
     traffic.glitch(520)
-    traffic.read(527)
-    read = traffic.read(640, bursts=2, runts=[(1, 16)])
-    fill(case, int(read["end"] // WORD_PS) + 3, 930)
-    after = violation(case, 950, 0, ui=4)
+    traffic.read(527, preamble=4)
+    read = traffic.read(640, bursts=2, runts=[(1, 16)], preamble=4)
+    fill(case, int(read["end"] // WORD_PS) + 3, 930, preamble=4)
+    after = violation(case, 950, 0, ui=4, preamble=4)
     # A toggle train after idle matches the preamble, so the overflow glitch goes where events do not count.
-    fill(case, after, 1980, runt_every=2)
+    fill(case, after, 1980, runt_every=2, preamble=4)
     traffic.glitch(2000, toggles=12)
-    fill(case, 2020, 3700, runt_every=2)
-    fill(case, 3710, 4780)
-    after = violation(case, 4800, 2, ui=11)
-    fill(case, after, 5190)
-    read_status(case, 5199)
+    fill(case, 2020, 3700, runt_every=2, preamble=4)
+    fill(case, 3710, 4400, preamble=4)
+
+    # Near misses differ from the pattern in one UI and must open no window, with the first data edge in
+    # every UI slot of a word. A flip of bit 3 or 5 gives a toggle train that matches two UIs off, so those
+    # two are left out.
+    word = 4420
+    for slot in range(8):
+        for bit in (0, 1, 2, 4, 6, 7):
+            shape = list(PREAMBLES[4])
+            shape[-1 - bit] ^= 1
+            read = traffic.read(word, shape=shape, lead=slot, runts=[(traffic.rng.choice([1, 2, 3]), 6)])
+            word = int(read["end"] // WORD_PS) + 6
+
+    after = violation(case, word + 10, 2, ui=11, preamble=4)
+    fill(case, after, 5590, preamble=4)
+    read_status(case, 5599)
     case.checks.append(check_stat("overflow", lambda o: all(o), "glitch did not overflow"))
     return case
 
 
 def slow_edges():
-    traffic = Traffic(3000, 505, rate=4800, rise_ps=150.0, dq_rise_ps=150.0, dqs_idle=136)
+    traffic = Traffic(3000, 505, rate=4800, rise_ps=150.0, dq_rise_ps=150.0, dqs_idle=136, dqs=3)
     case = Case("slow_edges", traffic, phases=(420, 420, 421, 419), jitter=2)
-    case.program(SETUP, rate=4800, preamble=1, rects=[(0, 2)])
+    for node in range(1, 5):
+        case.write(SETUP, node, THR_HYST, 0x916F)
+    case.program(SETUP, dqs=3, rate=4800, preamble=1, rects=[(3, 2)])
     traffic.restart(0, 16)
     word = 40
     while word < 2600:
         preamble = traffic.rng.choice([1, 1, 2])
-        read = traffic.read(word, preamble=preamble, bursts=traffic.rng.choice([1, 2]))
+        read = traffic.read(word, dqs=3, preamble=preamble, bursts=traffic.rng.choice([1, 2]))
         word = int(read["end"] // WORD_PS) + traffic.rng.choice([0, 1, 3, 7])
-    after = violation(case, word + 2, 0, ui=6, preamble=1)
-    fill(case, after, 2990, preamble=1)
+    after = violation(case, word + 2, 3, ui=6, dqs=3, preamble=1)
+    fill(case, after, 2990, dqs=3, preamble=1)
     read_signatures(case, 2999)
     case.checks.append(check_stat("straddles", lambda n: n >= 20, "too few edges across a word boundary"))
     case.checks.append(check_stat("fallbacks", lambda n: n >= 5, "too few threshold fallbacks"))
@@ -710,8 +779,6 @@ def role_change():
     case.write(word, 0, TRIG_CFG, 0x2F)
     case.write(2800, 4, UI_TIME, RATES[4800][0], note="last lane write before the apply")
     case.apply(2800)
-    # The new DQS lane's own matcher ran on data edges, so a window may still be open there: restart the lanes.
-    traffic.restart(3640, 12)
     fill(case, 3700, 5200, dqs=2, rate=4800)
     after = violation(case, 5220, 1, dqs=2, rate=4800)
     fill(case, after, 5590, dqs=2, rate=4800)
@@ -720,16 +787,16 @@ def role_change():
 
 
 def rearm_stalls():
-    traffic = Traffic(5900, 707)
+    traffic = Traffic(5900, 707, dqs=3)
     case = Case("rearm_stalls", traffic, phases=(10, 510, 260, 760), jitter=8, stall=25)
-    case.program(SETUP, rects=[(0, 2), (1, 1), (2, 1), (3, 1)], holdoff=200, events=2)
+    case.program(SETUP, dqs=3, rects=[(3, 2), (0, 1), (1, 1), (2, 1)], holdoff=200, events=2)
     traffic.restart(0, 16)
-    fill(case, 40, 500)
+    fill(case, 40, 500, dqs=3)
     word = 520
     reads = 0
     while word < 3840:
         lane = traffic.rng.choice([0, 1, 2, 3])
-        after = violation(case, word, lane, ui=traffic.rng.randint(2, 13), planned=False)
+        after = violation(case, word, lane, ui=traffic.rng.randint(2, 13), dqs=3, planned=False)
         if reads == 1:
             case.plan(traffic.ui_word(traffic.bursts[-1], 0), lane)
         reads += 1
@@ -738,7 +805,7 @@ def rearm_stalls():
     reads = 0
     while word < 5880:
         lane = traffic.rng.choice([0, 1, 2, 3])
-        after = violation(case, word, lane, ui=traffic.rng.randint(2, 13), planned=False)
+        after = violation(case, word, lane, ui=traffic.rng.randint(2, 13), dqs=3, planned=False)
         if reads == 1:
             case.plan(traffic.ui_word(traffic.bursts[-1], 0), lane)
         reads += 1
@@ -806,7 +873,7 @@ def resets_alone():
 
 
 def resets_min():
-    traffic = Traffic(5850, 1010)
+    traffic = Traffic(6850, 1010)
     rng = random.Random(1011)
     case = Case("resets_min", traffic, phases=(0, 250, 500, 750), jitter=10, flags=2)
     mid = rng.randint(122, 134)
@@ -829,26 +896,28 @@ def resets_min():
         lost.mask = 0
         case.write(word, node, addr, 0x0100 + offset, note="first access after the ring reset")
         word += offset + 81 + RING_MAX + 20
-    case.read(word, 4, rect_amp(5))
+    for node in (1, 3, 0, 4):
+        case.read(word, node, rect_amp(5) if node else HOLDOFF)
 
-    # rx resets of every lane at successive FIFO slots, rx_valid high
+    # rx resets of every lane at successive FIFO slots, rx_valid high, then a read that no lane may decide
     for l in range(LANES):
         case.reset(2700 + l, 16 + l, 8)
+    traffic.read(2725)
     traffic.restart(2780, 12)
     fill(case, 2810, 3390)
     for l in range(LANES):
         case.read(3400, l + 1, BITSIG_LO, note="bitsig lo lane %d" % l)
 
     # core reset inside a write, then every reset together inside another
-    case.reset(5000, 1, 8, offset=37, flags=1)
-    case.write(5000, 3, DFE_TAP, 0x55, note="hit by a core reset")
-    case.write(5000, 3, DFE_TAP, 0x11, note="first access after the core reset")
-    case.reset(5800, 32, 80, offset=11, flags=1)
-    lost = case.write(5800, 2, DFE_TAP, 0x22, note="hit by every reset")
+    case.reset(6000, 1, 8, offset=37, flags=1)
+    case.write(6000, 3, DFE_TAP, 0x55, note="hit by a core reset")
+    case.write(6000, 3, DFE_TAP, 0x11, note="first access after the core reset")
+    case.reset(6800, 32, 80, offset=11, flags=1)
+    lost = case.write(6800, 2, DFE_TAP, 0x22, note="hit by every reset")
     lost.mask = 0
-    case.read(5800, 0, STATE, note="first access after all resets")
-    case.read(5800, 3, DFE_TAP)
-    read_status(case, 5800)
+    case.read(6800, 0, STATE, note="first access after all resets")
+    case.read(6800, 3, DFE_TAP)
+    read_status(case, 6800)
     return case
 
 
@@ -871,13 +940,13 @@ def rate_4800():
 
 
 def ring_order():
-    traffic = Traffic(3300, 1212)
+    traffic = Traffic(6300, 1212)
     case = Case("ring_order", traffic, phases=(500, 500, 500, 500))
     case.write(SETUP, 0, TRIG_CFG, 0x0F)
     case.apply(SETUP)
     for node in range(5):
         case.read(SETUP, node, 0x00)
-    for node, addr, data in ((0, TRIG_CFG, 0xFFFF), (0, HOLDOFF, 0xBEEF), (0, STATE, 0x1234),
+    for node, addr, data in ((0, TRIG_CFG, 0xFFFF), (0, HOLDOFF, 0xBEEF), (0, STATE, 0x1234), (0, 0x05, 0xFFFF),
                              (0, TRIG_COUNT, 0x00FF), (1, UI_TIME, 0xFFFF), (2, DFE_TAP, 0xFFFF),
                              (3, BURST, 0xFFFF), (4, RECT_EN, 0xFFFF), (4, 0x1C, 0xFFFF), (1, BITCNT_LO, 0xFFFF),
                              (9, THR_MID, 0x0011)):
@@ -895,15 +964,24 @@ def ring_order():
         case.read(SETUP, node, DFE_TAP, note="shadow before the apply")
     case.apply(SETUP, node=7)
     traffic.restart(0, 16)
-    fill(case, 40, 1480)
+    fill(case, 40, 2900)
 
-    # the same mid-traffic
+    # the same mid-traffic, with taps that would change the decisions at once
     for node in range(1, 5):
         case.write(200, node, THR_MID, 0x7C + node)
-    case.write(1500, 4, DFE_TAP, 3, note="last lane write before the apply")
-    case.apply(1500)
-    fill(case, 2640, 3290)
-    read_signatures(case, 3299)
+    for node, tap in ((2, 120), (3, 100), (4, 90)):
+        case.write(200, node, DFE_TAP, tap)
+    for l in range(LANES):
+        case.read(2950, l + 1, BITSIG_LO, note="bitsig before the apply lane %d" % l)
+    case.write(2950, 4, DFE_TAP, 3, note="last lane write before the apply")
+    case.apply(2950)
+    fill(case, 5450, 6290)
+
+    # arm, then stop once ARMED
+    case.write(5450, 0, CONTROL, 1)
+    case.write(6150, 0, CONTROL, 0)
+    case.read(6150, 0, STATE, note="stopped from ARMED")
+    read_signatures(case, 6299)
     return case
 
 

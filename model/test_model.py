@@ -160,6 +160,21 @@ def test_burst_window_needs_the_preamble():
     assert all(o.burst_window == 0 for o in out)
 
 
+def test_apply_closes_an_open_window():
+    levels = [0, 0, 1, 0] + [1, 0] * 3
+    words = dqs_levels(8, levels, 32)
+    lane = Lane()
+    out = []
+    for k, samples in enumerate(words):
+        if k == 5:
+            lane.apply()
+        cross = lane.front(k, True, samples)
+        if k > 0:
+            out.append(lane.back(k - 1, cross))
+    assert out[2].burst_window == 0xFF00
+    assert out[-1].burst_window == 0
+
+
 # TOP
 
 def ring(top, opcode, node, addr=0, data=0):

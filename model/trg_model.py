@@ -1,4 +1,9 @@
-MASK_RECTS = 6
+import pathlib
+import re
+
+# Rectangles per lane follow the package default of the RTL, the one place where it is set.
+PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "trg_pkg.sv"
+MASK_RECTS = int(re.search(r"MASK_RECTS\s*=\s*(\d+)", PACKAGE.read_text()).group(1))
 UI_SLOTS = 9
 LANES = 4
 HISTORY_DEPTH = 256
@@ -192,6 +197,10 @@ class Lane:
     def apply(self):
         self.active = dict(self.shadow)
         self.settings = LaneSettings(self.active, self.mask_rects)
+        self.match_last = None
+        self.history = 0
+        self.window_open = False
+        self.window_count = 0
 
     def write(self, addr, data):
         masks = lane_field_masks(self.mask_rects)

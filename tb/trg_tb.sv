@@ -831,11 +831,16 @@ module trg_tb;
     // Lane and latency
     word = int'(trigger_list[index][63:32]);
     lane = trigger_list[index][1:0];
-    if (trig_lane !== 2'(lane)) begin
+    if (word < word_count && lane_driven[lane] <= word) begin
+      report_error($sformatf("trigger %0d on lane %0d came while word %0d was driven, before its expected word %0d",
+                             index, trig_lane, lane_driven[lane] - 1, word));
+    end else if (trig_lane !== 2'(lane)) begin
       report_error($sformatf("trigger %0d on word %0d: trig_lane %0d, expected %0d", index, word, trig_lane, lane));
     end
     if (word >= word_count) begin
       report_error($sformatf("trig.hex entry %0d names word %0d beyond the stimulus", index, word));
+      latency = 0.0;
+    end else if (lane_driven[lane] <= word) begin
       latency = 0.0;
     end else begin
       latency = (last_edge - capture_time[lane][word]) / period_ns;
@@ -934,6 +939,7 @@ module trg_tb;
       end
     end
     if (entry == RECORD_WORDS - 1) begin
+      $display("record %0d: last word taken %0d cycles after its trigger", record, core_cycle - epoch_cycle);
       for (int i = 0; i < 4; i++) begin
         if (record_span[i] < least_span) begin
           least_span = record_span[i];
