@@ -162,3 +162,38 @@ clean-top:
 	rm -rf $(BUILD)/$(TOP)
 
 FORCE:
+
+# The placed DEF is written by the detailed placement stage.
+$(BUILD)/%/3_place.def: $(BUILD)/%/3_place.odb
+	@test -f $@
+
+# PICTURES
+PYTHON_EXE ?= /opt/eda/bin/python3
+images: runs/img/trg_lane_placed.png runs/img/trg_top_placed.png
+
+runs/img/%_placed.png: $(BUILD)/%/3_place.def
+	@mkdir -p $(@D)
+	MACRO_LEFS="$(if $(filter $(TOP),$*),$(SRAM_LEF) $(abspath $(BUILD)/$(LANE)/views/$(LANE).lef))" \
+	  $(PYTHON_EXE) scripts/layout_image.py $< $@ $(if $(filter $(TOP),$*),900 680,360 860)
+
+# CONTINUOUS INTEGRATION
+# The model's self-test, the generated runs against their generator, the
+# bench with mutants at both levels, the lane through global placement with
+# its equivalence proof, both levels placed and held to the floorplan
+# targets, and the early sign-off checks of both placed levels.
+SIGNOFF_CI = $(BUILD)/ci
+.PHONY: ci ci-model ci-bench ci-early images
+ci: ci-model ci-bench ci-flow check check-fault ci-early
+
+ci-model:
+	python3 -m pytest -q model
+	python3 model/gen_cases.py > $(BUILD)/gen_cases.log
+	git diff --exit-code --stat -- tests/cases
+
+ci-bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/$(TOP)
+	signoff run signoff/$(LANE).toml --only lock,design,bench --out $(SIGNOFF_CI)/$(LANE)
+
+ci-early: $(BUILD)/$(LANE)/3_place.def $(BUILD)/$(TOP)/3_place.def
+	signoff run signoff/$(LANE).toml --early $(BUILD)/$(LANE)/3_place.def --out $(SIGNOFF_CI)/$(LANE).early
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/3_place.def --out $(SIGNOFF_CI)/$(TOP).early
