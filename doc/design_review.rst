@@ -6,9 +6,14 @@ requirements and the plan. They worked concrete cases through it, recomputed its
 reported only the faults they could show. The first review gave DR-01 to DR-11, and a second review
 of the fixed plan gave R2-1 to R2-5. Thimbleberry-TRG specification contains the fixes below.
 
-Each row names the testbench run or the check that covers it. No run has been executed yet, so
-every row is planned, and the result column is filled in once the run or check has passed on the
-design.
+Each row names the testbench run or the check that covers it. The status is that of commit
+166e32c, where all twelve runs pass on both levels under ``signoff run --only lock,design,bench``.
+A row whose check has not run yet stays planned, and a row whose check ran only in part says what
+ran.
+
+The workload run gives 16 samples per cycle, 8 UIs per cycle and a trigger latency of 23 cycles.
+The runs catch 26 of 30 mutants over all modules and 15 of 20 in the control logic (commit 1aed662),
+and reach 99.75% of the RTL lines and 98.65% of its branches.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +36,8 @@ design.
        cycles at any phase. A deskew of 0 to 2 words holds each lane's first valid word until the
        common align_start. All deserializers raise rx_valid on the same ADC instant.
      - rx_phases, rate_4800
-     - planned
-     -
+     - passed
+     - rx_phases and rate_4800 pass, with no underflow and every decided bit matching
    * - DR-02
      - A strobe 100 ppm fast at 8000 MT/s puts nine edges in one word (first at 0+1/8, ninth at
        15+7/8) every 1,250 cycles, and jitter near a boundary does it at 0 ppm. With eight slots a
@@ -41,8 +46,8 @@ design.
      - Nine UI slots in the strobe timer, UI sampler, DFE and mask UI mapping, a four-level prefix
        outside the decision loop, and a sticky edge_overflow for a tenth edge.
      - strobe_drift
-     - planned
-     -
+     - passed
+     - strobe_drift passes with 61 words of nine edges and no edge_overflow
    * - DR-03
      - Mask results of the DQS lane skipped the broadcast, UI sampler and DFE and reached the top 7
        cycles before the burst window. A DQS violation inside a burst never triggered, and a DQS
@@ -52,8 +57,8 @@ design.
        all units. All lanes then have one pipeline depth. The DQS lane is programmed with a tap
        of 0.
      - lane_violations
-     - planned
-     -
+     - passed
+     - lane_violations passes, with triggers on lanes 0 and 2
    * - DR-04
      - With mid 128 and hi 144, samples 60 and 136 (samples 14 and 15) and 200 (sample 0 of the next
        word) cross mid at 14.9 but flip the hysteresis in the next word. A flag at the flip
@@ -62,8 +67,8 @@ design.
      - The flag goes on the interval of the last mid crossing before the flip, with one word of
        look-ahead inside the finder's three stages.
      - slow_edges
-     - planned
-     -
+     - passed
+     - slow_edges passes, with every flag and fraction of the record matching
    * - DR-05
      - Each node applied its settings as the command passed it, so lanes changed up to three hops
        (over 30 core cycles) apart, and the DQS select and the lane roles changed at different
@@ -73,8 +78,9 @@ design.
        nodes. The top's strobe select is the only role state. Events are ignored for 32 cycles
        after an apply.
      - role_change
-     - planned
-     -
+     - passed
+     - role_change passes. The run found a false trigger from a stale burst window, listed below as
+       RUN-1
    * - DR-06
      - An rx reset in mid-traffic made the Gray write pointer jump two bits while the reader
        replayed four stale entries with valid 1, and left an arbitrary spacing after release. A
@@ -85,16 +91,16 @@ design.
        shows as underflow and ends the run. Each register access uses a four-phase handshake, and a
        ring reset alone applies nothing.
      - resets_alone, resets_min
-     - planned
-     -
+     - passed
+     - resets_alone and resets_min pass
    * - DR-07
      - A re-arm right after a readout (3,072 cycles at least) let a violation 20 cycles later
        trigger with 236 of the 256 history entries left from the previous record.
      - serious
      - The qualifier counts events only after 256 history writes since the arm.
      - rearm_stalls
-     - planned
-     -
+     - passed
+     - rearm_stalls passes with both records and TRIG_COUNT
    * - DR-08
      - Role-gated units never saw their synchronous reset because their clock gate closed at the
        first reset edge. Burst outputs stayed unknown in a four-state simulation, and a lane made
@@ -103,8 +109,8 @@ design.
      - No role gating, each clock gate open while its domain is in reset, and a unit enabled
        later starts from its reset state.
      - reset_defaults, the four-state simulation
-     - planned
-     -
+     - partly run
+     - reset_defaults passes. The four-state simulation has not run yet
    * - DR-09
      - With one buffer (27 ps) from receive pin to capture flop, data arrives at SS at
        120 + 0.95 x 27 = 146 ps and the clock at 1.05 x 150 + 10 + hold = 173 ps. Hold fails by
@@ -114,7 +120,7 @@ design.
        and rx_clk insertion kept near 150 ps. The receive pins are exempt from the one-buffer rule.
      - the per-lane receive table from flat timing
      - planned
-     -
+     - The delay cell is placed on all 129 bits. Hold waits for the clock tree and flat timing
    * - DR-10
      - About 103 mW, 48 mW of it in SRAMs, on about 0.054 mm2 is 1.9 W/mm2. Scaled estimates gave
        3.2% for point feeds at a 50 um bump pitch and 1.5% for feeds over the pad footprint, above
@@ -124,7 +130,7 @@ design.
        each bump pad, and M5 and M6 straps run over the SRAM row.
      - ``signoff run --only power,ir`` on trg_lane and trg_top
      - planned
-     -
+     - IR drop has not run
    * - DR-11
      - Top utilization counted rows that hold no cells. Rows under 14 um beside a macro get no
        taps, so about 3,100 um2 of pin channels and margins counted as placeable, and the real
@@ -133,8 +139,9 @@ design.
      - Utilization is measured over the tapped rows of the top itself. A channel that holds cells
        is at least 14 um wide or gets taps by script, and the SRAM pin channels hold wires only.
      - the utilization script and ``signoff run --early`` on the placed top
-     - planned
-     -
+     - partly run
+     - The floorplan check passed on the placed top, at 53.3% of its 2,053 um2 of tapped rows
+       planned and 56.7% placed (commit 99c9beb). Sign-off on the placed top is planned
    * - R2-1
      - After a core reset, or a restart of one lane, while the deserializers keep rx_valid high,
        the restarted lane took its first valid word as the start and ran one or more words apart
@@ -144,18 +151,19 @@ design.
        written during an rx reset are ignored. The integration rule makes all deserializers drop
        and raise rx_valid together after any restart.
      - resets_alone
-     - planned
-     -
+     - passed
+     - resets_alone passes
    * - R2-2
      - When rx_clk and core_clk edges nearly coincide, the synchronized write pointer can show an
        update one cycle late. The reader, one entry behind the writer, saw an empty FIFO for that
        cycle and declared an underflow that ended a healthy run.
      - serious
      - The reader reads through a single cycle of late pointer update, since the word was written
-       well before. Only two such cycles in a row count as underflow.
+       well before. An underflow is counted only when in the next cycle the synchronized pointer
+       still does not cover the word that was read through.
      - rx_phases
-     - planned
-     -
+     - passed
+     - rx_phases passes with no underflow
    * - R2-3
      - A write to lane 3 followed by an apply. Lane 3 forwarded the write before its core side had
        taken it, so the apply behind it could come round and send config_apply while the write was
@@ -165,8 +173,8 @@ design.
        the apply goes round all lanes before config_apply is sent, and the host keeps one command
        in flight.
      - ring_order
-     - planned
-     -
+     - passed
+     - ring_order passes
    * - R2-4
      - The burst window was one bit per lane and cycle. A violation in the same word as a burst's
        first or last edge, but outside the burst, counted as inside it and triggered.
@@ -174,8 +182,8 @@ design.
      - burst_window and mask_hit carry one bit per sample, and an event needs both bits on the
        same sample.
      - lane_violations
-     - planned
-     -
+     - passed
+     - lane_violations passes
    * - R2-5
      - A strobe that idles between mid and hi crosses mid long before the preamble's first rising
        flip. With no mid crossing in the flip's word or the word before, the flag had nowhere to
@@ -184,5 +192,42 @@ design.
      - The flag falls back to the interval before the flip, with the fraction taken against the
        threshold that flipped.
      - slow_edges
-     - planned
-     -
+     - passed
+     - slow_edges passes
+
+Findings of the runs
+--------------------
+
+The runs and checks found these faults after the reviews. Each is fixed in the design and covered by
+the run that found it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 14 7 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+     - Result
+   * - RUN-1
+     - A DQ lane matched the preamble on random data and held its burst window open across an apply
+       that made another lane DQS. The lanes sit at mid during the new DQS lane's first preamble, so
+       lane 0 hit rectangle 0 inside the stale window and the design triggered on word 3700.
+     - serious
+     - config_apply restarts the preamble matcher of every lane as a run start does (commit
+       1aed662). A burst that the restart cuts short lies inside the 32-cycle apply guard.
+     - role_change
+     - passed
+     - role_change passes with no trigger at the change
+   * - RUN-2
+     - The mask slice selected its decision with a count that could pass the end of the decision
+       history. Simulation gives x there and a netlist any value, so the equivalence check of the
+       lane found no answer.
+     - minor
+     - The history is padded to the full range of the count (commit 1aed662).
+     - equivalence of the placed lane
+     - passed
+     - the synthesis and placed netlists of the lane are equal to the RTL

@@ -38,26 +38,32 @@ Position, from west Pin                                    Content
 123 to 130          rx_data[120] to rx_data[127]           sample 15
 =================== ====================================== ===========================
 
-The pins are spaced evenly and centred on the edge, at the largest whole number of M5 tracks that
-fits 131 pins across the lane. For the planned outline of 55.08 um that is 8 tracks (0.384 um), with
-position 0 about 2.6 um from the lane's west edge and rx_clk at the centre (est.).
+The pins divide the lane's core width into 131 equal steps, and each pin stands at the middle of
+its step, moved to the nearest M5 track. Each pin is 0.024 um wide and 0.384 um deep. In the first
+placement (commit 99c9beb) the core was 68.96 um wide inside a 0.54 um margin, which gives a step of
+about 0.53 um (10 or 11 tracks), position 0 about 0.80 um from the lane's west edge and rx_clk at
+the centre, 35.02 um from it.
 
 The top's receive pins (rx_dataN, rx_validN, rx_clkN and rx_rst_nN) are placed on the die's south
 edge directly over the matching pins of lane N, on the same layer and at the same x, so the order
 above holds on the die as well.
 
+The lane of width ``w`` starts at ``8.64 + L x (w + 6.48)`` um from the die's west edge, with a
+margin of 8.64 um west of lane 0 and channels of 6.48 um between lanes. rx_clkN lies ``w / 2``
+further east, to within one M5 track. With the first placement's lane of 70.04 um the positions are
+these:
+
 ====== ================================ ===========================
 Lane   West edge of the lane on the die rx_clkN on the die
 ====== ================================ ===========================
-0      12.00 um (est.)                  39.54 um (est.)
-1      79.08 um (est.)                  106.62 um (est.)
-2      146.16 um (est.)                 173.70 um (est.)
-3      213.24 um (est.)                 240.78 um (est.)
+0      8.64 um                          43.66 um
+1      85.16 um                         120.18 um
+2      161.68 um                        196.70 um
+3      238.20 um                        273.22 um
 ====== ================================ ===========================
 
-These positions follow from the planned lane width, 12 um channels and a 12 um margin west of lane
-0. They move with the lane outline that the first synthesis sets, and the delivered LEF gives the
-final ones.
+The first placement was made with MASK_RECTS at 6, and the RTL now has 4. The lane will be a little
+narrower at 4, so these positions move west, and the delivered LEF gives the final ones.
 
 Integration rules
 -----------------
@@ -110,11 +116,28 @@ receive pins, which are timed against the rx_clk pin.
      - scan_clk
      - 6 ns
      - 4 ns
+   * - scan_out[0] (functional mode)
+     - rx_clk
+     - 700 ps
+     - 300 ps
+   * - scan_out[1], scan_out[2] (functional mode)
+     - core_clk
+     - 700 ps
+     - 300 ps
+   * - scan_out[3] (functional mode)
+     - ring_clk
+     - 6 ns
+     - 4 ns
+
+Each lane chain holds the flops of one clock domain (chain 0 rx_clk, chains 1 and 2 core_clk, chain
+3 ring_clk), so in functional mode its scan output is timed against that clock. In shift mode every
+lane port keeps its functional budget but is timed against scan_clk.
 
 A ring hop runs from one lane's ring_out register to the next lane's ring_in register. The two lanes
 share the 10 ns period, less 0.3 ns of uncertainty, with 4 ns inside each, which leaves 1.7 ns for
-the wire across the 12 um channel. The resets are asynchronous at the lane pins, and test_mode and
-scan_en are constant in each mode.
+the wire across the 6.48 um channel. ring_out leaves the east edge at the heights where ring_in
+enters the west edge, so the hop runs straight across. The resets are asynchronous at the lane
+pins, and test_mode and scan_en are constant in each mode.
 
 Hand-off views
 --------------

@@ -11,25 +11,35 @@ violation inside a qualified burst, keeps 256 cycles of history per lane in 12 S
 record out after a trigger.
 
 What is seen at the ports and registers is fixed in Thimbleberry-TRG interface and is not repeated
-here. Figures marked (est.) are planning estimates, which the first synthesis and placement will
-replace.
+here. Figures marked (est.) are planning estimates. Where the first synthesis or placement has
+measured a figure, it stands beside the estimate with the run and commit that gave it.
 
 Levels and names
 ----------------
 
-========================= ========== ==================== ===================== ==========
-Level                     Module     Instances            Cells                 Sign-off
-========================= ========== ==================== ===================== ==========
-lane partition, hardened  trg_lane   u_lane0 to u_lane3,  27,000 each (est.)    trg_lane
-                                     west to east
-top                       trg_top    1                    14,000 own (est.)     trg_top
-                                                          and 12 SRAMs
-========================= ========== ==================== ===================== ==========
+======================== ======== =================== ================== ======================== ========
+Level                    Module   Instances           Cells (est.)       Cells, measured          Sign-off
+======================== ======== =================== ================== ======================== ========
+lane partition, hardened trg_lane u_lane0 to u_lane3, 27,000 each        37,536 each (first       trg_lane
+                                  west to east                           synthesis, commit
+                                                                         1aed662)
+top                      trg_top  1                   14,000 own and     6,107 own (first         trg_top
+                                                      12 SRAMs           synthesis, commit
+                                                                         1847fa4)
+======================== ======== =================== ================== ======================== ========
 
-The design is about 122,000 cells in all (est.). The package trg_pkg holds the two sizing constants,
-MASK_RECTS (rectangles per lane, 4 to 8, planned 6) and UI_SLOTS (9). A hardened block takes no
-parameter override, and MASK_RECTS is changed in the package only. Mask area scales with it and
-throughput does not.
+The design was planned at about 122,000 cells (est.) and comes to about 156,000 by the first
+synthesis. The package trg_pkg holds the two sizing constants, MASK_RECTS (rectangles per lane)
+and UI_SLOTS (9). A hardened block takes no parameter override, and MASK_RECTS is changed in the
+package only. Mask area scales with it and throughput does not.
+
+MASK_RECTS may be 4 to 8. It was planned at 6 and is set to 4, the smallest value, from the first
+synthesis. At 6 the lane came to 39,308 cells and at 4 to 37,536, still 39% over the 27,000
+planned. Each rectangle costs about 950 cells. Most of the excess lies in three units:
+
+* the preamble matcher, about 12,200 cells and 2,250 registers
+* the four mask slices, about 10,200 cells
+* the crossing finder, about 5,300 cells
 
 Kit cells and macros are used only behind wrappers.
 
@@ -89,6 +99,13 @@ of all four lanes in the same core cycle. The top delays its copy by one registe
 lanes' input registers. The only role state is the top's strobe select (TRIG_CFG.dqs_lane). A
 change of DQS lane together with new lane settings is therefore atomic.
 
+The same apply also restarts the preamble matcher of every lane, as a run start does. The
+role_change run found why this is needed. A DQ lane that matched the preamble on random data could
+hold its window open across a change of DQS lane. The lanes sit at mid during the new DQS lane's
+first preamble, so their mask hits fell inside that stale window and triggered falsely. Any burst
+that the restart cuts short lies inside the 32-cycle apply guard, because a window spans at most
+63 UIs.
+
 Lane
 ----
 
@@ -140,7 +157,7 @@ register, counted from ``A(k)``, the cycle in which word ``k`` enters the lane p
      - trg_strobe_timer
      - 1
      - A(k)+8
-     - nine UI slots, centre samples, each sample's edge and time offset
+     - nine UI slots with edge position and centre sample, edge_overflow
    * - UI sampler
      - trg_ui_sampler
      - 1
@@ -153,14 +170,15 @@ register, counted from ``A(k)``, the cycle in which word ``k`` enters the lane p
      - speculative slicers, then the decision prefix
    * - mask tester
      - trg_mask_tester, four trg_mask_slice
-     - 3
+     - 5
      - A(k)+13
-     - each sample against MASK_RECTS rectangles, first stage in parallel at A(k)+9
+     - time from edge, time windows, corrected amplitude, amplitude windows, in parallel with
+       the UI sampler and DFE from A(k)+9
    * - preamble matcher
      - trg_preamble_matcher
-     - 3, then 7 words of delay
+     - 10
      - A(k)+13
-     - UI levels from the lane's edges, masked preamble match, burst window per sample
+     - gaps in UIs, history prefix, masked preamble match, burst window per sample
    * - output register
      - trg_lane
      - 1
@@ -178,7 +196,8 @@ register, counted from ``A(k)``, the cycle in which word ``k`` enters the lane p
      - register access for this lane, forwarding of other commands
 
 trg_lane itself holds the port registers, the sample delay line that feeds the UI sampler and the
-mask tester, the clock muxes, the reset synchronizers and the clock gates. A lane port on
+mask tester, a second apply register that loads the mask slices, the clock muxes and the reset
+synchronizers. A lane port on
 core_clk or ring_clk is registered in the lane with at most a buffer between pin and flop. The
 receive pins are the exception (see Receive capture).
 
@@ -192,10 +211,15 @@ crosses into core_clk through a trg_sync.
 The reader starts in the first core cycle in which the synchronized write pointer shows one entry,
 and from then on reads one word every cycle. A word therefore stays two to three cycles in the FIFO
 at any phase and is read at least one cycle before it is overwritten. When the rx_clk and core_clk
-edges nearly coincide, the synchronizer can show a pointer update one cycle late. The reader reads
-through a single cycle without a visible entry, because that word was written well before, and only
-two such cycles in a row count as underflow. The read-through stage is the register that holds each
-word for that one cycle of decision.
+edges nearly coincide, the synchronizer can show a pointer update one cycle late. The reader then
+reads through the cycle without a visible entry, because that word was written well before.
+
+The read-through stage is the register that holds each word for one cycle after it is read. In
+that cycle the reader checks the word against the synchronized pointer. An underflow is counted only
+when the pointer still does not cover the word that was read through, that is when the fill
+computed from the two pointers has gone negative. The word is then dropped, the sticky underflow
+bit is set and the reader waits again for one visible entry. A pointer that keeps advancing, however
+late by one cycle, never gives an underflow.
 
 Alignment waits for a pin low word followed by a valid word and then reports align_ready. A forced
 low does not count as the pin low. A lane that restarts alone therefore cannot align against lanes
@@ -225,21 +249,24 @@ Crossing finder
 The finder implements the rules of Thimbleberry-TRG interface, section Crossing finder, in three
 stages after ``A(k)``.
 
-1. In ``A(k)+1`` each sample is compared with mid, hi and lo, the mid crossings are found on all 16
-   intervals (the first one reaching back to the previous word's last sample), and both candidate
-   fractions of each interval are formed, against mid and against the threshold that would flip.
-   A fraction is the count of ``j`` in 1 to 7 with ``8*|v - x0| >= j*|x1 - x0|``, which takes seven
-   comparisons against constant multiples and no divider.
-2. In ``A(k)+2`` the hysteresis state and the flips of all samples come out of the prefix below.
+1. In ``A(k)+1`` each sample is registered with its three compare bits against mid, hi and lo.
+2. In ``A(k)+2`` the hysteresis state and the flips of all samples come out of the prefix below,
+   and the mid crossings are found on the 15 intervals inside the word. The interpolation operands
+   are registered as well: ``|x1 - x0|`` of each interval, ``|mid - x0|``, and ``|v - x0|`` against
+   the threshold that would flip from the sample's state. Interval 15 takes its ``x1`` from the
+   first sample of the next word, which stands at the finder's input in this cycle.
 3. In ``A(k)+3`` each flip places its flag. It goes on the last mid crossing of its direction in the
    flip's word or the word before, and otherwise on the interval before the flip with the fraction
-   against the threshold.
+   against the threshold. Only the fraction that the flag needs is formed, as the count of ``j``
+   in 1 to 7 with ``8*|v - x0| >= j*|x1 - x0|``. That takes seven comparisons against constant
+   multiples and no divider.
 
 The look-ahead lets a flip in word ``k+1`` place its flag in word ``k``. With ``lo < mid < hi`` only
 the first flip of word ``k+1`` can reach back that far, because a later flip has a mid crossing of
-its direction after the first one. The first flip follows from the stage-1 threshold bits of word
+its direction after the first one. The first flip follows from the stage-1 compare bits of word
 ``k+1`` and the final state of word ``k``, both held in registers during the third stage of word
-``k``. The look-ahead therefore costs no extra stage.
+``k``. The same compare bits give the mid crossing on interval 15. The look-ahead therefore costs no
+extra stage.
 
 The fallback to the threshold interval serves a strobe that idles between mid and hi. Its last
 rising mid crossing can lie many words before the preamble's first rising flip, and without the
@@ -250,21 +277,25 @@ prefix in the manner of a carry look-ahead adder (J. Park, H. C. Ngo, J. A. Silb
 Dhong, 470ps 64bit Parallel Binary Adder, section Adder Architecture and Design). Each sample is a
 function of the state before it. It sets the state when ``x >= hi``, clears it when ``x <= lo`` and
 passes it otherwise, in the roles of generate, kill and propagate. With ``lo >= hi`` programmed, a
-sample can meet both conditions and its function becomes invert. We keep invert in the encoding so
-that any setting matches the reference model. Four levels of composition cover the 16 samples, and
-only the final selection by the previous word's last state lies in the path of the state register.
+sample can meet both conditions and its function becomes invert. The interface leaves the edges
+unspecified for such settings, and we keep invert in the encoding only so that the prefix stays
+well defined. Four levels of composition cover the 16 samples, and only the final selection by the
+previous word's last state lies in the path of the state register.
 Sample 0 of a run has no interval and does not flip.
 
 Strobe timer and UI slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The strobe word for word ``k`` stands in the lane's input register in ``A(k)+7``. The strobe timer
-numbers its edges in time order into nine UI slots and gives each slot its centre sample
-``floor((e + half_ui + 4) / 8)``. Since ``e <= 127`` and ``half_ui <= 63``, the centre sample is at
-most 24. It lies in word ``k`` or ``k+1``, and the UI sampler works on a 32-sample window. The
-strobe timer also finds for each sample the latest kept edge at or before it, carried across words,
-with the time offset ``dt`` and the slot whose UI holds the sample. An edge after the ninth sets
-edge_overflow and is dropped.
+numbers its edges in time order into nine UI slots and registers, for each slot, a valid bit, the
+edge position in eighths within the word and the centre sample ``floor((e + half_ui + 4) / 8)``.
+Since ``e <= 127`` and ``half_ui <= 63``, the centre sample is at most 24. It lies in word ``k`` or
+``k+1``, and the UI sampler works on a 32-sample window. An edge after the ninth sets
+edge_overflow and is dropped. The timer does slots only and keeps no state across words. The time
+of each sample from its edge is worked out in the mask slices.
+
+The slot assignment is the deepest logic behind the lane's strobe input register, and it was the
+worst lane path of the first placement (+70.4 ps at SS, commit 99c9beb).
 
 We use nine slots because eight is only the average. At 8000 MT/s a UI is 16 eighths, one eighth
 of a word. A strobe 100 ppm fast slips one UI against the word grid every 1,250 cycles, and
@@ -288,36 +319,82 @@ the nine functions (nine needs four levels of two-input merges), and each decisi
 of its prefix by the last decision of the previous cycle. That selection is the only logic in the
 loop register's path, and we estimate the loop at about 150 ps at SS in LVT (est.).
 
-BITCNT and BITSIG take the decisions one cycle later. The CRC-32 over up to nine bits per cycle is
-a single XOR network and stays off the pipeline path.
+The register file registers each cycle's decisions as a frame, moved to the end of nine bits, and
+updates BITCNT and BITSIG in the cycle after. A CRC run from 0 stays 0 over leading zeros, so the
+frame adds one fixed XOR network, and only the shift of the old signature depends on the number of
+bits. None of this lies on the pipeline path.
 
 Mask tester
 ~~~~~~~~~~~
 
-Each of the 16 time offsets meets 2 x MASK_RECTS time bounds, and each bound meets all 16 samples.
-Built flat, each amplitude bound would drive 32 comparators (two candidates for each of 16 samples)
-spread over the whole width of the lane. We build four slices of four samples (trg_mask_slice),
-placed west to east in sample order. Each slice keeps a registered copy of the active
-rectangle bounds, loaded on config_apply, and a registered copy of its four time offsets. No
-net then drives more than 2 x MASK_RECTS comparators, 16 at the largest size.
+Each of the 16 samples meets 2 x MASK_RECTS time bounds and 2 x MASK_RECTS amplitude bounds. Built
+flat, each bound would drive 16 comparators spread over the whole width of the lane. We build four
+slices of four samples (trg_mask_slice), placed west to east in sample order. Each slice keeps its
+own registered copy of the UI slots and of the settings it uses (RECT_EN, DFE_TAP and the rectangle
+bounds), so a bound drives four comparators and a sample's offset or amplitude drives
+2 x MASK_RECTS. A slice tests every sample once, against the one corrected amplitude that the DFE
+selects.
 
-1. In ``A(k)+9`` the time offsets enter the slices, and the time-window hit of each sample against
-   each rectangle is registered.
-2. In ``A(k)+12`` each sample's correction is chosen. Both clamped candidates, ``x - tap`` and
-   ``x + tap``, are compared with the amplitude bounds of all rectangles while the DFE runs, and this
-   stage selects the result that belongs to the decision of the UI before the sample.
-3. In ``A(k)+13`` the amplitude and time hits are combined with RECT_EN and ORed over the
-   rectangles. A sample with no edge yet is not tested.
+================ ======================================================================================
+Word k in        Slice stage
+================ ======================================================================================
+A(k)+9           copies of the slot valid bits and positions, the four samples, valid and run start
+A(k)+10          ``dt`` of each sample and the number of edges of its word at or before it
+A(k)+11          time-window hit of each sample against each rectangle, with RECT_EN
+A(k)+12          corrected amplitude, ``x - tap`` or ``x + tap`` clamped, chosen by the decision of
+                 the UI before the sample
+A(k)+13          amplitude windows compared, ANDed with the time hits and ORed over the rectangles
+================ ======================================================================================
+
+The slice works out ``dt`` from its own copy of the slot positions. A sample takes the latest slot
+edge of its word at or before its time. If there is none, it takes the distance carried from the
+last edge of earlier words, which grows by 128 eighths a word and saturates at 255. A sample with no
+edge since the run start is not tested. The number ``m`` of edges of the word at or before the
+sample gives its UI, and the correction takes the decision of the UI before that one:
+
+* with ``m = 0`` the sample lies in the last UI of the previous word and takes the decision before
+  it, the second to last of the previous word
+* with ``m = 1`` it takes the last decision of the previous word
+* with ``m >= 2`` it takes the decision of slot ``m - 2``
+
+The DFE registers the previous word's last two decisions beside the nine new ones for this.
+
+The slice copies of the settings load one cycle after the active bank, from a second register of
+config_apply in trg_lane. They are clocked through a gate of their own that is open only on that
+load and during reset. Words that are in the slices at an apply are tested partly under the old
+settings, which the 32-cycle apply guard of the qualifier covers.
 
 Preamble matcher
 ~~~~~~~~~~~~~~~~
 
 Each lane runs the matcher on the edges of its own stream, with no limit of nine, taking the
-crossing word and the edge directions from the finder in ``A(k)+3``. Its three stages find each
-edge's gap in UIs (eight comparisons of ``2*(E(j) - E(j-1))`` against ``(2*m - 1)*u``), the history
-``H`` after each edge (which depends on at most the eight previous edges, since a gap is at least
-one UI), the match, and the window edges by counting edges. A delay of seven words then brings
-burst_window to ``A(k)+13`` so that it leaves the lane with mask_hit.
+crossing word and the edge directions from the finder in ``A(k)+3``. The matcher is a pipeline of
+ten stages and needs no delay line, since its last register is burst_window in ``A(k)+13``, the
+cycle of the mask result.
+
+================ ======================================================================================
+Word k in        Matcher stage
+================ ======================================================================================
+A(k)+4           gap of each edge in eighths from the edge before it, through a prefix over the word
+                 and a distance carried from earlier words (saturating at 2,047)
+A(k)+5           gap in UIs, eight comparisons of ``2*(E(j) - E(j-1))`` against ``(2*m - 1)*u``,
+                 as a shift count and fill for the history
+A(k)+6, A(k)+7   history ``H`` after each edge, a prefix of the shift steps over the word in two
+                 stages of two levels
+A(k)+8           masked match of each rising edge, history carried to the next word
+A(k)+9, A(k)+10  burst window over each quarter of four samples, for every entry state 0 to 4
+A(k)+11          quarters joined into halves
+A(k)+12          halves joined into the word
+A(k)+13          window state carried to the next word, burst_window per sample
+================ ======================================================================================
+
+The products ``(2*m - 1)*u`` are registered from UI_TIME on their own and stay off the pipeline. A
+history depends on at most the eight previous edges, since a gap is at least one UI, so a shift
+count saturates at 8.
+
+A run start or an apply restarts the matcher. The lane's registered config_apply marks the word that
+enters the first stage in that cycle as a start, so the gap, the history and any open window are
+cleared for it as for the first word of a run.
 
 The window and the mask result are kept per sample (burst_window[15:0] and mask_hit[15:0]), and the
 qualifier needs both bits on the same sample. A violation in the word of a burst's first or last
@@ -326,11 +403,36 @@ edge is therefore judged by its position.
 Register file and ring node
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-trg_ring_node serves the lane's register accesses and forwards all other commands. A write is
-forwarded only after the core side has taken it into the shadow register, and a read is answered in
-place. trg_lane_regs holds the shadow and active copies, the sticky STATUS bits and the bit counters.
-The lane nodes count the node field down as they forward a command. The four lane instances
-therefore stay identical, and no lane needs to know its number.
+trg_lane_regs holds the shadow and active banks, the sticky STATUS bits and the bit counters. Each
+bank is clocked through its own gate, which is open during reset so that the bank sees its clear.
+
+trg_ring_node serves the lane's register accesses. It holds an addressed write or read, passes it
+into core_clk by a four-phase request and acknowledge, and sends the command on only when the core
+side has finished. A write goes on with its content unchanged, and a read goes on as a read
+response with the register value.
+
+The hardened lane takes no parameter, so all four lane nodes are the same and address relative to
+themselves inside the ring:
+
+* A lane node serves a write or read whose node field is 1.
+* It decrements every other node field as it forwards the command, except 0, 15 and the field of
+  an apply.
+* It sends a command that it served with node field 15, so that no later lane serves it again.
+* The ring master notes the node field of each command that leaves node 0 toward lane 0. It puts
+  that field back into the header of the command that returns from lane 3, so the host sees its own
+  header. A command for a missing node also returns unchanged in this way.
+
+Node 0 in the ring master is the same node with absolute addressing, so it serves node field 0 and
+passes the other fields through. An apply passes every node unchanged. The master takes it off the
+return path, sends config_apply into core_clk by a four-phase handshake of its own and forwards the
+apply on ring_out after the pulse.
+
+The ring input of every node passes two registers without reset before the node's state machine.
+A command whose first byte arrives in the first ring cycle after ring_rst_n rises therefore reaches
+the state machine after its reset synchronizer has released it, and is taken. The minimum ring reset
+of 8 ring cycles flushes those two registers with idle bytes. The held address and data keep
+their values through a ring reset, while the write flag is cleared. A core side that is still
+taking an access therefore sees either the whole command or a read of the same address.
 
 Top
 ---
@@ -368,30 +470,33 @@ Top
    * - timestamp
      - trg_timestamp
      -
-     - 48-bit core-cycle count in two 24-bit halves
+     - 48-bit core-cycle count in three 16-bit parts
    * - history writer
      - trg_history_writer
      - A(k)+6
-     - write register, SRAM written on the next edge at one shared 8-bit pointer, frozen on trigger
+     - SRAMs written from the lane input registers at one shared 8-bit pointer, frozen on trigger
    * - readout
      - trg_readout
      -
-     - the 12 frozen buffers in order, 64-bit valid and ready with a skid buffer
+     - the 12 frozen buffers in order, 64-bit valid and ready behind a four-word queue
    * - ring master
      - trg_ring_master
      -
      - node 0, ring to the lanes west to east and back, apply and config_apply
 
-The timestamp's low half flags its all-ones state one cycle early. The high half then increments on a
-registered enable and neither half has a 48-bit carry chain.
+The timestamp counts one cycle ahead, so a register loaded from it holds the count of its own
+cycle. Each 16-bit part increments on a carry registered one cycle early from the parts below it,
+and no path carries across 48 bits.
 
 On a trigger the history writer drops its write enable for the word that stands in the input
 register in the trig_pulse cycle and for all later ones. The record then ends with word ``k+11``,
 as Thimbleberry-TRG interface states.
 
-The readout takes four stages (est.): the SRAM read, a 2-to-1 selection registered at each of the six
-pin channels, a 6-to-1 selection registered in the north band, and a two-word skid buffer ahead of
-the hist_data register.
+The readout issues addresses into a register ahead of the SRAMs, reads one SRAM, registers a single
+12-to-1 selection of the SRAM outputs and passes the word through a four-word queue into the
+hist_data register. Credits keep at most five words in flight, which covers the loop from issue to
+the port and back. The stream therefore runs at one word per cycle while hist_ready stays high, and
+the queue never overflows.
 
 Latency from rx pin to trigger port
 -----------------------------------
@@ -418,7 +523,8 @@ rx pin to trigger port                                         22 to 25
 
 The worst case leaves one cycle within the target of 26 cycles. The testbench counts from the rx_clk
 edge that captures the violating word to the cycle in which trig_pulse is high, and prints the worst
-case over triggers and rx_clk phases as ``FIGURE trigger_latency_cycles N``.
+case over triggers and rx_clk phases as ``FIGURE trigger_latency_cycles N``. The workload run gives
+23 at commit 166e32c.
 
 Floorplan
 ---------
@@ -431,56 +537,79 @@ starting utilization ``u = 0.54`` and the aspect ratio ``r = 2.5``::
 
     W = sqrt(A / (u * r))        H = r * W
 
-For the planned ``A = 4,000 um2`` (est.) this gives W = 54.4 um and H = 136.1 um. We round it to
-55.08 x 136.08 um (1,020 sites by 504 rows, est.), which is 53.4% at the planned area. The first
-synthesis sets the real outline by the same formula.
+The flow counts every flop at the size of the scan flop that replaces it, rounds W to whole sites
+and H to pairs of rows, and adds a core margin of 0.54 um on each side.
+
+=========================== ============================ ====================================
+Figure                      Planned (est.)               First placement, commit 99c9beb
+=========================== ============================ ====================================
+cell area ``A``             4,000 um2                    about 6,430 um2
+core, W x H                 55.08 x 136.08 um            68.96 x 172.26 um
+lane outline                55.08 x 136.08 um            70.04 x 173.34 um
+utilization of the core     53.4%                        54.1% planned, 54.9% placed
+=========================== ============================ ====================================
+
+The first placement was made with MASK_RECTS at 6. At 4 the synthesized area is 5% smaller
+(5,477.5 against 5,786.6 um2), so the lane shrinks by about 3% in each direction. No placement at 4
+has been recorded yet, and the figures below that depend on the outline are those of the first
+placement.
 
 From south to north the lane holds the capture band and FIFO, the alignment and crossing finder, the
 matcher, strobe timer, UI sampler and DFE, the four mask slices, and at the north edge the output
 registers, the register file and the ring node. Samples keep their west-to-east order through the
 lane, as on both pin edges.
 
-At the south pin pitch of 0.384 um a 1.35 um scan flop spans 3.5 pins. The 129 capture flops stand
-in four rows directly above their pins with their delay cells in between. The pin-to-flop wires then
-differ by a few microns at most, and the 40 ps spread is left almost entirely to the delay cells.
+The 131 south pins are spread evenly over the core width, each on the nearest M5 track, which gives
+a pitch of about 0.53 um (10 or 11 tracks) at the measured width. A 1.35 um scan flop then spans
+about 2.6 pins. The 129 capture flops stand in four rows directly above their pins with their delay
+cells in between. The pin-to-flop wires then differ by a few microns at most, and the 40 ps spread
+is left almost entirely to the delay cells.
 
-===== ========================================== ======= ====== ============================
-Edge  Pins                                       Count   Layer  Pitch
-===== ========================================== ======= ====== ============================
-south rx pins, deserializer order                131     M5     8 tracks (0.384 um), centred
-north core-side pins                             307     M5     3 tracks (0.144 um), centred
-west  ring_in[7:0], near the north corner        8       M4     tracks of the layer
-east  ring_out[7:0], near the north corner       8       M4     tracks of the layer
-===== ========================================== ======= ====== ============================
+===== ========================================== ======= ====== ====================================
+Edge  Pins                                       Count   Layer  Placement
+===== ========================================== ======= ====== ====================================
+south rx pins, deserializer order                131     M5     core width / 131, on the nearest
+                                                                track, centred
+north core-side pins                             307     M5     by the pin placer, at least two
+                                                                tracks apart
+west  ring_in[7:0]                               8       M4     from 12 um below the north edge
+                                                                down, four tracks apart
+east  ring_out[7:0]                              8       M4     at the heights of ring_in
+===== ========================================== ======= ====== ====================================
 
 The south order is given in Thimbleberry-TRG integration notes, section Receive pin order. The north
 edge carries 230 outputs (sample_out, cross_out, burst_window, mask_hit, align_ready, status_run,
 scan_out) and 77 inputs (strobe_in, config_apply, align_start, scan_in and seven clock, reset and
-test pins). At three tracks each the 307 pins take 44.1 um of the 1,147 M5 tracks across 55.08 um.
-They are grouped by sample, 18 pins each (8 of sample_out, 4 of cross_out, 4 of strobe_in, mask_hit
-and burst_window), samples 0 to 7 west and 8 to 15 east of a middle group of the 19 clock, control
-and scan pins.
+test pins). At two tracks each the 307 pins need 29.5 um of the 68.96 um edge, and the pin placer
+orders them by wire length within the north edge. ring_in and ring_out stand at the same heights so
+that a hop between abutting lanes runs straight across the channel.
 
-The lane routes on M1 to M6. The top reserves every third M6 track over each lane for its readout
-and broadcast buses. Of the 2,126 M6 tracks over 136.08 um, 708 stay free in the lane's abstract
-and the lane keeps 1,418. The lane's M6 power straps sit on the tracks that it keeps.
+The lane routes signals on M2 to M6, with M1 for the rails. The top reserves every third M6 track
+over each lane for its readout and broadcast buses. In the first placement 902 M6 tracks were
+reserved in this way and left free in the lane's abstract. The lane's 298 M6 supply straps, each one
+track wide, sit on the tracks that it keeps.
 
 Top outline
 ~~~~~~~~~~~
 
-The lanes abut the south die edge west to east, with wire-only channels of 12 um between them and
-margins of 12 um west of lane 0 and east of lane 3 for the ring hops (est.). The die width is::
+The lanes abut the south die edge west to east, with wire-only channels between them and margins
+west of lane 0 and east of lane 3 for the ring hops. We planned 12 um for both. The flow uses
+channels of 6.48 um and margins of 8.64 um, which still leave the ring hop nearly all of its 1.7 ns.
+The die width is::
 
-    2 x 12 + 4 x 55.08 + 3 x 12 = 280.32 um   (est.)
+    2 x 12 + 4 x 55.08 + 3 x 12 = 280.32 um     (est.)
+    2 x 8.64 + 4 x 70.04 + 3 x 6.48 = 316.88 um   (first placement, commit 99c9beb)
 
 Three bands lie above the lanes:
 
-* The spine holds the lane input registers over each lane's north pins, the history write
-  registers, the broadcast copies and the hold buffers of the SRAM inputs.
+* The spine holds the lane input registers over each lane's north pins, which also drive the SRAM
+  write data, the broadcast copies and the hold buffers of the SRAM inputs.
 * The SRAM row holds the 12 SRAMs in six facing pairs. The west SRAM of each pair is mirrored, so
-  that both M4 pin edges face a 9 um wire-only channel between them. With a halo of 2 um (est.) the
-  row takes 12 x 16.72 + 6 x 9 + 5 x 4 + 2 x 2 = 278.64 um of the die width and 46 um of height.
-  Each lane's three SRAMs stand as close north of it as the pairs allow.
+  that both M4 pin edges face a wire-only channel between them. We planned 9 um channels and a
+  2 um halo (est.), which take 12 x 16.72 + 6 x 9 + 5 x 4 + 2 x 2 = 278.64 um of the die width and
+  46 um of height. The flow keeps a 1.08 um halo and gives the channels all the width that the lanes
+  leave, 19.28 um each in the first placement. Each lane's three SRAMs stand as close north of it as
+  the pairs allow.
 * The north band holds the readout, the trigger qualifier, the timestamp, the ring master, the
   port registers and the top's north pins.
 
@@ -495,20 +624,22 @@ the top itself. The lanes, the channels and margins beside them, the SRAMs with 
 pin channels hold no rows and are left out. Only the spine and the north band count, both at full
 die width. The die height follows from the starting utilization of 52%.
 
-================================================= ======================================
-Quantity                                          Value
-================================================= ======================================
-top cells, with about 890 SRAM hold buffers       14,000 (est.)
-standard-cell area at about 0.17 um2 per cell     2,400 um2 (est.)
-tapped rows needed at 52%                         2,400 / 0.52 = 4,615 um2
-band height at 280.32 um                          16.46 um, rounded to 61 rows (16.47 um)
-spine and north band                              30 rows (8.10 um) and 31 rows (8.37 um)
-die height                                        136.08 + 8.10 + 46 + 8.37 = 198.55 um
-die                                               280.32 x 198.55 um, 0.0557 mm2 (est.)
-================================================= ======================================
+================================= ========================================= ============================
+Quantity                          Planned (est.)                            First placement, 99c9beb
+================================= ========================================= ============================
+top cells                         14,000, with about 890 SRAM hold buffers  6,723
+standard-cell area                2,400 um2 at about 0.17 um2 per cell      1,094 um2 with scan flops
+tapped rows needed at 52%         2,400 / 0.52 = 4,615 um2                  2,053 um2
+band height at the die width      16.46 um, rounded to 61 rows (16.47 um)   6.48 um
+spine and north band              8.10 um and 8.37 um                       3.24 um each
+die height                        136.08 + 8.10 + 46 + 8.37 = 198.55 um     225.2 um
+die                               280.32 x 198.55 um, 0.0557 mm2            316.9 x 225.2 um, 0.0714 mm2
+utilization of the tapped rows    52%                                       53.3% planned, 56.7% placed
+================================= ========================================= ============================
 
-The top's cells average more than the lane's 0.15 um2 because flops make up a larger share. The top
-routes on M1 to M7 and keeps M8 and M9 for power. It crosses the lanes on M7 and on the reserved M6
+The top came out at less than half its estimated size, so its bands are thin and the die is set by
+the lanes and the SRAM row. The top routes signals on M2 to M7, with M1 for the rails, and keeps M8
+and M9 for power. It crosses the lanes on M7 and on the reserved M6
 tracks. The 768 history bits per cycle run north from the spine through the pin channels, and the
 SRAM outputs go on north the same way, over the SRAMs on M5 and M7 where needed.
 
@@ -614,17 +745,24 @@ scan_clk have no insertion target beyond hold.
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-The domains are not declared asynchronous as a whole. Each crossing gets a constraint of its own,
-with the reason written beside it:
+No pair of clocks is declared asynchronous as a whole, and there is no false path or multicycle
+path inside one clock. The resets and the clock crossings are bounded from the start point with a
+maximum delay of 1.0 ns that ignores clock latency, and only their hold check is cut. No setup path
+is false. The SDC gives the reason beside each of these:
 
-* reset pins into their synchronizers, false path, because assertion is asynchronous and the
-  release is timed inside the synchronizer
-* Gray write pointer into the first trg_sync flop, max delay 1.0 ns without clock skew, so that at
-  most one pointer step is in flight
-* FIFO entries into the read register, max delay 1.0 ns without clock skew, because an entry is
-  visible to the reader only after the pointer has passed two flops
-* ring and core handshake, request and acknowledge into their trg_sync and the held access data,
-  max delay of one core period without clock skew
+* reset pins into their synchronizers, because assertion needs no clock and the release is
+  resolved inside the synchronizer, while the bound keeps the spread across a level within one core
+  cycle
+* rx_clk to core_clk, the Gray write pointer into its trg_sync, so that at most one pointer step is
+  in flight, and the FIFO entries into the read register, because a word is read only after the
+  pointer has passed two flops
+* ring_clk to core_clk, the requests of the ring nodes and the apply request of the ring master,
+  whose command bytes are held until the acknowledge returns
+* core_clk to ring_clk, the acknowledges, whose read data are held until the ring side has taken
+  them
+
+No path runs from core_clk to rx_clk. The paths and the reason for each bound are tabled in
+Thimbleberry-TRG timing constraints, section Exceptions.
 
 SLVT
 ~~~~
@@ -632,28 +770,33 @@ SLVT
 At most 35% of the cells at each level are SLVT. LVT is the base. Synthesis may pick SLVT only where
 LVT misses, and a recovery step after routing swaps SLVT cells back to LVT wherever slack allows. The
 likely users are the two prefixes, the fraction comparators and the mask amplitude comparators. Our
-own script counts the share at each level.
+own script counts the share at each level. After placement repair it was 0.8% of the lane cells and
+0.9% of the top cells (first placement, commit 99c9beb).
 
 Scan
 ----
 
 All functional flops are scan flops. The chains are stitched by location after the first global
-placement, each inside one clock domain.
+placement, and each chain holds the flops of one clock domain, which is the clock its scan
+output is timed against in func. Within a domain the flops run west to east and back in bands of 20
+rows, and a domain with two chains is cut into two pieces of equal length, the south and the north
+half.
 
-=========== ========= ================================= ================
-Level       Chains    Domain                            Flops per chain
-=========== ========= ================================= ================
-lane        0         rx_clk                            700 (est.)
-lane        1, 2      core_clk, south and north half    2,100 (est.)
-lane        3         ring_clk                          100 (est.)
-top         16 to 18  core_clk                          800 (est.)
-top         19        ring_clk                          150 (est.)
-=========== ========= ================================= ================
+=========== ========= ========== ================ =====================================
+Level       Chain     Domain     Planned (est.)   First placement, commit 99c9beb
+=========== ========= ========== ================ =====================================
+lane        0         rx_clk     700              656
+lane        1, 2      core_clk   2,100 each       3,991 and 3,992
+lane        3         ring_clk   100              57
+top         16 to 18  core_clk   800 each         646 each
+top         19        ring_clk   150              115
+=========== ========= ========== ================ =====================================
 
-Top bits ``scan_in[4L+3:4L]`` feed chains 0 to 3 of lane L, and ``scan_in[19:16]`` the top's chains
-in order. In shift, test_mode puts all domains on scan_clk and scan_en opens the clock gates
-through its SE pin. A chain that enters a lane from the top's pins crosses from the top's scan_clk
-tree into the lane's, and meets timing by hold repair in shift. scan_en gets a buffer tree.
+The lane counts are those of MASK_RECTS 6, and the core_clk chains shorten by about 460 flops in all
+at 4. Top bits ``scan_in[4L+3:4L]`` feed chains 0 to 3 of lane L, and ``scan_in[19:16]`` the top's
+chains in order. In shift, test_mode puts all domains on scan_clk and scan_en opens the clock gates
+through their SE pins. A chain that enters a lane from the top's pins crosses from the top's
+scan_clk tree into the lane's, and meets timing by hold repair in shift. scan_en gets a buffer tree.
 
 Verification
 ------------
@@ -661,8 +804,8 @@ Verification
 * A reference model in Python, written from Thimbleberry-TRG interface, generates the stimulus and
   the expected results of each run.
 * A self-checking testbench of trg_top, written from the interface by someone other than the RTL's
-  author, runs twelve cases. The workload run prints ``FIGURE samples_per_cycle`` (16),
-  ``FIGURE uis_per_cycle`` (8) and ``FIGURE trigger_latency_cycles`` (26 at most).
+  author, runs twelve cases. The workload run prints ``FIGURE samples_per_cycle``,
+  ``FIGURE uis_per_cycle`` and ``FIGURE trigger_latency_cycles`` (26 at most).
 * A short four-state simulation from reset with the default settings shows no unknown control
   output.
 * A scan shift simulation passes a pattern through each chain of the netlist.
@@ -673,19 +816,31 @@ Verification
 
 Both levels are signed off with the sign-off command. Each run and what it checks is given in Test
 plan, section Runs, and Thimbleberry-TRG design review names the run or check that covers each
-finding of the plan's reviews.
+finding of the plan's reviews. At commit 166e32c these results stand:
+
+============================================ ================================================
+Check                                        Result
+============================================ ================================================
+twelve testbench runs, both levels           all pass (``signoff run --only lock,design,bench``)
+samples_per_cycle                            16
+uis_per_cycle                                8
+trigger_latency_cycles                       23
+mutants, all modules                         26 of 30 caught (commit 1aed662)
+mutants, control logic                       15 of 20 caught (commit 1aed662)
+line and branch coverage                     99.75% and 98.65%
+============================================ ================================================
+
+The lane's synthesis netlist and its placed and stitched netlist have been shown equivalent to the
+RTL. The four-state simulation, the scan shift simulation, equivalence of the routed netlists and
+flat timing have not been run yet.
 
 Open for the implementation
 ---------------------------
 
-* The lane outline from the synthesized area, and the pin pitches and top die width that follow.
-* The delay cell for the receive pins, sized for positive hold at SS and FF.
+* The lane outline at MASK_RECTS 4, and the pin pitch and top die width that follow from it.
+* The delay cell for the receive pins, whose hold at SS and FF is known only after the clock tree.
 * The split of core_clk insertion between lane and top.
-* The SRAM halo, the 9 um pin channels and their escape routing.
-* The split of rows between the spine and the north band.
+* The escape routing of the SRAM pin channels.
 * Strap pitches for the IR shares, and the bump pad footprint of the feed model.
 * Whether the crossing finder's third stage, the qualifier and the readout selection close at SS in
-  LVT or need SLVT.
-* The finder's look-ahead for settings outside ``lo < mid < hi``, which the reference model defines
-  and the RTL must match.
-* Chain lengths after synthesis.
+  LVT after the clock tree and routing.
