@@ -1,0 +1,182 @@
+# PROJECT CHECKS
+include tools/simulation.mk
+
+CHECKS = $(BUILD)/checks
+CHECK_TIMEOUT_S = 900
+CHECKED_STAGE ?= 3_place
+LANE_NETLIST ?= $(BUILD)/$(LANE)/$(CHECKED_STAGE).v
+TOP_NETLIST ?= $(BUILD)/$(TOP)/$(CHECKED_STAGE).v
+LANE_DEF ?= $(BUILD)/$(LANE)/$(CHECKED_STAGE).def
+TOP_DEF ?= $(BUILD)/$(TOP)/$(CHECKED_STAGE).def
+LANE_DB ?= $(BUILD)/$(LANE)/$(CHECKED_STAGE).odb
+TOP_DB ?= $(BUILD)/$(TOP)/$(CHECKED_STAGE).odb
+
+# Placement writes its netlist beside the DEF.
+$(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb
+	@test -f $@
+
+.PHONY: checks check-scan check-scan-lane check-scan-top check-four-state check-slvt check-utilization \
+  check-flat-timing check-faults check-scan-fault check-four-state-fault check-slvt-fault \
+  check-utilization-fault check-flat-timing-fault
+checks: check-scan check-four-state check-slvt check-utilization check-flat-timing
+
+# Each check is one shell command, so that a fault target can expect it to
+# fail. A check passes only when its tool ran to the end and printed its
+# summary line.
+# finished LOG, SUMMARY
+finished = grep -E '^(PASS|FAIL|NOTE) ' $(1) || true; grep -q '$(2)' $(1) || { echo "FAIL $(1) has no line '$(2)'"; false; }
+
+# CELL MODELS
+# The platform ships simulation models of the RVT cells only. The LVT and SLVT
+# cells share their functions, so renamed copies are made in the build folder.
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODEL_FILES = $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+CELL_MODELS = $(foreach flavour,L SL R,$(CHECKS)/cells/asap7_$(flavour).v)
+
+$(CHECKS)/cells/asap7_%.v: $(CELL_MODEL_FILES)
+	@mkdir -p $(@D)
+	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# SCAN SHIFT
+# scan_check FOLDER, TOP, NETLISTS
+scan_check = rm -rf $(1) && mkdir -p $(1) && echo "== scan shift of $(2) on $(3)" \
+  && python3 scripts/checks/scan_chains.py --top $(2) --output $(1) $(3) | tee $(1)/chains.log \
+  && { $(call simulate,$(1),scan_shift_tb,$(CELL_MODELS) $(3) tb/models/fakeram_256x64.sv \
+  scripts/checks/scan_shift_tb.sv,$(1)/simulation.log) || true; } \
+  && $(call finished,$(1)/simulation.log,^scan shift: .* 0 failed)
+
+check-scan: check-scan-lane check-scan-top
+
+check-scan-lane: $(LANE_NETLIST) $(CELL_MODELS)
+	@$(call scan_check,$(CHECKS)/scan_$(LANE),$(LANE),$(LANE_NETLIST))
+
+# The lanes take their own netlist, so the top's chains run through them.
+check-scan-top: $(TOP_NETLIST) $(LANE_NETLIST) $(CELL_MODELS)
+	@$(call scan_check,$(CHECKS)/scan_$(TOP),$(TOP),$(TOP_NETLIST) $(LANE_NETLIST))
+
+SCAN_FAULT = $(CHECKS)/scan_fault
+check-scan-fault: $(LANE_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(SCAN_FAULT)
+	@python3 scripts/checks/cut_scan_enable.py $(LANE_NETLIST) $(SCAN_FAULT)/$(LANE).v
+	@! ( $(call scan_check,$(SCAN_FAULT)/run,$(LANE),$(SCAN_FAULT)/$(LANE).v) ) > $(SCAN_FAULT)/check.log 2>&1
+	@grep '^FAIL scan_chain_' $(SCAN_FAULT)/check.log
+	@echo "check-scan-fault: the chain with a flop out of shift was found"
+
+# FOUR-STATE RUN
+FOUR_STATE_RTL = $(filter %/trg_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %/trg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# four_state_check FOLDER, RTL
+four_state_check = rm -rf $(1) && mkdir -p $(1) && echo "== four-state run of $(TOP)" \
+  && { $(call simulate,$(1),four_state_tb,$(CHECKS)/cells/asap7_L.v tb/models/fakeram_256x64.sv $(2) \
+  scripts/checks/four_state_tb.sv,$(1)/simulation.log) || true; } \
+  && $(call finished,$(1)/simulation.log,^four-state run: .* 0 items failed)
+
+check-four-state: $(FOUR_STATE_RTL) $(CHECKS)/cells/asap7_L.v
+	@$(call four_state_check,$(CHECKS)/four_state,$(FOUR_STATE_RTL))
+
+# The bad input is the RTL with the reset of trig_lane taken out.
+FOUR_STATE_FAULT = $(CHECKS)/four_state_fault
+check-four-state-fault: $(FOUR_STATE_RTL) $(CHECKS)/cells/asap7_L.v
+	@rm -rf $(FOUR_STATE_FAULT) && mkdir -p $(FOUR_STATE_FAULT)/rtl
+	@cp $(FOUR_STATE_RTL) $(FOUR_STATE_FAULT)/rtl/
+	@sed -i "/if (rst) begin/,/end else begin/{/trig_lane <= 2'd0;/d}" $(FOUR_STATE_FAULT)/rtl/trg_trigger_qualifier.sv
+	@! cmp -s rtl/trg_trigger_qualifier.sv $(FOUR_STATE_FAULT)/rtl/trg_trigger_qualifier.sv
+	@! ( $(call four_state_check,$(FOUR_STATE_FAULT)/run,$(patsubst rtl/%,$(FOUR_STATE_FAULT)/rtl/%,$(FOUR_STATE_RTL))) ) \
+	  > $(FOUR_STATE_FAULT)/check.log 2>&1
+	@grep '^FAIL four_state trig_lane' $(FOUR_STATE_FAULT)/check.log
+	@echo "check-four-state-fault: the trig_lane without reset was found"
+
+# SLVT SHARE
+SLVT_LIMIT_PCT = 35
+
+check-slvt: $(LANE_DEF) $(TOP_DEF)
+	@echo "== SLVT share"
+	@python3 scripts/checks/vt_share.py --limit $(SLVT_LIMIT_PCT) $(LANE)=$(LANE_DEF) $(TOP)=$(TOP_DEF)
+
+# The bad input is the lane with every LVT cell made SLVT.
+SLVT_FAULT = $(CHECKS)/slvt_fault
+check-slvt-fault: $(LANE_DEF)
+	@mkdir -p $(SLVT_FAULT)
+	@sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(LANE_DEF) > $(SLVT_FAULT)/$(LANE).def
+	@! python3 scripts/checks/vt_share.py --limit $(SLVT_LIMIT_PCT) $(LANE)=$(SLVT_FAULT)/$(LANE).def > $(SLVT_FAULT)/check.log
+	@grep '^FAIL slvt_share' $(SLVT_FAULT)/check.log
+	@echo "check-slvt-fault: the all-SLVT lane was found"
+
+# UTILIZATION
+# The floorplan check already measures utilization by the specification's
+# definition, so the figure is taken from a run of that script on the placed
+# database, which is written together with the placed DEF.
+# utilization_check DATABASE, LEVEL, LOG
+utilization_check = mkdir -p $(dir $(3)) && { CHECK_STAGE=placed INPUT=$(1) SIGNAL_LAYERS=$($(2)_SIGNAL_LAYERS) \
+  CLOCK_LAYERS=$($(2)_CLOCK_LAYERS) SCAN_CHAINS="$($(2)_SCAN_CHAINS)" timeout $(CHECK_TIMEOUT_S) $(run_layout) scripts/check_floorplan.tcl \
+  > $(3) 2>&1 || true; } && grep -E '^(PASS|FAIL) +placed_utilization' $(3) \
+  | sed 's/^\(PASS\|FAIL\) *placed_utilization */\1 utilization $($(2)) /' > $(3).result; \
+  cat $(3).result; test "$$(wc -l < $(3).result)" -eq 1 || { echo "FAIL utilization $($(2)): no figure in $(3)"; false; } \
+  && ! grep -q '^FAIL' $(3).result
+
+check-utilization: $(LANE_DB) $(TOP_DB)
+	@echo "== utilization"
+	@$(call utilization_check,$(LANE_DB),LANE,$(CHECKS)/utilization/$(LANE).log)
+	@$(call utilization_check,$(TOP_DB),TOP,$(CHECKS)/utilization/$(TOP).log)
+
+UTILIZATION_FAULT = $(CHECKS)/utilization_fault
+check-utilization-fault: $(LANE_DB)
+	@mkdir -p $(UTILIZATION_FAULT)
+	@INPUT=$(LANE_DB) OUTPUT=$(UTILIZATION_FAULT)/$(LANE).odb $(run_layout) scripts/checks/add_cells.tcl \
+	  > $(UTILIZATION_FAULT)/add_cells.log 2>&1
+	@! ( $(call utilization_check,$(UTILIZATION_FAULT)/$(LANE).odb,LANE,$(UTILIZATION_FAULT)/$(LANE).log) ) \
+	  > $(UTILIZATION_FAULT)/check.log 2>&1
+	@grep '^FAIL utilization $(LANE)' $(UTILIZATION_FAULT)/check.log
+	@echo "check-utilization-fault: the overfilled lane was found"
+
+# FLAT TIMING
+# The whole hierarchy is timed in one session a mode and corner, with each
+# lane instance on the lane's own netlist and parasitics. Until routing writes
+# SPEF, the parasitics are estimated from each level's placement.
+LANE_INSTANCES = u_lane0 u_lane1 u_lane2 u_lane3
+LANE_SPEF_SS ?= $(CHECKS)/parasitics/$(LANE)_placed.spef
+LANE_SPEF_FF ?= $(LANE_SPEF_SS)
+TOP_SPEF_SS ?= $(CHECKS)/parasitics/$(TOP)_placed.spef
+TOP_SPEF_FF ?= $(TOP_SPEF_SS)
+
+$(CHECKS)/parasitics/$(LANE)_placed.spef: $(BUILD)/$(LANE)/3_place.odb scripts/checks/estimate_parasitics.tcl
+	@mkdir -p $(@D)
+	@echo "== $(LANE) parasitics estimated from placement"
+	@INPUT=$< OUTPUT=$@ SDC_FILE=constraints/$(LANE).sdc LIB_FILES="$(LIBS_SS)" MACRO_LIBS= \
+	  SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) \
+	  $(run_layout) scripts/checks/estimate_parasitics.tcl > $(@:.spef=.log) 2>&1
+
+$(CHECKS)/parasitics/$(TOP)_placed.spef: $(BUILD)/$(TOP)/3_place.odb $(BUILD)/$(LANE)/views/$(LANE)_SS.lib \
+  scripts/checks/estimate_parasitics.tcl
+	@mkdir -p $(@D)
+	@echo "== $(TOP) parasitics estimated from placement"
+	@INPUT=$< OUTPUT=$@ SDC_FILE=constraints/$(TOP).sdc LIB_FILES="$(LIBS_SS)" \
+	  MACRO_LIBS="$(BUILD)/$(LANE)/views/$(LANE)_SS.lib $(SRAM_LIB)" \
+	  SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+	  $(run_layout) scripts/checks/estimate_parasitics.tcl > $(@:.spef=.log) 2>&1
+
+# flat_timing MODE, CORNER, FOLDER, LANE NETLIST
+flat_timing = mkdir -p $(3) && echo "== flat timing $(1) $(2)" && { SIGNOFF_MODE=$(1) CORNER=$(2) \
+  LIB_FILES="$(LIBS_$(2)) $(SRAM_LIB)" SDC_FILE=constraints/$(TOP).sdc TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(4) \
+  TOP_SPEF=$(TOP_SPEF_$(2)) LANE_SPEF=$(LANE_SPEF_$(2)) LANE_INSTANCES="$(LANE_INSTANCES)" \
+  DETAILS=$(3)/$(1)_$(2).csv timeout $(CHECK_TIMEOUT_S) $(run_layout) scripts/checks/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1 || true; } \
+  && $(call finished,$(3)/$(1)_$(2).log,^flat timing $(1) $(2): 0 failed)
+
+FLAT_INPUTS = $(TOP_NETLIST) $(LANE_NETLIST) $(sort $(TOP_SPEF_SS) $(TOP_SPEF_FF) $(LANE_SPEF_SS) $(LANE_SPEF_FF))
+check-flat-timing: $(FLAT_INPUTS)
+	@status=0; $(foreach mode,func shift,$(foreach corner,SS FF,\
+	  ( $(call flat_timing,$(mode),$(corner),$(CHECKS)/flat,$(LANE_NETLIST)) ) || status=1;)) exit $$status
+
+# The bad input is a lane whose rx_data[5] capture flop is clocked late.
+FLAT_FAULT = $(CHECKS)/flat_fault
+check-flat-timing-fault: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_FAULT)
+	@python3 scripts/checks/delay_capture_clock.py $(LANE_NETLIST) $(FLAT_FAULT)/$(LANE).v
+	@! ( $(call flat_timing,func,SS,$(FLAT_FAULT),$(FLAT_FAULT)/$(LANE).v) ) > $(FLAT_FAULT)/check.log 2>&1
+	@grep '^FAIL .* rx_clk_skew' $(FLAT_FAULT)/check.log
+	@echo "check-flat-timing-fault: the late capture clock was found"
+
+# FAULTS
+# Each check must fail on a bad input of its own.
+check-faults: check-scan-fault check-four-state-fault check-slvt-fault check-utilization-fault check-flat-timing-fault

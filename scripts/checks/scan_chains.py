@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+import argparse
+import re
+
+import netlist
+
+SCAN_FLOP = re.compile(r"^SDFH")
+BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^INV")
+
+
+def follow(modules, module, net, path, scope, visited):
+    """Walks one chain from a net to the module's next scan output port.
+
+    Returns the flop count, the number of inversions on the way and the port
+    reached. Buffers and inverters that repair put into the chain are crossed,
+    and a lane instance is entered when its netlist was read.
+    """
+    flops = 0
+    inversions = 0
+    while True:
+        frontier = [(net, 0)]
+        seen = set()
+        found = []
+        while frontier:
+            current, parity = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if module.ports.get(current) == "output" and current.startswith("scan_out["):
+                found.append(("port", current, parity))
+            for instance, pin in module.loads.get(current, []):
+                master, pins = module.instances[instance]
+                if SCAN_FLOP.match(master) and pin == "SI":
+                    found.append(("flop", instance, parity))
+                elif BUFFER.match(master) and pin == "A":
+                    frontier.append((pins["Y"], parity))
+                elif INVERTER.match(master) and pin == "A":
+                    frontier.append((pins["Y"], parity ^ 1))
+                elif master in modules and pin.startswith("scan_in["):
+                    found.append(("block", (instance, pin), parity))
+        if len(found) != 1:
+            names = ", ".join(str(item[1]) for item in found) or "nothing"
+            netlist.fail(f"{path}: the chain at net {net} reaches {names}")
+        kind, target, parity = found[0]
+        inversions += parity
+        if kind == "port":
+            return flops, inversions, target
+        if kind == "flop":
+            if (scope, target) in visited:
+                netlist.fail(f"{path}: {target} is met twice")
+            visited.add((scope, target))
+            flops += 1
+            inversions += 1
+            net = module.instances[target][1].get("QN")
+            if net is None:
+                netlist.fail(f"{path}: {target} has no QN connection")
+            continue
+        instance, pin = target
+        master, pins = module.instances[instance]
+        inner = modules[master]
+        inner_flops, inner_inversions, port = follow(modules, inner, pin, f"{path}/{instance}",
+                                                     f"{scope}/{instance}", visited)
+        flops += inner_flops
+        inversions += inner_inversions
+        net = pins.get(port)
+        if net is None:
+            netlist.fail(f"{path}/{instance}: {port} is not connected")
+
+
+def count_scan_flops(modules, module):
+    total = 0
+    for master, _ in module.instances.values():
+        if SCAN_FLOP.match(master):
+            total += 1
+        elif master in modules:
+            total += count_scan_flops(modules, modules[master])
+    return total
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--output", required=True, help="folder for the include files of the shift testbench")
+    parser.add_argument("netlists", nargs="+")
+    arguments = parser.parse_args()
+
+    try:
+        modules = netlist.read(arguments.netlists)
+    except (OSError, netlist.NetlistError) as error:
+        netlist.fail(f"netlist not read: {error}")
+    if arguments.top not in modules:
+        netlist.fail(f"module {arguments.top} is not in {' '.join(arguments.netlists)}")
+    top = modules[arguments.top]
+    blocks = sorted({master for master, _ in top.instances.values()
+                     if master in modules or not re.search(r"_ASAP7_75t_|^fakeram", master)})
+    missing = [block for block in blocks if block not in modules]
+    if missing:
+        netlist.fail(f"no netlist for {' '.join(missing)}")
+
+    if top.port_width.get("scan_in") is None:
+        netlist.fail(f"{arguments.top} has no scan_in bus")
+    chain_bits = netlist.bits("scan_in", top.port_width["scan_in"])[::-1]
+    lengths = []
+    inverted = []
+    visited = set()
+    for index, port in enumerate(chain_bits):
+        flops, inversions, end = follow(modules, top, port, f"{arguments.top}:{port}", "", visited)
+        if end != f"scan_out[{index}]":
+            netlist.fail(f"chain {index} ends at {end}")
+        lengths.append(flops)
+        inverted.append(inversions % 2)
+        print(f"chain {index:2d}: {flops:5d} flops, {'inverted' if inversions % 2 else 'not inverted'}")
+
+    total = count_scan_flops(modules, top)
+    coverage = "PASS" if len(visited) == total else "FAIL"
+    print(f"{coverage} scan_flops_on_chains {len(visited)} of {total} scan flops in the netlist")
+
+    # DUT BINDING
+    connections = []
+    for port, width in top.port_width.items():
+        direction = top.ports[netlist.bits(port, width)[0]]
+        if port in ("scan_in", "scan_out", "scan_clk"):
+            connections.append(f".{port}({port})")
+        elif port in ("scan_en", "test_mode"):
+            connections.append(f".{port}(1'b1)")
+        elif direction == "input":
+            connections.append(f".{port}('0)")
+        else:
+            connections.append(f".{port}()")
+    stamp = f"// Written by scripts/checks/scan_chains.py from {' '.join(arguments.netlists)}\n"
+    with open(f"{arguments.output}/scan_chains.svh", "w") as include:
+        include.write(stamp)
+        include.write(f"localparam int CHAINS = {len(chain_bits)};\n")
+        include.write(f"localparam int LENGTH [CHAINS] = '{{{', '.join(str(value) for value in lengths)}}};\n")
+        include.write(f"localparam bit INVERTED [CHAINS] = '{{{', '.join(str(value) for value in inverted)}}};\n")
+    with open(f"{arguments.output}/scan_dut.svh", "w") as include:
+        include.write(stamp)
+        include.write(f"{arguments.top} dut (\n  " + ",\n  ".join(connections) + "\n);\n")
+    if coverage == "FAIL":
+        raise SystemExit(1)
+
+
+if __name__ == "__main__":
+    main()
