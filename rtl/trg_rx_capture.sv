@@ -9,19 +9,20 @@ module trg_rx_capture (
   output logic         cap_forced
 );
 
+  logic pin_valid;
+
+  // rx_valid is taken like a data bit, with no reset gate ahead of its flop, so that its pin
+  // to flop delay matches the data bits. The reset acts on the forced flag instead.
   always_ff @(posedge rx_clk) begin
     cap_data <= rx_data;
+    pin_valid <= rx_valid;
   end
 
   // Words taken during rx reset are forced lows
   always_ff @(posedge rx_clk) begin
-    if (rx_rst) begin
-      cap_valid  <= 1'b0;
-      cap_forced <= 1'b1;
-    end else begin
-      cap_valid  <= rx_valid;
-      cap_forced <= 1'b0;
-    end
+    cap_forced <= rx_rst;
   end
+
+  assign cap_valid = pin_valid && !cap_forced;
 
 endmodule
