@@ -50,3 +50,7 @@ define equivalence_check
 	@cd $$(realpath $(3)) && $(EQUIVALENCE) --config job.yaml 2>&1 | tee equivalence.log
 endef
 comma := ,
+
+# ROUTED REPAIR AND GDS
+export ROUTED_REPAIR = tools/routed_repair.tcl
+write_gds = $(ROUTER) -threads $(THREADS) -no_init -no_splash -exit tools/write_gds.tcl
