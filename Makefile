@@ -10,12 +10,18 @@ include tools/flow.mk
 BUILD = build
 LANE = trg_lane
 TOP = trg_top
+# CI places the top against the placed lane's views, in a folder of its own,
+# while the full flow takes the top to GDS against the routed lane's views.
+TOP_CI = $(TOP)_ci
 STAMP = python3 scripts/stamp.py --text "$(TOOL_VERSIONS)"
+dquote := "
 
 RTL_FILES = $(filter %/trg_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %/trg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export SDC_HELPER_DIR = /opt/signoff
 
 # SETTINGS BY LEVEL
+DESIGN_$(LANE) = $(LANE)
+DESIGN_$(TOP) = $(TOP)
 SDC_$(LANE) = constraints/$(LANE).sdc
 SDC_$(TOP) = constraints/$(TOP).sdc
 FLOORPLAN_$(LANE) = flow/floorplan_lane.tcl
@@ -23,24 +29,45 @@ FLOORPLAN_$(TOP) = flow/floorplan_top.tcl
 PDN_$(LANE) = flow/pdn_lane.tcl
 PDN_$(TOP) = flow/pdn_top.tcl
 
-LANE_VIEWS = $(BUILD)/$(LANE)/views/$(LANE).lef $(foreach corner,SS TT FF,$(BUILD)/$(LANE)/views/$(LANE)_$(corner).lib)
+# Placed views for CI, routed views for the full flow.
+VIEWS = $(BUILD)/$(LANE)/views
+FINAL_VIEWS = $(BUILD)/$(LANE)/final_views
+LANE_VIEWS = $(VIEWS)/$(LANE).lef $(foreach corner,SS TT FF,$(VIEWS)/$(LANE)_$(corner).lib)
+LANE_FINAL_VIEWS = $(FINAL_VIEWS)/$(LANE).lef $(foreach corner,SS TT FF,$(FINAL_VIEWS)/$(LANE)_$(corner).lib)
 MACRO_LIBS_$(LANE) =
-MACRO_LIBS_$(TOP) = $(BUILD)/$(LANE)/views/$(LANE)_SS.lib $(SRAM_LIB)
+MACRO_LIBS_$(TOP) = $(FINAL_VIEWS)/$(LANE)_SS.lib $(SRAM_LIB)
+MACRO_LIBS_$(TOP_CI) = $(VIEWS)/$(LANE)_SS.lib $(SRAM_LIB)
+FAST_MACRO_LIBS_$(LANE) =
+FAST_MACRO_LIBS_$(TOP) = $(FINAL_VIEWS)/$(LANE)_FF.lib $(SRAM_LIB)
 MACRO_LEFS_$(LANE) =
-MACRO_LEFS_$(TOP) = $(BUILD)/$(LANE)/views/$(LANE).lef $(SRAM_LEF)
+MACRO_LEFS_$(TOP) = $(FINAL_VIEWS)/$(LANE).lef $(SRAM_LEF)
+MACRO_LEFS_$(TOP_CI) = $(VIEWS)/$(LANE).lef $(SRAM_LEF)
 BLACKBOXES_$(LANE) =
 BLACKBOXES_$(TOP) = $(LANE)
-LEVEL_$(LANE) = SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) SCAN_CHAINS="$(LANE_SCAN_CHAINS)"
-LEVEL_$(TOP) = SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SCAN_CHAINS="$(TOP_SCAN_CHAINS)"
+LEVEL_$(LANE) = SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) SCAN_CHAINS="$(LANE_SCAN_CHAINS)" RX_CLOCK_PORT=rx_clk
+LEVEL_$(TOP) = SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
+  DIRECT_CLOCK_PORTS="rx_clk0 rx_clk1 rx_clk2 rx_clk3" HOLD_DELAY_CELLS="$(TOP_HOLD_DELAY_CELLS)" \
+  ROUTE_LAYER_ADJUSTMENT=$(TOP_ROUTE_LAYER_ADJUSTMENT) ROUTE_ENTRY_OVERFLOW=$(TOP_ROUTE_ENTRY_OVERFLOW)
+$(foreach setting,DESIGN SDC FLOORPLAN PDN BLACKBOXES LEVEL,$(eval $(setting)_$(TOP_CI) = $$($(setting)_$(TOP))))
 
 .PHONY: all synth-lane place-lane views-lane synth-top place-top check check-fault ci-flow clean-lane clean-top FORCE
+.PHONY: cts-lane route-lane final-lane final-views-lane cts-top route-top final-top gds signoff
 all: place-lane place-top check
 
 synth-lane: $(BUILD)/$(LANE)/1_synth.v
 place-lane: $(BUILD)/$(LANE)/3_place.odb $(BUILD)/$(LANE)/reports/3_place_timing.rpt
 views-lane: $(LANE_VIEWS)
-synth-top: $(BUILD)/$(TOP)/1_synth.v
-place-top: $(BUILD)/$(TOP)/3_place.odb $(BUILD)/$(TOP)/reports/3_place_timing.rpt
+synth-top: $(BUILD)/$(TOP_CI)/1_synth.v
+place-top: $(BUILD)/$(TOP_CI)/3_place.odb $(BUILD)/$(TOP_CI)/reports/3_place_timing.rpt
+
+cts-lane: $(BUILD)/$(LANE)/4_cts.odb
+route-lane: $(BUILD)/$(LANE)/5_route.odb
+final-lane: $(BUILD)/$(LANE)/6_final.gds
+final-views-lane: $(LANE_FINAL_VIEWS)
+cts-top: $(BUILD)/$(TOP)/4_cts.odb
+route-top: $(BUILD)/$(TOP)/5_route.odb
+final-top: $(BUILD)/$(TOP)/6_final.gds
+gds: final-lane final-top
 
 # SYNTHESIS
 # The stamp of a stage holds the contents of everything the stage reads.
@@ -49,11 +76,12 @@ $(BUILD)/%/1_synth.sha: FORCE
 	  --text "$(LIBS_SS) $(SYNTH_DONT_USE)"
 
 $(BUILD)/$(TOP)/1_synth.sha: $(MACRO_LIBS_$(TOP))
+$(BUILD)/$(TOP_CI)/1_synth.sha: $(MACRO_LIBS_$(TOP_CI))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sha
 	@echo "== $* 1_synth"
 	@mkdir -p $(@D)/logs $(@D)/synth
-	@DESIGN=$* SYNTH_DIR=$(@D)/synth THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_$*) \
+	@DESIGN=$(DESIGN_$*) SYNTH_DIR=$(@D)/synth THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_$*) \
 	SYNTH_LIBS="$(LIBS_SS)" MACRO_LIBS="$(MACRO_LIBS_$*)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	BLACKBOXES="$(BLACKBOXES_$*)" \
 	$(run_synthesis) 2>&1 | tee $(@D)/logs/1_synth.log
@@ -65,38 +93,58 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sha
 define layout_stage
 $(BUILD)/$(1)/$(2).sha: FORCE $(BUILD)/$(1)/$(4)
 	@$$(STAMP) $$@ $(3) flow/load.tcl flow/config.mk tools/flow.mk $(SDC_$(1)) $(BUILD)/$(1)/$(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) \
-	  --text "$$(LIBS_SS) $$(LAYOUT_DONT_USE)"
+	  --text "$$(LIBS_SS) $$(LAYOUT_DONT_USE) $(subst $(dquote),,$(LEVEL_$(1)))"
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	@echo "== $(1) $(2)"
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@DESIGN=$(1) INPUT=$(BUILD)/$(1)/$(4) OUTPUT=$$@ STAGE=$(2) SDC_FILE=$(SDC_$(1)) LIB_FILES="$$(LIBS_SS)" \
+	@DESIGN=$(DESIGN_$(1)) INPUT=$(BUILD)/$(1)/$(4) OUTPUT=$$@ STAGE=$(2) SDC_FILE=$(SDC_$(1)) LIB_FILES="$$(LIBS_SS)" \
 	MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" REPORTS=$$(@D)/reports $(LEVEL_$(1)) \
 	$$(run_layout) $(3) 2>&1 | tee $$(@D)/logs/$(2).log
 endef
 
-$(foreach level,$(LANE) $(TOP),$(eval $(call layout_stage,$(level),2_floorplan,$(FLOORPLAN_$(level)),1_synth.v)))
-$(foreach level,$(LANE) $(TOP),$(eval $(call layout_stage,$(level),2_taps,flow/taps.tcl,2_floorplan.odb)))
-$(foreach level,$(LANE) $(TOP),$(eval $(call layout_stage,$(level),2_pdn,$(PDN_$(level)),2_taps.odb)))
-$(foreach level,$(LANE) $(TOP),$(eval $(call layout_stage,$(level),2_scan,flow/scan_swap.tcl,2_pdn.odb)))
-$(foreach level,$(LANE) $(TOP),$(eval $(call layout_stage,$(level),3_gpl,flow/global_place.tcl,2_scan.odb)))
-$(foreach level,$(LANE) $(TOP),$(eval $(call layout_stage,$(level),3_stitch,flow/scan_stitch.tcl,3_gpl.odb)))
-$(foreach level,$(LANE) $(TOP),$(eval $(call layout_stage,$(level),3_repair,flow/repair.tcl,3_stitch.odb)))
-$(foreach level,$(LANE) $(TOP),$(eval $(call layout_stage,$(level),3_place,flow/detail_place.tcl,3_repair.odb)))
+# From the clock tree on, each stage also reads the fast corner.
+define timing_stage
+$(BUILD)/$(1)/$(2).sha: FORCE $(BUILD)/$(1)/$(4)
+	@$$(STAMP) $$@ $(3) flow/load.tcl flow/report_stage.tcl flow/config.mk tools/flow.mk $(SDC_$(1)) $(BUILD)/$(1)/$(4) \
+	  $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(FAST_MACRO_LIBS_$(1)) \
+	  --text "$$(LIBS_SS) $$(LIBS_FF) $$(LAYOUT_DONT_USE) $(subst $(dquote),,$(LEVEL_$(1)))"
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
+	@echo "== $(1) $(2)"
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@DESIGN=$(DESIGN_$(1)) INPUT=$(BUILD)/$(1)/$(4) OUTPUT=$$@ STAGE=$(2) SDC_FILE=$(SDC_$(1)) LIB_FILES="$$(LIBS_SS)" \
+	FAST_LIB_FILES="$$(LIBS_FF)" MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+	FAST_MACRO_LIBS="$(FAST_MACRO_LIBS_$(1))" REPORTS=$$(@D)/reports $(LEVEL_$(1)) $(if $(filter-out 4_cts,$(2)),CLOCK_TREE_BUILT=1) \
+	$$(run_layout) $(3) 2>&1 | tee $$(@D)/logs/$(2).log
+endef
+
+$(foreach level,$(LANE) $(TOP) $(TOP_CI),$(eval $(call layout_stage,$(level),2_floorplan,$(FLOORPLAN_$(level)),1_synth.v)))
+$(foreach level,$(LANE) $(TOP) $(TOP_CI),$(eval $(call layout_stage,$(level),2_taps,flow/taps.tcl,2_floorplan.odb)))
+$(foreach level,$(LANE) $(TOP) $(TOP_CI),$(eval $(call layout_stage,$(level),2_pdn,$(PDN_$(level)),2_taps.odb)))
+$(foreach level,$(LANE) $(TOP) $(TOP_CI),$(eval $(call layout_stage,$(level),2_scan,flow/scan_swap.tcl,2_pdn.odb)))
+$(foreach level,$(LANE) $(TOP) $(TOP_CI),$(eval $(call layout_stage,$(level),3_gpl,flow/global_place.tcl,2_scan.odb)))
+$(foreach level,$(LANE) $(TOP) $(TOP_CI),$(eval $(call layout_stage,$(level),3_stitch,flow/scan_stitch.tcl,3_gpl.odb)))
+$(foreach level,$(LANE) $(TOP) $(TOP_CI),$(eval $(call layout_stage,$(level),3_repair,flow/repair.tcl,3_stitch.odb)))
+$(foreach level,$(LANE) $(TOP) $(TOP_CI),$(eval $(call layout_stage,$(level),3_place,flow/detail_place.tcl,3_repair.odb)))
+$(foreach level,$(LANE) $(TOP),$(eval $(call timing_stage,$(level),4_cts,flow/cts.tcl,3_place.odb)))
+$(foreach level,$(LANE) $(TOP),$(eval $(call timing_stage,$(level),5_grt,flow/global_route.tcl,4_cts.odb)))
+$(foreach level,$(LANE) $(TOP),$(eval $(call timing_stage,$(level),5_route,flow/detail_route.tcl,5_grt.odb)))
+$(foreach level,$(LANE) $(TOP),$(eval $(call timing_stage,$(level),5_eco,flow/eco.tcl,5_route.odb)))
+$(foreach level,$(LANE) $(TOP),$(eval $(call timing_stage,$(level),6_final,flow/finish.tcl,5_eco.odb)))
 
 $(BUILD)/%/reports/3_place_timing.sha: FORCE $(BUILD)/%/3_place.odb
 	@$(STAMP) $@ flow/report_place.tcl flow/load.tcl flow/config.mk $(SDC_$*) $(BUILD)/$*/3_place.odb
 
 $(BUILD)/%/reports/3_place_timing.rpt: $(BUILD)/%/reports/3_place_timing.sha
 	@echo "== $* placed timing"
-	@DESIGN=$* INPUT=$(BUILD)/$*/3_place.odb SDC_FILE=$(SDC_$*) LIB_FILES="$(LIBS_SS)" MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	@DESIGN=$(DESIGN_$*) INPUT=$(BUILD)/$*/3_place.odb SDC_FILE=$(SDC_$*) LIB_FILES="$(LIBS_SS)" MACRO_LEFS="$(MACRO_LEFS_$*)" \
 	MACRO_LIBS="$(MACRO_LIBS_$*)" REPORTS=$(@D) $(LEVEL_$*) \
 	$(run_layout) flow/report_place.tcl 2>&1 | tee $(BUILD)/$*/logs/3_place_timing.log
 
 # LANE VIEWS
 # Each corner is written in a session of its own, and the constraints leave
 # out the input drivers under TIMING_VIEWS, so that no arc carries a driver.
-VIEWS = $(BUILD)/$(LANE)/views
 $(VIEWS)/views.sha: FORCE $(BUILD)/$(LANE)/3_place.odb
 	@$(STAMP) $@ flow/write_abstract.tcl flow/write_timing_model.tcl flow/load.tcl flow/config.mk $(SDC_$(LANE)) \
 	  $(BUILD)/$(LANE)/3_place.odb --text "$(LIBS_SS) $(LIBS_TT) $(LIBS_FF)"
@@ -112,12 +160,55 @@ $(VIEWS)/$(LANE)_%.lib: $(VIEWS)/views.sha
 	LIB_FILES="$(LIBS_$*)" MACRO_LEFS= MACRO_LIBS= $(LEVEL_$(LANE)) $(run_layout) flow/write_timing_model.tcl \
 	  2>&1 | tee $(VIEWS)/model_$*.log
 
-$(BUILD)/$(TOP)/1_synth.sha $(BUILD)/$(TOP)/2_floorplan.sha: $(LANE_VIEWS)
+$(BUILD)/$(TOP_CI)/1_synth.sha $(BUILD)/$(TOP_CI)/2_floorplan.sha: $(LANE_VIEWS)
+
+# The routed lane's views are read from its final database with extracted
+# wires and the propagated tree.
+$(FINAL_VIEWS)/views.sha: FORCE $(BUILD)/$(LANE)/6_final.odb
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/write_abstract.tcl flow/write_final_model.tcl flow/load.tcl flow/config.mk $(SDC_$(LANE)) \
+	  $(BUILD)/$(LANE)/6_final.odb --text "$(LIBS_SS) $(LIBS_TT) $(LIBS_FF)"
+
+$(FINAL_VIEWS)/$(LANE).lef: $(FINAL_VIEWS)/views.sha
+	@echo "== $(LANE) final abstract"
+	@DESIGN=$(LANE) INPUT=$(BUILD)/$(LANE)/6_final.odb OUTPUT=$@ $(run_layout) flow/write_abstract.tcl \
+	  2>&1 | tee $(FINAL_VIEWS)/abstract.log
+
+$(FINAL_VIEWS)/$(LANE)_%.lib: $(FINAL_VIEWS)/views.sha
+	@echo "== $(LANE) final timing model $*"
+	@DESIGN=$(LANE) INPUT=$(BUILD)/$(LANE)/6_final.odb OUTPUT=$@ CORNER=$* TIMING_VIEWS=1 CLOCK_TREE_BUILT=1 \
+	SDC_FILE=$(SDC_$(LANE)) LIB_FILES="$(LIBS_$*)" MACRO_LEFS= MACRO_LIBS= $(LEVEL_$(LANE)) \
+	$(run_layout) flow/write_final_model.tcl \
+	  2>&1 | tee $(FINAL_VIEWS)/model_$*.log
+
+$(BUILD)/$(TOP)/1_synth.sha $(BUILD)/$(TOP)/2_floorplan.sha: $(LANE_FINAL_VIEWS)
+
+# GDS
+# The top is streamed with empty lane and SRAM cells, and the lane's own GDS
+# is merged into it. The SRAM has no layout in the kit and stays a black box.
+GDS_ALLOW_EMPTY_$(LANE) = ^$$$$
+GDS_ALLOW_EMPTY_$(TOP) = ^($(LANE)|$(SRAM_MASTER))$$$$
+GDS_OWN_$(LANE) = 6_final.gds
+GDS_OWN_$(TOP) = 6_final_own.gds
+
+define gds_stream
+$(BUILD)/$(1)/6_gds.sha: FORCE $(BUILD)/$(1)/6_final.odb
+	@$$(STAMP) $$@ tools/write_gds.tcl $(BUILD)/$(1)/6_final.odb --text "$$(CELL_GDS) $$(KLAYOUT_TECH) $(GDS_ALLOW_EMPTY_$(1))"
+
+$(BUILD)/$(1)/$(GDS_OWN_$(1)): $(BUILD)/$(1)/6_gds.sha
+	@echo "== $(1) GDS"
+	@INPUT=$(BUILD)/$(1)/6_final.odb OUTPUT=$$@ GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY_$(1))' $$(write_gds) 2>&1 | tee $(BUILD)/$(1)/logs/6_gds.log
+endef
+$(foreach level,$(LANE) $(TOP),$(eval $(call gds_stream,$(level))))
+
+$(BUILD)/$(TOP)/6_final.gds: $(BUILD)/$(TOP)/6_final_own.gds $(BUILD)/$(LANE)/6_final.gds scripts/merge_gds.py
+	@echo "== $(TOP) GDS merge"
+	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/$(TOP)/6_final_own.gds $@ $(BUILD)/$(LANE)/6_final.gds
 
 # CHECKS
 # The floorplan targets are read before placement adds cells, the placed
 # design for pins, keep-outs and chains.
-check: check-$(LANE) check-$(TOP)
+check: check-$(LANE) check-$(TOP_CI)
 
 check-%: $(BUILD)/%/2_scan.odb $(BUILD)/%/3_place.odb
 	@CHECK_STAGE=floorplan INPUT=$(BUILD)/$*/2_scan.odb $(LEVEL_$*) $(run_layout) scripts/check_floorplan.tcl \
@@ -156,25 +247,52 @@ $(CI)/equivalence.done: $(CI)/equivalence.sha
 	$(call equivalence_check,$(CI)/3_stitch.v,$(LANE),$(CI)/equivalence,core_clk rx_clk ring_clk scan_clk)
 	@touch $@
 
+# SIGN-OFF
+# Both levels to GDS, then the whole sign-off of the lane and of the top, one
+# after the other because each takes most of the machine's memory. The top's
+# run reads the lane's report for its macro. Both run even when the first
+# fails, and the target fails if either does.
+SIGNOFF_FULL = $(BUILD)/signoff_full
+SIGNOFF_JOBS = 4
+signoff: gds $(LANE_FINAL_VIEWS)
+	@status=0; \
+	signoff run signoff/$(LANE).toml --out $(SIGNOFF_FULL)/$(LANE) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_FULL)/$(TOP) -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
+
 clean-lane:
 	rm -rf $(BUILD)/$(LANE)
 clean-top:
-	rm -rf $(BUILD)/$(TOP)
+	rm -rf $(BUILD)/$(TOP) $(BUILD)/$(TOP_CI)
 
 FORCE:
 
-# The placed DEF is written by the detailed placement stage.
+# The placed and final DEFs are written by their stages.
 $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.odb
+	@test -f $@
+$(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb
 	@test -f $@
 
 # PICTURES
 PYTHON_EXE ?= /opt/eda/bin/python3
 images: runs/img/trg_lane_placed.png runs/img/trg_top_placed.png
+images-routed: runs/img/trg_lane_routed.png runs/img/trg_top_routed.png
 
-runs/img/%_placed.png: $(BUILD)/%/3_place.def
+runs/img/$(LANE)_routed.png: $(BUILD)/$(LANE)/6_final.def
 	@mkdir -p $(@D)
-	MACRO_LEFS="$(if $(filter $(TOP),$*),$(SRAM_LEF) $(abspath $(BUILD)/$(LANE)/views/$(LANE).lef))" \
-	  $(PYTHON_EXE) scripts/layout_image.py $< $@ $(if $(filter $(TOP),$*),900 680,360 860)
+	$(PYTHON_EXE) scripts/layout_image.py $< $@ 360 860
+
+runs/img/$(TOP)_routed.png: $(BUILD)/$(TOP)/6_final.def $(FINAL_VIEWS)/$(LANE).lef
+	@mkdir -p $(@D)
+	MACRO_LEFS="$(SRAM_LEF) $(abspath $(FINAL_VIEWS)/$(LANE).lef)" $(PYTHON_EXE) scripts/layout_image.py $< $@ 900 680
+
+runs/img/$(LANE)_placed.png: $(BUILD)/$(LANE)/3_place.def
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/layout_image.py $< $@ 360 860
+
+runs/img/$(TOP)_placed.png: $(BUILD)/$(TOP_CI)/3_place.def
+	@mkdir -p $(@D)
+	MACRO_LEFS="$(SRAM_LEF) $(abspath $(VIEWS)/$(LANE).lef)" $(PYTHON_EXE) scripts/layout_image.py $< $@ 900 680
 
 # CONTINUOUS INTEGRATION
 # The model's self-test, the generated runs against their generator, the
@@ -182,7 +300,7 @@ runs/img/%_placed.png: $(BUILD)/%/3_place.def
 # its equivalence proof, both levels placed and held to the floorplan
 # targets, and the early sign-off checks of both placed levels.
 SIGNOFF_CI = $(BUILD)/ci
-.PHONY: ci ci-model ci-bench ci-early images
+.PHONY: ci ci-model ci-bench ci-early images images-routed
 ci: ci-model ci-bench ci-flow check check-fault ci-early
 
 ci-model:
@@ -191,9 +309,9 @@ ci-model:
 	git diff --exit-code --stat -- tests/cases
 
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/$(TOP)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -D lane_views=$(VIEWS) --out $(SIGNOFF_CI)/$(TOP)
 	signoff run signoff/$(LANE).toml --only lock,design,bench --out $(SIGNOFF_CI)/$(LANE)
 
-ci-early: $(BUILD)/$(LANE)/3_place.def $(BUILD)/$(TOP)/3_place.def
+ci-early: $(BUILD)/$(LANE)/3_place.def $(BUILD)/$(TOP_CI)/3_place.def
 	signoff run signoff/$(LANE).toml --early $(BUILD)/$(LANE)/3_place.def --out $(SIGNOFF_CI)/$(LANE).early
-	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/3_place.def --out $(SIGNOFF_CI)/$(TOP).early
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP_CI)/3_place.def -D lane_views=$(VIEWS) --out $(SIGNOFF_CI)/$(TOP).early

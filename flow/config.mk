@@ -1,3 +1,6 @@
+# The OpenROAD flow scripts hold the ASAP7 platform.
+FLOW_HOME ?= /opt/orfs/flow
+
 # PLATFORM
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -9,6 +12,9 @@ export SRAM_LEF = $(LEF_DIR)/fakeram_256x64.lef
 export SRAM_LIB = $(LIB_DIR)/fakeram_256x64.lib
 export RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # LVT first: it sets the units and is the base flavour.
 VT_FLAVOURS = LVT RVT SLVT
@@ -32,7 +38,7 @@ SYNTH_DONT_USE = $(PLATFORM_DONT_USE) SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* *_ASAP
 export LAYOUT_DONT_USE = $(PLATFORM_DONT_USE) ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFHQN* *_ASAP7_75t_R
 export TAP_CELL = TAPCELL_ASAP7_75t_L
 export TIE_CELLS = TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L
-export RX_DELAY_CELL = HB2xp67_ASAP7_75t_L
+export RX_DELAY_CELL = HB4xp67_ASAP7_75t_R
 export PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # FLOORPLAN
@@ -42,11 +48,22 @@ export LANE_CORE_MARGIN = 0.54
 export TOP_UTILIZATION = 52
 export TOP_LANE_CHANNEL = 6.48
 export TOP_SIDE_MARGIN = 8.64
+export TOP_NORTH_MARGIN = 0.54
 export TOP_SPINE_SHARE = 0.5
 export TOP_BAND_MIN = 2.16
 export TOP_SRAM_CHANNEL_MIN = 4.32
 export TAP_DISTANCE = 25
 export MACRO_ROW_HALO = 1.08
+
+# POWER GRID
+# Lane M5 straps at 2.7 um keep the drop along the M1 rails within the lane's
+# share. At 5.4 um the lane dropped 0.89%.
+export LANE_M5_PITCH = 2.7
+# The top dropped 5.3% against its 1.6% with M5 at 5.4 um, M7 at 10.8 and the
+# M8 and M9 mesh at 21.6, more than half of it under the bumps themselves.
+export TOP_M5_PITCH = 2.7
+export TOP_M7_PITCH = 5.4
+export TOP_MESH_PITCH = 10.8
 
 # ROUTING
 export LANE_SIGNAL_LAYERS = M2-M6
@@ -60,3 +77,36 @@ export PLACE_DENSITY = 0.62
 LANE_SCAN_CHAINS = rx_clk:0 core_clk:1 core_clk:2 ring_clk:3
 TOP_SCAN_CHAINS = core_clk:16 core_clk:17 core_clk:18 ring_clk:19
 export SETUP_MARGIN = 0
+
+# CLOCK TREE
+export SRAM_MASTER = fakeram_256x64
+export CTS_BUFFERS = BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 50
+export CTS_CLUSTER_SIZE = 64
+export RX_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export RX_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
+export RX_LEAF_FANOUT = 32
+export HOLD_MARGIN = 5
+# The top's SRAM inputs and lane buses need hold buffers for over a fifth of
+# its cells, the repair's default limit.
+export HOLD_BUFFER_PERCENT = 60
+export HOLD_DONT_USE = $(PLATFORM_DONT_USE) ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFHQN*
+# The top frees the HB delay cells for hold as well, since its SRAM inputs
+# and lane buses need hold cells by the thousand.
+TOP_HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
+
+# ROUTING
+export ROUTE_LAYER_ADJUSTMENT = 0.25
+# The top's spine band is full of hold cells, and at 0.25 its global route
+# overflowed on 192 gcell edges. At 0.05 one edge stays one track over, which
+# detailed routing clears, so the top may enter detailed routing with two.
+TOP_ROUTE_LAYER_ADJUSTMENT = 0.05
+# Detailed routing starts only from global routes within these limits.
+export ROUTE_ENTRY_OVERFLOW = 0
+TOP_ROUTE_ENTRY_OVERFLOW = 2
+export ROUTE_ENTRY_SETUP_WNS = -30
+export ROUTE_ENTRY_HOLD_WNS = -10
+
+# FINISH
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

@@ -58,7 +58,10 @@ set srams_width [expr {12 * $sram_width + 6 * $::env(TOP_SRAM_CHANNEL_MIN) + 2 *
 set die_width [snap [expr {max($lanes_width, $srams_width)}] $site_width]
 set side_margin [expr {($die_width - 4 * $lane_width - 3 * $lane_channel) / 2}]
 set sram_pitch [snap $sram_width $site_width]
-set sram_channel [expr {floor(($die_width - 12 * $sram_pitch - 2 * $edge_gap) / 6 / $site_width) * $site_width}]
+# Pairs that stand back to back keep two sites apart, since the SRAMs' M4
+# obstructions reach their edges.
+set pair_gap [expr {2 * $site_width}]
+set sram_channel [expr {floor(($die_width - 12 * $sram_pitch - 5 * $pair_gap - 2 * $edge_gap) / 6 / $site_width) * $site_width}]
 
 # HEIGHT
 # The top's own rows are the spine band above the lanes and the north band
@@ -81,7 +84,9 @@ puts [format "top outline: cells %.1f um2, die %.3f x %.3f um, side margins %.2f
 puts [format "top bands: spine %.2f um, north %.2f um, rows %.0f um2 for %.0f um2" \
     $spine_height $north_height [expr {($spine_height + $north_height) * $die_width}] $row_area]
 
-initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+# The die reaches a margin above the last row, so that the supply straps stop
+# short of the north pins.
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width [expr {$die_height + $::env(TOP_NORTH_MARGIN)}]] \
     -core_area [list 0 0 $die_width $die_height]
 source $::env(TRACKS_TCL)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -89,11 +94,14 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # LANES
 # Lanes 0 to 3 abut the south edge, west to east, so that their receive pins
 # lie on the die edge.
+# Each lane's origin is a common multiple of the M5 pitch and the site width,
+# so that the lane's own pins and tracks fall on those of the top.
+set lane_step [expr {9 * 0.048}]
 set index 0
 foreach lane $lanes {
     set x [expr {$side_margin + $index * ($lane_width + $lane_channel)}]
-    $lane setOrient R0
-    $lane setLocation [expr {round($x * $dbu)}] 0
+    set x [expr {round($x / $lane_step) * $lane_step}]
+    place_macro -macro_name [$lane getName] -location [list $x 0] -orientation R0 -exact
     $lane setPlacementStatus FIRM
     incr index
 }
@@ -182,11 +190,11 @@ foreach lane {0 1 2 3} {
 # back, so each channel serves the two SRAMs that face it.
 set x $edge_gap
 set index 0
+# place_macro puts the pins on the routing tracks, which a bare location misses.
 foreach sram $sram_order {
-    $sram setOrient [expr {$index % 2 == 0 ? "MY" : "R0"}]
-    $sram setLocation [expr {round($x * $dbu)}] [expr {round($sram_y * $dbu)}]
+    place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation [expr {$index % 2 == 0 ? "MY" : "R0"}]
     $sram setPlacementStatus FIRM
-    set x [expr {$x + $sram_pitch + ($index % 2 == 0 ? $sram_channel : 0)}]
+    set x [expr {$x + $sram_pitch + ($index % 2 == 0 ? $sram_channel : $pair_gap)}]
     incr index
 }
 

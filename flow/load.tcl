@@ -7,8 +7,20 @@ if {[string match *.odb $::env(INPUT)]} {
         read_lef $lef
     }
 }
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# From the clock tree on, setup and hold are repaired at the slow and the fast
+# corner together.
+if {[info exists ::env(FAST_LIB_FILES)]} {
+    define_corners slow fast
+    foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 if {[string match *.v $::env(INPUT)]} {
     read_verilog $::env(INPUT)
@@ -16,6 +28,9 @@ if {[string match *.v $::env(INPUT)]} {
 }
 
 # CONSTRAINTS AND WIRES
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(RC_TCL)
 set_dont_use $::env(LAYOUT_DONT_USE)

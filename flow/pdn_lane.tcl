@@ -9,8 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # RAILS AND M5 STRAPS
 define_pdn_grid -name lane -voltage_domains CORE
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_connect -grid lane -layers {M1 M5}
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(LANE_M5_PITCH) -offset 0.3
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
 pdngen
 
 # M6 STRAPS AND PINS
@@ -61,6 +63,39 @@ foreach net_name {VDD VSS} track_in_group {0 1} {
             }
         }
         incr index
+    }
+}
+
+# M5 STRAP ENDS
+# The M5 enclosure of a V5 via on the last M6 strap reaches 2 nm past the M5
+# strap end, and M5 allows rectangles only, so each end is drawn out to cover it.
+foreach net_name {VDD VSS} {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    set straps {}
+    set vias {}
+    foreach box [$swire getWires] {
+        if {[$box isVia]} {
+            lappend vias $box
+        } elseif {[$box getTechLayer] eq $m5} {
+            lappend straps $box
+        }
+    }
+    foreach strap $straps {
+        set low [$strap yMin]
+        set high [$strap yMax]
+        foreach via $vias {
+            if {[$via xMin] < [$strap xMax] && [$via xMax] > [$strap xMin]
+                    && [$via yMax] >= [$strap yMin] && [$via yMin] <= [$strap yMax]} {
+                set low [expr {min($low, [$via yMin])}]
+                set high [expr {max($high, [$via yMax])}]
+            }
+        }
+        if {$high > [$strap yMax]} {
+            odb::dbSBox_create $swire $m5 [$strap xMin] [$strap yMin] [$strap xMax] $high STRIPE
+        }
+        if {$low < [$strap yMin]} {
+            odb::dbSBox_create $swire $m5 [$strap xMin] $low [$strap xMax] [$strap yMax] STRIPE
+        }
     }
 }
 

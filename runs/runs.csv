@@ -6,3 +6,15 @@ trg_top 3_place,195.2,0.0,-8.5,0.0987,,1163.5
 trg_lane 1_synth MASK_RECTS=4,,,,,,5477.5
 trg_lane 3_place MASK_RECTS=4,117.4,0.0,-7.1,0.0992,,6172.7
 trg_top 3_place MASK_RECTS=4,101.5,0.0,-8.2,0.0984,,1163.2
+trg_lane 4_cts first tree,-234.7,-45986.2,-29.5,,,6513.1
+trg_lane 4_cts,-1.2,-1.3,6.1,,,6317.9
+trg_lane 5_grt,7.1,0.0,5.1,0,,6351.2
+trg_lane 5_route,8.8,0.0,6.2,0,0,6351.2
+trg_lane 6_final,8.8,0.0,6.2,0,0,6351.2
+trg_top 5_grt hold limit 20%,41.2,0.0,-16.1,192,,1598.4
+trg_top 5_route lanes off grid,,,,1,3196,1816.9
+trg_top 4_cts,6.3,0.0,5.1,,,1320.4
+trg_top 5_grt,59.4,0.0,5.1,1,,1653.1
+trg_top 5_route,67.3,0.0,2.9,1,0,1653.1
+trg_top 6_final,67.3,0.0,5.2,1,0,1653.4
+trg_lane signoff first run,25.9,,11.8,,59,6441.2

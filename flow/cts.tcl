@@ -1,0 +1,276 @@
+source flow/load.tcl
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers. Their clock pins are taken off for the build and
+# hung on the register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+        set term [$inst findITerm clk]
+        dict set sram_clocks [$inst getName] [$term getNet]
+        $term disconnect
+    }
+}
+
+# CLOCK MUXES
+# Each test clock mux goes to the pin of its functional clock, so that the
+# tree starts there. Placement pulls the receive clock's mux to the north edge,
+# next to scan_clk, which sends rx_clk across the lane and back.
+set moved 0
+foreach term [$block getBTerms] {
+    set clock_net [$term getNet]
+    if {[$term getName] eq "scan_clk" || [llength [get_clocks -quiet [$term getName]]] == 0} {
+        continue
+    }
+    set loads [$clock_net getITerms]
+    if {[llength [lsort -unique [lmap load $loads {$load getInst}]]] != 1} {
+        continue
+    }
+    set mux [[lindex $loads 0] getInst]
+    if {[[$mux getMaster] isSequential]} {
+        continue
+    }
+    lassign [$term getFirstPinLocation] found pin_x pin_y
+    set core [$block getCoreArea]
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$mux getMaster] getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$mux getMaster] getHeight])}]
+    $mux setLocation $x $y
+    incr moved
+}
+puts "clock muxes moved to their clock pins: $moved"
+detailed_placement
+
+# CLOCK TREES
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr none
+
+# Removes the tree buffers below a net and hangs their sinks on it.
+proc remove_tree {net} {
+    set block [ord::get_db_block]
+    set sinks {}
+    set frontier [list $net]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach current $frontier {
+            foreach term [$current getITerms] {
+                if {![$term isInputSignal]} {
+                    continue
+                }
+                set inst [$term getInst]
+                if {![string match clkbuf_* [$inst getName]]} {
+                    lappend sinks $term
+                    continue
+                }
+                set output [lindex [lmap item [$inst getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0]
+                lappend next [$output getNet]
+                odb::dbInst_destroy $inst
+            }
+            if {$current ne $net} {
+                odb::dbNet_destroy $current
+            }
+        }
+        set frontier $next
+    }
+    foreach term $sinks {
+        $term disconnect
+        $term connect $net
+    }
+    return $sinks
+}
+
+# DIRECT CLOCKS
+# The lanes' receive clocks run straight from the top's pins to the lane pins
+# below them. A buffer of the tree builder can only stand in the rows above
+# the lanes, which adds a long detour.
+foreach port [expr {[info exists ::env(DIRECT_CLOCK_PORTS)] ? $::env(DIRECT_CLOCK_PORTS) : {}}] {
+    set sinks [remove_tree [[$block findBTerm $port] getNet]]
+    puts "direct clock $port: [llength $sinks] sinks"
+}
+
+# RECEIVE CLOCK TREE
+# The tree builder gives rx_clk four levels and over 200 ps of insertion at
+# SS, which the receive delay cells cannot cover for hold. Its tree is
+# replaced by a root buffer at the test clock mux and one leaf buffer for each
+# group of nearby registers.
+if {[info exists ::env(RX_CLOCK_PORT)]} {
+    set port_net [[$block findBTerm $::env(RX_CLOCK_PORT)] getNet]
+    set mux_input [lindex [remove_tree $port_net] 0]
+    set mux [$mux_input getInst]
+
+    # One small buffer at the pin, so that the port drives no logic.
+    set input_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] rx_clock_input]
+    set input_net [odb::dbNet_create $block rx_clock_input_net]
+    $input_net setSigType CLOCK
+    $mux_input disconnect
+    [$input_buffer findITerm A] connect $port_net
+    [$input_buffer findITerm Y] connect $input_net
+    $mux_input connect $input_net
+    lassign [$mux getLocation] mux_x mux_y
+    $input_buffer setLocation $mux_x $mux_y
+    $input_buffer setPlacementStatus PLACED
+    set root_net [lindex [lmap term [$mux getITerms] {expr {[$term isOutputSignal] ? [$term getNet] : [continue]}}] 0]
+    set sinks [remove_tree $root_net]
+    foreach term $sinks {
+        $term disconnect
+    }
+
+    # Groups of sinks: bands by height, then runs along each band.
+    set group_size $::env(RX_LEAF_FANOUT)
+    set keyed [lmap term $sinks {
+        lassign [$term getAvgXY] found x y
+        list $x $y $term
+    }]
+    set keyed [lsort -real -index 1 $keyed]
+    set band_count [expr {max(1, int(round(sqrt(double([llength $keyed]) / $group_size / 4))))}]
+    set band_size [expr {int(ceil(double([llength $keyed]) / $band_count))}]
+    set groups {}
+    for {set first 0} {$first < [llength $keyed]} {incr first $band_size} {
+        set band [lsort -real -index 0 [lrange $keyed $first [expr {$first + $band_size - 1}]]]
+        set runs [expr {int(ceil(double([llength $band]) / $group_size))}]
+        set run_size [expr {int(ceil(double([llength $band]) / $runs))}]
+        for {set start 0} {$start < [llength $band]} {incr start $run_size} {
+            lappend groups [lrange $band $start [expr {$start + $run_size - 1}]]
+        }
+    }
+
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RX_ROOT_BUFFER)] rx_clock_root]
+    [$root findITerm A] connect $root_net
+    set trunk [odb::dbNet_create $block rx_clock_trunk_net]
+    $trunk setSigType CLOCK
+    [$root findITerm Y] connect $trunk
+    $root setLocation $mux_x [expr {$mux_y + [[$mux getMaster] getHeight]}]
+    $root setPlacementStatus PLACED
+
+    set leaf_master [[ord::get_db] findMaster $::env(RX_LEAF_BUFFER)]
+    set index 0
+    foreach group $groups {
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+        set leaf [odb::dbInst_create $block $leaf_master rx_clock_leaf_$index]
+        $leaf setLocation $x $y
+        $leaf setPlacementStatus PLACED
+        [$leaf findITerm A] connect $trunk
+        set leaf_net [odb::dbNet_create $block rx_clock_leaf_net_$index]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm Y] connect $leaf_net
+        foreach item $group {
+            [lindex $item 2] connect $leaf_net
+        }
+        incr index
+    }
+    puts "receive clock tree: [llength $sinks] sinks on $index leaf buffers"
+}
+detailed_placement
+
+# SRAM CLOCK PINS ON THE TREE
+# Each SRAM gets a buffer of its own beside the leaf buffer of its clock that
+# stands nearest to its clock pin, and so sees the clock when those registers
+# do. Hung on the leaf net itself, the SRAM's 25 fF clock pin slowed the edge
+# at the leaf's registers past the slew limit.
+proc leaf_nets {root} {
+    set leaves {}
+    set frontier [list $root]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach net $frontier {
+            set drives_registers 0
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} {
+                    continue
+                }
+                set inst [$term getInst]
+                if {[[$inst getMaster] isSequential]} {
+                    set drives_registers 1
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+            if {$drives_registers} {
+                lappend leaves $net
+            }
+        }
+        set frontier $next
+    }
+    return $leaves
+}
+
+dict for {name root} $sram_clocks {
+    set inst [$block findInst $name]
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best NULL
+    set best_distance 1e30
+    foreach net [leaf_nets $root] {
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                lassign [$term getAvgXY] found x y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    if {$best eq "NULL"} {
+        $pin connect $root
+        continue
+    }
+    set leaf [lindex [lmap term [$best getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+        $pin connect $best
+        continue
+    }
+    set leaf_input [lindex [lmap term [$leaf getITerms] {expr {[$term isInputSignal] ? [$term getNet] : [continue]}}] 0]
+    set safe_name [regsub -all {[^A-Za-z0-9_]} $name _]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] ${safe_name}_clock]
+    set sram_net [odb::dbNet_create $block ${safe_name}_clock_net]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_input
+    [$buffer findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    $buffer setLocation {*}[$leaf getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM %s clock beside %s, %.1f um away" $name [$leaf getName] [expr {$best_distance / $dbu}]]
+}
+detailed_placement
+
+# CONSTRAINTS WITH THE TREE
+# The flow's constraints add the port delays of both modes with -add_delay, so
+# the delays from before the tree are removed before they are read again.
+foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew
+
+# TIMING REPAIR
+# RVT and the HB delay cells are freed for hold repair only. Setup repair with
+# RVT at hand trades most of the LVT base for it.
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(LAYOUT_DONT_USE)
+set_dont_use $::env(HOLD_DONT_USE)
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# LEGALIZATION
+detailed_placement
+check_placement
+global_connect
+
+set base [file rootname $::env(OUTPUT)]
+write_db $::env(OUTPUT)
+write_def $base.def
+
+source flow/report_stage.tcl
