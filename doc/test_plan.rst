@@ -83,6 +83,18 @@ back inside the seamless read even at the late bounds. A command whose outcome
 the interface leaves open (a write cut by a ring reset) is compared with a
 mask of 0, and the register it wrote is written again straight after.
 
+Reset and start state
+---------------------
+
+Gate-level runs start every register, memory and uninitialised testbench
+variable from random values or from all ones. The testbench therefore judges
+no output until the core reset has been low for three core cycles, and a
+``trig_pulse`` seen while the core reset is low is not taken as a trigger.
+From the fourth cycle of every core reset until its release,
+``trig_pulse``, ``trig_timestamp``, ``trig_lane``, ``hist_valid`` and
+``hist_data`` must be 0. Every testbench variable gets its value where it is
+declared or is written before it is read.
+
 Case files
 ----------
 
@@ -125,21 +137,26 @@ workload         every lane valid every cycle, DQS lane 0   throughput     9,600
                  two ``BITCNT`` reads of each DQ lane
 rx_phases        phases 996, 4, 2 and 500 ps, 20 ps jitter, DR-01, case 2  5,200  ``BITCNT`` and ``BITSIG`` of
                  five restarts, 8000 then 4800 MT/s                               every lane, no ``underflow``
-strobe_drift     strobe 100 ppm fast with jitter, 61 words  DR-02          6,000  ``BITSIG``, a record, no
-                 with nine strobe edges, ``BURST`` 32                             ``edge_overflow``
+strobe_drift     strobe 100 ppm fast with jitter, 75 words  DR-02          12,000 ``BITSIG``, a record, no
+                 with nine strobe edges, ``BURST`` 32, then                       ``edge_overflow``, no trigger
+                 held DQ levels with boxes beside them, a                         from the boxes
+                 late centre on lane 0 and lane 0 stopping
+                 alone (see below)
 lane_violations  4 tCK preambles, DQS-only and DQ-only      DR-03, case 4  5,600  triggers on lanes 0 and 2,
-                 violations, an overshoot glitch 7 words                          no trigger from a near miss,
-                 before a burst, a runt in the first UI                           ``edge_overflow`` in every lane
-                 after a window, a 12-edge glitch during
-                 READOUT, 48 near misses (six pattern bits
-                 with the first data edge in every UI slot)
+                 violations, an overshoot glitch 7 words                          no trigger from a near miss or
+                 before a burst, a runt in the first UI                           a runt after a window,
+                 after a window, a 12-edge glitch during                          ``edge_overflow`` in every lane
+                 READOUT, 48 near misses (six pattern bits                        and cleared by a write
+                 with the first data edge in every UI
+                 slot), 8 seamless pairs with a runt in
+                 the first UI after the window
 slow_edges       DQS lane 3, 150 ps edges at 4800 MT/s,     DR-04, case 5  3,000  a record of crossing words,
                  strobe idling at 136 between mid and hi,                         ``BITSIG``
                  thresholds 111 and 145, 1 tCK preambles,
                  flips across word boundaries
 role_change      DQS lane 0 to 2 and 8000 to 4800 MT/s      DR-05, case 3  5,600  no trigger at the change, a later
-                 while armed, apply right after a lane 3                          record, ``BITSIG`` (a listed
-                 write, no restart after the change                               miss, see below)
+                 while armed, apply right after a lane 3                          record, ``BITSIG``
+                 write, no restart after the change
 rearm_stalls     DQS lane 3, a violation in every burst     DR-07          5,900  2 records, ``TRIG_COUNT``
                  once armed, 25 % stalls, ``HOLDOFF`` 200,
                  ``EVENT_COUNT`` 2
@@ -154,12 +171,24 @@ resets_min       resets at minimum length inside ring       DR-06          6,850
                  the lanes wait, core reset inside a                              STATE and STATUS after all
                  write, all resets together                                       resets
 rate_4800        4800 MT/s, 4 tCK preamble, DQS lane 1,     DR-01          5,000  a record under stalls, ``BITSIG``
-                 ``EVENT_COUNT`` 3, 50 % stalls
+                 ``EVENT_COUNT`` 3, 50 % stalls, the
+                 counted violations in the last UI of
+                 their window
 ring_order       reads and writes of every node, field      case 3         6,300  every returned command,
                  masks, read-only and missing addresses,                          ``BITSIG`` before an apply that
                  a missing node, apply after a lane 3                             has large taps waiting, and
                  write, ``CONTROL.run`` cleared in ARMED                          after each apply, STATE
 ================ ========================================== ============== ====== =================================
+
+The second half of ``strobe_drift`` holds lane 1 at 220 and lane 2 at 37
+with no noise, and gives each a box one code wide just beside its corrected
+level (192 and 56 with a tap of 20). A slip of one bit in the correction of
+any sample is then a hit. Lane 3 gets a second box from 64 to 255 eighths
+after the edge, which no sample inside a window reaches while the strobe
+toggles. Lane 0 takes its UI centre 28 eighths after the edge, and at the end
+it stops alone while lanes 1 to 3 run on. Lane 3 then hits its far box in
+every word, but with lane 0 invalid no window is open, so nothing in this
+stretch may trigger.
 
 The testbench takes the first two ``BITCNT_LO`` and ``BITCNT_HI`` pairs of
 each DQ lane in the workload run and divides the difference of the counts
@@ -205,38 +234,15 @@ a window that outlasts an apply unless the matcher restarts, alignment on
 valid word 3, and a trigger with its record and re-arm. Each
 check was seen to fail on a changed input.
 
-Listed misses
--------------
-
-A listed miss is a run whose expected files hold what the requirement asks
-for, where the interface note gives something else. The generator writes it
-from the model with the proposed fix switched on, and stops if the interface
-model no longer shows the miss. The run fails on the RTL until the design
-changes.
-
-=============== ================================================================================
-Run             Miss
-=============== ================================================================================
-role_change     Every lane runs its matcher on its own edges, and an apply does not restart
-                it. Before the change lane 2 carries data, and random data match the 2 tCK
-                pattern often enough that its window is open at the apply (here with 2 of 16
-                edges counted). With no edges in the idle stretch the window stays open until
-                the first read on the new DQS lane. The DQ lanes sit at mid during that
-                preamble, so lane 0 hits rectangle 0 inside the stale window and the design
-                triggers on word 3700 (lane 0). The RTL does the same, with the same record.
-                The proposed fix restarts the matcher (history, last edge and window) of every
-                lane on ``config_apply``, as a run start does. Any burst that this cuts short
-                lies inside the 32-cycle apply guard, because a window spans at most 63 UIs.
-=============== ================================================================================
-
 Mutants and coverage
 --------------------
 
-The mutant draw of the sign-off tool runs every run on the top. Note that it
-needs every run to pass without a mutant, so it cannot run while
-``role_change`` fails. With ``role_change`` written to the interface outcome
-instead, the runs catch 26 of 30 mutants over all modules and 15 of 20 in the
-control logic. The survivors are listed below.
+The sign-off tool draws mutants at both levels and runs every run on the
+top for each. Drawn over the whole top, the runs catch 26 of 30 mutants over
+all modules and 15 of 20 in the control logic. Drawn inside ``trg_lane``
+alone, where a mutant changes all four lanes and shows only through the
+top's ports, they catch 27 of 30 and 16 of 20. The survivors of the top draw
+are listed first.
 
 ==================================== ===========================================================
 Survivor                             Why no run catches it
@@ -261,6 +267,41 @@ lane 2 FIFO write reset, one stage   The release comes one rx cycle earlier, whi
                                      valid words absorbs.
 lane 1 ring node ``held_write``      It shows only when a second command reaches a node that
                                      holds one, and the testbench keeps one command in the ring.
+==================================== ===========================================================
+
+Most lane survivors of the first draw changed a constant bit in the mask
+slices or the burst window. They are caught now by the second half of
+``strobe_drift``, by the ``edge_overflow`` clear in ``lane_violations`` and
+by the last-UI violations of ``rate_4800``. The lane survivors left are
+these.
+
+==================================== ===========================================================
+Survivor                             Why no run catches it
+==================================== ===========================================================
+``s8_edges`` bit 3 of the second     It needs eight strobe edges in samples 8 to 15 of one word
+half held at 0                       while a window has more than eight edges left. Only a glitch
+                                     that toggles on every sample gives that, and no window is
+                                     open at such a glitch.
+``half_open`` of quarter 0 or 2      It changes the window bit of the one sample after a quarter
+forced for one entry state           in which the window closes, and for one entry state only,
+                                     so a hit must fall on exactly that sample. The eight
+                                     seamless pairs of ``lane_violations`` close the window in
+                                     every slot, but their runts miss that sample.
+``s8_left`` of the second half,      One entry state into the second half gains 16 edges, which
+bit 4 of one entry state             keeps a window open. The closing sweep of
+                                     ``lane_violations`` did not reach that state, and we did
+                                     not find which state the flattened bit stands for.
+``valid_delay`` without reset        The words that it marks valid after a core reset are
+                                     cleared by the same reset, so only zeros pass.
+slices 2 and 3 never load the        It drops the test of samples 8 to 15 that have no strobe
+distance from an edge (two draws)    edge before them in their word. Inside a window the strobe
+                                     toggles at least every 3.4 samples, so such samples lie
+                                     only outside windows, where a hit does not count.
+lane FIFO ``running`` held at 1      The reader then presents the stale entry 0 in the few
+in ``deliver``                       cycles between a core reset and the first visible write.
+                                     This differs only when that entry is a pin low and
+                                     ``rx_valid`` rises while the core is in reset, which no run
+                                     does.
 ==================================== ===========================================================
 
 The runs reach 99.8 % of the RTL lines and 98.6 % of its branches. The

@@ -14,6 +14,8 @@ SAMPLE_PS = 62.5
 WORD_PS = 1000.0
 LOW, HIGH, OVERSHOOT = 36, 220, 275
 RUNT = 8
+HELD_LOW = 37
+LATE_CENTRE = 28
 SETUP = 0xFFFFFFFF
 
 # Ring round trip bounds in core cycles, used to place the quiet stretches around every command.
@@ -43,6 +45,7 @@ class Wave:
         self.tau = tau_ps
         self.noise = noise
         self.changes = []
+        self.quiet_from = None
 
     def set(self, t, level):
         self.changes.append((t, level))
@@ -72,7 +75,11 @@ class Wave:
         settled = self.initial
         for n in range(count):
             settled += settle[n]
-            value = settled + shaped[n] + rng.gauss(0.0, self.noise)
+            # The noise is drawn even where it is not used, so the other lanes keep their samples.
+            noise = rng.gauss(0.0, self.noise)
+            if self.quiet_from is not None and n >= self.quiet_from:
+                noise = 0.0
+            value = settled + shaped[n] + noise
             codes.append(max(0, min(255, int(round(value)))))
         return codes
 
@@ -98,12 +105,19 @@ class Traffic:
                 self.waves.append(Wave(self.dq_idle[l], dq_rise_ps, 0.3, 60.0, 1.5))
         self.valid = [[1] * words for _ in range(LANES)]
         self.bursts = []
+        self.held = {}
 
     def ui_ps(self, rate):
         return 1e6 / rate * (1.0 - self.ppm * 1e-6)
 
     def idle(self, lane, t, level):
         self.waves[lane].set(t, level)
+
+    def hold(self, lane, word, level):
+        """Holds a DQ lane at one exact code from a word on, with no noise once the step has settled."""
+        self.waves[lane].set(word * WORD_PS, level)
+        self.waves[lane].quiet_from = 16 * (word + 2)
+        self.held[lane] = word
 
     def start(self, word, rate):
         ui = self.ui_ps(rate)
@@ -133,7 +147,7 @@ class Traffic:
         runt_set = set(runts)
         bits = {}
         for l in range(LANES):
-            if l == dqs:
+            if l == dqs or self.held.get(l, self.words) <= word:
                 continue
             wave = self.waves[l]
             bits[l] = [self.rng.randint(0, 1) for _ in range(data_uis)]
@@ -693,15 +707,37 @@ def rx_phases():
 
 
 def strobe_drift():
-    traffic = Traffic(6000, 303, ppm=100.0, jitter_ps=3.0, phase_ps=7.0)
+    traffic = Traffic(12000, 303, ppm=100.0, jitter_ps=3.0, phase_ps=7.0)
     case = Case("strobe_drift", traffic, phases=(61, 333, 777, 512), jitter=10)
     case.program(SETUP, rects=[(3, 1)], burst_uis=32)
     traffic.restart(0, 16)
     fill(case, 40, 5600, groups=(4, 4, 2), gap=(1, 3))
     violation(case, 5640, 3, bursts=2)
     fill(case, 5680, 5990, groups=(4,), gap=(1, 3))
-    read_signatures(case, 5999)
-    read_status(case, 5999)
+
+    # Exact levels on lanes 1 and 2, each with a one-code box just beside its corrected level, and a box far
+    # from the edge on lane 3. No sample reaches them, so the bursts after the apply must not trigger.
+    traffic.hold(1, 5995, HIGH)
+    traffic.hold(2, 5995, HELD_LOW)
+    tap = RATES[8000][1]
+    for node, level in ((2, HIGH - tap - 8), (3, HELD_LOW + tap - 1)):
+        case.write(5700, node, RECT_EN, 1)
+        case.write(5700, node, rect_time(0), 0xFF00)
+        case.write(5700, node, rect_amp(0), level << 8 | level)
+    case.write(5700, 4, RECT_EN, 3)
+    case.write(5700, 4, rect_time(1), 0xFF40)
+    case.write(5700, 4, rect_amp(1), 0xFF00)
+
+    # A centre more than half a word after the edge, on the strobe lane, which has no box
+    case.write(5700, 1, UI_TIME, 0x1000 | LATE_CENTRE)
+    case.apply(5700)
+    fill(case, 10600, 11500, groups=(2, 4), gap=(1, 3))
+
+    # The strobe lane stops alone while the far box hits on lane 3 in every word.
+    for w in range(11600, traffic.words):
+        traffic.valid[0][w] = 0
+    read_signatures(case, 11999)
+    read_status(case, 11999)
     case.checks.append(check_stat("nine_edge_words", lambda n: n >= 3, "too few words with nine edges"))
     case.checks.append(check_stat("overflow", lambda o: not any(o), "unexpected edge overflow"))
     return case
@@ -735,10 +771,24 @@ def lane_violations():
             read = traffic.read(word, shape=shape, lead=slot, runts=[(traffic.rng.choice([1, 2, 3]), 6)])
             word = int(read["end"] // WORD_PS) + 6
 
+    # Two seamless bursts with the window's first edge in every UI slot, and a runt in the first UI after
+    # the window, which must not trigger wherever the closing edge falls in its word.
+    for slot in range(8):
+        read = traffic.read(word, lead=slot, bursts=2, preamble=4, runts=[(traffic.rng.choice([1, 2, 3]), 16)])
+        word = int(read["end"] // WORD_PS) + 6
+
     after = violation(case, word + 10, 2, ui=11, preamble=4)
     fill(case, after, 5590, preamble=4)
-    read_status(case, 5599)
-    case.checks.append(check_stat("overflow", lambda o: all(o), "glitch did not overflow"))
+    statuses = [case.read(5599, l + 1, STATUS, note="status lane %d" % l) for l in range(LANES)]
+    for node in (1, 3):
+        case.write(5599, node, STATUS, 0x0100)
+        case.read(5599, node, STATUS, note="edge_overflow cleared")
+
+    def overflow_read(outcome):
+        if not all(op.expected[2] & 1 for op in statuses):
+            raise ModelError("lane_violations: the glitch did not set edge_overflow in every lane")
+
+    case.checks.append(overflow_read)
     return case
 
 
@@ -931,7 +981,7 @@ def rate_4800():
     word = 620
     for count in range(3):
         lane = (0, 2, 3)[count]
-        word = violation(case, word, lane, dqs=1, preamble=4, planned=count == 2) + 5
+        word = violation(case, word, lane, ui=15, dqs=1, preamble=4, planned=count == 2) + 5
     fill(case, word, 3900, dqs=1, preamble=4, runt_every=2, runt_lanes=(0, 2, 3))
     fill(case, 3910, 4990, dqs=1, preamble=4)
     read_signatures(case, 4999)

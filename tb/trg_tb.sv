@@ -750,10 +750,29 @@ module trg_tb;
     if (settled && $isunknown({trig_pulse, hist_valid})) begin
       report_error($sformatf("control output unknown: trig_pulse %b hist_valid %b", trig_pulse, hist_valid));
     end
-    check_trigger();
-    check_readout();
+    if (core_low) begin
+      check_reset_outputs();
+    end else begin
+      check_trigger();
+      check_readout();
+    end
     last_edge = $realtime;
   end
+
+  // Outputs in reset
+  // The registers start from any value, so nothing is judged until the reset
+  // has been applied for a few cycles, and a pulse seen meanwhile is no trigger.
+  function automatic void check_reset_outputs();
+    pulse_before = 1'b0;
+    if (core_low_cycles <= 3) begin
+      return;
+    end
+    if (trig_pulse !== 1'b0 || trig_timestamp !== '0 || trig_lane !== '0 || hist_valid !== 1'b0 ||
+        hist_data !== '0) begin
+      report_error($sformatf("outputs not cleared by the core reset: trig_pulse %b timestamp %h lane %b hist_valid %b hist_data %h",
+                             trig_pulse, trig_timestamp, trig_lane, hist_valid, hist_data));
+    end
+  endfunction
 
   function automatic void track_core_reset();
     if (core_rst_n !== 1'b1) begin
@@ -767,9 +786,6 @@ module trg_tb;
         report_error($sformatf("core reset cut the readout of trigger %0d after %0d words", triggers_seen - 1,
                                words_received % RECORD_WORDS));
         words_received = triggers_seen * RECORD_WORDS;
-      end
-      if (core_low_cycles > 3 && hist_valid === 1'b1) begin
-        report_error("hist_valid is 1 while the core is in reset");
       end
       return;
     end
