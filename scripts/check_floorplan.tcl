@@ -31,11 +31,13 @@ proc pin_box {term} {
 }
 
 # CELL AREA
+# Fill cells only take up what the routed rows leave, so they stay out of the
+# cell area like the taps.
 set cell_area 0.0
 set tap_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] || [string match FILLER* [$master getName]]} {
         continue
     }
     if {[string match TAPCELL* [$master getName]]} {
@@ -75,7 +77,8 @@ if {$design eq "trg_lane"} {
         check utilization [expr {abs($utilization - $::env(LANE_UTILIZATION)) <= 1}] \
             [format "%.1f%% of the core with scan flops, specified %s%%" $utilization $::env(LANE_UTILIZATION)]
     } else {
-        check placed_utilization [expr {$utilization <= 70}] [format "%.1f%% of the core after repair, at most 70%%" $utilization]
+        check $::env(CHECK_STAGE)_utilization [expr {$utilization <= 70}] \
+            [format "%.1f%% of the core after repair, at most 70%%" $utilization]
     }
 
     # LANE PINS
@@ -267,7 +270,8 @@ if {$design eq "trg_lane"} {
         check utilization [expr {abs($utilization - $::env(TOP_UTILIZATION)) <= 2}] \
             [format "%.1f%% of %.0f um2 of tapped rows with scan flops, specified %s%%" $utilization $row_area $::env(TOP_UTILIZATION)]
     } else {
-        check placed_utilization [expr {$utilization <= 75}] [format "%.1f%% of the tapped rows after repair, at most 75%%" $utilization]
+        check $::env(CHECK_STAGE)_utilization [expr {$utilization <= 75}] \
+            [format "%.1f%% of the tapped rows after repair, at most 75%%" $utilization]
     }
 
     # TOP PINS
@@ -364,7 +368,7 @@ proc follow_buffers {net wanted} {
     return ""
 }
 
-if {$::env(CHECK_STAGE) eq "placed"} {
+if {$::env(CHECK_STAGE) in {placed routed}} {
     set scan_flops 0
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {

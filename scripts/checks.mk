@@ -3,7 +3,7 @@ include tools/simulation.mk
 
 CHECKS = $(BUILD)/checks
 CHECK_TIMEOUT_S = 900
-CHECKED_STAGE ?= 3_place
+CHECKED_STAGE ?= 6_final
 LANE_NETLIST ?= $(BUILD)/$(LANE)/$(CHECKED_STAGE).v
 TOP_NETLIST ?= $(BUILD)/$(TOP)/$(CHECKED_STAGE).v
 LANE_DEF ?= $(BUILD)/$(LANE)/$(CHECKED_STAGE).def
@@ -11,14 +11,19 @@ TOP_DEF ?= $(BUILD)/$(TOP)/$(CHECKED_STAGE).def
 LANE_DB ?= $(BUILD)/$(LANE)/$(CHECKED_STAGE).odb
 TOP_DB ?= $(BUILD)/$(TOP)/$(CHECKED_STAGE).odb
 
-# Placement writes its netlist beside the DEF.
+# Placement writes its netlist beside the DEF, and the final stage its netlist
+# and SPEF.
 $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb
+	@test -f $@
+$(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb
+	@test -f $@
+$(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
 	@test -f $@
 
 .PHONY: checks check-scan check-scan-lane check-scan-top check-four-state check-slvt check-utilization \
-  check-flat-timing check-faults check-scan-fault check-four-state-fault check-slvt-fault \
-  check-utilization-fault check-flat-timing-fault
-checks: check-scan check-four-state check-slvt check-utilization check-flat-timing
+  check-flat-timing check-faults check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault \
+  check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted check-abutted-fault
+checks: check-scan check-four-state check-slvt check-utilization check-flat-timing check-abutted
 
 # Each check is one shell command, so that a fault target can expect it to
 # fail. A check passes only when its tool ran to the end and printed its
@@ -39,12 +44,16 @@ $(CHECKS)/cells/asap7_%.v: $(CELL_MODEL_FILES)
 	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
 # SCAN SHIFT
+# The shift run goes ahead after a chain end or coverage fault, as long as the
+# trace wrote the testbench's includes, and the check fails on either.
 # scan_check FOLDER, TOP, NETLISTS
 scan_check = rm -rf $(1) && mkdir -p $(1) && echo "== scan shift of $(2) on $(3)" \
-  && python3 scripts/checks/scan_chains.py --top $(2) --output $(1) $(3) | tee $(1)/chains.log \
-  && { $(call simulate,$(1),scan_shift_tb,$(CELL_MODELS) $(3) tb/models/fakeram_256x64.sv \
+  && { python3 scripts/checks/scan_chains.py --top $(2) --output $(1) $(3) > $(1)/chains.log 2>&1 || true; } \
+  && cat $(1)/chains.log \
+  && { test -f $(1)/scan_dut.svh && $(call simulate,$(1),scan_shift_tb,$(CELL_MODELS) $(3) tb/models/fakeram_256x64.sv \
   scripts/checks/scan_shift_tb.sv,$(1)/simulation.log) || true; } \
-  && $(call finished,$(1)/simulation.log,^scan shift: .* 0 failed)
+  && { $(call finished,$(1)/simulation.log,^scan shift: .* 0 failed); } \
+  && { grep -q '^scan chains: .* 0 failed' $(1)/chains.log || { echo "FAIL $(1)/chains.log has no line 'scan chains: ... 0 failed'"; false; }; }
 
 check-scan: check-scan-lane check-scan-top
 
@@ -62,6 +71,16 @@ check-scan-fault: $(LANE_NETLIST) $(CELL_MODELS)
 	@! ( $(call scan_check,$(SCAN_FAULT)/run,$(LANE),$(SCAN_FAULT)/$(LANE).v) ) > $(SCAN_FAULT)/check.log 2>&1
 	@grep '^FAIL scan_chain_' $(SCAN_FAULT)/check.log
 	@echo "check-scan-fault: the chain with a flop out of shift was found"
+
+# The bad input is the lane with a synchronizer's first stage named as the last
+# flop of its chain.
+SYNC_FAULT = $(CHECKS)/scan_sync_fault
+check-scan-sync-fault: $(LANE_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(SYNC_FAULT)
+	@python3 scripts/checks/end_chain_on_sync.py $(LANE_NETLIST) $(SYNC_FAULT)/$(LANE).v $(LANE)
+	@! ( $(call scan_check,$(SYNC_FAULT)/run,$(LANE),$(SYNC_FAULT)/$(LANE).v) ) > $(SYNC_FAULT)/check.log 2>&1
+	@grep '^FAIL scan_chain_ends' $(SYNC_FAULT)/check.log
+	@echo "check-scan-sync-fault: the chain that ends on a synchronizer was found"
 
 # FOUR-STATE RUN
 FOUR_STATE_RTL = $(filter %/trg_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %/trg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -105,13 +124,15 @@ check-slvt-fault: $(LANE_DEF)
 
 # UTILIZATION
 # The floorplan check already measures utilization by the specification's
-# definition, so the figure is taken from a run of that script on the placed
-# database, which is written together with the placed DEF.
+# definition, with taps and fill cells left out, so the figure is taken from a
+# run of that script on the checked database.
+UTILIZATION_STAGE = $(if $(filter 3_place,$(CHECKED_STAGE)),placed,routed)
+
 # utilization_check DATABASE, LEVEL, LOG
-utilization_check = mkdir -p $(dir $(3)) && { CHECK_STAGE=placed INPUT=$(1) SIGNAL_LAYERS=$($(2)_SIGNAL_LAYERS) \
+utilization_check = mkdir -p $(dir $(3)) && { CHECK_STAGE=$(UTILIZATION_STAGE) INPUT=$(1) SIGNAL_LAYERS=$($(2)_SIGNAL_LAYERS) \
   CLOCK_LAYERS=$($(2)_CLOCK_LAYERS) SCAN_CHAINS="$($(2)_SCAN_CHAINS)" timeout $(CHECK_TIMEOUT_S) $(run_layout) scripts/check_floorplan.tcl \
-  > $(3) 2>&1 || true; } && grep -E '^(PASS|FAIL) +placed_utilization' $(3) \
-  | sed 's/^\(PASS\|FAIL\) *placed_utilization */\1 utilization $($(2)) /' > $(3).result; \
+  > $(3) 2>&1 || true; } && grep -E '^(PASS|FAIL) +$(UTILIZATION_STAGE)_utilization' $(3) \
+  | sed 's/^\(PASS\|FAIL\) *$(UTILIZATION_STAGE)_utilization */\1 utilization $($(2)) /' > $(3).result; \
   cat $(3).result; test "$$(wc -l < $(3).result)" -eq 1 || { echo "FAIL utilization $($(2)): no figure in $(3)"; false; } \
   && ! grep -q '^FAIL' $(3).result
 
@@ -132,13 +153,20 @@ check-utilization-fault: $(LANE_DB)
 
 # FLAT TIMING
 # The whole hierarchy is timed in one session a mode and corner, with each
-# lane instance on the lane's own netlist and parasitics. Until routing writes
-# SPEF, the parasitics are estimated from each level's placement.
+# lane instance on the lane's own netlist and parasitics. The routed stage has
+# one extraction of each level, which serves SS and FF alike, and the placed
+# stage has estimates from each level's placement.
 LANE_INSTANCES = u_lane0 u_lane1 u_lane2 u_lane3
+ifeq ($(CHECKED_STAGE),3_place)
 LANE_SPEF_SS ?= $(CHECKS)/parasitics/$(LANE)_placed.spef
-LANE_SPEF_FF ?= $(LANE_SPEF_SS)
 TOP_SPEF_SS ?= $(CHECKS)/parasitics/$(TOP)_placed.spef
+else
+LANE_SPEF_SS ?= $(BUILD)/$(LANE)/$(CHECKED_STAGE).spef
+TOP_SPEF_SS ?= $(BUILD)/$(TOP)/$(CHECKED_STAGE).spef
+endif
+LANE_SPEF_FF ?= $(LANE_SPEF_SS)
 TOP_SPEF_FF ?= $(TOP_SPEF_SS)
+SPEF_SHARED = $(if $(and $(filter $(LANE_SPEF_SS),$(LANE_SPEF_FF)),$(filter $(TOP_SPEF_SS),$(TOP_SPEF_FF))),1,0)
 
 $(CHECKS)/parasitics/$(LANE)_placed.spef: $(BUILD)/$(LANE)/3_place.odb scripts/checks/estimate_parasitics.tcl
 	@mkdir -p $(@D)
@@ -159,7 +187,7 @@ $(CHECKS)/parasitics/$(TOP)_placed.spef: $(BUILD)/$(TOP)/3_place.odb $(BUILD)/$(
 # flat_timing MODE, CORNER, FOLDER, LANE NETLIST
 flat_timing = mkdir -p $(3) && echo "== flat timing $(1) $(2)" && { SIGNOFF_MODE=$(1) CORNER=$(2) \
   LIB_FILES="$(LIBS_$(2)) $(SRAM_LIB)" SDC_FILE=constraints/$(TOP).sdc TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(4) \
-  TOP_SPEF=$(TOP_SPEF_$(2)) LANE_SPEF=$(LANE_SPEF_$(2)) LANE_INSTANCES="$(LANE_INSTANCES)" \
+  TOP_SPEF=$(TOP_SPEF_$(2)) LANE_SPEF=$(LANE_SPEF_$(2)) SPEF_SHARED=$(SPEF_SHARED) LANE_INSTANCES="$(LANE_INSTANCES)" \
   DETAILS=$(3)/$(1)_$(2).csv timeout $(CHECK_TIMEOUT_S) $(run_layout) scripts/checks/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1 || true; } \
   && $(call finished,$(3)/$(1)_$(2).log,^flat timing $(1) $(2): 0 failed)
 
@@ -168,15 +196,49 @@ check-flat-timing: $(FLAT_INPUTS)
 	@status=0; $(foreach mode,func shift,$(foreach corner,SS FF,\
 	  ( $(call flat_timing,$(mode),$(corner),$(CHECKS)/flat,$(LANE_NETLIST)) ) || status=1;)) exit $$status
 
-# The bad input is a lane whose rx_data[5] capture flop is clocked late.
+# The bad inputs are a lane whose rx_data[5] capture flop is clocked late,
+# which breaks skew and hold, and one whose rx_data[5] arrives late, which
+# breaks setup.
 FLAT_FAULT = $(CHECKS)/flat_fault
 check-flat-timing-fault: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_FAULT)
-	@python3 scripts/checks/delay_capture_clock.py $(LANE_NETLIST) $(FLAT_FAULT)/$(LANE).v
+	@python3 scripts/checks/delay_capture_pin.py $(LANE_NETLIST) $(FLAT_FAULT)/$(LANE).v CLK 3
 	@! ( $(call flat_timing,func,SS,$(FLAT_FAULT),$(FLAT_FAULT)/$(LANE).v) ) > $(FLAT_FAULT)/check.log 2>&1
-	@grep '^FAIL .* rx_clk_skew' $(FLAT_FAULT)/check.log
+	@grep -E '^FAIL .* (rx_clk_skew|hierarchy hold_slack)' $(FLAT_FAULT)/check.log
+	@grep -q '^FAIL .* rx_clk_skew' $(FLAT_FAULT)/check.log && grep -q '^FAIL .* hierarchy hold_slack' $(FLAT_FAULT)/check.log
 	@echo "check-flat-timing-fault: the late capture clock was found"
+
+FLAT_SETUP_FAULT = $(CHECKS)/flat_setup_fault
+check-flat-timing-setup-fault: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_SETUP_FAULT)
+	@python3 scripts/checks/delay_capture_pin.py $(LANE_NETLIST) $(FLAT_SETUP_FAULT)/$(LANE).v D 12
+	@! ( $(call flat_timing,func,SS,$(FLAT_SETUP_FAULT),$(FLAT_SETUP_FAULT)/$(LANE).v) ) > $(FLAT_SETUP_FAULT)/check.log 2>&1
+	@grep '^FAIL .* hierarchy setup_slack' $(FLAT_SETUP_FAULT)/check.log
+	@echo "check-flat-timing-setup-fault: the late receive data were found"
+
+# ABUTTED RECEIVE PORTS
+# The top's receive pins lie on the lane pins below them with no wire, and the
+# buffer of each stands inside the lane. The sign-off command reads such nets
+# as unrouted and such ports as unbuffered, and this check stands in: each top
+# pin lies on its lane pin, on the same layer, with no other load, and each
+# receive input of the lane but rx_clk meets one buffer or delay cell.
+LANE_LEF ?= $(BUILD)/$(LANE)/final_views/$(LANE).lef
+check-abutted: $(TOP_DEF) $(LANE_LEF) $(LANE_NETLIST)
+	@echo "== abutted receive ports"
+	@python3 scripts/checks/abutted_ports.py $(TOP_DEF) $(LANE_LEF) $(LANE_NETLIST)
+
+# The bad input is the top with lane 1 lifted 1 um off the die edge.
+ABUTTED_FAULT = $(CHECKS)/abutted_fault
+check-abutted-fault: $(TOP_DEF) $(LANE_LEF) $(LANE_NETLIST)
+	@mkdir -p $(ABUTTED_FAULT)
+	@sed -E 's/^( *- u_lane1 $(LANE) \+ FIXED \( [0-9]+ )0 \)/\11000 )/' $(TOP_DEF) > $(ABUTTED_FAULT)/$(TOP).def
+	@! cmp -s $(TOP_DEF) $(ABUTTED_FAULT)/$(TOP).def
+	@! python3 scripts/checks/abutted_ports.py $(ABUTTED_FAULT)/$(TOP).def $(LANE_LEF) $(LANE_NETLIST) \
+	  > $(ABUTTED_FAULT)/check.log 2>&1
+	@grep '^FAIL abutted_ports: 393 of 524' $(ABUTTED_FAULT)/check.log
+	@echo "check-abutted-fault: the lifted lane was found"
 
 # FAULTS
 # Each check must fail on a bad input of its own.
-check-faults: check-scan-fault check-four-state-fault check-slvt-fault check-utilization-fault check-flat-timing-fault
+check-faults: check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault check-utilization-fault \
+  check-flat-timing-fault check-flat-timing-setup-fault check-abutted-fault

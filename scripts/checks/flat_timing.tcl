@@ -49,9 +49,28 @@ set unannotated [open $::env(DETAILS).unannotated]
 regexp {Found (\d+) unannotated drivers} [read $unannotated] -> unannotated_count
 close $unannotated
 puts "NOTE $flat_mode $flat_corner $unannotated_count drivers without parasitics, listed in $::env(DETAILS).unannotated"
+if {$::env(SPEF_SHARED)} {
+    puts "NOTE $flat_mode $flat_corner one extraction corner, so the same SPEF serves SS and FF"
+}
 set clock_buffers [llength [get_cells -hierarchical -quiet -filter "ref_name =~ *BUF*" *clk*]]
 if {$clock_buffers == 0} {
     puts "NOTE $flat_mode $flat_corner no clock tree buffers found, so insertion and skew are those of unbuffered clock nets"
+}
+
+# WHOLE DESIGN
+# Setup is held at SS and hold at both corners. Setup at FF is only noted.
+foreach {side delay} {setup max hold min} {
+    set slack [worst_slack -$delay]
+    set failing [sta::endpoint_violation_count $delay]
+    if {abs($slack) > 1e6} {
+        error "flat timing: no $side path in the design"
+    }
+    if {$side eq "setup" && $flat_corner ne "SS"} {
+        puts [format "NOTE %s %s hierarchy setup_slack %.1f ps, %d endpoints below 0, no limit at this corner" \
+            $flat_mode $flat_corner $slack $failing]
+        continue
+    }
+    check "hierarchy ${side}_slack" $slack "at least 0 ps, $failing endpoints below 0" [expr {$slack >= 0}] ps
 }
 
 set details [open $::env(DETAILS) w]

@@ -7,17 +7,20 @@ import netlist
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+SYNC_FIRST_STAGE = re.compile(r"_sync\.stage1\b")
 
 
 def follow(modules, module, net, path, scope, visited):
     """Walks one chain from a net to the module's next scan output port.
 
-    Returns the flop count, the number of inversions on the way and the port
-    reached. Buffers and inverters that repair put into the chain are crossed,
-    and a lane instance is entered when its netlist was read.
+    Returns the flop count, the number of inversions on the way, the port
+    reached and the full name of the last flop. Buffers and inverters that
+    repair put into the chain are crossed, and a lane instance is entered when
+    its netlist was read.
     """
     flops = 0
     inversions = 0
+    last = None
     while True:
         frontier = [(net, 0)]
         seen = set()
@@ -45,12 +48,13 @@ def follow(modules, module, net, path, scope, visited):
         kind, target, parity = found[0]
         inversions += parity
         if kind == "port":
-            return flops, inversions, target
+            return flops, inversions, target, last
         if kind == "flop":
             if (scope, target) in visited:
                 netlist.fail(f"{path}: {target} is met twice")
             visited.add((scope, target))
             flops += 1
+            last = f"{scope}/{target}".lstrip("/")
             inversions += 1
             net = module.instances[target][1].get("QN")
             if net is None:
@@ -59,9 +63,10 @@ def follow(modules, module, net, path, scope, visited):
         instance, pin = target
         master, pins = module.instances[instance]
         inner = modules[master]
-        inner_flops, inner_inversions, port = follow(modules, inner, pin, f"{path}/{instance}",
-                                                     f"{scope}/{instance}", visited)
+        inner_flops, inner_inversions, port, inner_last = follow(modules, inner, pin, f"{path}/{instance}",
+                                                                 f"{scope}/{instance}", visited)
         flops += inner_flops
+        last = inner_last or last
         inversions += inner_inversions
         net = pins.get(port)
         if net is None:
@@ -103,18 +108,32 @@ def main():
     chain_bits = netlist.bits("scan_in", top.port_width["scan_in"])[::-1]
     lengths = []
     inverted = []
+    on_synchronizer = []
     visited = set()
     for index, port in enumerate(chain_bits):
-        flops, inversions, end = follow(modules, top, port, f"{arguments.top}:{port}", "", visited)
+        flops, inversions, end, last = follow(modules, top, port, f"{arguments.top}:{port}", "", visited)
         if end != f"scan_out[{index}]":
             netlist.fail(f"chain {index} ends at {end}")
         lengths.append(flops)
         inverted.append(inversions % 2)
-        print(f"chain {index:2d}: {flops:5d} flops, {'inverted' if inversions % 2 else 'not inverted'}")
+        if last and SYNC_FIRST_STAGE.search(last):
+            on_synchronizer.append(f"chain {index} on {last}")
+        print(f"chain {index:2d}: {flops:5d} flops, {'inverted' if inversions % 2 else 'not inverted'}, last {last}")
 
+    failures = 0
     total = count_scan_flops(modules, top)
     coverage = "PASS" if len(visited) == total else "FAIL"
+    failures += coverage == "FAIL"
     print(f"{coverage} scan_flops_on_chains {len(visited)} of {total} scan flops in the netlist")
+
+    # A synchronizer's first stage can go metastable in func, and as the last
+    # flop of a chain it would drive a scan_out port that is timed as a plain
+    # output.
+    ends = "FAIL" if on_synchronizer else "PASS"
+    failures += ends == "FAIL"
+    names = f" ({', '.join(on_synchronizer)})" if on_synchronizer else ""
+    print(f"{ends} scan_chain_ends {len(on_synchronizer)} of {len(chain_bits)} chains end on a synchronizer's "
+          f"first stage{names}")
 
     # DUT BINDING
     connections = []
@@ -137,7 +156,8 @@ def main():
     with open(f"{arguments.output}/scan_dut.svh", "w") as include:
         include.write(stamp)
         include.write(f"{arguments.top} dut (\n  " + ",\n  ".join(connections) + "\n);\n")
-    if coverage == "FAIL":
+    print(f"scan chains: {len(chain_bits)} chains, {failures} failed")
+    if failures:
         raise SystemExit(1)
 
 
