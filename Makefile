@@ -34,6 +34,8 @@ VIEWS = $(BUILD)/$(LANE)/views
 FINAL_VIEWS = $(BUILD)/$(LANE)/final_views
 LANE_VIEWS = $(VIEWS)/$(LANE).lef $(foreach corner,SS TT FF,$(VIEWS)/$(LANE)_$(corner).lib)
 LANE_FINAL_VIEWS = $(FINAL_VIEWS)/$(LANE).lef $(foreach corner,SS TT FF,$(FINAL_VIEWS)/$(LANE)_$(corner).lib)
+TOP_VIEWS = $(BUILD)/$(TOP)/final_views
+TOP_FINAL_VIEWS = $(TOP_VIEWS)/$(TOP).lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/$(TOP)_$(corner).lib)
 MACRO_LIBS_$(LANE) =
 MACRO_LIBS_$(TOP) = $(FINAL_VIEWS)/$(LANE)_SS.lib $(SRAM_LIB)
 MACRO_LIBS_$(TOP_CI) = $(VIEWS)/$(LANE)_SS.lib $(SRAM_LIB)
@@ -52,6 +54,7 @@ $(foreach setting,DESIGN SDC FLOORPLAN PDN BLACKBOXES LEVEL,$(eval $(setting)_$(
 
 .PHONY: all synth-lane place-lane views-lane synth-top place-top check check-fault ci-flow clean-lane clean-top FORCE
 .PHONY: cts-lane route-lane final-lane final-views-lane cts-top route-top final-top gds signoff
+.PHONY: final-views-top handoff pins-fault
 all: place-lane place-top check
 
 synth-lane: $(BUILD)/$(LANE)/1_synth.v
@@ -64,6 +67,7 @@ cts-lane: $(BUILD)/$(LANE)/4_cts.odb
 route-lane: $(BUILD)/$(LANE)/5_route.odb
 final-lane: $(BUILD)/$(LANE)/6_final.gds
 final-views-lane: $(LANE_FINAL_VIEWS)
+final-views-top: $(TOP_FINAL_VIEWS)
 cts-top: $(BUILD)/$(TOP)/4_cts.odb
 route-top: $(BUILD)/$(TOP)/5_route.odb
 final-top: $(BUILD)/$(TOP)/6_final.gds
@@ -205,6 +209,87 @@ $(BUILD)/$(TOP)/6_final.gds: $(BUILD)/$(TOP)/6_final_own.gds $(BUILD)/$(LANE)/6_
 	@echo "== $(TOP) GDS merge"
 	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/$(TOP)/6_final_own.gds $@ $(BUILD)/$(LANE)/6_final.gds
 
+# TOP VIEWS
+# The top's abstract is a plain one, since it has no parent to leave tracks
+# for. Its models take the lane's model of the same corner and the SRAM's only
+# view, which is typical, at every corner.
+$(TOP_VIEWS)/views.sha: FORCE $(BUILD)/$(TOP)/6_final.odb $(filter %.lib,$(LANE_FINAL_VIEWS))
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/write_top_abstract.tcl flow/write_final_model.tcl flow/load.tcl flow/config.mk $(SDC_$(TOP)) \
+	  $(BUILD)/$(TOP)/6_final.odb $(filter %.lib,$(LANE_FINAL_VIEWS)) $(SRAM_LIB) \
+	  --text "$(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(subst $(dquote),,$(LEVEL_$(TOP)))"
+
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/views.sha
+	@echo "== $(TOP) final abstract"
+	@INPUT=$(BUILD)/$(TOP)/6_final.odb OUTPUT=$@ $(run_layout) flow/write_top_abstract.tcl \
+	  2>&1 | tee $(TOP_VIEWS)/abstract.log
+
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/views.sha
+	@echo "== $(TOP) final timing model $*"
+	@DESIGN=$(TOP) INPUT=$(BUILD)/$(TOP)/6_final.odb OUTPUT=$@ CORNER=$* TIMING_VIEWS=1 CLOCK_TREE_BUILT=1 \
+	SDC_FILE=$(SDC_$(TOP)) LIB_FILES="$(LIBS_$*)" MACRO_LEFS= MACRO_LIBS="$(FINAL_VIEWS)/$(LANE)_$*.lib $(SRAM_LIB)" \
+	$(LEVEL_$(TOP)) $(run_layout) flow/write_final_model.tcl \
+	  2>&1 | tee $(TOP_VIEWS)/model_$*.log
+
+# HAND-OFF VIEWS
+# Each level's folder holds only what is delivered, and the stamps and logs
+# stay in the work folder beside them.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+CORNERS = SS TT FF
+MODES = func shift
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef _pins.csv \
+  $(foreach corner,$(CORNERS),_$(corner).lib) $(foreach mode,$(MODES),_$(mode).sdc))
+handoff: $(foreach level,$(LANE) $(TOP),$(call handoff_files,$(level)))
+
+copy = @mkdir -p $(@D) && cp $< $@
+VIEWS_OF_$(LANE) = $(FINAL_VIEWS)
+VIEWS_OF_$(TOP) = $(TOP_VIEWS)
+PIN_GROUPS_$(LANE) =
+PIN_GROUPS_$(TOP) = --lanes 4
+
+# Each mode's constraints are written from the routed database with the
+# built trees, at SS and with the input drivers.
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds ; $$(copy)
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.v ; $$(copy)
+$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/6_final.spef ; $$(copy)
+$(HANDOFF)/$(1)/$(1).lef: $(VIEWS_OF_$(1))/$(1).lef ; $$(copy)
+$(HANDOFF)/$(1)/$(1)_%.lib: $(VIEWS_OF_$(1))/$(1)_%.lib ; $$(copy)
+
+$(HANDOFF_WORK)/$(1)_sdc.sha: FORCE $(BUILD)/$(1)/6_final.odb $(MACRO_LIBS_$(1))
+	@$$(STAMP) $$@ flow/write_mode_sdc.tcl flow/load.tcl flow/config.mk $(SDC_$(1)) $(BUILD)/$(1)/6_final.odb \
+	  $(MACRO_LIBS_$(1)) --text "$$(LIBS_SS) $$(LAYOUT_DONT_USE) $(subst $(dquote),,$(LEVEL_$(1)))"
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)_sdc.sha
+	@echo "== $(1) $$* constraints"
+	@mkdir -p $$(@D)
+	@DESIGN=$(1) INPUT=$(BUILD)/$(1)/6_final.odb OUTPUT=$$@ SIGNOFF_MODE=$$* CLOCK_TREE_BUILT=1 SDC_FILE=$(SDC_$(1)) \
+	LIB_FILES="$$(LIBS_SS)" MACRO_LEFS= MACRO_LIBS="$(MACRO_LIBS_$(1))" $(LEVEL_$(1)) \
+	$$(run_layout) flow/write_mode_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)_$$*_sdc.log
+
+$(HANDOFF_WORK)/$(1)_pins.sha: FORCE $(BUILD)/$(1)/6_final.def
+	@$$(STAMP) $$@ scripts/pin_order.py doc/integration.rst $(BUILD)/$(1)/6_final.def --text "$(PIN_GROUPS_$(1))"
+
+$(HANDOFF)/$(1)/$(1)_pins.csv: $(HANDOFF_WORK)/$(1)_pins.sha
+	@echo "== $(1) pin order"
+	@mkdir -p $$(@D)
+	python3 scripts/pin_order.py --receive-order doc/integration.rst $(PIN_GROUPS_$(1)) $(BUILD)/$(1)/6_final.def $$@
+endef
+$(foreach level,$(LANE) $(TOP),$(eval $(call handoff_level,$(level))))
+
+# The pin order must fail on a routed lane whose first two receive pins trade
+# places, and on that failure alone.
+pins-fault: $(BUILD)/$(LANE)/6_final.odb
+	@mkdir -p $(HANDOFF_WORK)
+	@INPUT=$< OUTPUT=$(HANDOFF_WORK)/swapped.def $(run_layout) scripts/swap_receive_pins.tcl > /dev/null
+	@python3 scripts/pin_order.py --receive-order doc/integration.rst $(HANDOFF_WORK)/swapped.def \
+	  $(HANDOFF_WORK)/swapped_pins.csv > $(HANDOFF_WORK)/pins_fault.log 2>&1 || true
+	@cat $(HANDOFF_WORK)/pins_fault.log
+	@grep -q '^FAIL receive_pin_order lane: position 0 holds rx_data\[1\]' $(HANDOFF_WORK)/pins_fault.log
+	@test ! -e $(HANDOFF_WORK)/swapped_pins.csv
+	@echo "pins-fault: the swapped receive pins were found"
+
 # CHECKS
 # The floorplan targets are read before placement adds cells, the placed
 # design for pins, keep-outs and chains.
@@ -223,6 +308,10 @@ check-fault: $(BUILD)/$(LANE)/3_place.odb
 	  > $(BUILD)/$(LANE)/logs/check_fault.log 2>&1 || true
 	@grep -q '^FAIL receive_pin_order' $(BUILD)/$(LANE)/logs/check_fault.log
 	@echo "check-fault: the swapped receive pins were found"
+
+# The project's own checks, on the routed databases unless CHECKED_STAGE says
+# otherwise. CI runs none of them, since it builds no routed level.
+include scripts/checks.mk
 
 # CI FLOW
 # The lane through global placement and scan stitching, held to its
@@ -248,16 +337,18 @@ $(CI)/equivalence.done: $(CI)/equivalence.sha
 	@touch $@
 
 # SIGN-OFF
-# Both levels to GDS, then the whole sign-off of the lane and of the top, one
-# after the other because each takes most of the machine's memory. The top's
-# run reads the lane's report for its macro. Both run even when the first
-# fails, and the target fails if either does.
+# Both levels to GDS with their hand-off views, the whole sign-off of the lane
+# and then of the top, whose run reads the lane's report for its macro, and
+# the project's own checks. Each step runs even when one before it fails, and
+# the target fails if any does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FULL = $(BUILD)/signoff_full
-SIGNOFF_JOBS = 4
-signoff: gds $(LANE_FINAL_VIEWS)
+SIGNOFF_JOBS = 6
+SIGNOFF_FLAGS =
+signoff: gds handoff
 	@status=0; \
-	signoff run signoff/$(LANE).toml --out $(SIGNOFF_FULL)/$(LANE) -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_FULL)/$(TOP) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(LANE).toml --out $(SIGNOFF_FULL)/$(LANE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_FULL)/$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k checks check-faults || status=1; \
 	exit $$status
 
 clean-lane:
@@ -271,6 +362,10 @@ FORCE:
 $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.odb
 	@test -f $@
 $(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb
+	@test -f $@
+$(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb
+	@test -f $@
+$(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
 	@test -f $@
 
 # PICTURES
@@ -296,8 +391,8 @@ runs/img/$(TOP)_placed.png: $(BUILD)/$(TOP_CI)/3_place.def
 
 # CONTINUOUS INTEGRATION
 # The model's self-test, the generated runs against their generator, the
-# bench with mutants at both levels, the lane through global placement with
-# its equivalence proof, both levels placed and held to the floorplan
+# bench and coverage at both levels with mutants at the top, the lane through
+# global placement with its equivalence proof, both levels placed and held to the floorplan
 # targets, and the early sign-off checks of both placed levels.
 SIGNOFF_CI = $(BUILD)/ci
 .PHONY: ci ci-model ci-bench ci-early images images-routed
@@ -309,8 +404,8 @@ ci-model:
 	git diff --exit-code --stat -- tests/cases
 
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -D lane_views=$(VIEWS) --out $(SIGNOFF_CI)/$(TOP)
-	signoff run signoff/$(LANE).toml --only lock,design,bench --out $(SIGNOFF_CI)/$(LANE)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -D lane_views=$(VIEWS) --out $(SIGNOFF_CI)/$(TOP)
+	signoff run signoff/$(LANE).toml --only lock,design,bench,coverage --out $(SIGNOFF_CI)/$(LANE)
 
 ci-early: $(BUILD)/$(LANE)/3_place.def $(BUILD)/$(TOP_CI)/3_place.def
 	signoff run signoff/$(LANE).toml --early $(BUILD)/$(LANE)/3_place.def --out $(SIGNOFF_CI)/$(LANE).early

@@ -39,31 +39,31 @@ Position, from west Pin                                    Content
 =================== ====================================== ===========================
 
 The pins divide the lane's core width into 131 equal steps, and each pin stands at the middle of
-its step, moved to the nearest M5 track. Each pin is 0.024 um wide and 0.384 um deep. In the first
-placement (commit 99c9beb) the core was 68.96 um wide inside a 0.54 um margin, which gives a step of
-about 0.53 um (10 or 11 tracks), position 0 about 0.80 um from the lane's west edge and rx_clk at
-the centre, 35.02 um from it.
+its step, moved to the nearest M5 track. Each pin is 0.024 um wide and 0.384 um deep. In the routed
+build of commit 69cc18f the core is 67.068 um wide inside a 0.54 um margin, so the lane is 68.148 um
+wide. The step is 0.512 um (10 or 11 tracks, 0.480 or 0.528 um from pin to pin), position 0 is
+0.780 um from the lane's west edge and rx_clk is 34.092 um from it, on the M5 track nearest the
+centre at 34.074 um.
 
 The top's receive pins (rx_dataN, rx_validN, rx_clkN and rx_rst_nN) are placed on the die's south
 edge directly over the matching pins of lane N, on the same layer and at the same x, so the order
 above holds on the die as well.
 
 The lane of width ``w`` starts at ``8.64 + L x (w + 6.48)`` um from the die's west edge, with a
-margin of 8.64 um west of lane 0 and channels of 6.48 um between lanes. rx_clkN lies ``w / 2``
-further east, to within one M5 track. With the first placement's lane of 70.04 um the positions are
-these:
+margin of 8.64 um west of lane 0 and channels of 6.48 um between lanes. Each start is then rounded
+to the nearest multiple of 0.432 um (nine M5 tracks, eight sites), so that the lane's pins fall on
+the top's tracks. rx_clkN lies ``w / 2`` further east, to within one M5 track. In the routed build
+of commit 69cc18f, with the lane of 68.148 um, the rounding leaves channels of 6.588, 6.588 and
+6.156 um and a margin of 8.748 um east of lane 3, and the positions are these:
 
 ====== ================================ ===========================
 Lane   West edge of the lane on the die rx_clkN on the die
 ====== ================================ ===========================
-0      8.64 um                          43.66 um
-1      85.16 um                         120.18 um
-2      161.68 um                        196.70 um
-3      238.20 um                        273.22 um
+0      8.640 um                         42.732 um
+1      83.376 um                        117.468 um
+2      158.112 um                       192.204 um
+3      232.416 um                       266.508 um
 ====== ================================ ===========================
-
-The first placement was made with MASK_RECTS at 6, and the RTL now has 4. The lane will be a little
-narrower at 4, so these positions move west, and the delivered LEF gives the final ones.
 
 Integration rules
 -----------------
@@ -142,19 +142,42 @@ pins, and test_mode and scan_en are constant in each mode.
 Hand-off views
 --------------
 
-The Makefile builds these views for trg_lane and for trg_top, and they are what we deliver.
+``make handoff`` builds these views for trg_lane and for trg_top from the routed build, in
+``build/handoff/trg_lane/`` and ``build/handoff/trg_top/``, and they are what we deliver. They are
+generated, so none of them is kept in the repository. ``<level>`` stands for trg_lane or trg_top.
 
-================ ==================================================================================
-View             Contents
-================ ==================================================================================
-GDS              the merged layout of each level, trg_top with the four lane instances
-LEF              the abstract of each level, with pins and obstructions, the lane's leaving every
-                 third M6 track free for the top
-Liberty          a timing model of each level per corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-netlist          the routed Verilog of each level, scan chains stitched
-SPEF             the extracted parasitics of each level, per corner
-SDC              the constraints of each level per mode, func and shift
-================ ==================================================================================
+========= =========================== ==============================================================
+View      File                        Contents
+========= =========================== ==============================================================
+GDS       ``<level>.gds``             the layout of each level, trg_top merged with the four lane
+                                      instances
+LEF       ``<level>.lef``             the abstract of each level, with pins and obstructions. The
+                                      lane's leaves every third M6 track free for the top, and the
+                                      top's blocks every layer it uses
+Liberty   ``<level>_SS.lib``,         a timing model of each level per corner, SS (0.63 V, 100 C),
+          ``<level>_TT.lib``,         TT (0.70 V, 25 C) and FF (0.77 V, 0 C), with the propagated
+          ``<level>_FF.lib``          trees and extracted wires
+netlist   ``<level>.v``               the routed Verilog of each level, scan chains stitched
+SPEF      ``<level>.spef``            the extracted parasitics of each level, from the platform's
+                                      single set of extraction rules
+SDC       ``<level>_func.sdc``,       the constraints of each level per mode, with the clocks
+          ``<level>_shift.sdc``       propagated and the port budgets against reference pins of
+                                      the built trees
+Pin order ``<level>_pins.csv``        every signal pin with its side, position along the edge,
+                                      layer and centre in um
+========= =========================== ==============================================================
 
-With them we deliver the receive pin order above and the per-lane receive table from flat timing,
-which gives capture slack, rx_clk skew and data spread for all four placed lanes at SS and FF.
+Each corner's model is written in a router session of its own, from the constraints without the
+input drivers, because the model would otherwise add the clock port's driver to every arc. The
+top's models take the lane's model of the same corner, but the SRAM has a typical view only, which
+they take at every corner. The SDC files are written at SS with the input drivers and source no
+other file.
+
+The pin order files list the south and north edges west to east and the west and east edges south
+to north, and leave out the supply pins. The generator fails, and ``make handoff`` with it, when
+the lane's south edge, or the group of any lane on the top's south edge, differs in position or
+pin from the table in Receive pin order. ``make pins-fault`` shows it failing on a routed lane
+whose first two receive pins trade places.
+
+With them we deliver the per-lane receive table from flat timing, which gives capture slack, rx_clk
+skew and data spread for all four placed lanes at SS and FF.

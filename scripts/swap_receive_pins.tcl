@@ -14,4 +14,8 @@ foreach name {rx_data[1] rx_data[0]} place $places {
     odb::dbBox_create $pin {*}$place
     $pin setPlacementStatus FIRM
 }
-write_db $::env(OUTPUT)
+if {[string match *.def $::env(OUTPUT)]} {
+    write_def $::env(OUTPUT)
+} else {
+    write_db $::env(OUTPUT)
+}

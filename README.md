@@ -57,6 +57,10 @@ command, takes the lane through global placement with its equivalence proof,
 places both levels, holds them to the floorplan and scan targets, and runs the
 early sign-off checks on both placed levels. Other targets: `make
 place-lane`, `make views-lane`, `make place-top`, `make check`, `make images`.
+`make -k checks` runs the project's own checks on the routed levels (scan
+shift, four-state run, SLVT share, utilization and flat timing of the whole
+hierarchy), and `make check-faults` runs each of them on a bad input of its
+own.
 `build/` is best a link to a folder outside the checkout; every result is
 rebuilt from the committed files.
 
