@@ -87,6 +87,7 @@ export CTS_CLUSTER_SIZE = 64
 export RX_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export RX_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export RX_LEAF_FANOUT = 32
+export SRAM_CLOCK_ADVANCE = 2
 export HOLD_MARGIN = 5
 # The top's SRAM inputs and lane buses need hold buffers for over a fifth of
 # its cells, the repair's default limit.

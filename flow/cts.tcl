@@ -165,9 +165,12 @@ detailed_placement
 
 # SRAM CLOCK PINS ON THE TREE
 # Each SRAM gets a buffer of its own beside the leaf buffer of its clock that
-# stands nearest to its clock pin, and so sees the clock when those registers
-# do. Hung on the leaf net itself, the SRAM's 25 fF clock pin slowed the edge
-# at the leaf's registers past the slew limit.
+# stands nearest to its clock pin. Hung on the leaf net itself, the SRAM's
+# 25 fF clock pin slowed the edge at the leaf's registers past the slew limit.
+# The buffer is fed SRAM_CLOCK_ADVANCE tree levels above that leaf, so that
+# the SRAM sees the clock some 30 ps a level before its registers do. Its
+# inputs need 50 ps of hold, which at the registers' own clock took some
+# 1,700 chains of delay cells, and its outputs come 218 ps after the clock.
 proc leaf_nets {root} {
     set leaves {}
     set frontier [list $root]
@@ -227,6 +230,13 @@ dict for {name root} $sram_clocks {
         continue
     }
     set leaf_input [lindex [lmap term [$leaf getITerms] {expr {[$term isInputSignal] ? [$term getNet] : [continue]}}] 0]
+    for {set level 0} {$level < $::env(SRAM_CLOCK_ADVANCE)} {incr level} {
+        set parent [lindex [lmap term [$leaf_input getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+            break
+        }
+        set leaf_input [lindex [lmap term [$parent getITerms] {expr {[$term isInputSignal] ? [$term getNet] : [continue]}}] 0]
+    }
     set safe_name [regsub -all {[^A-Za-z0-9_]} $name _]
     set buffer [odb::dbInst_create $block [$leaf getMaster] ${safe_name}_clock]
     set sram_net [odb::dbNet_create $block ${safe_name}_clock_net]
@@ -236,7 +246,8 @@ dict for {name root} $sram_clocks {
     $pin connect $sram_net
     $buffer setLocation {*}[$leaf getLocation]
     $buffer setPlacementStatus PLACED
-    puts [format "SRAM %s clock beside %s, %.1f um away" $name [$leaf getName] [expr {$best_distance / $dbu}]]
+    puts [format "SRAM %s clock beside %s, %.1f um away, fed %d levels above it from %s" $name [$leaf getName] \
+        [expr {$best_distance / $dbu}] $level [$leaf_input getName]]
 }
 detailed_placement
 

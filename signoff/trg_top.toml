@@ -132,6 +132,12 @@ from = ["u_ring_master.u_node.read_data"]
 reason = "Read data is held from before the acknowledge rises until the next access, and the ring side takes it on the synchronized acknowledge."
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "rx_rst_n*"]
+to = ["u_lane*.core_rst_n", "u_lane*.ring_rst_n", "u_lane*.rx_rst_n"]
+reason = "Each lane takes its resets raw and clears each of its domains through its own two-stage reset synchronizer, which the lane's own sign-off run checks under its reset crossings."
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 reason = "Resets are asynchronous at the pins and each reaches only the two-stage reset synchronizers of the domains it clears."
