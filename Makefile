@@ -336,6 +336,33 @@ $(CI)/equivalence.done: $(CI)/equivalence.sha
 	$(call equivalence_check,$(CI)/3_stitch.v,$(LANE),$(CI)/equivalence,core_clk rx_clk ring_clk scan_clk)
 	@touch $@
 
+# BUMP FEED POINTS
+# The top's drop analysis takes its feed points from the M9 straps under each
+# bump. The committed file must equal what the routed top gives, so sign-off
+# checks it first; make bump-sources writes it anew after a grid change.
+BUMPS = signoff/$(TOP).bumps.toml
+.PHONY: bump-sources check-bump-sources check-bump-sources-fault
+bump-sources: $(BUILD)/$(TOP)/6_final.def
+	python3 scripts/bump_sources.py $< $(BUMPS)
+
+# bump_check DEF, FOLDER
+bump_check = mkdir -p $(2) && python3 scripts/bump_sources.py $(1) $(2)/bumps.toml > /dev/null \
+  && { cmp -s $(2)/bumps.toml $(BUMPS) || { echo "FAIL bump_sources: $(BUMPS) differs from the straps of $(1)"; false; }; } \
+  && echo "PASS bump_sources: $(BUMPS) matches the straps of $(1)"
+
+check-bump-sources: $(BUILD)/$(TOP)/6_final.def
+	@$(call bump_check,$<,$(BUILD)/checks/bumps)
+
+# The bad input is the top with its M9 straps moved by 1.8 um.
+check-bump-sources-fault: $(BUILD)/$(TOP)/6_final.def
+	@mkdir -p $(BUILD)/checks/bumps_fault
+	@perl -pe 's/(M9 \d+ \+ SHAPE STRIPE \( )(\d+)( \d+ \) \( )(\d+)/$$1.($$2 + 1800).$$3.($$4 + 1800)/e' $< \
+	  > $(BUILD)/checks/bumps_fault/$(TOP).def
+	@! cmp -s $< $(BUILD)/checks/bumps_fault/$(TOP).def
+	@! ( $(call bump_check,$(BUILD)/checks/bumps_fault/$(TOP).def,$(BUILD)/checks/bumps_fault) ) > $(BUILD)/checks/bumps_fault/check.log
+	@grep '^FAIL bump_sources' $(BUILD)/checks/bumps_fault/check.log
+	@echo "check-bump-sources-fault: the moved straps were found"
+
 # SIGN-OFF
 # Both levels to GDS with their hand-off views, the whole sign-off of the lane
 # and then of the top, whose run reads the lane's report for its macro, and
@@ -344,7 +371,7 @@ $(CI)/equivalence.done: $(CI)/equivalence.sha
 SIGNOFF_FULL = $(BUILD)/signoff_full
 SIGNOFF_JOBS = 6
 SIGNOFF_FLAGS =
-signoff: gds handoff
+signoff: gds handoff check-bump-sources
 	@status=0; \
 	signoff run signoff/$(LANE).toml --out $(SIGNOFF_FULL)/$(LANE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_FULL)/$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -63,7 +63,8 @@ export LANE_M5_PITCH = 2.7
 # M8 and M9 mesh at 21.6, more than half of it under the bumps themselves.
 export TOP_M5_PITCH = 2.7
 export TOP_M7_PITCH = 5.4
-export TOP_MESH_PITCH = 10.8
+export TOP_MESH_PITCH = 7.2
+export TOP_MESH_WIDTH = 2.0
 
 # ROUTING
 export LANE_SIGNAL_LAYERS = M2-M6
@@ -87,7 +88,7 @@ export CTS_CLUSTER_SIZE = 64
 export RX_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export RX_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export RX_LEAF_FANOUT = 32
-export SRAM_CLOCK_ADVANCE = 2
+export SRAM_CLOCK_ADVANCE = 3
 export HOLD_MARGIN = 5
 # The top's SRAM inputs and lane buses need hold buffers for over a fifth of
 # its cells, the repair's default limit.

@@ -10,17 +10,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5 and M6 straps cover the rows and the SRAM row, where the M5 straps take
 # the SRAMs' M4 supply pins.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
+# The rails are doubled on M2, as in the lane, because V1 cuts of an M1 to M5
+# stack without an M2 end-cap break the V1 corner spacing (V1.S.3).
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(TOP_M5_PITCH) -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid top -layers {M1 M5}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
 # UPPER MESH
 # V6 and V8 cuts need wider spacing than the generator's default arrays give.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(TOP_M7_PITCH) -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(TOP_MESH_PITCH) -offset 4.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(TOP_MESH_PITCH) -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width $::env(TOP_MESH_WIDTH) -spacing 1.6 -pitch $::env(TOP_MESH_PITCH) -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $::env(TOP_MESH_WIDTH) -spacing 1.6 -pitch $::env(TOP_MESH_PITCH) -offset 4.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
@@ -32,7 +36,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # The M7 and M9 straps of the top run on over the lanes, where M7 meets the
 # lanes' M6 supply pins, and M8 straps over each lane join them.
 define_pdn_grid -name lane -voltage_domains CORE -macro -cells trg_lane -grid_over_boundary
-add_pdn_stripe -grid lane -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(TOP_MESH_PITCH) -offset 4.0
+add_pdn_stripe -grid lane -layer M8 -width $::env(TOP_MESH_WIDTH) -spacing 1.6 -pitch $::env(TOP_MESH_PITCH) -offset 4.0
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lane -layers {M7 M8}
 add_pdn_connect -grid lane -layers {M8 M9} -cut_pitch 0.114

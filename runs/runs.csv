@@ -18,3 +18,7 @@ trg_top 5_grt,59.4,0.0,5.1,1,,1653.1
 trg_top 5_route,67.3,0.0,2.9,1,0,1653.1
 trg_top 6_final,67.3,0.0,5.2,1,0,1653.4
 trg_lane signoff first run,25.9,,11.8,,59,6441.2
+trg_top 6_final before SRAM clock advance (commit 69cc18f),8.1,0.0,9.7,1,0,1825.3
+trg_lane 6_final (commit 92dc30d),22.0,0.0,6.9,1,0,6386.5
+trg_top 5_grt SRAM clocks two levels ahead (commit 92dc30d),4.8,0.0,5.1,1,,1607.2
+trg_top 6_final SRAM clocks two levels ahead (commit 92dc30d),18.3,0.0,5.7,1,0,1607.3

@@ -1,10 +1,14 @@
 include = "signoff/trg_lane.limits.toml"
 design = "designs/trg_lane.json"
 
+# A trial layout in another build folder is judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/trg_lane/1_synth.v"
-def = "build/trg_lane/6_final.def"
-gds = "build/trg_lane/6_final.gds"
+synth = "$build/trg_lane/1_synth.v"
+def = "$build/trg_lane/6_final.def"
+gds = "$build/trg_lane/6_final.gds"
 
 # MODES
 
