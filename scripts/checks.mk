@@ -186,12 +186,19 @@ $(CHECKS)/parasitics/$(TOP)_placed.spef: $(BUILD)/$(TOP)/3_place.odb $(BUILD)/$(
 
 # flat_timing MODE, CORNER, FOLDER, LANE NETLIST
 flat_timing = mkdir -p $(3) && echo "== flat timing $(1) $(2)" && { SIGNOFF_MODE=$(1) CORNER=$(2) \
-  LIB_FILES="$(LIBS_$(2)) $(SRAM_LIB)" SDC_FILE=constraints/$(TOP).sdc TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(4) \
+  LIB_FILES="$(LIBS_$(2)) $(SRAM_LIB)" SDC_FILE=$(FLAT_SDC_$(1)) TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(4) \
   TOP_SPEF=$(TOP_SPEF_$(2)) LANE_SPEF=$(LANE_SPEF_$(2)) SPEF_SHARED=$(SPEF_SHARED) LANE_INSTANCES="$(LANE_INSTANCES)" \
   DETAILS=$(3)/$(1)_$(2).csv timeout $(CHECK_TIMEOUT_S) $(run_layout) scripts/checks/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1 || true; } \
   && $(call finished,$(3)/$(1)_$(2).log,^flat timing $(1) $(2): 0 failed)
 
-FLAT_INPUTS = $(TOP_NETLIST) $(LANE_NETLIST) $(sort $(TOP_SPEF_SS) $(TOP_SPEF_FF) $(LANE_SPEF_SS) $(LANE_SPEF_FF))
+# The top's constraints are those it is delivered with, written per mode from
+# its routed database, so that each port budget keeps the reference pin that
+# the top's own timing chose. Read afresh in the flat design, the budgets would
+# take the mean arrival over the lanes' registers as well.
+FLAT_SDC_func = $(HANDOFF)/$(TOP)/$(TOP)_func.sdc
+FLAT_SDC_shift = $(HANDOFF)/$(TOP)/$(TOP)_shift.sdc
+FLAT_INPUTS = $(TOP_NETLIST) $(LANE_NETLIST) $(sort $(TOP_SPEF_SS) $(TOP_SPEF_FF) $(LANE_SPEF_SS) $(LANE_SPEF_FF)) \
+  $(FLAT_SDC_func) $(FLAT_SDC_shift)
 check-flat-timing: $(FLAT_INPUTS)
 	@status=0; $(foreach mode,func shift,$(foreach corner,SS FF,\
 	  ( $(call flat_timing,$(mode),$(corner),$(CHECKS)/flat,$(LANE_NETLIST)) ) || status=1;)) exit $$status
