@@ -109,8 +109,9 @@ and reach 99.75% of the RTL lines and 98.65% of its branches.
      - No role gating, each clock gate open while its domain is in reset, and a unit enabled
        later starts from its reset state.
      - reset_defaults, the four-state simulation
-     - partly run
-     - reset_defaults passes. The four-state simulation has not run yet
+     - passed
+     - reset_defaults passes, and the four-state simulation shows 10 of 10 outputs known after reset
+       (``make checks``, commit c71ebbe)
    * - DR-09
      - With one buffer (27 ps) from receive pin to capture flop, data arrives at SS at
        120 + 0.95 x 27 = 146 ps and the clock at 1.05 x 150 + 10 + hold = 173 ps. Hold fails by
@@ -119,8 +120,10 @@ and reach 99.75% of the RTL lines and 98.65% of its branches.
      - The same delay cell on each rx data and valid bit, sized for positive hold at SS and FF,
        and rx_clk insertion kept near 150 ps. The receive pins are exempt from the one-buffer rule.
      - the per-lane receive table from flat timing
-     - planned
-     - The delay cell is placed on all 129 bits. Hold waits for the clock tree and flat timing
+     - passed
+     - An HB4xp67 on each of the 129 bits. In every lane at SS, capture hold +31.1 ps, setup
+       +468.2 ps, rx_clk insertion 157.1 ps, skew 17.1 ps, data spread 39.8 ps of 40
+       (``make checks``, commit c71ebbe)
    * - DR-10
      - About 103 mW, 48 mW of it in SRAMs, on about 0.054 mm2 is 1.9 W/mm2. Scaled estimates gave
        3.2% for point feeds at a 50 um bump pitch and 1.5% for feeds over the pad footprint, above
@@ -129,8 +132,10 @@ and reach 99.75% of the RTL lines and 98.65% of its branches.
      - The drop is shared as 1.6% for the top and 0.4% for a lane, feed points are spread over
        each bump pad, and M5 and M6 straps run over the SRAM row.
      - ``signoff run --only power,ir`` on trg_lane and trg_top
-     - planned
-     - IR drop has not run
+     - passed
+     - Whole sign-off on the flow of commit a9003a7: lane 0.27%, top 1.49% with each SRAM at 4 mW
+       and three feed points per strap under each pad. The top first read 2.55% and took a denser
+       M8 and M9 mesh
    * - DR-11
      - Top utilization counted rows that hold no cells. Rows under 14 um beside a macro get no
        taps, so about 3,100 um2 of pin channels and margins counted as placeable, and the real
@@ -139,9 +144,9 @@ and reach 99.75% of the RTL lines and 98.65% of its branches.
      - Utilization is measured over the tapped rows of the top itself. A channel that holds cells
        is at least 14 um wide or gets taps by script, and the SRAM pin channels hold wires only.
      - the utilization script and ``signoff run --early`` on the placed top
-     - partly run
-     - The floorplan check passed on the placed top, at 53.3% of its 2,053 um2 of tapped rows
-       planned and 56.7% placed (commit 99c9beb). Sign-off on the placed top is planned
+     - passed
+     - 50.4% of 2,171 um2 of tapped rows planned, 53.5% placed and 73.1% routed (limit 75%), and
+       the early sign-off passes taps on the placed top in CI
    * - R2-1
      - After a core reset, or a restart of one lane, while the deserializers keep rx_valid high,
        the restarted lane took its first valid word as the start and ran one or more words apart

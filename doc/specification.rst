@@ -541,18 +541,19 @@ The flow counts every flop at the size of the scan flop that replaces it, rounds
 and H to pairs of rows, and adds a core margin of 0.54 um on each side.
 
 =========================== ============================ ====================================
-Figure                      Planned (est.)               First placement, commit 99c9beb
+Figure                      Planned (est.)               Frozen RTL, routed build
 =========================== ============================ ====================================
-cell area ``A``             4,000 um2                    about 6,430 um2
-core, W x H                 55.08 x 136.08 um            68.96 x 172.26 um
-lane outline                55.08 x 136.08 um            70.04 x 173.34 um
-utilization of the core     53.4%                        54.1% planned, 54.9% placed
+cell area ``A``             4,000 um2                    6,075.0 um2
+core, W x H                 55.08 x 136.08 um            67.068 x 167.940 um
+lane outline                55.08 x 136.08 um            68.148 x 169.020 um, 11,518 um2
+utilization of the core     53.4%                        54.0% planned, 56.8% routed
 =========================== ============================ ====================================
 
-The first placement was made with MASK_RECTS at 6. At 4 the synthesized area is 5% smaller
-(5,477.5 against 5,786.6 um2), so the lane shrinks by about 3% in each direction. No placement at 4
-has been recorded yet, and the figures below that depend on the outline are those of the first
-placement.
+The frozen lane synthesizes to 37,461 cells and 5,474.6 um2, which is 6,075.0 um2 with every flop
+counted as its scan flop. Then ``W = sqrt(6075.0 / (0.54 x 2.5)) = 67.08 um``, rounded to 1,242
+sites of 0.054 um (67.068 um), and ``H = 2.5 x 67.08 = 167.70 um``, rounded up to pairs of 0.27 um
+rows (167.940 um). The margin of 0.54 um on each side gives the outline of 68.148 x 169.020 um. The
+routed utilization is that of the project's check on the routed lane, fill cells aside.
 
 From south to north the lane holds the capture band and FIFO, the alignment and crossing finder, the
 matcher, strobe timer, UI sampler and DFE, the four mask slices, and at the north edge the output
@@ -560,8 +561,8 @@ registers, the register file and the ring node. Samples keep their west-to-east 
 lane, as on both pin edges.
 
 The 131 south pins are spread evenly over the core width, each on the nearest M5 track, which gives
-a pitch of about 0.53 um (10 or 11 tracks) at the measured width. A 1.35 um scan flop then spans
-about 2.6 pins. The 129 capture flops stand in four rows directly above their pins with their delay
+a pitch of 0.512 um (pins 0.480 or 0.528 um apart on the M5 tracks) at the frozen width. A 1.35 um
+scan flop then spans about 2.6 pins. The 129 capture flops stand in four rows directly above their pins with their delay
 cells in between. The pin-to-flop wires then differ by a few microns at most, and the 40 ps spread
 is left almost entirely to the delay cells.
 
@@ -585,8 +586,8 @@ orders them by wire length within the north edge. ring_in and ring_out stand at 
 that a hop between abutting lanes runs straight across the channel.
 
 The lane routes signals on M2 to M6, with M1 for the rails. The top reserves every third M6 track
-over each lane for its readout and broadcast buses. In the first placement 902 M6 tracks were
-reserved in this way and left free in the lane's abstract. The lane's 298 M6 supply straps, each one
+over each lane for its readout and broadcast buses. In the routed lane 880 M6 tracks are reserved
+in this way and left free in the lane's abstract. The lane's 298 M6 supply straps, each one
 track wide, sit on the tracks that it keeps.
 
 Top outline
@@ -595,10 +596,11 @@ Top outline
 The lanes abut the south die edge west to east, with wire-only channels between them and margins
 west of lane 0 and east of lane 3 for the ring hops. We planned 12 um for both. The flow uses
 channels of 6.48 um and margins of 8.64 um, which still leave the ring hop nearly all of its 1.7 ns.
-The die width is::
+Each lane's origin is then moved to a multiple of 0.432 um, so that its pins and tracks fall on the
+top's, which leaves channels of 6.588, 6.588 and 6.156 um. The die width is::
 
-    2 x 12 + 4 x 55.08 + 3 x 12 = 280.32 um     (est.)
-    2 x 8.64 + 4 x 70.04 + 3 x 6.48 = 316.88 um   (first placement, commit 99c9beb)
+    2 x 12 + 4 x 55.08 + 3 x 12 = 280.32 um        (est.)
+    2 x 8.64 + 4 x 68.148 + 3 x 6.48 = 309.312 um  (frozen RTL)
 
 Three bands lie above the lanes:
 
@@ -608,7 +610,7 @@ Three bands lie above the lanes:
   that both M4 pin edges face a wire-only channel between them. We planned 9 um channels and a
   2 um halo (est.), which take 12 x 16.72 + 6 x 9 + 5 x 4 + 2 x 2 = 278.64 um of the die width and
   46 um of height. The flow keeps a 1.08 um halo and gives the channels all the width that the lanes
-  leave, 19.28 um each in the first placement. Each lane's three SRAMs stand as close north of it as
+  leave, 17.93 um each at the frozen width. Each lane's three SRAMs stand as close north of it as
   the pairs allow.
 * The north band holds the readout, the trigger qualifier, the timestamp, the ring master, the
   port registers and the top's north pins.
@@ -624,18 +626,27 @@ the top itself. The lanes, the channels and margins beside them, the SRAMs with 
 pin channels hold no rows and are left out. Only the spine and the north band count, both at full
 die width. The die height follows from the starting utilization of 52%.
 
-================================= ========================================= ============================
-Quantity                          Planned (est.)                            First placement, 99c9beb
-================================= ========================================= ============================
-top cells                         14,000, with about 890 SRAM hold buffers  6,723
-standard-cell area                2,400 um2 at about 0.17 um2 per cell      1,094 um2 with scan flops
-tapped rows needed at 52%         2,400 / 0.52 = 4,615 um2                  2,053 um2
-band height at the die width      16.46 um, rounded to 61 rows (16.47 um)   6.48 um
-spine and north band              8.10 um and 8.37 um                       3.24 um each
-die height                        136.08 + 8.10 + 46 + 8.37 = 198.55 um     225.2 um
-die                               280.32 x 198.55 um, 0.0557 mm2            316.9 x 225.2 um, 0.0714 mm2
-utilization of the tapped rows    52%                                       53.3% planned, 56.7% placed
-================================= ========================================= ============================
+================================= ========================================= ================================
+Quantity                          Planned (est.)                            Frozen RTL, routed build
+================================= ========================================= ================================
+top cells                         14,000, with about 890 SRAM hold buffers  6,113 synthesized, 12,105 routed
+standard-cell area                2,400 um2 at about 0.17 um2 per cell      1,094.7 um2 with scan flops
+tapped rows needed at 52%         2,400 / 0.52 = 4,615 um2                  2,105 um2
+band height at the die width      16.46 um, rounded to 61 rows (16.47 um)   7.02 um (2,171 um2 of rows)
+spine and north band              8.10 um and 8.37 um                       3.24 um and 3.78 um
+die height                        136.08 + 8.10 + 46 + 8.37 = 198.55 um     221.94 um
+die                               280.32 x 198.55 um, 0.0557 mm2            309.312 x 221.94 um, 0.0686 mm2
+utilization of the tapped rows    52%                                       50.4% planned, 53.5% placed,
+                                                                            74.0% routed
+================================= ========================================= ================================
+
+At the frozen RTL the spine takes half of the 2,105 um2 of rows, 1,052 / 309.312 = 3.40 um, which
+rounds to 3.24 um in pairs of rows (12 rows), and the north band the rest, 3.78 um (14 rows). The rows start at
+169.02 + 1.08 = 170.10 um, above the lanes and their halo, so the SRAM row starts at 170.10 + 3.24 +
+1.08 = 174.42 um and ends at 216.42 um. The north band starts at the next row pair above its halo,
+217.62 um, and ends at 221.40 um, and the die reaches 0.54 um further so that the supply straps stop
+short of the north pins. The routed utilization includes about 2,900 hold delay cells and the clock
+trees, which the starting figure does not.
 
 The top came out at less than half its estimated size, so its bands are thin and the die is set by
 the lanes and the SRAM row. The top routes signals on M2 to M7, with M1 for the rails, and keeps M8
@@ -646,11 +657,15 @@ SRAM outputs go on north the same way, over the SRAMs on M5 and M7 where needed.
 Power grid and IR drop
 ----------------------
 
-The lane has M1 rails, M5 and M6 straps, and its supply pins on the M6 straps. The top has M1 rails
-in its rows, M5 and M6 straps over the SRAM row to reach the SRAMs' M4 supply pins, M7 straps over
-the whole die that join the lanes' M6 pins, and an M8 and M9 mesh. The feed is the chip's bump
-array. VDD and VSS bumps each sit on a 50 um pitch (est.), and each bump is modelled as feed points
-spread over the footprint of its pad on M9, not as a source on each strap.
+The lane has M1 and M2 rails, M5 straps at 2.7 um, M6 straps, and its supply pins on the M6 straps.
+The top has M1 and M2 rails in its rows, M5 straps at 2.7 um and M6 straps over the rows and the
+SRAM row to reach the SRAMs' M4 supply pins, M7 straps at 5.4 um over the whole die that join the
+lanes' M6 pins, and an M8 and M9 mesh of 2.0 um straps at 7.2 um. The M2 rails keep an end-cap on
+every V1 cut of the supply stacks (V1.S.3). The feed is the chip's bump array. VDD and VSS bumps
+each sit on a 50 um pitch (est.), VDD at (25 + 50i, 25 + 50j) um on the top's die and VSS offset by
+25 um both ways, and each bump is modelled as three feed points on each M9 strap of its rail under
+its 16 um pad, not as a source on each strap. scripts/bump_sources.py writes those points from the
+routed top, and the sign-off target checks the committed list against them.
 
 ========== ============== ==================
 Level      Share of 2%    At 0.70 V
@@ -661,7 +676,8 @@ lane       0.4%           2.8 mV
 
 The drops of the two levels add, and the limit is shared between them. The lane is fed over its
 whole M6 grid and has the least room to strengthen it, which is why it gets the smaller share, and
-its scaled estimate is about 0.2% (est.). Power is about 103 mW (est.), of which the 12 SRAMs take
+its scaled estimate is about 0.2% (est.). Sign-off reads 0.27% in the lane and 1.49% at the top, the
+worst at the SRAMs at the two ends of the SRAM row, the furthest from a bump of their rail. Power is about 103 mW (est.), of which the 12 SRAMs take
 48 mW at 4 mW each and each lane about 11 mW (est.). On 0.0557 mm2 that is 1.85 W/mm2 (est.). For
 the top, feed points spread over each pad give about 1.5% (est.), close to its share, where a single
 point per bump at the same pitch gives about 3.2% (est.).
@@ -816,31 +832,70 @@ Verification
 
 Both levels are signed off with the sign-off command. Each run and what it checks is given in Test
 plan, section Runs, and Thimbleberry-TRG design review names the run or check that covers each
-finding of the plan's reviews. At commit 166e32c these results stand:
+finding of the plan's reviews. The whole sign-off runs on the flow of commit a9003a7 and the project
+checks of commit c71ebbe give these results:
 
 ============================================ ================================================
 Check                                        Result
 ============================================ ================================================
-twelve testbench runs, both levels           all pass (``signoff run --only lock,design,bench``)
+sign-off of trg_lane                         PASS, 27 checks
+sign-off of trg_top                          OPEN, 27 checks pass, parasitics and
+                                             electrical open as faults of the command on the
+                                             abutted receive nets
+twelve testbench runs, both levels           all pass
 samples_per_cycle                            16
 uis_per_cycle                                8
 trigger_latency_cycles                       23
-mutants, all modules                         26 of 30 caught (commit 1aed662)
-mutants, control logic                       15 of 20 caught (commit 1aed662)
-line and branch coverage                     99.75% and 98.65%
+mutants, all modules                         lane 27 of 30, top 26 of 30
+mutants, control logic                       lane 16 of 20, top 15 of 20
+line and branch coverage                     lane 99.9% and 99.0%, top 99.8% and 98.6%
+equivalence of the routed netlists           both levels proved equal to the RTL
+gate-level runs                              all runs pass from random and all-ones starts
+four-state simulation                        10 of 10 outputs never unknown after reset
+scan shift                                   4 of 4 lane chains and 20 of 20 top chains
+flat timing, func                            setup +32.1 ps at SS, hold +6.9 ps at FF
+flat timing, shift                           setup +439.9 ps at SS, hold +6.9 ps at FF
+receive table, every lane at SS              capture setup +468.2 ps and hold +31.1 ps,
+                                             rx_clk skew 17.1 ps and insertion 157.1 ps,
+                                             data spread 39.8 ps
 ============================================ ================================================
 
-The lane's synthesis netlist and its placed and stitched netlist have been shown equivalent to the
-RTL. The four-state simulation, the scan shift simulation, equivalence of the routed netlists and
-flat timing have not been run yet.
+Flat timing reads the top's per-mode constraints as they are delivered, so that each port budget
+keeps the reference pin that the top's own timing chose, and one extraction corner serves SS and FF.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a169ed0, whose rtl/ folder both levels were routed and signed off from
+(the lane with SIGNOFF PASS, the top OPEN on the two items above).
+A later RTL change needs a reason from a sign-off or project report, a review finding or a failing
+test, and its commit message names it. The outline that the utilization targets give for the frozen
+netlists is derived in the Floorplan section and is this:
+
+========== ===================== ====================== ==============================
+Level      Die, W x H            Area                   Set by
+========== ===================== ====================== ==============================
+trg_lane   68.148 x 169.020 um   11,518 um2             6,075.0 um2 of cells at 54%,
+                                                        aspect 2.5
+trg_top    309.312 x 221.94 um   68,649 um2 (0.0686     four lanes with channels and
+                                 mm2)                   margins, 1,094.7 um2 of own
+                                                        cells at 52%
+========== ===================== ====================== ==============================
+
+Decided in the implementation
+-----------------------------
+
+* The receive pins take an HB4xp67 delay cell each (RVT), with rx_clk on a root buffer and one leaf
+  buffer per group of 32 capture flops, about 157 ps of insertion at SS.
+* core_clk reaches each lane pin at about 140 to 165 ps at SS, and the lane's own tree adds 320 to
+  326 ps. The SRAM clocks are fed three tree levels ahead of their registers, 110 to 140 ps before
+  them at SS, so that their 50 ps input hold needs few delay cells.
+* The SRAM pin channels carry wires only, 17.93 um wide.
+* The grids and the bump model of the drop analysis are those of the Power grid and IR drop
+  section.
+* Both levels close setup at SS in LVT with 0.8% (lane) and 3.5% (top) SLVT.
 
 Open for the implementation
 ---------------------------
 
-* The lane outline at MASK_RECTS 4, and the pin pitch and top die width that follow from it.
-* The delay cell for the receive pins, whose hold at SS and FF is known only after the clock tree.
-* The split of core_clk insertion between lane and top.
-* The escape routing of the SRAM pin channels.
-* Strap pitches for the IR shares, and the bump pad footprint of the feed model.
-* Whether the crossing finder's third stage, the qualifier and the readout selection close at SS in
-  LVT after the clock tree and routing.
+* The lane is 39% over its planned cell count, and the top under half of its own.

@@ -164,3 +164,57 @@ Not checked
   of one clock domain was not checked on the netlist.
 * The utilization limits are those that the floorplan check applies after
   placement. The specification gives no separate limit for a routed level.
+
+Run on the final layouts
+------------------------
+
+We ran ``make -k checks`` again on the flow of commit a9003a7 (SRAM clocks
+three levels ahead, M2 rails and the denser mesh at the top). Every check
+passed but flat setup in func at SS, which read -13.3 ps on one endpoint::
+
+    Startpoint: u_lane2/data_delay[130]$_DFF_P_
+    Endpoint: scan_out[9] (output port clocked by core_clk)
+                     -500.0  863.3   output external delay
+                             -13.3   slack (VIOLATED)
+
+The top's own timing reads +31.2 ps on the same path. The flat session had
+read the top's SDC afresh, so ``at_mean_arrival core_clk`` took the mean over
+all 35,000 registers of the hierarchy and chose a lane register at 387 ps as
+the reference of the port budget, where the top's own timing chose a top
+register at about 439 ps. The check now reads the per-mode SDC that ``make
+handoff`` writes from the routed top, with the reference pins resolved, which
+is also what the top is delivered with (commit c71ebbe). The path carries
+three HB3 hold cells (about 250 ps at SS) that the top's repair inserted
+before the tree was final; at FF its hold slack is now +110 ps, so they could
+go in a later ECO.
+
+========================= ===================================================
+Item                      Result, commit c71ebbe
+========================= ===================================================
+scan shift                4 of 4 lane chains, 20 of 20 top chains, 34,997
+                          flops, no chain ends on a synchronizer
+four-state run            10 of 10 outputs known after reset
+SLVT share                lane 0.8%, top 3.6%
+utilization               lane 56.8%, top 73.1% (limit 75%)
+flat timing, func         setup +32.1 ps at SS, hold +28.3 ps at SS and
+                          +6.9 ps at FF
+flat timing, shift        setup +439.9 ps at SS, hold +27.0 ps at SS and
+                          +6.9 ps at FF
+receive table, SS         every lane: capture setup +468.2 ps, hold +31.1
+                          ps, rx_clk skew 17.1 ps, insertion 157.1 ps, data
+                          spread 39.7 to 39.8 ps (limit 40)
+receive table, FF         data spread 17.2 ps
+core_clk, SS              lane skew 12.6 ps and insertion 309.8 to 322.3
+                          ps, top skew 26.9 ps, hierarchy skew 82.4 ps and
+                          insertion 516.0 ps
+abutted receive ports     524 of 524 top pins on their lane pins, 130 of
+                          130 lane receive inputs on one buffer or delay cell
+========================= ===================================================
+
+All fault targets failed as they should, the new ``check-abutted-fault`` on
+a top with lane 1 lifted by 1 um.
+
+The receive data spread leaves 0.2 ps at SS. It is set by the wires from the
+pins to the delay cells of the bits furthest from their capture flops, and
+the flow does nothing to hold it, so it could break after any change to the
+lane's placement.

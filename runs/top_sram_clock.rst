@@ -55,3 +55,18 @@ About 680 chains of hold cells are left on the lane outputs ``sample_out`` and
 median of the top's registers that take them. We did not move the lanes' clock pins later to close
 that, because it would move the same amount of hold onto the strobe and
 configuration paths into the lanes.
+
+Three levels, with M2 rails
+---------------------------
+
+The whole top run that followed failed V1.S.3, which M2 rails in the top's
+rows cured as they had in the lane (commit a9003a7). With the rails, the same
+flow left 4,542 HB cells and the top at 76.1% of its tapped rows. Feeding the
+SRAM clock buffers three levels above the leaf (``SRAM_CLOCK_ADVANCE = 3``)
+brought that to 3,578 HB cells and 73.1%, with setup +19.3 ps at SS and hold
++11.3 ps at FF in the flow's report. In that build the SRAMs see the clock at
+360 to 387 ps at SS and the top's registers at 489 to 516 ps. The SRAM inputs
+are driven straight from registers and the whole sign-off of the top passes
+setup at SS with +62.4 ps, so the earlier SRAM clock costs no path that
+binds. Paths through the SRAMs are estimates, since their model has a
+typical view only.

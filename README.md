@@ -9,41 +9,68 @@ every corrected sample against a programmable eye mask. The top (`trg_top`)
 broadcasts the strobe edges, qualifies the trigger, keeps 256 cycles of
 history per lane in 12 SRAMs and streams each record out.
 
-<img src="runs/img/trg_lane_placed.png" alt="trg_lane placed" height="300"> <img src="runs/img/trg_top_placed.png" alt="trg_top placed" height="300">
+<img src="runs/img/trg_lane_routed.png" alt="trg_lane routed" height="300"> <img src="runs/img/trg_top_routed.png" alt="trg_top routed" height="300">
 
-The lane (left, 67 x 168 um core) and the top with its four lanes on the
-south edge and the SRAM row to the north (right), both after detailed
-placement.
+The routed lane (left, 68.1 x 169.0 um) and the routed top (right, 309.3 x
+221.9 um) with its four lanes on the south edge, the spine, the row of 12
+SRAMs and the north band. Pictures from the build of commit 92dc30d.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model,
-constraints and the flow through detailed placement are in place for both
-levels. Clock trees, routing, GDS and the whole sign-off run are open.
+**trg_lane is signed off** (SIGNOFF PASS, 27 checks). **trg_top is not**:
+its sign-off is OPEN on two items that stand in `signoff/pending` as faults
+of the sign-off command, not of the design. Both come from the receive pins
+of the top, which lie on the lane pins below them with no wire: the command
+reads those 524 nets as unrouted (`parasitics`) and the 520 receive inputs
+as unbuffered (`electrical:port_buffers`), although the lane's own run finds
+a buffer or delay cell behind each. The project's check `make
+check-abutted` stands in for both and passes. Everything else passes at
+both levels, in both modes, at SS, TT and FF. The RTL is frozen at commit
+a169ed0 (see below).
+
+The figures are from the whole sign-off runs on the flow of commit a9003a7
+(runs/signoff_full.rst) and the project checks of commit c71ebbe, unless a
+row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Samples per cycle, least over the lanes | 16 | 16 | bench workload, commit 166e32c |
-| UIs per cycle, least over the DQ lanes at 8000 MT/s | 8 | 8.0 | bench workload, commit 166e32c |
-| Rx pins to trigger port | at most 26 cycles | 23 (worst seen) | bench workload, commit 166e32c |
-| Bench runs passing (`signoff --only lock,design,bench`) | 12 of 12, both levels | 12 of 12, both levels | commit 166e32c |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 control | `signoff --only mutants`, before commit 1aed662 |
-| Line and branch coverage | 90% (from RTL freeze) | 99.75% and 98.65% | `signoff --only coverage`, before commit 1aed662 |
-| Placed setup WNS at SS, lane | within 50 ps of the period | +117.4 ps, TNS 0 | `make place-lane`, commit 1aed662 |
-| Placed setup WNS at SS, top | within 50 ps of the period | +101.5 ps, TNS 0 | `make place-top`, commit 1aed662 |
-| SLVT share | at most 35% per level | lane 1.2%, top 0.7% (placed) | `make place-lane place-top`, commit 1aed662 |
-| Lane cells | about 27,000 | 38,270 placed (37,536 synthesized) | commit 1aed662 |
-| Top cells | about 14,000 | 6,752 placed | commit 1aed662 |
-| Setup and hold at SS and FF, both modes, extracted | no violation | not run | open |
-| rx capture skew, insertion, data spread | 80 ps, 350 ps, 40 ps | not run | open |
-| core_clk skew and insertion | 80/100 ps, 350/600 ps | not run | open |
-| Static IR drop | 0.4% lane, 1.6% top | not run | open |
-| DRC and LVS | clean | not run | open |
+| Samples per cycle, least over the lanes | 16 | 16 | sign-off bench, workload |
+| UIs per cycle, least over the DQ lanes at 8000 MT/s | 8 | 8 | sign-off bench, workload |
+| Rx pins to trigger port | at most 26 cycles | 23 (worst seen) | sign-off bench, workload |
+| Bench runs | 12 of 12, both levels | 12 of 12, both levels | sign-off bench |
+| Mutants caught, all and control | 85% and 70% | lane 27/30 and 16/20, top 26/30 and 15/20 | sign-off mutants |
+| Line and branch coverage | 90% | lane 99.9% and 99.0%, top 99.8% and 98.6% | sign-off coverage, also in CI |
+| Setup slack at SS, both modes | no violation | lane +37.4 ps, top +62.4 ps | sign-off slack |
+| Hold slack at FF, both modes | no violation | lane +6.8 ps, top +11.6 ps | sign-off slack |
+| Flat timing of the hierarchy, setup at SS and hold at FF | no violation | func +32.1 ps and +6.9 ps, shift +439.9 ps and +6.9 ps | `make checks` |
+| rx capture skew, insertion, data spread | 80 ps, 350 ps, 40 ps | 17.1 ps, 157.1 ps, 39.8 ps (SS, each lane) | `make checks` |
+| core_clk skew and insertion in a lane | 80 ps, 350 ps | 12.6 ps, 322.3 ps | `make checks` |
+| core_clk skew and insertion over the hierarchy | 100 ps, 600 ps | 82.4 ps, 516.0 ps | `make checks` |
+| Static IR drop | 0.4% lane, 1.6% top | 0.27% lane, 1.49% top | sign-off ir |
+| DRC and LVS | clean | clean, both levels | sign-off drc, lvs |
+| SLVT share | at most 35% per level | lane 0.8%, top 3.6% | `make checks` |
+| Utilization by the specification's definition | 54% lane, 52% top at the start | lane 56.8%, top 73.1% routed | `make checks` |
+| Scan shift through every chain | all chains | 4 of 4 lane, 20 of 20 top | `make checks` |
+| Lane cells | about 27,000 | 37,461 synthesized, 40,795 routed | sign-off size |
+| Top cells | about 14,000 | 6,110 synthesized, 12,023 routed | sign-off size |
+| Power at TT on the workload | none given | lane 15.1 mW, top 147.3 mW | sign-off power |
 
-Placed figures are at SS with scan flops, clock gates, 5% OCV and 30 ps
-setup uncertainty, with ideal clocks. The lane is 39% over the planned cell
-count even with four rectangles, the smallest accepted value; the preamble
-matcher is the main reason (runs/mask_rects_4.rst).
+The lane is 39% over the planned cell count even with four rectangles, the
+smallest accepted value; the preamble matcher is the main reason
+(runs/mask_rects_4.rst). Figures that touch the SRAMs are estimates, since
+the SRAM has a typical timing view only. The receive data spread leaves
+0.2 ps to its limit at SS.
+
+### RTL freeze
+
+The RTL is frozen at commit a169ed0. A later RTL change needs a reason from a
+report, a review or a failing test. The utilization targets give this outline
+for the frozen netlists, derived in the specification (Floorplan):
+
+| Level | Die | Area | From |
+|---|---|---|---|
+| trg_lane | 68.148 x 169.020 um | 11,518 um2 | 6,075.0 um2 of cells with scan flops at 54%, aspect 2.5 |
+| trg_top | 309.312 x 221.94 um | 68,649 um2 | the four lanes with channels and margins, and 1,094.7 um2 of own cells at 52% |
 
 ## Building and testing
 
@@ -52,22 +79,35 @@ The test command, which `.ci/run` calls on a clean clone:
     make ci
 
 It runs the model's self-test, regenerates the bench's cases and compares
-them with the committed ones, runs the bench and mutants under the sign-off
-command, takes the lane through global placement with its equivalence proof,
-places both levels, holds them to the floorplan and scan targets, and runs the
-early sign-off checks on both placed levels. Other targets: `make
-place-lane`, `make views-lane`, `make place-top`, `make check`, `make images`.
-`make -k checks` runs the project's own checks on the routed levels (scan
-shift, four-state run, SLVT share, utilization and flat timing of the whole
-hierarchy), and `make check-faults` runs each of them on a bad input of its
-own.
-`build/` is best a link to a folder outside the checkout; every result is
-rebuilt from the committed files.
+them with the committed ones, runs the bench with coverage at both levels and
+the mutants at the top under the sign-off command, takes the lane through
+global placement with its equivalence proof, places both levels, holds them
+to the floorplan and scan targets, and runs the early sign-off checks on both
+placed levels. A clean clone at commit a9003a7 passed it in 14.5 minutes.
+
+The whole build and sign-off:
+
+    make signoff
+
+builds both levels from synthesis to GDS, writes the hand-off views (`make
+handoff`, into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF, SDC per mode and the pin order of each level), checks the bump feed
+points of the drop analysis against the routed top, runs the whole sign-off
+of the lane and then of the top, and then the project's own checks (`make -k
+checks`: scan shift through every chain, the four-state run, SLVT share,
+utilization, flat timing of the whole hierarchy with the receive table and
+clock figures, and the abutted receive ports) and each check on a bad input
+of its own (`make check-faults`). `SIGNOFF_FLAGS=--record` renews
+runs/signoff.csv. Other targets: `make final-lane`, `make final-top`, `make
+place-lane`, `make place-top`, `make check`, `make images-routed`. `build/`
+is best a link to a folder outside the checkout; every result is rebuilt from
+the committed files.
 
 Needed on the machine: the sign-off command `signoff`, the synthesis, layout
 and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD's
 ASAP7 platform under `$FLOW_HOME`, Verilator, KLayout's Python module
-(`$PYTHON_EXE`, for the pictures) and Python 3.11 with pytest.
+(`$PYTHON_EXE`, for the pictures and the GDS merge), Perl, and Python 3.11
+with pytest. Which tool runs each step is in tools/README.rst.
 
 ## Layout of the repository
 
