@@ -13,7 +13,7 @@ history per lane in 12 SRAMs and streams each record out.
 
 The routed lane (left, 68.1 x 169.0 um) and the routed top (right, 309.3 x
 221.9 um) with its four lanes on the south edge, the spine, the row of 12
-SRAMs and the north band. Pictures from the build of commit 92dc30d.
+SRAMs and the north band. Pictures from the build of the flow of commit a9003a7.
 
 ## Status
 
