@@ -22,3 +22,8 @@ trg_top 6_final before SRAM clock advance (commit 69cc18f),8.1,0.0,9.7,1,0,1825.
 trg_lane 6_final (commit 92dc30d),22.0,0.0,6.9,1,0,6386.5
 trg_top 5_grt SRAM clocks two levels ahead (commit 92dc30d),4.8,0.0,5.1,1,,1607.2
 trg_top 6_final SRAM clocks two levels ahead (commit 92dc30d),18.3,0.0,5.7,1,0,1607.3
+trg_lane signoff whole (flow of commit 92dc30d),37.4,0.0,6.8,,0,6393.1
+trg_top signoff whole before grid fix (flow of commit 92dc30d),21.0,0.0,5.3,,67,1607.4
+trg_top signoff whole (flow of commit a9003a7),62.4,0.0,11.6,,0,1586.3
+trg_lane make signoff clean clone (commit 795335b),37.4,0.0,6.8,,0,6393.1
+trg_top make signoff clean clone (commit 795335b),62.4,0.0,11.6,,0,1586.3

@@ -2,19 +2,19 @@ name,figure,value
 trg_lane,bench_samples_per_cycle,16
 trg_lane,bench_trigger_latency_cycles,23
 trg_lane,bench_uis_per_cycle,8
-trg_lane,cell_area_um2,6437.58
+trg_lane,cell_area_um2,6393.11
 trg_lane,core_area_um2,11263.4
 trg_lane,die_area_um2,11518.4
 trg_lane,excepted_endpoints,384
 trg_lane,exceptions,12
-trg_lane,hold_slack_ns,0.010973
+trg_lane,hold_slack_ns,0.006782
 trg_lane,max_delays_ns,1
 trg_lane,period_ns,1
-trg_lane,power_mw,15.1204
-trg_lane,setup_slack_ns,0.023657
+trg_lane,power_mw,15.0645
+trg_lane,setup_slack_ns,0.037379
 trg_lane,synth_cells,37461
 trg_lane,timed_endpoints,33164
-trg_lane,wire_length_um,214258
+trg_lane,wire_length_um,214036
 trg_top,bench_samples_per_cycle,16
 trg_top,bench_trigger_latency_cycles,23
 trg_top,bench_uis_per_cycle,8

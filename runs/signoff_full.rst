@@ -86,3 +86,22 @@ timed with the lanes' Liberty views (flat timing in the project checks covers
 it), the SRAMs' timing beyond their typical view (figures that touch the SRAMs
 are estimates), and DRC outside the windows that the deck drew (36 of 119 in
 the lane, 143 of 713 in the top).
+
+Clean rebuild
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 795335b,
+with build/ linked to an empty folder, took 45 minutes 16 seconds of wall
+time (226 minutes of CPU) on the 15-core machine, with 4 layout threads and 6
+sign-off jobs::
+
+    SIGNOFF PASS trg_lane: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN trg_top (not signed off): 26 passed; open: parasitics, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The clone stood outside the project's usual place, where the locked limits
+could not be found, so ``lock`` reads N/A there; the runs above compared the
+lock and passed it. ``record`` reads N/A because the run wrote the figures
+that runs/signoff.csv now holds. The netlists of both levels and the lane's
+GDS were byte for byte those of the runs above, and the top's GDS differed in
+its time stamps only. The project checks that followed all passed, and every
+fault target failed on its bad input.

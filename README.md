@@ -98,7 +98,12 @@ checks`: scan shift through every chain, the four-state run, SLVT share,
 utilization, flat timing of the whole hierarchy with the receive table and
 clock figures, and the abutted receive ports) and each check on a bad input
 of its own (`make check-faults`). `SIGNOFF_FLAGS=--record` renews
-runs/signoff.csv. Other targets: `make final-lane`, `make final-top`, `make
+runs/signoff.csv. On a clean clone of commit 795335b, `make signoff
+SIGNOFF_FLAGS=--record` took 45 minutes on this 15-core machine (4 layout
+threads, 6 sign-off jobs): trg_lane PASS, trg_top OPEN on the two items
+above, every project check passing and every fault target failing as it
+should. It rebuilt the same netlists and lane GDS as the runs above (the
+top's GDS differs only in its time stamps). Other targets: `make final-lane`, `make final-top`, `make
 place-lane`, `make place-top`, `make check`, `make images-routed`. `build/`
 is best a link to a folder outside the checkout; every result is rebuilt from
 the committed files.
