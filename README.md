@@ -83,7 +83,8 @@ them with the committed ones, runs the bench with coverage at both levels and
 the mutants at the top under the sign-off command, takes the lane through
 global placement with its equivalence proof, places both levels, holds them
 to the floorplan and scan targets, and runs the early sign-off checks on both
-placed levels. A clean clone at commit a9003a7 passed it in 14.5 minutes.
+placed levels. Clean clones at commits a9003a7 and 795335b passed it in 14.5
+and 14.2 minutes, the second with no environment but PATH, HOME and CI.
 
 The whole build and sign-off:
 
