@@ -61,6 +61,12 @@ smallest accepted value; the preamble matcher is the main reason
 the SRAM has a typical timing view only. The receive data spread leaves
 0.2 ps to its limit at SS.
 
+The locked limits give a planned size of 54,000 cells for the lane and 28,000
+for the top, twice the specification's 27,000 and 14,000. Sign-off's size
+check, which allows 1.5 times the planned size, passes against either: the
+lane's 37,461 synthesized cells lie under 40,500 as well, and the top's 6,110
+under 21,000. We left the locked files as they are.
+
 ### RTL freeze
 
 The RTL is frozen at commit a169ed0. A later RTL change needs a reason from a
