@@ -755,8 +755,15 @@ rx_clk    capture flops of a lane         150 ps (est.)    350 ps  80 ps        
 
 The top's tree reaches each lane's core_clk pin early by the insertion inside the lane (about 250
 ps, est.), so that lane and top registers see the same edge within the 100 ps. Flat timing of the
-whole hierarchy measures that skew. The SRAM clock pins hang on the register tree. ring_clk and
-scan_clk have no insertion target beyond hold.
+whole hierarchy measures that skew. The SRAM clock pins hang on the register tree, each on a buffer
+of its own fed three levels above the leaf beside it, so that an SRAM sees the clock 110 to 140 ps
+(SS) before the registers that drive it. Its inputs need 50 ps of hold, and its outputs come 218 ps
+after its clock, so this costs no hold on its outputs and leaves setup on its inputs to spare.
+ring_clk and scan_clk have no insertion target beyond hold.
+
+The routed build measures 12.6 ps of skew and up to 322.3 ps of insertion inside a lane, 26.9 ps of
+skew among the top's registers, and 82.4 ps of skew and 516.0 ps of insertion over the hierarchy,
+and rx_clk reaches the capture flops with 157.1 ps of insertion and 17.1 ps of skew, all at SS.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
