@@ -44,3 +44,7 @@ name = "rx_valid*"
 modes = ["func"]
 input_ns = [0.120, 0.450]
 against = "pin"
+
+[[goal]]
+figure = "die_area_um2"
+max = 11519

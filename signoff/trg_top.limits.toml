@@ -86,3 +86,7 @@ min = 8
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 26
+
+[[goal]]
+figure = "die_area_um2"
+max = 68649
