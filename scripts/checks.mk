@@ -22,8 +22,9 @@ $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
 
 .PHONY: checks check-scan check-scan-lane check-scan-top check-four-state check-slvt check-utilization \
   check-flat-timing check-faults check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault \
-  check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted check-abutted-fault
-checks: check-scan check-four-state check-slvt check-utilization check-flat-timing check-abutted
+  check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted check-abutted-fault \
+  check-capture-table check-capture-table-fault check-capture-table-lane-fault
+checks: check-scan check-four-state check-slvt check-utilization check-flat-timing check-capture-table check-abutted
 
 # Each check is one shell command, so that a fault target can expect it to
 # fail. A check passes only when its tool ran to the end and printed its
@@ -245,7 +246,47 @@ check-abutted-fault: $(TOP_DEF) $(LANE_LEF) $(LANE_NETLIST)
 	@grep '^FAIL abutted_ports: 393 of 524' $(ABUTTED_FAULT)/check.log
 	@echo "check-abutted-fault: the lifted lane was found"
 
+# CAPTURE TABLE
+# The per-lane table of the hand-off is written into the documents from the
+# flat timing run, so every run of the checks renews it.
+CAPTURE_TABLE = doc/capture_table.rst
+
+# capture_table FOLDER, OUTPUT
+capture_table = python3 scripts/checks/capture_table.py --results $(1) --output $(2) --target check-flat-timing \
+  --build $(abspath $(BUILD))
+
+check-capture-table: check-flat-timing
+	@echo "== capture table"
+	@$(call capture_table,$(CHECKS)/flat,$(CAPTURE_TABLE))
+
+# The bad inputs are the flat timing results with rx_data2[0] 50 ps later at
+# its flop in func at SS, which takes lane 2's spread over 40 ps, and with
+# lane 3 left out of shift at FF.
+CAPTURE_FAULT = $(CHECKS)/capture_fault
+check-capture-table-fault:
+	@rm -rf $(CAPTURE_FAULT) && mkdir -p $(CAPTURE_FAULT)/flat
+	@cp $(foreach run,func_SS func_FF shift_SS shift_FF,$(CHECKS)/flat/$(run).csv $(CHECKS)/flat/$(run).log) $(CAPTURE_FAULT)/flat/
+	@awk -F, -v OFS=, '$$4 == "rx_data2[0]" { $$8 = sprintf("%.1f", $$8 + 50) } 1' $(CHECKS)/flat/func_SS.csv \
+	  > $(CAPTURE_FAULT)/flat/func_SS.csv
+	@! cmp -s $(CHECKS)/flat/func_SS.csv $(CAPTURE_FAULT)/flat/func_SS.csv
+	@! $(call capture_table,$(CAPTURE_FAULT)/flat,$(CAPTURE_FAULT)/capture_table.rst) > $(CAPTURE_FAULT)/check.log 2>&1
+	@grep '^FAIL func SS u_lane2 rx_data_spread' $(CAPTURE_FAULT)/check.log
+	@echo "check-capture-table-fault: the late rx_data2[0] was found"
+
+CAPTURE_LANE_FAULT = $(CHECKS)/capture_lane_fault
+check-capture-table-lane-fault:
+	@rm -rf $(CAPTURE_LANE_FAULT) && mkdir -p $(CAPTURE_LANE_FAULT)/flat
+	@cp $(foreach run,func_SS func_FF shift_SS shift_FF,$(CHECKS)/flat/$(run).csv $(CHECKS)/flat/$(run).log) \
+	  $(CAPTURE_LANE_FAULT)/flat/
+	@grep -v ',u_lane3,' $(CHECKS)/flat/shift_FF.csv > $(CAPTURE_LANE_FAULT)/flat/shift_FF.csv
+	@! $(call capture_table,$(CAPTURE_LANE_FAULT)/flat,$(CAPTURE_LANE_FAULT)/capture_table.rst) \
+	  > $(CAPTURE_LANE_FAULT)/check.log 2>&1
+	@grep '^FAIL capture_table: shift FF u_lane3 is absent' $(CAPTURE_LANE_FAULT)/check.log
+	@test ! -e $(CAPTURE_LANE_FAULT)/capture_table.rst
+	@echo "check-capture-table-lane-fault: the missing lane was found"
+
 # FAULTS
 # Each check must fail on a bad input of its own.
 check-faults: check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault check-utilization-fault \
-  check-flat-timing-fault check-flat-timing-setup-fault check-abutted-fault
+  check-flat-timing-fault check-flat-timing-setup-fault check-abutted-fault check-capture-table-fault \
+  check-capture-table-lane-fault
