@@ -23,8 +23,10 @@ $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
 .PHONY: checks check-scan check-scan-lane check-scan-top check-four-state check-slvt check-utilization \
   check-flat-timing check-faults check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault \
   check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted check-abutted-fault \
-  check-capture-table check-capture-table-fault check-capture-table-lane-fault
-checks: check-scan check-four-state check-slvt check-utilization check-flat-timing check-capture-table check-abutted
+  check-capture-table check-capture-table-fault check-capture-table-lane-fault check-handoff check-handoff-fault \
+  check-handoff-missing-fault
+checks: check-scan check-four-state check-slvt check-utilization check-flat-timing check-capture-table check-abutted \
+  check-handoff
 
 # Each check is one shell command, so that a fault target can expect it to
 # fail. A check passes only when its tool ran to the end and printed its
@@ -285,8 +287,63 @@ check-capture-table-lane-fault:
 	@test ! -e $(CAPTURE_LANE_FAULT)/capture_table.rst
 	@echo "check-capture-table-lane-fault: the missing lane was found"
 
+# HAND-OFF READ-BACK
+# The top is timed from its delivered views alone, in a fresh session for each
+# mode and corner, and compared with the slacks of its whole sign-off run. Each
+# session runs twice, on the delivered SPEF and on sign-off's own extraction of
+# the same layout, where only the reference pins of the port budgets may differ.
+# The router's timer reads an output budget against the early arrival at its
+# reference pin, where sign-off takes the late one, so these sessions run in
+# OpenROAD as sign-off's do.
+HANDOFF_CHECKED ?= $(BUILD)/handoff
+SIGNOFF_CHECKED ?= $(BUILD)/signoff_full/$(TOP)
+READBACK_TOLERANCE_PS = 20
+READBACK_SAME_EXTRACTION_PS = 1
+run_timing = openroad -threads $(THREADS) -no_init -no_splash -exit
+
+# handoff_timing MODE, CORNER, LOG, VIEWS, SPEF
+handoff_timing = echo "== read-back timing $(1) $(2) on $(5)" && { SIGNOFF_MODE=$(1) CORNER=$(2) \
+  LANE_LEF=$(4)/$(LANE)/$(LANE).lef LIB_FILES="$(LIBS_$(2)) $(SRAM_LIB) $(4)/$(LANE)/$(LANE)_$(2).lib" \
+  TOP_NETLIST=$(4)/$(TOP)/$(TOP).v TOP_SPEF=$(5) SDC_FILE=$(4)/$(TOP)/$(TOP)_$(1).sdc DETAILS=$(3) \
+  timeout $(CHECK_TIMEOUT_S) $(run_timing) scripts/checks/handoff_timing.tcl > $(3) 2>&1 || true; }
+
+# handoff_check FOLDER, VIEWS, SIGN-OFF RUN
+handoff_check = rm -rf $(1) && mkdir -p $(1)/delivered $(1)/extracted && $(foreach mode,func shift,$(foreach corner,SS FF,\
+  $(call handoff_timing,$(mode),$(corner),$(1)/delivered/$(mode)_$(corner).log,$(2),$(2)/$(TOP)/$(TOP).spef) && \
+  $(call handoff_timing,$(mode),$(corner),$(1)/extracted/$(mode)_$(corner).log,$(2),$(3)/parasitics/$(corner).spef) &&)) \
+  python3 scripts/checks/handoff_readback.py --handoff $(2) --report $(3)/report.json --delivered $(1)/delivered \
+  --extracted $(1)/extracted --tolerance $(READBACK_TOLERANCE_PS) --same-extraction-tolerance $(READBACK_SAME_EXTRACTION_PS)
+
+check-handoff:
+	@$(call handoff_check,$(CHECKS)/handoff,$(HANDOFF_CHECKED),$(SIGNOFF_CHECKED))
+
+# The bad inputs are hand-off folders of links to the checked views, one with
+# the lane's SS model in place of its FF one, and one without the top's shift
+# constraints.
+# handoff_links FOLDER
+handoff_links = rm -rf $(1) && mkdir -p $(1)/$(LANE) $(1)/$(TOP) && for file in $(HANDOFF_CHECKED)/$(LANE)/* \
+  $(HANDOFF_CHECKED)/$(TOP)/*; do ln -s $$(realpath $$file) $(1)/$${file\#$(HANDOFF_CHECKED)/}; done
+
+HANDOFF_FAULT = $(CHECKS)/handoff_fault
+check-handoff-fault:
+	@$(call handoff_links,$(HANDOFF_FAULT)/views)
+	@ln -sf $$(realpath $(HANDOFF_CHECKED)/$(LANE)/$(LANE)_SS.lib) $(HANDOFF_FAULT)/views/$(LANE)/$(LANE)_FF.lib
+	@! ( $(call handoff_check,$(HANDOFF_FAULT)/run,$(HANDOFF_FAULT)/views,$(SIGNOFF_CHECKED)) ) > $(HANDOFF_FAULT)/check.log 2>&1
+	@grep -E '^FAIL (func|shift) FF setup' $(HANDOFF_FAULT)/check.log
+	@grep '^FAIL handoff_readback: trg_lane/trg_lane_FF.lib is not' $(HANDOFF_FAULT)/check.log
+	@echo "check-handoff-fault: the lane's SS model delivered as its FF one was found"
+
+HANDOFF_MISSING_FAULT = $(CHECKS)/handoff_missing_fault
+check-handoff-missing-fault:
+	@$(call handoff_links,$(HANDOFF_MISSING_FAULT)/views)
+	@rm $(HANDOFF_MISSING_FAULT)/views/$(TOP)/$(TOP)_shift.sdc
+	@! ( $(call handoff_check,$(HANDOFF_MISSING_FAULT)/run,$(HANDOFF_MISSING_FAULT)/views,$(SIGNOFF_CHECKED)) ) \
+	  > $(HANDOFF_MISSING_FAULT)/check.log 2>&1
+	@grep '^FAIL handoff_readback: view trg_top/trg_top_shift.sdc is missing' $(HANDOFF_MISSING_FAULT)/check.log
+	@echo "check-handoff-missing-fault: the missing shift constraints were found"
+
 # FAULTS
 # Each check must fail on a bad input of its own.
 check-faults: check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault check-utilization-fault \
   check-flat-timing-fault check-flat-timing-setup-fault check-abutted-fault check-capture-table-fault \
-  check-capture-table-lane-fault
+  check-capture-table-lane-fault check-handoff-fault check-handoff-missing-fault
