@@ -254,8 +254,7 @@ check-abutted-fault: $(TOP_DEF) $(LANE_LEF) $(LANE_NETLIST)
 CAPTURE_TABLE = doc/capture_table.rst
 
 # capture_table FOLDER, OUTPUT
-capture_table = python3 scripts/checks/capture_table.py --results $(1) --output $(2) --target check-flat-timing \
-  --build $(abspath $(BUILD))
+capture_table = python3 scripts/checks/capture_table.py --results $(1) --output $(2) --target check-flat-timing
 
 check-capture-table: check-flat-timing
 	@echo "== capture table"
