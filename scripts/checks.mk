@@ -303,7 +303,7 @@ run_timing = openroad -threads $(THREADS) -no_init -no_splash -exit
 # handoff_timing MODE, CORNER, LOG, VIEWS, SPEF
 handoff_timing = echo "== read-back timing $(1) $(2) on $(5)" && { SIGNOFF_MODE=$(1) CORNER=$(2) \
   LANE_LEF=$(4)/$(LANE)/$(LANE).lef LIB_FILES="$(LIBS_$(2)) $(SRAM_LIB) $(4)/$(LANE)/$(LANE)_$(2).lib" \
-  TOP_NETLIST=$(4)/$(TOP)/$(TOP).v TOP_SPEF=$(5) SDC_FILE=$(4)/$(TOP)/$(TOP)_$(1).sdc DETAILS=$(3) \
+  TOP_NETLIST=$(4)/$(TOP)/$(TOP).v TOP_SPEF=$(5) SDC_FILE=$(4)/$(TOP)/$(TOP)_$(1).sdc DETAILS=$(basename $(3)) \
   timeout $(CHECK_TIMEOUT_S) $(run_timing) scripts/checks/handoff_timing.tcl > $(3) 2>&1 || true; }
 
 # handoff_check FOLDER, VIEWS, SIGN-OFF RUN
