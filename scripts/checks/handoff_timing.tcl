@@ -22,8 +22,8 @@ close $unannotated
 puts "NOTE $readback_mode $readback_corner $unannotated_count drivers without parasitics"
 
 # WORST SLACK
-# The endpoint is named from a search of its own, so that the slack comes
-# from the same query as the whole-design figure.
+# One path per group is found, sorted by slack, so the first is the worst
+# of the design.
 foreach {side delay} {setup max hold min} {
     set slack [worst_slack -$delay]
     if {abs($slack) > 1e6} {
