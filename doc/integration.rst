@@ -181,3 +181,99 @@ whose first two receive pins trade places.
 
 With them we deliver the per-lane receive table from flat timing, which gives capture slack, rx_clk
 skew and data spread for all four placed lanes at SS and FF.
+
+Per-lane capture table
+----------------------
+
+The capture figures of the four lane instances come from flat timing of the routed hierarchy, in
+which each instance is linked to the lane's own netlist and parasitics and the top is timed under
+its delivered SDC of each mode. ``make check-capture-table`` runs ``make check-flat-timing`` and
+writes the table below into ``doc/capture_table.rst``. It runs in ``make checks``, so ``make
+signoff`` renews the table. It fails when:
+
+* a figure is over its budget,
+* a lane instance, mode, corner or figure is missing, or the run did not finish,
+* a line of the run's tables cannot be read, or
+* a figure of a table differs from the log of the same run by more than 0.2 ps.
+
+``make check-capture-table-fault`` (``rx_data2[0]`` 50 ps later at its flop, func at SS) and ``make
+check-capture-table-lane-fault`` (lane 3 left out of shift at FF) show it failing.
+
+The table below was generated from the reference build, whose layout is the one judged by the whole
+sign-off in runs/signoff_full.rst. It will be generated again from the closing layout.
+
+.. include:: capture_table.rst
+
+Note that the data spread at SS leaves only 0.2 ps (lanes 2 and 3) and 0.3 ps (lanes 0 and 1) to
+its budget. It is set by the wires from the pins to the delay cells of the bits furthest from their
+capture flops, and the flow does not hold it, so any change to the lane's placement can break it.
+
+Read-back of the hand-off views
+-------------------------------
+
+``make check-handoff`` times the top from its delivered views alone, in a fresh session for each of
+func and shift at SS and FF. A session reads the platform's LEF and the lane's LEF, the cell and
+SRAM Liberty of the corner with the lane's Liberty of the same corner, and the top's netlist, SDC of
+the mode and SPEF. The derates are those of the delivered SDC. The worst setup and hold slack are
+compared with the figures ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` of the
+top's whole sign-off report (``build/signoff_full/trg_top/report.json``).
+
+Each session runs twice, with its own tolerance:
+
+* On sign-off's own extraction of the same layout (``parasitics/SS.spef`` and ``FF.spef`` of the
+  sign-off run), the figures must agree within 1 ps. Only the reference pins of the port budgets can
+  differ here, because the delivered SDC names the pins that were chosen when it was written and
+  sign-off chooses its own.
+* On the delivered SPEF, they must agree within 20 ps, 2% of the 1 ns period. The delivered SPEF is
+  the layout's own extraction, which gives the top 44.6 pF of wire capacitance where sign-off's
+  extraction gives 41.3 pF, so its slacks are lower.
+
+The check also fails when one of the 20 delivered files is missing, when the top's GDS or the lane's
+LEF or Liberty differs from the file that the report lists among its inputs, or when a mode's SDC
+sets no early or no late derate. ``make check-handoff-fault`` (the lane's SS model delivered as its
+FF one) and ``make check-handoff-missing-fault`` (no shift SDC of the top) show it failing. The
+sessions run in OpenROAD, as sign-off's do, because the layout tool reads output budgets against
+the early arrival at their reference pin (tools/README.rst).
+
+On the reference build every delivered file was present, and the read-back agreed with sign-off
+(runs/handoff_readback.rst):
+
+============ ======= ============ =============== ===============
+Mode, corner Slack   Sign-off     Read back on    Read back on
+                                  sign-off SPEF   delivered SPEF
+============ ======= ============ =============== ===============
+func, SS     setup   +62.43 ps    +62.34 ps       +58.77 ps
+func, SS     hold    +29.07 ps    +29.07 ps       +28.35 ps
+func, FF     setup   +243.71 ps   +243.71 ps      +243.87 ps
+func, FF     hold    +11.57 ps    +11.57 ps       +11.27 ps
+shift, SS    setup   +699.14 ps   +699.14 ps      +686.31 ps
+shift, SS    hold    +29.07 ps    +29.07 ps       +28.35 ps
+shift, FF    setup   +870.40 ps   +870.40 ps      +865.54 ps
+shift, FF    hold    +11.57 ps    +11.57 ps       +11.27 ps
+============ ======= ============ =============== ===============
+
+The largest gap on the delivered SPEF is 12.8 ps, on the path from ``core_rst_n`` to
+``u_lane0/core_rst_n`` in shift at SS, which runs through six buffers across the top.
+
+Open sign-off items
+-------------------
+
+The top's sign-off is OPEN on two rows of ``signoff/pending``, both marked as faults of the sign-off
+command ('tool:'). Each comes from the receive pins of the top, which lie on the lane pins below them
+and are joined to them with no wire:
+
+* ``parasitics``: the 524 receive nets (``rx_dataN``, ``rx_validN``, ``rx_rst_nN`` and ``rx_clkN``
+  of the four lanes) get no parasitics from sign-off's extraction, and the check reads them as
+  unrouted.
+* ``electrical:port_buffers``: the 520 receive inputs other than the clocks reach a lane pin, and the
+  check counts the hardened lane as logic, so it finds no buffer behind them. The lane's own sign-off
+  passes the same check with a buffer or delay cell behind each of its receive pins.
+
+``make check-abutted`` stands in for both. It passes when each of the 524 top pins lies on its lane
+pin, on the same layer, with no other load, and each of the 130 receive inputs of the lane other
+than ``rx_clk`` meets exactly one buffer or delay cell. On the reference build it found 524 of 524
+and 130 of 130, and ``make check-abutted-fault`` (lane 1 lifted 1 um off the die edge) found 393 of
+524. The delivered SPEF gives each of these nets a small resistance and capacitance between the two
+pins (7.5 ohm and 0.027 fF on ``rx_data0[0]``), so a session on the delivered views finds no
+receive net without parasitics. The read-back above found two drivers without them, both unloaded
+adder outputs of the top.
