@@ -27,3 +27,6 @@ trg_top signoff whole before grid fix (flow of commit 92dc30d),21.0,0.0,5.3,,67,
 trg_top signoff whole (flow of commit a9003a7),62.4,0.0,11.6,,0,1586.3
 trg_lane make signoff clean clone (commit 795335b),37.4,0.0,6.8,,0,6393.1
 trg_top make signoff clean clone (commit 795335b),62.4,0.0,11.6,,0,1586.3
+trg_top hand-off read-back func SS layout tool timer (commit a1eed16),31.2,,28.3,,,
+trg_top hand-off read-back func SS OpenROAD delivered SPEF (commit 60808ff),58.8,,28.4,,,
+trg_top hand-off read-back func SS OpenROAD sign-off SPEF (commit 60808ff),62.3,,29.1,,,
