@@ -103,7 +103,9 @@ points of the drop analysis against the routed top, runs the whole sign-off
 of the lane and then of the top, and then the project's own checks (`make -k
 checks`: scan shift through every chain, the four-state run, SLVT share,
 utilization, flat timing of the whole hierarchy with the receive table and
-clock figures, and the abutted receive ports) and each check on a bad input
+clock figures, the per-lane capture table that it writes into
+doc/capture_table.rst, the abutted receive ports, and the top timed from its
+hand-off views against its sign-off slacks) and each check on a bad input
 of its own (`make check-faults`). `SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv. On a clean clone of commit 795335b, `make signoff
 SIGNOFF_FLAGS=--record` took 45 minutes on this 15-core machine (4 layout
