@@ -271,9 +271,9 @@ and are joined to them with no wire:
 
 ``make check-abutted`` stands in for both. It passes when each of the 524 top pins lies on its lane
 pin, on the same layer, with no other load, and each of the 130 receive inputs of the lane other
-than ``rx_clk`` meets one buffer or delay cell. On the reference build it found 524 of 524
-and 130 of 130, and ``make check-abutted-fault`` (lane 1 lifted 1 um off the die edge) found 393 of
-524. The delivered SPEF gives each of these nets a small resistance and capacitance between the two
+than ``rx_clk`` meets one buffer or delay cell. On the reference build at commit a1eed16 it found
+524 of 524 and 130 of 130, and ``make check-abutted-fault`` (lane 1 lifted 1 um off the die edge)
+found 393 of 524. The delivered SPEF gives each of these nets a small resistance and capacitance between the two
 pins (7.5 ohm and 0.027 fF on ``rx_data0[0]``), so a session on the delivered views finds no
 receive net without parasitics. The read-back above found two drivers without them, both unloaded
 adder outputs of the top.

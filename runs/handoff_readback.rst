@@ -101,6 +101,12 @@ Target                             Bad input                                  Li
                                                                               and the shift sessions did not finish
 ================================== ========================================== ==========================================
 
+At commit a1eed16 ``make check-abutted`` and ``make check-abutted-fault`` ran
+on the same build with ``TOP_DEF``, ``LANE_LEF`` and ``LANE_NETLIST`` set to
+its files. They found 524 of 524 top pins on their lane pins and 130 of 130
+lane receive inputs on one buffer or delay cell, and 393 of 524 with lane 1
+lifted.
+
 We also saw the capture table fail on a table line with a figure that is not
 a number and on a log without its closing line, by hand on copies of the
 results.
