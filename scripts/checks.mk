@@ -25,8 +25,7 @@ $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
   check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted check-abutted-fault \
   check-capture-table check-capture-table-fault check-capture-table-lane-fault check-handoff check-handoff-fault \
   check-handoff-missing-fault
-checks: check-scan check-four-state check-slvt check-utilization check-flat-timing check-capture-table check-abutted \
-  check-handoff
+checks: check-scan check-four-state check-slvt check-utilization check-capture-table check-abutted check-handoff
 
 # Each check is one shell command, so that a fault target can expect it to
 # fail. A check passes only when its tool ran to the end and printed its
@@ -250,15 +249,18 @@ check-abutted-fault: $(TOP_DEF) $(LANE_LEF) $(LANE_NETLIST)
 
 # CAPTURE TABLE
 # The per-lane table of the hand-off is written into the documents from the
-# flat timing run, so every run of the checks renews it.
+# flat timing run, so every run of the checks renews it. The target runs flat
+# timing itself, so that the table is written, with its figures over budget
+# marked, even when flat timing fails.
 CAPTURE_TABLE = doc/capture_table.rst
 
 # capture_table FOLDER, OUTPUT
-capture_table = python3 scripts/checks/capture_table.py --results $(1) --output $(2) --target check-flat-timing
+capture_table = python3 scripts/checks/capture_table.py --results $(1) --output $(2) --target check-capture-table
 
-check-capture-table: check-flat-timing
-	@echo "== capture table"
-	@$(call capture_table,$(CHECKS)/flat,$(CAPTURE_TABLE))
+check-capture-table: $(FLAT_INPUTS)
+	@status=0; $(foreach mode,func shift,$(foreach corner,SS FF,\
+	  ( $(call flat_timing,$(mode),$(corner),$(CHECKS)/flat,$(LANE_NETLIST)) ) || status=1;)) \
+	echo "== capture table"; $(call capture_table,$(CHECKS)/flat,$(CAPTURE_TABLE)) || status=1; exit $$status
 
 # The bad inputs are the flat timing results with rx_data2[0] 50 ps later at
 # its flop in func at SS, which takes lane 2's spread over 40 ps, and with
