@@ -187,11 +187,12 @@ Per-lane capture table
 
 The capture figures of the four lane instances come from flat timing of the routed hierarchy, in
 which each instance is linked to the lane's own netlist and parasitics and the top is timed under
-its delivered SDC of each mode. ``make check-capture-table`` runs ``make check-flat-timing`` and
-writes the table below into ``doc/capture_table.rst``. It runs in ``make checks``, so ``make
-signoff`` renews the table. It fails when:
+its delivered SDC of each mode. ``make check-capture-table`` runs flat timing as ``make
+check-flat-timing`` does and writes the table below into ``doc/capture_table.rst``, also when flat
+timing fails, with the figures over budget marked. It runs in ``make checks``, so ``make signoff``
+renews the table. It fails when:
 
-* a figure is over its budget,
+* flat timing fails, or a figure is over its budget,
 * a lane instance, mode, corner or figure is missing, or the run did not finish,
 * a line of the run's tables cannot be read, or
 * a figure of a table differs from the log of the same run by more than 0.2 ps.

@@ -6,14 +6,14 @@ views and whole sign-off reports are those of runs/signoff_full.rst. The
 build was read in place and never written. Flat timing wrote its results into
 this branch's own build folder::
 
-    make check-capture-table THREADS=4 TOP_NETLIST=$R/trg_top/6_final.v LANE_NETLIST=$R/trg_lane/6_final.v \
+    make check-capture-table check-capture-table-fault check-capture-table-lane-fault THREADS=4 TOP_NETLIST=$R/trg_top/6_final.v LANE_NETLIST=$R/trg_lane/6_final.v \
       TOP_SPEF_SS=$R/trg_top/6_final.spef LANE_SPEF_SS=$R/trg_lane/6_final.spef \
       FLAT_SDC_func=$R/handoff/trg_top/trg_top_func.sdc FLAT_SDC_shift=$R/handoff/trg_top/trg_top_shift.sdc
     make check-handoff check-handoff-fault check-handoff-missing-fault THREADS=4 \
       HANDOFF_CHECKED=$R/handoff SIGNOFF_CHECKED=$R/signoff_full/trg_top
 
 with ``R=/var/cache/trg/build``. The table in doc/capture_table.rst comes from
-the first command at commit a1eed16, and the read-back figures from the second
+the first command at commit 6f26906, and the read-back figures from the second
 at commit 60808ff.
 
 Capture table
@@ -109,7 +109,13 @@ lifted.
 
 We also saw the capture table fail on a table line with a figure that is not
 a number and on a log without its closing line, by hand on copies of the
-results.
+results. The target first ran behind ``check-flat-timing``, so a failing
+flat run left the committed table as it was. It now runs flat timing itself.
+On the lane netlist of ``check-flat-timing-fault`` (the ``rx_data[5]``
+capture clock behind three delay cells), written to a folder outside the
+build, it failed and wrote the table with 16 figures marked over budget,
+among them a hold slack of -129.0 ps and a skew of 204.3 ps at SS in every
+lane.
 
 Not checked
 -----------
