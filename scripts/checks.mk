@@ -22,8 +22,10 @@ $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
 
 .PHONY: checks check-scan check-scan-lane check-scan-top check-four-state check-slvt check-utilization \
   check-flat-timing check-faults check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault \
-  check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted check-abutted-fault
-checks: check-scan check-four-state check-slvt check-utilization check-flat-timing check-abutted
+  check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted check-abutted-fault \
+  check-capture-table check-capture-table-fault check-capture-table-lane-fault check-handoff check-handoff-fault \
+  check-handoff-missing-fault
+checks: check-scan check-four-state check-slvt check-utilization check-capture-table check-abutted check-handoff
 
 # Each check is one shell command, so that a fault target can expect it to
 # fail. A check passes only when its tool ran to the end and printed its
@@ -245,7 +247,104 @@ check-abutted-fault: $(TOP_DEF) $(LANE_LEF) $(LANE_NETLIST)
 	@grep '^FAIL abutted_ports: 393 of 524' $(ABUTTED_FAULT)/check.log
 	@echo "check-abutted-fault: the lifted lane was found"
 
+# CAPTURE TABLE
+# The per-lane table of the hand-off is written into the documents from the
+# flat timing run, so every run of the checks renews it. The target runs flat
+# timing itself, so that the table is written, with its figures over budget
+# marked, even when flat timing fails.
+CAPTURE_TABLE = doc/capture_table.rst
+
+# capture_table FOLDER, OUTPUT
+capture_table = python3 scripts/checks/capture_table.py --results $(1) --output $(2) --target check-capture-table
+
+check-capture-table: $(FLAT_INPUTS)
+	@status=0; $(foreach mode,func shift,$(foreach corner,SS FF,\
+	  ( $(call flat_timing,$(mode),$(corner),$(CHECKS)/flat,$(LANE_NETLIST)) ) || status=1;)) \
+	echo "== capture table"; $(call capture_table,$(CHECKS)/flat,$(CAPTURE_TABLE)) || status=1; exit $$status
+
+# The bad inputs are the flat timing results with rx_data2[0] 50 ps later at
+# its flop in func at SS, which takes lane 2's spread over 40 ps, and with
+# lane 3 left out of shift at FF.
+CAPTURE_FAULT = $(CHECKS)/capture_fault
+check-capture-table-fault:
+	@rm -rf $(CAPTURE_FAULT) && mkdir -p $(CAPTURE_FAULT)/flat
+	@cp $(foreach run,func_SS func_FF shift_SS shift_FF,$(CHECKS)/flat/$(run).csv $(CHECKS)/flat/$(run).log) $(CAPTURE_FAULT)/flat/
+	@awk -F, -v OFS=, '$$4 == "rx_data2[0]" { $$8 = sprintf("%.1f", $$8 + 50) } 1' $(CHECKS)/flat/func_SS.csv \
+	  > $(CAPTURE_FAULT)/flat/func_SS.csv
+	@! cmp -s $(CHECKS)/flat/func_SS.csv $(CAPTURE_FAULT)/flat/func_SS.csv
+	@! $(call capture_table,$(CAPTURE_FAULT)/flat,$(CAPTURE_FAULT)/capture_table.rst) > $(CAPTURE_FAULT)/check.log 2>&1
+	@grep '^FAIL func SS u_lane2 rx_data_spread' $(CAPTURE_FAULT)/check.log
+	@echo "check-capture-table-fault: the late rx_data2[0] was found"
+
+CAPTURE_LANE_FAULT = $(CHECKS)/capture_lane_fault
+check-capture-table-lane-fault:
+	@rm -rf $(CAPTURE_LANE_FAULT) && mkdir -p $(CAPTURE_LANE_FAULT)/flat
+	@cp $(foreach run,func_SS func_FF shift_SS shift_FF,$(CHECKS)/flat/$(run).csv $(CHECKS)/flat/$(run).log) \
+	  $(CAPTURE_LANE_FAULT)/flat/
+	@grep -v ',u_lane3,' $(CHECKS)/flat/shift_FF.csv > $(CAPTURE_LANE_FAULT)/flat/shift_FF.csv
+	@! $(call capture_table,$(CAPTURE_LANE_FAULT)/flat,$(CAPTURE_LANE_FAULT)/capture_table.rst) \
+	  > $(CAPTURE_LANE_FAULT)/check.log 2>&1
+	@grep '^FAIL capture_table: shift FF u_lane3 is absent' $(CAPTURE_LANE_FAULT)/check.log
+	@test ! -e $(CAPTURE_LANE_FAULT)/capture_table.rst
+	@echo "check-capture-table-lane-fault: the missing lane was found"
+
+# HAND-OFF READ-BACK
+# The top is timed from its delivered views alone, in a fresh session for each
+# mode and corner, and compared with the slacks of its whole sign-off run. Each
+# session runs twice, on the delivered SPEF and on sign-off's own extraction of
+# the same layout, where only the reference pins of the port budgets may differ.
+# The router's timer reads an output budget against the early arrival at its
+# reference pin, where sign-off takes the late one, so these sessions run in
+# OpenROAD as sign-off's do.
+HANDOFF_CHECKED ?= $(BUILD)/handoff
+SIGNOFF_CHECKED ?= $(BUILD)/signoff_full/$(TOP)
+READBACK_TOLERANCE_PS = 20
+READBACK_SAME_EXTRACTION_PS = 1
+run_timing = openroad -threads $(THREADS) -no_init -no_splash -exit
+
+# handoff_timing MODE, CORNER, LOG, VIEWS, SPEF
+handoff_timing = echo "== read-back timing $(1) $(2) on $(5)" && { SIGNOFF_MODE=$(1) CORNER=$(2) \
+  LANE_LEF=$(4)/$(LANE)/$(LANE).lef LIB_FILES="$(LIBS_$(2)) $(SRAM_LIB) $(4)/$(LANE)/$(LANE)_$(2).lib" \
+  TOP_NETLIST=$(4)/$(TOP)/$(TOP).v TOP_SPEF=$(5) SDC_FILE=$(4)/$(TOP)/$(TOP)_$(1).sdc DETAILS=$(basename $(3)) \
+  timeout $(CHECK_TIMEOUT_S) $(run_timing) scripts/checks/handoff_timing.tcl > $(3) 2>&1 || true; }
+
+# handoff_check FOLDER, VIEWS, SIGN-OFF RUN
+handoff_check = rm -rf $(1) && mkdir -p $(1)/delivered $(1)/extracted && $(foreach mode,func shift,$(foreach corner,SS FF,\
+  $(call handoff_timing,$(mode),$(corner),$(1)/delivered/$(mode)_$(corner).log,$(2),$(2)/$(TOP)/$(TOP).spef) && \
+  $(call handoff_timing,$(mode),$(corner),$(1)/extracted/$(mode)_$(corner).log,$(2),$(3)/parasitics/$(corner).spef) &&)) \
+  python3 scripts/checks/handoff_readback.py --handoff $(2) --report $(3)/report.json --delivered $(1)/delivered \
+  --extracted $(1)/extracted --tolerance $(READBACK_TOLERANCE_PS) --same-extraction-tolerance $(READBACK_SAME_EXTRACTION_PS)
+
+check-handoff:
+	@$(call handoff_check,$(CHECKS)/handoff,$(HANDOFF_CHECKED),$(SIGNOFF_CHECKED))
+
+# The bad inputs are hand-off folders of links to the checked views, one with
+# the lane's SS model in place of its FF one, and one without the top's shift
+# constraints.
+# handoff_links FOLDER
+handoff_links = rm -rf $(1) && mkdir -p $(1)/$(LANE) $(1)/$(TOP) && for file in $(HANDOFF_CHECKED)/$(LANE)/* \
+  $(HANDOFF_CHECKED)/$(TOP)/*; do ln -s $$(realpath $$file) $(1)/$${file\#$(HANDOFF_CHECKED)/}; done
+
+HANDOFF_FAULT = $(CHECKS)/handoff_fault
+check-handoff-fault:
+	@$(call handoff_links,$(HANDOFF_FAULT)/views)
+	@ln -sf $$(realpath $(HANDOFF_CHECKED)/$(LANE)/$(LANE)_SS.lib) $(HANDOFF_FAULT)/views/$(LANE)/$(LANE)_FF.lib
+	@! ( $(call handoff_check,$(HANDOFF_FAULT)/run,$(HANDOFF_FAULT)/views,$(SIGNOFF_CHECKED)) ) > $(HANDOFF_FAULT)/check.log 2>&1
+	@grep -E '^FAIL (func|shift) FF setup' $(HANDOFF_FAULT)/check.log
+	@grep '^FAIL handoff_readback: trg_lane/trg_lane_FF.lib is not' $(HANDOFF_FAULT)/check.log
+	@echo "check-handoff-fault: the lane's SS model delivered as its FF one was found"
+
+HANDOFF_MISSING_FAULT = $(CHECKS)/handoff_missing_fault
+check-handoff-missing-fault:
+	@$(call handoff_links,$(HANDOFF_MISSING_FAULT)/views)
+	@rm $(HANDOFF_MISSING_FAULT)/views/$(TOP)/$(TOP)_shift.sdc
+	@! ( $(call handoff_check,$(HANDOFF_MISSING_FAULT)/run,$(HANDOFF_MISSING_FAULT)/views,$(SIGNOFF_CHECKED)) ) \
+	  > $(HANDOFF_MISSING_FAULT)/check.log 2>&1
+	@grep '^FAIL handoff_readback: view trg_top/trg_top_shift.sdc is missing' $(HANDOFF_MISSING_FAULT)/check.log
+	@echo "check-handoff-missing-fault: the missing shift constraints were found"
+
 # FAULTS
 # Each check must fail on a bad input of its own.
 check-faults: check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault check-utilization-fault \
-  check-flat-timing-fault check-flat-timing-setup-fault check-abutted-fault
+  check-flat-timing-fault check-flat-timing-setup-fault check-abutted-fault check-capture-table-fault \
+  check-capture-table-lane-fault check-handoff-fault check-handoff-missing-fault
