@@ -313,6 +313,9 @@ check-fault: $(BUILD)/$(LANE)/3_place.odb
 # otherwise. CI runs none of them, since it builds no routed level.
 include scripts/checks.mk
 
+# Cells of each unit on its own against the flat synthesis of its level.
+include scripts/sizes.mk
+
 # CI FLOW
 # The lane through global placement and scan stitching, held to its
 # constraints, macros and supplies, then proved against the RTL.

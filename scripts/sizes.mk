@@ -1,0 +1,94 @@
+# UNIT SIZES
+# Each unit of a level is synthesized on its own with the level's libraries,
+# dont-use list and register policy, and the rest of the level is the level
+# itself with its units as boxes. A third run synthesizes the level with the
+# unit borders kept. The table compares both sums with the flat synthesis of
+# the level.
+SIZES = $(BUILD)/sizes
+LANE_UNITS = trg_rx_capture trg_rx_fifo trg_lane_align trg_crossing_finder trg_preamble_matcher trg_strobe_timer \
+  trg_ui_sampler trg_dfe trg_mask_tester trg_lane_regs trg_ring_node
+TOP_UNITS = trg_ring_master trg_top_regs trg_strobe_broadcast trg_align_control trg_timestamp trg_trigger_qualifier \
+  trg_history_writer trg_readout
+
+# The rest of the top keeps the lane's model, as its flat synthesis does.
+UNIT_MACRO_LIBS_$(LANE) =
+UNIT_MACRO_LIBS_$(TOP) = $(SRAM_LIB)
+REST_MACRO_LIBS_$(LANE) =
+REST_MACRO_LIBS_$(TOP) = $(MACRO_LIBS_$(TOP))
+REST_BLACKBOXES_$(LANE) = $(LANE_UNITS)
+REST_BLACKBOXES_$(TOP) = $(BLACKBOXES_$(TOP)) $(TOP_UNITS)
+UNITS_$(LANE) = $(LANE_UNITS)
+UNITS_$(TOP) = $(TOP_UNITS)
+
+# unit_synthesis FOLDER, MODULE, SDC, MACRO LIBS, BLACKBOXES, RTL, KEPT UNITS
+unit_synthesis = echo "== $(2) in $(1)" && mkdir -p $(1) && { DESIGN=$(2) SYNTH_DIR=$(1) THREADS=$(THREADS) \
+  RTL_FILES="$(6)" SDC_FILE=$(3) SYNTH_LIBS="$(LIBS_SS)" MACRO_LIBS="$(4)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  BLACKBOXES="$(5)" KEEP_UNITS="$(7)" $(run_synthesis) > $(1)/synth.log 2>&1 \
+  || { echo "FAIL unit_sizes: synthesis of $(2) failed, see $(1)/synth.log"; false; }; }
+
+define unit_level
+$(SIZES)/$(1)/%/unit.sha: FORCE
+	@$$(STAMP) $$@ tools/synth.tcl tools/flow.mk flow/config.mk scripts/unit_sizes.py $$(RTL_FILES) $$(UNIT_MACRO_LIBS_$(1)) \
+	  --text "$$(LIBS_SS) $$(SYNTH_DONT_USE)"
+
+$(SIZES)/$(1)/%/cells.rpt: $(SIZES)/$(1)/%/unit.sha
+	@rm -f $$@
+	@python3 scripts/unit_sizes.py sdc --module $$* --output $$(@D)/unit.sdc $$(RTL_FILES)
+	@$$(call unit_synthesis,$$(@D),$$*,$$(@D)/unit.sdc,$$(UNIT_MACRO_LIBS_$(1)),,$$(RTL_FILES))
+
+$(SIZES)/$(1)/$(1)/unit.sha: FORCE
+	@$$(STAMP) $$@ tools/synth.tcl tools/flow.mk flow/config.mk $$(RTL_FILES) $$(SDC_$(1)) $$(REST_MACRO_LIBS_$(1)) \
+	  --text "$$(LIBS_SS) $$(SYNTH_DONT_USE) $$(REST_BLACKBOXES_$(1))"
+
+$(SIZES)/$(1)/$(1)/cells.rpt: $(SIZES)/$(1)/$(1)/unit.sha
+	@rm -f $$@
+	@$$(call unit_synthesis,$$(@D),$(1),$$(SDC_$(1)),$$(REST_MACRO_LIBS_$(1)),$$(REST_BLACKBOXES_$(1)),$$(RTL_FILES))
+
+$(SIZES)/$(1)/kept/unit.sha: FORCE
+	@$$(STAMP) $$@ tools/synth.tcl tools/flow.mk flow/config.mk $$(RTL_FILES) $$(SDC_$(1)) $$(MACRO_LIBS_$(1)) \
+	  --text "$$(LIBS_SS) $$(SYNTH_DONT_USE) $$(BLACKBOXES_$(1)) $$(UNITS_$(1))"
+
+$(SIZES)/$(1)/kept/cells.rpt: $(SIZES)/$(1)/kept/unit.sha
+	@rm -f $$@
+	@$$(call unit_synthesis,$$(@D),$(1),$$(SDC_$(1)),$$(MACRO_LIBS_$(1)),$$(BLACKBOXES_$(1)),$$(RTL_FILES),$$(UNITS_$(1)))
+endef
+$(eval $(call unit_level,$(LANE)))
+$(eval $(call unit_level,$(TOP)))
+
+UNIT_REPORTS = $(foreach unit,$(LANE_UNITS) $(LANE) kept,$(SIZES)/$(LANE)/$(unit)/cells.rpt) \
+  $(foreach unit,$(TOP_UNITS) $(TOP) kept,$(SIZES)/$(TOP)/$(unit)/cells.rpt)
+
+# unit_table LANE FLAT, TOP FLAT, UNIT FOLDER, OUTPUT
+unit_table = rm -f $(4).rst $(4).csv && python3 scripts/unit_sizes.py table --rst $(4).rst --csv $(4).csv \
+  --level $(LANE) $(1) $(3)/$(LANE) $(LANE_UNITS) --level $(TOP) $(2) $(3)/$(TOP) $(TOP_UNITS)
+
+.PHONY: unit-sizes unit-sizes-fault unit-sizes-synthesis-fault
+unit-sizes: $(UNIT_REPORTS) $(BUILD)/$(LANE)/1_synth.v $(BUILD)/$(TOP)/1_synth.v
+	@echo "== unit sizes"
+	@$(call unit_table,$(BUILD)/$(LANE)/synth,$(BUILD)/$(TOP)/synth,$(SIZES),$(SIZES)/unit_sizes)
+
+# The bad input is the unit reports with the cell count of the preamble
+# matcher taken out.
+SIZES_FAULT = $(SIZES)/fault
+unit-sizes-fault: unit-sizes
+	@rm -rf $(SIZES_FAULT) && mkdir -p $(SIZES_FAULT)
+	@cp -r $(SIZES)/$(LANE) $(SIZES)/$(TOP) $(SIZES_FAULT)/
+	@sed -i '/ cells$$/d' $(SIZES_FAULT)/$(LANE)/trg_preamble_matcher/cells.rpt
+	@! ( $(call unit_table,$(BUILD)/$(LANE)/synth,$(BUILD)/$(TOP)/synth,$(SIZES_FAULT),$(SIZES_FAULT)/unit_sizes) ) \
+	  > $(SIZES_FAULT)/check.log 2>&1
+	@grep '^FAIL unit_sizes: .*trg_preamble_matcher/cells.rpt has no cell count' $(SIZES_FAULT)/check.log
+	@test ! -e $(SIZES_FAULT)/unit_sizes.rst
+	@echo "unit-sizes-fault: the missing cell count was found"
+
+# The bad input is the RTL with the end of trg_dfe cut off.
+SYNTHESIS_FAULT = $(SIZES)/synthesis_fault
+unit-sizes-synthesis-fault:
+	@rm -rf $(SYNTHESIS_FAULT) && mkdir -p $(SYNTHESIS_FAULT)/rtl
+	@cp $(RTL_FILES) $(SYNTHESIS_FAULT)/rtl/
+	@sed -i '/^endmodule/d' $(SYNTHESIS_FAULT)/rtl/trg_dfe.sv
+	@! cmp -s rtl/trg_dfe.sv $(SYNTHESIS_FAULT)/rtl/trg_dfe.sv
+	@python3 scripts/unit_sizes.py sdc --module trg_dfe --output $(SYNTHESIS_FAULT)/unit.sdc $(RTL_FILES)
+	@! ( $(call unit_synthesis,$(SYNTHESIS_FAULT)/trg_dfe,trg_dfe,$(SYNTHESIS_FAULT)/unit.sdc,,,\
+	  $(patsubst rtl/%,$(SYNTHESIS_FAULT)/rtl/%,$(RTL_FILES)),) ) > $(SYNTHESIS_FAULT)/check.log 2>&1
+	@grep '^FAIL unit_sizes: synthesis of trg_dfe failed' $(SYNTHESIS_FAULT)/check.log
+	@echo "unit-sizes-synthesis-fault: the broken synthesis was found"
