@@ -92,3 +92,28 @@ unit-sizes-synthesis-fault:
 	  $(patsubst rtl/%,$(SYNTHESIS_FAULT)/rtl/%,$(RTL_FILES)),) ) > $(SYNTHESIS_FAULT)/check.log 2>&1
 	@grep '^FAIL unit_sizes: synthesis of trg_dfe failed' $(SYNTHESIS_FAULT)/check.log
 	@echo "unit-sizes-synthesis-fault: the broken synthesis was found"
+
+# ROUTED SIZES
+# The routed cells of each level, split into those that synthesis gave and
+# those that the layout added.
+routed_sizes = python3 scripts/unit_sizes.py routed --level $(LANE) $(BUILD)/$(LANE)/synth $(1) \
+  --level $(TOP) $(BUILD)/$(TOP)/synth $(2) --output $(3)
+
+.PHONY: routed-sizes routed-sizes-fault
+routed-sizes: $(BUILD)/$(LANE)/6_final.def $(BUILD)/$(TOP)/6_final.def
+	@echo "== routed sizes"
+	@mkdir -p $(SIZES) && rm -f $(SIZES)/routed_sizes.txt
+	@$(call routed_sizes,$(BUILD)/$(LANE)/6_final.def,$(BUILD)/$(TOP)/6_final.def,$(SIZES)/routed_sizes.txt)
+
+# The bad input is the routed lane with one hold buffer left out of its
+# component list.
+ROUTED_FAULT = $(SIZES)/routed_fault
+routed-sizes-fault: $(BUILD)/$(LANE)/6_final.def $(BUILD)/$(TOP)/6_final.def
+	@rm -rf $(ROUTED_FAULT) && mkdir -p $(ROUTED_FAULT)
+	@awk '!done && /^ *- hold[0-9]+ / { done = 1; next } 1' $(BUILD)/$(LANE)/6_final.def > $(ROUTED_FAULT)/$(LANE).def
+	@! cmp -s $(BUILD)/$(LANE)/6_final.def $(ROUTED_FAULT)/$(LANE).def
+	@! $(call routed_sizes,$(ROUTED_FAULT)/$(LANE).def,$(BUILD)/$(TOP)/6_final.def,$(ROUTED_FAULT)/routed_sizes.txt) \
+	  > $(ROUTED_FAULT)/check.log 2>&1
+	@grep '^FAIL unit_sizes: .*$(LANE).def: [0-9]* components read, [0-9]* declared' $(ROUTED_FAULT)/check.log
+	@test ! -e $(ROUTED_FAULT)/routed_sizes.txt
+	@echo "routed-sizes-fault: the missing component was found"

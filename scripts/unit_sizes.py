@@ -19,6 +19,7 @@ TOTAL_LINE = re.compile(r"^\s*(\d+)\s+([\d.]+)\s+cells$")
 CELL_LINE = re.compile(r"^\s*(\d+)\s+([\d.]+)\s+(\S+)$")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 REGISTERS_LINE = re.compile(r"^registers (\d+)$")
+SYNTH_INSTANCE = re.compile(r"^\s+(\w+)\s+(\\?\S+)\s*\(", re.MULTILINE)
 INSTANCE = re.compile(r"^\s+(\w+)\s+\\?\S+\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 HIERARCHY = "design hierarchy"
@@ -273,6 +274,79 @@ def write_table(levels, rst_path, csv_path):
     return text, summaries
 
 
+# ROUTED CELLS
+# Cells that the layout adds are told apart by the names the flow gives them.
+ADDED_GROUPS = [
+    ("hold repair", re.compile(r"^hold")),
+    ("clock trees", re.compile(r"^(clkbuf|clkload|rx_clock)|_macro_clock$")),
+    ("receive delay cells", re.compile(r"^rx_delay")),
+    ("port buffers", re.compile(r"^(port_buffer|scan_out_buffer)")),
+    ("other repair", re.compile(r"^(rebuffer|load_slew|max_length|remap|split|wire|gate_clone)")),
+]
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+def synthesized_names(folder):
+    path = os.path.join(folder, "1_synth.v")
+    if not os.path.isfile(path):
+        raise Failure(f"{path} is missing")
+    with open(path) as stream:
+        return {name.replace("\\", "") for cell, name in SYNTH_INSTANCE.findall(stream.read())
+                if STANDARD_CELL.search(cell)}
+
+
+def routed_groups(level, synth_folder, definition):
+    synthesized = synthesized_names(synth_folder)
+    if not os.path.isfile(definition):
+        raise Failure(f"{definition} is missing")
+    groups = {"from synthesis": 0, "tie cells": 0}
+    groups.update({label: 0 for label, _ in ADDED_GROUPS})
+    others = {}
+    declared = None
+    found = 0
+    inside = False
+    with open(definition) as stream:
+        for number, line in enumerate(stream, 1):
+            if line.startswith("COMPONENTS"):
+                inside = True
+                declared = int(line.split()[1])
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if not inside or not line.strip() or line.lstrip().startswith("+"):
+                continue
+            match = COMPONENT.match(line)
+            if not match:
+                raise Failure(f"{definition}:{number}: line not understood: {line.strip()}")
+            found += 1
+            name, master = match.group(1).replace("\\", ""), match.group(2)
+            if PHYSICAL_ONLY.match(master) or not STANDARD_CELL.search(master):
+                continue
+            if name in synthesized:
+                groups["from synthesis"] += 1
+            elif master.startswith("TIE"):
+                groups["tie cells"] += 1
+            else:
+                label = next((label for label, pattern in ADDED_GROUPS if pattern.search(name)), None)
+                if label:
+                    groups[label] += 1
+                else:
+                    prefix = re.sub(r"\d+$", "", name)
+                    others[prefix] = others.get(prefix, 0) + 1
+    if declared is None or found != declared:
+        raise Failure(f"{definition}: {found} components read, {declared} declared")
+    routed = sum(groups.values()) + sum(others.values())
+    lines = [f"{level}: {len(synthesized):,} cells synthesized, {routed:,} routed "
+             f"({routed - len(synthesized):+,}), {len(synthesized) - groups['from synthesis']:,} "
+             f"synthesized cells gone"]
+    for label, count in groups.items():
+        lines.append(f"  {label:<22} {count:>7,}")
+    for prefix, count in sorted(others.items(), key=lambda item: -item[1]):
+        lines.append(f"  other: {prefix:<15} {count:>7,}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -286,11 +360,23 @@ def main():
                        help="the rest is in UNIT_FOLDER/LEVEL and the run with kept borders in UNIT_FOLDER/kept")
     table.add_argument("--rst", required=True)
     table.add_argument("--csv", required=True)
+    routed = commands.add_parser("routed", help="cells of the routed levels by where they came from")
+    routed.add_argument("--level", nargs=3, action="append", required=True,
+                        metavar=("LEVEL", "SYNTH_FOLDER", "DEF"))
+    routed.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
     try:
         if arguments.command == "sdc":
             write_sdc(arguments.module, arguments.files, arguments.output)
+            return
+        if arguments.command == "routed":
+            lines = []
+            for level, synth_folder, definition in arguments.level:
+                lines += routed_groups(level, synth_folder, definition)
+            with open(arguments.output, "w") as stream:
+                stream.write("\n".join(lines) + "\n")
+            print("\n".join(lines))
             return
         levels = []
         for entry in arguments.level:
