@@ -17,29 +17,140 @@ measured a figure, it stands beside the estimate with the run and commit that ga
 Levels and names
 ----------------
 
-======================== ======== =================== ================== ======================== ========
-Level                    Module   Instances           Cells (est.)       Cells, measured          Sign-off
-======================== ======== =================== ================== ======================== ========
-lane partition, hardened trg_lane u_lane0 to u_lane3, 27,000 each        37,536 each (first       trg_lane
-                                  west to east                           synthesis, commit
-                                                                         1aed662)
-top                      trg_top  1                   14,000 own and     6,107 own (first         trg_top
-                                                      12 SRAMs           synthesis, commit
-                                                                         1847fa4)
-======================== ======== =================== ================== ======================== ========
+======================== ======== =================== ======================== ========
+Level                    Module   Instances           Planned cells            Sign-off
+======================== ======== =================== ======================== ========
+lane partition, hardened trg_lane u_lane0 to u_lane3, 37,500 synthesized and   trg_lane
+                                  west to east        40,800 routed, each
+top                      trg_top  1                   6,100 synthesized and    trg_top
+                                                      12,000 routed, own
+                                                      cells, and 12 SRAMs
+======================== ======== =================== ======================== ========
 
-The design was planned at about 122,000 cells (est.) and comes to about 156,000 by the first
-synthesis. The package trg_pkg holds the two sizing constants, MASK_RECTS (rectangles per lane)
-and UI_SLOTS (9). A hardened block takes no parameter override, and MASK_RECTS is changed in the
-package only. Mask area scales with it and throughput does not.
+The requirements estimated 27,000 cells for each lane and 14,000 for the top, about 122,000 in
+all. The planned sizes above are those of the frozen RTL and come to about 156,000 cells
+synthesized and 175,000 routed. They are derived in Planned sizes below. The package trg_pkg
+holds the two sizing constants, MASK_RECTS (rectangles per lane) and UI_SLOTS (9). A hardened
+block takes no parameter override, and MASK_RECTS is changed in the package only. Mask area
+scales with it and throughput does not.
 
 MASK_RECTS may be 4 to 8. It was planned at 6 and is set to 4, the smallest value, from the first
-synthesis. At 6 the lane came to 39,308 cells and at 4 to 37,536, still 39% over the 27,000
-planned. Each rectangle costs about 950 cells. Most of the excess lies in three units:
+synthesis, where the lane came to 39,308 cells at 6 and to 37,536 at 4. Each rectangle costs
+about 950 cells.
 
-* the preamble matcher, about 12,200 cells and 2,250 registers
-* the four mask slices, about 10,200 cells
-* the crossing finder, about 5,300 cells
+Planned sizes
+~~~~~~~~~~~~~
+
+We plan each level at the size of its frozen RTL with four rectangles. The synthesized counts are
+those of the flat synthesis of each level. The routed counts are the standard cells of the routed
+level without tap and fill cells, which is what sign-off reports as placed cells.
+
+========= ============ ============= ========== =====================
+Level     Requirements Synthesized   Routed     Locked limit files
+========= ============ ============= ========== =====================
+trg_lane  27,000       37,461        40,795     54,000
+trg_top   14,000       6,110 own     12,023 own 28,000
+========= ============ ============= ========== =====================
+
+The locked limit files give planned sizes of 54,000 and 28,000 cells, twice the requirements'
+figures. Sign-off's size check allows 1.5 times the planned size and counts 37,455 lane cells and
+6,104 top cells (buffers and ties aside). It passes against the locked figures, the requirements'
+figures and the sizes planned here alike.
+
+Each unit was also synthesized on its own with the same libraries, dont-use list and register
+policy, and with every port given a whole cycle of each of its clocks. The rest of a level is the
+level synthesized with its units as black boxes and with its own constraints. A third run
+synthesizes the level with the unit borders kept, so that nothing is optimized across them.
+
+=============================== ======================= ====== ========= =====
+Lane unit                       Module                  Cells  Registers Share
+=============================== ======================= ====== ========= =====
+preamble matcher                trg_preamble_matcher    12,467 2,254     32.9%
+mask tester with its 4 slices   trg_mask_tester         7,931  1,848     20.9%
+crossing finder                 trg_crossing_finder     5,311  711       14.0%
+elastic FIFO                    trg_rx_fifo             2,456  798       6.5%
+register file                   trg_lane_regs           2,242  536       5.9%
+UI sampler                      trg_ui_sampler          1,464  81        3.9%
+strobe timer                    trg_strobe_timer        1,414  118       3.7%
+lane alignment                  trg_lane_align          709    267       1.9%
+DFE                             trg_dfe                 405    50        1.1%
+ring node                       trg_ring_node           391    104       1.0%
+capture band                    trg_rx_capture          260    130       0.7%
+the rest                        trg_lane                2,876  1,347     7.6%
+sum of the units                                        37,926 8,244     100%
+flat synthesis                  trg_lane                37,461 8,244
+=============================== ======================= ====== ========= =====
+
+=============================== ======================= ====== ========= =====
+Top unit                        Module                  Cells  Registers Share
+=============================== ======================= ====== ========= =====
+readout                         trg_readout             1,886  453       29.8%
+strobe broadcast                trg_strobe_broadcast    647    256       10.2%
+ring master with node 0         trg_ring_master         631    166       10.0%
+trigger qualifier               trg_trigger_qualifier   472    104       7.5%
+register file                   trg_top_regs            418    109       6.6%
+timestamp                       trg_timestamp           244    50        3.9%
+history writer, 12 SRAMs aside  trg_history_writer      59     8         0.9%
+lane alignment                  trg_align_control       12     2         0.2%
+the rest                        trg_top                 1,965  909       31.0%
+sum of the units                                        6,334  2,057     100%
+flat synthesis                  trg_top                 6,110  2,057
+=============================== ======================= ====== ========= =====
+
+The rest of the lane holds its own registers, 1,024 of them in the eight-word sample delay line
+and most others in the port registers, with the three clock muxes and four reset synchronizers.
+The rest of the top is mostly the lane input registers (904 of its 909), with two clock muxes and
+two reset synchronizers.
+
+The registers add up exactly at both levels, because the register policy keeps every register. The
+whole difference lies in the logic:
+
+* The flat lane is 1,163 cells (3.0%) smaller than the lane with its unit borders kept (38,624),
+  and the flat top 192 smaller (6,302). That is logic which flat synthesis shares or removes
+  across unit ports.
+* The units alone add up to 465 cells more than the flat lane and 224 more than the flat top.
+  Alone, every port has the whole cycle, where kept borders get a guessed share of it. The
+  largest gap is the strobe timer, whose slot logic lies right behind its input port (1,414
+  alone, 1,720 with kept borders).
+* Glue logic, clock muxes and synchronizers are counted once, in the rest.
+
+Flops and inverters make up 43% of the lane's cells. The flat lane has 8,244 flops and 7,743
+inverters, 4,930 of those on a flop output. The dont-use list leaves only flops with an inverted
+output, and synthesis keeps each register's polarity, so most registers need an inverter.
+
+The preamble matcher is large because it takes every edge of a 16-sample word in one cycle. Three
+recurrences that run serially over the edges are built as parallel prefixes or run speculatively:
+
+* the gap of each edge from the one before it, through a four-level prefix of the latest earlier
+  edge
+* the history after each edge, through a four-level prefix of shift and fill steps, which first
+  needs the gap in UIs from 128 comparisons of 12 bits (16 samples against the eight limits
+  ``(2*m - 1)*u``)
+* the burst window, run for every state that it can enter with, each quarter for 5 states, each
+  half for 9 and the word for 17 (the 17 results take 374 registers in one stage)
+
+Its ten stages carry this state for every sample. That gives 2,254 registers, 27% of the lane's.
+
+The layout adds 3,334 cells to a lane and 5,913 to the top. At the top most of them are hold
+cells, for the SRAM inputs and the lane buses.
+
+============================== ======= =======
+Routed cells                   Lane    Top
+============================== ======= =======
+from synthesis                 37,203  6,093
+hold repair                    2,146   3,616
+other timing and slew repair   798     2,129
+clock trees                    284     133
+receive delay cells            129     0
+port buffers                   85      51
+tie cells                      150     1
+routed                         40,795  12,023
+============================== ======= =======
+
+Of the synthesized cells, 258 in the lane and 17 at the top are not in the routed levels, since
+repair removed or rebuilt them. The unit figures come from ``make unit-sizes`` and the routed ones
+from ``make routed-sizes``, both at commit a3efe16, and the counts of the size check from
+sign-off's size group on the build of the same commit (runs/unit_sizes.rst).
 
 Kit cells and macros are used only behind wrappers.
 
@@ -905,4 +1016,5 @@ Decided in the implementation
 Open for the implementation
 ---------------------------
 
-* The lane is 39% over its planned cell count, and the top under half of its own.
+* The lane is planned at the size of its frozen RTL, 39% over the requirements' 27,000 cells. Only
+  a smaller preamble matcher, which is an RTL change, would bring it nearer.

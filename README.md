@@ -51,18 +51,20 @@ row names another run.
 | SLVT share | at most 35% per level | lane 0.8%, top 3.6% | `make checks` |
 | Utilization by the specification's definition | 54% lane, 52% top at the start | lane 56.8%, top 73.1% routed | `make checks` |
 | Scan shift through every chain | all chains | 4 of 4 lane, 20 of 20 top | `make checks` |
-| Lane cells | about 27,000 | 37,461 synthesized, 40,795 routed | sign-off size |
-| Top cells | about 14,000 | 6,110 synthesized, 12,023 routed | sign-off size |
+| Lane cells | 37,500 synthesized, 40,800 routed (requirements: 27,000) | 37,461 synthesized, 40,795 routed | sign-off size, `make unit-sizes` |
+| Top cells | 6,100 synthesized, 12,000 routed (requirements: 14,000) | 6,110 synthesized, 12,023 routed | sign-off size, `make unit-sizes` |
 | Power at TT on the workload | none given | lane 15.1 mW, top 147.3 mW | sign-off power |
 
-The lane is 39% over the planned cell count even with four rectangles, the
-smallest accepted value; the preamble matcher is the main reason
-(runs/mask_rects_4.rst). Figures that touch the SRAMs are estimates, since
+The planned sizes are those of the frozen RTL with four rectangles, the
+smallest accepted value. The lane is 39% over the requirements' 27,000
+cells, and the preamble matcher alone takes 12,467, a third of the lane. The
+specification (Planned sizes) breaks both levels down by unit
+(runs/unit_sizes.rst). Figures that touch the SRAMs are estimates, since
 the SRAM has a typical timing view only. The receive data spread leaves
 0.2 ps to its limit at SS.
 
 The locked limits give a planned size of 54,000 cells for the lane and 28,000
-for the top, twice the specification's 27,000 and 14,000. Sign-off's size
+for the top, twice the requirements' 27,000 and 14,000. Sign-off's size
 check, which allows 1.5 times the planned size, passes against either: the
 lane's 37,461 synthesized cells lie under 40,500 as well, and the top's 6,110
 under 21,000. We left the locked files as they are.
