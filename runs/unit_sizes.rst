@@ -112,6 +112,11 @@ buffer from the lane's component list::
     FAIL unit_sizes: synthesis of trg_dfe failed, see build/sizes/synthesis_fault/trg_dfe/synth.log
     FAIL unit_sizes: build/sizes/routed_fault/trg_lane.def: 214529 components read, 214530 declared
 
+On a build that holds the routed lane, the 23 syntheses of ``make
+unit-sizes`` took 42 s on four threads. On a clean build the target first
+takes the lane to its routed views, because the flat top is synthesized
+against them.
+
 Not checked: the unit netlists were not proved equal to their RTL, and no
 unit was taken through layout. The port budget of a unit alone is a choice of
 this target and not a figure of the design, so the per-unit counts can move
