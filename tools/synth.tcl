@@ -17,12 +17,6 @@ foreach box $::env(BLACKBOXES) {
 }
 read_rtl -top $design {*}$::env(RTL_FILES)
 
-# The count of cells by unit keeps the borders of the units named here, so
-# that nothing is optimized across them. The flow never sets it.
-if {[info exists ::env(KEEP_UNITS)] && $::env(KEEP_UNITS) ne ""} {
-    set_keep_hierarchy -ports {*}$::env(KEEP_UNITS)
-}
-
 # Registers are paired by name with the RTL in the equivalence and sign-off
 # checks, so none may be merged, dropped or stored inverted.
 set_register_policy keep
