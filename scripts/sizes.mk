@@ -20,10 +20,14 @@ REST_BLACKBOXES_$(TOP) = $(BLACKBOXES_$(TOP)) $(TOP_UNITS)
 UNITS_$(LANE) = $(LANE_UNITS)
 UNITS_$(TOP) = $(TOP_UNITS)
 
+# The run with kept borders takes the synthesis script behind a wrapper that
+# keeps the units.
+run_kept_synthesis = $(SYNTHESIS) tools/synth_kept.tcl
+
 # unit_synthesis FOLDER, MODULE, SDC, MACRO LIBS, BLACKBOXES, RTL, KEPT UNITS
 unit_synthesis = echo "== $(2) in $(1)" && mkdir -p $(1) && { DESIGN=$(2) SYNTH_DIR=$(1) THREADS=$(THREADS) \
   RTL_FILES="$(6)" SDC_FILE=$(3) SYNTH_LIBS="$(LIBS_SS)" MACRO_LIBS="$(4)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-  BLACKBOXES="$(5)" KEEP_UNITS="$(7)" $(run_synthesis) > $(1)/synth.log 2>&1 \
+  BLACKBOXES="$(5)" KEEP_UNITS="$(7)" $(if $(7),$(run_kept_synthesis),$(run_synthesis)) > $(1)/synth.log 2>&1 \
   || { echo "FAIL unit_sizes: synthesis of $(2) failed, see $(1)/synth.log"; false; }; }
 
 define unit_level
@@ -45,7 +49,7 @@ $(SIZES)/$(1)/$(1)/cells.rpt: $(SIZES)/$(1)/$(1)/unit.sha
 	@$$(call unit_synthesis,$$(@D),$(1),$$(SDC_$(1)),$$(REST_MACRO_LIBS_$(1)),$$(REST_BLACKBOXES_$(1)),$$(RTL_FILES))
 
 $(SIZES)/$(1)/kept/unit.sha: FORCE
-	@$$(STAMP) $$@ tools/synth.tcl tools/flow.mk flow/config.mk $$(RTL_FILES) $$(SDC_$(1)) $$(MACRO_LIBS_$(1)) \
+	@$$(STAMP) $$@ tools/synth.tcl tools/synth_kept.tcl tools/flow.mk flow/config.mk $$(RTL_FILES) $$(SDC_$(1)) $$(MACRO_LIBS_$(1)) \
 	  --text "$$(LIBS_SS) $$(SYNTH_DONT_USE) $$(BLACKBOXES_$(1)) $$(UNITS_$(1))"
 
 $(SIZES)/$(1)/kept/cells.rpt: $(SIZES)/$(1)/kept/unit.sha
