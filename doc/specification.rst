@@ -149,7 +149,7 @@ routed                         40,795  12,023
 
 Of the synthesized cells, 258 in the lane and 17 at the top are not in the routed levels, since
 repair removed or rebuilt them. The unit figures come from ``make unit-sizes`` and the routed ones
-from ``make routed-sizes``, both at commit a3efe16, and the counts of the size check from
+from ``make routed-sizes``, both at commit 055271d, and the counts of the size check from
 sign-off's size group on the build of the same commit (runs/unit_sizes.rst).
 
 Kit cells and macros are used only behind wrappers.

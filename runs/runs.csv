@@ -30,5 +30,5 @@ trg_top make signoff clean clone (commit 795335b),62.4,0.0,11.6,,0,1586.3
 trg_top hand-off read-back func SS layout tool timer (commit a1eed16),31.2,,28.3,,,
 trg_top hand-off read-back func SS OpenROAD delivered SPEF (commit 60808ff),58.8,,28.4,,,
 trg_top hand-off read-back func SS OpenROAD sign-off SPEF (commit 60808ff),62.3,,29.1,,,
-trg_lane units alone 37926 cells and kept borders 38624 against flat 37461 (make unit-sizes at commit a3efe16),,,,,,5424.1
-trg_top units alone 6334 cells and kept borders 6302 against flat 6110 (make unit-sizes at commit a3efe16),,,,,,948.1
+trg_lane units alone 37926 cells and kept borders 38624 against flat 37461 (make unit-sizes at commit 055271d),,,,,,5424.1
+trg_top units alone 6334 cells and kept borders 6302 against flat 6110 (make unit-sizes at commit 055271d),,,,,,948.1

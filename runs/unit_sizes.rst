@@ -17,7 +17,7 @@ as black boxes and its own constraints. A third run synthesizes each level
 with its unit borders kept. The target writes ``build/sizes/unit_sizes.rst``
 and ``.csv`` and compares the sums with the flat synthesis of the level.
 ``make routed-sizes`` splits the routed cells of both levels by where they
-came from. Both ran at commit a3efe16 on a build of that commit. Its lane
+came from. Both ran at commit 055271d on a build of that commit. Its lane
 netlist and the DEFs of both levels are byte for byte those of the main
 branch's build.
 
@@ -113,7 +113,8 @@ buffer from the lane's component list::
     FAIL unit_sizes: build/sizes/routed_fault/trg_lane.def: 214529 components read, 214530 declared
 
 On a build that holds the routed lane, the 23 syntheses of ``make
-unit-sizes`` took 42 s on four threads. On a clean build the target first
+unit-sizes`` took 42 s on four threads (at commit a3efe16, with the same
+figures). On a clean build the target first
 takes the lane to its routed views, because the flat top is synthesized
 against them.
 
