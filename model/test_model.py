@@ -211,6 +211,17 @@ def test_alignment_starts_on_valid_word_three():
     assert ring(top, OP_READ, 0, STATE)[2:] == [0x00, 0xF0]
 
 
+def test_lane_ready_after_the_start_fails():
+    top = Top()
+    ring(top, OP_WRITE, 0, TRIG_CFG, 0x07)
+    ring(top, OP_APPLY, 0)
+    for k in range(14):
+        kinds = ["valid" if k >= 4 else "low"] * 3 + ["valid" if k >= 6 else "low"]
+        top.step(k, kinds, [[k % 200] * 16] * 4)
+    assert ring(top, OP_READ, 0, STATE)[2:] == [0x00, 0x70]
+    assert ring(top, OP_READ, 4, STATUS)[2:] == [0x04, 0x00]
+
+
 def test_trigger_record_and_rearm():
     top = Top()
     ring(top, OP_WRITE, 0, TRIG_CFG, 0x0F)

@@ -485,6 +485,7 @@ class Top:
         self.trig_count = 0
         self.last_apply = None
         self.all_ready = False
+        self.align_edge = None
         self.ready_word = [None] * LANES
         self.pending_record = None
         self.history = {}
@@ -619,10 +620,19 @@ class Top:
         return outputs
 
     def _align_control(self, k):
+        # align_start reaches the lanes three words after the last enabled lane's valid word 0. A lane whose
+        # own valid word 0 comes one or two words after that one is then in READY too early for valid word 3,
+        # and fails as one that came too early does.
+        if self.align_edge is not None and 0 < k - self.align_edge <= 2:
+            for l, lane in enumerate(self.lanes):
+                if lane.state == READY and self.ready_word[l] == k and not lane.start_pending:
+                    lane.align_error = 1
+                    lane.state = WAIT_LOW
         lane_enable = self.active[TRIG_CFG] & 0xF
         ready = lane_enable != 0 and all(self.lanes[l].state == READY
                                          for l in range(LANES) if (lane_enable >> l) & 1)
         if ready and not self.all_ready:
+            self.align_edge = k
             candidates = [l for l in range(LANES) if self.lanes[l].state == READY]
             last = max(self.ready_word[l] for l in candidates)
             for l in candidates:
