@@ -1041,6 +1041,220 @@ RUNS = [workload, rx_phases, strobe_drift, lane_violations, slow_edges, role_cha
 
 
 
+# EXACT STIMULUS
+
+class ExactTraffic(Traffic):
+    """Traffic whose samples are set one by one, with no noise, for runs that place edges on given samples."""
+
+    def __init__(self, words, seed, levels):
+        super().__init__(words, seed)
+        self.codes = [[levels[l]] * (16 * words) for l in range(LANES)]
+
+    def put(self, lane, n, values):
+        for i, value in enumerate(values):
+            self.codes[lane][n + i] = value
+
+    def render(self):
+        return [[self.codes[l][16 * w:16 * w + 16] for w in range(self.words)] for l in range(LANES)]
+
+
+STROBE_LOW, STROBE_HIGH = 20, 236
+PROBE = 128
+DQ_REST = 40
+
+
+def place_edges(traffic, lane, edges, on_sample=()):
+    """Strobe edges flagged on the given samples, each toggling the level from the sample after it, and a last
+    edge back to the low level eight samples later where needed. An edge in on_sample gets fraction 0, so that
+    its time is the sample's own."""
+    codes = traffic.codes[lane]
+    level = codes[edges[0]] >= STROBE_HIGH
+    if (len(edges) + level) % 2:
+        edges = list(edges) + [edges[-1] + 8]
+    for i, n in enumerate(edges):
+        level = not level
+        end = edges[i + 1] if i + 1 < len(edges) else n + 1
+        for m in range(n + 1, end + 1):
+            codes[m] = STROBE_HIGH if level else STROBE_LOW
+    for n in on_sample:
+        codes[n] = 127 if codes[n + 1] == STROBE_HIGH else 128
+
+
+def opened_before(word_start, count):
+    """Preamble edges and count edges two samples apart, so that a window enters the word with BURST.uis minus
+    count edges left."""
+    spaced = [word_start - 2 * (count - i) for i in range(count)]
+    opening = (spaced[0] if spaced else word_start) - 2
+    return [opening - 6, opening - 2, opening] + spaced
+
+
+def window_edges():
+    traffic = ExactTraffic(560, 1313, [DQ_REST, DQ_REST, DQ_REST, STROBE_LOW])
+    case = Case("window_edges", traffic, phases=(250, 500, 750, 0), jitter=5)
+    uis = 10
+    hi = 0x91
+
+    # The preamble is a low UI, two high UIs and a low UI, which the toggles of the blocks below never give.
+    for node in range(1, 5):
+        case.write(SETUP, node, THR_HYST, hi << 8 | 0x6F)
+        case.write(SETUP, node, PREAMBLE, 0x0F06)
+    for node in range(1, 4):
+        case.write(SETUP, node, RECT_EN, 1)
+        case.write(SETUP, node, rect_time(0), 0xC800)
+        case.write(SETUP, node, rect_amp(0), (PROBE + 8) << 8 | (PROBE - 8))
+    case.program(SETUP, dqs=3, taps=[0] * LANES, burst_uis=uis, events=3)
+    traffic.restart(0, 16)
+
+    # The first sample of a run lies above an odd hi, so its edge takes the fraction against hi.
+    traffic.restart(300, 8)
+    for l in range(LANES):
+        traffic.put(l, 16 * (300 + 8 + 3), [hi + 1, hi + 17])
+
+    # Each block opens a window and closes it. The probes are DQ samples inside the rectangle on the first
+    # sample after the close and in the next word, so that none may trigger. The blocks enter a word with 1
+    # to 4 edges left that close in samples 0 to 3, with 1 to 8 left at sample 8 that close from there, and
+    # with 4 left at sample 8 after 5 to 10 at the start.
+    blocks = []
+    for entry in range(1, 5):
+        blocks.append((opened_before(0, uis - entry) + list(range(entry)), [4, 18]))
+    for entry in range(1, 9):
+        blocks.append((opened_before(0, uis - entry) + [8 + i for i in range(entry)],
+                       [12, 18] if entry <= 4 else [18]))
+    for entry in range(5, uis + 1):
+        blocks.append((opened_before(0, uis - entry) + list(range(entry - 4)) + [8, 9, 10, 11], [12, 18]))
+
+    # Eight edges in samples 0 to 7 with more than eight left, and eight in samples 8 to 15 after an opening
+    # on sample 7
+    blocks.append((opened_before(0, 0) + list(range(8)) + [9, 11], [13, 18]))
+    blocks.append(([1, 5, 7] + list(range(8, 16)) + [17, 19], [24, 28]))
+
+    # Windows that leave four edges at sample 8 from no window at the start, and from two left at the start
+    # where the closing edge ends a preamble and opens the next window at once
+    blocks.append(([-6, -2] + list(range(7)) + [8, 9, 10, 11], [12, 18]))
+    blocks.append((opened_before(-18, 0) + [-18 + 2 * i for i in range(6)] + [-6, -4, 0, 1]
+                   + list(range(2, 8)) + [8, 9, 10, 11], [12, 18]))
+
+    probes = []
+    word = 318
+    for edges, probe_offsets in blocks:
+        start = 16 * word
+        place_edges(traffic, 3, [start + n for n in edges])
+        probes += [start + n for n in probe_offsets]
+        word += 6
+
+    # A close exactly on sample 10
+    start = 16 * word
+    place_edges(traffic, 3, opened_before(start, uis - 1) + [start + 10], on_sample=[start + 10])
+    probes.append(start + 10)
+    word += 6
+
+    # The three probes that count, each an event, and the third triggers. Two lie in windows whose strobe has
+    # no edge in the word before the probe, on samples 9 and 13, and the third on an opening exactly on
+    # sample 10. The record holds the run start above.
+    for closing in (10, 14):
+        start = 16 * word
+        place_edges(traffic, 3, opened_before(start, uis - 1) + [start + closing])
+        probes.append(start + closing - 1)
+        word += 6
+    start = 16 * word
+    place_edges(traffic, 3, [start + 4, start + 8, start + 10], on_sample=[start + 10])
+    probes.append(start + 10)
+    case.plan(word, 1)
+
+    for n in probes:
+        traffic.put(1, n, [PROBE])
+    return case
+
+
+def late_ready():
+    # One rx phase for every lane and no jitter, so that a word is read in the same core cycle in every lane.
+    traffic = Traffic(4200, 1414)
+    case = Case("late_ready", traffic, phases=(500, 500, 500, 500))
+
+    # Commands whose address and data bytes look like headers addressed to lane 1
+    case.write(SETUP, 2, THR_HYST, 0x91A1)
+    case.read(SETUP, 2, 0x91)
+    case.read(SETUP, 3, 0xA1)
+    case.write(SETUP, 4, rect_amp(5), 0xA191)
+    case.read(SETUP, 2, THR_HYST)
+    case.read(SETUP, 4, rect_amp(5))
+    case.program(SETUP, lane_enable=0x7, rects=[(1, 1), (2, 1)])
+
+    # Lane 3 is not enabled and raises rx_valid one word after the others. It is in READY when the start comes,
+    # too early for it, and fails.
+    traffic.restart(0, 16)
+    traffic.valid[3][16] = 0
+    fill(case, 40, 1300)
+    case.read(300, 0, STATE, mask=0xFFFFFFFC, note="lane 3 failed to align")
+    read_status(case, 300, lanes=(3,))
+
+    # Three and then four words late it enters READY after the start, stays there and never runs.
+    for first, late in ((1400, 3), (2800, 4)):
+        traffic.restart(first, 12)
+        for w in range(first + 12, first + 12 + late):
+            traffic.valid[3][w] = 0
+        fill(case, first + 40, first + 500)
+        fill(case, violation(case, first + 520, 1) if late == 4 else first + 520, first + 1300)
+        case.read(first + 300, 0, STATE, mask=0xFFFFFFFC, note="lane 3 ready, not running")
+        read_status(case, first + 300, lanes=(3,))
+        case.read(first + 300, 4, BITCNT_LO, note="bitcnt lane 3")
+    read_signatures(case, 4199)
+    return case
+
+
+def rise_in_reset():
+    traffic = Traffic(3600, 1515)
+    case = Case("rise_in_reset", traffic, phases=(137, 412, 688, 903), jitter=5)
+    case.program(SETUP, rects=[(1, 1), (2, 1), (3, 1)], arm=False)
+    traffic.restart(0, 16)
+    fill(case, 40, 560)
+
+    # Every lane drops rx_valid before a core reset and raises it while the reset is low, so that the lanes
+    # must wait for the next pin low after it.
+    for l in range(LANES):
+        for w in range(590, 620):
+            traffic.valid[l][w] = 0
+    case.reset(600, 1, 40, flags=1)
+    case.read(600, 0, STATE, mask=0xFFFFFFFC, note="lanes wait after rx_valid rose in the reset")
+    case.write(600, 0, TRIG_CFG, 0x0F)
+    case.apply(600)
+    case.read(600, 0, STATE, mask=0xFFFFFFFC, note="lanes still wait once enabled")
+    fill(case, 700, 2300, runt_every=2)
+
+    traffic.restart(2400, 12)
+    fill(case, 2430, 3590)
+    case.read(2700, 0, STATE, mask=0xFFFFFFFC, note="lanes run after the common restart")
+    read_status(case, 3599)
+    read_signatures(case, 3599)
+    return case
+
+
+def invalid_decisions():
+    traffic = Traffic(5000, 1616)
+    case = Case("invalid_decisions", traffic, phases=(250, 600, 900, 50), jitter=5)
+    case.program(SETUP, rects=[(1, 1), (3, 1)])
+    traffic.restart(0, 16)
+    fill(case, 40, 1000)
+    read_signatures(case, 1010, lanes=(2,))
+
+    # An rx reset takes lane 2 out of the run with rx_valid still high, while the strobe and the other lanes
+    # go on. Its counts must not move until the common restart.
+    case.reset(1500, 18, 8)
+    fill(case, 1560, 2580)
+    after = violation(case, 2600, 3)
+    fill(case, after, 3900)
+    read_signatures(case, 2000, lanes=(2,))
+    read_status(case, 2000, lanes=(2,))
+    traffic.restart(4000, 12)
+    fill(case, 4030, 4990)
+    read_signatures(case, 4999)
+    read_status(case, 4999)
+    return case
+
+
+RUNS += [window_edges, late_ready, rise_in_reset, invalid_decisions]
+
+
 def main():
     root = os.path.join("tests", "cases")
     names = sys.argv[1:]
