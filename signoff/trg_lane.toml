@@ -109,6 +109,34 @@ scheme = "reset"
 from = ["core_rst_n", "rx_rst_n", "ring_rst_n"]
 reason = "Resets are asynchronous at the pins and each reaches only the two-stage reset synchronizers of the domains it clears."
 
+# EXTRA BENCH
+
+# The bench of design.json holds at most twelve runs, so the directed runs for
+# the mutants and for invalid words run from here, with the same testbench.
+[[extra_bench]]
+top = "trg_tb"
+files = [
+    "rtl/trg_sram_256x64.sv",
+    "rtl/trg_ring_master.sv",
+    "rtl/trg_top_regs.sv",
+    "rtl/trg_strobe_broadcast.sv",
+    "rtl/trg_align_control.sv",
+    "rtl/trg_trigger_qualifier.sv",
+    "rtl/trg_timestamp.sv",
+    "rtl/trg_history_writer.sv",
+    "rtl/trg_readout.sv",
+    "rtl/trg_top.sv",
+    "tb/models/fakeram_256x64.sv",
+    "tb/trg_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = [
+    "+case=window_edges",
+    "+case=late_ready",
+    "+case=rise_in_reset",
+    "+case=invalid_decisions",
+]
+
 # SCAN
 
 [[inserted]]
