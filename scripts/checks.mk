@@ -22,8 +22,9 @@ $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
 
 .PHONY: checks check-scan check-scan-lane check-scan-top check-four-state check-slvt check-utilization \
   check-flat-timing check-faults check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault \
-  check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted check-abutted-fault
-checks: check-scan check-four-state check-slvt check-utilization check-flat-timing check-abutted
+  check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted check-abutted-fault \
+  check-mutant-proof check-mutant-proof-fault
+checks: check-scan check-four-state check-slvt check-utilization check-flat-timing check-abutted check-mutant-proof
 
 # Each check is one shell command, so that a fault target can expect it to
 # fail. A check passes only when its tool ran to the end and printed its
@@ -245,7 +246,22 @@ check-abutted-fault: $(TOP_DEF) $(LANE_LEF) $(LANE_NETLIST)
 	@grep '^FAIL abutted_ports: 393 of 524' $(ABUTTED_FAULT)/check.log
 	@echo "check-abutted-fault: the lifted lane was found"
 
+# EQUIVALENT MUTANTS
+# A survivor that the bench cannot catch is proved equal to the RTL. The
+# fault is the same count with bit 0 inverted instead, which is not equal.
+include tools/mutant_proof.mk
+
+check-mutant-proof: tests/mutants/fill_count_bit6.patch rtl/trg_trigger_qualifier.sv
+	@$(call mutant_proof,$(CHECKS)/mutant_fill_count_bit6,trg_trigger_qualifier,$<)
+	@grep -q 'Verdict: EQUIVALENT' $(CHECKS)/mutant_fill_count_bit6/equivalence.log \
+	  || { echo "FAIL fill_count bit 6 inverted is not proved equal"; false; }
+
+check-mutant-proof-fault: tests/mutants/fill_count_bit0.patch rtl/trg_trigger_qualifier.sv
+	@$(call mutant_proof,$(CHECKS)/mutant_fill_count_bit0,trg_trigger_qualifier,$<)
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(CHECKS)/mutant_fill_count_bit0/equivalence.log
+	@echo "check-mutant-proof-fault: fill_count with bit 0 inverted was found unequal"
+
 # FAULTS
 # Each check must fail on a bad input of its own.
 check-faults: check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault check-utilization-fault \
-  check-flat-timing-fault check-flat-timing-setup-fault check-abutted-fault
+  check-flat-timing-fault check-flat-timing-setup-fault check-abutted-fault check-mutant-proof-fault
