@@ -1229,9 +1229,9 @@ def rise_in_reset():
     return case
 
 
-def invalid_decisions():
+def invalid_words():
     traffic = Traffic(5000, 1616)
-    case = Case("invalid_decisions", traffic, phases=(250, 600, 900, 50), jitter=5)
+    case = Case("invalid_words", traffic, phases=(250, 600, 900, 50), jitter=5)
     case.program(SETUP, rects=[(1, 1), (3, 1)])
     traffic.restart(0, 16)
     fill(case, 40, 1000)
@@ -1252,7 +1252,7 @@ def invalid_decisions():
     return case
 
 
-RUNS += [window_edges, late_ready, rise_in_reset, invalid_decisions]
+RUNS += [window_edges, late_ready, rise_in_reset, invalid_words]
 
 
 def main():

@@ -134,7 +134,7 @@ plusargs = [
     "+case=window_edges",
     "+case=late_ready",
     "+case=rise_in_reset",
-    "+case=invalid_decisions",
+    "+case=invalid_words",
 ]
 
 # SCAN
