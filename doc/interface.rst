@@ -177,7 +177,11 @@ after the pin low 0, 1, 2 and so on, in each lane. The first word of the run
 (the aligned word 0, entering the pipeline in cycle ``A(0)``) is valid word 3
 of every lane. A lane whose own valid word 0 came more than 2 cycles before the
 last lane's sets its sticky ``align_error`` bit, does not start, and returns to
-WAIT_LOW. A lane that is not in READY ignores ``align_start``.
+WAIT_LOW. A lane that is not in READY ignores ``align_start``. A lane that is
+not enabled can reach READY one or two cycles after the last enabled lane. It
+is then in READY when ``align_start`` reaches it but cannot present valid word
+3 with the others, so it also sets ``align_error`` and returns to WAIT_LOW. A
+lane that reaches READY later still stays in READY and does not start.
 
 The integration rule behind this: every deserializer raises ``rx_valid`` on
 the word of the same ADC instant, after a low of at least 4 words. After any
@@ -235,6 +239,12 @@ Each kept edge starts a UI. Its centre is ``c = e + half_ui``
 The sample value ``v`` is that sample of the lane's own stream. The centre
 sample is always in word ``k`` or ``k + 1`` for a strobe word ``k``; a sample of
 an invalid word reads as 0.
+
+A lane decides the edges of strobe word ``k`` only when its own word ``k`` is
+valid, so that its counts describe its own samples alone. While its own word is
+invalid (the lane waits, stands in READY, or has left its run after an rx
+reset, an underflow or a pin low) it takes no UI: ``BITCNT``, ``BITSIG`` and
+``b`` keep their values, and the word sets no ``edge_overflow``.
 
 The one-tap DFE decides each UI in time order. With the previous decision
 ``b`` (0 at the start of a run) and ``tap`` (``DFE_TAP``, 0 to 127)::
