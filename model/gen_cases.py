@@ -1105,31 +1105,33 @@ def window_edges():
     case.program(SETUP, dqs=3, taps=[0] * LANES, burst_uis=uis, events=3)
     traffic.restart(0, 16)
 
-    # The first sample of a run lies above an odd hi, so its edge takes the fraction against hi.
+    # Run start above an odd hi
     traffic.restart(300, 8)
     for l in range(LANES):
         traffic.put(l, 16 * (300 + 8 + 3), [hi + 1, hi + 17])
 
-    # Each block opens a window and closes it. The probes are DQ samples inside the rectangle on the first
-    # sample after the close and in the next word, so that none may trigger. The blocks enter a word with 1
-    # to 4 edges left that close in samples 0 to 3, with 1 to 8 left at sample 8 that close from there, and
-    # with 4 left at sample 8 after 5 to 10 at the start.
+    # Each block opens a window and closes it. Its probes are DQ samples inside the rectangle on the first
+    # sample after the close and in the next word, and none may trigger.
     blocks = []
+
+    # Close in quarter 0
     for entry in range(1, 5):
         blocks.append((opened_before(0, uis - entry) + list(range(entry)), [4, 18]))
+
+    # Close from sample 8
     for entry in range(1, 9):
         blocks.append((opened_before(0, uis - entry) + [8 + i for i in range(entry)],
                        [12, 18] if entry <= 4 else [18]))
+
+    # Four left at sample 8
     for entry in range(5, uis + 1):
         blocks.append((opened_before(0, uis - entry) + list(range(entry - 4)) + [8, 9, 10, 11], [12, 18]))
 
-    # Eight edges in samples 0 to 7 with more than eight left, and eight in samples 8 to 15 after an opening
-    # on sample 7
+    # Eight edges in one half
     blocks.append((opened_before(0, 0) + list(range(8)) + [9, 11], [13, 18]))
     blocks.append(([1, 5, 7] + list(range(8, 16)) + [17, 19], [24, 28]))
 
-    # Windows that leave four edges at sample 8 from no window at the start, and from two left at the start
-    # where the closing edge ends a preamble and opens the next window at once
+    # Four left at sample 8 after an opening, and after a close that opens the next window
     blocks.append(([-6, -2] + list(range(7)) + [8, 9, 10, 11], [12, 18]))
     blocks.append((opened_before(-18, 0) + [-18 + 2 * i for i in range(6)] + [-6, -4, 0, 1]
                    + list(range(2, 8)) + [8, 9, 10, 11], [12, 18]))
@@ -1180,15 +1182,14 @@ def late_ready():
     case.read(SETUP, 4, rect_amp(5))
     case.program(SETUP, lane_enable=0x7, rects=[(1, 1), (2, 1)])
 
-    # Lane 3 is not enabled and raises rx_valid one word after the others. It is in READY when the start comes,
-    # too early for it, and fails.
+    # Lane 3 one word late, not enabled
     traffic.restart(0, 16)
     traffic.valid[3][16] = 0
     fill(case, 40, 1300)
     case.read(300, 0, STATE, mask=0xFFFFFFFC, note="lane 3 failed to align")
     read_status(case, 300, lanes=(3,))
 
-    # Three and then four words late it enters READY after the start, stays there and never runs.
+    # Three and four words late
     for first, late in ((1400, 3), (2800, 4)):
         traffic.restart(first, 12)
         for w in range(first + 12, first + 12 + late):
@@ -1209,8 +1210,7 @@ def rise_in_reset():
     traffic.restart(0, 16)
     fill(case, 40, 560)
 
-    # Every lane drops rx_valid before a core reset and raises it while the reset is low, so that the lanes
-    # must wait for the next pin low after it.
+    # rx_valid rising inside a core reset
     for l in range(LANES):
         for w in range(590, 620):
             traffic.valid[l][w] = 0
@@ -1237,8 +1237,7 @@ def invalid_words():
     fill(case, 40, 1000)
     read_signatures(case, 1010, lanes=(2,))
 
-    # An rx reset takes lane 2 out of the run with rx_valid still high, while the strobe and the other lanes
-    # go on. Its counts must not move until the common restart.
+    # Lane 2 out of its run while the strobe runs
     case.reset(1500, 18, 8)
     fill(case, 1560, 2580)
     after = violation(case, 2600, 3)
