@@ -37,8 +37,8 @@ row names another run.
 | Samples per cycle, least over the lanes | 16 | 16 | sign-off bench, workload |
 | UIs per cycle, least over the DQ lanes at 8000 MT/s | 8 | 8 | sign-off bench, workload |
 | Rx pins to trigger port | at most 26 cycles | 23 (worst seen) | sign-off bench, workload |
-| Bench runs | 12 of 12, both levels | 12 of 12, both levels | sign-off bench |
-| Mutants caught, all and control | 85% and 70% | lane 27/30 and 16/20, top 26/30 and 15/20 | sign-off mutants |
+| Bench runs | 12 of 12, both levels | 12 of 12 and the 4 extra runs, both levels | sign-off bench; the extra runs in sign-off mutants, commit e924665 |
+| Mutants caught, all and control | 85% and 70% | lane 30/30 and 19/20, top 28/30 and 15/20 | sign-off mutants, commit e924665 |
 | Line and branch coverage | 90% | lane 99.9% and 99.0%, top 99.8% and 98.6% | sign-off coverage, also in CI |
 | Setup slack at SS, both modes | no violation | lane +37.4 ps, top +62.4 ps | sign-off slack |
 | Hold slack at FF, both modes | no violation | lane +6.8 ps, top +11.6 ps | sign-off slack |
@@ -103,7 +103,8 @@ points of the drop analysis against the routed top, runs the whole sign-off
 of the lane and then of the top, and then the project's own checks (`make -k
 checks`: scan shift through every chain, the four-state run, SLVT share,
 utilization, flat timing of the whole hierarchy with the receive table and
-clock figures, and the abutted receive ports) and each check on a bad input
+clock figures, the abutted receive ports, and the proof of a mutant kept as
+equivalent) and each check on a bad input
 of its own (`make check-faults`). `SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv. On a clean clone of commit 795335b, `make signoff
 SIGNOFF_FLAGS=--record` took 45 minutes on this 15-core machine (4 layout
