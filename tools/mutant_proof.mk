@@ -6,7 +6,9 @@ MUTANT_PROOF_WALL_S = 300
 # reference of the original and a netlist of the copy, and the equivalence
 # check compares them from a reset with the registers free, so that a
 # register that holds another encoding still counts as equal. The check
-# refuses links and inputs in its own folder, as in equivalence_check.
+# refuses links and inputs in its own folder, as in equivalence_check. The
+# verdict goes into FOLDER/summary.log as one line that starts with PASS or
+# FAIL.
 define mutant_proof
 	rm -rf $(1) && mkdir -p $(1)/in \
 	&& patch -s -o - rtl/$(2).sv $(3) > $(1)/in/mutant.sv \
@@ -30,5 +32,7 @@ define mutant_proof
 	  "budget_wall_s: $(MUTANT_PROOF_WALL_S)" \
 	  "report_json: 'report.json'" > $(1)/job.yaml \
 	&& ( cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 ) || true; \
-	grep -h 'Verdict:' $(1)/equivalence.log | cut -c1-160
+	if grep -q 'Verdict: EQUIVALENT' $(1)/equivalence.log 2>/dev/null; then echo "PASS $(2): the mutant is equal"; \
+	elif grep -q 'Verdict: NOT-EQUIVALENT' $(1)/equivalence.log 2>/dev/null; then echo "FAIL $(2): the mutant is unequal"; \
+	else echo "FAIL $(2): no answer, see $(1)"; fi > $(1)/summary.log; cat $(1)/summary.log
 endef
