@@ -35,12 +35,10 @@ RTL is unchanged. The mutant of ``all_ready_last`` holds the start for three
 cycles and is caught only by the lanes three and four words late.
 
 ``fill_count`` with bit 6 inverted reaches 255 after 255 cycles as the RTL
-does, and the equivalence tool proves it equal from a reset with free
+does, and the equivalence check proves it equal from a reset with free
 registers (``make check-mutant-proof``, commit 1e01dbe). The same proof
-with bit 0 inverted fails (``make check-mutant-proof-fault``)::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with registers free
-    Verdict: NOT-EQUIVALENT (exit 1)
+with bit 0 inverted finds them unequal (``make check-mutant-proof-fault``).
+The tool's lines are in tools/log_excerpts.rst.
 
 The mutants checks ran on commit e924665 (``signoff run ... --only mutants
 -j 4``), against the whole sign-off of the flow of a9003a7 before. The new

@@ -253,12 +253,11 @@ include tools/mutant_proof.mk
 
 check-mutant-proof: tests/mutants/fill_count_bit6.patch rtl/trg_trigger_qualifier.sv
 	@$(call mutant_proof,$(CHECKS)/mutant_fill_count_bit6,trg_trigger_qualifier,$<)
-	@grep -q 'Verdict: EQUIVALENT' $(CHECKS)/mutant_fill_count_bit6/equivalence.log \
-	  || { echo "FAIL fill_count bit 6 inverted is not proved equal"; false; }
+	@grep -q '^PASS ' $(CHECKS)/mutant_fill_count_bit6/summary.log
 
 check-mutant-proof-fault: tests/mutants/fill_count_bit0.patch rtl/trg_trigger_qualifier.sv
 	@$(call mutant_proof,$(CHECKS)/mutant_fill_count_bit0,trg_trigger_qualifier,$<)
-	@grep -q 'Verdict: NOT-EQUIVALENT' $(CHECKS)/mutant_fill_count_bit0/equivalence.log
+	@grep -q '^FAIL .* unequal' $(CHECKS)/mutant_fill_count_bit0/summary.log
 	@echo "check-mutant-proof-fault: fill_count with bit 0 inverted was found unequal"
 
 # FAULTS
