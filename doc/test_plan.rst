@@ -189,8 +189,8 @@ window_edges     strobe set sample by sample on DQS lane 3  survivors      560  
                  from 5 to 10 left, eight edges in a half,
                  a close and an opening exactly on sample
                  10, a run that starts above an odd hi
-late_ready       lane 3 not enabled raises ``rx_valid``     survivors,     4,200  STATE and STATUS of lane 3
-                 one, three and four words after the        case 1                (``align_error``, then READY),
+late_ready       lane 3 not enabled raises ``rx_valid``     survivors      4,200  STATE and STATUS of lane 3
+                 one, three and four words after the                              (``align_error``, then READY),
                  others, one rx phase for all lanes, ring                         its ``BITCNT`` at 0, a record
                  bytes that look like headers for lane 1
 rise_in_reset    every lane drops ``rx_valid`` 10 words     survivor       3,600  STATE with the lanes waiting,
