@@ -32,7 +32,8 @@ took the start in the word of that valid word 0, and the interface did not
 say what happens to a lane that comes later. Fix (commit d4c753a): the
 model fails such a lane as the RTL does, and the interface now says so. The
 RTL is unchanged. The mutant of ``all_ready_last`` holds the start for three
-cycles and is caught only by the lanes three and four words late.
+cycles, so the lane one word late fails to align with it as well, and the
+first read that catches it is that of the lane three words late.
 
 ``fill_count`` with bit 6 inverted reaches 255 after 255 cycles as the RTL
 does, and the equivalence check proves it equal from a reset with free
@@ -62,8 +63,8 @@ The sign-off command notes that a release counts the twelve runs alone,
 which give 86.7% and 75.0% at the top and 90.0% and 80.0% in the lane.
 
 Unchecked: the sign-off bench check runs only the twelve runs of
-``design.json``, so the four new runs pass there only through the no-mutant
-runs of the mutants check and the coverage runs. The inverted rx clock, the
+``design.json``, so the four new runs are seen to pass only in the no-mutant
+runs of the mutants checks and in the coverage runs of ``make ci``. The inverted rx clock, the
 sample 3 difference, ``held_write``, the apply during reset, the ring
 position, the FIFO write reset and ``valid_delay`` stay survivors, each with
 its reason in the test plan. A proof of the sample 3 difference on the
