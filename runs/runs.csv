@@ -32,3 +32,5 @@ trg_top hand-off read-back func SS OpenROAD delivered SPEF (commit 60808ff),58.8
 trg_top hand-off read-back func SS OpenROAD sign-off SPEF (commit 60808ff),62.3,,29.1,,,
 trg_lane units alone 37926 cells and kept borders 38624 against flat 37461 (make unit-sizes at commit 055271d),,,,,,5424.1
 trg_top units alone 6334 cells and kept borders 6302 against flat 6110 (make unit-sizes at commit 055271d),,,,,,948.1
+trg_top signoff mutants 28/30 and 15/20 with the four extra runs (commit e924665),,,,,,
+trg_lane signoff mutants 30/30 and 19/20 with the four extra runs (commit e924665),,,,,,

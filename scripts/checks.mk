@@ -24,8 +24,9 @@ $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
   check-flat-timing check-faults check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault \
   check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted check-abutted-fault \
   check-capture-table check-capture-table-fault check-capture-table-lane-fault check-handoff check-handoff-fault \
-  check-handoff-missing-fault
-checks: check-scan check-four-state check-slvt check-utilization check-capture-table check-abutted check-handoff
+  check-handoff-missing-fault check-mutant-proof check-mutant-proof-fault
+checks: check-scan check-four-state check-slvt check-utilization check-capture-table check-abutted check-handoff \
+  check-mutant-proof
 
 # Each check is one shell command, so that a fault target can expect it to
 # fail. A check passes only when its tool ran to the end and printed its
@@ -343,8 +344,22 @@ check-handoff-missing-fault:
 	@grep '^FAIL handoff_readback: view trg_top/trg_top_shift.sdc is missing' $(HANDOFF_MISSING_FAULT)/check.log
 	@echo "check-handoff-missing-fault: the missing shift constraints were found"
 
+# EQUIVALENT MUTANTS
+# A survivor that the bench cannot catch is proved equal to the RTL. The
+# fault is the same count with bit 0 inverted instead, which is not equal.
+include tools/mutant_proof.mk
+
+check-mutant-proof: tests/mutants/fill_count_bit6.patch rtl/trg_trigger_qualifier.sv
+	@$(call mutant_proof,$(CHECKS)/mutant_fill_count_bit6,trg_trigger_qualifier,$<)
+	@grep -q '^PASS ' $(CHECKS)/mutant_fill_count_bit6/summary.log
+
+check-mutant-proof-fault: tests/mutants/fill_count_bit0.patch rtl/trg_trigger_qualifier.sv
+	@$(call mutant_proof,$(CHECKS)/mutant_fill_count_bit0,trg_trigger_qualifier,$<)
+	@grep -q '^FAIL .* unequal' $(CHECKS)/mutant_fill_count_bit0/summary.log
+	@echo "check-mutant-proof-fault: fill_count with bit 0 inverted was found unequal"
+
 # FAULTS
 # Each check must fail on a bad input of its own.
 check-faults: check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault check-utilization-fault \
   check-flat-timing-fault check-flat-timing-setup-fault check-abutted-fault check-capture-table-fault \
-  check-capture-table-lane-fault check-handoff-fault check-handoff-missing-fault
+  check-capture-table-lane-fault check-handoff-fault check-handoff-missing-fault check-mutant-proof-fault
