@@ -349,11 +349,11 @@ check-handoff-missing-fault:
 # fault is the same count with bit 0 inverted instead, which is not equal.
 include tools/mutant_proof.mk
 
-check-mutant-proof: tests/mutants/fill_count_bit6.patch rtl/trg_trigger_qualifier.sv
+check-mutant-proof: tests/cases/mutants/fill_count_bit6.patch rtl/trg_trigger_qualifier.sv
 	@$(call mutant_proof,$(CHECKS)/mutant_fill_count_bit6,trg_trigger_qualifier,$<)
 	@grep -q '^PASS ' $(CHECKS)/mutant_fill_count_bit6/summary.log
 
-check-mutant-proof-fault: tests/mutants/fill_count_bit0.patch rtl/trg_trigger_qualifier.sv
+check-mutant-proof-fault: tests/cases/mutants/fill_count_bit0.patch rtl/trg_trigger_qualifier.sv
 	@$(call mutant_proof,$(CHECKS)/mutant_fill_count_bit0,trg_trigger_qualifier,$<)
 	@grep -q '^FAIL .* unequal' $(CHECKS)/mutant_fill_count_bit0/summary.log
 	@echo "check-mutant-proof-fault: fill_count with bit 0 inverted was found unequal"
