@@ -363,6 +363,41 @@ check-bump-sources-fault: $(BUILD)/$(TOP)/6_final.def
 	@grep '^FAIL bump_sources' $(BUILD)/checks/bumps_fault/check.log
 	@echo "check-bump-sources-fault: the moved straps were found"
 
+# DROP AGAINST THE BUMP POSITION
+# The drop analysis of the routed top with the bump grid moved by half a pitch
+# in x, in y and in both. Neither CI nor make signoff runs it. Each position
+# runs even when one before it fails, and the target fails if any run fails or
+# any rail is over its limit. IR_POSITIONS="base x y xy" adds the unmoved grid.
+IR_SHIFTS = $(BUILD)/ir_shifts
+IR_POSITIONS = x y xy
+IR_GRID_base = --shift 0 0
+IR_GRID_x = --shift 25 0
+IR_GRID_y = --shift 0 25
+IR_GRID_xy = --shift 25 25
+IR_GRID_sparse = --pitch 100
+IR_JOBS = 4
+.PHONY: ir-bump-shifts ir-bump-shifts-fault
+
+# ir_position NAME
+ir_position = rm -rf $(IR_SHIFTS)/$(1) && mkdir -p $(IR_SHIFTS)/$(1) && echo "== drop with the bumps at $(1)" \
+  && python3 scripts/bump_sources.py $(IR_GRID_$(1)) $(BUILD)/$(TOP)/6_final.def $(IR_SHIFTS)/$(1)/bumps.toml \
+  && signoff run signoff/$(TOP).toml --only power,ir -D build=$(BUILD) -D lane_views=$(FINAL_VIEWS) \
+     -D bumps=$(IR_SHIFTS)/$(1)/bumps.toml --out $(IR_SHIFTS)/$(1)/signoff -j $(IR_JOBS) > $(IR_SHIFTS)/$(1)/signoff.log 2>&1
+
+ir-bump-shifts: $(BUILD)/$(TOP)/6_final.def
+	@status=0; \
+	$(foreach position,$(IR_POSITIONS),{ $(call ir_position,$(position)); } || status=1;) \
+	python3 scripts/ir_positions.py $(foreach position,$(IR_POSITIONS),$(position)=$(IR_SHIFTS)/$(position)/signoff/report.json) \
+	  | tee $(IR_SHIFTS)/positions_$(subst $(eval) ,_,$(IR_POSITIONS)).txt || status=1; \
+	exit $$status
+
+# The bad input is a grid of twice the pitch, which must be over the limit.
+ir-bump-shifts-fault: $(BUILD)/$(TOP)/6_final.def
+	@mkdir -p $(IR_SHIFTS)
+	@! $(MAKE) --no-print-directory ir-bump-shifts IR_POSITIONS=sparse > $(IR_SHIFTS)/fault.log 2>&1
+	@grep -E '^FAIL ir_position sparse: (VDD|VSS) [0-9.]+ % \(at most' $(IR_SHIFTS)/fault.log
+	@echo "ir-bump-shifts-fault: the sparse bump grid was found over the limit"
+
 # SIGN-OFF
 # Both levels to GDS with their hand-off views, the whole sign-off of the lane
 # and then of the top, whose run reads the lane's report for its macro, and

@@ -1,11 +1,13 @@
-include = ["signoff/trg_top.limits.toml", "signoff/trg_top.bumps.toml"]
+include = ["signoff/trg_top.limits.toml", "$bumps"]
 design = "design.json"
 
 # A trial layout in another build folder is judged with -D build=FOLDER and
-# -D lane_views=FOLDER/trg_lane/final_views.
+# -D lane_views=FOLDER/trg_lane/final_views, and a moved bump grid with
+# -D bumps=FILE (make ir-bump-shifts).
 [vars]
 build = "build"
 lane_views = "build/trg_lane/final_views"
+bumps = "signoff/trg_top.bumps.toml"
 
 [files]
 synth = "$build/trg_top/1_synth.v"
