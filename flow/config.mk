@@ -63,7 +63,11 @@ export LANE_M5_PITCH = 2.7
 # M8 and M9 mesh at 21.6, more than half of it under the bumps themselves.
 export TOP_M5_PITCH = 2.7
 export TOP_M7_PITCH = 5.4
-export TOP_MESH_PITCH = 7.2
+# The M8 and M9 straps are as wide as the kit allows (2.0 um), at the least
+# pitch that leaves them their 1.0 um spacing. At 7.2 um the top dropped 1.74%
+# at the SRAM row's west end with the bumps half a pitch north of the assumed
+# grid.
+export TOP_MESH_PITCH = 6.0
 export TOP_MESH_WIDTH = 2.0
 
 # ROUTING

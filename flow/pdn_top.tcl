@@ -22,9 +22,10 @@ add_pdn_connect -grid top -layers {M5 M6}
 
 # UPPER MESH
 # V6 and V8 cuts need wider spacing than the generator's default arrays give.
+set mesh_spacing [expr {$::env(TOP_MESH_PITCH) / 2 - $::env(TOP_MESH_WIDTH)}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(TOP_M7_PITCH) -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width $::env(TOP_MESH_WIDTH) -spacing 1.6 -pitch $::env(TOP_MESH_PITCH) -offset 4.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $::env(TOP_MESH_WIDTH) -spacing 1.6 -pitch $::env(TOP_MESH_PITCH) -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width $::env(TOP_MESH_WIDTH) -spacing $mesh_spacing -pitch $::env(TOP_MESH_PITCH) -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $::env(TOP_MESH_WIDTH) -spacing $mesh_spacing -pitch $::env(TOP_MESH_PITCH) -offset 4.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
@@ -36,7 +37,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # The M7 and M9 straps of the top run on over the lanes, where M7 meets the
 # lanes' M6 supply pins, and M8 straps over each lane join them.
 define_pdn_grid -name lane -voltage_domains CORE -macro -cells trg_lane -grid_over_boundary
-add_pdn_stripe -grid lane -layer M8 -width $::env(TOP_MESH_WIDTH) -spacing 1.6 -pitch $::env(TOP_MESH_PITCH) -offset 4.0
+add_pdn_stripe -grid lane -layer M8 -width $::env(TOP_MESH_WIDTH) -spacing $mesh_spacing -pitch $::env(TOP_MESH_PITCH) -offset 4.0
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lane -layers {M7 M8}
 add_pdn_connect -grid lane -layers {M8 M9} -cut_pitch 0.114
