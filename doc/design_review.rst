@@ -199,6 +199,19 @@ and reach 99.75% of the RTL lines and 98.65% of its branches.
      - slow_edges
      - passed
      - slow_edges passes
+   * - R3-5
+     - The top's drop of 1.49% held only for the assumed bump position. With the bump grid 25 um
+       east the top dropped 1.605% on VDD, and 25 um north 1.737% on VSS, both at the SRAM at the
+       west end of the SRAM row, fed sideways on M6 and M8 from a bump column 42 um away.
+     - serious
+     - The M8 and M9 straps run at 6.0 um instead of 7.2 um, which leaves the signal layers and the
+       placement as they were. The bump pitch and the four analysed positions are a requirement on
+       the chip in Thimbleberry-TRG integration notes, section Power feed.
+     - ``make ir-bump-shifts`` with the unmoved grid added
+     - passed
+     - On the flow of commit 77baf9a: 1.171%, 1.357%, 1.415% and 1.071% at the assumed position,
+       25 um east, 25 um north and both, worst rail each. Other offsets are open: at 2 um east and
+       14 um north the top drops 1.948%
 
 Findings of the runs
 --------------------

@@ -82,6 +82,41 @@ The design relies on these rules at the chip level:
 * The host keeps one ring command in flight. It sends the next command only after the previous one
   has come back on ring_out.
 
+Power feed
+----------
+
+trg_top has no supply pins other than its M9 straps, 2.0 um wide at 6.0 um with VDD and VSS
+alternating, and it is fed from the chip's bumps above them. The lanes are fed through the top's
+grid. The top's share of the static drop is 1.6% of 0.70 V (11.2 mV), and its drop analysis
+assumes these bumps, which the chip must provide:
+
+* VDD and VSS bumps each on a square grid of 50 um pitch, the VSS grid offset from the VDD grid by
+  25 um in x and in y.
+* The VDD grid at (25 + 50i + a, 25 + 50j + b) um from the lower left corner of the top's die, where
+  a and b are each 0 or 25 um.
+* A pad of 16 um on each bump, joined to every M9 strap of its rail under it. Only bumps whose pad
+  lies wholly on the die feed the top in the analysis.
+
+At 147.3 mW (TT, workload) the four positions give the drops below, from ``make ir-bump-shifts``
+with the unmoved grid added, on the flow of commit 77baf9a. The worst point is always one of the
+two SRAMs at the ends of the SRAM row.
+
+======= ======= ======= =============
+a, b    VDD     VSS     Margin to 1.6%
+======= ======= ======= =============
+0, 0    0.996%  1.171%  0.429%
+25, 0   1.357%  0.792%  0.243%
+0, 25   0.719%  1.415%  0.185%
+25, 25  1.071%  1.041%  0.529%
+======= ======= ======= =============
+
+The least margin is 0.185% (1.30 mV), on VSS with the grid at a = 0, b = 25 um.
+
+Other offsets are not covered, and some are worse. Where a row or column of one rail lies so close
+to a die edge that its pads leave the die, that rail is fed from the next row or column in, up to
+58 um from an end of the SRAM row. The same analysis with the grid at a = 2, b = 14 um gives 1.948%
+on VSS, and at a = 27, b = 39 um 1.894% on VDD, both over the 1.6%.
+
 Lane port budgets
 -----------------
 

@@ -660,7 +660,8 @@ Power grid and IR drop
 The lane has M1 and M2 rails, M5 straps at 2.7 um, M6 straps, and its supply pins on the M6 straps.
 The top has M1 and M2 rails in its rows, M5 straps at 2.7 um and M6 straps over the rows and the
 SRAM row to reach the SRAMs' M4 supply pins, M7 straps at 5.4 um over the whole die that join the
-lanes' M6 pins, and an M8 and M9 mesh of 2.0 um straps at 7.2 um. The M2 rails keep an end-cap on
+lanes' M6 pins, and an M8 and M9 mesh of 2.0 um straps at 6.0 um, the widest straps at the least
+pitch that the kit allows. The M2 rails keep an end-cap on
 every V1 cut of the supply stacks (V1.S.3). The feed is the chip's bump array. VDD and VSS bumps
 each sit on a 50 um pitch (est.), VDD at (25 + 50i, 25 + 50j) um on the top's die and VSS offset by
 25 um both ways, and each bump is modelled as three feed points on each M9 strap of its rail under
@@ -676,8 +677,11 @@ lane       0.4%           2.8 mV
 
 The drops of the two levels add, and the limit is shared between them. The lane is fed over its
 whole M6 grid and has the least room to strengthen it, which is why it gets the smaller share, and
-its scaled estimate is about 0.2% (est.). Sign-off reads 0.27% in the lane and 1.49% at the top, the
-worst at the SRAMs at the two ends of the SRAM row, the furthest from a bump of their rail. Power is about 103 mW (est.), of which the 12 SRAMs take
+its scaled estimate is about 0.2% (est.). The whole sign-off of the flow of commit a9003a7 read 0.27%
+in the lane. The top reads 1.17% with the bumps where they are assumed and 1.42% at most with the
+bump grid moved by half a pitch (``make ir-bump-shifts`` on the flow of commit 77baf9a), the worst
+at the SRAMs at the two ends of the SRAM row, the furthest from a bump of their rail. Thimbleberry-TRG
+integration notes, section Power feed, gives the bump positions that this holds for. Power is about 103 mW (est.), of which the 12 SRAMs take
 48 mW at 4 mW each and each lane about 11 mW (est.). On 0.0557 mm2 that is 1.85 W/mm2 (est.). For
 the top, feed points spread over each pad give about 1.5% (est.), close to its share, where a single
 point per bump at the same pitch gives about 3.2% (est.).

@@ -27,3 +27,9 @@ trg_top signoff whole before grid fix (flow of commit 92dc30d),21.0,0.0,5.3,,67,
 trg_top signoff whole (flow of commit a9003a7),62.4,0.0,11.6,,0,1586.3
 trg_lane make signoff clean clone (commit 795335b),37.4,0.0,6.8,,0,6393.1
 trg_top make signoff clean clone (commit 795335b),62.4,0.0,11.6,,0,1586.3
+trg_top 5_grt trial on commit 3b6903b with M6 at 0.864 um and M8 at 6.0 um (refused),0.6,0.0,-21.6,11,,1758.4
+trg_top 5_grt trial on commit 3b6903b with M6 at 0.864 um in the SRAM row and M8 at 6.0 um (refused),-54.4,-443.5,5.4,2,,1688.6
+trg_top 5_grt trial on commit 3b6903b with M7 at 1.088 um and M8 and M9 at 6.0 um (refused),-21.7,-35.5,-31.0,2,,1698.1
+trg_top 5_grt M8 and M9 at 6.0 um (commit 77baf9a),44.2,0.0,5.1,1,,1586.2
+trg_top 6_final M8 and M9 at 6.0 um (commit 77baf9a),18.7,0.0,11.6,1,0,1586.2
+trg_top signoff timing M8 and M9 at 6.0 um (flow of commit 77baf9a),62.1,0.0,11.8,,,

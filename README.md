@@ -30,7 +30,10 @@ a169ed0 (see below).
 
 The figures are from the whole sign-off runs on the flow of commit a9003a7
 (runs/signoff_full.rst) and the project checks of commit c71ebbe, unless a
-row names another run.
+row names another run. The denser top mesh of commit 77baf9a leaves placement and global
+route as they were and costs the timing rows up to 1.2 ps
+(flat setup +31.5 ps, hierarchy core_clk skew 83.3 ps and insertion 517.2 ps),
+as runs/ir_bump_position.rst records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,7 +49,7 @@ row names another run.
 | rx capture skew, insertion, data spread | 80 ps, 350 ps, 40 ps | 17.1 ps, 157.1 ps, 39.8 ps (SS, each lane) | `make checks` |
 | core_clk skew and insertion in a lane | 80 ps, 350 ps | 12.6 ps, 322.3 ps | `make checks` |
 | core_clk skew and insertion over the hierarchy | 100 ps, 600 ps | 82.4 ps, 516.0 ps | `make checks` |
-| Static IR drop | 0.4% lane, 1.6% top | 0.27% lane, 1.49% top | sign-off ir |
+| Static IR drop | 0.4% lane, 1.6% top | 0.27% lane, 1.17% top, 1.42% with the bumps half a pitch off | sign-off ir, top from `make ir-bump-shifts` (commit 77baf9a) |
 | DRC and LVS | clean | clean, both levels | sign-off drc, lvs |
 | SLVT share | at most 35% per level | lane 0.8%, top 3.6% | `make checks` |
 | Utilization by the specification's definition | 54% lane, 52% top at the start | lane 56.8%, top 73.1% routed | `make checks` |
@@ -111,7 +114,9 @@ threads, 6 sign-off jobs): trg_lane PASS, trg_top OPEN on the two items
 above, every project check passing and every fault target failing as it
 should. It rebuilt the same netlists and lane GDS as the runs above (the
 top's GDS differs only in its time stamps). Other targets: `make final-lane`, `make final-top`, `make
-place-lane`, `make place-top`, `make check`, `make images-routed`. `build/`
+place-lane`, `make place-top`, `make check`, `make images-routed`, and `make
+ir-bump-shifts`, which runs the top's drop analysis with the bump grid moved
+by half a pitch (doc/integration.rst, Power feed). `build/`
 is best a link to a folder outside the checkout; every result is rebuilt from
 the committed files.
 
