@@ -85,8 +85,8 @@ The design relies on these rules at the chip level:
 Power feed
 ----------
 
-trg_top has no supply pins other than its M9 straps, 2.0 um wide at 6.0 um with VDD and VSS
-alternating, and it is fed from the chip's bumps above them. The lanes are fed through the top's
+trg_top has no supply pins other than its M9 straps, 2.0 um wide with one VDD and one VSS strap in
+every 6.0 um, and it is fed from the chip's bumps above them. The lanes are fed through the top's
 grid. The top's share of the static drop is 1.6% of 0.70 V (11.2 mV), and its drop analysis
 assumes these bumps, which the chip must provide:
 

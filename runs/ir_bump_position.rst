@@ -84,7 +84,9 @@ assumed            1.384%        1.489%        0.996%   1.171%
 ================== ============= ============= ======== ========
 
 The worst is VSS with the grid 25 um north, 1.415% (9.90 mV) at the west
-SRAM, 0.185% (1.30 mV) under the top's 1.6%. At the assumed position the
+SRAM, 0.185% (1.30 mV) under the top's 1.6%. A plain ``make
+ir-bump-shifts`` then ran the three moved positions in one call, in 12
+minutes, and gave the same figures. At the assumed position the
 margin grew from 0.111% to 0.429%. ``make ir-bump-shifts-fault`` runs the
 target on a grid of 100 um pitch and fails as it should::
 
