@@ -39,6 +39,7 @@ export LAYOUT_DONT_USE = $(PLATFORM_DONT_USE) ICG* DFFHQx4* DFFLQx4* DFFLQN* DFF
 export TAP_CELL = TAPCELL_ASAP7_75t_L
 export TIE_CELLS = TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L
 export RX_DELAY_CELL = HB4xp67_ASAP7_75t_R
+export RX_CAPTURE_FLOP = SDFHx1_ASAP7_75t_L
 export PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # FLOORPLAN
@@ -78,6 +79,12 @@ export PLACE_DENSITY = 0.62
 LANE_SCAN_CHAINS = rx_clk:0 core_clk:1 core_clk:2 ring_clk:3
 TOP_SCAN_CHAINS = core_clk:16 core_clk:17 core_clk:18 ring_clk:19
 export SETUP_MARGIN = 0
+
+# CAPTURE BAND
+# Each delay cell and capture flop stands within this distance of its pin (um).
+export RX_BAND_MAX_OFFSET = 2.0
+# The stages hold the pin to flop spread 8 ps inside the specification's 40 ps.
+export RX_SPREAD_LIMIT = 32
 
 # CLOCK TREE
 export SRAM_MASTER = fakeram_256x64

@@ -13,34 +13,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# CLOCK MUXES
-# Each test clock mux goes to the pin of its functional clock, so that the
-# tree starts there. Placement pulls the receive clock's mux to the north edge,
-# next to scan_clk, which sends rx_clk across the lane and back.
-set moved 0
-foreach term [$block getBTerms] {
-    set clock_net [$term getNet]
-    if {[$term getName] eq "scan_clk" || [llength [get_clocks -quiet [$term getName]]] == 0} {
-        continue
-    }
-    set loads [$clock_net getITerms]
-    if {[llength [lsort -unique [lmap load $loads {$load getInst}]]] != 1} {
-        continue
-    }
-    set mux [[lindex $loads 0] getInst]
-    if {[[$mux getMaster] isSequential]} {
-        continue
-    }
-    lassign [$term getFirstPinLocation] found pin_x pin_y
-    set core [$block getCoreArea]
-    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$mux getMaster] getWidth])}]
-    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$mux getMaster] getHeight])}]
-    $mux setLocation $x $y
-    incr moved
-}
-puts "clock muxes moved to their clock pins: $moved"
-detailed_placement
-
 # CLOCK TREES
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr none
@@ -88,12 +60,33 @@ foreach port [expr {[info exists ::env(DIRECT_CLOCK_PORTS)] ? $::env(DIRECT_CLOC
     puts "direct clock $port: [llength $sinks] sinks"
 }
 
+# Splits a sorted list into the fewest runs of at most size items, all of
+# nearly the same length.
+proc split_runs {items size} {
+    if {[llength $items] == 0} {
+        return {}
+    }
+    set count [expr {int(ceil(double([llength $items]) / $size))}]
+    set run_size [expr {int(ceil(double([llength $items]) / $count))}]
+    set runs {}
+    for {set start 0} {$start < [llength $items]} {incr start $run_size} {
+        lappend runs [lrange $items $start [expr {$start + $run_size - 1}]]
+    }
+    return $runs
+}
+
 # RECEIVE CLOCK TREE
 # The tree builder gives rx_clk four levels and over 200 ps of insertion at
 # SS, which the receive delay cells cannot cover for hold. Its tree is
 # replaced by a root buffer at the test clock mux and one leaf buffer for each
 # group of nearby registers.
 if {[info exists ::env(RX_CLOCK_PORT)]} {
+    # The kept mux and capture flops are released while their clock pins are
+    # joined anew, and kept again after.
+    set kept [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+    foreach inst $kept {
+        $inst setDoNotTouch 0
+    }
     set port_net [[$block findBTerm $::env(RX_CLOCK_PORT)] getNet]
     set mux_input [lindex [remove_tree $port_net] 0]
     set mux [$mux_input getInst]
@@ -115,23 +108,32 @@ if {[info exists ::env(RX_CLOCK_PORT)]} {
         $term disconnect
     }
 
-    # Groups of sinks: bands by height, then runs along each band.
+    # Groups of sinks. The capture flops get leaf buffers of their own, in runs
+    # along the band, so that their skew does not follow where the FIFO lands.
+    # The other registers go in bands by height, then in runs along each band.
+    source flow/receive_band.tcl
     set group_size $::env(RX_LEAF_FANOUT)
-    set keyed [lmap term $sinks {
+    set capture_flops {}
+    foreach bit [receive_bits] {
+        dict set capture_flops [[lindex $bit 3] getName] 1
+    }
+    set keyed {}
+    set capture_keyed {}
+    foreach term $sinks {
         lassign [$term getAvgXY] found x y
-        list $x $y $term
-    }]
+        if {[dict exists $capture_flops [[$term getInst] getName]]} {
+            lappend capture_keyed [list $x $y $term]
+        } else {
+            lappend keyed [list $x $y $term]
+        }
+    }
+    set groups [split_runs [lsort -real -index 0 $capture_keyed] $group_size]
     set keyed [lsort -real -index 1 $keyed]
     set band_count [expr {max(1, int(round(sqrt(double([llength $keyed]) / $group_size / 4))))}]
     set band_size [expr {int(ceil(double([llength $keyed]) / $band_count))}]
-    set groups {}
     for {set first 0} {$first < [llength $keyed]} {incr first $band_size} {
         set band [lsort -real -index 0 [lrange $keyed $first [expr {$first + $band_size - 1}]]]
-        set runs [expr {int(ceil(double([llength $band]) / $group_size))}]
-        set run_size [expr {int(ceil(double([llength $band]) / $runs))}]
-        for {set start 0} {$start < [llength $band]} {incr start $run_size} {
-            lappend groups [lrange $band $start [expr {$start + $run_size - 1}]]
-        }
+        lappend groups {*}[split_runs $band $group_size]
     }
 
     set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RX_ROOT_BUFFER)] rx_clock_root]
@@ -158,6 +160,9 @@ if {[info exists ::env(RX_CLOCK_PORT)]} {
             [lindex $item 2] connect $leaf_net
         }
         incr index
+    }
+    foreach inst $kept {
+        $inst setDoNotTouch 1
     }
     puts "receive clock tree: [llength $sinks] sinks on $index leaf buffers"
 }
@@ -230,12 +235,19 @@ dict for {name root} $sram_clocks {
         continue
     }
     set leaf_input [lindex [lmap term [$leaf getITerms] {expr {[$term isInputSignal] ? [$term getNet] : [continue]}}] 0]
+    # The climb stops below the test clock mux, whose net feeds the root buffer
+    # alone. With twelve SRAM buffers on it as well, the top's mux took 162 ps at SS.
     for {set level 0} {$level < $::env(SRAM_CLOCK_ADVANCE)} {incr level} {
         set parent [lindex [lmap term [$leaf_input getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
         if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
             break
         }
-        set leaf_input [lindex [lmap term [$parent getITerms] {expr {[$term isInputSignal] ? [$term getNet] : [continue]}}] 0]
+        set above [lindex [lmap term [$parent getITerms] {expr {[$term isInputSignal] ? [$term getNet] : [continue]}}] 0]
+        set above_driver [lindex [lmap term [$above getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+        if {$above_driver eq "" || ![string match BUF* [[$above_driver getMaster] getName]]} {
+            break
+        }
+        set leaf_input $above
     }
     set safe_name [regsub -all {[^A-Za-z0-9_]} $name _]
     set buffer [odb::dbInst_create $block [$leaf getMaster] ${safe_name}_clock]

@@ -21,44 +21,79 @@ if {[llength $delay_cells] > 0} {
 }
 puts "receive delay cells: [llength $delay_cells]"
 
-# GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-
-# CAPTURE BAND
-# Each capture flop goes straight above its pin, in one of four rows above the
-# delay cells, so that the pin-to-flop delays of the 129 bits stay alike.
-# Detailed placement later moves them only as far as legality needs.
-set rows [lsort -integer -index 1 [lmap row [$block getRows] {
-    list $row [[$row getBBox] yMin]
-}]]
-set row_height [[lindex [lindex $rows 0] 0] getBBox]
-set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-set band_bottom [lindex [lindex $rows 0] 1]
-set index 0
-foreach term $rx_ports cell $delay_cells {
-    set pin_x [lindex [$term getFirstPinLocation] 1]
-    set cell [$block findInst [get_name $cell]]
-    $cell setLocation [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] $band_bottom
-    # rx_valid may pass a reset gate on its way to the flop.
-    set sinks [lsearch -all -inline -not -exact [[[$cell findITerm Y] getNet] getITerms] [$cell findITerm Y]]
-    set gate [[lindex $sinks 0] getInst]
-    if {[llength $sinks] == 1 && ![[$gate getMaster] isSequential]} {
-        foreach term [$gate getITerms] {
-            if {[$term isOutputSignal]} {
-                set sinks [[$term getNet] getITerms]
+# TEST CLOCK MUXES
+# Each test clock mux stands at the pin of its functional clock, so that the
+# tree starts there. Left to placement, the receive clock's mux went to the
+# north edge next to scan_clk, which sent rx_clk across the lane and back.
+source flow/receive_band.tcl
+collect_fixed_spots
+set muxes {}
+set scan_net [[$block findBTerm scan_clk] getNet]
+foreach mux [lsort -unique [lmap load [$scan_net getITerms] {$load getInst}]] {
+    if {[[$mux getMaster] isSequential]} {
+        continue
+    }
+    set term ""
+    foreach input [$mux getITerms] {
+        set net [$input getNet]
+        if {![$input isInputSignal] || $net eq "NULL" || $net eq $scan_net} {
+            continue
+        }
+        foreach port [$net getBTerms] {
+            if {[llength [get_clocks -quiet [$port getName]]] > 0} {
+                set term $port
+            }
+        }
+        # The select inverter is kept with its mux.
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+                lappend muxes [get_cells [[$driver getInst] getName]]
             }
         }
     }
-    foreach sink $sinks {
-        set flop [$sink getInst]
-        if {![[$flop getMaster] isSequential] || [[$sink getMTerm] getName] ne "D"} {
-            continue
-        }
-        set row [expr {1 + $index % 4}]
-        $flop setLocation [expr {$pin_x - [[$flop getMaster] getWidth] / 2}] [expr {$band_bottom + $row * $row_height}]
-        incr index
+    if {$term eq ""} {
+        error "[$mux getName] takes scan_clk but no functional clock"
     }
+    lassign [$term getFirstPinLocation] found pin_x pin_y
+    place_firm $mux [expr {$pin_x - [[$mux getMaster] getWidth] / 2}] $pin_y
+    lappend muxes [get_cells [$mux getName]]
+    puts [format "clock mux %s (%s) of %s at (%.3f, %.3f)" [$mux getName] [[$mux getMaster] getName] [$term getName] \
+        {*}[lmap value [$mux getLocation] {expr {double($value) / $dbu}}]]
 }
-puts "capture flops placed over their pins: $index"
+if {[llength $muxes] > 0} {
+    set_dont_touch $muxes
+}
+
+# CAPTURE BAND
+# Each delay cell stands in the bottom row over its pin, and each capture flop
+# over its pin in one of the four rows above, in turn, all of one type and
+# fixed. The nets between pin and flop get no buffer, so that every bit has the
+# same cells and nearly the same wires. The flops are kept from resizing only
+# after the scan chains are stitched, since a kept cell takes no new connection.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_bottom [[$block getCoreArea] yMin]
+set band_nets {}
+set capture_master [[ord::get_db] findMaster $::env(RX_CAPTURE_FLOP)]
+set index 0
+foreach bit [receive_bits] {
+    lassign $bit pin_x term cell flop
+    if {$flop eq ""} {
+        error "[$term getName] does not reach its capture flop through its delay cell alone"
+    }
+    if {[$flop getMaster] ne $capture_master} {
+        $flop swapMaster $capture_master
+    }
+    place_firm $cell [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] $core_bottom
+    place_firm $flop [expr {$pin_x - [$capture_master getWidth] / 2}] [expr {$core_bottom + (1 + $index % 4) * $row_height}]
+    lappend band_nets [get_nets [[$term getNet] getName]] [get_nets [[[$cell findITerm Y] getNet] getName]]
+    incr index
+}
+if {$index > 0} {
+    set_dont_touch $band_nets
+}
+puts "capture band: $index bits placed over their pins"
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 write_db $::env(OUTPUT)

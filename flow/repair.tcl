@@ -1,5 +1,13 @@
 source flow/load.tcl
 
+# CAPTURE FLOPS
+if {[info exists ::env(RX_CLOCK_PORT)]} {
+    source flow/receive_band.tcl
+    set flops [lmap bit [receive_bits] {get_cells [[lindex $bit 3] getName]}]
+    set_dont_touch $flops
+    puts "capture flops kept: [llength $flops]"
+}
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own at the pin. The receive
 # bits have their delay cells already and each clock input is buffered by its

@@ -34,5 +34,11 @@ puts $summary [format "cell_area_um2 %.1f" $cell_area]
 dict for {key value} $counts {
     puts $summary "$key $value"
 }
+
+# RECEIVE BAND
+if {[info exists ::env(RX_CLOCK_PORT)]} {
+    source flow/receive_band.tcl
+    puts $summary [format "rx_spread_ps %.1f" [report_receive_band]]
+}
 close $summary
 puts [exec cat ${prefix}_summary.txt]

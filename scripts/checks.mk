@@ -22,7 +22,8 @@ $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
 
 .PHONY: checks check-scan check-scan-lane check-scan-top check-four-state check-slvt check-utilization \
   check-flat-timing check-faults check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault \
-  check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted check-abutted-fault
+  check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted check-abutted-fault \
+  check-band-fault
 checks: check-scan check-four-state check-slvt check-utilization check-flat-timing check-abutted
 
 # Each check is one shell command, so that a fault target can expect it to
@@ -245,7 +246,21 @@ check-abutted-fault: $(TOP_DEF) $(LANE_LEF) $(LANE_NETLIST)
 	@grep '^FAIL abutted_ports: 393 of 524' $(ABUTTED_FAULT)/check.log
 	@echo "check-abutted-fault: the lifted lane was found"
 
+# CAPTURE BAND
+# The layout stages check the band themselves and stop when it is broken. The
+# bad input is the placed lane with one capture flop moved off its pin and
+# another of the wrong size.
+BAND_FAULT = $(CHECKS)/band_fault
+check-band-fault: $(BUILD)/$(LANE)/3_place.odb
+	@mkdir -p $(BAND_FAULT)
+	@! INPUT=$< SDC_FILE=constraints/$(LANE).sdc LIB_FILES="$(LIBS_SS)" MACRO_LIBS= $(LEVEL_$(LANE)) \
+	  timeout $(CHECK_TIMEOUT_S) $(run_layout) scripts/checks/move_capture_flop.tcl > $(BAND_FAULT)/check.log 2>&1
+	@grep '^receive band fault' $(BAND_FAULT)/check.log
+	@grep -q '^receive band fault: rx_data\[5\] .* stands 10\.' $(BAND_FAULT)/check.log
+	@grep -q '^receive band fault: rx_data\[12\] capture flop is SDFHx2' $(BAND_FAULT)/check.log
+	@echo "check-band-fault: the moved and the resized capture flop were found"
+
 # FAULTS
 # Each check must fail on a bad input of its own.
 check-faults: check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault check-utilization-fault \
-  check-flat-timing-fault check-flat-timing-setup-fault check-abutted-fault
+  check-flat-timing-fault check-flat-timing-setup-fault check-abutted-fault check-band-fault
