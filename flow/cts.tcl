@@ -128,6 +128,7 @@ if {[info exists ::env(RX_CLOCK_PORT)]} {
         }
     }
     set groups [split_runs [lsort -real -index 0 $capture_keyed] $group_size]
+    set capture_groups [llength $groups]
     set keyed [lsort -real -index 1 $keyed]
     set band_count [expr {max(1, int(round(sqrt(double([llength $keyed]) / $group_size / 4))))}]
     set band_size [expr {int(ceil(double([llength $keyed]) / $band_count))}]
@@ -144,7 +145,18 @@ if {[info exists ::env(RX_CLOCK_PORT)]} {
     $root setLocation $mux_x [expr {$mux_y + [[$mux getMaster] getHeight]}]
     $root setPlacementStatus PLACED
 
+    # The capture leaves hang on a buffer of their own beside the root. Straight
+    # on the trunk they took rx_clk 46 ps before the mean of the domain, whose
+    # FIFO spreads 75 um north, against the sign-off's 50 ps for port registers.
     set leaf_master [[ord::get_db] findMaster $::env(RX_LEAF_BUFFER)]
+    set band_feed [odb::dbInst_create $block $leaf_master rx_clock_band]
+    set band_net [odb::dbNet_create $block rx_clock_band_net]
+    $band_net setSigType CLOCK
+    [$band_feed findITerm A] connect $trunk
+    [$band_feed findITerm Y] connect $band_net
+    $band_feed setLocation $mux_x [expr {$mux_y + 2 * [[$mux getMaster] getHeight]}]
+    $band_feed setPlacementStatus PLACED
+
     set index 0
     foreach group $groups {
         set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
@@ -152,7 +164,7 @@ if {[info exists ::env(RX_CLOCK_PORT)]} {
         set leaf [odb::dbInst_create $block $leaf_master rx_clock_leaf_$index]
         $leaf setLocation $x $y
         $leaf setPlacementStatus PLACED
-        [$leaf findITerm A] connect $trunk
+        [$leaf findITerm A] connect [expr {$index < $capture_groups ? $band_net : $trunk}]
         set leaf_net [odb::dbNet_create $block rx_clock_leaf_net_$index]
         $leaf_net setSigType CLOCK
         [$leaf findITerm Y] connect $leaf_net
@@ -207,6 +219,7 @@ proc leaf_nets {root} {
     return $leaves
 }
 
+set sram_trunks {}
 dict for {name root} $sram_clocks {
     set inst [$block findInst $name]
     set pin [$inst findITerm clk]
@@ -235,19 +248,30 @@ dict for {name root} $sram_clocks {
         continue
     }
     set leaf_input [lindex [lmap term [$leaf getITerms] {expr {[$term isInputSignal] ? [$term getNet] : [continue]}}] 0]
-    # The climb stops below the test clock mux, whose net feeds the root buffer
-    # alone. With twelve SRAM buffers on it as well, the top's mux took 162 ps at SS.
     for {set level 0} {$level < $::env(SRAM_CLOCK_ADVANCE)} {incr level} {
         set parent [lindex [lmap term [$leaf_input getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
         if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
             break
         }
-        set above [lindex [lmap term [$parent getITerms] {expr {[$term isInputSignal] ? [$term getNet] : [continue]}}] 0]
-        set above_driver [lindex [lmap term [$above getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
-        if {$above_driver eq "" || ![string match BUF* [[$above_driver getMaster] getName]]} {
-            break
+        set leaf_input [lindex [lmap term [$parent getITerms] {expr {[$term isInputSignal] ? [$term getNet] : [continue]}}] 0]
+    }
+    # Where the climb ends on the output of a test clock mux, the SRAM buffers
+    # hang on a buffer of their own beside the mux. With all twelve on the mux
+    # output, the top's mux took 162 ps at SS.
+    set driver [lindex [lmap term [$leaf_input getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+    if {$driver ne "" && ![string match BUF* [[$driver getMaster] getName]]} {
+        set key [$leaf_input getName]
+        if {![dict exists $sram_trunks $key]} {
+            set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] sram_clock_trunk_[dict size $sram_trunks]]
+            set trunk_net [odb::dbNet_create $block sram_clock_trunk_net_[dict size $sram_trunks]]
+            $trunk_net setSigType CLOCK
+            [$trunk findITerm A] connect $leaf_input
+            [$trunk findITerm Y] connect $trunk_net
+            $trunk setLocation {*}[$driver getLocation]
+            $trunk setPlacementStatus PLACED
+            dict set sram_trunks $key $trunk_net
         }
-        set leaf_input $above
+        set leaf_input [dict get $sram_trunks $key]
     }
     set safe_name [regsub -all {[^A-Za-z0-9_]} $name _]
     set buffer [odb::dbInst_create $block [$leaf getMaster] ${safe_name}_clock]
