@@ -199,6 +199,31 @@ and reach 99.75% of the RTL lines and 98.65% of its branches.
      - slow_edges
      - passed
      - slow_edges passes
+   * - R3-1
+     - The receive data spread was 39.8 ps at SS against 40 ps, and nothing in the flow held it.
+       Hold repair on the global routes had put a buffer behind the delay cell of 20 of the 129
+       bits, which took 35 ps more than the others, so any rebuild could pass the limit.
+     - serious
+     - The flow fixes each delay cell and capture flop over its pin before placement, keeps the
+       nets between them from buffering and the flops from resizing, gives the capture flops
+       leaf buffers of their own, and stops any layout stage whose band is broken or whose
+       spread passes 32 ps.
+     - flat timing (``make check-flat-timing``), the band check of every layout stage and
+       ``make check-band-fault``
+     - passed
+     - spread 3.4 ps at SS in every lane, rx_clk skew 3.2 ps and insertion 151.9 ps
+       (runs/rx_capture_band.rst)
+   * - R3-4
+     - Synthesis made each test clock mux an OA222 with each clock on two pins. In the lane the
+       tree builder put two buffers ahead of the core_clk mux, and the rx_clk high pulse at the
+       capture flops came to 441.8 ps at SS.
+     - minor
+     - trg_clock_mux instantiates an AO22x2 and an INVx1 on test_mode, each clock on one pin. The
+       flow fixes each mux at its clock pin before placement and keeps both cells.
+     - flat timing, sign-off bench, rtl, slack and clocks of the lane, equivalence of the lane
+     - passed
+     - high pulse 480.6 ps at SS, lane core_clk insertion 284.9 ps, bench and rtl pass
+       (runs/rx_clock_mux.rst)
 
 Findings of the runs
 --------------------

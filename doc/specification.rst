@@ -49,7 +49,8 @@ Wrapper           Contains
 trg_sram_256x64   the kit's fakeram_256x64 (16.72 x 42 um, typical-only Liberty, pins on one
                   vertical M4 edge, 218 ps clock to output, 50 ps setup and hold)
 trg_clock_gate    ICGx1 with its SE pin on scan_en
-trg_clock_mux     the functional clock or scan_clk, selected by test_mode
+trg_clock_mux     AO22x2 with the functional clock on A1 and scan_clk on B1, and INVx1 from
+                  test_mode (B2) to A2, so that each clock enters on one pin
 trg_sync          two-flop synchronizer
 trg_reset_sync    reset asserted asynchronously and released after two clock edges
 ================= =========================================================================
@@ -562,9 +563,8 @@ lane, as on both pin edges.
 
 The 131 south pins are spread evenly over the core width, each on the nearest M5 track, which gives
 a pitch of 0.512 um (pins 0.480 or 0.528 um apart on the M5 tracks) at the frozen width. A 1.35 um
-scan flop then spans about 2.6 pins. The 129 capture flops stand in four rows directly above their pins with their delay
-cells in between. The pin-to-flop wires then differ by a few microns at most, and the 40 ps spread
-is left almost entirely to the delay cells.
+scan flop then spans about 2.6 pins. The delay cells fill the bottom row, each over its pin, and
+the 129 capture flops stand in the four rows above, each over its pin (see Capture band).
 
 ===== ========================================== ======= ====== ====================================
 Edge  Pins                                       Count   Layer  Placement
@@ -718,6 +718,42 @@ pins are also exempt from the rule of at most one buffer between pin and flop. T
 are an rx_clk insertion near 150 ps (limit 350 ps), a skew across the 129 capture flops within 80 ps,
 and a spread of the 129 pin-to-flop delays within 40 ps.
 
+Capture band
+~~~~~~~~~~~~
+
+Every rx data and valid bit has the same two cells and nearly the same wires. The flow places the
+band before global placement and fixes it there:
+
+* The delay cell (HB4xp67, RVT) stands in the bottom row over its pin.
+* The capture flop (SDFHx1, LVT) stands over its pin in one of the four rows above, taken in turn
+  along the pin order, so that flops four bits apart share a row (2.05 um apart at a pin pitch of
+  0.512 um, for a 1.35 um flop).
+* The pin net and the net from delay cell to flop take no buffer, and the flop keeps its size
+  from the repair stage on. Hold at the capture flop is met by the delay cell alone.
+* The 129 capture flops hang on five rx_clk leaf buffers of their own, in runs along the band,
+  so that their skew does not depend on where placement puts the FIFO. The five leaves share a
+  feed buffer beside the root, which brings the band to within about 20 ps of the mean rx_clk
+  arrival of the lane. The sign-off allows 50 ps there for port registers.
+
+Before, the band was placed over its pins too, but nothing held it. Hold repair on the global
+routes put a buffer behind the delay cell of 20 bits at the west end of the band, where the leaf
+buffer shared with the FIFO was late, and those bits took 35 ps more than the others.
+
+Every layout stage from placement on checks the band and reports the spread of the pin-to-flop
+delays at each corner in its log. A stage stops when a bit has another cell between pin and flop,
+a cell of another type, or a cell more than 2 um from its spot, and when the spread passes 32 ps.
+That keeps 8 ps of the specification's 40 ps for the top's side. The routed build of commit 4db3929
+gives these figures in every lane (flat timing, runs/rx_capture_band.rst):
+
+=============================== ========== ==========
+Figure                          SS         FF
+=============================== ========== ==========
+pin-to-flop spread              3.4 ps     1.4 ps
+rx_clk skew at the capture band 3.2 ps     3.7 ps
+rx_clk insertion                151.9 ps   89.4 ps
+capture hold slack              36.9 ps    57.5 ps
+=============================== ========== ==========
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -764,6 +800,34 @@ ring_clk and scan_clk have no insertion target beyond hold.
 The routed build measures 12.6 ps of skew and up to 322.3 ps of insertion inside a lane, 26.9 ps of
 skew among the top's registers, and 82.4 ps of skew and 516.0 ps of insertion over the hierarchy,
 and rx_clk reaches the capture flops with 157.1 ps of insertion and 17.1 ps of skew, all at SS.
+
+Test clock muxes
+~~~~~~~~~~~~~~~~
+
+Each of the five test clock muxes (three in each lane, two in the top) is a trg_clock_mux of two
+kit cells, an AO22x2 and an INVx1 on test_mode. Each clock enters the AO22 on one pin and reaches
+the tree through one arc. Left to synthesis, the mux was an OA222 with each clock on two pins,
+and its rise and fall delays differed so much that the rx_clk high pulse at the capture flops came
+to 441.8 ps at SS.
+
+The flow places each mux before global placement at the pin of its functional clock and fixes it
+there, with its inverter kept beside it. Neither cell is resized. The lane's rx_clk mux stands in
+the bottom row beside the rx_clk pin, between the delay cells of rx_valid and rx_data[64]. Where
+the SRAM clock buffers of the top climb the tree as far as the mux output, they hang on a buffer of
+their own beside the mux, so that the mux drives two buffers next to it and nothing else.
+
+Flat timing of the routed builds before (flow of commit a9003a7) and after (commit 4db3929) gives
+these figures at SS. The capture band changed in the same build. A trial with the band alone and
+the OA222 kept gave 324.4 ps inside a lane, so the drop in insertion is the mux's
+(runs/rx_clock_mux.rst).
+
+================================================ ============ ============
+Figure (ps)                                      OA222        AO22 and INV
+================================================ ============ ============
+rx_clk high and low pulse at the capture flops   441.8, 455.1 480.6, 471.3
+core_clk insertion inside a lane                 322.3        284.9
+core_clk skew and insertion over the hierarchy   82.4, 516.0  47.8, 459.1
+================================================ ============ ============
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -892,8 +956,10 @@ trg_top    309.312 x 221.94 um   68,649 um2 (0.0686     four lanes with channels
 Decided in the implementation
 -----------------------------
 
-* The receive pins take an HB4xp67 delay cell each (RVT), with rx_clk on a root buffer and one leaf
-  buffer per group of 32 capture flops, about 157 ps of insertion at SS.
+* The receive pins take an HB4xp67 delay cell each (RVT) and an SDFHx1 capture flop, both fixed
+  over the pin. rx_clk has a root buffer at its mux and leaf buffers of at most 32 registers. Five
+  of them serve the capture flops alone, on a feed buffer of their own, with about 152 ps of
+  insertion at SS.
 * core_clk reaches each lane pin at about 140 to 165 ps at SS, and the lane's own tree adds 320 to
   326 ps. The SRAM clocks are fed three tree levels ahead of their registers, 110 to 140 ps before
   them at SS, so that their 50 ps input hold needs few delay cells.
