@@ -101,6 +101,8 @@ These figures got worse, and we kept the change for the spread:
 * The top now enters detailed routing with six edges over, where two were
   allowed.
 
-Not checked here: the whole sign-off of either level, so DRC, LVS, the drop
-analysis and the gate-level runs of the new netlists are open. The router
-reported no marker on either level.
+Not checked here: the whole sign-off of either level, so DRC, LVS and the
+drop analysis of the new layouts are open. The router reported no marker on
+either level. The project's checks (scan shift of every chain, four-state
+run, SLVT share, utilization, abutted receive ports, flat timing) and
+``check-band-fault`` passed on this build.

@@ -64,7 +64,18 @@ CI flow (``make ci-flow``) proved the stitched netlist equal to the RTL. The
 top's run of ``slack,clocks,electrical`` on commit 4db3929 passed slack and
 clocks, and electrical stays open on its listed port_buffers item alone.
 
-Not run: the mutants and coverage, whose draw can move with the wrapper's
-lost expression, and the gate-level runs of the new netlists. The whole
-sign-off of either level has not run, so the levels check of the top, which
-asks for a whole lane run on this RTL, is open.
+On the build of commit 4db3929 the top's rtl check passed 6 of 6 items, and
+the gate-level runs passed 24 of 24 at each level, on the synthesized and the
+final netlists. The CI's sign-off steps passed as well: design, bench and
+coverage of the top with the placed lane's views, and the early runs of both
+placed levels (sdc, constrained, exceptions, placement).
+
+The wrapper's expression was the place of one mutant in the whole sign-off of
+a9003a7 (``clk_out inverted`` in u_lane3's rx_clk mux, a survivor). Kit cells
+take no mutant, so the draw now puts that one elsewhere. The top's mutants
+run of the CI steps caught 27 of 30 over all modules and 15 of 20 in control
+logic, against 26 of 30 and 15 of 20 before.
+
+The whole sign-off of either level has not run, so DRC, LVS and the drop
+analysis of the new layouts are open, and so is the top's levels check, which
+asks for a whole lane run on this RTL.
