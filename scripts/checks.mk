@@ -24,7 +24,7 @@ $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
   check-flat-timing check-faults check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault \
   check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted check-abutted-fault \
   check-capture-table check-capture-table-fault check-capture-table-lane-fault check-handoff check-handoff-fault \
-  check-handoff-missing-fault check-mutant-proof check-mutant-proof-fault
+  check-handoff-missing-fault check-mutant-proof check-mutant-proof-fault check-band-fault
 checks: check-scan check-four-state check-slvt check-utilization check-capture-table check-abutted check-handoff \
   check-mutant-proof
 
@@ -357,9 +357,23 @@ check-mutant-proof-fault: tests/cases/mutants/fill_count_bit0.patch rtl/trg_trig
 	@$(call mutant_proof,$(CHECKS)/mutant_fill_count_bit0,trg_trigger_qualifier,$<)
 	@grep -q '^FAIL .* unequal' $(CHECKS)/mutant_fill_count_bit0/summary.log
 	@echo "check-mutant-proof-fault: fill_count with bit 0 inverted was found unequal"
+# CAPTURE BAND
+# The layout stages check the band themselves and stop when it is broken. The
+# bad input is the placed lane with one capture flop moved off its pin and
+# another of the wrong size.
+BAND_FAULT = $(CHECKS)/band_fault
+check-band-fault: $(BUILD)/$(LANE)/3_place.odb
+	@mkdir -p $(BAND_FAULT)
+	@! INPUT=$< SDC_FILE=constraints/$(LANE).sdc LIB_FILES="$(LIBS_SS)" MACRO_LIBS= $(LEVEL_$(LANE)) \
+	  timeout $(CHECK_TIMEOUT_S) $(run_layout) scripts/checks/move_capture_flop.tcl > $(BAND_FAULT)/check.log 2>&1
+	@grep '^receive band fault' $(BAND_FAULT)/check.log
+	@grep -q '^receive band fault: rx_data\[5\] .* stands 10\.' $(BAND_FAULT)/check.log
+	@grep -q '^receive band fault: rx_data\[12\] capture flop is SDFHx2' $(BAND_FAULT)/check.log
+	@echo "check-band-fault: the moved and the resized capture flop were found"
 
 # FAULTS
 # Each check must fail on a bad input of its own.
 check-faults: check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault check-utilization-fault \
   check-flat-timing-fault check-flat-timing-setup-fault check-abutted-fault check-capture-table-fault \
-  check-capture-table-lane-fault check-handoff-fault check-handoff-missing-fault check-mutant-proof-fault
+  check-capture-table-lane-fault check-handoff-fault check-handoff-missing-fault check-mutant-proof-fault \
+  check-band-fault
