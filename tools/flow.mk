@@ -51,6 +51,11 @@ define equivalence_check
 endef
 comma := ,
 
+# HOLD REPAIR
+# The router's hold repair also pads ends that meet the margin narrowly,
+# unless told to take only the ends that miss it.
+HOLD_ENDS_MISSED_ONLY = -hold_missed_only
+
 # ROUTED REPAIR AND GDS
 export ROUTED_REPAIR = tools/routed_repair.tcl
 write_gds = $(ROUTER) -threads $(THREADS) -no_init -no_splash -exit tools/write_gds.tcl

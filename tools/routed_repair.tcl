@@ -8,4 +8,4 @@ if {[info exists ::env(HOLD_DELAY_CELLS)]} {
 }
 repair_routed_timing -rounds 4 -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] -repair_args -skip_vt_swap \
-    -hold_args [list -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)]
+    -hold_args [list -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) {*}$::env(HOLD_REPAIR_OPTIONS)]
