@@ -48,7 +48,9 @@ BLACKBOXES_$(LANE) =
 BLACKBOXES_$(TOP) = $(LANE)
 LEVEL_$(LANE) = SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) SCAN_CHAINS="$(LANE_SCAN_CHAINS)" RX_CLOCK_PORT=rx_clk
 LEVEL_$(TOP) = SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
-  DIRECT_CLOCK_PORTS="rx_clk0 rx_clk1 rx_clk2 rx_clk3" HOLD_DELAY_CELLS="$(TOP_HOLD_DELAY_CELLS)" \
+  DIRECT_CLOCK_PORTS="rx_clk0 rx_clk1 rx_clk2 rx_clk3" \
+  HOLD_DELAY_CELLS="$(TOP_HOLD_DELAY_CELLS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_REPAIR_OPTIONS="$(HOLD_ENDS_MISSED_ONLY)" \
+  HOLD_RECOVERY_GUARD=$(TOP_HOLD_RECOVERY_GUARD) \
   ROUTE_LAYER_ADJUSTMENT=$(TOP_ROUTE_LAYER_ADJUSTMENT) ROUTE_ENTRY_OVERFLOW=$(TOP_ROUTE_ENTRY_OVERFLOW)
 $(foreach setting,DESIGN SDC FLOORPLAN PDN BLACKBOXES LEVEL,$(eval $(setting)_$(TOP_CI) = $$($(setting)_$(TOP))))
 
@@ -409,7 +411,21 @@ ir-bump-shifts-fault: $(BUILD)/$(TOP)/6_final.def
 SIGNOFF_FULL = $(BUILD)/signoff_full
 SIGNOFF_JOBS = 6
 SIGNOFF_FLAGS =
-signoff: gds handoff check-bump-sources
+# HOLD CELLS BY PATH
+# A report, not a check: the top's hold cells counted by the kind of path
+# that their worst end lies on, at the routed database.
+HOLD_REPORT = $(BUILD)/$(TOP)/reports/hold_cells.txt
+.PHONY: hold-report
+hold-report: $(HOLD_REPORT)
+$(HOLD_REPORT): $(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(TOP)/6_final.spef scripts/reports/hold_cells.tcl
+	@echo "== $(TOP) hold cells by path"
+	@DESIGN=$(TOP) INPUT=$< OUTPUT=$@ SPEF=$(BUILD)/$(TOP)/6_final.spef SDC_FILE=$(SDC_$(TOP)) CLOCK_TREE_BUILT=1 \
+	LIB_FILES="$(LIBS_SS)" FAST_LIB_FILES="$(LIBS_FF)" MACRO_LEFS="$(MACRO_LEFS_$(TOP))" MACRO_LIBS="$(MACRO_LIBS_$(TOP))" \
+	FAST_MACRO_LIBS="$(FAST_MACRO_LIBS_$(TOP))" LANE_MASTER=$(LANE) $(LEVEL_$(TOP)) \
+	$(run_layout) scripts/reports/hold_cells.tcl > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
+	@cat $@ | sed -n '1,/^total/p'
+
+signoff: gds handoff check-bump-sources hold-report
 	@status=0; \
 	signoff run signoff/$(LANE).toml --out $(SIGNOFF_FULL)/$(LANE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_FULL)/$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -78,9 +78,17 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 source /opt/signoff/sdc.tcl
 
+# The router's timer reads a budget's reference pin a few picoseconds more kindly than sign-off does
+# (ring_in in shift at FF: +16.8 ps against +9.2 ps). The flow, which names no mode, therefore takes
+# the minimum delay of every port on a slow budget (ring and scan, 4 ns) 10 ps early, so that hold
+# repair pads those paths for both timers. Ports on core_clk budgets keep theirs, since their hold
+# cells would cost setup.
+set port_hold_guard [expr {$mode eq "" ? 10 : 0}]
+
 proc port_budget {command reference maximum minimum ports args} {
+    set guard [expr {$maximum >= 1000 ? $::port_hold_guard : 0}]
     $command {*}$reference {*}$args -max $maximum $ports
-    $command {*}$reference {*}$args -min $minimum $ports
+    $command {*}$reference {*}$args -min [expr {$minimum - $guard}] $ports
 }
 
 set trigger [get_ports {trig_pulse trig_timestamp* trig_lane*}]

@@ -101,6 +101,14 @@ export RX_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export RX_LEAF_FANOUT = 32
 export SRAM_CLOCK_ADVANCE = 3
 export HOLD_MARGIN = 5
+# Hold repair pads only the ends that miss the margin at the top, where the
+# padding of ends that met it took over half of its hold cells. The top's
+# margin is raised instead, to keep its fast-corner hold slack.
+export HOLD_REPAIR_OPTIONS =
+TOP_HOLD_MARGIN = 12
+# At the top, hold cells that the extracted wires no longer need go, less
+# this guard for the wires that replace them.
+TOP_HOLD_RECOVERY_GUARD = 5
 # The top's SRAM inputs and lane buses need hold buffers for over a fifth of
 # its cells, the repair's default limit.
 export HOLD_BUFFER_PERCENT = 60

@@ -18,7 +18,7 @@ set_dont_use $::env(HOLD_DONT_USE)
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
     unset_dont_use $::env(HOLD_DELAY_CELLS)
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
