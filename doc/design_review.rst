@@ -213,6 +213,18 @@ and reach 99.75% of the RTL lines and 98.65% of its branches.
      - passed
      - spread 3.4 ps at SS in every lane, rx_clk skew 3.2 ps and insertion 151.9 ps
        (runs/rx_capture_band.rst)
+   * - R3-2
+     - The routed top held 3,578 HB delay cells, 30% of its cells, 2,597 of them on paths from the
+       lanes. The lane registers saw core_clk up to 94 ps (SS) before the top registers that take
+       their outputs, and the hold repair padded ends that already met its margin.
+     - serious
+     - The AO22 test clock mux (R3-4) takes the top's registers off the late arc, hold repair at
+       the top takes only the ends that miss a 12 ps margin, and a recovery stage on the routed
+       top takes out the hold cells that the extracted wires no longer need.
+     - ``make hold-report``, sign-off slack and clocks of the top, flat timing
+     - passed
+     - 1,436 HB cells with setup +87.3 ps and hold +11.3 ps in the trial of runs/top_hold.rst;
+       the closing run is in the README
    * - R3-4
      - Synthesis made each test clock mux an OA222 with each clock on two pins. In the lane the
        tree builder put two buffers ahead of the core_clk mux, and the rx_clk high pulse at the
