@@ -54,7 +54,7 @@ $(foreach setting,DESIGN SDC FLOORPLAN PDN BLACKBOXES LEVEL,$(eval $(setting)_$(
 
 .PHONY: all synth-lane place-lane views-lane synth-top place-top check check-fault ci-flow clean-lane clean-top FORCE
 .PHONY: cts-lane route-lane final-lane final-views-lane cts-top route-top final-top gds signoff
-.PHONY: final-views-top handoff pins-fault
+.PHONY: final-views-top handoff pins-fault check-scan-balance-fault
 all: place-lane place-top check
 
 synth-lane: $(BUILD)/$(LANE)/1_synth.v
@@ -309,6 +309,18 @@ check-fault: $(BUILD)/$(LANE)/3_place.odb
 	@grep -q '^FAIL receive_pin_order' $(BUILD)/$(LANE)/logs/check_fault.log
 	@echo "check-fault: the swapped receive pins were found"
 
+# The check must fail on a lane whose chain 1 gives its first quarter to
+# chain 2, with every flop still on a chain.
+check-scan-balance-fault: $(BUILD)/$(LANE)/3_place.odb
+	@INPUT=$< OUTPUT=$(BUILD)/$(LANE)/scan_balance_fault.odb $(LEVEL_$(LANE)) $(run_layout) scripts/unbalance_scan_chain.tcl \
+	  > $(BUILD)/$(LANE)/logs/scan_balance_fault_input.log 2>&1
+	@CHECK_STAGE=placed INPUT=$(BUILD)/$(LANE)/scan_balance_fault.odb $(LEVEL_$(LANE)) $(run_layout) scripts/check_floorplan.tcl \
+	  > $(BUILD)/$(LANE)/logs/scan_balance_fault.log 2>&1 || true
+	@grep -E '^(PASS|FAIL) +scan_(coverage|chain_lengths)' $(BUILD)/$(LANE)/logs/scan_balance_fault.log
+	@grep -q '^PASS scan_coverage' $(BUILD)/$(LANE)/logs/scan_balance_fault.log
+	@grep -q '^FAIL scan_chain_lengths' $(BUILD)/$(LANE)/logs/scan_balance_fault.log
+	@echo "check-scan-balance-fault: the unbalanced chains were found"
+
 # The project's own checks, on the routed databases unless CHECKED_STAGE says
 # otherwise. CI runs none of them, since it builds no routed level.
 include scripts/checks.mk
@@ -420,10 +432,11 @@ runs/img/$(TOP)_placed.png: $(BUILD)/$(TOP_CI)/3_place.def
 # The model's self-test, the generated runs against their generator, the
 # bench and coverage at both levels with mutants at the top, the lane through
 # global placement with its equivalence proof, both levels placed and held to the floorplan
-# targets, and the early sign-off checks of both placed levels.
+# and scan targets, the chain length check on an unbalanced lane, and the early
+# sign-off checks of both placed levels.
 SIGNOFF_CI = $(BUILD)/ci
 .PHONY: ci ci-model ci-bench ci-early images images-routed
-ci: ci-model ci-bench ci-flow check check-fault ci-early
+ci: ci-model ci-bench ci-flow check check-fault check-scan-balance-fault ci-early
 
 ci-model:
 	python3 -m pytest -q model

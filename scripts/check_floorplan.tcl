@@ -341,7 +341,7 @@ if {$design eq "trg_lane"} {
 
 # SCAN CHAINS
 # Repair may have put buffers or inverter pairs between a flop and the next
-# one in its chain.
+# one in its chain, and a lockup latch stands where the chain changes domain.
 proc follow_buffers {net wanted} {
     set nets [list $net]
     while {[llength $nets] > 0} {
@@ -356,12 +356,16 @@ proc follow_buffers {net wanted} {
             if {![$term isInputSignal]} {
                 continue
             }
-            if {[[$term getMTerm] getName] eq $wanted} {
+            set pin [[$term getMTerm] getName]
+            if {$pin eq $wanted} {
                 return $term
             }
             set master [[$term getInst] getMaster]
             if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
                 lappend nets [[[$term getInst] findITerm Y] getNet]
+            } elseif {[$master getName] eq $::env(SCAN_LOCKUP_CELL) && $pin eq "D"} {
+                incr ::lockups_seen
+                lappend nets [[[$term getInst] findITerm Q] getNet]
             }
         }
     }
@@ -376,6 +380,7 @@ if {$::env(CHECK_STAGE) in {placed routed}} {
         }
     }
     set lengths {}
+    set latches {}
     set visited {}
     set chain_faults {}
     foreach entry $::env(SCAN_CHAINS) {
@@ -383,6 +388,7 @@ if {$::env(CHECK_STAGE) in {placed routed}} {
         set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
         set length 0
         set last ""
+        set ::lockups_seen 0
         while 1 {
             set next [follow_buffers $net SI]
             if {$next eq ""} {
@@ -405,19 +411,27 @@ if {$::env(CHECK_STAGE) in {placed routed}} {
         if {$last ne "" && [string match *stage1* [$last getName]]} {
             lappend chain_faults "chain $bit ends on [$last getName]"
         }
-        dict lappend lengths $domain $length
+        dict set lengths $bit $length
+        dict set latches $bit $::lockups_seen
     }
     set chain_count [llength $::env(SCAN_CHAINS)]
     check scan_chain_count [expr {$chain_count == 4}] "$chain_count chains"
     check scan_coverage [expr {[dict size $visited] == $scan_flops}] "[dict size $visited] of $scan_flops scan flops on a chain"
+
+    # Shift time follows the longest chain, so each must lie within 10% of
+    # the level's mean.
+    set mean [expr {double([tcl::mathop::+ {*}[dict values $lengths]]) / $chain_count}]
     set uneven {}
-    dict for {domain counts} $lengths {
-        if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
-            lappend uneven $domain
+    dict for {bit length} $lengths {
+        if {abs($length - $mean) > 0.1 * $mean} {
+            lappend uneven $bit
         }
     }
-    check scan_chain_lengths [expr {[llength $uneven] == 0}] "lengths $lengths"
+    set detail [format "lengths %s, mean %.1f, chains outside 10%%: %s" [join [dict values $lengths] /] $mean \
+        [expr {[llength $uneven] ? $uneven : "none"}]]
+    check scan_chain_lengths [expr {[llength $uneven] == 0}] $detail
     check scan_chain_ends [expr {[llength $chain_faults] == 0}] [join $chain_faults {, }]
+    puts [format "%-4s %-28s %s" NOTE scan_lockup_latches "[join [dict values $latches] /] on the chains"]
 }
 
 puts "$design $::env(CHECK_STAGE): $failures failed"

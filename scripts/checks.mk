@@ -21,7 +21,7 @@ $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
 	@test -f $@
 
 .PHONY: checks check-scan check-scan-lane check-scan-top check-four-state check-slvt check-utilization \
-  check-flat-timing check-faults check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault \
+  check-flat-timing check-faults check-scan-fault check-scan-sync-fault check-scan-lockup-fault check-four-state-fault check-slvt-fault \
   check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted check-abutted-fault
 checks: check-scan check-four-state check-slvt check-utilization check-flat-timing check-abutted
 
@@ -81,6 +81,17 @@ check-scan-sync-fault: $(LANE_NETLIST) $(CELL_MODELS)
 	@! ( $(call scan_check,$(SYNC_FAULT)/run,$(LANE),$(SYNC_FAULT)/$(LANE).v) ) > $(SYNC_FAULT)/check.log 2>&1
 	@grep '^FAIL scan_chain_ends' $(SYNC_FAULT)/check.log
 	@echo "check-scan-sync-fault: the chain that ends on a synchronizer was found"
+
+# The bad input is the lane with its first lockup latch made a buffer. The
+# chain still shifts in simulation, which has no clock skew, so only the trace
+# can find it.
+LOCKUP_FAULT = $(CHECKS)/scan_lockup_fault
+check-scan-lockup-fault: $(LANE_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(LOCKUP_FAULT)
+	@python3 scripts/checks/bypass_lockup.py $(LANE_NETLIST) $(LOCKUP_FAULT)/$(LANE).v
+	@! ( $(call scan_check,$(LOCKUP_FAULT)/run,$(LANE),$(LOCKUP_FAULT)/$(LANE).v) ) > $(LOCKUP_FAULT)/check.log 2>&1
+	@grep '^FAIL scan_lockups' $(LOCKUP_FAULT)/check.log
+	@echo "check-scan-lockup-fault: the chain that changes tree without a lockup latch was found"
 
 # FOUR-STATE RUN
 FOUR_STATE_RTL = $(filter %/trg_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %/trg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -247,5 +258,5 @@ check-abutted-fault: $(TOP_DEF) $(LANE_LEF) $(LANE_NETLIST)
 
 # FAULTS
 # Each check must fail on a bad input of its own.
-check-faults: check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault check-utilization-fault \
+check-faults: check-scan-fault check-scan-sync-fault check-scan-lockup-fault check-four-state-fault check-slvt-fault check-utilization-fault \
   check-flat-timing-fault check-flat-timing-setup-fault check-abutted-fault

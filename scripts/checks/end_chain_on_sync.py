@@ -12,7 +12,8 @@ modules = netlist.read([source])
 module = modules[top]
 for index, port in enumerate(netlist.bits("scan_in", module.port_width["scan_in"])[::-1]):
     members = set()
-    _, _, _, last = scan_chains.follow(modules, module, port, f"{top}:{port}", "", members)
+    state = {"root": None, "latches": 0, "crossings": 0, "faults": []}
+    _, _, _, last = scan_chains.follow(modules, module, port, f"{top}:{port}", "", members, state)
     stages = sorted(name for _, name in members if scan_chains.SYNC_FIRST_STAGE.search(name))
     if stages and last not in stages:
         break

@@ -15,6 +15,7 @@ class Module:
         self.port_width = {}   # port name -> (msb, lsb)
         self.instances = {}    # instance -> (master, {pin bit: net bit})
         self.loads = {}        # net bit -> [(instance, pin bit)]
+        self.drivers = {}      # net bit -> (instance, pin bit), cell outputs only
 
 
 def strip_escape(name):
@@ -148,6 +149,8 @@ def read(paths):
             module.instances[instance] = (master, flat)
             for pin, net in flat.items():
                 module.loads.setdefault(net, []).append((instance, pin))
+                if master not in modules and pin in ("Y", "Q", "QN", "GCLK"):
+                    module.drivers[net] = (instance, pin)
     return modules
 
 

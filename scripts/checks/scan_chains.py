@@ -7,52 +7,94 @@ import netlist
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+LOCKUP = re.compile(r"^DLL")
+CLOCK_GATE = re.compile(r"^ICG")
 SYNC_FIRST_STAGE = re.compile(r"_sync\.stage1\b")
 
 
-def follow(modules, module, net, path, scope, visited):
+def clock_root(module, scope, instance):
+    """Names the cell that starts the clock tree of an instance's CLK pin.
+
+    Tree buffers and clock gates are crossed, so the root is the test clock
+    mux of the domain, or a port where the clock comes from outside.
+    """
+    net = module.instances[instance][1].get("CLK")
+    while net is not None:
+        driver = module.drivers.get(net)
+        if driver is None:
+            return f"{scope}/{net}".lstrip("/")
+        name, pin = driver
+        master, pins = module.instances[name]
+        if (BUFFER.match(master) or INVERTER.match(master)) and pin == "Y":
+            net = pins.get("A")
+        elif CLOCK_GATE.match(master) and pin == "GCLK":
+            net = pins.get("CLK")
+        else:
+            return f"{scope}/{name}".lstrip("/")
+    return None
+
+
+def follow(modules, module, net, path, scope, visited, state):
     """Walks one chain from a net to the module's next scan output port.
 
     Returns the flop count, the number of inversions on the way, the port
-    reached and the full name of the last flop. Buffers and inverters that
-    repair put into the chain are crossed, and a lane instance is entered when
-    its netlist was read.
+    reached and the full name of the last flop. Buffers, inverters and lockup
+    latches on the way are crossed, and a lane instance is entered when its
+    netlist was read. state holds the clock root of the last flop and the
+    lockup latches met and missed so far.
     """
     flops = 0
     inversions = 0
     last = None
     while True:
-        frontier = [(net, 0)]
+        frontier = [(net, 0, ())]
         seen = set()
         found = []
         while frontier:
-            current, parity = frontier.pop()
+            current, parity, latches = frontier.pop()
             if current in seen:
                 continue
             seen.add(current)
             if module.ports.get(current) == "output" and current.startswith("scan_out["):
-                found.append(("port", current, parity))
+                found.append(("port", current, parity, latches))
             for instance, pin in module.loads.get(current, []):
                 master, pins = module.instances[instance]
                 if SCAN_FLOP.match(master) and pin == "SI":
-                    found.append(("flop", instance, parity))
+                    found.append(("flop", instance, parity, latches))
                 elif BUFFER.match(master) and pin == "A":
-                    frontier.append((pins["Y"], parity))
+                    frontier.append((pins["Y"], parity, latches))
                 elif INVERTER.match(master) and pin == "A":
-                    frontier.append((pins["Y"], parity ^ 1))
+                    frontier.append((pins["Y"], parity ^ 1, latches))
+                elif LOCKUP.match(master) and pin == "D":
+                    frontier.append((pins["Q"], parity, latches + (instance,)))
                 elif master in modules and pin.startswith("scan_in["):
-                    found.append(("block", (instance, pin), parity))
+                    found.append(("block", (instance, pin), parity, latches))
         if len(found) != 1:
             names = ", ".join(str(item[1]) for item in found) or "nothing"
             netlist.fail(f"{path}: the chain at net {net} reaches {names}")
-        kind, target, parity = found[0]
+        kind, target, parity, latches = found[0]
         inversions += parity
+        state["latches"] += len(latches)
         if kind == "port":
             return flops, inversions, target, last
         if kind == "flop":
             if (scope, target) in visited:
                 netlist.fail(f"{path}: {target} is met twice")
             visited.add((scope, target))
+
+            # A change of clock tree needs a lockup latch on the tree of the
+            # flop before it.
+            root = clock_root(module, scope, target)
+            previous = state["root"]
+            if previous is not None and root != previous:
+                state["crossings"] += 1
+                latch_roots = [clock_root(module, scope, latch) for latch in latches]
+                if previous not in latch_roots:
+                    entered = f"{scope}/{target}".lstrip("/")
+                    state["faults"].append(f"{path} enters {entered} from {previous} to {root} "
+                                           f"without a lockup latch clocked from {previous}")
+            state["root"] = root
+
             flops += 1
             last = f"{scope}/{target}".lstrip("/")
             inversions += 1
@@ -64,7 +106,7 @@ def follow(modules, module, net, path, scope, visited):
         master, pins = module.instances[instance]
         inner = modules[master]
         inner_flops, inner_inversions, port, inner_last = follow(modules, inner, pin, f"{path}/{instance}",
-                                                                 f"{scope}/{instance}", visited)
+                                                                 f"{scope}/{instance}", visited, state)
         flops += inner_flops
         last = inner_last or last
         inversions += inner_inversions
@@ -110,15 +152,20 @@ def main():
     inverted = []
     on_synchronizer = []
     visited = set()
+    crossings = 0
+    lockup_faults = []
     for index, port in enumerate(chain_bits):
-        flops, inversions, end, last = follow(modules, top, port, f"{arguments.top}:{port}", "", visited)
+        state = {"root": None, "latches": 0, "crossings": 0, "faults": lockup_faults}
+        flops, inversions, end, last = follow(modules, top, port, f"{arguments.top}:{port}", "", visited, state)
+        crossings += state["crossings"]
         if end != f"scan_out[{index}]":
             netlist.fail(f"chain {index} ends at {end}")
         lengths.append(flops)
         inverted.append(inversions % 2)
         if last and SYNC_FIRST_STAGE.search(last):
             on_synchronizer.append(f"chain {index} on {last}")
-        print(f"chain {index:2d}: {flops:5d} flops, {'inverted' if inversions % 2 else 'not inverted'}, last {last}")
+        print(f"chain {index:2d}: {flops:5d} flops, {state['latches']} lockup latches, "
+              f"{'inverted' if inversions % 2 else 'not inverted'}, last {last}")
 
     failures = 0
     total = count_scan_flops(modules, top)
@@ -134,6 +181,12 @@ def main():
     names = f" ({', '.join(on_synchronizer)})" if on_synchronizer else ""
     print(f"{ends} scan_chain_ends {len(on_synchronizer)} of {len(chain_bits)} chains end on a synchronizer's "
           f"first stage{names}")
+
+    lockups = "FAIL" if lockup_faults else "PASS"
+    failures += lockups == "FAIL"
+    names = f" ({'; '.join(lockup_faults[:4])})" if lockup_faults else ""
+    print(f"{lockups} scan_lockups {len(lockup_faults)} of {crossings} changes of clock tree without a lockup "
+          f"latch{names}")
 
     # DUT BINDING
     connections = []
