@@ -74,9 +74,12 @@ export TOP_CLOCK_LAYERS = M4-M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-# Chains as domain:port bit, matching the scan output budgets of the constraints.
-LANE_SCAN_CHAINS = rx_clk:0 core_clk:1 core_clk:2 ring_clk:3
-TOP_SCAN_CHAINS = core_clk:16 core_clk:17 core_clk:18 ring_clk:19
+# Chains as their domains in shift order and their port bit. The last domain
+# is the clock of the scan output budget in the constraints.
+LANE_SCAN_CHAINS = core_clk+rx_clk:0 core_clk:1 core_clk:2 core_clk+ring_clk:3
+TOP_SCAN_CHAINS = core_clk:16 core_clk:17 core_clk:18 core_clk+ring_clk:19
+# DLLx1 is open while its clock is low.
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SETUP_MARGIN = 0
 
 # CLOCK TREE

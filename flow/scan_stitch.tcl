@@ -28,20 +28,39 @@ foreach inst [$block getInsts] {
     dict lappend domains [lindex $clocks 0] $inst
 }
 
-# CHAINS BY DOMAIN
-# Each chain holds the flops of one domain, as the constraints time its scan
-# output. SCAN_CHAINS gives the domain and the scan port bit of every chain,
-# and a domain with several chains is cut into pieces of equal length.
+# CHAINS
+# SCAN_CHAINS lists each chain as its domains in shift order and its scan
+# port bit (core_clk+rx_clk:0). The last domain ends the chain and is the
+# clock its scan output is timed against in func. Every chain gets the same
+# length to within one flop.
 set chains {}
 foreach entry $::env(SCAN_CHAINS) {
-    lassign [split $entry :] domain bit
-    dict lappend chains $domain $bit
+    lassign [split $entry :] order bit
+    dict set chains $bit [split $order +]
+}
+set bits [lsort -integer [dict keys $chains]]
+set total 0
+dict for {domain flops} $domains {
+    incr total [llength $flops]
+}
+set lengths {}
+set index 0
+foreach bit $bits {
+    dict set lengths $bit [expr {($index + 1) * $total / [llength $bits] - $index * $total / [llength $bits]}]
+    incr index
 }
 dict for {domain flops} $domains {
-    puts [format "domain %-12s %6d flops, chains %s" $domain [llength $flops] \
-        [expr {[dict exists $chains $domain] ? [dict get $chains $domain] : "none"}]]
-    if {![dict exists $chains $domain]} {
-        error "scan: no chain for domain $domain"
+    set takers [lmap bit $bits {expr {$domain in [dict get $chains $bit] ? $bit : [continue]}}]
+    puts [format "domain %-12s %6d flops, chains %s" $domain [llength $flops] [expr {[llength $takers] ? $takers : "none"}]]
+    if {[llength $takers] == 0} {
+        error "scan: no chain takes domain $domain"
+    }
+}
+dict for {bit order} $chains {
+    foreach domain $order {
+        if {![dict exists $domains $domain]} {
+            error "scan: chain $bit names domain $domain, which has no flops"
+        }
     }
 }
 
@@ -50,34 +69,117 @@ dict for {domain flops} $domains {
 # that each piece of a chain stays local.
 set site [[lindex [$block getRows] 0] getSite]
 set band [expr {20 * [$site getHeight]}]
-set members {}
-dict for {domain bits} $chains {
-    if {![dict exists $domains $domain]} {
-        error "scan: domain $domain has chains but no flops"
-    }
+set sequences {}
+set heights {}
+dict for {domain flops} $domains {
     set keyed {}
-    foreach inst [dict get $domains $domain] {
+    set height_sum 0.0
+    foreach inst $flops {
         lassign [$inst getLocation] x y
         set row_band [expr {$y / $band}]
         set along [expr {$row_band % 2 ? -$x : $x}]
         lappend keyed [list $row_band $along [$inst getName] $inst]
+        set height_sum [expr {$height_sum + $y}]
     }
-    set sequence [lmap item [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed]]] {
+    dict set sequences $domain [lmap item [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed]]] {
         lindex $item 3
     }]
-    set count [llength $sequence]
-    set pieces [llength $bits]
-    for {set piece 0} {$piece < $pieces} {incr piece} {
-        set first [expr {$piece * $count / $pieces}]
-        set last [expr {($piece + 1) * $count / $pieces - 1}]
-        dict set members [lindex $bits $piece] [lrange $sequence $first $last]
+    dict set heights $domain [expr {$height_sum / [llength $flops]}]
+}
+
+# SHARES
+# The smallest domain is shared out first over the chains that list it, and
+# each larger one fills what is left. A domain hands out its flops south to
+# north, in the order of the mean height of the other domains of each chain,
+# so that a piece lies near the flops it joins.
+set need $lengths
+set parts {}
+foreach domain [lmap item [lsort -integer -index 0 [lmap {domain flops} $domains {list [llength $flops] $domain}]] {
+    lindex $item 1
+}] {
+    set sequence [dict get $sequences $domain]
+    set takers {}
+    set wanted 0
+    foreach bit $bits {
+        set order [dict get $chains $bit]
+        if {$domain ni $order} {
+            continue
+        }
+        set others [lsearch -all -inline -not -exact $order $domain]
+        set height [expr {[llength $others] ? [tcl::mathop::+ 0.0 {*}[lmap other $others {dict get $heights $other}]] / [llength $others] : [dict get $heights $domain]}]
+        lappend takers [list $height $bit]
+        incr wanted [dict get $need $bit]
     }
+    if {[llength $sequence] > $wanted} {
+        error "scan: $domain has [llength $sequence] flops, its chains take $wanted"
+    }
+    set first 0
+    set count 0
+    foreach taker [lsort -real -index 0 $takers] {
+        set bit [lindex $taker 1]
+        set share [expr {($count + [dict get $need $bit]) * [llength $sequence] / $wanted - $count * [llength $sequence] / $wanted}]
+        incr count [dict get $need $bit]
+        dict set parts $bit $domain [lrange $sequence $first [expr {$first + $share - 1}]]
+        dict set need $bit [expr {[dict get $need $bit] - $share}]
+        incr first $share
+    }
+}
+dict for {bit left} $need {
+    if {$left != 0} {
+        error "scan: chain $bit is $left flops short"
+    }
+}
+
+# A piece cut from a domain that several chains share runs in the direction
+# that ends nearer the part after it, or starts nearer the part before it.
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+set members {}
+foreach bit $bits {
+    set order [dict get $chains $bit]
+    set pieces [lmap domain $order {dict get $parts $bit $domain}]
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        set domain [lindex $order $index]
+        set piece [lindex $pieces $index]
+        set shared [llength [lmap other $bits {expr {$domain in [dict get $chains $other] ? $other : [continue]}}]]
+        if {$shared < 2 || [llength $order] < 2 || [llength $piece] < 2} {
+            continue
+        }
+        if {$index < [llength $order] - 1} {
+            set next [lindex $pieces $index+1 0]
+            set turn [expr {[distance [lindex $piece 0] $next] < [distance [lindex $piece end] $next]}]
+        } else {
+            set before [lindex $pieces $index-1 end]
+            set turn [expr {[distance [lindex $piece end] $before] < [distance [lindex $piece 0] $before]}]
+        }
+        if {$turn} {
+            lset pieces $index [lreverse $piece]
+        }
+    }
+    set chain {}
+    foreach domain $order piece $pieces {
+        foreach inst $piece {
+            lappend chain [list $domain $inst]
+        }
+    }
+    dict set members $bit $chain
 }
 
 # STITCHING
 # SDFH has only QN, so each flop shifts in the complement of the one before.
+# Where the chain passes from one domain to the next it meets a lockup latch,
+# clocked by the flop before it and open while that clock is low, so that the
+# next tree may be up to half a shift period later or earlier. The latch is
+# put beside the flop after it, since the wire from the flop before it only
+# adds to the hold margin there.
 set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
-dict for {bit chain} $members {
+set lockup_master [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)]
+set lockup_total 0
+foreach bit $bits {
+    set chain [dict get $members $bit]
     set scan_in [$block findBTerm "scan_in\[$bit\]"]
     set scan_out [$block findBTerm "scan_out\[$bit\]"]
     if {[llength [[$scan_in getNet] getITerms]] != 0} {
@@ -87,20 +189,43 @@ dict for {bit chain} $members {
     # A chain must not end on the first stage of a synchronizer, which would
     # then reach a port without being synchronized.
     set end [expr {[llength $chain] - 1}]
-    while {$end > 0 && [string match *stage1* [[lindex $chain $end] getName]]} {
+    while {$end > 0 && [string match *stage1* [[lindex $chain $end 1] getName]]} {
         incr end -1
     }
     set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
 
     set previous [$scan_in getNet]
-    foreach inst $chain {
+    set previous_domain ""
+    set previous_inst ""
+    set lockups 0
+    set order {}
+    foreach item $chain {
+        lassign $item domain inst
+        if {$previous_domain ne "" && $domain ne $previous_domain} {
+            set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${bit}_$lockups"]
+            [$latch findITerm D] connect $previous
+            [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+            set previous [odb::dbNet_create $block "scan_lockup_${bit}_${lockups}_q"]
+            [$latch findITerm Q] connect $previous
+            $latch setLocation {*}[$inst getLocation]
+            $latch setPlacementStatus PLACED
+            puts [format "chain %2d: [$latch getName] on %s, %.1f um from the flop before it to the flop after it" $bit \
+                $previous_domain [expr {double([distance $previous_inst $inst]) / $dbu}]]
+            incr lockups
+        }
+        if {$domain ne $previous_domain} {
+            lappend order $domain
+        }
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
         if {$previous eq "NULL"} {
             set previous [odb::dbNet_create $block "scan_q_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]"]
             [$inst findITerm QN] connect $previous
         }
+        set previous_domain $domain
+        set previous_inst $inst
     }
+    incr lockup_total $lockups
 
     # The RTL ties scan_out low: its tie cell, and a port buffer behind it,
     # give way to a buffer from the last flop.
@@ -132,8 +257,10 @@ dict for {bit chain} $members {
     $buffer setLocation $pin_x [expr {min($pin_y, [[$block getCoreArea] yMax] - [$buffer_master getHeight])}]
     $buffer setPlacementStatus PLACED
 
-    puts [format "chain %2d: %5d flops, last %s" $bit [llength $chain] [[lindex $chain end] getName]]
+    puts [format "chain %2d: %5d flops, %d lockup latches, domains %s, last %s" $bit [llength $chain] $lockups \
+        [join $order " > "] [[lindex $chain end 1] getName]]
 }
+puts "lockup latches: $lockup_total"
 global_connect
 
 write_db $::env(OUTPUT)
