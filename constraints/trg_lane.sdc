@@ -92,7 +92,8 @@ if {$functional} {
     set_input_delay -clock rx_clk -max 450 {*}$together $receive
     set_input_delay -clock rx_clk -min 120 {*}$together $receive
 
-    # Chain 0 runs on rx_clk, chains 1 and 2 on core_clk and chain 3 on ring_clk.
+    # A scan output switches with the last flop of its chain, so it takes that flop's clock and budget.
+    # Chain 0 ends in rx_clk, chains 1 and 2 in core_clk and chain 3 in ring_clk.
     port_budget set_output_delay [at_mean_arrival rx_clk] 700 0 [get_ports {scan_out[0]}] {*}$together
     port_budget set_output_delay $core 700 0 [get_ports {scan_out[1] scan_out[2]}] {*}$together
     port_budget set_output_delay $ring 6000 0 [get_ports {scan_out[3]}] {*}$together

@@ -102,8 +102,9 @@ if {$functional} {
         set_input_delay -clock rx_clk$lane -min 120 {*}$together $receive
     }
 
-    # Each chain runs in one domain. In lane L, bit 4L is on rx_clkL, bits 4L+1 and 4L+2 on core_clk and
-    # bit 4L+3 on ring_clk. The top's own bits 16 to 18 are on core_clk and bit 19 on ring_clk.
+    # A scan output switches with the last flop of its chain, so it takes that flop's clock and budget.
+    # In lane L, chain 4L ends in rx_clkL, chains 4L+1 and 4L+2 in core_clk and chain 4L+3 in ring_clk.
+    # The top's own chains 16 to 18 end in core_clk and chain 19 in ring_clk.
     set core_chains {16 17 18}
     set ring_chains {19}
     foreach lane $lanes {

@@ -62,6 +62,9 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 6.0]
 
+# In func a scan output is timed against the domain of the last flop of its
+# chain. Chain 3 ends in ring_clk, chain 0 in rx_clk and chains 1 and 2 in
+# core_clk, which share the 1 GHz budget.
 [[timing.port]]
 name = ["scan_out[3]"]
 modes = ["func"]
@@ -116,6 +119,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in and stitched into chains during layout, so the RTL ties scan_out low."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Chains 0 and 3 each pass from core_clk into another domain's tree through one DLLx1 lockup latch, clocked by the core_clk flop before it and open while that clock is low. Its output reaches only a scan input, which scan_en holds off in func."
 
 # POWER
 

@@ -69,6 +69,9 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
+# In func a scan output is timed against the domain of the last flop of its
+# chain. Chains 4L+3 of each lane and the top's chain 19 end in ring_clk, and
+# the rest in rx_clkL or core_clk, which share the 1 GHz budget.
 [[timing.port]]
 name = ["scan_out[3]", "scan_out[7]", "scan_out[11]", "scan_out[15]", "scan_out[19]"]
 modes = ["func"]
@@ -152,6 +155,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The top's own chains are stitched during layout and the lanes bring theirs from their own layout, so the RTL ties the top's scan_out bits low."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Chain 19 passes from core_clk into the ring_clk tree through one DLLx1 lockup latch, clocked by the core_clk flop before it and open while that clock is low. Its output reaches only a scan input, which scan_en holds off in func."
 
 # POWER
 
