@@ -92,7 +92,7 @@ scan_out[3]                               ring_clk    out 6 ns      out 6 ns
 In shift every port keeps its functional figure but is timed against scan_clk. The receive pins
 are then timed from the mean arrival, because scan_clk has no pin relation to the deserializer.
 In func the scan outputs still switch with the last register of each chain. We time each one
-against the clock of its chain (chain 0 on rx_clk, chains 1 and 2 on core_clk, chain 3 on
+against the clock of that register (chain 0 ends in rx_clk, chains 1 and 2 in core_clk, chain 3 in
 ring_clk) with the budget of that clock, so that no output goes untimed and no crossing appears
 at a chain end. The chain order is the one of the specification, section Scan.
 
@@ -180,8 +180,11 @@ core_clk to ring_clk  lane, top  The acknowledges into ``u_acknowledge_sync``. `
                                  synchronized acknowledge, 20 ns later.
 ===================== ========== ================================================================
 
-No path runs from core_clk to rx_clk. The FIFO writer needs no read pointer, and its reset comes
-from the core_rst_n pin through a synchronizer of its own. The top has no rx_clk logic of its own.
+No functional path runs from core_clk to rx_clk. The FIFO writer needs no read pointer, and its
+reset comes from the core_rst_n pin through a synchronizer of its own. The one timed path between
+them is the scan path through the lockup latch of lane chain 0, which scan_en holds off in func.
+It keeps no exception and is timed as an ordinary path of half a period, from the falling edge of
+core_clk that opens the latch to the next rising edge of rx_clk. The top has no rx_clk logic of its own.
 
 Receive hold
 ------------

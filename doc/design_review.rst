@@ -199,6 +199,18 @@ and reach 99.75% of the RTL lines and 98.65% of its branches.
      - slow_edges
      - passed
      - slow_edges passes
+   * - R3-3
+     - Each scan chain held the flops of one clock domain. The lane's chains held 656, 3,761, 3,762
+       and 57 flops, so a load took 3,762 shift cycles against a mean of 2,059, and the top's own
+       chains held 646, 646, 646 and 115.
+     - minor
+     - The chains of each level are cut to equal length, with core_clk flops ahead of the smaller
+       domains and a DLLx1 lockup latch on the tree of the flop before it wherever a chain changes
+       domain. The placed check fails a chain more than 10% from its level's mean.
+     - scan_balance run, placed check, scan shift check
+     - passed
+     - lane chains 2,059 each with 2 latches, top chains 513 and 514 with 1 latch, all 20 chains
+       shift through the routed netlists
 
 Findings of the runs
 --------------------

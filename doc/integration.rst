@@ -129,8 +129,8 @@ receive pins, which are timed against the rx_clk pin.
      - 6 ns
      - 4 ns
 
-Each lane chain holds the flops of one clock domain (chain 0 rx_clk, chains 1 and 2 core_clk, chain
-3 ring_clk), so in functional mode its scan output is timed against that clock. In shift mode every
+Each lane chain ends in one clock domain (chain 0 rx_clk, chains 1 and 2 core_clk, chain 3
+ring_clk), so in functional mode its scan output is timed against that clock. In shift mode every
 lane port keeps its functional budget but is timed against scan_clk.
 
 A ring hop runs from one lane's ring_out register to the next lane's ring_in register. The two lanes
@@ -138,6 +138,29 @@ share the 10 ns period, less 0.3 ns of uncertainty, with 4 ns inside each, which
 the wire across the 6.48 um channel. ring_out leaves the east edge at the heights where ring_in
 enters the west edge, so the hop runs straight across. The resets are asynchronous at the lane
 pins, and test_mode and scan_en are constant in each mode.
+
+Scan chains
+-----------
+
+Each lane has four chains of 2,059 flops, and the top four of its own of 513 or 514. Top bits
+``scan_in[4L+3:4L]`` and ``scan_out[4L+3:4L]`` reach chains 0 to 3 of lane L directly, with no top
+flop on the way, and bits 16 to 19 are the top's own chains. Every chain is inverted from scan_in to
+scan_out except chain 19, which has an even number of flops.
+
+=============== ==================== ====== ====================================================
+Chain           Domains in order     Flops  Lockup latch
+=============== ==================== ====== ====================================================
+4L              core_clk, rx_clk     2,059  ``scan_lockup_0_0`` in lane L, on core_clk
+4L+1            core_clk             2,059
+4L+2            core_clk             2,059
+4L+3            core_clk, ring_clk   2,059  ``scan_lockup_3_0`` in lane L, on core_clk
+16, 17, 18      core_clk             513
+19              core_clk, ring_clk   514    ``scan_lockup_19_0`` in the top, on core_clk
+=============== ==================== ====== ====================================================
+
+A lockup latch is a DLLx1 on the clock of the flop before it, open while that clock is low. It
+adds no shift cycle, so a tester shifts each chain for as many cycles as it has flops, and a full
+load of the top takes 2,059 scan_clk cycles.
 
 Hand-off views
 --------------

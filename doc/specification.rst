@@ -784,7 +784,8 @@ is false. The SDC gives the reason beside each of these:
 * core_clk to ring_clk, the acknowledges, whose read data are held until the ring side has taken
   them
 
-No path runs from core_clk to rx_clk. The paths and the reason for each bound are tabled in
+The only path from core_clk to rx_clk is the scan path through the lockup latch of lane chain 0,
+which has no exception. The paths and the reason for each bound are tabled in
 Thimbleberry-TRG timing constraints, section Exceptions.
 
 SLVT
@@ -800,26 +801,61 @@ Scan
 ----
 
 All functional flops are scan flops. The chains are stitched by location after the first global
-placement, and each chain holds the flops of one clock domain, which is the clock its scan
-output is timed against in func. Within a domain the flops run west to east and back in bands of 20
-rows, and a domain with two chains is cut into two pieces of equal length, the south and the north
-half.
+placement. Each level has four chains of its own, equal in length to within one flop, because the
+shift time follows the longest chain. A chain may be at most 10% longer or shorter than the mean of
+its level, and the placed check of each level fails otherwise.
 
-=========== ========= ========== ================ =====================================
-Level       Chain     Domain     Planned (est.)   First placement, commit 99c9beb
-=========== ========= ========== ================ =====================================
-lane        0         rx_clk     700              656
-lane        1, 2      core_clk   2,100 each       3,991 and 3,992
-lane        3         ring_clk   100              57
-top         16 to 18  core_clk   800 each         646 each
-top         19        ring_clk   150              115
-=========== ========= ========== ================ =====================================
+Each chain ends in one domain, whose clock is the one its scan output is timed against in func.
+A domain with fewer flops than its chain takes core_clk flops ahead of its own. Within a domain the
+flops run west to east and back in bands of 20 rows. core_clk hands out its flops south to north,
+to its own chains and to the pieces it gives away, in the order of the mean height of the other
+domain in each chain, so that a piece lies near the flops it joins. A piece runs in the direction
+that ends nearer the first flop of the domain after it.
 
-The lane counts are those of MASK_RECTS 6, and the core_clk chains shorten by about 460 flops in all
-at 4. Top bits ``scan_in[4L+3:4L]`` feed chains 0 to 3 of lane L, and ``scan_in[19:16]`` the top's
-chains in order. In shift, test_mode puts all domains on scan_clk and scan_en opens the clock gates
-through their SE pins. A chain that enters a lane from the top's pins crosses from the top's
-scan_clk tree into the lane's, and meets timing by hold repair in shift. scan_en gets a buffer tree.
+=========== ====== ==================== ================ ===============
+Level       Chain  Domains in order     Flops            Lockup latches
+=========== ====== ==================== ================ ===============
+lane        0      core_clk, rx_clk     1,403 + 656      1
+lane        1      core_clk             2,059            0
+lane        2      core_clk             2,059            0
+lane        3      core_clk, ring_clk   2,002 + 57       1
+top         16     core_clk             513              0
+top         17     core_clk             513              0
+top         18     core_clk             513              0
+top         19     core_clk, ring_clk   399 + 115        1
+=========== ====== ==================== ================ ===============
+
+The means are 2,059 flops in the lane and 513.25 in the top. Top bits ``scan_in[4L+3:4L]`` feed
+chains 0 to 3 of lane L, and ``scan_in[19:16]`` the top's chains in order. In shift, test_mode puts
+all domains on scan_clk and scan_en opens the clock gates through their SE pins. scan_en gets a
+buffer tree.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+In shift each domain runs on scan_clk through its own trg_clock_mux and has its own tree after it,
+so two flops on either side of a domain change see the same scan_clk edge at different times. A
+chain therefore passes a lockup latch wherever it leaves one tree for another. The latch is DLLx1,
+which is open while its clock is low, and its clock is the clock net of the flop before it. It is
+stitched before the tree is built, so the tree builder takes it as a sink of that flop's tree.
+
+The flop before the latch launches on a rising edge, and the latch passes the bit on the falling
+edge of the same tree and holds it through the next rising edge. The flop after it can therefore
+clock up to half a shift period (5 ns) earlier or later than the flop before it without a hold or
+setup fault, and no delay cells are needed at the change. DHLx1, open while its clock is high,
+would pass the bit in the half cycle of the launching edge and give no such margin. The latch adds
+no shift cycle, so a chain's length in shift cycles is its flop count. The latch is placed beside
+the flop after it, because the wire from the flop before it then adds to the hold margin at the
+latch, where launch and capture share one edge.
+
+Every domain change in the chains runs from core_clk into a smaller domain, so every latch is a
+sink of a core_clk tree and the receive clock tree keeps its own sinks. Chain ends keep the
+domains they had, so the func budgets of the scan outputs are unchanged. In func scan_en holds
+each scan input off, so the latch output reaches no functional path, and the latches stand in the
+sign-off configurations as allowed latches (``scan_lockup_*``). Static timing still times the path
+from the latch into the next domain in func, which from core_clk into rx_clk has half a period. A chain that enters a
+lane from the top's pins crosses from the top's scan_clk tree into the lane's with no flop before
+it in the top, and meets timing by hold repair in shift.
 
 Verification
 ------------

@@ -27,3 +27,5 @@ trg_top signoff whole before grid fix (flow of commit 92dc30d),21.0,0.0,5.3,,67,
 trg_top signoff whole (flow of commit a9003a7),62.4,0.0,11.6,,0,1586.3
 trg_lane make signoff clean clone (commit 795335b),37.4,0.0,6.8,,0,6393.1
 trg_top make signoff clean clone (commit 795335b),62.4,0.0,11.6,,0,1586.3
+trg_lane scan_balance trial sign-off (commit 41fc041),36.2,0.0,6.2,,,6381.5
+trg_top scan_balance trial sign-off (commit 41fc041),45.9,0.0,7.7,,,1652.9
