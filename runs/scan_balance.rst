@@ -124,6 +124,12 @@ The scan shift check passes all 4 lane chains and all 20 top chains, the
 top's run through the lanes, with 9 changes of clock tree and a latch at
 each. Every fault target of ``make check-faults`` fails as it should.
 
+``make ci`` on commit bdcd0d1 passed in 19.8 minutes on the loaded machine.
+The placed lane with its latches is proved equal to the RTL (``Verdict:
+EQUIVALENT``), the placed check passes both levels with chains of
+2059/2059/2059/2059 and 513/513/513/514 flops, and
+``check-scan-balance-fault`` fails as it should.
+
 Failed and unchecked
 --------------------
 
@@ -133,5 +139,5 @@ Failed and unchecked
 * Setup and hold moved the wrong way: lane setup by 1.2 ps and hold by
   0.6 ps, top setup by 16.5 ps and hold by 3.9 ps, flat hold by 0.4 ps,
   rx_clk skew by 0.1 ps and insertion by 0.3 ps.
-* Not run on this build: the whole sign-off, equivalence and gate-level
-  runs of the routed netlists, DRC and LVS.
+* Not run on this build: the whole sign-off, the equivalence and
+  gate-level runs of the routed netlists, DRC and LVS.
