@@ -96,6 +96,8 @@ module trg_tb;
   int jitter_ps = 0;
   int stall_percent = 0;
   bit workload = 1'b0;
+  bit power_on_minimum = 1'b0;               // each reset rises after its own minimum at power-on
+  int ring_phase_tenths = 0;                 // first ring_clk edge in tenths of ns, 0 from the run name
   logic [31:0] seed = 32'h1;
 
   // RUN STATE
@@ -120,6 +122,7 @@ module trg_tb;
   int event_wait_lane = 0;
   int ring_lost = 0;
   event ring_sent;
+  bit readout_cut = 1'b0;                    // the core reset under way may cut a readout
 
   // ERRORS
   // Some simulators finish the current time step after $finish, so messages
@@ -228,6 +231,8 @@ module trg_tb;
     jitter_ps = int'(meta[8]);
     stall_percent = int'(meta[9]);
     workload = meta[10][0];
+    power_on_minimum = meta[10][2];
+    ring_phase_tenths = int'(meta[10][15:8]);
     last_word = int'(meta[11]);
     if (word_count < 1 || word_count > MAX_WORDS || ring_count > MAX_RING || trigger_count > MAX_TRIGGERS ||
         event_count > MAX_EVENTS) begin
@@ -332,6 +337,9 @@ module trg_tb;
     realtime rise;
     wait (case_loaded);
     rise = 1.0 + (seed % 8000) / 1000.0;
+    if (ring_phase_tenths != 0) begin
+      rise = ring_phase_tenths / 10.0;
+    end
     forever begin
       #(rise - $realtime);
       ring_clk = 1'b1;
@@ -497,6 +505,20 @@ module trg_tb;
     end
   end
 
+  // Ring output in reset
+  int ring_reset_cycles = 0;
+
+  always @(negedge ring_clk) begin
+    if (ring_rst_n !== 1'b1) begin
+      ring_reset_cycles++;
+      if (ring_reset_cycles >= 3 && ring_out !== 8'h00) begin
+        report_error($sformatf("ring_out is %h in ring cycle %0d of a ring reset", ring_out, ring_reset_cycles));
+      end
+    end else begin
+      ring_reset_cycles = 0;
+    end
+  end
+
   task automatic send_ring_command(int index, bit at_once);
     logic [31:0] command;
     logic [31:0] expected;
@@ -643,7 +665,8 @@ module trg_tb;
       low = entry[63:32];
       offset = entry[31:16];
       kick = entry[0];
-      if (!(kind == 1 || kind == 2 || kind == 32 || (kind >= 16 && kind <= 19)) || low < 1) begin
+      readout_cut = entry[1];
+      if (!(kind == 1 || kind == 2 || kind == 32 || kind == 33 || (kind >= 16 && kind <= 19)) || low < 1) begin
         fail_now($sformatf("events.hex entry %0d has kind %0d, low time %0d", index, kind, low));
         return;
       end
@@ -671,7 +694,7 @@ module trg_tb;
         #(period_ns / 4.0);
       end else if (kind == 2) begin
         @(negedge ring_clk);
-      end else if (kind == 1 || kind == 32) begin
+      end else if (kind == 1 || kind == 32 || kind == 33) begin
         @(negedge core_clk);
       end
 
@@ -705,6 +728,12 @@ module trg_tb;
           ring_rst_n = 1'b1;
           rx_rst_n = 4'b1111;
         end
+        33: begin
+          core_rst_n = 1'b0;
+          ring_rst_n = 1'b0;
+          rx_rst_n = 4'b0000;
+          release_at_minimum(low, kick);
+        end
         default: begin
           rx_rst_n[kind - 16] = 1'b0;
           repeat (low) wait_rx_rise(kind - 16);
@@ -716,6 +745,42 @@ module trg_tb;
       endcase
     end
     events_done = 1'b1;
+  endtask
+
+  // Every reset is low, and each rises after its own count: the core reset
+  // after low cycles of core_clk and of every rx_clk, the ring reset after
+  // low ring cycles and each rx reset after low cycles of its own rx_clk.
+  task automatic release_at_minimum(int low, bit kick);
+    fork
+      begin
+        fork
+          repeat (low) @(posedge core_clk);
+          repeat (low) @(posedge rx_clk[0]);
+          repeat (low) @(posedge rx_clk[1]);
+          repeat (low) @(posedge rx_clk[2]);
+          repeat (low) @(posedge rx_clk[3]);
+        join
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (low) @(posedge ring_clk);
+        @(negedge ring_clk);
+        kick_armed = 1'b0;
+        ring_kick = kick;
+        ring_rst_n = 1'b1;
+      end
+      release_rx_at_minimum(0, low);
+      release_rx_at_minimum(1, low);
+      release_rx_at_minimum(2, low);
+      release_rx_at_minimum(3, low);
+    join
+  endtask
+
+  task automatic release_rx_at_minimum(int lane, int low);
+    repeat (low) wait_rx_rise(lane);
+    wait_rx_fall(lane);
+    rx_rst_n[lane] = 1'b1;
   endtask
 
   // CORE SIDE MONITOR
@@ -783,8 +848,13 @@ module trg_tb;
       epoch_trigger = 1'b0;
       waiting_before = 1'b0;
       if (reset_seen && words_received < triggers_seen * RECORD_WORDS) begin
-        report_error($sformatf("core reset cut the readout of trigger %0d after %0d words", triggers_seen - 1,
-                               words_received % RECORD_WORDS));
+        if (!readout_cut) begin
+          report_error($sformatf("core reset cut the readout of trigger %0d after %0d words", triggers_seen - 1,
+                                 words_received % RECORD_WORDS));
+        end else begin
+          $display("core reset cut the readout of trigger %0d after %0d words", triggers_seen - 1,
+                   words_received % RECORD_WORDS);
+        end
         words_received = triggers_seen * RECORD_WORDS;
       end
       return;
@@ -966,6 +1036,29 @@ module trg_tb;
     end
   endfunction
 
+  // FIRST CYCLES AFTER A CORE RESET
+  // The monitor above judges the readout port only once a release has
+  // settled. The qualifier leaves IDLE no sooner than 256 cycles after the
+  // release, so until then hist_valid and trig_pulse must stay low.
+  int cycles_held = 0;
+  int cycles_released = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      if (cycles_released > 0) begin
+        cycles_held = 0;
+      end
+      cycles_held++;
+      cycles_released = 0;
+    end else begin
+      cycles_released++;
+      if (cycles_held > 3 && cycles_released <= 8 && (hist_valid !== 1'b0 || trig_pulse !== 1'b0)) begin
+        report_error($sformatf("cycle %0d after the core reset: hist_valid %b trig_pulse %b", cycles_released,
+                               hist_valid, trig_pulse));
+      end
+    end
+  end
+
   // WATCHDOG
   longint cycle_limit = 0;
 
@@ -1048,18 +1141,24 @@ module trg_tb;
     // Power-on reset
     // The ring reset needs 8 ring cycles, longer than the 20 core cycles of
     // the other two, so all three stay low until both counts have passed.
-    repeat (20) @(posedge core_clk);
-    repeat (9) @(posedge ring_clk);
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    rx_rst_n = 4'b1111;
-    repeat (4) @(posedge ring_clk);
+    // A case can ask for each reset to rise after its own minimum instead,
+    // with the first set-up command sent in the first ring cycle after.
+    if (power_on_minimum) begin
+      release_at_minimum(8, 1'b0);
+    end else begin
+      repeat (20) @(posedge core_clk);
+      repeat (9) @(posedge ring_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      rx_rst_n = 4'b1111;
+      repeat (4) @(posedge ring_clk);
+    end
 
     // Set-up commands
     first_traffic = 0;
     while (first_traffic < ring_count && ring_ops[first_traffic][127:96] == SETUP_WORD) begin
-      send_ring_command(first_traffic, 1'b0);
+      send_ring_command(first_traffic, power_on_minimum && first_traffic == 0);
       first_traffic++;
     end
 
