@@ -9,6 +9,7 @@ from trg_model import (  # noqa: E402
     BITCNT_HI, BITCNT_LO, BITSIG_HI, BITSIG_LO, BURST, CONTROL, DFE_TAP, EVENT_COUNT, HOLDOFF, LANES,
     OP_APPLY, OP_READ, OP_WRITE, PREAMBLE, RECT_EN, READOUT_WORDS, STATE, STATUS, THR_HYST, THR_MID,
     TRIG_CFG, TRIG_COUNT, TRIGGER_LATENCY, UI_TIME, ModelError, Top, pack_samples, rect_amp, rect_time)
+from trg_model import MASK_RECTS  # noqa: E402
 
 SAMPLE_PS = 62.5
 WORD_PS = 1000.0
@@ -352,13 +353,16 @@ def run_model(case, samples, timing):
     def reset_windows(event, start):
         late = pick()
         end = start + event.low * (10 if event.kind == 2 else 1)
-        if event.kind in (1, 32):
+        if event.kind in (1, 32, 33):
             begin = start - 20 if not late else start + 2
             lost.append((begin, end + (4 if not late else 10)))
             actions.append((begin, 0, "core", None))
-        if 16 <= event.kind < 20 or event.kind == 32:
-            for l in (range(LANES) if event.kind == 32 else [event.kind - 16]):
+        if 16 <= event.kind < 20 or event.kind in (32, 33):
+            for l in (range(LANES) if event.kind in (32, 33) else [event.kind - 16]):
                 forced[l].append((start + (0 if not late else 2), end + (2 if not late else 5)))
+        if event.kind == 33:
+            # the ring reset ends last
+            return start + 10 * event.low + 1
         return end + 1
 
     # command times, with the resets that hold or hit them
@@ -386,7 +390,7 @@ def run_model(case, samples, timing):
             end = reset_windows(event, start)
             if event.after is not None:
                 held[event.after] = end
-            if event.kind == 2:
+            if event.kind in (2, 33):
                 if not late:
                     actions.append((effect, 1, "ring", i))
                 ready = end
@@ -888,7 +892,7 @@ def reset_defaults():
 
 
 def resets_alone():
-    traffic = Traffic(5700, 909)
+    traffic = Traffic(15300, 909)
     case = Case("resets_alone", traffic, phases=(120, 620, 370, 870), jitter=5)
     case.program(SETUP, rects=[(2, 1)])
     traffic.restart(0, 16)
@@ -919,13 +923,17 @@ def resets_alone():
     case.read(5000, 3, STATUS, note="lane 2 runs again")
     after = violation(case, 5300, 2)
     fill(case, after, 5690)
+    resets_during_readout(case, 5700)
+    core_reset_while_rx_rises(case, 8990)
+    core_reset_cuts_readout(case, 14000)
     return case
 
 
 def resets_min():
-    traffic = Traffic(6850, 1010)
+    traffic = Traffic(RESETS_MIN_WORDS, 1010)
     rng = random.Random(1011)
-    case = Case("resets_min", traffic, phases=(0, 250, 500, 750), jitter=10, flags=2)
+    case = Case("resets_min", traffic, phases=(0, 250, 500, 750), jitter=10, flags=2 | 4 | RING_LATE << 8)
+    read_reset_values(case)
     mid = rng.randint(122, 134)
     for node in range(1, 5):
         case.write(SETUP, node, THR_MID, mid)
@@ -968,7 +976,155 @@ def resets_min():
     case.read(6800, 0, STATE, note="first access after all resets")
     case.read(6800, 3, DFE_TAP)
     read_status(case, 6800)
+    word = handshake_resets(case, 10000)
+    resets_together_at_minimum(case, word)
     return case
+
+
+# RESETS IN MID-TRAFFIC AND AT THE HANDSHAKE STEPS
+
+def resets_during_readout(case, word):
+    """A ring reset and the rx resets of lanes 0, 1 and 3, each alone, while the record of the trigger before
+    streams out and the other lanes keep running."""
+    traffic = case.traffic
+    fill(case, word, word + 2070)
+
+    case.reset(word + 100, 2, 8, offset=128, flags=1)
+    lost = case.read(word + 100, 2, STATUS, note="read cut by a ring reset")
+    lost.mask = 0
+    case.read(word + 100, 0, TRIG_COUNT, note="first access after the ring reset, readout under way")
+
+    for lane, start in ((0, 750), (1, 1200), (3, 1650)):
+        case.reset(word + start, 16 + lane, 8, flags=1)
+        case.read(word + start, 0, STATE, note="first access after the rx reset of lane %d" % lane)
+
+    traffic.restart(word + 2080, 12)
+    fill(case, word + 2110, word + 3280)
+    case.read(word + 2150, 0, STATE, note="every lane back after the common restart")
+
+
+def core_reset_while_rx_rises(case, word):
+    """A core reset alone while all four deserializers restart, rx_valid rising inside the reset. The FIFO then
+    holds only pin lows from before the reset, and no lane may start on them."""
+    traffic = case.traffic
+    traffic.restart(word, 10)
+    case.reset(word + 5, 1, 8, flags=1)
+    case.read(word + 5, 0, STATE, note="first access after the core reset, no lane waits for a start")
+    case.write(word + 5, 0, TRIG_CFG, 0x0F)
+    mask_rectangles(case, word + 5, 3, 1, 8000)
+    case.apply(word + 5)
+    case.write(word + 5, 0, CONTROL, 1)
+    fill(case, word + 20, word + 3290)
+    case.read(word + 2910, 0, STATE, mask=0xFFFFFFFC, note="rx_valid rose during the core reset, lanes still wait")
+    traffic.restart(word + 3310, 12)
+    fill(case, word + 3340, word + 3790)
+    after = violation(case, word + 3810, 2)
+    fill(case, after, word + 5000)
+
+
+def core_reset_cuts_readout(case, word):
+    """A core reset alone in the middle of a readout, rx words restarting in the first word after it."""
+    traffic = case.traffic
+    case.reset(word, 1, 8, flags=1 | 2)
+    case.read(word, 0, STATE, note="first access after the core reset that cut the readout")
+    traffic.restart(word + 9, 16)
+    case.read(word + 300, 0, STATE, note="lanes ready, none enabled")
+    case.read(word + 300, 0, TRIG_COUNT)
+
+
+# Offsets are core cycles from the first byte of the command. At node 0 the request rises about 65 cycles after
+# it and the acknowledge has fallen again in the ring domain by about 115, and each lane node is 30 cycles
+# further on. The apply handshake of the ring master runs from about 205 to 255, and the apply then leaves on
+# ring_out.
+CORE_STEPS_WRITE = range(50, 123, 4)
+CORE_STEPS_APPLY = range(196, 262, 6)
+RING_STEPS_APPLY = range(190, 300, 10)
+RING_STEPS_WRITE = range(54, 124, 8)
+RING_STEPS_LANE = range(176, 250, 10)
+RESETS_MIN_WORDS = 76000
+# First ring_clk edge 9.5 ns after the start, so that the ring side is cleared as late as its reset allows while
+# the core side leaves its own reset at the minimum.
+RING_LATE = 95
+
+
+def read_reset_values(case):
+    """Every register that a write can change, read before the first write after the power-on reset."""
+    for addr in (CONTROL, TRIG_CFG, HOLDOFF, EVENT_COUNT, TRIG_COUNT):
+        case.read(SETUP, 0, addr, note="reset value after the power-on reset")
+    for node in range(1, LANES + 1):
+        for addr in (THR_MID, THR_HYST, UI_TIME, DFE_TAP, PREAMBLE, BURST, RECT_EN):
+            case.read(SETUP, node, addr, note="reset value after the power-on reset")
+        for r in range(MASK_RECTS):
+            case.read(SETUP, node, rect_time(r), note="reset value after the power-on reset")
+            case.read(SETUP, node, rect_amp(r), note="reset value after the power-on reset")
+        case.read(SETUP, node, STATUS, note="reset value after the power-on reset")
+
+
+def handshake_resets(case, word):
+    """Core and ring resets at their minimum length, asserted and released at each step of the four-phase
+    handshakes of a node 0 write, a lane 3 write and an apply. Returns the next free word."""
+    # core reset: the hit command must come back, and the read after it finds a reset value
+    for step, offset in enumerate(CORE_STEPS_WRITE):
+        case.reset(word, 1, 8, offset=offset, flags=1)
+        case.write(word, 0, HOLDOFF, 0x0100 + step, note="write hit by a core reset at %d" % offset)
+        case.read(word, 0, EVENT_COUNT, note="first access after the core reset")
+        word += 2 * RING_MAX + 20
+    for offset in CORE_STEPS_APPLY:
+        case.reset(word, 1, 8, offset=offset, flags=1)
+        case.apply(word)
+        case.read(word, 0, EVENT_COUNT, note="first access after the core reset in the apply")
+        word += 2 * RING_MAX + 60
+
+    # ring reset: the hit command may be lost, the write after it must land
+    for offset in RING_STEPS_APPLY:
+        case.reset(word, 2, 8, offset=offset, flags=1)
+        lost = case.apply(word)
+        lost.mask = 0
+        case.read(word, 0, EVENT_COUNT, note="first access after the ring reset in the apply")
+        word += RING_MAX + offset + 110
+    for step, offset in enumerate(RING_STEPS_WRITE):
+        addr = (HOLDOFF, EVENT_COUNT)[step % 2]
+        case.reset(word, 2, 8, offset=offset, flags=1)
+        lost = case.write(word, 0, addr, 0x0200 + step, note="write hit by a ring reset at %d" % offset)
+        lost.mask = 0
+        case.write(word, 0, addr, 0x0300 + step, note="first access after the ring reset")
+        case.read(word, 0, addr)
+        word += 2 * RING_MAX + offset + 110
+    for step, offset in enumerate(RING_STEPS_LANE):
+        addr = rect_time(0) + step % 8
+        case.reset(word, 2, 8, offset=offset, flags=1)
+        lost = case.write(word, 4, addr, 0x1100 * (step + 1), note="lane write hit by a ring reset at %d" % offset)
+        lost.mask = 0
+        case.write(word, 4, addr, 0x0400 + step, note="first access after the ring reset")
+        word += RING_MAX + offset + 110
+    for addr in range(rect_time(0), rect_time(0) + 8):
+        case.read(word, 4, addr)
+    return word + 8 * RING_MAX + 100
+
+
+def resets_together_at_minimum(case, word):
+    """Every reset low together, each released after its own minimum, first inside a lane write, then alone
+    before a restart, a trigger and the signatures."""
+    traffic = case.traffic
+    case.reset(word, 33, 8, offset=120, flags=1)
+    lost = case.write(word, 2, THR_MID, 0x66, note="write hit by every reset at its minimum")
+    lost.mask = 0
+    case.read(word, 2, THR_HYST, note="first access after every reset at its minimum")
+    word += 2 * RING_MAX + 300
+
+    case.reset(word, 33, 8, flags=1)
+    first = len(case.ops)
+    case.read(word, 0, STATE, note="first access after every reset at its minimum")
+    case.program(word, rects=[(1, 1), (2, 1), (3, 1)])
+    word += (len(case.ops) - first) * RING_MAX + 100
+    traffic.restart(word, 12)
+    fill(case, word + 30, word + 600)
+    after = violation(case, word + 620, 3)
+    fill(case, after, word + 780)
+    read_signatures(case, word + 800)
+    case.read(word + 800, 0, STATE, mask=0xFFFFFFFC)
+    if word + 800 + 14 * RING_MAX > traffic.words:
+        raise ModelError("resets_min: %d words are too few" % traffic.words)
 
 
 def rate_4800():
