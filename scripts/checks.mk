@@ -22,7 +22,8 @@ $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
 
 .PHONY: checks check-scan check-scan-lane check-scan-top check-four-state check-slvt check-utilization \
   check-flat-timing check-faults check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault \
-  check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted check-abutted-fault
+  check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted check-abutted-fault \
+  check-random-start check-random-start-fault
 checks: check-scan check-four-state check-slvt check-utilization check-flat-timing check-abutted
 
 # Each check is one shell command, so that a fault target can expect it to
@@ -105,6 +106,38 @@ check-four-state-fault: $(FOUR_STATE_RTL) $(CHECKS)/cells/asap7_L.v
 	  > $(FOUR_STATE_FAULT)/check.log 2>&1
 	@grep '^FAIL four_state trig_lane' $(FOUR_STATE_FAULT)/check.log
 	@echo "check-four-state-fault: the trig_lane without reset was found"
+
+# RANDOM START
+# resets_min raises each reset after its own minimum at power-on and reads
+# every register that a write can change before the first write. Here it runs
+# from random start states of the whole top, one seed a run. This check is
+# kept out of checks because the RTL fails it (see the test plan).
+RANDOM_START_SEEDS ?= 48
+RANDOM_START_CASE = +case=resets_min +period_ns=1
+RANDOM_START_TB = $(CHECKS)/cells/asap7_L.v tb/models/fakeram_256x64.sv tb/trg_tb.sv
+
+# random_start_check FOLDER, RTL, SEEDS
+random_start_check = rm -rf $(1) && mkdir -p $(1) && echo "== random start of $(TOP), $(3) seeds" \
+  && { seq 1 $(3) | xargs -P $(THREADS) -I SEED sh -c '$(call simulate_random_start,trg_tb,$(2) $(RANDOM_START_TB),\
+  $(RANDOM_START_CASE),$(TOP),SEED,$(1)/seed_SEED.log)' || true; } \
+  && python3 scripts/checks/random_start.py $(1) $(3)
+
+check-random-start: $(FOUR_STATE_RTL) $(CHECKS)/cells/asap7_L.v
+	@$(call random_start_check,$(CHECKS)/random_start,$(FOUR_STATE_RTL),$(RANDOM_START_SEEDS))
+
+# The bad input is the RTL with the reset value of THR_MID changed, which the
+# read of lane 0 THR_MID (command a1000000) finds from every start.
+RANDOM_START_FAULT = $(CHECKS)/random_start_fault
+check-random-start-fault: $(FOUR_STATE_RTL) $(CHECKS)/cells/asap7_L.v
+	@rm -rf $(RANDOM_START_FAULT) && mkdir -p $(RANDOM_START_FAULT)/rtl
+	@cp $(FOUR_STATE_RTL) $(RANDOM_START_FAULT)/rtl/
+	@sed -i "s/mid_s <= 8'h80;/mid_s <= 8'h81;/" $(RANDOM_START_FAULT)/rtl/trg_lane_regs.sv
+	@! cmp -s rtl/trg_lane_regs.sv $(RANDOM_START_FAULT)/rtl/trg_lane_regs.sv
+	@! ( $(call random_start_check,$(RANDOM_START_FAULT)/run,$(patsubst rtl/%,$(RANDOM_START_FAULT)/rtl/%,\
+	  $(FOUR_STATE_RTL)),2) ) > $(RANDOM_START_FAULT)/check.log 2>&1
+	@grep -E '^FAIL random_start seed [12]: .*\(a1000000\)' $(RANDOM_START_FAULT)/check.log
+	@test "$$(grep -c '^FAIL random_start seed' $(RANDOM_START_FAULT)/check.log)" -eq 2
+	@echo "check-random-start-fault: the changed THR_MID reset value was found"
 
 # SLVT SHARE
 SLVT_LIMIT_PCT = 35
@@ -248,4 +281,4 @@ check-abutted-fault: $(TOP_DEF) $(LANE_LEF) $(LANE_NETLIST)
 # FAULTS
 # Each check must fail on a bad input of its own.
 check-faults: check-scan-fault check-scan-sync-fault check-four-state-fault check-slvt-fault check-utilization-fault \
-  check-flat-timing-fault check-flat-timing-setup-fault check-abutted-fault
+  check-flat-timing-fault check-flat-timing-setup-fault check-abutted-fault check-random-start-fault
