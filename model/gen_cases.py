@@ -994,10 +994,12 @@ def resets_during_readout(case, word):
     lost.mask = 0
     case.read(word + 100, 0, TRIG_COUNT, note="first access after the ring reset, readout under way")
 
-    for lane, start in ((0, 750), (1, 1200), (3, 1650)):
+    for lane, start in ((0, 750), (1, 1200)):
         case.reset(word + start, 16 + lane, 8, flags=1)
         case.read(word + start, 0, STATE, note="first access after the rx reset of lane %d" % lane)
 
+    # The rx reset of lane 3 ends on the first word of the common restart.
+    case.reset(word + 2072, 19, 8)
     traffic.restart(word + 2080, 12)
     fill(case, word + 2110, word + 3280)
     case.read(word + 2150, 0, STATE, note="every lane back after the common restart")
