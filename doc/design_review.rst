@@ -203,8 +203,8 @@ and reach 99.75% of the RTL lines and 98.65% of its branches.
 Findings of the runs
 --------------------
 
-The runs and checks found these faults after the reviews. Each is fixed in the design and covered by
-the run that found it.
+The runs and checks found these faults after the reviews. RUN-1 and RUN-2 are fixed in the design
+and covered by the run that found them. RUN-3 is open, because the RTL is frozen.
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +236,12 @@ the run that found it.
      - equivalence of the placed lane
      - passed
      - the synthesis and placed netlists of the lane are equal to the RTL
+   * - RUN-3
+     - From a random start with every reset at its own minimum, the core side of a ring node left
+       its reset before the ring side had cleared its request and write flag, and wrote random held
+       data to a random held address. In seed 25 ``TRIG_CFG`` read 0x001b against 0x0000.
+     - serious
+     - none, the RTL is frozen
+     - make check-random-start
+     - open
+     - 3 of 48 seeds fail (commit 21cf25c)
