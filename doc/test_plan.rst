@@ -191,18 +191,19 @@ resets_alone     ring, core and lane 2 rx reset alone, the  DR-06, case 1  15,30
                  reset with ``rx_valid`` rising inside it;
                  a core reset cutting a readout, rx words
                  restarting in the first word after it
-resets_min       power-on with each reset at its own        DR-06          76,000 every reset value before the
+resets_min       power-on with each reset at its own        DR-06          92,000 every reset value before the
                  minimum and the first ring edge at 9.5 ns;                       first write, returns, read-back
                  resets at minimum length inside ring                             of every write that follows a
                  writes (4 offsets), rx resets in 4                               ring reset, ``BITSIG`` after each
                  successive FIFO slots with a read while                          restart, STATE and STATUS after
                  the lanes wait, core reset inside a write,                       all resets, a record after the
                  all resets together; core resets at 19                           last reset
-                 points of a node 0 write and 11 of an
-                 apply, ring resets at 11 points of an
-                 apply, 9 of a node 0 write and 8 of a lane
-                 3 write; every reset at its own minimum
-                 inside a lane write and alone
+                 points of a node 0 write, 11 of an apply
+                 and 19 of a lane 0 read, ring resets at 11
+                 points of an apply, 9 of a node 0 write
+                 and 8 of a lane 3 write; every reset at
+                 its own minimum inside a lane write and
+                 alone
 rate_4800        4800 MT/s, 4 tCK preamble, DQS lane 1,     DR-01          5,000  a record under stalls, ``BITSIG``
                  ``EVENT_COUNT`` 3, 50 % stalls, the
                  counted violations in the last UI of
@@ -274,8 +275,9 @@ with the model, whose windows for a core reset (words lost) and an rx reset
      - every run, also in the first eight cycles after each release
    * - A ring access cut by a core reset completes after the reset, and a
        write may land
-     - ``resets_min`` (core resets at 19 points of a node 0 write and 11 of
-       an apply, each command must come back)
+     - ``resets_min`` (core resets at 19 points of a node 0 write, 11 of an
+       apply and 19 of a lane 0 read, each command must come back, each read
+       with its value)
    * - After any restart the lanes wait for a common drop and rise of
        ``rx_valid``
      - ``resets_alone`` (``rx_valid`` held high after a core and an rx
@@ -293,8 +295,9 @@ at 65, the acknowledge at 70, the request falls at 95 and the acknowledge
 is seen low in the ring domain at 115. Each lane node is 30 cycles later.
 The apply request of the ring master rises at 205, ``config_apply`` comes at
 208 and the handshake ends at 255. Core resets are asserted every 4 cycles
-from 50 to 122 and every 6 from 196 to 256, so that with 8 cycles of low
-time each step sees an assertion and a release. Ring resets act on ring
+from 50 to 122 in a node 0 write, every 4 from 80 to 152 in a lane 0 read
+and every 6 from 196 to 256 in an apply, so that with 8 cycles of low time
+each step sees an assertion and a release. Ring resets act on ring
 edges and are asserted every 8 cycles from 54 to 118 in a node 0 write, and
 every 10 from 176 to 246 in a lane 3 write and from 190 to 290 in an apply,
 the last ones while the apply leaves on ``ring_out``.

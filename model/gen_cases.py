@@ -1040,10 +1040,11 @@ def core_reset_cuts_readout(case, word):
 # ring_out.
 CORE_STEPS_WRITE = range(50, 123, 4)
 CORE_STEPS_APPLY = range(196, 262, 6)
+CORE_STEPS_READ = range(80, 153, 4)
 RING_STEPS_APPLY = range(190, 300, 10)
 RING_STEPS_WRITE = range(54, 124, 8)
 RING_STEPS_LANE = range(176, 250, 10)
-RESETS_MIN_WORDS = 76000
+RESETS_MIN_WORDS = 92000
 # First ring_clk edge 9.5 ns after the start, so that the ring side is cleared as late as its reset allows while
 # the core side leaves its own reset at the minimum.
 RING_LATE = 95
@@ -1076,6 +1077,13 @@ def handshake_resets(case, word):
         case.apply(word)
         case.read(word, 0, EVENT_COUNT, note="first access after the core reset in the apply")
         word += 2 * RING_MAX + 60
+
+    # The read data register has no reset, so a read cut by a core reset must still return the value.
+    for offset in CORE_STEPS_READ:
+        case.reset(word, 1, 8, offset=offset, flags=1)
+        case.read(word, 1, THR_HYST, note="read hit by a core reset at %d" % offset)
+        case.read(word, 0, EVENT_COUNT, note="first access after the core reset")
+        word += 2 * RING_MAX + 20
 
     # ring reset: the hit command may be lost, the write after it must land
     for offset in RING_STEPS_APPLY:

@@ -69,7 +69,7 @@ value, found from both seeds it runs) is part of ``make check-faults``.
 Figure                                       Before (3b6903b)  After (21cf25c)
 ============================================ ================= =================
 ``resets_alone`` words, reset events         5,700, 3          15,300, 9
-``resets_min`` words, reset events           6,850, 10         76,000, 70
+``resets_min`` words, reset events           6,850, 10         92,000, 89
 Bench time of all runs, top (sign-off)       10.0 s            14.1 s
 Bench time of all runs, lane (sign-off)      10.3 s            16.5 s
 FIFO ``deliver`` change                      passes            fails
