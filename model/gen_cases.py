@@ -1065,8 +1065,8 @@ def read_reset_values(case):
 
 def handshake_resets(case, word):
     """Core and ring resets at their minimum length, asserted and released at each step of the four-phase
-    handshakes of a node 0 write, a lane 3 write and an apply. Returns the next free word."""
-    # core reset: the hit command must come back, and the read after it finds a reset value
+    handshakes of a node 0 write, a lane 0 read, a lane 3 write and an apply. Returns the next free word."""
+    # core resets in a write and an apply
     for step, offset in enumerate(CORE_STEPS_WRITE):
         case.reset(word, 1, 8, offset=offset, flags=1)
         case.write(word, 0, HOLDOFF, 0x0100 + step, note="write hit by a core reset at %d" % offset)
@@ -1085,7 +1085,7 @@ def handshake_resets(case, word):
         case.read(word, 0, EVENT_COUNT, note="first access after the core reset")
         word += 2 * RING_MAX + 20
 
-    # ring reset: the hit command may be lost, the write after it must land
+    # ring resets in an apply and in writes
     for offset in RING_STEPS_APPLY:
         case.reset(word, 2, 8, offset=offset, flags=1)
         lost = case.apply(word)
