@@ -666,7 +666,8 @@ module trg_tb;
       offset = entry[31:16];
       kick = entry[0];
       readout_cut = entry[1];
-      if (!(kind == 1 || kind == 2 || kind == 32 || kind == 33 || (kind >= 16 && kind <= 19)) || low < 1) begin
+      if (!(kind == 1 || kind == 2 || kind == 32 || kind == 33 || kind == 34 || (kind >= 16 && kind <= 19)) || low < 1 ||
+          (kind == 34 && low < 5)) begin
         fail_now($sformatf("events.hex entry %0d has kind %0d, low time %0d", index, kind, low));
         return;
       end
@@ -692,7 +693,7 @@ module trg_tb;
         kick_armed = kick;
         repeat (offset) @(posedge core_clk);
         #(period_ns / 4.0);
-      end else if (kind == 2) begin
+      end else if (kind == 2 || kind == 34) begin
         @(negedge ring_clk);
       end else if (kind == 1 || kind == 32 || kind == 33) begin
         @(negedge core_clk);
@@ -733,6 +734,16 @@ module trg_tb;
           ring_rst_n = 1'b0;
           rx_rst_n = 4'b0000;
           release_at_minimum(low, kick);
+        end
+        34: begin
+          ring_rst_n = 1'b0;
+          repeat (low - 4) @(posedge ring_clk);
+          @(negedge ring_clk);
+          ring_kick = kick;
+          repeat (4) @(posedge ring_clk);
+          @(negedge ring_clk);
+          kick_armed = 1'b0;
+          ring_rst_n = 1'b1;
         end
         default: begin
           rx_rst_n[kind - 16] = 1'b0;
