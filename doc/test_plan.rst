@@ -129,8 +129,9 @@ File            Entries
 =============== ==============================================================================
 
 Reset kinds are 1 (core), 2 (ring), 16 + N (rx of lane N), 32 (all at
-once) and 33 (all at once, each released after its own minimum, which the
-low time gives in cycles of its own clocks). An event with an offset starts
+once), 33 (all at once, each released after its own minimum, which the
+low time gives in cycles of its own clocks) and 34 (ring, with the next
+command sent in its last four ring cycles). An event with an offset starts
 that many core cycles after the first byte of the next command is sent, and
 flag bit 0 sends the command after the event in the first ring cycle after
 the reset ends. Flag bit 1 lets a core reset cut a readout. The testbench
@@ -191,19 +192,19 @@ resets_alone     ring, core and lane 2 rx reset alone, the  DR-06, case 1  15,30
                  reset with ``rx_valid`` rising inside it;
                  a core reset cutting a readout, rx words
                  restarting in the first word after it
-resets_min       power-on with each reset at its own        DR-06          92,000 every reset value before the
+resets_min       power-on with each reset at its own        DR-06          94,000 every reset value before the
                  minimum and the first ring edge at 9.5 ns;                       first write, returns, read-back
                  resets at minimum length inside ring                             of every write that follows a
-                 writes (4 offsets), rx resets in 4                               ring reset, ``BITSIG`` after each
-                 successive FIFO slots with a read while                          restart, STATE and STATUS after
-                 the lanes wait, core reset inside a write,                       all resets, a record after the
-                 all resets together; core resets at 19                           last reset
-                 points of a node 0 write, 11 of an apply
+                 writes (4 offsets), rx resets in 4                               ring reset and of the two dropped
+                 successive FIFO slots with a read while                          writes, ``BITSIG`` after each
+                 the lanes wait, core reset inside a write,                       restart, STATE and STATUS after
+                 all resets together; core resets at 19                           all resets, a record after the
+                 points of a node 0 write, 11 of an apply                         last reset
                  and 19 of a lane 0 read, ring resets at 11
                  points of an apply, 9 of a node 0 write
-                 and 8 of a lane 3 write; every reset at
-                 its own minimum inside a lane write and
-                 alone
+                 and 8 of a lane 3 write; two writes sent
+                 during a ring reset; every reset at its
+                 own minimum inside a lane write and alone
 rate_4800        4800 MT/s, 4 tCK preamble, DQS lane 1,     DR-01          5,000  a record under stalls, ``BITSIG``
                  ``EVENT_COUNT`` 3, 50 % stalls, the
                  counted violations in the last UI of
@@ -265,8 +266,9 @@ with the model, whose windows for a core reset (words lost) and an rx reset
        power-on
    * - No port accepts a transfer while the logic behind it is in reset
      - every run (``hist_valid`` and ``ring_out`` in reset),
-       ``resets_alone`` (a core reset cuts a readout), ``resets_min`` (bytes
-       of the kicked command reach the nodes while a reset ends)
+       ``resets_alone`` (a core reset cuts a readout), ``resets_min`` (a
+       write to node 0 and one to lane 3 sent in the last four cycles of a
+       ring reset must not land)
    * - A command whose first byte comes in the first ring cycle after
        ring_rst_n rises is taken
      - every reset event with flag bit 0, in ``reset_defaults``,
@@ -331,7 +333,7 @@ two-flop request synchronizer still shows the random request, and the node
 writes its random held data to its random held address. At the normal power-on of 20 core cycles the ring side has been
 cleared before the core reset ends.
 
-Seeds 1 to 48 at commit 21cf25c gave three failures. Each is the read of a
+Seeds 1 to 48 gave the same three failures at commits 21cf25c and 774b2ac. Each is the read of a
 reset value that comes back with data that a node's core side wrote in the
 first cycles after the core reset ended, before any command was sent
 (lane 1 took 0xd9a7 at ``BURST``, the top 0xd29b at ``TRIG_CFG`` and lane 2

@@ -352,7 +352,7 @@ def run_model(case, samples, timing):
 
     def reset_windows(event, start):
         late = pick()
-        end = start + event.low * (10 if event.kind == 2 else 1)
+        end = start + event.low * (10 if event.kind in (2, 34) else 1)
         if event.kind in (1, 32, 33):
             begin = start - 20 if not late else start + 2
             lost.append((begin, end + (4 if not late else 10)))
@@ -368,6 +368,7 @@ def run_model(case, samples, timing):
     # command times, with the resets that hold or hit them
     held = {}
     hits = {}
+    dropped = set()
     for event in case.events:
         if event.op is not None:
             hits[event.op] = event
@@ -375,12 +376,18 @@ def run_model(case, samples, timing):
             end = reset_windows(event, event.word)
             if event.after is not None:
                 held[event.after] = end
+                if event.kind == 34:
+                    dropped.add(event.after)
     ready = -1
     for i in range(index, len(case.ops)):
         op = case.ops[i]
         send = max(op.word, ready)
         if i in held:
             send = max(send, held[i])
+        if i in dropped:
+            # sent while the ring reset is low, so no node may take it
+            ready = send
+            continue
         late = pick()
         effect = send + (RING_MAX - 1 if late else RING_FIRST)
         done = send + (RING_MAX if late else RING_MIN)
@@ -1044,7 +1051,7 @@ CORE_STEPS_READ = range(80, 153, 4)
 RING_STEPS_APPLY = range(190, 300, 10)
 RING_STEPS_WRITE = range(54, 124, 8)
 RING_STEPS_LANE = range(176, 250, 10)
-RESETS_MIN_WORDS = 92000
+RESETS_MIN_WORDS = 94000
 # First ring_clk edge 9.5 ns after the start, so that the ring side is cleared as late as its reset allows while
 # the core side leaves its own reset at the minimum.
 RING_LATE = 95
@@ -1109,7 +1116,16 @@ def handshake_resets(case, word):
         word += RING_MAX + offset + 110
     for addr in range(rect_time(0), rect_time(0) + 8):
         case.read(word, 4, addr)
-    return word + 8 * RING_MAX + 100
+    word += 8 * RING_MAX + 100
+
+    # commands sent in the last four cycles of a ring reset, which every node must drop
+    for node, addr in ((0, HOLDOFF), (4, rect_amp(0))):
+        case.reset(word, 34, 8, flags=1)
+        dropped = case.write(word, node, addr, 0x5A5A, note="write sent during a ring reset")
+        dropped.mask = 0
+        case.read(word, node, addr, note="the write sent during the ring reset was dropped")
+        word += 2 * RING_MAX + 200
+    return word
 
 
 def resets_together_at_minimum(case, word):

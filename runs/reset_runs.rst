@@ -13,7 +13,8 @@ in use, so the new cases are sections of ``resets_alone`` and
 rule.
 
 The testbench gained event kind 33 (every reset low together, each released
-after its own minimum), a case flag for the same at power-on, a set phase of
+after its own minimum), kind 34 (a ring reset with the next command sent in
+its last four cycles), a case flag for the same as kind 33 at power-on, a set phase of
 the first ring_clk edge, a flag that lets a core reset cut a readout, and two
 checks: ``hist_valid`` and ``trig_pulse`` low in the eight cycles after a
 core reset ends, and ``ring_out`` 0 from the third cycle of a ring reset.
@@ -44,7 +45,7 @@ Listed miss: a write that no command carried
 two-state run, every register of ``trg_top`` drawn from seeds 1 to 48. Its
 power-on releases each reset after its own minimum, with the first ring_clk
 edge at 9.5 ns, and then reads every register that a write can change. At
-commit 21cf25c three seeds fail::
+commit 21cf25c three seeds fail, and the same three at commit 774b2ac::
 
     FAIL random_start seed 17: ERROR cycle 8984: ring command 26 (a2050000) came back as c2050027, expected c2050010 under mask ffffffff
     FAIL random_start seed 25: ERROR cycle 734: ring command 1 (a0010000) came back as c001001b, expected c0010000 under mask ffffffff
@@ -69,7 +70,7 @@ value, found from both seeds it runs) is part of ``make check-faults``.
 Figure                                       Before (3b6903b)  After (21cf25c)
 ============================================ ================= =================
 ``resets_alone`` words, reset events         5,700, 3          15,300, 9
-``resets_min`` words, reset events           6,850, 10         92,000, 89
+``resets_min`` words, reset events           6,850, 10         94,000, 91
 Bench time of all runs, top (sign-off)       10.0 s            14.1 s
 Bench time of all runs, lane (sign-off)      10.3 s            16.5 s
 FIFO ``deliver`` change                      passes            fails
