@@ -98,7 +98,7 @@ From the third ring cycle of a ring reset until its release, ``ring_out``
 must be 0. Every testbench variable gets its value where it is declared or
 is written before it is read.
 
-The power-on reset holds all resets for 20 core cycles and 9 ring cycles.
+The power-on reset holds all resets for 20 core cycles and then 9 ring cycles.
 ``resets_min`` sets flag bit 2 instead, and each reset then rises after its
 own minimum (8 cycles of each clock that it clears), with the first set-up
 command in the first ring cycle after the ring reset ends. The sign-off

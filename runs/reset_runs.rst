@@ -67,19 +67,21 @@ checks`` and ``make ci``, and its fault target (a changed ``THR_MID`` reset
 value, found from both seeds it runs) is part of ``make check-faults``.
 
 ============================================ ================= =================
-Figure                                       Before (3b6903b)  After (21cf25c)
+Figure                                       Before (3b6903b)  After (b6b172b)
 ============================================ ================= =================
 ``resets_alone`` words, reset events         5,700, 3          15,300, 9
 ``resets_min`` words, reset events           6,850, 10         94,000, 91
-Bench time of all runs, top (sign-off)       10.0 s            14.1 s
-Bench time of all runs, lane (sign-off)      10.3 s            16.5 s
+Bench time of all runs, top (sign-off)       10.0 s            13.6 s
+Bench time of all runs, lane (sign-off)      10.3 s            16.2 s
 FIFO ``deliver`` change                      passes            fails
 Random start, 48 seeds of ``resets_min``     not run           3 fail
 ============================================ ================= =================
 
 The before times are from the whole sign-off runs of the flow of commit
 a9003a7 (``build/signoff_full``), the after times from ``signoff run ...
---only bench`` on commit 21cf25c at both levels, where all twelve runs pass.
+--only bench`` on commit b6b172b at both levels, where all twelve runs pass.
+The random start figure is from commits 21cf25c and 774b2ac, whose power-on
+and first reads are those of b6b172b.
 
 Unchecked: whether an apply cut by a ring reset takes effect (the RTL
 applies it once the ring master has raised its request, the interface says
