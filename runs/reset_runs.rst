@@ -83,9 +83,12 @@ a9003a7 (``build/signoff_full``), the after times from ``signoff run ...
 The random start figure is from commits 21cf25c and 774b2ac, whose power-on
 and first reads are those of b6b172b.
 
+``make ci`` passed on commit b6b172b in 18.5 minutes on the shared machine,
+with the top's bench, coverage (99.75 % of lines, 98.64 % of branches) and
+mutants (26 of 30 and 15 of 20, the same survivors as the last sign-off
+draw), and the lane's bench and coverage (99.89 % and 98.98 %).
+
 Unchecked: whether an apply cut by a ring reset takes effect (the RTL
 applies it once the ring master has raised its request, the interface says
 nothing is applied), resets in shift mode, resets shorter than their
-minimum, and random starts in the sign-off bench, which starts from 0. The
-mutant draw was not repeated, so the survivor tables of the test plan are
-those of the last sign-off run.
+minimum, and random starts in the sign-off bench, which starts from 0.
