@@ -92,8 +92,19 @@ no output until the core reset has been low for three core cycles, and a
 ``trig_pulse`` seen while the core reset is low is not taken as a trigger.
 From the fourth cycle of every core reset until its release,
 ``trig_pulse``, ``trig_timestamp``, ``trig_lane``, ``hist_valid`` and
-``hist_data`` must be 0. Every testbench variable gets its value where it is
-declared or is written before it is read.
+``hist_data`` must be 0. In the eight cycles after the release, before the
+readout checks take over, ``hist_valid`` and ``trig_pulse`` must stay 0.
+From the third ring cycle of a ring reset until its release, ``ring_out``
+must be 0. Every testbench variable gets its value where it is declared or
+is written before it is read.
+
+The power-on reset holds all resets for 20 core cycles and then 9 ring cycles.
+``resets_min`` sets flag bit 2 instead, and each reset then rises after its
+own minimum (8 cycles of each clock that it clears), with the first set-up
+command in the first ring cycle after the ring reset ends. The sign-off
+bench starts every register from 0. Random start states are run by ``make
+check-random-start``, which takes ``resets_min`` through the simulator's
+two-state run with every register of ``trg_top`` drawn from seeds 1 to 48.
 
 Case files
 ----------
@@ -106,7 +117,9 @@ File            Entries
 =============== ==============================================================================
 ``meta.hex``    32 bits: rx words N, ring commands R, triggers T, reset events E, rx_clk phase
                 of lanes 0 to 3 in ps, rx_clk jitter in ps, ``hist_ready`` stall percent,
-                flags (bit 0 workload, bit 1 random start state allowed), last word index
+                flags (bit 0 workload, bit 1 random start state allowed, bit 2 power-on
+                reset at the minimum of each reset, bits 15:8 the first ring_clk edge in
+                tenths of a ns, 0 for the phase drawn from the run name), last word index
 ``rxL.hex``     N entries of 129 bits: ``rx_valid`` then ``rx_data``, one per rx_clk edge
 ``ring.hex``    R entries of 128 bits: send word W (all ones before traffic), command,
                 expected return, compare mask
@@ -115,10 +128,15 @@ File            Entries
 ``events.hex``  E entries of 128 bits: word, kind, low time, offset into a ring command, flags
 =============== ==============================================================================
 
-Reset kinds are 1 (core), 2 (ring), 16 + N (rx of lane N) and 32 (all at
-once). An event with an offset starts that many core cycles after the first
-byte of the next command is sent, and flag bit 0 sends the command after the
-event in the first ring cycle after the reset ends.
+Reset kinds are 1 (core), 2 (ring), 16 + N (rx of lane N), 32 (all at
+once), 33 (all at once, each released after its own minimum, which the
+low time gives in cycles of its own clocks) and 34 (ring, with the next
+command sent in its last four ring cycles). An event with an offset starts
+that many core cycles after the first byte of the next command is sent, and
+flag bit 0 sends the command after the event in the first ring cycle after
+the reset ends. Flag bit 1 lets a core reset cut a readout. The testbench
+then compares the words that came out before the reset and drops the rest
+of that record.
 
 Runs
 ----
@@ -129,6 +147,9 @@ repository root with fixed seeds. The first twelve are the bench of
 extra bench of the same testbench, listed in both sign-off configurations.
 The sign-off command runs them in its coverage and mutants checks, with no
 mutant as well as with each, but not in its bench check and not at a release.
+Later reset cases are added as further sections of ``resets_alone`` and
+``resets_min``, each built by a function of its own in the generator, so
+that they run in the bench check too.
 
 ================ ========================================== ============== ====== =================================
 Run              Covers                                     Answers        Words  Checks
@@ -166,14 +187,28 @@ rearm_stalls     DQS lane 3, a violation in every burst     DR-07          5,900
                  ``EVENT_COUNT`` 2
 reset_defaults   all resets together after programming,     DR-08          3,900  STATE, STATUS and reset values,
                  then traffic with every default                                  no trigger
-resets_alone     ring, core and lane 2 rx reset alone, the  DR-06, case 1  5,700  first access after each reset,
-                 last two with ``rx_valid`` held high                             lane 2 idle until the common
-                                                                                  restart, a record
-resets_min       resets at minimum length inside ring       DR-06          6,850  returns, read-back of every
-                 writes (4 offsets), rx resets in 4                               write that follows a ring reset,
-                 successive FIFO slots with a read while                          ``BITSIG`` after the restart,
-                 the lanes wait, core reset inside a                              STATE and STATUS after all
-                 write, all resets together                                       resets
+resets_alone     ring, core and lane 2 rx reset alone, the  DR-06, case 1  15,300 first access after each reset,
+                 last two with ``rx_valid`` held high;                            STATE after each rx reset, lanes
+                 while a record streams out, a ring reset                         idle after each core reset until
+                 cutting a read and the rx resets of lanes                        the common restart, 2 records
+                 0 and 1, each alone, and of lane 3 ending                        (the second cut by the core
+                 on the first word of a restart; a core                           reset)
+                 reset with ``rx_valid`` rising inside it;
+                 a core reset cutting a readout, rx words
+                 restarting in the first word after it
+resets_min       power-on with each reset at its own        DR-06          94,000 every reset value before the
+                 minimum and the first ring edge at 9.5 ns;                       first write, returns, read-back
+                 resets at minimum length inside ring                             of every write that follows a
+                 writes (4 offsets), rx resets in 4                               ring reset and of the two dropped
+                 successive FIFO slots with a read while                          writes, ``BITSIG`` after each
+                 the lanes wait, core reset inside a write,                       restart, STATE and STATUS after
+                 all resets together; core resets at 19                           all resets, a record after the
+                 points of a node 0 write, 11 of an apply                         last reset
+                 and 19 of a lane 0 read, ring resets at 11
+                 points of an apply, 9 of a node 0 write
+                 and 8 of a lane 3 write; two writes sent
+                 during a ring reset; every reset at its
+                 own minimum inside a lane write and alone
 rate_4800        4800 MT/s, 4 tCK preamble, DQS lane 1,     DR-01          5,000  a record under stalls, ``BITSIG``
                  ``EVENT_COUNT`` 3, 50 % stalls, the
                  counted violations in the last UI of
@@ -234,6 +269,131 @@ samples 9 and 13 of a word in which the strobe has no edge before them, and
 the third on an opening edge exactly on sample 10. The record of that
 trigger holds the run start before the blocks, where the first sample of
 every lane lies one code above an odd hi.
+
+Reset rules
+-----------
+
+The rules are those of Thimbleberry-TRG interface, sections Resets and Where
+requests meet. Each run compares every returned command, trigger and record
+with the model, whose windows for a core reset (words lost) and an rx reset
+(forced lows) are given under Exact outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Rule
+     - Runs
+   * - core_rst_n clears every core_clk register and the FIFO write pointer
+       of each lane
+     - ``reset_defaults`` (every reset value after all resets),
+       ``resets_alone`` (STATE after each core reset), ``resets_min``
+       (every reset value after the power-on at the minimum, core resets at
+       each step of a handshake)
+   * - rx_rst_nN alone forces lows and ends the run of lane N, whose
+       pointers run on
+     - ``resets_alone`` (lane 2 with ``rx_valid`` high, lanes 0 and 1 each
+       alone during a readout, lane 3 up to a restart), ``resets_min``
+       (each lane in a successive FIFO slot)
+   * - ring_rst_n alone loses the command in flight, and the core side of a
+       cut handshake returns by itself
+     - ``resets_alone`` (a read cut), ``resets_min`` (writes cut at 4
+       offsets, and at each step of a node 0 write, a lane 3 write and an
+       apply, with the write after each one read back)
+   * - Minimum low times: 8 core_clk and 8 rx_clk cycles for a core reset,
+       8 rx_clk cycles for an rx reset, 8 ring_clk cycles for a ring reset
+     - ``resets_min``, alone, together (kind 32 and kind 33) and at
+       power-on
+   * - No port accepts a transfer while the logic behind it is in reset
+     - every run (``hist_valid`` and ``ring_out`` in reset),
+       ``resets_alone`` (a core reset cuts a readout), ``resets_min`` (a
+       write to node 0 and one to lane 3 sent in the last four cycles of a
+       ring reset must not land)
+   * - A command whose first byte comes in the first ring cycle after
+       ring_rst_n rises is taken
+     - every reset event with flag bit 0, in ``reset_defaults``,
+       ``resets_alone`` and ``resets_min``
+   * - Outputs are 0 after a core reset, and ``ring_out`` after a ring reset
+     - every run, also in the first eight cycles after each release
+   * - A ring access cut by a core reset completes after the reset, and a
+       write may land
+     - ``resets_min`` (core resets at 19 points of a node 0 write, 11 of an
+       apply and 19 of a lane 0 read, each command must come back, each read
+       with its value)
+   * - After any restart the lanes wait for a common drop and rise of
+       ``rx_valid``
+     - ``resets_alone`` (``rx_valid`` held high after a core and an rx
+       reset, ``rx_valid`` rising inside a core reset)
+   * - rx words, a ring command and a readout word in the first cycle after
+       each reset
+     - ``resets_alone`` (restarts that begin in the first word after a core
+       reset and an rx reset, a readout that runs across a ring reset and
+       two rx resets, ``hist_ready`` high after the core reset that cut a
+       readout), flag bit 0 for the ring command
+
+The handshake points were placed from the times seen in the RTL, counted in
+core cycles from the first byte of the command. At node 0 the request rises
+at 65, the acknowledge at 70, the request falls at 95 and the acknowledge
+is seen low in the ring domain at 115. Each lane node is 30 cycles later.
+The apply request of the ring master rises at 205, ``config_apply`` comes at
+208 and the handshake ends at 255. Core resets are asserted every 4 cycles
+from 50 to 122 in a node 0 write, every 4 from 80 to 152 in a lane 0 read
+and every 6 from 196 to 256 in an apply, so that with 8 cycles of low time
+each step sees an assertion and a release. Ring resets act on ring
+edges and are asserted every 8 cycles from 54 to 118 in a node 0 write, and
+every 10 from 176 to 246 in a lane 3 write and from 190 to 290 in an apply,
+the last ones while the apply leaves on ``ring_out``.
+
+Left unchecked:
+
+* Whether an apply cut by a ring reset takes effect. The RTL applies it once
+  the ring master has raised its request (``config_apply`` at 208 and the
+  ring reset at 210, seen with the RTL's signals traced in ``resets_min``),
+  while the interface says that nothing is applied. The runs keep the
+  shadow and active settings equal at such an apply, so either outcome
+  passes.
+* Which value a write cut by a ring or core reset leaves in its register.
+  The interface leaves it open, so the runs compare the write after it.
+* Resets in shift mode, and resets shorter than their minimum.
+* Stray bytes on ``ring_out`` after a ring reset. The testbench counts them
+  and does not judge them.
+* Random start states in the sign-off bench, which starts every register
+  from 0. Only ``make check-random-start`` runs them.
+
+Listed miss: minimum power-on from a random start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-random-start`` fails. From a random start state with every
+reset at its own minimum, the core side of a ring node can take a register
+write that no command carried. The core reset ends inside the top about
+11 ns after the start. The ring side clears its request and write flag only
+on a ring edge at which its own reset is already high, which in these runs
+is the second ring edge (19.5 ns, the first at 9.5 ns). Until then the
+two-flop request synchronizer still shows the random request, and the node
+writes its random held data to its random held address. At the normal power-on of 20 core cycles the ring side has been
+cleared before the core reset ends.
+
+Seeds 1 to 48 gave the same three failures at commits 21cf25c and 774b2ac. Each is the read of a
+reset value that comes back with data that a node's core side wrote in the
+first cycles after the core reset ended, before any command was sent
+(lane 1 took 0xd9a7 at ``BURST``, the top 0xd29b at ``TRIG_CFG`` and lane 2
+0x79ea at ``RECT_AMP`` 2).
+
+===== ==================================== ============ ========
+Seed  Read (ring command, core cycle)      Expected     Seen
+===== ==================================== ============ ========
+17    lane 1 ``BURST`` (a2050000, 8984)    0x0010       0x0027
+25    top ``TRIG_CFG`` (a0010000, 734)     0x0000       0x001b
+40    lane 2 ``RECT_AMP`` 2 (a3150000,     0x0000       0x79ea
+      16574)
+===== ==================================== ============ ========
+
+In seed 25 the node 0 core side takes a write of 0xd29b to address 0x01
+(``reg_access`` and ``reg_write`` high at core cycle 13, with the signals
+traced as above).
+
+The RTL is frozen, so the check stays out of ``make checks`` and ``make ci``
+as a listed miss.
 
 Review cases
 ------------
@@ -380,6 +540,11 @@ g. A core reset lasts at least 8 core cycles, which clears stages 1 to 8 of
    the valid delay line. Stages 9 to 13 may keep old ones, but they only gate
    the burst window of the preamble matcher, which the same reset clears and
    which stays 0 until a word of a new run reaches it.
+
+``resets_alone`` now raises ``rx_valid`` inside a core reset. On the RTL with
+``deliver`` no longer waiting for ``running``, its STATE read after that
+reset returns 0x0F00 against 0x0000 (a local build of the testbench, commit
+21cf25c). The table keeps the survivors of the last sign-off draw.
 
 The runs reach 99.8 % of the RTL lines and 98.6 % of its branches at the
 top, and 99.9 % and 99.0 % in the lane (``make ci`` on commit e924665). The
