@@ -85,7 +85,7 @@ lane sign-off clock skew figure            29.8 ps          46.2 ps
 ========================================== ================ ================
 
 The sign-off rows come from the whole runs of the flow of a9003a7 and from
-``--only slack,clocks,electrical`` on commit 4db3929.
+the whole lane run and the top's ``--only slack,clocks,electrical`` on commit 4db3929.
 
 The build of commit 4db3929 also has the new test clock mux
 (runs/rx_clock_mux.rst), which moved the core_clk figures.
@@ -101,8 +101,14 @@ These figures got worse, and we kept the change for the spread:
 * The top now enters detailed routing with six edges over, where two were
   allowed.
 
-Not checked here: the whole sign-off of either level, so DRC, LVS and the
-drop analysis of the new layouts are open. The router reported no marker on
-either level. The project's checks (scan shift of every chain, four-state
+The whole sign-off of the lane on this build passed 26 checks, DRC, LVS and
+the drop analysis among them (0.24% against 0.27% before), and failed only
+record, because setup at SS (+60.7 ps) now lies more than 20 ps above the
++37.4 ps in runs/signoff.csv::
+
+    fail setup_slack_ns: 0.06069, recorded as 0.037379 (within 0.02)
+
+runs/signoff.csv is renewed by a whole run of both levels with
+``SIGNOFF_FLAGS=--record``, which we did not run. The project's checks (scan shift of every chain, four-state
 run, SLVT share, utilization, abutted receive ports, flat timing) and
 ``check-band-fault`` passed on this build.
