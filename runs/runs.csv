@@ -41,6 +41,7 @@ trg_top 5_grt M8 and M9 at 6.0 um (commit 77baf9a),44.2,0.0,5.1,1,,1586.2
 trg_top 6_final M8 and M9 at 6.0 um (commit 77baf9a),18.7,0.0,11.6,1,0,1586.2
 trg_top signoff timing M8 and M9 at 6.0 um (flow of commit 77baf9a),62.1,0.0,11.8,,,
 trg_lane signoff slack rx band and AO22 clock mux (commit 4db3929),60.7,0.0,7.5,,,6383.6
+trg_lane signoff whole rx band and AO22 clock mux (commit 4db3929),60.7,0.0,7.5,,0,6390.2
 trg_top signoff slack rx band and AO22 clock mux (commit 4db3929),106.8,0.0,7.3,,,1568.2
 trg_lane scan_balance trial sign-off (commit 41fc041),36.2,0.0,6.2,,,6381.5
 trg_top scan_balance trial sign-off (commit 41fc041),45.9,0.0,7.7,,,1652.9
