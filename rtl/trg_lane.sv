@@ -65,6 +65,7 @@ module trg_lane
   logic rx_rst;
   logic wr_rst;
   logic ring_rst;
+  logic ring_rst_core;
 
   trg_reset_sync u_core_rst_sync (
     .clk      (core_clock),
@@ -88,6 +89,12 @@ module trg_lane
     .clk      (ring_clock),
     .rst_n_in (ring_rst_n),
     .rst      (ring_rst)
+  );
+
+  trg_reset_sync u_ring_rst_core_sync (
+    .clk      (core_clock),
+    .rst_n_in (ring_rst_n),
+    .rst      (ring_rst_core)
   );
 
   // INPUT REGISTERS
@@ -134,17 +141,18 @@ module trg_lane
   trg_ring_node #(
     .NODE (4'd1)
   ) u_ring_node (
-    .ring_clk   (ring_clock),
-    .ring_rst   (ring_rst),
-    .ring_in    (ring_in),
-    .ring_out   (ring_out),
-    .core_clk   (core_clock),
-    .rst        (rst),
-    .reg_access (reg_access),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_rdata  (reg_rdata)
+    .ring_clk      (ring_clock),
+    .ring_rst      (ring_rst),
+    .ring_in       (ring_in),
+    .ring_out      (ring_out),
+    .core_clk      (core_clock),
+    .rst           (rst),
+    .ring_rst_core (ring_rst_core),
+    .reg_access    (reg_access),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata)
   );
 
   logic                edge_overflow;

@@ -8,6 +8,7 @@ module trg_ring_master (
   input  logic [7:0]  chain_in,      // from lane 3 ring_out
   input  logic        core_clk,
   input  logic        rst,
+  input  logic        ring_rst_core,
   output logic        reg_access,
   output logic        reg_write,
   output logic [7:0]  reg_addr,
@@ -23,17 +24,18 @@ module trg_ring_master (
   trg_ring_node #(
     .NODE (4'd0)
   ) u_node (
-    .ring_clk   (ring_clk),
-    .ring_rst   (ring_rst),
-    .ring_in    (ring_in),
-    .ring_out   (chain_out),
-    .core_clk   (core_clk),
-    .rst        (rst),
-    .reg_access (reg_access),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_rdata  (reg_rdata)
+    .ring_clk      (ring_clk),
+    .ring_rst      (ring_rst),
+    .ring_in       (ring_in),
+    .ring_out      (chain_out),
+    .core_clk      (core_clk),
+    .rst           (rst),
+    .ring_rst_core (ring_rst_core),
+    .reg_access    (reg_access),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata)
   );
 
   // HOST NODE FIELD

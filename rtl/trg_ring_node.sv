@@ -8,6 +8,7 @@ module trg_ring_node #(
   output logic [7:0]  ring_out,
   input  logic        core_clk,
   input  logic        rst,
+  input  logic        ring_rst_core,    // ring reset pin, synchronized to core_clk
   output logic        reg_access,
   output logic        reg_write,
   output logic [7:0]  reg_addr,
@@ -180,8 +181,11 @@ module trg_ring_node #(
       reg_access <= 1'b0;
 
       case (core_state)
+        // A core side that leaves its reset before the ring side has seen a ring edge would take
+        // the request and write flag of the power-on state. It therefore takes no request while
+        // the ring reset pin is low, and a handshake cut by a ring reset returns at once.
         CORE_IDLE: begin
-          if (request_core) begin
+          if (request_core && !ring_rst_core) begin
             reg_write <= held_write;
             reg_addr <= held_addr;
             reg_wdata <= held_data;
@@ -200,7 +204,7 @@ module trg_ring_node #(
         end
 
         default: begin
-          if (!request_core) begin
+          if (!request_core || ring_rst_core) begin
             acknowledge <= 1'b0;
             core_state <= CORE_IDLE;
           end

@@ -43,6 +43,7 @@ module trg_top (
   logic ring_clock;
   logic rst;
   logic ring_rst;
+  logic ring_rst_core;
 
   trg_clock_mux u_core_clock_mux (
     .clk_func  (core_clk),
@@ -68,6 +69,12 @@ module trg_top (
     .clk      (ring_clock),
     .rst_n_in (ring_rst_n),
     .rst      (ring_rst)
+  );
+
+  trg_reset_sync u_ring_reset_core_sync (
+    .clk      (core_clock),
+    .rst_n_in (ring_rst_n),
+    .rst      (ring_rst_core)
   );
 
   // LANES
@@ -231,20 +238,21 @@ module trg_top (
   logic [15:0] reg_rdata;
 
   trg_ring_master u_ring_master (
-    .ring_clk     (ring_clock),
-    .ring_rst     (ring_rst),
-    .ring_in      (ring_in),
-    .ring_out     (ring_out),
-    .chain_out    (chain[0]),
-    .chain_in     (chain[4]),
-    .core_clk     (core_clock),
-    .rst          (rst),
-    .reg_access   (reg_access),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_rdata    (reg_rdata),
-    .config_apply (config_apply)
+    .ring_clk      (ring_clock),
+    .ring_rst      (ring_rst),
+    .ring_in       (ring_in),
+    .ring_out      (ring_out),
+    .chain_out     (chain[0]),
+    .chain_in      (chain[4]),
+    .core_clk      (core_clock),
+    .rst           (rst),
+    .ring_rst_core (ring_rst_core),
+    .reg_access    (reg_access),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata),
+    .config_apply  (config_apply)
   );
 
   // The lanes take config_apply into an input register first, so the top's own copy is
