@@ -265,8 +265,8 @@ and reach 99.75% of the RTL lines and 98.65% of its branches.
 Findings of the runs
 --------------------
 
-The runs and checks found these faults after the reviews. RUN-1 and RUN-2 are fixed in the design
-and covered by the run that found them. RUN-3 is open, because the RTL is frozen.
+The runs and checks found these faults after the reviews. Each is fixed in the design
+and covered by the run that found it.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +303,8 @@ and covered by the run that found them. RUN-3 is open, because the RTL is frozen
        its reset before the ring side had cleared its request and write flag, and wrote random held
        data to a random held address. In seed 25 ``TRIG_CFG`` read 0x001b against 0x0000.
      - serious
-     - none, the RTL is frozen
+     - The core side of the node takes no request while the ring reset pin, synchronized to
+       core_clk by a reset synchronizer of its own, is low.
      - make check-random-start
-     - open
-     - 3 of 48 seeds fail (commit 21cf25c)
+     - passed
+     - 3 of 48 seeds failed at commit 21cf25c, none after the fix

@@ -497,7 +497,8 @@ core_rst_n   every core_clk register of the top and lanes (state, shadow  8 core
 rx_rst_nN    lane N's rx_clk capture of rx_valid; words written meanwhile 8 rx_clkN cycles
              are forced lows; the FIFO pointers run on
 ring_rst_n   every ring_clk register of the top and lanes; the core side  8 ring_clk cycles
-             of a cut handshake completes on its own
+             of a cut handshake returns at once and takes no request
+             while the pin is low
 ============ ============================================================ ============================
 
 After core reset ``trig_pulse``, ``trig_timestamp``, ``trig_lane``,

@@ -1091,7 +1091,10 @@ RTL freeze
 The RTL is frozen at commit a169ed0, whose rtl/ folder both levels were routed and signed off from
 (the lane with SIGNOFF PASS, the top OPEN on the two items above).
 A later RTL change needs a reason from a sign-off or project report, a review finding or a failing
-test, and its commit message names it. The outline that the utilization targets give for the frozen
+test, and its commit message names it. Two changes followed, each with the whole flow and sign-off
+again: the test clock mux as one AO22 with each clock on one pin (review finding R3-4), and the
+ring node's core side held off while the ring reset pin is low (run finding RUN-3). Neither moved
+the outline. The outline that the utilization targets give for the frozen
 netlists is derived in the Floorplan section and is this:
 
 ========== ===================== ====================== ==============================

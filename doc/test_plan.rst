@@ -360,10 +360,10 @@ Left unchecked:
 * Random start states in the sign-off bench, which starts every register
   from 0. Only ``make check-random-start`` runs them.
 
-Listed miss: minimum power-on from a random start
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Minimum power-on from a random start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-random-start`` fails. From a random start state with every
+``make check-random-start`` failed 3 of 48 seeds before the fix below. From a random start state with every
 reset at its own minimum, the core side of a ring node can take a register
 write that no command carried. The core reset ends inside the top about
 11 ns after the start. The ring side clears its request and write flag only
@@ -392,8 +392,11 @@ In seed 25 the node 0 core side takes a write of 0xd29b to address 0x01
 (``reg_access`` and ``reg_write`` high at core cycle 13, with the signals
 traced as above).
 
-The RTL is frozen, so the check stays out of ``make checks`` and ``make ci``
-as a listed miss.
+The ring node was changed for it (review finding RUN-3). Each level now
+synchronizes the ring reset pin to core_clk with a reset synchronizer of its
+own, and the node's core side takes no request while that reset is asserted.
+``make check-random-start`` then passes all 48 seeds, and it is part of
+``make checks``.
 
 Review cases
 ------------

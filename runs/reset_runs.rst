@@ -62,9 +62,12 @@ node 0 takes 0xd29b at address 0x01 at core cycle 13, and ``TRIG_CFG``
 reads 0x001b where the interface gives 0x0000. The normal power-on of 20
 core cycles clears the ring side first.
 
-The RTL is frozen, so there is no fix here. The check stays out of ``make
-checks`` and ``make ci``, and its fault target (a changed ``THR_MID`` reset
-value, found from both seeds it runs) is part of ``make check-faults``.
+The ring node was changed for it afterwards: each level synchronizes the
+ring reset pin to core_clk with a reset synchronizer of its own, and the
+core side takes no request while it is asserted. ``make check-random-start``
+then passed all 48 seeds, and it joined ``make checks``. Its fault target (a
+changed ``THR_MID`` reset value, found from both seeds it runs) is part of
+``make check-faults``.
 
 ============================================ ================= =================
 Figure                                       Before (3b6903b)  After (b6b172b)

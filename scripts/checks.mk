@@ -124,8 +124,7 @@ check-four-state-fault: $(FOUR_STATE_RTL) $(CHECKS)/cells/asap7_L.v
 # RANDOM START
 # resets_min raises each reset after its own minimum at power-on and reads
 # every register that a write can change before the first write. Here it runs
-# from random start states of the whole top, one seed a run. The RTL fails
-# it, so it stays out of checks as a listed miss.
+# from random start states of the whole top, one seed a run.
 RANDOM_START_SEEDS ?= 48
 RANDOM_START_CASE = +case=resets_min +period_ns=1
 RANDOM_START_TB = $(CHECKS)/cells/asap7_L.v tb/models/fakeram_256x64.sv tb/trg_tb.sv
