@@ -197,6 +197,18 @@ A lockup latch is a DLLx1 on the clock of the flop before it, open while that cl
 adds no shift cycle, so a tester shifts each chain for as many cycles as it has flops, and a full
 load of the top takes 2,059 scan_clk cycles.
 
+Test clock muxes
+----------------
+
+Every clock domain of both levels runs through a test clock mux, trg_clock_mux: three in each lane
+(core_clk, rx_clk, ring_clk) and two in the top (core_clk, ring_clk). Each is an AO22x2 with the
+functional clock on A1 and scan_clk on B1, selected by test_mode through an INVx1, placed at the pin
+of its functional clock and kept by the flow. The chip must hold test_mode constant in each mode:
+low in functional operation with scan_clk still, high in shift with core_clk, ring_clk and every
+rx_clk still. A change of test_mode while both clocks run can give a short pulse, because the mux
+is not glitch free. The lanes' scan_clk pins and the top's muxes take scan_clk from the top's
+scan_clk pin.
+
 Hand-off views
 --------------
 
