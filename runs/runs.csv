@@ -28,4 +28,4 @@ trg_top signoff whole (flow of commit a9003a7),62.4,0.0,11.6,,0,1586.3
 trg_lane make signoff clean clone (commit 795335b),37.4,0.0,6.8,,0,6393.1
 trg_top make signoff clean clone (commit 795335b),62.4,0.0,11.6,,0,1586.3
 trg_lane signoff whole rx band and AO22 clock mux (commit 4db3929),60.7,0.0,7.5,,0,6390.2
-trg_top signoff slack rx band and AO22 clock mux (commit 4db3929),106.8,0.0,7.3,,,1568.2
+trg_top signoff whole rx band and AO22 clock mux (commit 4db3929),106.8,0.0,7.3,,0,1568.4

@@ -84,8 +84,8 @@ lane sign-off rx_clk port skew, SS and FF  17.7, 19.2 ps    19.0, 28.7 ps
 lane sign-off clock skew figure            29.8 ps          46.2 ps
 ========================================== ================ ================
 
-The sign-off rows come from the whole runs of the flow of a9003a7 and from
-the whole lane run and the top's ``--only slack,clocks,electrical`` on commit 4db3929.
+The sign-off rows come from the whole runs of the flow of a9003a7 and of
+commit 4db3929.
 
 The build of commit 4db3929 also has the new test clock mux
 (runs/rx_clock_mux.rst), which moved the core_clk figures.
@@ -108,7 +108,12 @@ record, because setup at SS (+60.7 ps) now lies more than 20 ps above the
 
     fail setup_slack_ns: 0.06069, recorded as 0.037379 (within 0.02)
 
-runs/signoff.csv is renewed by a whole run of both levels with
-``SIGNOFF_FLAGS=--record``, which we did not run. The project's checks (scan shift of every chain, four-state
+The whole sign-off of the top, run against that lane report, passed 25
+checks, DRC, LVS and the drop analysis (1.49%, limit 1.6%) among them. It
+left parasitics and electrical open on their two listed rows as before, and
+failed record the same way (setup +106.8 ps against +62.4 ps recorded) and
+levels, because the lane's report says FAIL. runs/signoff.csv is renewed by
+a whole run of both levels with ``SIGNOFF_FLAGS=--record``, which we did not
+run, and both failures should then clear. The project's checks (scan shift of every chain, four-state
 run, SLVT share, utilization, abutted receive ports, flat timing) and
 ``check-band-fault`` passed on this build.

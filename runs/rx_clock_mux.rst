@@ -76,7 +76,9 @@ take no mutant, so the draw now puts that one elsewhere. The top's mutants
 run of the CI steps caught 27 of 30 over all modules and 15 of 20 in control
 logic, against 26 of 30 and 15 of 20 before.
 
-The whole sign-off of the lane on the same build passed every check but
-record (runs/rx_capture_band.rst). Its mutants were 27 of 30 and 16 of 20 as
+The whole sign-off runs of both levels on the same build failed only on the
+recorded figures and, at the top, on the lane's resulting verdict
+(runs/rx_capture_band.rst). The top's own mutants were 27 of 30 and 15 of 20.
+The lane's mutants were 27 of 30 and 16 of 20 as
 before, and branch coverage rose from 98.98% to 99.32%, since the wrapper's
 branch that no run took is gone.
