@@ -20,6 +20,11 @@ set core_width [expr {sqrt($core_area / $::env(LANE_ASPECT))}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {$core_area / $core_width}]
 set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height}]
+puts [format "lane outline from the cells: core %.3f x %.3f um, %.1f%% used" $core_width $core_height \
+    [expr {100.0 * $cell_area / $core_width / $core_height}]]
+
+# The outline is frozen with the RTL, so a later change of the cells keeps it.
+lassign $::env(LANE_CORE_SIZE) core_width core_height
 set margin $::env(LANE_CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
