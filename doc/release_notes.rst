@@ -58,7 +58,7 @@ Open items
   lane pin are read as unbuffered (``electrical:port_buffers``). The lane's
   own run passes port_buffers for the same pins. ``make check-abutted``
   stands in for both and passes.
-* ``signoff run --release``: on trg_lane it gave SIGNOFF PASS (27 checks). On trg_top it was started after the release run and had not ended when these notes were written, so its verdict is not recorded; with two open items it cannot pass.
+* ``signoff run --release``: on trg_lane it gave SIGNOFF PASS (27 checks). On trg_top it gave SIGNOFF FAIL (27 passed; failed parasitics and electrical, the two tool items, which a release does not let stand open).
 
 Known limits
 ~~~~~~~~~~~~

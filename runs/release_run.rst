@@ -23,5 +23,5 @@ top setup +89.1 ps (+62.4), top hold +11.3 ps (+11.6), top HB cells 739
 (3,578), top utilization 62.3% (73.1%).
 
 ``signoff run signoff/trg_lane.toml --release`` on this build: SIGNOFF PASS,
-27 passed. The top's ``--release`` run was not finished when this record was
-written. A clean clone of commit 7ad5c56 passed ``.ci/run`` in 13.6 minutes.
+27 passed. The top's ``--release`` run gave SIGNOFF FAIL: 27 passed; failed: parasitics,
+electrical, the two tool items. A clean clone of commit 7ad5c56 passed ``.ci/run`` in 13.6 minutes.
