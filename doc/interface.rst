@@ -169,19 +169,34 @@ A lane in RUN or READY that reads a pin low goes to WAIT_HIGH; one that reads
 a forced low or counts an underflow goes to WAIT_LOW. In RUN the invalid word
 ends the run, and every later word of the lane is invalid until the next run.
 
-The top sends ``align_start`` to all lanes in one cycle on the rising edge of
-"every enabled lane reports ``align_ready``", and only when at least one lane
-is enabled. Each lane then keeps 0 to 2 words of delay so that every lane that
-was in READY presents the same word in the same cycle. Number the valid words
-after the pin low 0, 1, 2 and so on, in each lane. The first word of the run
-(the aligned word 0, entering the pipeline in cycle ``A(0)``) is valid word 3
-of every lane. A lane whose own valid word 0 came more than 2 cycles before the
-last lane's sets its sticky ``align_error`` bit, does not start, and returns to
-WAIT_LOW. A lane that is not in READY ignores ``align_start``. A lane that is
-not enabled can reach READY one or two cycles after the last enabled lane. It
-is then in READY when ``align_start`` reaches it but cannot present valid word
-3 with the others, so it also sets ``align_error`` and returns to WAIT_LOW. A
-lane that reaches READY later still stays in READY and does not start.
+The top sends ``align_start`` to all lanes in one cycle, and only when at
+least one lane is enabled. It waits for every enabled lane, and for the lanes
+that are not enabled as long as the deskew can still hold the earliest lane:
+``align_start`` leaves the top after the first cycle in which every enabled
+lane reports ``align_ready`` and either all four lanes report it or one lane
+has reported it for three cycles in a row. With all four lanes enabled this is
+the cycle in which the last of them reports it. Each lane then keeps 0 to 2
+words of delay so that every lane that was in READY presents the same word in
+the same cycle. Number the valid words after the pin low 0, 1, 2 and so on, in
+each lane. The first word of the run (the aligned word 0, entering the pipeline
+in cycle ``A(0)``) is valid word 3 of every lane.
+
+A lane in READY takes ``align_start`` only when it has read 3 to 5 valid words
+by then. A lane with more (its valid word 0 came more than 2 cycles before the
+start was due) sets its sticky ``align_error`` bit, does not start, and returns
+to WAIT_LOW, whether it is enabled or not. Every enabled lane is in the run or
+has failed so.
+
+A lane that is not enabled and reaches READY within the window above joins the
+run like an enabled lane, so its samples, crossings and history stand in step
+with the others. One that reaches READY after the start was due cannot present
+the common word. If ``align_start`` finds it in READY with one or two valid
+words read, it sets ``align_error`` and returns to WAIT_LOW. If it reaches READY
+later still, it ignores ``align_start``, stays in READY and does not start.
+Either way it stays out of the run until the next restart, and ``STATE`` shows
+its ``align_ready`` set or clear with ``status_run`` clear. A not-enabled lane
+that never reaches READY delays the start by up to 2 cycles, which the trigger
+latency carries.
 
 The integration rule behind this: every deserializer raises ``rx_valid`` on
 the word of the same ADC instant, after a low of at least 4 words. After any
@@ -450,8 +465,8 @@ Addr      Name          Access Reset   Fields
 ========= ============= ====== ======= ==============================================
 
 RW/A registers are written into a shadow copy and used from the next
-``conf  ig_apply``; a read returns the shadow copy. Writes to read-only or
-unlist  ed addresses are ignored, and reads of unlisted addresses return 0.
+``config_apply``; a read returns the shadow copy. Writes to read-only or
+unlisted addresses are ignored, and reads of unlisted addresses return 0.
 Field bits that are not listed read as 0.
 
 Where requests meet
@@ -472,10 +487,20 @@ write and read of one register in one cycle          cannot happen: accesses are
 core reset during a ring access                      the access completes after the reset ends;
                                                      a write may land in the shadow register
 ring reset during a ring access                      the command is lost; a write may or may not
-                                                     reach the shadow register; nothing is applied
+                                                     reach the shadow register
+ring reset in an apply before its request rises      nothing is applied; the command is lost
+ring reset in an apply after its request rose        the apply takes effect once, at every node in
+                                                     the same core cycle; the command is lost
 rx reset while a lane runs                           forced low words end the run (WAIT_LOW)
 ``align_start`` while a lane is not in READY         ignored by that lane
 ==================================================== ===========================================
+
+An apply is carried from the ring master to the core side by its own
+request and acknowledge. The request rises once the ring master has taken the
+whole apply command, and it is held for at least one ring_clk cycle, which the
+core side always sees. A ring reset that comes later cannot take the apply
+back, so the apply takes effect. The bench's command timing puts the rise of
+the request 205 core cycles after the first byte of the command.
 
 Resets
 ------
