@@ -330,6 +330,9 @@ include scripts/checks.mk
 # Cells of each unit on its own against the flat synthesis of its level.
 include scripts/sizes.mk
 
+# Release 1.1, an ECO on the routed 1.0 databases.
+include eco/eco.mk
+
 # CI FLOW
 # The lane through global placement and scan stitching, held to its
 # constraints, macros and supplies, then proved against the RTL.
