@@ -25,3 +25,19 @@ $(ECO_SRC)/source.done: $(ECO_SRC)/source.sha
 
 $(ECO_RTL_FILES) $(ECO_TB): $(ECO_SRC)/source.done
 	@test -f $@
+
+# STAGES
+# Each level's ECO runs as stages on its own folder, each one router session
+# that reads the database of the stage before. The lane has no functional
+# change, so its chain starts at the spare cells.
+ECO_PATCHED_$(TOP) = $(ECO)/$(TOP)/e1_patch.odb
+ECO_PATCHED_$(LANE) = $(ECO_BASE_$(LANE))
+$(foreach level,$(LANE) $(TOP),$(eval ECO_SPARED_$(level) = $(ECO)/$(level)/e2_spares.odb))
+$(foreach level,$(LANE) $(TOP),$(eval ECO_ROUTED_$(level) = $(ECO)/$(level)/e3_route.odb))
+$(foreach level,$(LANE) $(TOP),$(eval ECO_FINAL_$(level) = $(ECO)/$(level)/6_final.odb))
+
+# The top's ECO stages read the lane's 1.1 views.
+ECO_LANE_VIEWS = $(ECO)/$(LANE)/final_views
+ECO_TOP_VIEWS = $(ECO)/$(TOP)/final_views
+
+include $(filter-out eco/eco.mk,$(sort $(wildcard eco/*.mk)))
