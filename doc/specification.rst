@@ -336,7 +336,10 @@ late by one cycle, never gives an underflow.
 Alignment waits for a pin low word followed by a valid word and then reports align_ready. A forced
 low does not count as the pin low. A lane that restarts alone therefore cannot align against lanes
 that keep running. trg_align_control in the top raises align_start in all lanes in one cycle once
-all enabled lanes are ready. Each lane then keeps 0 to 2 words of delay so that all lanes present
+all enabled lanes are ready. From release 1.1 it also waits for the lanes that are not enabled
+while the deskew can still hold the earliest lane, that is until all four lanes are ready or one
+of them has been ready for three cycles. It keeps align_ready of each lane for two cycles to tell.
+A channel left out of the trigger then still records its history in step with the others. Each lane then keeps 0 to 2 words of delay so that all lanes present
 their valid word 3 as aligned word 0 in the same cycle ``A(0)``. The states and the align_error rule
 are in Thimbleberry-TRG interface, section Alignment.
 
@@ -569,7 +572,8 @@ Top
    * - lane alignment
      - trg_align_control
      -
-     - align_start to all lanes in one cycle once all enabled lanes report align_ready
+     - align_start to all lanes in one cycle once all enabled lanes report align_ready, waiting up
+       to 2 cycles more for lanes that are not enabled (release 1.1)
    * - trigger qualifier
      - trg_trigger_qualifier
      - A(k)+16
