@@ -262,6 +262,74 @@ and reach 99.75% of the RTL lines and 98.65% of its branches.
        25 um east, 25 um north and both, worst rail each. Other offsets are open: at 2 um east and
        14 um north the top drops 1.948%
 
+Review of release 1.1
+---------------------
+
+The change of release 1.1 (the top's alignment start waits for lanes that are not enabled, and an
+apply cut by a ring reset) was reviewed in one pass by a reviewer who had no part in it and had
+only the requirements, the specification and the interface. The reviewer modelled the start rule
+for every order in which four lanes can report ready, from 0 to 5 cycles apart, under all 15 lane
+enables, and found that no enabled lane is worse off than in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 14 7 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+     - Result
+   * - R4-1
+     - The interface's reset table said that the core side takes no request while the ring reset
+       pin is low, while the new row said that an apply whose request rose takes effect. A ring
+       reset at core cycle 206 of an apply, one cycle after the request rose, had two answers.
+     - medium
+     - The text, which had misstated the design: the hold-off of the ring reset is on the register
+       accesses of the ring nodes, and the core side of the apply takes a risen request whatever
+       the pin does. A ring reset within one ring cycle of the rise may give either outcome, and
+       the host sends the apply again after any ring reset.
+     - ``apply_cut``
+     - planned
+     -
+   * - R4-2
+     - With lanes more than 2 cycles apart and the DQS lane not enabled, the start leaves the DQS
+       lane out with ``align_error`` and no lane triggers until the next restart.
+     - low
+     - None in the design. The integration rules now state that one ADC instant reaches all lanes'
+       pins within one rx_clk period, which keeps every lane within the deskew, and that lanes
+       further apart can lose a lane that is not enabled, the DQS lane among them.
+     - none, outside the integration rules
+     - not run
+     -
+   * - R4-3
+     - With lanes more than 2 cycles apart, a lane that will fail anyway ends the wait, and a later
+       not-enabled lane is lost that a start one cycle later would have kept.
+     - low
+     - None, for the reason of R4-2.
+     - none, outside the integration rules
+     - not run
+     -
+   * - R4-4
+     - The unit size tables give the align control 12 cells and 2 registers, which the 8 new
+       registers of 1.1 make stale.
+     - low
+     - The tables are marked as the figures of release 1.0.
+     - ``make unit-sizes``
+     - not run on 1.1
+     -
+   * - R4-5
+     - Latency. A lane that is not enabled and never ready delays the start by 2 cycles. The
+       reviewer's worst case from the receive pins to ``trig_pulse`` stays 25 cycles, since the
+       wait comes out of the deskew, but every trigger of such a setting reaches it.
+     - low
+     - The interface says so. A run with such a lane measures it.
+     - ``late_lanes``
+     - planned
+     -
+
 Findings of the runs
 --------------------
 

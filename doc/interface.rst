@@ -170,12 +170,15 @@ a forced low or counts an underflow goes to WAIT_LOW. In RUN the invalid word
 ends the run, and every later word of the lane is invalid until the next run.
 
 The top sends ``align_start`` to all lanes in one cycle, and only when at
-least one lane is enabled. It waits for every enabled lane, and for the lanes
+least one lane is enabled. A lane is enabled when its bit of the active
+``TRIG_CFG.lane_en`` is set. The top waits for every enabled lane, and for the lanes
 that are not enabled as long as the deskew can still hold the earliest lane:
 ``align_start`` leaves the top after the first cycle in which every enabled
 lane reports ``align_ready`` and either all four lanes report it or one lane
-has reported it for three cycles in a row. With all four lanes enabled this is
-the cycle in which the last of them reports it. Each lane then keeps 0 to 2
+has reported it for three cycles in a row. It sends one pulse each time this
+condition becomes true, and the lanes that start leave READY, so the
+condition falls again. With all four lanes enabled the pulse follows the
+cycle in which the last of them reports ``align_ready``. Each lane then keeps 0 to 2
 words of delay so that every lane that was in READY presents the same word in
 the same cycle. Number the valid words after the pin low 0, 1, 2 and so on, in
 each lane. The first word of the run (the aligned word 0, entering the pipeline
@@ -184,8 +187,8 @@ in cycle ``A(0)``) is valid word 3 of every lane.
 A lane in READY takes ``align_start`` only when it has read 3 to 5 valid words
 by then. A lane with more (its valid word 0 came more than 2 cycles before the
 start was due) sets its sticky ``align_error`` bit, does not start, and returns
-to WAIT_LOW, whether it is enabled or not. Every enabled lane is in the run or
-has failed so.
+to WAIT_LOW, whether it is enabled or not. A lane that reads a pin low while the start is on its way goes to
+WAIT_HIGH and ignores it.
 
 A lane that is not enabled and reaches READY within the window above joins the
 run like an enabled lane, so its samples, crossings and history stand in step
@@ -195,8 +198,10 @@ words read, it sets ``align_error`` and returns to WAIT_LOW. If it reaches READY
 later still, it ignores ``align_start``, stays in READY and does not start.
 Either way it stays out of the run until the next restart, and ``STATE`` shows
 its ``align_ready`` set or clear with ``status_run`` clear. A not-enabled lane
-that never reaches READY delays the start by up to 2 cycles, which the trigger
-latency carries.
+that never reaches READY delays the start by up to 2 cycles. The wait comes out
+of the deskew, since no lane in the run then holds more than 2 words, so the
+latency from the receive pins to ``trig_pulse`` keeps its worst case. With
+the lanes in step and such a lane, every trigger reaches that worst case.
 
 The integration rule behind this: every deserializer raises ``rx_valid`` on
 the word of the same ADC instant, after a low of at least 4 words. After any
@@ -496,11 +501,16 @@ rx reset while a lane runs                           forced low words end the ru
 ==================================================== ===========================================
 
 An apply is carried from the ring master to the core side by its own
-request and acknowledge. The request rises once the ring master has taken the
-whole apply command, and it is held for at least one ring_clk cycle, which the
-core side always sees. A ring reset that comes later cannot take the apply
-back, so the apply takes effect. The bench's command timing puts the rise of
-the request 205 core cycles after the first byte of the command.
+request and acknowledge. The request rises once the whole apply command has
+come back round the ring to the ring master, and it is held for at least one
+ring_clk cycle. The core side of the apply takes it whatever the ring reset
+pin does, so a ring reset that comes later cannot take the apply back. In the
+bench's command timing the request rises 205 core cycles after the first byte
+of the command at ``ring_in``. A ring reset that falls within one ring_clk
+cycle of that rise may give either outcome. Reads return the shadow copy, so
+the host cannot see whether a cut apply took effect: it sends the apply again
+after any ring reset, which is harmless because an apply only copies the
+shadow registers.
 
 Resets
 ------
@@ -522,8 +532,9 @@ core_rst_n   every core_clk register of the top and lanes (state, shadow  8 core
 rx_rst_nN    lane N's rx_clk capture of rx_valid; words written meanwhile 8 rx_clkN cycles
              are forced lows; the FIFO pointers run on
 ring_rst_n   every ring_clk register of the top and lanes; the core side  8 ring_clk cycles
-             of a cut handshake returns at once and takes no request
-             while the pin is low
+             of a cut register access returns at once and takes no
+             access while the pin is low; an apply request that has
+             risen is still taken
 ============ ============================================================ ============================
 
 After core reset ``trig_pulse``, ``trig_timestamp``, ``trig_lane``,
@@ -540,5 +551,10 @@ Integration rules
   after a low of at least 4 words, and drops and raises it together after any
   restart.
 * The rx clocks may differ from each other and from core_clk in phase by any
-  amount, at the same frequency.
+  amount, at the same frequency. The word of one ADC instant reaches the
+  receive pins of all lanes within one rx_clk period, so that every lane's
+  valid word 0 is read within 2 core cycles of the others. Lanes further
+  apart are outside the design's deskew: one that is not enabled, the DQS
+  lane among them, can then be left out of the run with ``align_error``.
+* The host sends the apply again after any ring reset.
 * The host keeps one ring command in flight.

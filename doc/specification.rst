@@ -61,6 +61,8 @@ Each unit was also synthesized on its own with the same libraries, dont-use list
 policy, and with every port given a whole cycle of each of its clocks. The rest of a level is the
 level synthesized with its units as black boxes and with its own constraints. A third run
 synthesizes the level with the unit borders kept, so that nothing is optimized across them.
+The tables are the figures of release 1.0 (make unit-sizes on its RTL). The align control of
+release 1.1 adds 8 registers and a few gates to the top, which the tables do not show.
 
 =============================== ======================= ====== ========= =====
 Lane unit                       Module                  Cells  Registers Share
@@ -203,7 +205,8 @@ Thimbleberry-TRG interface, section Resets. The choices behind that table are th
   Its minimum length is therefore counted in rx_clk cycles of each lane as well as in core cycles.
 * A register access crosses from ring_clk into core_clk by a four-phase request and acknowledge into
   core-domain shadow registers, and read data comes back the same way. A ring reset alone can cut an
-  access but does not apply a setting, and the core side finishes its return to zero by itself.
+  access and never applies a setting by itself, and the core side finishes its return to zero by
+  itself. An apply whose request had risen before the ring reset still takes effect.
 
 Settings take effect on one apply. The ring master synchronizes the apply command once and sends a
 single core-cycle pulse, config_apply, which reaches the top's registers and the active registers
