@@ -110,3 +110,17 @@ eco-equivalence-top-fault-run:
 .PHONY: eco-check-scan-top
 eco-check-scan-top: $(ECO_PATCH)/e1_patch.v $(LANE_NETLIST) $(CELL_MODELS)
 	@$(call scan_check,$(ECO_PATCH)/checks/scan,$(TOP),$(ECO_PATCH)/e1_patch.v $(LANE_NETLIST))
+
+# The cone search must stop where a change reaches further than register
+# inputs, here with the inputs of the core clock mux swapped.
+ECO_CONES_FAULT := $(ECO_PATCH)/cones_fault
+
+.PHONY: eco-cones-fault
+eco-cones-fault: $(BUILD)/$(TOP)/1_synth.v $(ECO_PATCH)/1_synth.v
+	@mkdir -p $(ECO_CONES_FAULT)
+	@python3 scripts/eco/swap_pins.py $(ECO_PATCH)/1_synth.v $(ECO_CONES_FAULT)/1_synth.v u_core_clock_mux.u_select A1 B1
+	@! python3 scripts/eco/cone_patch.py --top $(TOP) --old $(BUILD)/$(TOP)/1_synth.v --new $(ECO_CONES_FAULT)/1_synth.v \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS_$(TOP)) --lib $(LIBS_SS) --output $(ECO_CONES_FAULT)/cones.tcl \
+	  --summary $(ECO_CONES_FAULT)/cones.json > $(ECO_CONES_FAULT)/cones.log 2>&1
+	@grep '^FAIL patch: ' $(ECO_CONES_FAULT)/cones.log
+	@echo "eco-cones-fault: the change beyond the register inputs was refused"

@@ -7,7 +7,7 @@ def main():
     source, target, instance, first, second = sys.argv[1:]
     with open(source) as stream:
         text = stream.read()
-    found = re.search(rf"^\s*\S+\s+{re.escape(instance)}\s*\((.*?)\);", text, re.S | re.M)
+    found = re.search(rf"^\s*\S+\s+\\?{re.escape(instance)}\s*\((.*?)\);", text, re.S | re.M)
     if not found:
         sys.exit(f"swap_pins: no instance {instance} in {source}")
     body = found.group(1)
