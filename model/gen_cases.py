@@ -7,8 +7,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from trg_model import (  # noqa: E402
     BITCNT_HI, BITCNT_LO, BITSIG_HI, BITSIG_LO, BURST, CONTROL, DFE_TAP, EVENT_COUNT, HOLDOFF, LANES,
-    OP_APPLY, OP_READ, OP_WRITE, PREAMBLE, RECT_EN, READOUT_WORDS, STATE, STATUS, THR_HYST, THR_MID,
-    TRIG_CFG, TRIG_COUNT, TRIGGER_LATENCY, UI_TIME, ModelError, Top, pack_samples, rect_amp, rect_time)
+    OP_APPLY, OP_READ, OP_WRITE, PREAMBLE, READ_LEAD, RECT_EN, READOUT_WORDS, STATE, STATUS, THR_HYST, THR_MID,
+    TRIG_CFG, TRIG_COUNT, TRIGGER_LATENCY, UI_TIME, APPLY_EFFECT, APPLY_REQUEST, ModelError, Top, pack_samples,
+    read_delays, rect_amp, rect_time)
 from trg_model import MASK_RECTS  # noqa: E402
 
 SAMPLE_PS = 62.5
@@ -18,6 +19,9 @@ RUNT = 8
 HELD_LOW = 37
 LATE_CENTRE = 28
 SETUP = 0xFFFFFFFF
+
+# An apply cut by a ring reset within this many core cycles of its request has either outcome.
+APPLY_MARGIN = 30
 
 # Ring round trip bounds in core cycles, used to place the quiet stretches around every command.
 RING_MIN = 150
@@ -334,21 +338,32 @@ def run_model(case, samples, timing):
     def pick():
         return draw.random() < 0.5 if draw else timing == "late"
 
-    top = Top()
+    delays = []
+    for phase in case.phases:
+        options = read_delays(phase, case.jitter)
+        delays.append(options[-1] if len(options) > 1 and pick() else options[0])
+    top = Top(delays=delays)
     outcome = Outcome()
     returns = [None] * len(case.ops)
     actions = []
+    lost = []
+    forced = [[] for _ in range(LANES)]
+
+    def reader(l, w):
+        if w < 0 or any(a <= w <= b for a, b in lost):
+            return None, [0] * 16
+        if any(a <= w <= b for a, b in forced[l]):
+            return "forced", samples[l][w] if w < case.words else [0] * 16
+        if w < case.words and case.traffic.valid[l][w]:
+            return "valid", samples[l][w]
+        return "low", samples[l][w] if w < case.words else [0] * 16
 
     # setup commands before rx traffic
     index = 0
     while index < len(case.ops) and case.ops[index].word == SETUP:
         returns[index] = top.ring(case.ops[index].command)
         index += 1
-    for k in range(-(0 if pick() else 700), 0):
-        top.step(k, [None] * LANES, [[0] * 16] * LANES)
-
-    lost = []
-    forced = [[] for _ in range(LANES)]
+    start = -(READ_LEAD if pick() else 700)
 
     def reset_windows(event, start):
         late = pick()
@@ -397,6 +412,13 @@ def run_model(case, samples, timing):
             end = reset_windows(event, start)
             if event.after is not None:
                 held[event.after] = end
+            if event.kind == 2 and (op.command[0] >> 4) & 7 == OP_APPLY:
+                # An apply whose request has risen takes effect, one cut before it is lost.
+                if event.offset > APPLY_REQUEST + APPLY_MARGIN or (
+                        event.offset >= APPLY_REQUEST - APPLY_MARGIN and not late):
+                    actions.append((send + APPLY_EFFECT[int(late)], 1, "ring", i))
+                ready = end
+                continue
             if event.kind in (2, 33):
                 if not late:
                     actions.append((effect, 1, "ring", i))
@@ -416,6 +438,8 @@ def run_model(case, samples, timing):
     readouts = []
     stall = case.stall / 100.0
     nine = 0
+    for k in range(start, 0):
+        top.step(k, reader)
     k = 0
     while True:
         while position < len(actions) and actions[position][0] <= k:
@@ -430,20 +454,8 @@ def run_model(case, samples, timing):
             if end <= k:
                 top.readout_done()
                 readouts.remove(end)
-        kinds = []
-        data = []
-        for l in range(LANES):
-            if any(a <= k <= b for a, b in lost):
-                kinds.append(None)
-            elif any(a <= k <= b for a, b in forced[l]):
-                kinds.append("forced")
-            elif k < case.words and case.traffic.valid[l][k]:
-                kinds.append("valid")
-            else:
-                kinds.append("low")
-            data.append(samples[l][k] if k < case.words else [0] * 16)
         before = len(top.triggers)
-        top.step(k, kinds, data)
+        top.step(k, reader)
         strobe_lane = (top.active[TRIG_CFG] >> 4) & 3
         if _flag_count(top.lanes[strobe_lane].cross_word(k - 1)) == 9:
             nine += 1
@@ -1433,7 +1445,107 @@ def invalid_words():
     return case
 
 
-RUNS += [window_edges, late_ready, rise_in_reset, invalid_words]
+def late_lanes():
+    # Lanes 0 to 2 read every word one core cycle before lane 3 (phases above and below half a cycle).
+    traffic = Traffic(22800, 1717)
+    case = Case("late_lanes", traffic, phases=(750, 700, 800, 250), jitter=5)
+    case.program(SETUP, lane_enable=0x7, rects=[(1, 1), (2, 1), (3, 1)])
+    section = 3800
+
+    # Lane 3 not enabled, one rx phase late, joins
+    traffic.restart(0, 16)
+    case.read(60, 0, STATE, mask=0xFFFFFFFC, note="lane 3 one phase late runs")
+    read_status(case, 60, lanes=(3,))
+    fill(case, 100, 300)
+    after = violation(case, 320, 1)
+    fill(case, after, 2000)
+
+    # After a restart, one phase and one word late, joins
+    first = section
+    traffic.restart(first, 12)
+    traffic.valid[3][first + 12] = 0
+    case.read(first + 60, 0, STATE, mask=0xFFFFFFFC, note="lane 3 two cycles late runs")
+    read_status(case, first + 60, lanes=(3,))
+    fill(case, first + 100, first + 140)
+    after = violation(case, first + 150, 2)
+    fill(case, after, first + 2000)
+
+    # Lane 3 enabled and one phase late, lane 2 not enabled
+    first = 2 * section
+    case.write(first - 1500, 0, TRIG_CFG, 0x0B)
+    case.apply(first - 1500)
+    traffic.restart(first, 12)
+    case.read(first + 60, 0, STATE, mask=0xFFFFFFFC, note="lane 3 enabled and late, every lane runs")
+    fill(case, first + 100, first + 140)
+    after = violation(case, first + 150, 3)
+    fill(case, after, first + 2000)
+
+    # Lane 3 not enabled, one phase and two words late, fails
+    first = 3 * section
+    case.write(first - 1500, 0, TRIG_CFG, 0x07)
+    case.apply(first - 1500)
+    traffic.restart(first, 12)
+    for w in range(first + 12, first + 14):
+        traffic.valid[3][w] = 0
+    case.read(first + 60, 0, STATE, mask=0xFFFFFFFC, note="lane 3 three cycles late failed")
+    read_status(case, first + 60, lanes=(3,))
+    case.write(first + 60, 4, STATUS, 0x0400)
+    fill(case, first + 100, first + 140)
+    after = violation(case, first + 150, 1)
+    fill(case, after, first + 2000)
+
+    # Lane 3 not enabled, one phase and four words late, stays in READY
+    first = 4 * section
+    traffic.restart(first, 12)
+    for w in range(first + 12, first + 16):
+        traffic.valid[3][w] = 0
+    case.read(first + 60, 0, STATE, mask=0xFFFFFFFC, note="lane 3 five cycles late waits in READY")
+    read_status(case, first + 60, lanes=(3,))
+    fill(case, first + 100, first + 140)
+    after = violation(case, first + 150, 2)
+    fill(case, after, first + 2000)
+    read_signatures(case, first + 2100)
+    case.read(first + 2100, 0, TRIG_COUNT)
+    if first + 2100 + 13 * RING_MAX > traffic.words:
+        raise ModelError("late_lanes: %d words are too few" % traffic.words)
+    return case
+
+
+def apply_cut():
+    traffic = Traffic(10000, 1818)
+    case = Case("apply_cut", traffic, phases=(300, 550, 800, 50), jitter=5)
+    case.program(SETUP, rects=[(2, 1)])
+    traffic.restart(0, 16)
+    fill(case, 40, 600)
+
+    # Rectangle 0 of lane 1 in the shadow registers, then an apply cut before its request rises
+    mask_rectangles(case, 700, 2, 1, 8000)
+    case.read(700, 2, RECT_EN, note="rectangle 0 of lane 1 waits in the shadow")
+    word = 700 + 4 * RING_MAX + 100
+    case.reset(word, 2, 8, offset=APPLY_REQUEST - 60, flags=1)
+    lost = case.apply(word, node=2)
+    lost.mask = 0
+    case.read(word, 0, TRIG_CFG, note="first access after the ring reset before the apply request")
+    fill(case, word + 3 * RING_MAX, word + 3 * RING_MAX + 100)
+    after = violation(case, word + 3 * RING_MAX + 110, 1, planned=False)
+    after = violation(case, after + 10, 2)
+    fill(case, after, word + 3 * RING_MAX + 1500)
+
+    # The same apply cut after its request rose, once the next FILL has ended
+    word = 7000
+    case.reset(word, 2, 8, offset=APPLY_REQUEST + 40, flags=1)
+    lost = case.apply(word, node=2)
+    lost.mask = 0
+    case.read(word, 0, TRIG_CFG, note="first access after the ring reset after the apply request")
+    fill(case, word + 3 * RING_MAX, word + 3 * RING_MAX + 100)
+    after = violation(case, word + 3 * RING_MAX + 110, 1)
+    fill(case, after, 9800)
+    read_signatures(case, 9900)
+    case.read(9900, 0, TRIG_COUNT)
+    return case
+
+
+RUNS += [window_edges, late_ready, rise_in_reset, invalid_words, late_lanes, apply_cut]
 
 
 def main():

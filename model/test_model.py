@@ -4,9 +4,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from trg_model import (  # noqa: E402
-    ARMED, CONTROL, DFE_TAP, FILL, HISTORY_DEPTH, IDLE, OP_APPLY, OP_READ, OP_WRITE, READOUT, READOUT_WORDS,
-    RECT_EN, STATE, STATUS, THR_MID, TRIG_CFG, UI_TIME, Lane, Top, crc_bit, fraction, pack_samples, rect_amp,
-    rect_time)
+    ARMED, CONTROL, DFE_TAP, FILL, HISTORY_DEPTH, IDLE, OP_APPLY, OP_READ, OP_WRITE, READ_LEAD, READOUT,
+    READOUT_WORDS, RECT_EN, STATE, STATUS, THR_MID, TRIG_CFG, UI_TIME, Lane, Top, crc_bit, fraction, pack_samples,
+    read_delays, rect_amp, rect_time)
 
 LOW, HIGH = 36, 220
 
@@ -195,31 +195,92 @@ def test_shadow_apply_and_read_response():
     assert ring(top, OP_READ, 0, STATE) == [0xC0, STATE, 0, 0]
 
 
+def reader_from(first_valid, value=lambda l, w: [w % 200] * 16):
+    """Pin lows, then valid words from first_valid[lane] on."""
+    def reader(l, w):
+        if w < 0:
+            return None, [0] * 16
+        return ("valid" if w >= first_valid[l] else "low"), value(l, w)
+    return reader
+
+
+def run_alignment(first_valid, lane_enable, delays=(0, 0, 0, 0), words=16):
+    top = Top(delays=delays)
+    ring(top, OP_WRITE, 0, TRIG_CFG, lane_enable)
+    ring(top, OP_APPLY, 0)
+    reader = reader_from(first_valid, lambda l, w: [(w + 50 * l) % 200] * 16)
+    outputs = [top.step(k, reader) for k in range(-READ_LEAD, words)]
+    return top, outputs[READ_LEAD:]
+
+
+def test_read_delays_from_rx_phase():
+    assert read_delays(750) == [0]
+    assert read_delays(501) == [0]
+    assert read_delays(500) == [1]
+    assert read_delays(250, 5) == [1]
+    assert read_delays(996, 20) == [0, 1]
+    assert read_delays(0) == [0, 1]
+    assert read_delays(505, 5) == [0, 1]
+
+
 def test_alignment_starts_on_valid_word_three():
     top = Top()
     ring(top, OP_WRITE, 0, TRIG_CFG, 0x0F)
     ring(top, OP_APPLY, 0)
-    word = [pack_samples([k % 200] * 16) for k in range(12)]
-    valid = [False] * 4 + [True] * 8
-    outputs = []
-    for k in range(12):
-        kind = "valid" if valid[k] else "low"
-        outputs.append(top.step(k, [kind] * 4, [[k % 200] * 16] * 4))
+    outputs = [top.step(k, reader_from([4] * 4)) for k in range(-READ_LEAD, 12)][READ_LEAD:]
     present = [k - 1 for k in range(1, 12) if outputs[k][0].valid]
     assert present[0] == 7
-    assert outputs[8][0].sample_out == word[7]
+    assert outputs[8][0].sample_out == pack_samples([7] * 16)
     assert ring(top, OP_READ, 0, STATE)[2:] == [0x00, 0xF0]
 
 
+def test_lane_not_enabled_one_phase_late_joins():
+    top, outputs = run_alignment([4] * 4, 0x7, delays=(0, 0, 0, 1))
+    assert ring(top, OP_READ, 0, STATE)[2:] == [0x00, 0xF0]
+    assert ring(top, OP_READ, 4, STATUS)[2:] == [0x00, 0x01]
+    assert [o.valid for o in outputs[8]] == [True] * 4
+    assert outputs[8][3].sample_out == pack_samples([(7 + 150) % 200] * 16)
+
+
+def test_lane_not_enabled_two_late_joins_in_step():
+    # One rx phase and one word late, the lane presents its valid word 3 with those of the others. The start
+    # waits two cycles, so every lane presents its words one step later.
+    top, outputs = run_alignment([4, 4, 4, 5], 0x7, delays=(0, 0, 0, 1))
+    assert ring(top, OP_READ, 0, STATE)[2:] == [0x00, 0xF0]
+    assert [o.valid for o in outputs[8]] == [False] * 4
+    assert [o.valid for o in outputs[9]] == [True] * 4
+    assert outputs[9][0].sample_out == pack_samples([7] * 16)
+    assert outputs[9][3].sample_out == pack_samples([(8 + 150) % 200] * 16)
+
+
+def test_enabled_lane_late_holds_the_start():
+    top, outputs = run_alignment([4] * 4, 0xB, delays=(0, 0, 0, 1))
+    assert ring(top, OP_READ, 0, STATE)[2:] == [0x00, 0xF0]
+    top, outputs = run_alignment([4, 4, 4, 7], 0xF)
+    assert ring(top, OP_READ, 0, STATE)[2:] == [0x00, 0x80]
+    for node in (1, 2, 3):
+        assert ring(top, OP_READ, node, STATUS)[2:] == [0x04, 0x00]
+
+
 def test_lane_ready_after_the_start_fails():
-    top = Top()
-    ring(top, OP_WRITE, 0, TRIG_CFG, 0x07)
-    ring(top, OP_APPLY, 0)
-    for k in range(14):
-        kinds = ["valid" if k >= 4 else "low"] * 3 + ["valid" if k >= 6 else "low"]
-        top.step(k, kinds, [[k % 200] * 16] * 4)
+    for first in (7, 8):
+        top, _ = run_alignment([4, 4, 4, first], 0x7)
+        assert ring(top, OP_READ, 0, STATE)[2:] == [0x00, 0x70]
+        assert ring(top, OP_READ, 4, STATUS)[2:] == [0x04, 0x00]
+
+
+def test_lane_ready_later_still_stays_ready():
+    top, _ = run_alignment([4, 4, 4, 9], 0x7)
+    assert ring(top, OP_READ, 0, STATE)[2:] == [0x08, 0x70]
+    assert ring(top, OP_READ, 4, STATUS)[2:] == [0x00, 0x02]
+
+
+def test_lane_not_enabled_never_ready_delays_the_start():
+    top, outputs = run_alignment([4, 4, 4, 100], 0x7)
     assert ring(top, OP_READ, 0, STATE)[2:] == [0x00, 0x70]
-    assert ring(top, OP_READ, 4, STATUS)[2:] == [0x04, 0x00]
+    assert [o.valid for o in outputs[9]] == [False] * 4
+    assert [o.valid for o in outputs[10]] == [True, True, True, False]
+    assert outputs[10][0].sample_out == pack_samples([7] * 16)
 
 
 def test_trigger_record_and_rearm():
@@ -235,10 +296,12 @@ def test_trigger_record_and_rearm():
     # lane 0 carries a strobe burst at word 300, lane 1 sits at mid
     levels = [0, 0, 1, 0] + [1, 0] * 8 + [1, 0]
     dqs = dqs_levels(340, levels, 300 * 16 + 32)
-    for k in range(340):
-        samples = [dqs[k], [128] * 16, [60] * 16, [60] * 16]
-        kinds = ["low" if k < 8 else "valid"] * 4
-        top.step(k, kinds, samples)
+    def reader(l, w):
+        samples = [dqs[w] if w < 340 else [LOW] * 16, [128] * 16, [60] * 16, [60] * 16][l]
+        return ("low" if w < 8 else "valid"), samples
+
+    for k in range(-READ_LEAD, 340):
+        top.step(k, reader)
         if k == 270:
             assert top.state == ARMED
     assert top.triggers == [(302, 1)]

@@ -18,6 +18,15 @@ SAMPLE_LATENCY = 4
 MASK_LATENCY = 14
 TRIGGER_LATENCY = 17
 
+# The readers run this many cycles ahead of the pipeline, which covers the read delay and the deskew.
+READ_LEAD = 4
+DESKEW = 2
+
+# The ring master raises its apply request this many core cycles after the first byte of the apply, in the
+# testbench's command timing, and config_apply follows within the second window.
+APPLY_REQUEST = 205
+APPLY_EFFECT = (205, 225)
+
 # QUALIFIER AND ALIGNMENT STATES
 IDLE, FILL, ARMED, READOUT = range(4)
 WAIT_LOW, WAIT_HIGH, READY, RUN = range(4)
@@ -80,6 +89,22 @@ def lane_field_masks(mask_rects=MASK_RECTS):
 
 class ModelError(Exception):
     pass
+
+
+def read_delays(phase_ps, jitter_ps=0):
+    """Core cycles by which a lane reads each word after a lane with an rx phase just above half a cycle.
+
+    The testbench drives word 0 on the first rx_clk fall after a core_clk rise, and a phase of more than half a
+    cycle puts that fall before the next core_clk fall. The word is written one rx_clk cycle after its capture,
+    and the reader takes it in the cycle after the first core_clk rise that follows the write. A phase within
+    the jitter of either edge can give either delay, so both are returned."""
+    options = set()
+    for phase in (phase_ps - jitter_ps, phase_ps + jitter_ps):
+        if phase <= 0 or phase >= 1000:
+            options.update((0, 1))
+        else:
+            options.add(0 if phase > 500.5 else 1)
+    return sorted(options)
 
 
 # WORD PACKING
@@ -181,6 +206,8 @@ class Lane:
         self.settings = LaneSettings(self.active, self.mask_rects)
         self.state = WAIT_LOW
         self.valid_index = 0
+        self.ready_cycle = None
+        self.first_word = None
         self.start_pending = False
         self.edge_overflow = 0
         self.underflow = 0
@@ -268,8 +295,6 @@ class Lane:
                 self.state = RUN
                 self.start_pending = False
                 return True
-            if self.valid_index > 3 and self.start_pending:
-                raise ModelError("align_start came after valid word 3")
             return False
         return self.state == RUN
 
@@ -464,8 +489,9 @@ class Lane:
 class Top:
     """The top at its ports: four lanes, qualifier, history and the register ring as the host sees it."""
 
-    def __init__(self, mask_rects=MASK_RECTS):
+    def __init__(self, mask_rects=MASK_RECTS, delays=(0, 0, 0, 0)):
         self.mask_rects = mask_rects
+        self.delays = list(delays)
         self.lanes = [Lane(mask_rects) for _ in range(LANES)]
         self.triggers = []
         self.records = []
@@ -484,9 +510,10 @@ class Top:
         self.event_total = 0
         self.trig_count = 0
         self.last_apply = None
-        self.all_ready = False
-        self.align_edge = None
-        self.ready_word = [None] * LANES
+        self.start_due = False
+        self.start_cycle = None
+        self.lag = [0] * LANES
+        self.read_words = [{} for _ in range(LANES)]
         self.pending_record = None
         self.history = {}
         self.readout_busy = False
@@ -594,21 +621,33 @@ class Top:
             self.state = READOUT
             self.readout_busy = True
             self.trig_count = (self.trig_count + 1) & 0xFFFF
-            self.triggers.append((k, min(violating)))
+            self.triggers.append((k - self.lag[min(violating)], min(violating)))
             self.pending_record = k
 
     # WORD STEP
 
-    def step(self, k, kinds, samples):
-        """Stimulus word k of every lane. kinds[l] is the FIFO reader's word kind, samples[l] its 16 samples."""
+    def step(self, k, reader):
+        """Pipeline word k. reader(lane, w) gives the FIFO reader's word kind ('valid', 'low', 'forced',
+        'underflow' or None) and the 16 samples of stimulus word w of the lane."""
         self.time = k
-        run_words = [lane.receive(kind) for lane, kind in zip(self.lanes, kinds)]
-        for l, (lane, kind) in enumerate(zip(self.lanes, kinds)):
+        cycle = k + READ_LEAD
+        for l, lane in enumerate(self.lanes):
+            w = cycle - self.delays[l]
+            kind, data = reader(l, w)
+            run = lane.receive(kind)
             if kind == "valid" and lane.state == READY and lane.valid_index == 0:
-                self.ready_word[l] = k
-        self._align_control(k)
+                lane.ready_cycle = cycle
+                lane.first_word = w
+                self._late_ready(lane, cycle)
+            self.read_words[l][w] = (run, data)
+        self._align_control(cycle)
 
-        crosses = [lane.front(k, run, data) for lane, run, data in zip(self.lanes, run_words, samples)]
+        crosses = []
+        for l, lane in enumerate(self.lanes):
+            run, data = self.read_words[l].get(k - self.lag[l], (False, [0] * 16))
+            crosses.append(lane.front(k, run, data))
+            for old in [w for w in self.read_words[l] if w < k - 2 * READ_LEAD]:
+                del self.read_words[l][old]
         strobe = crosses[(self.active[TRIG_CFG] >> 4) & 0x3]
         outputs = [lane.back(k - 1, strobe) for lane in self.lanes]
 
@@ -619,34 +658,45 @@ class Top:
         self._record(k - 1)
         return outputs
 
-    def _align_control(self, k):
-        # align_start reaches the lanes three words after the last enabled lane's valid word 0. A lane whose
-        # own valid word 0 comes one or two words after that one is then in READY too early for valid word 3,
-        # and fails as one that came too early does.
-        if self.align_edge is not None and 0 < k - self.align_edge <= 2:
-            for l, lane in enumerate(self.lanes):
-                if lane.state == READY and self.ready_word[l] == k and not lane.start_pending:
-                    lane.align_error = 1
-                    lane.state = WAIT_LOW
+    # ALIGNMENT START
+    # Counted in core cycles, in which each lane reads its words delays[lane] cycles after a lane of delay 0. The
+    # pipeline runs in the same cycles, so a lane in a run presents stimulus word k - lag[lane] in step k. With
+    # every lane enabled and raising rx_valid on the same word the lag is 0. A start that waits for a later lane
+    # raises it, and a record that spans two runs then shows the words of the earlier run shifted.
+
+    def _late_ready(self, lane, cycle):
+        # A lane that reaches READY one or two cycles after the start was due finds align_start with one or two
+        # valid words read and fails.
+        if self.start_cycle is not None and 0 < cycle - self.start_cycle <= DESKEW:
+            lane.align_error = 1
+            lane.state = WAIT_LOW
+
+    def _align_control(self, cycle):
         lane_enable = self.active[TRIG_CFG] & 0xF
-        ready = lane_enable != 0 and all(self.lanes[l].state == READY
-                                         for l in range(LANES) if (lane_enable >> l) & 1)
-        if ready and not self.all_ready:
-            self.align_edge = k
-            candidates = [l for l in range(LANES) if self.lanes[l].state == READY]
-            last = max(self.ready_word[l] for l in candidates)
-            for l in candidates:
-                lane = self.lanes[l]
-                if last - self.ready_word[l] > 2:
-                    lane.align_error = 1
-                    lane.state = WAIT_LOW
-                elif self.ready_word[l] != last:
-                    raise ModelError("lanes raised rx_valid on different words")
-                elif lane.valid_index >= 3:
-                    raise ModelError("align_start came after valid word 3")
-                else:
-                    lane.start_pending = True
-        self.all_ready = ready
+        since = [lane.ready_cycle if lane.state == READY else None for lane in self.lanes]
+        enabled_ready = all(since[l] is not None for l in range(LANES) if (lane_enable >> l) & 1)
+        held = any(s is not None and cycle - s >= DESKEW for s in since)
+        due = lane_enable != 0 and enabled_ready and (all(s is not None for s in since) or held)
+        if due and not self.start_due:
+            self._start(cycle, since)
+        self.start_due = due
+
+    def _start(self, cycle, since):
+        self.start_cycle = cycle
+        joined = []
+        for l, lane in enumerate(self.lanes):
+            if since[l] is None:
+                continue
+            if cycle - since[l] > DESKEW:
+                lane.align_error = 1
+                lane.state = WAIT_LOW
+            else:
+                joined.append(l)
+        for l in joined:
+            self.lanes[l].start_pending = True
+            self.lag[l] = cycle - self.lanes[l].first_word - max(self.delays)
+            if not -READ_LEAD + self.delays[l] <= self.lag[l] < READ_LEAD:
+                raise ModelError("lane %d joins with a lag of %d words" % (l, self.lag[l]))
 
     def _record(self, k):
         if self.pending_record is None or k < self.pending_record + RECORD_AFTER:
