@@ -94,10 +94,10 @@ class ModelError(Exception):
 def read_delays(phase_ps, jitter_ps=0):
     """Core cycles by which a lane reads each word after a lane with an rx phase just above half a cycle.
 
-    The testbench drives word 0 on the first rx_clk fall after a core_clk rise, and a phase of more than half a
-    cycle puts that fall before the next core_clk fall. The word is written one rx_clk cycle after its capture,
-    and the reader takes it in the cycle after the first core_clk rise that follows the write. A phase within
-    the jitter of either edge can give either delay, so both are returned."""
+    The testbench drives word 0 on the first rx_clk fall after a fixed core_clk rise, which a phase above half
+    a cycle reaches one cycle sooner. The word is written one rx_clk cycle after its capture and read after the
+    first core_clk rise that follows the write. A phase within the jitter of 0 or 500 ps can give either delay,
+    so both are returned."""
     options = set()
     for phase in (phase_ps - jitter_ps, phase_ps + jitter_ps):
         if phase <= 0 or phase >= 1000:
