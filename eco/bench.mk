@@ -12,6 +12,9 @@ ECO_BENCH_ALL = workload rx_phases strobe_drift lane_violations slow_edges role_
 ECO_BENCH_FILES = $(CHECKS)/cells/asap7_L.v $(ECO_SRC)/tb/models/fakeram_256x64.sv $(ECO_RTL_FILES) $(ECO_TB)
 BENCH_FILES_1_0 = $(CHECKS)/cells/asap7_L.v tb/models/fakeram_256x64.sv $(RTL_FILES) tb/trg_tb.sv
 
+$(ECO_SRC)/tb/models/fakeram_256x64.sv: $(ECO_SRC)/source.done
+	@test -f $@
+
 # bench_runs FOLDER, FILES, CASES
 bench_runs = rm -rf $(1) && mkdir -p $(1) \
   && { echo $(3) | tr ' ' '\n' | xargs -P $(THREADS) -I NAME sh -c \

@@ -36,7 +36,8 @@ lanes 0 to 2 in it::
 
 ``make eco-bench-all`` runs all eighteen runs on the 1.1 sources, and every
 one passes. The same eighteen also passed in a Verilator 5.046 build of the
-1.1 sources, the simulator of the sign-off bench, made by hand for this check. ``signoff run signoff/trg_top.toml --only bench`` on rtl/ passed
+1.1 sources, the simulator of the sign-off bench, built outside the make targets
+for this check. ``signoff run signoff/trg_top.toml --only bench`` on rtl/ passed
 21 of 21 items (figures bench_samples_per_cycle=16, bench_uis_per_cycle=8,
 bench_trigger_latency_cycles=23).
 
