@@ -373,11 +373,21 @@ proc follow_buffers {net wanted} {
 }
 
 if {$::env(CHECK_STAGE) in {placed routed}} {
+    # A spare flop stays off the chains while it is unused, that is while its
+    # output drives nothing. Once a fix takes it, it must join a chain.
     set scan_flops 0
+    set spare_flops 0
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            incr scan_flops
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
         }
+        set output [$inst findITerm QN]
+        if {[string match $::env(SPARE_PREFIX)* [$inst getName]]
+                && ([$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] == 1)} {
+            incr spare_flops
+            continue
+        }
+        incr scan_flops
     }
     set lengths {}
     set latches {}
@@ -432,6 +442,7 @@ if {$::env(CHECK_STAGE) in {placed routed}} {
     check scan_chain_lengths [expr {[llength $uneven] == 0}] $detail
     check scan_chain_ends [expr {[llength $chain_faults] == 0}] [join $chain_faults {, }]
     puts [format "%-4s %-28s %s" NOTE scan_lockup_latches "[join [dict values $latches] /] on the chains"]
+    puts [format "%-4s %-28s %s" NOTE spare_flops "$spare_flops unused spare flops off the chains"]
 }
 
 puts "$design $::env(CHECK_STAGE): $failures failed"

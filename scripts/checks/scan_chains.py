@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 
 import netlist
@@ -10,6 +11,7 @@ INVERTER = re.compile(r"^INV")
 LOCKUP = re.compile(r"^DLL")
 CLOCK_GATE = re.compile(r"^ICG")
 SYNC_FIRST_STAGE = re.compile(r"_sync\.stage1\b")
+SPARE_PREFIX = os.environ["SPARE_PREFIX"]
 
 
 def clock_root(module, scope, instance):
@@ -115,14 +117,31 @@ def follow(modules, module, net, path, scope, visited, state):
             netlist.fail(f"{path}/{instance}: {port} is not connected")
 
 
+def unused_spare(module, name):
+    """Tells whether an instance is a spare cell whose output drives nothing.
+
+    Spare flops wait off the chains for a metal-only fix, with their inputs
+    tied. One that a fix has taken drives a net and counts like any flop.
+    """
+    if not name.startswith(SPARE_PREFIX):
+        return False
+    net = module.instances[name][1].get("QN")
+    return net is None or not module.loads.get(net)
+
+
 def count_scan_flops(modules, module):
     total = 0
-    for master, _ in module.instances.values():
-        if SCAN_FLOP.match(master):
+    spares = 0
+    for name, (master, _) in module.instances.items():
+        if SCAN_FLOP.match(master) and unused_spare(module, name):
+            spares += 1
+        elif SCAN_FLOP.match(master):
             total += 1
         elif master in modules:
-            total += count_scan_flops(modules, modules[master])
-    return total
+            inner_total, inner_spares = count_scan_flops(modules, modules[master])
+            total += inner_total
+            spares += inner_spares
+    return total, spares
 
 
 def main():
@@ -168,10 +187,11 @@ def main():
               f"{'inverted' if inversions % 2 else 'not inverted'}, last {last}")
 
     failures = 0
-    total = count_scan_flops(modules, top)
+    total, spares = count_scan_flops(modules, top)
     coverage = "PASS" if len(visited) == total else "FAIL"
     failures += coverage == "FAIL"
     print(f"{coverage} scan_flops_on_chains {len(visited)} of {total} scan flops in the netlist")
+    print(f"NOTE spare_flops {spares} unused spare flops off the chains")
 
     # A synchronizer's first stage can go metastable in func, and as the last
     # flop of a chain it would drive a scan_out port that is timed as a plain
