@@ -51,3 +51,56 @@ check-scan-spare-fault: $(ECO_SPARED_$(LANE))
 	@grep -E '^(FAIL|NOTE) (scan_flops_on_chains|spare_flops)' $(SPARE_FAULT)/check.log
 	@grep -q '^FAIL scan_flops_on_chains' $(SPARE_FAULT)/check.log
 	@echo "check-scan-spare-fault: the used spare flop off the chains was found"
+
+# METAL-ONLY FIX
+# A fix given as gates on nets maps each gate onto the nearest free spare of
+# its function, routes the changed nets alone and writes the GDS. It fails
+# when a gate finds no free spare, when a cell is added or moves, and when
+# the layers below M1 or the cell placement differ from the base GDS.
+# metal_fix FOLDER, BASE DATABASE, BASE GDS, CHANGES, LEVEL
+metal_fix = rm -rf $(1) && mkdir -p $(1)/logs \
+  && { INPUT=$(2) OUTPUT=$(1)/fix.odb REPORTS=$(1) CHANGES=$(4) $(LEVEL_$(5)) ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) \
+  $(run_layout) flow/eco_metal.tcl > $(1)/logs/metal.log 2>&1 || { grep '^FAIL' $(1)/logs/metal.log; false; }; } \
+  && grep -E '^(metal_only|PASS|FAIL)' $(1)/logs/metal.log \
+  && INPUT=$(1)/fix.odb OUTPUT=$(1)/fix.gds GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY_$(5))' $(write_gds) > $(1)/logs/fix_gds.log 2>&1 \
+  && $(PYTHON_EXE) scripts/compare_base_layers.py $(3) $(1)/fix.gds 2>&1 | tee $(1)/compare.log
+
+# The trial runs on the lane with its spares routed here, in a folder of its
+# own, and is not part of the release.
+METAL_TRIAL = $(ECO)/metal_trial
+.PHONY: eco-metal-trial eco-metal-refusal-fault eco-metal-compare-fault
+
+$(METAL_TRIAL)/base.sha: FORCE $(ECO_SPARED_$(LANE))
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/eco_route_spares.tcl $(ECO_SPARED_$(LANE)) --text "$(subst $(dquote),,$(LEVEL_$(LANE))) $(FILL_CELLS)"
+
+$(METAL_TRIAL)/base.odb: $(METAL_TRIAL)/base.sha
+	@echo "== $(LANE) spares routed for the metal-only trial"
+	@mkdir -p $(@D)/logs
+	@INPUT=$(ECO_SPARED_$(LANE)) OUTPUT=$@ REPORTS=$(@D) $(LEVEL_$(LANE)) ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) \
+	$(run_layout) flow/eco_route_spares.tcl > $(@D)/logs/base.log 2>&1
+	@grep -E '^spare routing' $(@D)/logs/base.log && grep 'Number of violations' $(@D)/logs/base.log | tail -1
+
+$(METAL_TRIAL)/base.gds: $(METAL_TRIAL)/base.odb
+	@INPUT=$< OUTPUT=$@ GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY_$(LANE))' $(write_gds) > $(@D)/logs/base_gds.log 2>&1
+
+eco-metal-trial: $(METAL_TRIAL)/base.odb $(METAL_TRIAL)/base.gds
+	@$(call metal_fix,$(METAL_TRIAL)/fix,$(METAL_TRIAL)/base.odb,$(METAL_TRIAL)/base.gds,tests/cases/eco/metal_trial.eco,$(LANE))
+	@echo "eco-metal-trial: the fix went onto spares with the base layers unchanged"
+
+# The mode must refuse a gate that no spare provides, before anything is
+# routed or written.
+eco-metal-refusal-fault: $(METAL_TRIAL)/base.odb $(METAL_TRIAL)/base.gds
+	@! ( $(call metal_fix,$(METAL_TRIAL)/refused,$(METAL_TRIAL)/base.odb,$(METAL_TRIAL)/base.gds,tests/cases/eco/metal_refused.eco,$(LANE)) ) \
+	  > $(METAL_TRIAL)/refused.log 2>&1
+	@cat $(METAL_TRIAL)/refused.log
+	@grep -q '^FAIL metal_only: net _08542_ needs a new AND2 cell' $(METAL_TRIAL)/refused.log
+	@test ! -e $(METAL_TRIAL)/refused/fix.odb
+	@echo "eco-metal-refusal-fault: the gate without a spare was refused"
+
+# The comparison must fail against the 1.0 lane, which has no spares.
+eco-metal-compare-fault: $(METAL_TRIAL)/base.gds $(BUILD)/$(LANE)/6_final.gds
+	@! $(PYTHON_EXE) scripts/compare_base_layers.py $(BUILD)/$(LANE)/6_final.gds $< > $(METAL_TRIAL)/compare_fault.log 2>&1
+	@cat $(METAL_TRIAL)/compare_fault.log
+	@grep -q '^FAIL cell_placement' $(METAL_TRIAL)/compare_fault.log
+	@echo "eco-metal-compare-fault: the placement change was found"
