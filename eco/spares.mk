@@ -104,3 +104,10 @@ eco-metal-compare-fault: $(METAL_TRIAL)/base.gds $(BUILD)/$(LANE)/6_final.gds
 	@cat $(METAL_TRIAL)/compare_fault.log
 	@grep -q '^FAIL cell_placement' $(METAL_TRIAL)/compare_fault.log
 	@echo "eco-metal-compare-fault: the placement change was found"
+
+# PICTURE
+# The ECO cells of the lane are those of release 1.1 whose names the 1.0 lane
+# does not have: spare cells in white, hold repair and the rest in red.
+runs/img/$(LANE)_eco_cells.png: $(ECO)/$(LANE)/6_final.def $(BUILD)/$(LANE)/6_final.def scripts/eco_cells_image.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/eco_cells_image.py $< $(BUILD)/$(LANE)/6_final.def $@ --prefix $(SPARE_PREFIX)
