@@ -59,7 +59,7 @@ check-scan-spare-fault: $(ECO_SPARED_$(LANE))
 # the layers below M1 or the cell placement differ from the base GDS.
 # metal_fix FOLDER, BASE DATABASE, BASE GDS, CHANGES, LEVEL
 metal_fix = rm -rf $(1) && mkdir -p $(1)/logs \
-  && { INPUT=$(2) OUTPUT=$(1)/fix.odb REPORTS=$(1) CHANGES=$(4) $(LEVEL_$(5)) ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) \
+  && { INPUT=$(2) OUTPUT=$(1)/fix.odb REPORTS=$(1) CHANGES=$(4) ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) $(LEVEL_$(5)) \
   $(run_layout) flow/eco_metal.tcl > $(1)/logs/metal.log 2>&1 || { grep '^FAIL' $(1)/logs/metal.log; false; }; } \
   && grep -E '^(metal_only|PASS|FAIL)' $(1)/logs/metal.log \
   && INPUT=$(1)/fix.odb OUTPUT=$(1)/fix.gds GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY_$(5))' $(write_gds) > $(1)/logs/fix_gds.log 2>&1 \
@@ -77,7 +77,7 @@ $(METAL_TRIAL)/base.sha: FORCE $(ECO_SPARED_$(LANE))
 $(METAL_TRIAL)/base.odb: $(METAL_TRIAL)/base.sha
 	@echo "== $(LANE) spares routed for the metal-only trial"
 	@mkdir -p $(@D)/logs
-	@INPUT=$(ECO_SPARED_$(LANE)) OUTPUT=$@ REPORTS=$(@D) $(LEVEL_$(LANE)) ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) \
+	@INPUT=$(ECO_SPARED_$(LANE)) OUTPUT=$@ REPORTS=$(@D) ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) $(LEVEL_$(LANE)) \
 	$(run_layout) flow/eco_route_spares.tcl > $(@D)/logs/base.log 2>&1
 	@grep -E '^spare routing' $(@D)/logs/base.log && grep 'Number of violations' $(@D)/logs/base.log | tail -1
 
