@@ -38,6 +38,14 @@ if {[llength $changes] == 0} {
     refuse "$::env(CHANGES) holds no change"
 }
 
+proc tied {term} {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return 0
+    }
+    return [string match CORE_TIE* [[[[$net getFirstOutput] getInst] getMaster] getType]]
+}
+
 proc free_output {inst} {
     foreach term [$inst getITerms] {
         if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
@@ -86,15 +94,18 @@ foreach change $changes {
     lassign $best spare distance
     dict set taken $spare 1
 
+    # Every tied input must be given. A spare flop keeps its clock leaf
+    # unless the line names another net for it.
     set pins {}
     foreach term [$spare getITerms] {
-        if {[$term isInputSignal]} {
+        if {[$term isInputSignal] && [tied $term]} {
             dict set pins [[$term getMTerm] getName] {}
         }
     }
     foreach input $inputs {
         lassign [split $input =] pin input_name
-        if {![dict exists $pins $pin]} {
+        set term [$spare findITerm $pin]
+        if {$term eq "NULL" || ![$term isInputSignal]} {
             refuse "[[$spare getMaster] getName] has no input $pin"
         }
         set input_net [$block findNet $input_name]
@@ -120,10 +131,11 @@ global_route -start_incremental
 set touched {}
 foreach item $mapping {
     lassign $item net driver spare pins
+    set held_spare [$spare isDoNotTouch]
     $spare setDoNotTouch 0
     foreach term [$spare getITerms] {
         set old [$term getNet]
-        if {$old ne "NULL" && [$old getSigType] ni {POWER GROUND}} {
+        if {$old ne "NULL" && [dict exists $pins [[$term getMTerm] getName]]} {
             set held [$old isDoNotTouch]
             $old setDoNotTouch 0
             $term disconnect
@@ -135,11 +147,12 @@ foreach item $mapping {
     foreach term [$spare getITerms] {
         if {[$term isOutputSignal]} {
             $term connect $net
-        } elseif {[dict exists $pins [[$term getMTerm] getName]]} {
-            $term connect [dict get $pins [[$term getMTerm] getName]]
         }
     }
-    $spare setDoNotTouch 1
+    dict for {pin input_net} $pins {
+        [$spare findITerm $pin] connect $input_net
+    }
+    $spare setDoNotTouch $held_spare
     dict set touched [$net getName] $net
     dict for {pin input_net} $pins {
         dict set touched [$input_net getName] $input_net
