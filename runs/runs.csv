@@ -49,3 +49,9 @@ trg_top random start resets_min 3 of 48 seeds fail (commit 21cf25c),,,,,,
 trg_top signoff whole rx band and AO22 clock mux (commit 4db3929),106.8,0.0,7.3,,0,1568.4
 trg_lane release run of commit 7ad5c56 (make signoff clean clone),80.1,0.0,0.8,,0,6408.5
 trg_top release run of commit 7ad5c56 (make signoff clean clone),89.1,0.0,11.3,,0,1339.7
+trg_lane e2_spares 680 spare cells in 40 clusters, 0 start cells moved (commit 97e4ed6),,,,,,
+trg_top e2_spares 272 spare cells in 16 clusters on the 1.0 top, 0 start cells moved (commit 97e4ed6),,,,,,
+trg_lane metal-only trial 2 gates on spares, base layers and placement equal (commit 97e4ed6),,,,,0,
+trg_lane metal-only refusal AND2 without a spare refused (commit 97e4ed6),,,,,,
+trg_lane signoff drc lvs routing placement structure on the trial-routed spares (commit 97e4ed6),,,,,0,6487.8
+trg_lane signoff slack electrical on the trial-routed spares (commit 97e4ed6),81.2,0.0,1.3,,,
