@@ -40,14 +40,13 @@ cells from the flow. The cluster is 7.34 um of row, 1.98 um2.
 
 The grid is set by the distance a new gate may be from the logic it mends.
 At a 16.8 um pitch in the lane every spot of its rows is within 8.4 um of a
-cluster centre in each direction, which is a few picoseconds of M2 and M3
-wire at 1 GHz. The lane gets 4 x 10 clusters, 680 cells and 79.3 um2 (0.7%
+cluster centre in each direction, a few picoseconds of M2 and M3 wire
+(est.). The lane gets 4 x 10 clusters, 680 cells and 79.3 um2 (0.7%
 of its core). The top's rows lie in two thin bands (the spine, 170.10 to
 173.34 um, and the north band, 217.62 to 221.40 um), so its grid is one
 line of 8 clusters in each at a 38.7 um pitch: 16 clusters, 272 cells and
 31.7 um2. That is 1.6% of the lane's 42,798 start cells and 2.9% of the
-top's 9,394 (taps and macros included), which leaves three to four of each
-function per 10,000 cells.
+top's 9,394 (taps and macros included).
 
 Inputs are tied by the kit's tie cell, not to the rails. The rails are
 special nets that the router does not connect to signal pins, and a fix
@@ -81,7 +80,8 @@ them. The gates, the tie cells and the tie nets are marked dont_touch, so
 that repair neither sizes nor removes them. The flops are not, because a
 dont_touch flop stops the tree builder. Each spare flop's clock is the
 nearest leaf net of the core_clk tree with no clock gate above it (109 such
-leaves in the lane, 60 in the top), at most 14.0 um from the flop's cluster.
+leaves in the lane, 60 in the top). The leaf buffers stand at most 14.0 um
+(lane) and 12.4 um (top) from the cluster centres, counted along x and y.
 Its D, SI and SE are on the tie net and it is on no scan chain.
 
 Checks
@@ -100,8 +100,8 @@ check-eco-spares`` passes at both levels::
     NOTE spare_flops                  16 unused spare flops off the chains
 
 Against the routed 1.0 levels (56.9% and 62.3%) the utilization rose by 0.7
-and 1.5 points. The scan trace of the top with the spared lane netlists
-reads ``PASS scan_flops_on_chains 34997 of 34997`` and ``NOTE spare_flops
+and 1.5 points. The scan trace, run by hand on the top with the spared
+lane netlists, reads ``PASS scan_flops_on_chains 34997 of 34997`` and ``NOTE spare_flops
 176``. The new fault target ``make check-scan-spare-fault`` wires a lane
 spare flop to a spare inverter and fails as it should::
 
@@ -119,9 +119,9 @@ takes the nearest free spare of its function to the cell that drives the net
 now. The old driver keeps its place with its output open, the spare's
 inputs leave the tie net for the given nets, and its output takes the net.
 Every tied input must be named, and a spare flop keeps its clock leaf
-unless the line names another net for CLK.
-The changed nets alone lose their wires and are routed again by incremental
-global and detailed routing. The stage then checks that no cell was added,
+unless the line names another net for CLK. The changed nets alone lose
+their wires and are routed again by incremental global and detailed
+routing. The stage then checks that no cell was added,
 removed, moved or changed, writes the GDS, and compares it with the base GDS
 (``scripts/compare_base_layers.py``).
 
@@ -191,10 +191,9 @@ passed too::
 
 That is +81.2 ps of setup and +1.3 ps of hold, against +80.1 and +0.8 ps in
 the 1.0 release run, so the spare flops on the leaves and the refilled rows
-cost nothing measurable. The cell area is 79.3 um2 over the 6,408.5 um2 of
-the 1.0 release run. The
-structure check took the open spare outputs and the tie nets without an
-entry in the configuration. The kit has no LVS deck, so LVS traced the
+took no slack. The cell area is 79.3 um2 over the 6,408.5 um2 of the 1.0
+release run. The structure check took the open spare outputs and the tie
+nets without an entry in the configuration. The kit has no LVS deck, so LVS traced the
 metal to the cells' pins, and the DRC deck saw 36 of 119 windows, which need
 not hold a spare cluster.
 
