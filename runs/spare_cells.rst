@@ -194,8 +194,10 @@ the 1.0 release run, so the spare flops on the leaves and the refilled rows
 took no slack. The cell area is 79.3 um2 over the 6,408.5 um2 of the 1.0
 release run. The structure check took the open spare outputs and the tie
 nets without an entry in the configuration. The kit has no LVS deck, so LVS traced the
-metal to the cells' pins, and the DRC deck saw 36 of 119 windows, which need
-not hold a spare cluster.
+metal to the cells' pins. The DRC deck saw 36 of 119 windows, which held
+297 of the 680 spares in 20 of the 40 clusters (window extents read from
+the run's window GDS files), and its gds/cells item found no cell that
+differs between the GDS and the database.
 
 Picture
 -------
