@@ -219,7 +219,12 @@ Not checked
   a scratch session with no router violation.
 * A spare flop may put 65 flops on a leaf built for 64. The lane's slack
   above includes that, the top's was not taken.
-* No fix onto a spare flop was tried.
+* A fix onto a spare flop was tried once by hand on the trial base (not a
+  make target): ``drive _08542_ SDFH D=_08539_ SI=_08541_ SE=_08539_`` took
+  spare_21_sdfhx1_0 8.32 um away, kept its clock leaf and routed clean, and
+  the floorplan check then failed ``scan_coverage 8236 of 8237``, as it
+  must for a used flop off the chains. Putting such a flop on a chain is
+  left to the fix itself.
 * The metal-only mode at the top, whose GDS is merged with the lanes'.
   The comparison takes any two GDS files, but the stage writes only a
   level's own GDS.
