@@ -18,7 +18,7 @@ spare_settings = SPARE_PREFIX=$(SPARE_PREFIX) SPARE_FLAVOUR=$(SPARE_FLAVOUR) SPA
   SPARE_TIE=$(SPARE_TIE) SPARE_CLOCK=$(SPARE_CLOCK) SPARE_PITCH=$(SPARE_PITCH_$(1)) \
   SPARE_SOUTH_KEEP=$(SPARE_SOUTH_KEEP_$(1))
 
-.PHONY: eco-spares check-eco-spares check-scan-spare-fault
+.PHONY: eco-spares check-eco-spares check-spare-band-fault check-scan-spare-fault
 eco-spares: $(ECO_SPARED_$(LANE)) $(ECO_SPARED_$(TOP))
 
 define spare_stage
@@ -39,6 +39,16 @@ $(foreach level,$(LANE) $(TOP),$(eval $(call spare_stage,$(level))))
 check-eco-spares: $(ECO_SPARED_$(LANE)) $(ECO_SPARED_$(TOP))
 	@$(foreach level,$(LANE) $(TOP),CHECK_STAGE=placed INPUT=$(ECO_SPARED_$(level)) $(LEVEL_$(level)) \
 	  $(run_layout) scripts/check_floorplan.tcl 2>&1 | grep -v '^read ' | tee $(ECO)/$(level)/logs/check_spares.log &&) true
+
+# The floorplan check must fail on a lane with a spare moved into the
+# capture band.
+check-spare-band-fault: $(ECO_SPARED_$(LANE))
+	@INPUT=$< OUTPUT=$(ECO)/$(LANE)/spare_band_fault.odb $(run_layout) scripts/checks/move_spare_into_band.tcl > /dev/null
+	@CHECK_STAGE=placed INPUT=$(ECO)/$(LANE)/spare_band_fault.odb $(LEVEL_$(LANE)) $(run_layout) scripts/check_floorplan.tcl \
+	  > $(ECO)/$(LANE)/logs/spare_band_fault.log 2>&1 || true
+	@grep '^FAIL spare_cells' $(ECO)/$(LANE)/logs/spare_band_fault.log
+	@grep -q '^FAIL spare_cells .* 1 misplaced {spare_00_tie in the capture band}' $(ECO)/$(LANE)/logs/spare_band_fault.log
+	@echo "check-spare-band-fault: the spare in the capture band was found"
 
 # The scan trace must fail on a lane whose spare flop drives a net and stands
 # off the chains, as if a fix had taken it.

@@ -107,6 +107,15 @@ spare flop to a spare inverter and fails as it should::
 
     FAIL scan_flops_on_chains 8236 of 8237 scan flops in the netlist
 
+The floorplan check also fails a spare that is not FIRM, stands in the
+capture band (below the top of its fixed delay cells and capture flops) or
+overlaps a macro with its 1.08 um halo or a placement blockage. It reads
+``PASS spare_cells 680 spare cells, 0 misplaced`` in the lane and 272 in the
+top, and ``make check-spare-band-fault``, which moves a lane tie cell one
+row above the core's south edge, fails as it should::
+
+    FAIL spare_cells                  680 spare cells, 1 misplaced {spare_00_tie in the capture band}
+
 ``make check-fault``, ``check-scan-balance-fault`` and ``check-scan-fault``
 still fail on their bad inputs, and ``check-trg_lane`` and ``check-scan-lane``
 still pass on the 1.0 lane.

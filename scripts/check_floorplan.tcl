@@ -339,6 +339,52 @@ if {$design eq "trg_lane"} {
     check lane_supplies [expr {[llength $unfed] == 0}] "lane supply pins without V6 vias: [llength $unfed] $unfed"
 }
 
+# SPARE CELLS
+# Spares stand in rows clear of the lane's capture band, of macros and their
+# halos and of placement blockages, and keep their places.
+set keep_outs {}
+set band_top ""
+set halo [expr {round($::env(MACRO_ROW_HALO) * $dbu)}]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+        lappend keep_outs [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    } elseif {$master in [list $::env(RX_DELAY_CELL) $::env(RX_CAPTURE_FLOP)] && [$inst isFixed]
+            && ![string match $::env(SPARE_PREFIX)* [$inst getName]]
+            && ($band_top eq "" || [$box yMax] > $band_top)} {
+        set band_top [$box yMax]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keep_outs [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set spares 0
+set spare_faults {}
+foreach inst [$block getInsts] {
+    if {![string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+        continue
+    }
+    incr spares
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        lappend spare_faults "[$inst getName] is [$inst getPlacementStatus]"
+    }
+    if {$band_top ne "" && [$box yMin] < $band_top} {
+        lappend spare_faults "[$inst getName] in the capture band"
+    }
+    foreach keep_out $keep_outs {
+        lassign $keep_out name x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            lappend spare_faults "[$inst getName] on $name"
+        }
+    }
+}
+check spare_cells [expr {[llength $spare_faults] == 0}] \
+    "$spares spare cells, [llength $spare_faults] misplaced [lrange $spare_faults 0 3]"
+
 # SCAN CHAINS
 # Repair may have put buffers or inverter pairs between a flop and the next
 # one in its chain, and a lockup latch stands where the chain changes domain.
