@@ -9,12 +9,13 @@ start cell held. ``flow/eco_metal.tcl`` is the metal-only mode that maps a
 later fix onto them.
 
 The figures below are from ``make eco-spares check-eco-spares
-check-scan-spare-fault eco-metal-trial eco-metal-refusal-fault
-eco-metal-compare-fault`` on the flow of commit 97e4ed6, and the two
-metal-only targets gave the same lines again on commit 30aac6c. The top was
-read from a copy of the 1.0 ``build/trg_top/6_final.odb`` standing in for
-``e1_patch.odb``, which comes from the functional patch and is not built on
-this branch.
+check-spare-band-fault check-scan-spare-fault eco-metal-trial
+eco-metal-refusal-fault eco-metal-compare-fault`` on commit 0fc824c. The
+databases and the trial's routed base were built on commit 97e4ed6 with the
+same stage scripts, and the sign-off runs below judged that base. The top
+was read from a copy of the 1.0 ``build/trg_top/6_final.odb`` standing in
+for ``e1_patch.odb``, which comes from the functional patch and is not
+built on this branch.
 
 Mix and count
 -------------
