@@ -11,8 +11,9 @@ later fix onto them.
 The figures below are from ``make eco-spares check-eco-spares
 check-spare-band-fault check-scan-spare-fault eco-metal-trial
 eco-metal-refusal-fault eco-metal-compare-fault`` on commit 0fc824c. The
-databases and the trial's routed base were built on commit 97e4ed6 with the
-same stage scripts, and the sign-off runs below judged that base. The top
+spare databases and the trial's routed base were built before that on this
+branch by the same stage scripts, which have not changed since, and the
+sign-off runs below judged that base. The top
 was read from a copy of the 1.0 ``build/trg_top/6_final.odb`` standing in
 for ``e1_patch.odb``, which comes from the functional patch and is not
 built on this branch.
