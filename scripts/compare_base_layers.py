@@ -1,16 +1,14 @@
-"""Compares the base layers and the cell placement of two GDS files of a level.
-
-A metal-only fix may change M1 and everything above it. The layers below M1
-(wells, fins, gates, diffusion, selects, threshold implants and the local
-interconnect up to V0) and the placed cells must stay exactly as they were.
-"""
+"""Compares the base layers and the cell placement of two GDS files of a level."""
 import argparse
 import collections
 import sys
 
 import klayout.db as db
 
-# Layers of the kit's DRC deck below M1 (19/0).
+# Layers of the kit's DRC deck below M1 (19/0): wells, fins, gates,
+# diffusion, selects, threshold implants and the local interconnect up to V0.
+# A metal-only fix may change M1 and everything above it, since the router's
+# V1 drops land on the M1 pins.
 BASE_LAYERS = {
     "NWELL": (1, 0), "FIN": (2, 0), "GATE": (7, 0), "DUMMY": (8, 0), "GCUT": (10, 0), "ACTIVE": (11, 0),
     "NSELECT": (12, 0), "PSELECT": (13, 0), "LIG": (16, 0), "LISD": (17, 0), "V0": (18, 0), "SDT": (88, 0),

@@ -1,9 +1,4 @@
-"""Draws a routed DEF with the cells that an ECO added marked in colour.
-
-Spare cells are found by their name prefix, and the other ECO cells by name
-against the DEF of the release before. Fill and tap cells are left out,
-since every routing places them anew.
-"""
+"""Draws a routed DEF with the cells that an ECO added marked in colour."""
 import argparse
 import os
 import re
@@ -13,6 +8,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 NAME_PROPERTY = 1
+# Fill and taps are placed anew by every routing, so they never count as ECO cells.
 LEFT_OUT = re.compile(r"^(FILLER|TAPCELL)")
 # Cells are a few hundred nanometres wide, so each mark is drawn at least this wide (um).
 MARK_SIZE = 0.8
