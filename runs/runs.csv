@@ -49,3 +49,5 @@ trg_top random start resets_min 3 of 48 seeds fail (commit 21cf25c),,,,,,
 trg_top signoff whole rx band and AO22 clock mux (commit 4db3929),106.8,0.0,7.3,,0,1568.4
 trg_lane release run of commit 7ad5c56 (make signoff clean clone),80.1,0.0,0.8,,0,6408.5
 trg_top release run of commit 7ad5c56 (make signoff clean clone),89.1,0.0,11.3,,0,1339.7
+trg_lane ECO e3_route and 6_final on the 1.0 database as stand-in (commit d082004 sign-off timing and electrical),80.3,0.0,7.3,,0,
+trg_top ECO e3_route and 6_final on the 1.0 database as stand-in (commit d082004 sign-off timing and electrical),89.0,0.0,11.3,,0,
