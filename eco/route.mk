@@ -15,7 +15,7 @@ ECO_FAST_MACRO_LIBS_$(TOP) = $(ECO_LANE_VIEWS)/$(LANE)_FF.lib $(SRAM_LIB)
 ECO_LANE_FINAL_VIEWS = $(ECO_LANE_VIEWS)/$(LANE).lef $(foreach corner,SS TT FF,$(ECO_LANE_VIEWS)/$(LANE)_$(corner).lib)
 ECO_TOP_FINAL_VIEWS = $(ECO_TOP_VIEWS)/$(TOP).lef $(foreach corner,SS TT FF,$(ECO_TOP_VIEWS)/$(TOP)_$(corner).lib)
 
-.PHONY: eco eco-lane eco-top
+.PHONY: eco eco-lane eco-top eco-route-fault
 eco: eco-lane eco-top
 eco-lane: $(ECO)/$(LANE)/6_final.gds $(ECO_LANE_FINAL_VIEWS)
 eco-top: $(ECO)/$(TOP)/6_final.gds $(ECO_TOP_FINAL_VIEWS)
@@ -49,6 +49,16 @@ $(ECO)/%/base_pins.sha: FORCE $(BUILD)/%/6_final.odb
 $(ECO)/%/base_pins.txt: $(ECO)/%/base_pins.sha
 	@echo "== $* 1.0 net pins"
 	@INPUT=$(BUILD)/$*/6_final.odb OUTPUT=$@ $(run_layout) flow/eco_net_pins.tcl 2>&1 | tail -1
+
+# The search for changed nets must find none on the 1.0 lane, and every net
+# of three resized buffers and one net without its wire on a bad copy of it.
+eco-route-fault: $(ECO_BASE_PINS_$(LANE))
+	@INPUT=$(ECO_BASE_$(LANE)) BASE_PINS=$< $(run_layout) scripts/eco_route_fault.tcl \
+	  > $(ECO)/$(LANE)/logs/route_fault.log 2>&1 || true
+	@grep -E '^(PASS|FAIL) eco_changed_nets' $(ECO)/$(LANE)/logs/route_fault.log
+	@grep -q '^PASS eco_changed_nets: the 1.0 lane has no changed net' $(ECO)/$(LANE)/logs/route_fault.log
+	@grep -q '^FAIL eco_changed_nets: .*, 7 of the 7 edited nets among them' $(ECO)/$(LANE)/logs/route_fault.log
+	@echo "eco-route-fault: the resized buffers and the lost wire were found"
 
 $(foreach level,$(LANE) $(TOP),$(eval $(call eco_session,$(level),e3_route,flow/eco_route.tcl,\
   $(ECO_SPARED_$(level)) $(ECO_BASE_PINS_$(level)) flow/eco_pins.tcl,BASE_PINS=$(ECO_BASE_PINS_$(level)))))

@@ -3,41 +3,7 @@ source flow/eco_pins.tcl
 set stage $::env(REPORTS)/$::env(STAGE)
 
 # CHANGED NETS
-# A net is routed again where its pins differ from those of the 1.0 database
-# (a pin added or taken away, a cell resized or moved), where it is new, or
-# where it lost the wire that it had in 1.0. The receive pins of the top join
-# the lanes by abutment and have no wire in either.
-set base {}
-set stream [open $::env(BASE_PINS)]
-while {[gets $stream line] >= 0} {
-    lassign $line name pins wired
-    dict set base $name [list $pins $wired]
-}
-close $stream
-
-set changed {}
-set unwired 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set pins [net_pins $net]
-    if {[llength $pins] < 2} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $base $name]} {
-        lappend changed $net
-        continue
-    }
-    lassign [dict get $base $name] base_pins wired
-    if {$base_pins ne $pins} {
-        lappend changed $net
-    } elseif {$wired && [$net getWire] eq "NULL"} {
-        lappend changed $net
-        incr unwired
-    }
-}
+lassign [changed_nets $block $::env(BASE_PINS)] changed unwired
 puts "eco route: [llength $changed] nets changed since 1.0, $unwired of them only unwired"
 
 # INCREMENTAL ROUTE
