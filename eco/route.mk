@@ -53,6 +53,7 @@ $(ECO)/%/base_pins.txt: $(ECO)/%/base_pins.sha
 # The search for changed nets must find none on the 1.0 lane, and every net
 # of three resized buffers and one net without its wire on a bad copy of it.
 eco-route-fault: $(ECO_BASE_PINS_$(LANE))
+	@mkdir -p $(ECO)/$(LANE)/logs
 	@INPUT=$(ECO_BASE_$(LANE)) BASE_PINS=$< $(run_layout) scripts/eco_route_fault.tcl \
 	  > $(ECO)/$(LANE)/logs/route_fault.log 2>&1 || true
 	@grep -E '^(PASS|FAIL) eco_changed_nets' $(ECO)/$(LANE)/logs/route_fault.log

@@ -36,7 +36,10 @@ either level. To see the path work, a scratch copy of the lane with seven
 spare cells on a new tie net and three buffers swapped for larger ones
 (legalized, fillers back in) went through the same stage: 8 nets were
 found, routed with no marker, and the routed repair that followed ended as
-on the real run.
+on the real run. ``make eco-route-fault`` keeps a smaller form of this
+test: on the 1.0 lane the search finds no changed net, and on a copy with
+three buffers resized and one wire removed it finds all 7 edited nets (and
+one neighbour that the legalizer moved).
 
 Lane hold margin
 ----------------
@@ -64,7 +67,8 @@ At the top, with the 1.0 database standing in, the repair found setup at
 Results
 -------
 
-Sign-off ``--only timing,electrical`` on commit d082004 with
+Sign-off ``--only timing,electrical`` on the results of commit d082004 (those
+of commit 4a02af9 are the same files, byte for byte) with
 ``-D build=build/eco`` (the top also with
 ``-D lane_views=build/eco/trg_lane/final_views``), against the 1.0 release
 run of commit 7ad5c56 (ps):
@@ -88,12 +92,17 @@ trg_top  shift FF         944.6     944.6     11.3     11.3
 
 The lane's worst hold is now +7.3 ps at FF in both modes
 (``burst_window[2]`` to ``count_q[6]`` of slice 3 in shift, on the scan
-path). The lane passed every timing and electrical check. The top is OPEN on
+path). The ring inputs are no longer the worst. A reading of our own in
+OpenROAD (the final DEF, sign-off's FF parasitics, constraints/trg_lane.sdc
+in shift) gives ``ring_in[7]`` +1.1 ps in 1.0 (sign-off: +0.8 ps) and
++24.0 ps in 1.1, and the worst ring input +13.0 ps (``ring_in[1]``). The
+lane passed every timing and electrical check. The top is OPEN on
 the two pending 'tool:' rows of 1.0 (parasitics on the abutted receive nets
 and ``electrical:port_buffers``) and passed the rest. The router's own check
 of the final databases (``detailed_route -check_only``) counted 0 markers at
 both levels, and sign-off's ``--only routing`` passed at both (0 rule
-violations, 0 opens, 0 shorts).
+violations, 0 opens, 0 shorts). Sign-off's ``--only drc`` passed at the
+lane (3 of 3 items, on 36 of its 119 windows).
 
 Not checked
 -----------
@@ -101,7 +110,7 @@ Not checked
 * The real patch and spare cells: every figure above is for the 1.0
   database standing in for them, and only the scratch lane exercised the
   reroute of changed nets.
-* Sign-off groups other than timing, electrical and routing (LVS, antenna,
+* Sign-off groups other than timing, electrical, routing and DRC (LVS, antenna,
   power and drop, equivalence, the bench, frozen placement) were not run on
   the ECO results.
 * The ECO's 6_final.v was not proved against the 1.1 RTL.
