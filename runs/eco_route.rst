@@ -101,8 +101,9 @@ the two pending 'tool:' rows of 1.0 (parasitics on the abutted receive nets
 and ``electrical:port_buffers``) and passed the rest. The router's own check
 of the final databases (``detailed_route -check_only``) counted 0 markers at
 both levels, and sign-off's ``--only routing`` passed at both (0 rule
-violations, 0 opens, 0 shorts). Sign-off's ``--only drc`` passed at the
-lane (3 of 3 items, on 36 of its 119 windows).
+violations, 0 opens, 0 shorts). Sign-off's ``--only drc`` passed at both
+levels (3 of 3 items, on 36 of the lane's 119 windows and 143 of the top's
+713).
 
 Not checked
 -----------
@@ -114,3 +115,15 @@ Not checked
   power and drop, equivalence, the bench, frozen placement) were not run on
   the ECO results.
 * The ECO's 6_final.v was not proved against the 1.1 RTL.
+
+Weak points
+-----------
+
+* A changed net loses its whole wire, so a clock leaf net that gains a new
+  flop is routed again from its buffer, not only on the new branch.
+* No cell is locked during the routed repair. Neighbours stay put only
+  because the legalizer moves legal cells when it must. The stage counts
+  the cells that moved (``repair_cells_moved``, 0 at both levels here) and
+  does not stop on them.
+* The stage has no cure for a detailed route that stops on a pin without
+  access (DRT-1231) on nets that were not touched. It stops instead.
