@@ -126,4 +126,5 @@ Weak points
   the cells that moved (``repair_cells_moved``, 0 at both levels here) and
   does not stop on them.
 * The stage has no cure for a detailed route that stops on a pin without
-  access (DRT-1231) on nets that were not touched. It stops instead.
+  access (DRT-1231) on nets that were not touched. That was not met here,
+  where only the scratch lane had changed nets.
