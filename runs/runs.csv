@@ -57,3 +57,5 @@ trg_lane metal-only trial 2 gates on spares, base layers and placement equal (co
 trg_lane metal-only refusal AND2 without a spare refused (commit 97e4ed6),,,,,,
 trg_lane signoff drc lvs routing placement structure on the trial-routed spares (commit 97e4ed6),,,,,0,6487.8
 trg_lane signoff slack electrical on the trial-routed spares (commit 97e4ed6),81.2,0.0,1.3,,,
+trg_lane ECO e3_route and 6_final on the 1.0 database as stand-in (commit d082004 sign-off timing and electrical),80.3,0.0,7.3,,0,
+trg_top ECO e3_route and 6_final on the 1.0 database as stand-in (commit d082004 sign-off timing and electrical),89.0,0.0,11.3,,0,
