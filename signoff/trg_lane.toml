@@ -1,14 +1,61 @@
 include = "signoff/trg_lane.limits.toml"
 design = "designs/trg_lane.json"
 
-# A trial layout in another build folder is judged with -D build=FOLDER.
+# Release 1.1 is the ECO of the routed 1.0 lane, which keeps its 1.0
+# synthesis. A trial layout in another build folder is judged with
+# -D build=FOLDER.
 [vars]
 build = "build"
 
 [files]
 synth = "$build/trg_lane/1_synth.v"
-def = "$build/trg_lane/6_final.def"
-gds = "$build/trg_lane/6_final.gds"
+def = "$build/eco/trg_lane/6_final.def"
+gds = "$build/eco/trg_lane/6_final.gds"
+
+# ECO
+
+# The ECO starts from the rebuilt 1.0 lane, which must equal the release
+# build of 1.0 (make check-base). Spare cells and hold cells are the only
+# cells it may add.
+[frozen]
+start = "$build/trg_lane/6_final.def"
+keep = ["logic", "pins", "pin_order", "outline"]
+except = [
+    "spare_*",  # spare gates and flops with tied inputs, placed for later metal-only fixes
+    "hold*",    # hold cells of the routed repair, on paths whose timing the 1.0 netlist already had
+]
+reason = "Release 1.1 leaves the lane's function and abutment as they were: spare cells are added for later fixes, and the routed repair adds hold cells and resizes cells."
+
+# Hold at FF was +0.8 ps in 1.0 (ring_in[7] in shift), and the ECO's hold
+# repair must raise it to +5 ps in both modes. Setup may lose at most 5 ps
+# against the 1.0 figure of +80.1 ps.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0751
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "cells_moved"
+
+[[goal]]
+figure = "nets_rerouted"
 
 # MODES
 
@@ -115,22 +162,23 @@ reason = "Resets are asynchronous at the pins and each reaches only the two-stag
 # EXTRA BENCH
 
 # The bench of design.json holds at most twelve runs, so the directed runs for
-# the mutants and for invalid words run from here, with the same testbench.
+# the mutants, for invalid words and for the rules of release 1.1 run from
+# here, with the same testbench.
 [[extra_bench]]
 top = "trg_tb"
 files = [
-    "rtl/trg_sram_256x64.sv",
-    "rtl/trg_ring_master.sv",
-    "rtl/trg_top_regs.sv",
-    "rtl/trg_strobe_broadcast.sv",
-    "rtl/trg_align_control.sv",
-    "rtl/trg_trigger_qualifier.sv",
-    "rtl/trg_timestamp.sv",
-    "rtl/trg_history_writer.sv",
-    "rtl/trg_readout.sv",
-    "rtl/trg_top.sv",
-    "tb/models/fakeram_256x64.sv",
-    "tb/trg_tb.sv",
+    "build/eco/src/rtl/trg_sram_256x64.sv",
+    "build/eco/src/rtl/trg_ring_master.sv",
+    "build/eco/src/rtl/trg_top_regs.sv",
+    "build/eco/src/rtl/trg_strobe_broadcast.sv",
+    "build/eco/src/rtl/trg_align_control.sv",
+    "build/eco/src/rtl/trg_trigger_qualifier.sv",
+    "build/eco/src/rtl/trg_timestamp.sv",
+    "build/eco/src/rtl/trg_history_writer.sv",
+    "build/eco/src/rtl/trg_readout.sv",
+    "build/eco/src/rtl/trg_top.sv",
+    "build/eco/src/tb/models/fakeram_256x64.sv",
+    "build/eco/src/tb/trg_tb.sv",
 ]
 timescale = "1ns/1ps"
 plusargs = [
@@ -138,6 +186,8 @@ plusargs = [
     "+case=late_ready",
     "+case=rise_in_reset",
     "+case=invalid_words",
+    "+case=late_lanes",
+    "+case=apply_cut",
 ]
 
 # SCAN

@@ -1,18 +1,53 @@
 include = ["signoff/trg_top.limits.toml", "$bumps"]
 design = "design.json"
 
-# A trial layout in another build folder is judged with -D build=FOLDER and
-# -D lane_views=FOLDER/trg_lane/final_views, and a moved bump grid with
-# -D bumps=FILE (make ir-bump-shifts).
+# Release 1.1 is the ECO of the routed 1.0 top, judged against the synthesis
+# of the 1.1 RTL. A trial layout in another build folder is judged with
+# -D build=FOLDER and -D lane_views=FOLDER/eco/trg_lane/final_views, and a
+# moved bump grid with -D bumps=FILE (make ir-bump-shifts).
 [vars]
 build = "build"
-lane_views = "build/trg_lane/final_views"
+lane_views = "build/eco/trg_lane/final_views"
 bumps = "signoff/trg_top.bumps.toml"
 
 [files]
-synth = "$build/trg_top/1_synth.v"
-def = "$build/trg_top/6_final.def"
-gds = "$build/trg_top/6_final.gds"
+synth = "$build/eco/trg_top/synth/1_synth.v"
+def = "$build/eco/trg_top/6_final.def"
+gds = "$build/eco/trg_top/6_final.gds"
+
+# ECO
+
+# The top's logic changes with the align control, so only its abutment and
+# outline are held to the rebuilt 1.0 top.
+[frozen]
+start = "$build/trg_top/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "Release 1.1 places the align control's new cells, spare cells and hold cells inside the 1.0 outline, with every pin where the lanes and the chip expect it."
+
+# Setup and hold may each lose at most 5 ps against the 1.0 figures of
+# +89.1 ps and +11.3 ps.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0841
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0063
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "cells_moved"
+
+[[goal]]
+figure = "nets_rerouted"
 
 # MODES
 
@@ -88,33 +123,33 @@ output_ns = [0.0, 0.5]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["build/eco/src/tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "trg_lane"
 lef = "$lane_views/trg_lane.lef"
-gds = "$build/trg_lane/6_final.gds"
+gds = "$build/eco/trg_lane/6_final.gds"
 lib = { slow = "$lane_views/trg_lane_SS.lib", typical = "$lane_views/trg_lane_TT.lib", fast = "$lane_views/trg_lane_FF.lib" }
 report = "build/signoff_full/trg_lane/report.json"
 model = [
-    "rtl/trg_pkg.sv",
-    "rtl/trg_clock_gate.sv",
-    "rtl/trg_clock_mux.sv",
-    "rtl/trg_crossing_finder.sv",
-    "rtl/trg_dfe.sv",
-    "rtl/trg_lane.sv",
-    "rtl/trg_lane_align.sv",
-    "rtl/trg_lane_regs.sv",
-    "rtl/trg_mask_slice.sv",
-    "rtl/trg_mask_tester.sv",
-    "rtl/trg_preamble_matcher.sv",
-    "rtl/trg_reset_sync.sv",
-    "rtl/trg_ring_node.sv",
-    "rtl/trg_rx_capture.sv",
-    "rtl/trg_rx_fifo.sv",
-    "rtl/trg_strobe_timer.sv",
-    "rtl/trg_sync.sv",
-    "rtl/trg_ui_sampler.sv",
+    "build/eco/src/rtl/trg_pkg.sv",
+    "build/eco/src/rtl/trg_clock_gate.sv",
+    "build/eco/src/rtl/trg_clock_mux.sv",
+    "build/eco/src/rtl/trg_crossing_finder.sv",
+    "build/eco/src/rtl/trg_dfe.sv",
+    "build/eco/src/rtl/trg_lane.sv",
+    "build/eco/src/rtl/trg_lane_align.sv",
+    "build/eco/src/rtl/trg_lane_regs.sv",
+    "build/eco/src/rtl/trg_mask_slice.sv",
+    "build/eco/src/rtl/trg_mask_tester.sv",
+    "build/eco/src/rtl/trg_preamble_matcher.sv",
+    "build/eco/src/rtl/trg_reset_sync.sv",
+    "build/eco/src/rtl/trg_ring_node.sv",
+    "build/eco/src/rtl/trg_rx_capture.sv",
+    "build/eco/src/rtl/trg_rx_fifo.sv",
+    "build/eco/src/rtl/trg_strobe_timer.sv",
+    "build/eco/src/rtl/trg_sync.sv",
+    "build/eco/src/rtl/trg_ui_sampler.sv",
 ]
 
 # CROSSINGS
@@ -153,16 +188,19 @@ reason = "Resets are asynchronous at the pins and each reaches only the two-stag
 # EXTRA BENCH
 
 # The bench of design.json holds at most twelve runs, so the directed runs for
-# the mutants and for invalid words run from here, with the same testbench.
+# the mutants, for invalid words and for the rules of release 1.1 run from
+# here, with the same testbench.
 [[extra_bench]]
 top = "trg_tb"
-files = ["tb/models/fakeram_256x64.sv", "tb/trg_tb.sv"]
+files = ["build/eco/src/tb/models/fakeram_256x64.sv", "build/eco/src/tb/trg_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
     "+case=window_edges",
     "+case=late_ready",
     "+case=rise_in_reset",
     "+case=invalid_words",
+    "+case=late_lanes",
+    "+case=apply_cut",
 ]
 
 # SCAN
