@@ -133,9 +133,22 @@ def commit(output):
                                 text=True, check=True)
     except (OSError, subprocess.CalledProcessError) as error:
         raise Failure(f"no commit from git: {error}")
-    generated = os.path.relpath(os.path.abspath(output))
-    changed = [line[3:] for line in status.stdout.splitlines() if line[3:] != generated]
-    return head.stdout.strip() + (" with local changes" if changed else "")
+    generated = os.path.normpath(output)
+    changed = sorted(line[3:] for line in status.stdout.splitlines() if line[3:] != generated)
+    return head.stdout.strip() + (f" with changes to {', '.join(changed)}" if changed else "")
+
+
+# The results are named by their path in the checkout, with the build folder
+# as build/ wherever it really lies.
+def repository_path(path, build):
+    path = os.path.normpath(path)
+    if not os.path.isabs(path) and not path.startswith(".."):
+        return path
+    for root, name in ((os.path.realpath(build), "build"), (os.getcwd(), ".")):
+        inside = os.path.relpath(os.path.realpath(path), root)
+        if not inside.startswith(".."):
+            return os.path.normpath(os.path.join(name, inside))
+    raise Failure(f"{path} lies outside the checkout and the build folder {build}")
 
 
 # TABLE
@@ -195,6 +208,7 @@ def main():
     parser.add_argument("--results", required=True, help="folder of MODE_CORNER.csv and .log")
     parser.add_argument("--output", required=True)
     parser.add_argument("--target", default="check-capture-table")
+    parser.add_argument("--build", default="build", help="the build folder, named build/ in the table")
     arguments = parser.parse_args()
 
     failures = []
@@ -250,11 +264,12 @@ def main():
 
     try:
         revision = commit(arguments.output)
+        folder = repository_path(arguments.results, arguments.build)
+        parasitics = [repository_path(name, arguments.build) for name in parasitics.pop()]
     except Failure as error:
         print(f"FAIL capture_table: {error}")
         return 1
-    write_table(arguments.output, results, revision, arguments.target,
-                os.path.abspath(arguments.results), parasitics.pop(), over)
+    write_table(arguments.output, results, revision, arguments.target, folder, parasitics, over)
     if over:
         print(f"FAIL capture_table: {len(over)} figures over budget, written to {arguments.output}")
         return 1
