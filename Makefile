@@ -8,6 +8,7 @@ include flow/config.mk
 include tools/flow.mk
 
 BUILD = build
+ECO = $(BUILD)/eco
 LANE = trg_lane
 TOP = trg_top
 # CI places the top against the placed lane's views, in a folder of its own,
@@ -56,7 +57,7 @@ $(foreach setting,DESIGN SDC FLOORPLAN PDN BLACKBOXES LEVEL,$(eval $(setting)_$(
 
 .PHONY: all synth-lane place-lane views-lane synth-top place-top check check-fault ci-flow clean-lane clean-top FORCE
 .PHONY: cts-lane route-lane final-lane final-views-lane cts-top route-top final-top gds signoff
-.PHONY: final-views-top handoff pins-fault check-scan-balance-fault
+.PHONY: final-views-top handoff handoff-base pins-fault check-scan-balance-fault
 all: place-lane place-top check
 
 synth-lane: $(BUILD)/$(LANE)/1_synth.v
@@ -235,14 +236,16 @@ $(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/views.sha
 
 # HAND-OFF VIEWS
 # Each level's folder holds only what is delivered, and the stamps and logs
-# stay in the work folder beside them.
+# stay in the work folder beside them. make handoff delivers release 1.1
+# (eco/release.mk), and make handoff-base the 1.0 base.
 HANDOFF = $(BUILD)/handoff
-HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_BASE = $(BUILD)/handoff_base
 CORNERS = SS TT FF
 MODES = func shift
-handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef _pins.csv \
+# handoff_files LEVEL, FOLDER
+handoff_files = $(addprefix $(2)/$(1)/$(1),.gds .lef .v .spef _pins.csv \
   $(foreach corner,$(CORNERS),_$(corner).lib) $(foreach mode,$(MODES),_$(mode).sdc))
-handoff: $(foreach level,$(LANE) $(TOP),$(call handoff_files,$(level)))
+handoff-base: $(foreach level,$(LANE) $(TOP),$(call handoff_files,$(level),$(HANDOFF_BASE)))
 
 copy = @mkdir -p $(@D) && cp $< $@
 VIEWS_OF_$(LANE) = $(FINAL_VIEWS)
@@ -252,44 +255,45 @@ PIN_GROUPS_$(TOP) = --lanes 4
 
 # Each mode's constraints are written from the routed database with the
 # built trees, at SS and with the input drivers.
+# handoff_level LEVEL, FOLDER, RESULTS, VIEWS, MACRO LIBS
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds ; $$(copy)
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.v ; $$(copy)
-$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/6_final.spef ; $$(copy)
-$(HANDOFF)/$(1)/$(1).lef: $(VIEWS_OF_$(1))/$(1).lef ; $$(copy)
-$(HANDOFF)/$(1)/$(1)_%.lib: $(VIEWS_OF_$(1))/$(1)_%.lib ; $$(copy)
+$(2)/$(1)/$(1).gds: $(3)/6_final.gds ; $$(copy)
+$(2)/$(1)/$(1).v: $(3)/6_final.v ; $$(copy)
+$(2)/$(1)/$(1).spef: $(3)/6_final.spef ; $$(copy)
+$(2)/$(1)/$(1).lef: $(4)/$(1).lef ; $$(copy)
+$(2)/$(1)/$(1)_%.lib: $(4)/$(1)_%.lib ; $$(copy)
 
-$(HANDOFF_WORK)/$(1)_sdc.sha: FORCE $(BUILD)/$(1)/6_final.odb $(MACRO_LIBS_$(1))
-	@$$(STAMP) $$@ flow/write_mode_sdc.tcl flow/load.tcl flow/config.mk $(SDC_$(1)) $(BUILD)/$(1)/6_final.odb \
-	  $(MACRO_LIBS_$(1)) --text "$$(LIBS_SS) $$(LAYOUT_DONT_USE) $(subst $(dquote),,$(LEVEL_$(1)))"
+$(2)/work/$(1)_sdc.sha: FORCE $(3)/6_final.odb $(5)
+	@$$(STAMP) $$@ flow/write_mode_sdc.tcl flow/load.tcl flow/config.mk $(SDC_$(1)) $(3)/6_final.odb \
+	  $(5) --text "$$(LIBS_SS) $$(LAYOUT_DONT_USE) $(subst $(dquote),,$(LEVEL_$(1)))"
 
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)_sdc.sha
+$(2)/$(1)/$(1)_%.sdc: $(2)/work/$(1)_sdc.sha
 	@echo "== $(1) $$* constraints"
 	@mkdir -p $$(@D)
-	@DESIGN=$(1) INPUT=$(BUILD)/$(1)/6_final.odb OUTPUT=$$@ SIGNOFF_MODE=$$* CLOCK_TREE_BUILT=1 SDC_FILE=$(SDC_$(1)) \
-	LIB_FILES="$$(LIBS_SS)" MACRO_LEFS= MACRO_LIBS="$(MACRO_LIBS_$(1))" $(LEVEL_$(1)) \
-	$$(run_layout) flow/write_mode_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)_$$*_sdc.log
+	@DESIGN=$(1) INPUT=$(3)/6_final.odb OUTPUT=$$@ SIGNOFF_MODE=$$* CLOCK_TREE_BUILT=1 SDC_FILE=$(SDC_$(1)) \
+	LIB_FILES="$$(LIBS_SS)" MACRO_LEFS= MACRO_LIBS="$(5)" $(LEVEL_$(1)) \
+	$$(run_layout) flow/write_mode_sdc.tcl 2>&1 | tee $(2)/work/$(1)_$$*_sdc.log
 
-$(HANDOFF_WORK)/$(1)_pins.sha: FORCE $(BUILD)/$(1)/6_final.def
-	@$$(STAMP) $$@ scripts/pin_order.py doc/integration.rst $(BUILD)/$(1)/6_final.def --text "$(PIN_GROUPS_$(1))"
+$(2)/work/$(1)_pins.sha: FORCE $(3)/6_final.def
+	@$$(STAMP) $$@ scripts/pin_order.py doc/integration.rst $(3)/6_final.def --text "$(PIN_GROUPS_$(1))"
 
-$(HANDOFF)/$(1)/$(1)_pins.csv: $(HANDOFF_WORK)/$(1)_pins.sha
+$(2)/$(1)/$(1)_pins.csv: $(2)/work/$(1)_pins.sha
 	@echo "== $(1) pin order"
 	@mkdir -p $$(@D)
-	python3 scripts/pin_order.py --receive-order doc/integration.rst $(PIN_GROUPS_$(1)) $(BUILD)/$(1)/6_final.def $$@
+	python3 scripts/pin_order.py --receive-order doc/integration.rst $(PIN_GROUPS_$(1)) $(3)/6_final.def $$@
 endef
-$(foreach level,$(LANE) $(TOP),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(LANE) $(TOP),$(eval $(call handoff_level,$(level),$(HANDOFF_BASE),$(BUILD)/$(level),$(VIEWS_OF_$(level)),$(MACRO_LIBS_$(level)))))
 
 # The pin order must fail on a routed lane whose first two receive pins trade
 # places, and on that failure alone.
-pins-fault: $(BUILD)/$(LANE)/6_final.odb
-	@mkdir -p $(HANDOFF_WORK)
-	@INPUT=$< OUTPUT=$(HANDOFF_WORK)/swapped.def $(run_layout) scripts/swap_receive_pins.tcl > /dev/null
-	@python3 scripts/pin_order.py --receive-order doc/integration.rst $(HANDOFF_WORK)/swapped.def \
-	  $(HANDOFF_WORK)/swapped_pins.csv > $(HANDOFF_WORK)/pins_fault.log 2>&1 || true
-	@cat $(HANDOFF_WORK)/pins_fault.log
-	@grep -q '^FAIL receive_pin_order lane: position 0 holds rx_data\[1\]' $(HANDOFF_WORK)/pins_fault.log
-	@test ! -e $(HANDOFF_WORK)/swapped_pins.csv
+pins-fault: $(ECO)/$(LANE)/6_final.odb
+	@mkdir -p $(HANDOFF)/work
+	@INPUT=$< OUTPUT=$(HANDOFF)/work/swapped.def $(run_layout) scripts/swap_receive_pins.tcl > /dev/null
+	@python3 scripts/pin_order.py --receive-order doc/integration.rst $(HANDOFF)/work/swapped.def \
+	  $(HANDOFF)/work/swapped_pins.csv > $(HANDOFF)/work/pins_fault.log 2>&1 || true
+	@cat $(HANDOFF)/work/pins_fault.log
+	@grep -q '^FAIL receive_pin_order lane: position 0 holds rx_data\[1\]' $(HANDOFF)/work/pins_fault.log
+	@test ! -e $(HANDOFF)/work/swapped_pins.csv
 	@echo "pins-fault: the swapped receive pins were found"
 
 # CHECKS
@@ -361,8 +365,9 @@ $(CI)/equivalence.done: $(CI)/equivalence.sha
 # bump. The committed file must equal what the routed top gives, so sign-off
 # checks it first; make bump-sources writes it anew after a grid change.
 BUMPS = signoff/$(TOP).bumps.toml
+BUMP_DEF ?= $(ECO)/$(TOP)/6_final.def
 .PHONY: bump-sources check-bump-sources check-bump-sources-fault
-bump-sources: $(BUILD)/$(TOP)/6_final.def
+bump-sources: $(BUMP_DEF)
 	python3 scripts/bump_sources.py $< $(BUMPS)
 
 # bump_check DEF, FOLDER
@@ -370,11 +375,11 @@ bump_check = mkdir -p $(2) && python3 scripts/bump_sources.py $(1) $(2)/bumps.to
   && { cmp -s $(2)/bumps.toml $(BUMPS) || { echo "FAIL bump_sources: $(BUMPS) differs from the straps of $(1)"; false; }; } \
   && echo "PASS bump_sources: $(BUMPS) matches the straps of $(1)"
 
-check-bump-sources: $(BUILD)/$(TOP)/6_final.def
+check-bump-sources: $(BUMP_DEF)
 	@$(call bump_check,$<,$(BUILD)/checks/bumps)
 
 # The bad input is the top with its M9 straps moved by 1.8 um.
-check-bump-sources-fault: $(BUILD)/$(TOP)/6_final.def
+check-bump-sources-fault: $(BUMP_DEF)
 	@mkdir -p $(BUILD)/checks/bumps_fault
 	@perl -pe 's/(M9 \d+ \+ SHAPE STRIPE \( )(\d+)( \d+ \) \( )(\d+)/$$1.($$2 + 1800).$$3.($$4 + 1800)/e' $< \
 	  > $(BUILD)/checks/bumps_fault/$(TOP).def
@@ -400,11 +405,11 @@ IR_JOBS = 4
 
 # ir_position NAME
 ir_position = rm -rf $(IR_SHIFTS)/$(1) && mkdir -p $(IR_SHIFTS)/$(1) && echo "== drop with the bumps at $(1)" \
-  && python3 scripts/bump_sources.py $(IR_GRID_$(1)) $(BUILD)/$(TOP)/6_final.def $(IR_SHIFTS)/$(1)/bumps.toml \
-  && signoff run signoff/$(TOP).toml --only power,ir -D build=$(BUILD) -D lane_views=$(FINAL_VIEWS) \
+  && python3 scripts/bump_sources.py $(IR_GRID_$(1)) $(BUMP_DEF) $(IR_SHIFTS)/$(1)/bumps.toml \
+  && signoff run signoff/$(TOP).toml --only power,ir -D build=$(BUILD) -D lane_views=$(ECO_LANE_VIEWS) \
      -D bumps=$(IR_SHIFTS)/$(1)/bumps.toml --out $(IR_SHIFTS)/$(1)/signoff -j $(IR_JOBS) > $(IR_SHIFTS)/$(1)/signoff.log 2>&1
 
-ir-bump-shifts: $(BUILD)/$(TOP)/6_final.def
+ir-bump-shifts: $(BUMP_DEF)
 	@status=0; \
 	$(foreach position,$(IR_POSITIONS),{ $(call ir_position,$(position)); } || status=1;) \
 	python3 scripts/ir_positions.py $(foreach position,$(IR_POSITIONS),$(position)=$(IR_SHIFTS)/$(position)/signoff/report.json) \
@@ -412,20 +417,24 @@ ir-bump-shifts: $(BUILD)/$(TOP)/6_final.def
 	exit $$status
 
 # The bad input is a grid of twice the pitch, which must be over the limit.
-ir-bump-shifts-fault: $(BUILD)/$(TOP)/6_final.def
+ir-bump-shifts-fault: $(BUMP_DEF)
 	@mkdir -p $(IR_SHIFTS)
 	@! $(MAKE) --no-print-directory ir-bump-shifts IR_POSITIONS=sparse > $(IR_SHIFTS)/fault.log 2>&1
 	@grep -E '^FAIL ir_position sparse: (VDD|VSS) [0-9.]+ % \(at most' $(IR_SHIFTS)/fault.log
 	@echo "ir-bump-shifts-fault: the sparse bump grid was found over the limit"
 
 # SIGN-OFF
-# Both levels to GDS with their hand-off views, the whole sign-off of the lane
-# and then of the top, whose run reads the lane's report for its macro, and
-# the project's own checks. Each step runs even when one before it fails, and
-# the target fails if any does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The 1.0 base is rebuilt to GDS and held to its record before the ECO starts
+# from it. Release 1.1 then runs to GDS with its hand-off views, the whole
+# sign-off of the lane and then of the top, whose run reads the lane's report
+# for its macro, and the project's own checks with every fault target. Once
+# the ECO is built, each step runs even when one before it fails, and the
+# target fails if any does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FULL = $(BUILD)/signoff_full
 SIGNOFF_JOBS = 6
 SIGNOFF_FLAGS =
+SIGNOFF_FAULTS = check-faults check-base-fault pins-fault check-fault check-scan-balance-fault \
+  check-bump-sources-fault ir-bump-shifts-fault
 # HOLD CELLS BY PATH
 # A report, not a check: the top's hold cells counted by the kind of path
 # that their worst end lies on, at the routed database.
@@ -440,11 +449,14 @@ $(HOLD_REPORT): $(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(TOP)/6_final.spef scripts
 	$(run_layout) scripts/reports/hold_cells.tcl > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
 	@cat $@ | sed -n '1,/^total/p'
 
-signoff: gds handoff check-bump-sources hold-report
+signoff:
+	@$(MAKE) --no-print-directory gds
+	@$(MAKE) --no-print-directory check-base
+	@$(MAKE) --no-print-directory eco-src eco handoff check-bump-sources
 	@status=0; \
 	signoff run signoff/$(LANE).toml --out $(SIGNOFF_FULL)/$(LANE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_FULL)/$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks check-faults || status=1; \
+	$(MAKE) --no-print-directory -k checks $(SIGNOFF_FAULTS) || status=1; \
 	exit $$status
 
 clean-lane:
@@ -487,8 +499,9 @@ runs/img/$(TOP)_placed.png: $(BUILD)/$(TOP_CI)/3_place.def
 
 # CONTINUOUS INTEGRATION
 # The model's self-test, the generated runs against their generator, the
-# bench and coverage at both levels with mutants at the top, the lane through
-# global placement with its equivalence proof, both levels placed and held to the floorplan
+# bench and coverage of the 1.1 sources at both levels with mutants at the top,
+# the 1.0 lane through global placement with its equivalence proof (the lane's
+# RTL is the same in 1.1), both 1.0 levels placed and held to the floorplan
 # and scan targets, the chain length check on an unbalanced lane, and the early
 # sign-off checks of both placed levels.
 SIGNOFF_CI = $(BUILD)/ci
@@ -500,10 +513,10 @@ ci-model:
 	python3 model/gen_cases.py > $(BUILD)/gen_cases.log
 	git diff --exit-code --stat -- tests/cases
 
-ci-bench:
+ci-bench: eco-src
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -D lane_views=$(VIEWS) --out $(SIGNOFF_CI)/$(TOP)
 	signoff run signoff/$(LANE).toml --only lock,design,bench,coverage --out $(SIGNOFF_CI)/$(LANE)
 
-ci-early: $(BUILD)/$(LANE)/3_place.def $(BUILD)/$(TOP_CI)/3_place.def
+ci-early: $(BUILD)/$(LANE)/3_place.def $(BUILD)/$(TOP_CI)/3_place.def eco-src
 	signoff run signoff/$(LANE).toml --early $(BUILD)/$(LANE)/3_place.def --out $(SIGNOFF_CI)/$(LANE).early
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP_CI)/3_place.def -D lane_views=$(VIEWS) --out $(SIGNOFF_CI)/$(TOP).early

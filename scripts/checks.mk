@@ -3,13 +3,19 @@ include tools/simulation.mk
 
 CHECKS = $(BUILD)/checks
 CHECK_TIMEOUT_S = 900
+
+# The checks judge release 1.1, the ECO's results and its sources, unless
+# CHECKED_STAGE names a stage of the 1.0 flow (3_place, say), whose results
+# stand in the build folder itself.
 CHECKED_STAGE ?= 6_final
-LANE_NETLIST ?= $(BUILD)/$(LANE)/$(CHECKED_STAGE).v
-TOP_NETLIST ?= $(BUILD)/$(TOP)/$(CHECKED_STAGE).v
-LANE_DEF ?= $(BUILD)/$(LANE)/$(CHECKED_STAGE).def
-TOP_DEF ?= $(BUILD)/$(TOP)/$(CHECKED_STAGE).def
-LANE_DB ?= $(BUILD)/$(LANE)/$(CHECKED_STAGE).odb
-TOP_DB ?= $(BUILD)/$(TOP)/$(CHECKED_STAGE).odb
+CHECKED_RESULTS ?= $(if $(filter 6_final,$(CHECKED_STAGE)),$(ECO),$(BUILD))
+LANE_NETLIST ?= $(CHECKED_RESULTS)/$(LANE)/$(CHECKED_STAGE).v
+TOP_NETLIST ?= $(CHECKED_RESULTS)/$(TOP)/$(CHECKED_STAGE).v
+LANE_DEF ?= $(CHECKED_RESULTS)/$(LANE)/$(CHECKED_STAGE).def
+TOP_DEF ?= $(CHECKED_RESULTS)/$(TOP)/$(CHECKED_STAGE).def
+LANE_DB ?= $(CHECKED_RESULTS)/$(LANE)/$(CHECKED_STAGE).odb
+TOP_DB ?= $(CHECKED_RESULTS)/$(TOP)/$(CHECKED_STAGE).odb
+CHECKED_SOURCES ?= $(ECO)/src
 
 # Placement writes its netlist beside the DEF, and the final stage its netlist
 # and SPEF.
@@ -98,25 +104,25 @@ check-scan-lockup-fault: $(LANE_NETLIST) $(CELL_MODELS)
 	@echo "check-scan-lockup-fault: the chain that changes tree without a lockup latch was found"
 
 # FOUR-STATE RUN
-FOUR_STATE_RTL = $(filter %/trg_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %/trg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FOUR_STATE_RTL = $(patsubst rtl/%,$(CHECKED_SOURCES)/rtl/%,$(RTL_FILES))
 
 # four_state_check FOLDER, RTL
 four_state_check = rm -rf $(1) && mkdir -p $(1) && echo "== four-state run of $(TOP)" \
-  && { $(call simulate,$(1),four_state_tb,$(CHECKS)/cells/asap7_L.v tb/models/fakeram_256x64.sv $(2) \
+  && { $(call simulate,$(1),four_state_tb,$(CHECKS)/cells/asap7_L.v $(CHECKED_SOURCES)/tb/models/fakeram_256x64.sv $(2) \
   scripts/checks/four_state_tb.sv,$(1)/simulation.log) || true; } \
   && $(call finished,$(1)/simulation.log,^four-state run: .* 0 items failed)
 
-check-four-state: $(FOUR_STATE_RTL) $(CHECKS)/cells/asap7_L.v
+check-four-state: $(FOUR_STATE_RTL) $(CHECKED_SOURCES)/tb/models/fakeram_256x64.sv $(CHECKS)/cells/asap7_L.v
 	@$(call four_state_check,$(CHECKS)/four_state,$(FOUR_STATE_RTL))
 
 # The bad input is the RTL with the reset of trig_lane taken out.
 FOUR_STATE_FAULT = $(CHECKS)/four_state_fault
-check-four-state-fault: $(FOUR_STATE_RTL) $(CHECKS)/cells/asap7_L.v
+check-four-state-fault: $(FOUR_STATE_RTL) $(CHECKED_SOURCES)/tb/models/fakeram_256x64.sv $(CHECKS)/cells/asap7_L.v
 	@rm -rf $(FOUR_STATE_FAULT) && mkdir -p $(FOUR_STATE_FAULT)/rtl
 	@cp $(FOUR_STATE_RTL) $(FOUR_STATE_FAULT)/rtl/
 	@sed -i "/if (rst) begin/,/end else begin/{/trig_lane <= 2'd0;/d}" $(FOUR_STATE_FAULT)/rtl/trg_trigger_qualifier.sv
-	@! cmp -s rtl/trg_trigger_qualifier.sv $(FOUR_STATE_FAULT)/rtl/trg_trigger_qualifier.sv
-	@! ( $(call four_state_check,$(FOUR_STATE_FAULT)/run,$(patsubst rtl/%,$(FOUR_STATE_FAULT)/rtl/%,$(FOUR_STATE_RTL))) ) \
+	@! cmp -s $(CHECKED_SOURCES)/rtl/trg_trigger_qualifier.sv $(FOUR_STATE_FAULT)/rtl/trg_trigger_qualifier.sv
+	@! ( $(call four_state_check,$(FOUR_STATE_FAULT)/run,$(patsubst $(CHECKED_SOURCES)/rtl/%,$(FOUR_STATE_FAULT)/rtl/%,$(FOUR_STATE_RTL))) ) \
 	  > $(FOUR_STATE_FAULT)/check.log 2>&1
 	@grep '^FAIL four_state trig_lane' $(FOUR_STATE_FAULT)/check.log
 	@echo "check-four-state-fault: the trig_lane without reset was found"
@@ -127,7 +133,7 @@ check-four-state-fault: $(FOUR_STATE_RTL) $(CHECKS)/cells/asap7_L.v
 # from random start states of the whole top, one seed a run.
 RANDOM_START_SEEDS ?= 48
 RANDOM_START_CASE = +case=resets_min +period_ns=1
-RANDOM_START_TB = $(CHECKS)/cells/asap7_L.v tb/models/fakeram_256x64.sv tb/trg_tb.sv
+RANDOM_START_TB = $(CHECKS)/cells/asap7_L.v $(CHECKED_SOURCES)/tb/models/fakeram_256x64.sv $(CHECKED_SOURCES)/tb/trg_tb.sv
 
 # random_start_check FOLDER, RTL, SEEDS
 random_start_check = rm -rf $(1) && mkdir -p $(1) && echo "== random start of $(TOP), $(3) seeds" \
@@ -135,18 +141,18 @@ random_start_check = rm -rf $(1) && mkdir -p $(1) && echo "== random start of $(
   $(RANDOM_START_CASE),$(TOP),SEED,$(1)/seed_SEED.log)' || true; } \
   && python3 scripts/checks/random_start.py $(1) $(3)
 
-check-random-start: $(FOUR_STATE_RTL) $(CHECKS)/cells/asap7_L.v
+check-random-start: $(FOUR_STATE_RTL) $(RANDOM_START_TB)
 	@$(call random_start_check,$(CHECKS)/random_start,$(FOUR_STATE_RTL),$(RANDOM_START_SEEDS))
 
 # The bad input is the RTL with the reset value of THR_MID changed, which the
 # read of lane 0 THR_MID (command a1000000) finds from every start.
 RANDOM_START_FAULT = $(CHECKS)/random_start_fault
-check-random-start-fault: $(FOUR_STATE_RTL) $(CHECKS)/cells/asap7_L.v
+check-random-start-fault: $(FOUR_STATE_RTL) $(RANDOM_START_TB)
 	@rm -rf $(RANDOM_START_FAULT) && mkdir -p $(RANDOM_START_FAULT)/rtl
 	@cp $(FOUR_STATE_RTL) $(RANDOM_START_FAULT)/rtl/
 	@sed -i "s/mid_s <= 8'h80;/mid_s <= 8'h81;/" $(RANDOM_START_FAULT)/rtl/trg_lane_regs.sv
-	@! cmp -s rtl/trg_lane_regs.sv $(RANDOM_START_FAULT)/rtl/trg_lane_regs.sv
-	@! ( $(call random_start_check,$(RANDOM_START_FAULT)/run,$(patsubst rtl/%,$(RANDOM_START_FAULT)/rtl/%,\
+	@! cmp -s $(CHECKED_SOURCES)/rtl/trg_lane_regs.sv $(RANDOM_START_FAULT)/rtl/trg_lane_regs.sv
+	@! ( $(call random_start_check,$(RANDOM_START_FAULT)/run,$(patsubst $(CHECKED_SOURCES)/rtl/%,$(RANDOM_START_FAULT)/rtl/%,\
 	  $(FOUR_STATE_RTL)),2) ) > $(RANDOM_START_FAULT)/check.log 2>&1
 	@grep -E '^FAIL random_start seed [12]: .*\(a1000000\)' $(RANDOM_START_FAULT)/check.log
 	@test "$$(grep -c '^FAIL random_start seed' $(RANDOM_START_FAULT)/check.log)" -eq 2
@@ -275,7 +281,7 @@ check-flat-timing-setup-fault: $(FLAT_INPUTS)
 # as unrouted and such ports as unbuffered, and this check stands in: each top
 # pin lies on its lane pin, on the same layer, with no other load, and each
 # receive input of the lane but rx_clk meets one buffer or delay cell.
-LANE_LEF ?= $(BUILD)/$(LANE)/final_views/$(LANE).lef
+LANE_LEF ?= $(CHECKED_RESULTS)/$(LANE)/final_views/$(LANE).lef
 check-abutted: $(TOP_DEF) $(LANE_LEF) $(LANE_NETLIST)
 	@echo "== abutted receive ports"
 	@python3 scripts/checks/abutted_ports.py $(TOP_DEF) $(LANE_LEF) $(LANE_NETLIST)
@@ -299,7 +305,8 @@ check-abutted-fault: $(TOP_DEF) $(LANE_LEF) $(LANE_NETLIST)
 CAPTURE_TABLE = doc/capture_table.rst
 
 # capture_table FOLDER, OUTPUT
-capture_table = python3 scripts/checks/capture_table.py --results $(1) --output $(2) --target check-capture-table
+capture_table = python3 scripts/checks/capture_table.py --results $(1) --output $(2) --target check-capture-table \
+  --build $(BUILD)
 
 check-capture-table: $(FLAT_INPUTS)
 	@status=0; $(foreach mode,func shift,$(foreach corner,SS FF,\
