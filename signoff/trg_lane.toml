@@ -15,16 +15,15 @@ gds = "$build/eco/trg_lane/6_final.gds"
 # ECO
 
 # The ECO starts from the rebuilt 1.0 lane, which must equal the release
-# build of 1.0 (make check-base). Spare cells and hold cells are the only
-# cells it may add.
+# build of 1.0 (make check-base). The spare flops are new registers, so they
+# are listed. The hold cells and resized cells of the routed repair need no
+# entry, since the logic comparison takes them as buffers and sizes, and an
+# entry that matches no change fails.
 [frozen]
 start = "$build/trg_lane/6_final.def"
 keep = ["logic", "pins", "pin_order", "outline"]
-except = [
-    "spare_*",  # spare gates and flops with tied inputs, placed for later metal-only fixes
-    "hold*",    # hold cells of the routed repair, on paths whose timing the 1.0 netlist already had
-]
-reason = "Release 1.1 leaves the lane's function and abutment as they were: spare cells are added for later fixes, and the routed repair adds hold cells and resizes cells."
+except = ["spare_*"]
+reason = "Release 1.1 leaves the lane's function and abutment as they were. Spare gates and flops with tied inputs are added for later metal-only fixes."
 
 # Hold at FF was +0.8 ps in 1.0 (ring_in[7] in shift), and the ECO's hold
 # repair must raise it to +5 ps in both modes. Setup may lose at most 5 ps
