@@ -213,8 +213,8 @@ ifeq ($(CHECKED_STAGE),3_place)
 LANE_SPEF_SS ?= $(CHECKS)/parasitics/$(LANE)_placed.spef
 TOP_SPEF_SS ?= $(CHECKS)/parasitics/$(TOP)_placed.spef
 else
-LANE_SPEF_SS ?= $(BUILD)/$(LANE)/$(CHECKED_STAGE).spef
-TOP_SPEF_SS ?= $(BUILD)/$(TOP)/$(CHECKED_STAGE).spef
+LANE_SPEF_SS ?= $(CHECKED_RESULTS)/$(LANE)/$(CHECKED_STAGE).spef
+TOP_SPEF_SS ?= $(CHECKED_RESULTS)/$(TOP)/$(CHECKED_STAGE).spef
 endif
 LANE_SPEF_FF ?= $(LANE_SPEF_SS)
 TOP_SPEF_FF ?= $(TOP_SPEF_SS)
