@@ -49,3 +49,7 @@ trg_top random start resets_min 3 of 48 seeds fail (commit 21cf25c),,,,,,
 trg_top signoff whole rx band and AO22 clock mux (commit 4db3929),106.8,0.0,7.3,,0,1568.4
 trg_lane release run of commit 7ad5c56 (make signoff clean clone),80.1,0.0,0.8,,0,6408.5
 trg_top release run of commit 7ad5c56 (make signoff clean clone),89.1,0.0,11.3,,0,1339.7
+trg_top 1.1 coverage on the 1.1 sources: extra run late_ready fails (commit dab870e),,,,,,
+trg_lane 1.1 frozen on the spare stage: PASS with spare_* alone excepted (commit dab870e),,,,,,
+trg_lane 1.1 goals on the 1.0 stand-in: hold at FF under the ECO goal of +5 ps (commit dab870e),80.1,,0.8,,,
+release 1.1 checks and fault targets on 1.0 stand-ins: all pass and every fault found (commit 7176d23),78.0,,7.4,,,
