@@ -89,6 +89,12 @@ spare, route and patch stages from trial builds of those stages.
    * - ``make -k check-capture-table check-handoff`` and their fault targets, stand-ins
      - 7176d23
      - all pass, and each fault target fails as it should
+   * - whole lane sign-off, stand-in
+     - 048cdc9
+     - FAIL: 24 passed; failed: coverage, mutants (``late_ready``), frozen (start is the final layout itself), goals (hold at FF +0.8 ps)
+   * - ``make handoff`` and ``make handoff-base``
+     - 7176d23
+     - 20 views each, equal to the 1.0 release hand-off but for the date fields in the top's GDS headers
 
 The first frozen runs listed ``hold*`` under ``except`` as well and failed
 with ``2 frozen.except names that match no change: spare_*, hold*``. The
@@ -135,7 +141,9 @@ Flat timing on the stand-ins at 7176d23 against the 1.0 release run:
 What failed or went unchecked
 -----------------------------
 
-* No whole ``make signoff`` and no whole sign-off of 1.1 was run. ``make eco``
+* No whole ``make signoff`` was run, and the whole sign-off was run for the
+  lane alone, on the stand-in. The rtl, equiv, gatesim, bench and record checks
+  pass there, so the lane's 1.0 layout matches the 1.1 sources. ``make eco``
   comes with the ECO stages, so ``make signoff`` cannot run on this branch
   alone.
 * On the stand-ins the frozen check stops with ``frozen.start is the final
@@ -143,7 +151,7 @@ What failed or went unchecked
   once the ECO moves the slacks.
 * The 1.0 case ``late_ready`` fails on the 1.1 RTL, and the cases
   ``late_lanes`` and ``apply_cut`` are not yet in ``tests/cases``, so coverage
-  fails and the mutant runs, which were not run, cannot pass until the cases
-  are renewed. ``make ci`` was not run whole.
+  and mutants fail (the mutant runs stop at the clean run of ``late_ready``)
+  until the cases are renewed. ``make ci`` was not run whole.
 * ``doc/capture_table.rst`` was renewed by these runs from stand-ins and not
   committed. The release run writes it anew.

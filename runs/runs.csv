@@ -53,3 +53,4 @@ trg_top 1.1 coverage on the 1.1 sources: extra run late_ready fails (commit dab8
 trg_lane 1.1 frozen on the spare stage: PASS with spare_* alone excepted (commit dab870e),,,,,,
 trg_lane 1.1 goals on the 1.0 stand-in: hold at FF under the ECO goal of +5 ps (commit dab870e),80.1,,0.8,,,
 release 1.1 checks and fault targets on 1.0 stand-ins: all pass and every fault found (commit 7176d23),78.0,,7.4,,,
+trg_lane 1.1 whole sign-off on the 1.0 stand-in: 24 passed and fails coverage mutants frozen goals (commit 048cdc9),80.1,,0.8,,0,6408.5
