@@ -456,7 +456,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/$(LANE).toml --out $(SIGNOFF_FULL)/$(LANE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_FULL)/$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks $(SIGNOFF_FAULTS) || status=1; \
+	$(MAKE) --no-print-directory -k checks $(SIGNOFF_FAULTS) $(ECO_CHECKS) $(ECO_FAULTS) || status=1; \
 	exit $$status
 
 clean-lane:
@@ -481,13 +481,14 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 images: runs/img/trg_lane_placed.png runs/img/trg_top_placed.png
 images-routed: runs/img/trg_lane_routed.png runs/img/trg_top_routed.png
 
-runs/img/$(LANE)_routed.png: $(BUILD)/$(LANE)/6_final.def
+# The routed pictures are those of release 1.1, the ECO's results.
+runs/img/$(LANE)_routed.png: $(ECO)/$(LANE)/6_final.def
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/layout_image.py $< $@ 360 860
 
-runs/img/$(TOP)_routed.png: $(BUILD)/$(TOP)/6_final.def $(FINAL_VIEWS)/$(LANE).lef
+runs/img/$(TOP)_routed.png: $(ECO)/$(TOP)/6_final.def $(ECO_LANE_VIEWS)/$(LANE).lef
 	@mkdir -p $(@D)
-	MACRO_LEFS="$(SRAM_LEF) $(abspath $(FINAL_VIEWS)/$(LANE).lef)" $(PYTHON_EXE) scripts/layout_image.py $< $@ 900 680
+	MACRO_LEFS="$(SRAM_LEF) $(abspath $(ECO_LANE_VIEWS)/$(LANE).lef)" $(PYTHON_EXE) scripts/layout_image.py $< $@ 900 680
 
 runs/img/$(LANE)_placed.png: $(BUILD)/$(LANE)/3_place.def
 	@mkdir -p $(@D)
