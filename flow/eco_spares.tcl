@@ -67,7 +67,9 @@ foreach band $bands {
 
 # CLOCK LEAVES
 # Spare flops hang on the leaf buffers of the core clock's tree that no clock
-# gate feeds, since a gated leaf would leave the flop unclocked.
+# gate feeds, since a gated leaf would leave the flop unclocked. Only nets that
+# clock flops count as leaves: the nets to the lanes, the SRAMs and the lockup
+# latches run far ahead of the flops' arrival.
 set leaves {}
 set frontier [list [list [[$block findBTerm $::env(SPARE_CLOCK)] getNet] 0]]
 set seen {}
@@ -85,7 +87,10 @@ while {[llength $frontier] > 0} {
         }
         set inst [$term getInst]
         set master [$inst getMaster]
-        if {[$master isBlock] || [regexp {^(SDF|DFF|DLL)} [$master getName]]} {
+        if {[$master isBlock] || [string match DLL* [$master getName]]} {
+            continue
+        }
+        if {[regexp {^(SDF|DFF)} [$master getName]]} {
             incr sinks
             continue
         }
