@@ -288,7 +288,12 @@ note "cells added: [llength $added] ([llength $new_flops] flops)"
 
 # FIRST PLACES
 # Each new cell goes to the mean place of the pins it meets, the old pins
-# where they stand and the new cells where the last round put them.
+# where they stand and the new cells where the last round put them. A new
+# load on an old net counts that net's driver eight times, so that the new
+# cell sits by the driver and the old net, whose paths are closed, keeps its
+# wire. Counted once, the reset inverter of the align control went 40 um from
+# the reset synchronizer and put 15 fF on its output.
+set old_driver_weight 8
 set anchors {}
 set neighbours {}
 foreach inst $added {
@@ -304,8 +309,12 @@ foreach inst $added {
             }
             if {$other_inst in $added} {
                 dict lappend neighbours $inst $other_inst
-            } elseif {[$other isOutputSignal] || [string match eco_net_* [$net getName]]} {
+            } elseif {[string match eco_net_* [$net getName]]} {
                 dict lappend anchors $inst [place_of $other]
+            } elseif {[$other isOutputSignal]} {
+                for {set weight 0} {$weight < $::old_driver_weight} {incr weight} {
+                    dict lappend anchors $inst [place_of $other]
+                }
             }
         }
     }
