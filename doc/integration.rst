@@ -75,12 +75,16 @@ The design relies on these rules at the chip level:
   drop rx_valid and raise it again together. A lane aligns only after a low on its rx_valid pin
   followed by a valid word. A lane whose deserializer keeps rx_valid high stays out of the run.
 * The rx clocks may differ in phase from each other and from core_clk by any amount, at the same
-  frequency.
+  frequency. The word of one ADC instant reaches the receive pins of all four lanes within one
+  rx_clk period. Lanes further apart fall outside the deskew, and a lane that is not enabled, the
+  DQS lane among them, can then be left out of the run.
 * The receive pins meet an input delay of 450 ps max and 120 ps min against the lane's rx_clk pin.
 * The clocks named for each reset in Thimbleberry-TRG interface, section Resets, run while that reset
   is low, for at least the minimum low time given there.
 * The host keeps one ring command in flight. It sends the next command only after the previous one
   has come back on ring_out.
+* The host sends the apply command again after any ring reset, since it cannot read whether an
+  apply cut by the reset took effect.
 
 Power feed
 ----------
@@ -212,8 +216,10 @@ scan_clk pin.
 Hand-off views
 --------------
 
-``make handoff`` builds these views for trg_lane and for trg_top from the routed build, in
-``build/handoff/trg_lane/`` and ``build/handoff/trg_top/``, and they are what we deliver. They are
+``make handoff`` builds these views for trg_lane and for trg_top from the routed databases of
+release 1.1, the ECO on the routed 1.0 databases, in ``build/handoff/trg_lane/`` and
+``build/handoff/trg_top/``, and they are what we deliver. ``make handoff-base`` writes the views of
+release 1.0 into ``build/handoff_base/``. They are
 generated, so none of them is kept in the repository. ``<level>`` stands for trg_lane or trg_top.
 
 ========= =========================== ==============================================================
@@ -278,6 +284,19 @@ sign-off in runs/signoff_full.rst. It will be generated again from the closing l
 Note that the data spread at SS leaves only 0.2 ps (lanes 2 and 3) and 0.3 ps (lanes 0 and 1) to
 its budget. It is set by the wires from the pins to the delay cells of the bits furthest from their
 capture flops, and the flow does not hold it, so any change to the lane's placement can break it.
+
+Spare cells
+-----------
+
+Release 1.1 places spare cells at both levels so that a later fix can be made in the metal layers
+alone. Each cluster holds 2 NAND2x1, 2 NOR2x1, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, 2 INVx1,
+INVx4, BUFx2, BUFx4, one SDFHx1 scan flop and one TIELOx1, all LVT. The lane has 40 clusters (4 x 10
+at 16.8 um, 680 cells, none in the receive band) and the top 16 (272 cells, in its two row bands).
+The instances are named ``spare_*``. Their inputs are held low by the cluster's tie cell, their
+outputs are open, and the spare flops are clocked from the nearest core_clk leaf and left out of the
+scan chains. ``make eco-metal-trial`` shows the metal-only mode mapping a small change onto them,
+and ``make eco-metal-refusal-fault`` shows it refusing a change that needs a new cell
+(runs/spare_cells.rst).
 
 Read-back of the hand-off views
 -------------------------------
