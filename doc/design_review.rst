@@ -292,8 +292,9 @@ enables, and found that no enabled lane is worse off than in release 1.0.
        the pin does. A ring reset within one ring cycle of the rise may give either outcome, and
        the host sends the apply again after any ring reset.
      - ``apply_cut``
-     - planned
-     -
+     - passed
+     - no apply after the cut at 145 cycles, a lane 1 trigger after the cut at 245 (release run of
+       commit 1e866a0)
    * - R4-2
      - With lanes more than 2 cycles apart and the DQS lane not enabled, the start leaves the DQS
        lane out with ``align_error`` and no lane triggers until the next restart.
@@ -319,7 +320,7 @@ enables, and found that no enabled lane is worse off than in release 1.0.
      - The tables are marked as the figures of release 1.0.
      - ``make unit-sizes``
      - not run on 1.1
-     -
+     - the specification marks the tables as 1.0 figures
    * - R4-5
      - Latency. A lane that is not enabled and never ready delays the start by 2 cycles. The
        reviewer's worst case from the receive pins to ``trig_pulse`` stays 25 cycles, since the
@@ -327,8 +328,9 @@ enables, and found that no enabled lane is worse off than in release 1.0.
      - low
      - The interface says so. A run with such a lane measures it.
      - ``late_lanes``
-     - planned
-     -
+     - passed
+     - 24 cycles in copies of ``late_lanes`` and ``late_ready`` with the latency figure switched on
+       (runs/late_lanes.rst)
 
 Findings of the runs
 --------------------
@@ -376,3 +378,14 @@ and covered by the run that found it.
      - make check-random-start
      - passed
      - 3 of 48 seeds failed at commit 21cf25c, none after the fix
+   * - RUN-4
+     - A lane that was not enabled and read its valid word 0 one or two cycles after the last enabled
+       lane was in READY with too few words when align_start came, set ``align_error`` and
+       recorded zeros until the next restart. In ``late_lanes`` on the 1.0 RTL the first STATE read
+       returned c0100072 against c01000f0.
+     - serious
+     - The top's align control waits for lanes that are not enabled while the deskew can hold the
+       earliest lane (release 1.1, eco/align_start.patch, made as an ECO on the routed top).
+     - ``late_lanes``, ``make eco-bench-fault``
+     - passed
+     - fails on the 1.0 RTL, passes on 1.1 in the release run of commit 1e866a0

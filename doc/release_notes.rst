@@ -1,6 +1,103 @@
 Thimbleberry-TRG release notes
 ==============================
 
+Release 1.1
+-----------
+
+Release 1.1 fixes the alignment of a lane that is not enabled and places
+spare cells for later fixes. It is made as an ECO on the routed databases of
+release 1.0, which ``make`` rebuilds from the unchanged RTL, constraints and
+flow of commit 5fa9f03 and holds to the record of their hashes
+(eco/base_1.0.txt). The outline, the pins and the lane's abstract are those of
+1.0. Its figures are those of the whole ``make signoff`` run on a clean clone
+of commit 1e866a0 (runs/release_1_1.rst, runs/signoff.csv).
+
+Changes
+~~~~~~~
+
+* A lane that is not enabled now joins the run when it reaches READY within
+  the deskew window. The top's align control waits for such lanes until all
+  four lanes report ``align_ready`` or one lane has reported it for three
+  cycles (Thimbleberry-TRG interface, section Alignment). In 1.0 such a lane
+  one or two rx phases late set ``align_error`` and recorded zeros. The run
+  ``late_lanes`` fails on the 1.0 RTL at its first ``STATE`` read and passes on
+  1.1 (runs/late_lanes.rst). With all four lanes enabled the behaviour is that
+  of 1.0. A lane that is not enabled and never reaches READY delays the start
+  by up to 2 cycles, which the deskew absorbs: the worst trigger latency stays
+  within 26 cycles. Copies of ``late_lanes`` and ``late_ready`` with the
+  latency figure switched on gave 24 cycles, and the workload gives 23
+  (runs/late_lanes.rst).
+* An apply cut by a ring reset takes effect once the ring master has raised
+  its request, and not before. The RTL did so in 1.0 already, and the
+  interface now says so. The run ``apply_cut`` tells the two outcomes apart.
+* The RTL change is eco/align_start.patch, applied by ``make eco-src`` to a
+  copy of rtl/. rtl/ stays the 1.0 design.
+* The top's patch adds 9 flops and 23 gates in place of 1 flop and 5 gates,
+  found by comparing the register cones of the 1.0 and 1.1 synthesis, placed
+  by their pins with no 1.0 cell moved, stitched into the chains (now
+  515/516/515/515) and proved equal to the 1.1 RTL (runs/eco_patch.rst).
+* Spare cells at both levels: 40 clusters of 17 cells in the lane and 16 in
+  the top, inputs tied low, outputs open, out of the scan chains. A
+  metal-only mode maps a gate-level change onto them and refuses one that
+  needs a new cell or changes the base layers (runs/spare_cells.rst).
+* The lane's ECO constraints take the minimum delays of its slow ports 10 ps
+  early, as the top's flow constraints do, and the routed repair pads the ring
+  inputs for sign-off's reading: hold at FF rises from +0.8 ps to +7.3 ps in
+  shift (runs/eco_route.rst).
+* The routed pictures are from the 1.1 build, with a picture of the lane's
+  ECO and spare cells (runs/img/trg_lane_eco_cells.png).
+* Generated documents name their inputs by their path in the checkout and in
+  build/, and list the files that differed from their commit.
+
+Figures of the release run against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================= ======================== ========================
+Figure                                  Release 1.1              Release 1.0
+======================================= ======================== ========================
+trg_lane verdict                        SIGNOFF PASS             SIGNOFF PASS
+trg_top verdict                         OPEN, two tool items     OPEN, two tool items
+Setup slack at SS, lane and top         +80.2 ps, +89.7 ps       +80.1 ps, +89.1 ps
+Hold slack at FF, lane and top          +7.3 ps, +11.3 ps        +0.8 ps, +11.3 ps
+Flat timing, setup SS and hold FF       +72.3 ps, +7.4 ps        +78.0 ps, +7.4 ps
+core_clk skew and insertion, hierarchy  50.8 ps, 417.5 ps        49.1 ps, 416.0 ps
+Receive spread at SS, worst lane        3.4 ps                   3.4 ps
+Static IR drop, lane and top            0.23%, 1.17%             0.23%, 1.17%
+Power at TT, lane and top               15.3 mW, 147.9 mW        15.2 mW, 147.6 mW
+Mutants, lane (all, control)            100%, 95%                100%, 95%
+Mutants, top (all, control)             93.3%, 70%               93.3%, 70%
+Utilization, lane and top               57.8%, 64.0%             56.9%, 62.3%
+Top scan chains                         515 to 516 flops         513 to 514 flops
+Cells added, removed, resized, moved    lane 975, 0, 21, 0;
+                                        top 316, 6, 1, 2
+Nets rerouted                           lane 752, top 1,859
+======================================= ======================== ========================
+
+The cells and nets are those of sign-off's frozen check against the rebuilt
+1.0 databases. The ECO's own route stage rerouted 79 changed nets in the lane
+and 98 in the top, and its repair 628 and 27 more. The rest are nets that the
+detailed router touched around them. The outline, pins, pin order and, at the
+lane, the logic are unchanged, and ``make check-eco-abstract`` finds the
+lane's abstract unchanged (size, 456 pins, 891 obstruction shapes). Both
+routed netlists and the patched one are proved equal to their RTL. The flat
+setup slack is 5.7 ps below 1.0's with both levels alone within 0.6 ps of
+theirs; its worst path was not examined.
+
+Open items
+~~~~~~~~~~
+
+* ``trg_top`` stays OPEN on the two 'tool:' items of release 1.0, tried again
+  with sign-off 1.6d in this run: the abutted receive nets read as unrouted
+  (``parasitics``) and the abutted receive inputs read as unbuffered
+  (``electrical:port_buffers``). ``make check-abutted`` stands in and passes.
+* The trial change of the metal-only mode is not released and was run on the
+  lane only. The mode writes a level's own GDS and does not merge the top.
+* The ECO reroutes a changed net in full, so a clock leaf net that gains a
+  spare flop loses its old wire. No spare flop is used yet.
+* The runs place a lane two phases late by words, which breaks the
+  integration rule, because one rx phase is at most one cycle late.
+
+
 Release 1.0
 -----------
 

@@ -121,3 +121,16 @@ Not checked
 - The fault target names ``eco_cell_16`` and its pins. A new synthesis that
   numbers the cone differently will make it stop with a message.
 - ``signoff``'s frozen check has not been run on this stage.
+
+On the integrated chain
+-----------------------
+
+Routed with the rest of the ECO, the first placement put the reset inverter
+pair 40 um from ``u_core_reset_sync.stage2``, and the synchronizer's output
+net grew from 0.3 fF of wire in 1.0 to 14.8 fF. That cost the top 3.7 ps of
+setup at sign-off (+85.4 ps against +89.1 ps), on ``u_strobe.strobe[210]``
+through the reset fanout, and the delivered SPEF then read that path 27 ps
+below sign-off's extraction, which failed ``make check-handoff``. A new load
+on an old net now counts that net's driver eight times in the first places,
+so the inverter stands by the synchronizer. The net has 2.7 fF of wire and
+the top's setup is +89.7 ps (runs/release_1_1.rst).

@@ -128,3 +128,11 @@ Weak points
 * The stage has no cure for a detailed route that stops on a pin without
   access (DRT-1231) on nets that were not touched. That was not met here,
   where only the scratch lane had changed nets.
+
+On the integrated chain
+-----------------------
+
+With the patch and the spare cells in place, the stage rerouted 79 changed
+nets in the lane and 98 in the top, and the routed repair another 628 and 27
+(top: 12 cells added, 3 resized, 2 moved) in the release run.
+The figures of the released layouts are in runs/release_1_1.rst.

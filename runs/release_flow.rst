@@ -155,3 +155,6 @@ What failed or went unchecked
   until the cases are renewed. ``make ci`` was not run whole.
 * ``doc/capture_table.rst`` was renewed by these runs from stand-ins and not
   committed. The release run writes it anew.
+
+The stand-ins were replaced by the ECO's own results in the release run,
+whose figures are in runs/release_1_1.rst.

@@ -64,3 +64,5 @@ trg_lane 1.1 frozen on the spare stage: PASS with spare_* alone excepted (commit
 trg_lane 1.1 goals on the 1.0 stand-in: hold at FF under the ECO goal of +5 ps (commit dab870e),80.1,,0.8,,,
 release 1.1 checks and fault targets on 1.0 stand-ins: all pass and every fault found (commit 7176d23),78.0,,7.4,,,
 trg_lane 1.1 whole sign-off on the 1.0 stand-in: 24 passed and fails coverage mutants frozen goals (commit 048cdc9),80.1,,0.8,,0,6408.5
+trg_lane release 1.1 run of commit 1e866a0 (make signoff clean clone),80.2,0.0,7.3,,0,6509.9
+trg_top release 1.1 run of commit 1e866a0 (make signoff clean clone),89.7,0.0,11.3,,0,1390.1

@@ -243,3 +243,14 @@ Not checked
   routing, as in the trial.
 * A fix whose new gate needs a function that the mix lacks (AND2, OR2, a
   three-input gate) must be written in the gates that the clusters hold.
+
+On the integrated chain
+-----------------------
+
+Flat timing of the first whole 1.1 build found the top's core_clk skew at
+273.8 ps at SS. Two top spare flops had been hung on nets that the leaf
+search counted because they feed a lane's clock pin and the SRAMs, and they
+were clocked at 132 ps and 376 ps against about 440 ps at the flops. The
+search now counts a net as a leaf only when it clocks flops. The lane's spare
+flops kept their leaves. Skew over the hierarchy is then 50.8 ps at SS
+(runs/release_1_1.rst).
