@@ -51,4 +51,6 @@ hand-off read-back, worst gap (ps)           within 20      27.15          withi
 
 Not examined: the worst path of flat timing, whose setup is 5.7 ps below
 1.0's. ``.ci/run`` on a clean clone of commit 1e866a0 passed in 19.6 minutes
-with only PATH, HOME and CI set, while this run used the same machine.
+with only PATH, HOME and CI set, while this run used the same machine. A clean clone of commit
+e3283aa, which adds this record, passed it in 15.0 minutes on the machine
+alone.

@@ -119,7 +119,8 @@ global placement with its equivalence proof, places both levels, holds them
 to the floorplan and scan targets, and runs the early sign-off checks on both
 placed levels. The bench runs on the 1.1 sources of `make eco-src`. A clean
 clone of commit 1e866a0 passed it in 19.6 minutes with no environment but
-PATH, HOME and CI, beside the release run on the same machine.
+PATH, HOME and CI, beside the release run on the same machine, and a clean
+clone of commit e3283aa passed it in 15.0 minutes on the machine alone.
 
 The whole build and sign-off:
 
