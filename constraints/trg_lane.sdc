@@ -14,11 +14,16 @@ set functional [expr {$mode ne "shift"}]
 set shifting [expr {$mode ne "func"}]
 set together [expr {$functional && $shifting ? "-add_delay" : ""}]
 
+# The speed grade sets the period of core_clk and rx_clk: 1000 ps for the 1.0 GHz grade, 909 ps for 1.1 GHz.
+set period [constraint_setting CLOCK_PERIOD]
+if {$period eq ""} { set period 1000 }
+if {![string is integer -strict $period] || $period < 909 || $period > 1000} { error "CLOCK_PERIOD is 909 to 1000 ps, not $period" }
+
 # CLOCKS
 
 if {$functional} {
-    create_clock -name core_clk -period 1000 [get_ports core_clk]
-    create_clock -name rx_clk -period 1000 [get_ports rx_clk]
+    create_clock -name core_clk -period $period [get_ports core_clk]
+    create_clock -name rx_clk -period $period [get_ports rx_clk]
     create_clock -name ring_clk -period 10000 [get_ports ring_clk]
     set_clock_uncertainty -setup 30 [get_clocks {core_clk rx_clk}]
     set_clock_uncertainty -setup 300 [get_clocks ring_clk]
@@ -80,10 +85,14 @@ set core_inputs [get_ports {strobe_in* config_apply align_start}]
 set core_outputs [get_ports {sample_out* cross_out* align_ready burst_window* mask_hit* status_run}]
 set receive [get_ports {rx_data* rx_valid}]
 
+# A lane port on core_clk leaves 300 ps to the lane at either grade and the rest of the period to the top.
+set lane_share 300
+set core_budget [expr {$period - $lane_share}]
+
 if {$functional} {
     set core [at_mean_arrival core_clk]
-    port_budget set_input_delay $core 700 0 $core_inputs {*}$together
-    port_budget set_output_delay $core 700 0 $core_outputs {*}$together
+    port_budget set_input_delay $core $core_budget 0 $core_inputs {*}$together
+    port_budget set_output_delay $core $core_budget 0 $core_outputs {*}$together
 
     set ring [at_mean_arrival ring_clk]
     port_budget set_input_delay $ring 6000 0 [get_ports ring_in*] {*}$together
@@ -94,8 +103,8 @@ if {$functional} {
 
     # A scan output switches with the last flop of its chain, so it takes that flop's clock and budget.
     # Chain 0 ends in rx_clk, chains 1 and 2 in core_clk and chain 3 in ring_clk.
-    port_budget set_output_delay [at_mean_arrival rx_clk] 700 0 [get_ports {scan_out[0]}] {*}$together
-    port_budget set_output_delay $core 700 0 [get_ports {scan_out[1] scan_out[2]}] {*}$together
+    port_budget set_output_delay [at_mean_arrival rx_clk] $core_budget 0 [get_ports {scan_out[0]}] {*}$together
+    port_budget set_output_delay $core $core_budget 0 [get_ports {scan_out[1] scan_out[2]}] {*}$together
     port_budget set_output_delay $ring 6000 0 [get_ports {scan_out[3]}] {*}$together
 }
 
@@ -119,7 +128,7 @@ if {$shifting} {
 
 set resets [get_ports {core_rst_n rx_rst_n ring_rst_n}]
 # Resets are asynchronous at the pins and released through reset synchronizers, so only their spread is bounded.
-set_max_delay 1000 -ignore_clock_latency -from $resets
+set_max_delay $period -ignore_clock_latency -from $resets
 # Asynchronous resets have no hold relation to any clock.
 set_false_path -hold -from $resets
 
@@ -127,17 +136,17 @@ set_false_path -hold -from $resets
 
 if {$functional} {
     # FIFO Gray pointers pass two-stage synchronizers and FIFO words are read only after the pointer shows them.
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+    set_max_delay $period -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
     # The receive clock has no fixed phase to core_clk, so a hold check between them means nothing.
     set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 
     # Ring requests pass synchronizers and the command bytes they qualify are held until acknowledged.
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+    set_max_delay $period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
     # The ring clock is asynchronous to core_clk, so hold between them means nothing.
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
     # Acknowledges pass synchronizers and read data is held until the ring side has taken it.
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+    set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
     # core_clk has no fixed phase to ring_clk, so hold into the ring domain means nothing.
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 }

@@ -15,12 +15,18 @@ set shifting [expr {$mode ne "func"}]
 set together [expr {$functional && $shifting ? "-add_delay" : ""}]
 set lanes {0 1 2 3}
 
+# The speed grade sets the period of core_clk and the rx clocks: 1000 ps for the 1.0 GHz grade, 909 ps for 1.1 GHz.
+# The port budgets are absolute and stay as they are at either grade.
+set period [constraint_setting CLOCK_PERIOD]
+if {$period eq ""} { set period 1000 }
+if {![string is integer -strict $period] || $period < 909 || $period > 1000} { error "CLOCK_PERIOD is 909 to 1000 ps, not $period" }
+
 # CLOCKS
 
 if {$functional} {
-    create_clock -name core_clk -period 1000 [get_ports core_clk]
+    create_clock -name core_clk -period $period [get_ports core_clk]
     foreach lane $lanes {
-        create_clock -name rx_clk$lane -period 1000 [get_ports rx_clk$lane]
+        create_clock -name rx_clk$lane -period $period [get_ports rx_clk$lane]
     }
     create_clock -name ring_clk -period 10000 [get_ports ring_clk]
     set_clock_uncertainty -setup 30 [get_clocks {core_clk rx_clk*}]
@@ -146,7 +152,7 @@ if {$shifting} {
 
 set resets [get_ports {core_rst_n ring_rst_n rx_rst_n*}]
 # Resets are asynchronous at the pins and released through reset synchronizers, so only their spread is bounded.
-set_max_delay 1000 -ignore_clock_latency -from $resets
+set_max_delay $period -ignore_clock_latency -from $resets
 # Asynchronous resets have no hold relation to any clock.
 set_false_path -hold -from $resets
 
@@ -154,12 +160,12 @@ set_false_path -hold -from $resets
 
 if {$functional} {
     # Ring requests and the apply pass synchronizers, and the command bytes they qualify are held until acknowledged.
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+    set_max_delay $period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
     # The ring clock is asynchronous to core_clk, so hold between them means nothing.
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
     # Acknowledges pass synchronizers and read data is held until the ring side has taken it.
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+    set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
     # core_clk has no fixed phase to ring_clk, so hold into the ring domain means nothing.
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 }

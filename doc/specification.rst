@@ -983,6 +983,65 @@ likely users are the two prefixes, the fraction comparators and the mask amplitu
 own script counts the share at each level. After placement repair it was 0.8% of the lane cells and
 0.9% of the top cells (first placement, commit 99c9beb).
 
+1.1 GHz grade
+~~~~~~~~~~~~~
+
+A second part of the acquisition ASIC reads DDR5-8800. Its core_clk and rx_clk0 to rx_clk3 run
+at 1.1 GHz and the ADC at 17.6 GS/s, so that a lane still takes 16 samples and decides 8 UIs per
+core cycle. ring_clk, scan_clk and the shift mode are unchanged, and so are the function, the
+registers, the outline, the pins and the pin order. One layout is signed off at both grades, so
+that one GDS serves both parts. The constraints take the grade from ``CLOCK_PERIOD`` (1000 or
+909 ps), and every other figure below follows from it.
+
+============================================= ======================= =======================
+Figure                                        1.0 GHz grade           1.1 GHz grade
+============================================= ======================= =======================
+core_clk and rx_clk period                    1000 ps                 909 ps
+setup uncertainty on them                     30 ps                   30 ps
+hold uncertainty                              10 ps                   10 ps
+OCV, cells and nets, and on the SRAM          5%, 10%                 5%, 10%
+receive input delay at the pins               450 ps max, 120 ps min  the same
+trigger port output delay                     400 ps                  the same
+readout output and ready input delay          500 ps                  the same
+ring ports                                    4 ns                    the same
+lane core_clk port, inside the lane           300 ps                  300 ps
+lane core_clk port, outside (input or output  700 ps                  609 ps
+delay of the lane)
+rx capture skew, insertion, data spread       80, 350, 40 ps          the same
+core_clk skew, lane and hierarchy             80 ps, 100 ps           the same
+core_clk insertion, lane and top pin          350 ps, 600 ps          the same
+SLVT share at each level                      35%                     35%
+SRAM power for the drop analysis              4 mW each               4.4 mW each
+static IR drop, top and lane                  1.6%, 0.4%              the same
+rx pins to trigger port                       26 core cycles          26 core cycles
+============================================= ======================= =======================
+
+The setup uncertainty stays at 30 ps, because 3% of 909 ps is 27.3 ps and the 1.0 GHz figure is
+kept as the floor. The interface and clock budgets are absolute, so they stay in picoseconds and
+the core logic loses the 91 ps. The SRAM power scales with frequency from the requirements' 4 mW at
+1 GHz. The latency bound stays in core cycles, which are 9% shorter, so the pipeline depth is
+unchanged and the bound is met by the same register count. The maximum delays on the resets and
+the clock crossings follow the period (see Timing exceptions).
+
+Setup is met at SS and hold at SS and FF, in both modes, at each level and in flat timing of the
+hierarchy, at both grades. At 1.1 GHz we aim at +10 ps of setup or more at each level and flat,
+so that the readings of the flow and of sign-off stay clear of zero, and at least +5 ps of hold at
+FF at each level.
+
+The 1.1 layouts leave about 80 ps of setup in the lane and 90 ps in the top at 1.0 GHz, and 72 ps
+in flat timing, so the grade needs about 20 to 30 ps more on the worst paths than the routed 1.1
+databases give. The plan is a timing ECO on those databases (release 1.2), as a scripted stage like
+that of 1.1, with the frozen check against 1.1 (outline, pins, pin order, the lane's abstract and
+its spare cells kept):
+
+* setup repair on the extracted wires at 909 ps with threshold swaps to SLVT allowed up to the cap,
+  sizing, buffering and the clocks of late registers moved a little at the leaves
+* hold repair at both corners after that, since faster cells shorten hold paths at FF
+* an RTL retiming only where a path misses by logic depth in one cycle, with the same cycle
+  behaviour at every port, so that the testbench and its cases pass unchanged
+
+The 1.0 GHz grade is signed off on the same layout with the constraints of 1.0.
+
 Scan
 ----
 
