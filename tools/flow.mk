@@ -58,4 +58,5 @@ HOLD_ENDS_MISSED_ONLY = -hold_missed_only
 
 # ROUTED REPAIR AND GDS
 export ROUTED_REPAIR = tools/routed_repair.tcl
+export SPEED_REPAIR = tools/speed_repair.tcl
 write_gds = $(ROUTER) -threads $(THREADS) -no_init -no_splash -exit tools/write_gds.tcl
