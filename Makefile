@@ -337,6 +337,9 @@ include scripts/sizes.mk
 # Release 1.1, an ECO on the routed 1.0 databases.
 include eco/eco.mk
 
+# Release 1.2, a timing ECO on the routed 1.1 databases for the 1.1 GHz grade.
+include speed/speed.mk
+
 # CI FLOW
 # The lane through global placement and scan stitching, held to its
 # constraints, macros and supplies, then proved against the RTL.

@@ -332,6 +332,92 @@ enables, and found that no enabled lane is worse off than in release 1.0.
      - 24 cycles in copies of ``late_lanes`` and ``late_ready`` with the latency figure switched on
        (runs/late_lanes.rst)
 
+Review of the 1.1 GHz grade
+---------------------------
+
+The plan of the 1.1 GHz grade (Thimbleberry-TRG specification, section 1.1 GHz grade) was reviewed
+before the fix by a reviewer who had no part in it and had only the requirements and the
+specification. The reviewer worked the partition border, hold after threshold swaps at FF, receive
+capture and the elastic FIFO, the SRAM's typical-only timing, the shift mode, the drop and the
+latency through at 909 ps, and found these faults. The cases that worked out are listed below the
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 14 7 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+     - Result
+   * - R5-1
+     - The plan sized the ECO from setup figures at 1.0 GHz that named no run, and gave no count
+       of the ends under the +10 ps aim. From the only flat figure the specification recorded
+       with its run (+32.1 ps, commit a9003a7), flat timing at 909 ps would need 69 ps, not 20 to
+       30.
+     - medium
+     - The figures come from the release run of 1.1 (commit 1e866a0). Both levels and the flat
+       hierarchy were timed at 909 ps on the unchanged 1.1 databases first, with the count, WNS
+       and TNS of each class, before the ECO was written.
+     - runs/grade_1g1_start.rst
+     - passed
+     - 15 lane ends, 2 top ends and 63 flat ends fail, the worst -21.0 ps (top) and -18.7 ps
+       (flat), all by cell choice
+   * - R5-2
+     - Moving the clocks of late registers by 31 ps at SS moves them about 18 ps at FF, and the
+       scan hop into such a flop, which only the shift mode times, falls to about -11 ps at FF if
+       hold is repaired in func alone.
+     - medium
+     - The ECO repairs hold in the flow's merged mode, in which scan_en and test_mode are free, so
+       the shift hops are repaired with the functional paths. The capture band and the port
+       buffers are kept out of the repair.
+     - sign-off hold in shift at FF at both levels, flat shift hold at FF, scan shift of the ECO
+       netlists
+     - planned
+     -
+   * - R5-3
+     - A retiming of the strobe timer changes its 118 registers, so that the routed netlist no
+       longer proves equal to the frozen RTL, the chains must be balanced again and the 1.0 GHz
+       part changes too.
+     - medium
+     - None needed: no class fails by logic depth beyond what threshold swaps recover, so the ECO
+       keeps to swaps, sizing and buffering and the RTL stays that of 1.1. A retiming would be an
+       RTL change under the freeze rule, with both grades signed off again.
+     - equivalence of the routed 1.2 netlists with the 1.1 RTL
+     - planned
+     -
+   * - R5-4
+     - The drop scales with current. At 4.4 mW per SRAM and the logic at 1.1 times its power, the
+       top's drop rises from 1.17% to about 1.29% at the assumed bumps and from 1.42% to about
+       1.56% with the bump grid moved by half a pitch, against 1.6%, before the leakage of new
+       SLVT cells.
+     - medium
+     - The drop is analysed at the grade's power (4.4 mW SRAMs, the workload's activity at 909 ps)
+       at the assumed bumps and at the four positions of the integration notes.
+     - sign-off ir of the 1.1 GHz configuration, ``make ir-bump-shifts GRADE=1g1``
+     - planned
+     -
+   * - R5-5
+     - 3% of 909 ps is 27.3 ps, so constraints that take 3% of the period would run 2.7 ps looser
+       than the grade's table.
+     - low
+     - The constraints keep the setup uncertainty at 30 ps at either grade, and only the period
+       moves.
+     - the grade's constraints as sign-off reads them (sdc)
+     - planned
+     -
+
+Worked through with no fault: the lane's 300 ps share at 909 ps (270 ps after uncertainty, as at
+1.0 GHz), the trigger and readout ports (509 and 409 ps inside), receive capture (hold does not
+depend on the period, setup about 377 ps), the elastic FIFO and deskew (a word stays 1,818 to 2,727
+ps and is overwritten at 3,636 ps), the SRAM's typical-only timing (about 729 ps left after a read,
+est.), the shift mode (nothing in it depends on the core period), the latency (counted in cycles,
+26 x 0.909 = 23.6 ns), the SLVT cap (14,278 cells in the lane) and the skew limits. Synchronizer
+MTBF at 1.1 GHz was not worked out, since neither document gives the flops' resolution time.
+
 Findings of the runs
 --------------------
 

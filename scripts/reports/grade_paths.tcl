@@ -3,6 +3,9 @@ set grade_view $::env(VIEW)
 set grade_mode $::env(SIGNOFF_MODE)
 set grade_output $::env(OUTPUT)
 set grade_paths_per_class 3
+# Ends under this slack are listed, 0 ps unless a run asks for those that
+# meet narrowly too.
+set grade_slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0}]
 
 # DESIGN
 # A level alone with its macros' views, or the whole hierarchy flat.
@@ -111,13 +114,9 @@ proc path_figures {path} {
     set fanout 0
     set flavours {}
     set previous ""
-    set first ""
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         set arrival [get_property $point arrival]
-        if {$first eq ""} {
-            set first $arrival
-        }
         if {$previous ne ""} {
             set step [expr {$arrival - $previous}]
             if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
@@ -138,13 +137,37 @@ proc path_figures {path} {
         }
         set previous $arrival
     }
-    set capture [get_property $path endpoint_clock_pin]
-    set skew 0.0
-    if {$capture ne "" && ![get_property [get_property $path startpoint] is_port]} {
-        set skew [expr {$first - [get_property $capture arrival_min_rise]}]
-    }
-    return [list $cells $cell_delay $wire_delay $fanout $skew $flavours]
+    return [list $cells $cell_delay $wire_delay $fanout $flavours]
 }
+
+# The skew that a path pays is read from its report: the launch clock's
+# arrival at the first register less the capture clock's at the second, less
+# the edge and the reconvergence credit.
+proc path_skew {delay from to} {
+    set report [file rootname $::grade_output].path
+    report_checks -path_delay $delay -from $from -to $to -format full_clock_expanded -digits 2 > $report
+    set lines [split [exec cat $report] \n]
+    file delete $report
+    set clocks {}
+    set edges {}
+    set credit 0.0
+    foreach line $lines {
+        if {[regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+\^?v?\s*clock \S+ \((rise|fall) edge\)} $line -> time]} {
+            lappend edges $time
+        } elseif {[regexp {\s([-0-9.]+)\s+[\^v] \S+/(CLK|CLK_N|clk) \(} $line -> time]} {
+            lappend clocks $time
+        } elseif {[regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+clock reconvergence pessimism} $line -> value]} {
+            set credit $value
+        }
+    }
+    if {[llength $clocks] < 2 || [llength $edges] < 2} {
+        return 0.0
+    }
+    set launch [expr {[lindex $clocks 0] - [lindex $edges 0]}]
+    set capture [expr {[lindex $clocks end] - [lindex $edges end]}]
+    return [expr {$launch - $capture - $credit}]
+}
+
 
 proc cause_of {cells cell_delay wire_delay fanout skew} {
     set total [expr {$cell_delay + $wire_delay}]
@@ -170,7 +193,7 @@ close [open $details w]
 puts $summary "view,mode,corner,check,class,count,wns_ps,tns_ps,worst_start,worst_end,cells,cell_ps,wire_ps,fanout,skew_ps,flavours,cause"
 foreach {check delay} {setup max hold min} {
     set classes {}
-    foreach path [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 200000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    foreach path [find_timing_paths -path_delay $delay -slack_max $grade_slack_max -group_path_count 200000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
         set slack [get_property $path slack]
         set class [path_class $path]
         dict lappend classes $class [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
@@ -184,7 +207,8 @@ foreach {check delay} {setup max hold min} {
         }
         lassign [lindex $ends 0] wns start end
         set worst [lindex [find_timing_paths -path_delay $delay -from $start -to $end] 0]
-        lassign [path_figures $worst] cells cell_delay wire_delay fanout skew flavours
+        lassign [path_figures $worst] cells cell_delay wire_delay fanout flavours
+        set skew [expr {$check eq "setup" ? [path_skew $delay $start $end] : 0.0}]
         set cause [expr {$check eq "setup" ? [cause_of $cells $cell_delay $wire_delay $fanout $skew] : "hold"}]
         puts $summary [format "%s,%s,%s,%s,%s,%d,%.1f,%.1f,%s,%s,%d,%.1f,%.1f,%d,%.1f,%s,%s" $grade_view $grade_mode \
             $::env(CORNER) $check $class [llength $ends] $wns $tns $start $end $cells $cell_delay $wire_delay $fanout \
@@ -199,5 +223,32 @@ foreach {check delay} {setup max hold min} {
         }
     }
 }
+# PORT BUDGETS
+# The worst setup slack on each side of the lane's core_clk ports: inside the
+# lane against its budgets, and across the border in flat timing.
+if {$grade_mode eq "func" && $grade_view in {lane flat}} {
+    set prefix [expr {$grade_view eq "lane" ? "" : "u_lane*/"}]
+    set inputs [get_pins -quiet "${prefix}strobe_in* ${prefix}config_apply ${prefix}align_start"]
+    set outputs [get_pins -quiet "${prefix}sample_out* ${prefix}cross_out* ${prefix}align_ready ${prefix}burst_window* ${prefix}mask_hit* ${prefix}status_run"]
+    if {$grade_view eq "lane"} {
+        set inputs [get_ports {strobe_in* config_apply align_start}]
+        set outputs [get_ports {sample_out* cross_out* align_ready burst_window* mask_hit* status_run}]
+        set into [find_timing_paths -path_delay max -from $inputs]
+        set out_of [find_timing_paths -path_delay max -to $outputs]
+    } else {
+        set into [find_timing_paths -path_delay max -through $inputs]
+        set out_of [find_timing_paths -path_delay max -through $outputs]
+    }
+    if {[llength $into] != 1 || [llength $out_of] != 1} {
+        error "grade paths: no path through the lane's core_clk ports"
+    }
+    foreach {side path} [list inputs [lindex $into 0] outputs [lindex $out_of 0]] {
+        set line [format "%s,%s,%s,ports,lane core_clk %s,1,%.1f,0.0,%s,%s,,,,,,," $grade_view $grade_mode $::env(CORNER) $side \
+            [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        puts $summary $line
+        puts "ports  lane core_clk $side worst setup slack [format %.1f [get_property $path slack]] ps"
+    }
+}
+
 close $summary
 puts "grade paths $grade_view $grade_mode $::env(CORNER): done"
