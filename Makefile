@@ -11,6 +11,11 @@ BUILD = build
 ECO = $(BUILD)/eco
 LANE = trg_lane
 TOP = trg_top
+# Release 1.2, the timing ECO on the 1.1 databases, writes its results under
+# the file names of the 1.1 ECO.
+RELEASE_RESULTS = $(BUILD)/speed
+RELEASE_LANE_VIEWS = $(RELEASE_RESULTS)/$(LANE)/final_views
+RELEASE_TOP_VIEWS = $(RELEASE_RESULTS)/$(TOP)/final_views
 # CI places the top against the placed lane's views, in a folder of its own,
 # while the full flow takes the top to GDS against the routed lane's views.
 TOP_CI = $(TOP)_ci
@@ -19,6 +24,22 @@ dquote := "
 
 RTL_FILES = $(filter %/trg_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %/trg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export SDC_HELPER_DIR = /opt/signoff
+
+# SPEED GRADES
+# One layout is signed off at 1.0 GHz (1g0) and at 1.1 GHz (1g1). Whatever
+# the grade changes is written to folders and files of its own, which take
+# the suffix _1g1 at 1.1 GHz. Releases 1.0 and 1.1 are built at 1.0 GHz, so
+# every recipe gets that period unless it names the grade's own. A period
+# left in the caller's environment would otherwise reach the 1.0 flow.
+GRADES = 1g0 1g1
+GRADE = 1g0
+GRADE_PERIOD_1g0 = 1000
+GRADE_PERIOD_1g1 = 909
+GRADE_PERIOD = $(GRADE_PERIOD_$(GRADE))
+$(if $(GRADE_PERIOD),,$(error GRADE is one of $(GRADES), not $(GRADE)))
+grade_suffix = $(if $(filter 1g0,$(1)),,_$(1))
+GRADE_SUFFIX = $(call grade_suffix,$(GRADE))
+export CLOCK_PERIOD = $(GRADE_PERIOD_1g0)
 
 # SETTINGS BY LEVEL
 DESIGN_$(LANE) = $(LANE)
@@ -236,9 +257,9 @@ $(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/views.sha
 
 # HAND-OFF VIEWS
 # Each level's folder holds only what is delivered, and the stamps and logs
-# stay in the work folder beside them. make handoff delivers release 1.1
-# (eco/release.mk), and make handoff-base the 1.0 base.
-HANDOFF = $(BUILD)/handoff
+# stay in the work folder beside them. make handoff delivers release 1.2 at
+# the grade of GRADE, and make handoff-base the 1.0 base.
+HANDOFF = $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_BASE = $(BUILD)/handoff_base
 CORNERS = SS TT FF
 MODES = func shift
@@ -255,7 +276,7 @@ PIN_GROUPS_$(TOP) = --lanes 4
 
 # Each mode's constraints are written from the routed database with the
 # built trees, at SS and with the input drivers.
-# handoff_level LEVEL, FOLDER, RESULTS, VIEWS, MACRO LIBS
+# handoff_level LEVEL, FOLDER, RESULTS, VIEWS, MACRO LIBS, PERIOD
 define handoff_level
 $(2)/$(1)/$(1).gds: $(3)/6_final.gds ; $$(copy)
 $(2)/$(1)/$(1).v: $(3)/6_final.v ; $$(copy)
@@ -265,12 +286,12 @@ $(2)/$(1)/$(1)_%.lib: $(4)/$(1)_%.lib ; $$(copy)
 
 $(2)/work/$(1)_sdc.sha: FORCE $(3)/6_final.odb $(5)
 	@$$(STAMP) $$@ flow/write_mode_sdc.tcl flow/load.tcl flow/config.mk $(SDC_$(1)) $(3)/6_final.odb \
-	  $(5) --text "$$(LIBS_SS) $$(LAYOUT_DONT_USE) $(subst $(dquote),,$(LEVEL_$(1)))"
+	  $(5) --text "$$(LIBS_SS) $$(LAYOUT_DONT_USE) $(subst $(dquote),,$(LEVEL_$(1))) CLOCK_PERIOD=$(6)"
 
 $(2)/$(1)/$(1)_%.sdc: $(2)/work/$(1)_sdc.sha
-	@echo "== $(1) $$* constraints"
+	@echo "== $(1) $$* constraints at $(6) ps"
 	@mkdir -p $$(@D)
-	@DESIGN=$(1) INPUT=$(3)/6_final.odb OUTPUT=$$@ SIGNOFF_MODE=$$* CLOCK_TREE_BUILT=1 SDC_FILE=$(SDC_$(1)) \
+	@DESIGN=$(1) INPUT=$(3)/6_final.odb OUTPUT=$$@ SIGNOFF_MODE=$$* CLOCK_PERIOD=$(6) CLOCK_TREE_BUILT=1 SDC_FILE=$(SDC_$(1)) \
 	LIB_FILES="$$(LIBS_SS)" MACRO_LEFS= MACRO_LIBS="$(5)" $(LEVEL_$(1)) \
 	$$(run_layout) flow/write_mode_sdc.tcl 2>&1 | tee $(2)/work/$(1)_$$*_sdc.log
 
@@ -282,7 +303,17 @@ $(2)/$(1)/$(1)_pins.csv: $(2)/work/$(1)_pins.sha
 	@mkdir -p $$(@D)
 	python3 scripts/pin_order.py --receive-order doc/integration.rst $(PIN_GROUPS_$(1)) $(3)/6_final.def $$@
 endef
-$(foreach level,$(LANE) $(TOP),$(eval $(call handoff_level,$(level),$(HANDOFF_BASE),$(BUILD)/$(level),$(VIEWS_OF_$(level)),$(MACRO_LIBS_$(level)))))
+$(foreach level,$(LANE) $(TOP),$(eval $(call handoff_level,$(level),$(HANDOFF_BASE),$(BUILD)/$(level),$(VIEWS_OF_$(level)),$(MACRO_LIBS_$(level)),$(GRADE_PERIOD_1g0))))
+
+# Release 1.2 at the grade of GRADE. Only the constraints differ between the
+# grades, but each folder holds every view, so that each grade is delivered
+# whole and read back from its own folder. The lane's constraints per mode
+# come from its own SDC alone, since the 1.1 ECO's hold guard is for the flow
+# only.
+handoff: $(foreach level,$(LANE) $(TOP),$(call handoff_files,$(level),$(HANDOFF)))
+
+$(eval $(call handoff_level,$(LANE),$(HANDOFF),$(RELEASE_RESULTS)/$(LANE),$(RELEASE_LANE_VIEWS),,$(GRADE_PERIOD)))
+$(eval $(call handoff_level,$(TOP),$(HANDOFF),$(RELEASE_RESULTS)/$(TOP),$(RELEASE_TOP_VIEWS),$(RELEASE_LANE_VIEWS)/$(LANE)_SS.lib $(SRAM_LIB),$(GRADE_PERIOD)))
 
 # The pin order must fail on a routed lane whose first two receive pins trade
 # places, and on that failure alone.
@@ -365,7 +396,7 @@ $(CI)/equivalence.done: $(CI)/equivalence.sha
 # bump. The committed file must equal what the routed top gives, so sign-off
 # checks it first; make bump-sources writes it anew after a grid change.
 BUMPS = signoff/$(TOP).bumps.toml
-BUMP_DEF ?= $(ECO)/$(TOP)/6_final.def
+BUMP_DEF ?= $(RELEASE_RESULTS)/$(TOP)/6_final.def
 .PHONY: bump-sources check-bump-sources check-bump-sources-fault
 bump-sources: $(BUMP_DEF)
 	python3 scripts/bump_sources.py $< $(BUMPS)
@@ -406,7 +437,7 @@ IR_JOBS = 4
 # ir_position NAME
 ir_position = rm -rf $(IR_SHIFTS)/$(1) && mkdir -p $(IR_SHIFTS)/$(1) && echo "== drop with the bumps at $(1)" \
   && python3 scripts/bump_sources.py $(IR_GRID_$(1)) $(BUMP_DEF) $(IR_SHIFTS)/$(1)/bumps.toml \
-  && signoff run signoff/$(TOP).toml --only power,ir -D build=$(BUILD) -D lane_views=$(ECO_LANE_VIEWS) \
+  && signoff run signoff/$(TOP).toml --only power,ir $(SIGNOFF_DEFINES) \
      -D bumps=$(IR_SHIFTS)/$(1)/bumps.toml --out $(IR_SHIFTS)/$(1)/signoff -j $(IR_JOBS) > $(IR_SHIFTS)/$(1)/signoff.log 2>&1
 
 ir-bump-shifts: $(BUMP_DEF)
@@ -425,14 +456,17 @@ ir-bump-shifts-fault: $(BUMP_DEF)
 
 # SIGN-OFF
 # The 1.0 base is rebuilt to GDS and held to its record before the ECO starts
-# from it. Release 1.1 then runs to GDS with its hand-off views, the whole
-# sign-off of the lane and then of the top, whose run reads the lane's report
-# for its macro, and the project's own checks with every fault target. Once
-# the ECO is built, each step runs even when one before it fails, and the
-# target fails if any does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_FULL = $(BUILD)/signoff_full
-SIGNOFF_JOBS = 6
+# from it. Releases 1.1 and 1.2 then run to GDS, and the hand-off views of 1.2
+# are written at both grades. Each grade gets the whole sign-off of the lane
+# and then of the top, whose run reads the lane's report for its macro, and
+# the two grades run side by side. The project's own checks follow at both
+# grades, and the ECO's checks and every fault target once. Once the ECO is
+# built, each step runs even when one before it fails, and the target fails
+# if any does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FULL = $(BUILD)/signoff_full$(GRADE_SUFFIX)
+SIGNOFF_JOBS = 4
 SIGNOFF_FLAGS =
+SIGNOFF_DEFINES = -D build=$(BUILD) -D results=$(RELEASE_RESULTS)
 SIGNOFF_FAULTS = check-faults check-base-fault pins-fault check-fault check-scan-balance-fault \
   check-bump-sources-fault ir-bump-shifts-fault
 # HOLD CELLS BY PATH
@@ -449,14 +483,33 @@ $(HOLD_REPORT): $(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(TOP)/6_final.spef scripts
 	$(run_layout) scripts/reports/hold_cells.tcl > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
 	@cat $@ | sed -n '1,/^total/p'
 
+# The whole sign-off of both levels at the grade of GRADE.
+.PHONY: signoff-levels
+signoff-levels:
+	@status=0; \
+	signoff run signoff/$(LANE)$(GRADE_SUFFIX).toml $(SIGNOFF_DEFINES) --out $(SIGNOFF_FULL)/$(LANE) -j $(SIGNOFF_JOBS) \
+	  $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml $(SIGNOFF_DEFINES) --out $(SIGNOFF_FULL)/$(TOP) -j $(SIGNOFF_JOBS) \
+	  $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+# Each grade's runs write their output to a log of their own, whose verdicts
+# are shown when both have ended.
+signoff_log = $(BUILD)/signoff_full$(call grade_suffix,$(1))/runs.log
+
 signoff:
 	@$(MAKE) --no-print-directory gds
 	@$(MAKE) --no-print-directory check-base
-	@$(MAKE) --no-print-directory eco-src eco handoff check-bump-sources
-	@status=0; \
-	signoff run signoff/$(LANE).toml --out $(SIGNOFF_FULL)/$(LANE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_FULL)/$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks $(SIGNOFF_FAULTS) $(ECO_CHECKS) $(ECO_FAULTS) || status=1; \
+	@$(MAKE) --no-print-directory eco-src eco
+	@$(foreach grade,$(GRADES),$(MAKE) --no-print-directory handoff GRADE=$(grade) &&) true
+	@$(MAKE) --no-print-directory check-bump-sources
+	@status=0; runs=; \
+	$(foreach grade,$(GRADES),mkdir -p $(dir $(call signoff_log,$(grade))); echo "== whole sign-off at $(grade)"; \
+	  $(MAKE) --no-print-directory signoff-levels GRADE=$(grade) > $(call signoff_log,$(grade)) 2>&1 & runs="$$runs $$!";) \
+	for run in $$runs; do wait $$run || status=1; done; \
+	grep -h '^SIGNOFF ' $(foreach grade,$(GRADES),$(call signoff_log,$(grade))) || status=1; \
+	$(MAKE) --no-print-directory -k checks GRADE=1g0 $(SIGNOFF_FAULTS) $(ECO_CHECKS) $(ECO_FAULTS) || status=1; \
+	$(MAKE) --no-print-directory -k checks GRADE=1g1 || status=1; \
 	exit $$status
 
 clean-lane:

@@ -217,10 +217,13 @@ Hand-off views
 --------------
 
 ``make handoff`` builds these views for trg_lane and for trg_top from the routed databases of
-release 1.1, the ECO on the routed 1.0 databases, in ``build/handoff/trg_lane/`` and
-``build/handoff/trg_top/``, and they are what we deliver. ``make handoff-base`` writes the views of
-release 1.0 into ``build/handoff_base/``. They are
-generated, so none of them is kept in the repository. ``<level>`` stands for trg_lane or trg_top.
+release 1.2, the timing ECO on the routed 1.1 databases, in ``build/handoff/trg_lane/`` and
+``build/handoff/trg_top/``, and they are what we deliver for the 1.0 GHz grade. ``make handoff
+GRADE=1g1`` writes those of the 1.1 GHz grade into ``build/handoff_1g1/``. Both grades share one
+layout, so only the SDC files differ between the two folders, but each folder holds every view so
+that each part is delivered from one folder. ``make handoff-base`` writes the views of release 1.0
+into ``build/handoff_base/``. They are generated, so none of them is kept in the repository.
+``<level>`` stands for trg_lane or trg_top.
 
 ========= =========================== ==============================================================
 View      File                        Contents
@@ -247,7 +250,7 @@ Each corner's model is written in a router session of its own, from the constrai
 input drivers, because the model would otherwise add the clock port's driver to every arc. The
 top's models take the lane's model of the same corner, but the SRAM has a typical view only, which
 they take at every corner. The SDC files are written at SS with the input drivers and source no
-other file.
+other file, with core_clk and the receive clocks at the period of the grade.
 
 The pin order files list the south and north edges west to east and the west and east edges south
 to north, and leave out the supply pins. The generator fails, and ``make handoff`` with it, when
@@ -265,12 +268,14 @@ The capture figures of the four lane instances come from flat timing of the rout
 which each instance is linked to the lane's own netlist and parasitics and the top is timed under
 its delivered SDC of each mode. ``make check-capture-table`` runs flat timing as ``make
 check-flat-timing`` does and writes the table below into ``doc/capture_table.rst``, also when flat
-timing fails, with the figures over budget marked. It runs in ``make checks``, so ``make signoff``
-renews the table. It fails when:
+timing fails, with the figures over budget marked. At the 1.1 GHz grade (``GRADE=1g1``) it reads
+that grade's hand-off constraints and writes ``doc/capture_table_1g1.rst``. It runs in ``make
+checks``, so ``make signoff`` renews both tables. It fails when:
 
 * flat timing fails, or a figure is over its budget,
 * a lane instance, mode, corner or figure is missing, or the run did not finish,
-* a line of the run's tables cannot be read, or
+* a line of the run's tables cannot be read, the runs read different parasitics or timed different
+  clock periods, or
 * a figure of a table differs from the log of the same run by more than 0.2 ps.
 
 ``make check-capture-table-fault`` (``rx_data2[0]`` 50 ps later at its flop, func at SS) and ``make
@@ -306,7 +311,8 @@ func and shift at SS and FF. A session reads the platform's LEF and the lane's L
 SRAM Liberty of the corner with the lane's Liberty of the same corner, and the top's netlist, SDC of
 the mode and SPEF. The derates are those of the delivered SDC. The worst setup and hold slack are
 compared with the figures ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` of the
-top's whole sign-off report (``build/signoff_full/trg_top/report.json``).
+top's whole sign-off report of the same grade (``build/signoff_full/trg_top/report.json``, and
+``build/signoff_full_1g1/trg_top/report.json`` at 1.1 GHz).
 
 Each session runs twice, with its own tolerance:
 
@@ -314,9 +320,9 @@ Each session runs twice, with its own tolerance:
   sign-off run), the figures must agree within 1 ps. Only the reference pins of the port budgets can
   differ here, because the delivered SDC names the pins that were chosen when it was written and
   sign-off chooses its own.
-* On the delivered SPEF, they must agree within 20 ps, 2% of the 1 ns period. The delivered SPEF is
-  the layout's own extraction, which gives the top 44.6 pF of wire capacitance where sign-off's
-  extraction gives 41.3 pF, so its slacks are lower.
+* On the delivered SPEF, they must agree within 2% of the period, 20 ps at 1.0 GHz and 18.2 ps at
+  1.1 GHz. The delivered SPEF is the layout's own extraction, which gives the top 44.6 pF of wire
+  capacitance where sign-off's extraction gives 41.3 pF, so its slacks are lower.
 
 The check also fails when one of the 20 delivered files is missing, when the top's GDS or the lane's
 LEF or Liberty differs from the file that the report lists among its inputs, or when a mode's SDC

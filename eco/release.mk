@@ -29,14 +29,6 @@ check-base-fault: $(addprefix $(BUILD)/,$(BASE_FILES))
 	@test "$$(grep -c '^FAIL' $(BASE_FAULT)/check.log)" -eq 1
 	@echo "check-base-fault: the moved lane cell was found"
 
-# HAND-OFF VIEWS OF RELEASE 1.1
-# As for 1.0, from the ECO's results. The lane's constraints per mode come
-# from its own SDC alone, since the ECO's hold guard is for the flow only.
-handoff: $(foreach level,$(LANE) $(TOP),$(call handoff_files,$(level),$(HANDOFF)))
-
-$(eval $(call handoff_level,$(LANE),$(HANDOFF),$(ECO)/$(LANE),$(ECO_LANE_VIEWS),))
-$(eval $(call handoff_level,$(TOP),$(HANDOFF),$(ECO)/$(TOP),$(ECO_TOP_VIEWS),$(ECO_LANE_VIEWS)/$(LANE)_SS.lib $(SRAM_LIB)))
-
 # The checks read the simulation models from the 1.1 sources too.
 $(ECO_SRC)/tb/models/%.sv: $(ECO_SRC)/source.done
 	@test -f $@

@@ -4,11 +4,16 @@ include tools/simulation.mk
 CHECKS = $(BUILD)/checks
 CHECK_TIMEOUT_S = 900
 
-# The checks judge release 1.1, the ECO's results and its sources, unless
-# CHECKED_STAGE names a stage of the 1.0 flow (3_place, say), whose results
-# stand in the build folder itself.
+# Flat timing, the capture table and the hand-off read-back read the
+# constraints, so they run at the grade of GRADE, with results of their own.
+# The other checks do not depend on the grade and run at 1g0 alone.
+GRADE_CHECKS = $(BUILD)/checks$(GRADE_SUFFIX)
+
+# The checks judge the release, the results of the timing ECO with the 1.1
+# sources, unless CHECKED_STAGE names a stage of the 1.0 flow (3_place, say),
+# whose results stand in the build folder itself.
 CHECKED_STAGE ?= 6_final
-CHECKED_RESULTS ?= $(if $(filter 6_final,$(CHECKED_STAGE)),$(ECO),$(BUILD))
+CHECKED_RESULTS ?= $(if $(filter 6_final,$(CHECKED_STAGE)),$(RELEASE_RESULTS),$(BUILD))
 LANE_NETLIST ?= $(CHECKED_RESULTS)/$(LANE)/$(CHECKED_STAGE).v
 TOP_NETLIST ?= $(CHECKED_RESULTS)/$(TOP)/$(CHECKED_STAGE).v
 LANE_DEF ?= $(CHECKED_RESULTS)/$(LANE)/$(CHECKED_STAGE).def
@@ -32,8 +37,10 @@ $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
   check-abutted-fault check-capture-table check-capture-table-fault check-capture-table-lane-fault check-handoff \
   check-handoff-fault check-handoff-missing-fault check-mutant-proof check-mutant-proof-fault check-band-fault \
   check-random-start check-random-start-fault
-checks: check-scan check-four-state check-slvt check-utilization check-capture-table check-abutted check-handoff \
-  check-mutant-proof check-random-start
+CHECKS_AT_GRADE = check-capture-table check-handoff
+CHECKS_ONCE = check-scan check-four-state check-slvt check-utilization check-abutted check-mutant-proof \
+  check-random-start
+checks: $(if $(filter 1g0,$(GRADE)),$(CHECKS_ONCE)) $(CHECKS_AT_GRADE)
 
 # Each check is one shell command, so that a fault target can expect it to
 # fail. A check passes only when its tool ran to the end and printed its
@@ -237,9 +244,10 @@ $(CHECKS)/parasitics/$(TOP)_placed.spef: $(BUILD)/$(TOP)/3_place.odb $(BUILD)/$(
 	  $(run_layout) scripts/checks/estimate_parasitics.tcl > $(@:.spef=.log) 2>&1
 
 # flat_timing MODE, CORNER, FOLDER, LANE NETLIST
-flat_timing = mkdir -p $(3) && echo "== flat timing $(1) $(2)" && { SIGNOFF_MODE=$(1) CORNER=$(2) \
-  LIB_FILES="$(LIBS_$(2)) $(SRAM_LIB)" SDC_FILE=$(FLAT_SDC_$(1)) TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(4) \
-  TOP_SPEF=$(TOP_SPEF_$(2)) LANE_SPEF=$(LANE_SPEF_$(2)) SPEF_SHARED=$(SPEF_SHARED) LANE_INSTANCES="$(LANE_INSTANCES)" \
+flat_timing = mkdir -p $(3) && echo "== flat timing $(1) $(2) at $(GRADE_PERIOD) ps" && { SIGNOFF_MODE=$(1) CORNER=$(2) \
+  CLOCK_PERIOD=$(GRADE_PERIOD) LIB_FILES="$(LIBS_$(2)) $(SRAM_LIB)" SDC_FILE=$(FLAT_SDC_$(1)) \
+  TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(4) TOP_SPEF=$(TOP_SPEF_$(2)) LANE_SPEF=$(LANE_SPEF_$(2)) \
+  SPEF_SHARED=$(SPEF_SHARED) LANE_INSTANCES="$(LANE_INSTANCES)" \
   DETAILS=$(3)/$(1)_$(2).csv timeout $(CHECK_TIMEOUT_S) $(run_layout) scripts/checks/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1 || true; } \
   && $(call finished,$(3)/$(1)_$(2).log,^flat timing $(1) $(2): 0 failed)
 
@@ -253,12 +261,12 @@ FLAT_INPUTS = $(TOP_NETLIST) $(LANE_NETLIST) $(sort $(TOP_SPEF_SS) $(TOP_SPEF_FF
   $(FLAT_SDC_func) $(FLAT_SDC_shift)
 check-flat-timing: $(FLAT_INPUTS)
 	@status=0; $(foreach mode,func shift,$(foreach corner,SS FF,\
-	  ( $(call flat_timing,$(mode),$(corner),$(CHECKS)/flat,$(LANE_NETLIST)) ) || status=1;)) exit $$status
+	  ( $(call flat_timing,$(mode),$(corner),$(GRADE_CHECKS)/flat,$(LANE_NETLIST)) ) || status=1;)) exit $$status
 
 # The bad inputs are a lane whose rx_data[5] capture flop is clocked late,
 # which breaks skew and hold, and one whose rx_data[5] arrives late, which
 # breaks setup.
-FLAT_FAULT = $(CHECKS)/flat_fault
+FLAT_FAULT = $(GRADE_CHECKS)/flat_fault
 check-flat-timing-fault: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_FAULT)
 	@python3 scripts/checks/delay_capture_pin.py $(LANE_NETLIST) $(FLAT_FAULT)/$(LANE).v CLK 3
@@ -267,7 +275,7 @@ check-flat-timing-fault: $(FLAT_INPUTS)
 	@grep -q '^FAIL .* rx_clk_skew' $(FLAT_FAULT)/check.log && grep -q '^FAIL .* hierarchy hold_slack' $(FLAT_FAULT)/check.log
 	@echo "check-flat-timing-fault: the late capture clock was found"
 
-FLAT_SETUP_FAULT = $(CHECKS)/flat_setup_fault
+FLAT_SETUP_FAULT = $(GRADE_CHECKS)/flat_setup_fault
 check-flat-timing-setup-fault: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_SETUP_FAULT)
 	@python3 scripts/checks/delay_capture_pin.py $(LANE_NETLIST) $(FLAT_SETUP_FAULT)/$(LANE).v D 12
@@ -302,37 +310,38 @@ check-abutted-fault: $(TOP_DEF) $(LANE_LEF) $(LANE_NETLIST)
 # flat timing run, so every run of the checks renews it. The target runs flat
 # timing itself, so that the table is written, with its figures over budget
 # marked, even when flat timing fails.
-CAPTURE_TABLE = doc/capture_table.rst
+CAPTURE_TABLE = doc/capture_table$(GRADE_SUFFIX).rst
 
 # capture_table FOLDER, OUTPUT
-capture_table = python3 scripts/checks/capture_table.py --results $(1) --output $(2) --target check-capture-table \
-  --build $(BUILD)
+capture_table = python3 scripts/checks/capture_table.py --results $(1) --output $(2) \
+  --target "check-capture-table$(if $(GRADE_SUFFIX), GRADE=$(GRADE))" --build $(BUILD)
 
 check-capture-table: $(FLAT_INPUTS)
 	@status=0; $(foreach mode,func shift,$(foreach corner,SS FF,\
-	  ( $(call flat_timing,$(mode),$(corner),$(CHECKS)/flat,$(LANE_NETLIST)) ) || status=1;)) \
-	echo "== capture table"; $(call capture_table,$(CHECKS)/flat,$(CAPTURE_TABLE)) || status=1; exit $$status
+	  ( $(call flat_timing,$(mode),$(corner),$(GRADE_CHECKS)/flat,$(LANE_NETLIST)) ) || status=1;)) \
+	echo "== capture table"; $(call capture_table,$(GRADE_CHECKS)/flat,$(CAPTURE_TABLE)) || status=1; exit $$status
 
 # The bad inputs are the flat timing results with rx_data2[0] 50 ps later at
 # its flop in func at SS, which takes lane 2's spread over 40 ps, and with
 # lane 3 left out of shift at FF.
-CAPTURE_FAULT = $(CHECKS)/capture_fault
+CAPTURE_FAULT = $(GRADE_CHECKS)/capture_fault
 check-capture-table-fault:
 	@rm -rf $(CAPTURE_FAULT) && mkdir -p $(CAPTURE_FAULT)/flat
-	@cp $(foreach run,func_SS func_FF shift_SS shift_FF,$(CHECKS)/flat/$(run).csv $(CHECKS)/flat/$(run).log) $(CAPTURE_FAULT)/flat/
-	@awk -F, -v OFS=, '$$4 == "rx_data2[0]" { $$8 = sprintf("%.1f", $$8 + 50) } 1' $(CHECKS)/flat/func_SS.csv \
+	@cp $(foreach run,func_SS func_FF shift_SS shift_FF,$(GRADE_CHECKS)/flat/$(run).csv $(GRADE_CHECKS)/flat/$(run).log) \
+	  $(CAPTURE_FAULT)/flat/
+	@awk -F, -v OFS=, '$$4 == "rx_data2[0]" { $$8 = sprintf("%.1f", $$8 + 50) } 1' $(GRADE_CHECKS)/flat/func_SS.csv \
 	  > $(CAPTURE_FAULT)/flat/func_SS.csv
-	@! cmp -s $(CHECKS)/flat/func_SS.csv $(CAPTURE_FAULT)/flat/func_SS.csv
+	@! cmp -s $(GRADE_CHECKS)/flat/func_SS.csv $(CAPTURE_FAULT)/flat/func_SS.csv
 	@! $(call capture_table,$(CAPTURE_FAULT)/flat,$(CAPTURE_FAULT)/capture_table.rst) > $(CAPTURE_FAULT)/check.log 2>&1
 	@grep '^FAIL func SS u_lane2 rx_data_spread' $(CAPTURE_FAULT)/check.log
 	@echo "check-capture-table-fault: the late rx_data2[0] was found"
 
-CAPTURE_LANE_FAULT = $(CHECKS)/capture_lane_fault
+CAPTURE_LANE_FAULT = $(GRADE_CHECKS)/capture_lane_fault
 check-capture-table-lane-fault:
 	@rm -rf $(CAPTURE_LANE_FAULT) && mkdir -p $(CAPTURE_LANE_FAULT)/flat
-	@cp $(foreach run,func_SS func_FF shift_SS shift_FF,$(CHECKS)/flat/$(run).csv $(CHECKS)/flat/$(run).log) \
+	@cp $(foreach run,func_SS func_FF shift_SS shift_FF,$(GRADE_CHECKS)/flat/$(run).csv $(GRADE_CHECKS)/flat/$(run).log) \
 	  $(CAPTURE_LANE_FAULT)/flat/
-	@grep -v ',u_lane3,' $(CHECKS)/flat/shift_FF.csv > $(CAPTURE_LANE_FAULT)/flat/shift_FF.csv
+	@grep -v ',u_lane3,' $(GRADE_CHECKS)/flat/shift_FF.csv > $(CAPTURE_LANE_FAULT)/flat/shift_FF.csv
 	@! $(call capture_table,$(CAPTURE_LANE_FAULT)/flat,$(CAPTURE_LANE_FAULT)/capture_table.rst) \
 	  > $(CAPTURE_LANE_FAULT)/check.log 2>&1
 	@grep '^FAIL capture_table: shift FF u_lane3 is absent' $(CAPTURE_LANE_FAULT)/check.log
@@ -347,14 +356,16 @@ check-capture-table-lane-fault:
 # The router's timer reads an output budget against the early arrival at its
 # reference pin, where sign-off takes the late one, so these sessions run in
 # OpenROAD as sign-off's do.
-HANDOFF_CHECKED ?= $(BUILD)/handoff
-SIGNOFF_CHECKED ?= $(BUILD)/signoff_full/$(TOP)
-READBACK_TOLERANCE_PS = 20
+HANDOFF_CHECKED ?= $(HANDOFF)
+SIGNOFF_CHECKED ?= $(SIGNOFF_FULL)/$(TOP)
+# The delivered SPEF may differ from sign-off by 2% of the period, as far as
+# sign-off's own record lets a slack move.
+READBACK_TOLERANCE_PS = $(shell awk 'BEGIN { print $(GRADE_PERIOD) * 0.02 }')
 READBACK_SAME_EXTRACTION_PS = 1
 run_timing = openroad -threads $(THREADS) -no_init -no_splash -exit
 
 # handoff_timing MODE, CORNER, LOG, VIEWS, SPEF
-handoff_timing = echo "== read-back timing $(1) $(2) on $(5)" && { SIGNOFF_MODE=$(1) CORNER=$(2) \
+handoff_timing = echo "== read-back timing $(1) $(2) on $(5)" && { SIGNOFF_MODE=$(1) CORNER=$(2) CLOCK_PERIOD=$(GRADE_PERIOD) \
   LANE_LEF=$(4)/$(LANE)/$(LANE).lef LIB_FILES="$(LIBS_$(2)) $(SRAM_LIB) $(4)/$(LANE)/$(LANE)_$(2).lib" \
   TOP_NETLIST=$(4)/$(TOP)/$(TOP).v TOP_SPEF=$(5) SDC_FILE=$(4)/$(TOP)/$(TOP)_$(1).sdc DETAILS=$(basename $(3)) \
   timeout $(CHECK_TIMEOUT_S) $(run_timing) scripts/checks/handoff_timing.tcl > $(3) 2>&1 || true; }
@@ -367,7 +378,7 @@ handoff_check = rm -rf $(1) && mkdir -p $(1)/delivered $(1)/extracted && $(forea
   --extracted $(1)/extracted --tolerance $(READBACK_TOLERANCE_PS) --same-extraction-tolerance $(READBACK_SAME_EXTRACTION_PS)
 
 check-handoff:
-	@$(call handoff_check,$(CHECKS)/handoff,$(HANDOFF_CHECKED),$(SIGNOFF_CHECKED))
+	@$(call handoff_check,$(GRADE_CHECKS)/handoff,$(HANDOFF_CHECKED),$(SIGNOFF_CHECKED))
 
 # The bad inputs are hand-off folders of links to the checked views, one with
 # the lane's SS model in place of its FF one, and one without the top's shift
@@ -376,7 +387,7 @@ check-handoff:
 handoff_links = rm -rf $(1) && mkdir -p $(1)/$(LANE) $(1)/$(TOP) && for file in $(HANDOFF_CHECKED)/$(LANE)/* \
   $(HANDOFF_CHECKED)/$(TOP)/*; do ln -s $$(realpath $$file) $(1)/$${file\#$(HANDOFF_CHECKED)/}; done
 
-HANDOFF_FAULT = $(CHECKS)/handoff_fault
+HANDOFF_FAULT = $(GRADE_CHECKS)/handoff_fault
 check-handoff-fault:
 	@$(call handoff_links,$(HANDOFF_FAULT)/views)
 	@ln -sf $$(realpath $(HANDOFF_CHECKED)/$(LANE)/$(LANE)_SS.lib) $(HANDOFF_FAULT)/views/$(LANE)/$(LANE)_FF.lib
@@ -385,7 +396,7 @@ check-handoff-fault:
 	@grep '^FAIL handoff_readback: trg_lane/trg_lane_FF.lib is not' $(HANDOFF_FAULT)/check.log
 	@echo "check-handoff-fault: the lane's SS model delivered as its FF one was found"
 
-HANDOFF_MISSING_FAULT = $(CHECKS)/handoff_missing_fault
+HANDOFF_MISSING_FAULT = $(GRADE_CHECKS)/handoff_missing_fault
 check-handoff-missing-fault:
 	@$(call handoff_links,$(HANDOFF_MISSING_FAULT)/views)
 	@rm $(HANDOFF_MISSING_FAULT)/views/$(TOP)/$(TOP)_shift.sdc

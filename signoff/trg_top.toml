@@ -1,225 +1,33 @@
-include = ["signoff/trg_top.limits.toml", "$bumps"]
-design = "design.json"
+include = ["signoff/trg_top.limits.toml", "signoff/trg_top.common.toml"]
 
-# Release 1.1 is the ECO of the routed 1.0 top, judged against the synthesis
-# of the 1.1 RTL. A trial layout in another build folder is judged with
-# -D build=FOLDER and -D lane_views=FOLDER/eco/trg_lane/final_views, and a
-# moved bump grid with -D bumps=FILE (make ir-bump-shifts).
+# 1.0 GHz GRADE
+
 [vars]
-build = "build"
-lane_views = "build/eco/trg_lane/final_views"
-bumps = "signoff/trg_top.bumps.toml"
+lane_report = "$build/signoff_full/trg_lane/report.json"
 
-[files]
-synth = "$build/eco/trg_top/synth/1_synth.v"
-def = "$build/eco/trg_top/6_final.def"
-gds = "$build/eco/trg_top/6_final.gds"
-
-# ECO
-
-# The top's logic changes with the align control, so only its abutment and
-# outline are held to the rebuilt 1.0 top.
-[frozen]
-start = "$build/trg_top/6_final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "Release 1.1 places the align control's new cells, spare cells and hold cells inside the 1.0 outline, with every pin where the lanes and the chip expect it."
-
-# Setup and hold may each lose at most 5 ps against the 1.0 figures of
-# +89.1 ps and +11.3 ps.
+# Setup and hold may each lose at most 5 ps against the 1.1 figures of
+# +89.7 ps and +11.3 ps.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0841
+min = 0.0846
 
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0063
-
-[[goal]]
-figure = "cells_removed"
-
-[[goal]]
-figure = "cells_added"
-
-[[goal]]
-figure = "cells_resized"
-
-[[goal]]
-figure = "cells_moved"
-
-[[goal]]
-figure = "nets_rerouted"
 
 # MODES
 
 [[mode]]
 name = "func"
 sdc = ["constraints/trg_top.sdc"]
+vars = { CLOCK_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/trg_top.sdc"]
-
-# PORT BUDGETS
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4.0
-
-[[timing.port]]
-name = ["trig_*"]
-modes = ["shift"]
-output_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = ["hist_data*", "hist_valid"]
-modes = ["shift"]
-output_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = ["hist_ready"]
-modes = ["shift"]
-input_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = ["ring_in*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["ring_out*"]
-modes = ["shift"]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["rx_data*", "rx_valid*"]
-modes = ["shift"]
-input_ns = [0.12, 0.45]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["shift"]
-output_ns = [0.0, 4.0]
-
-# In func a scan output is timed against the domain of the last flop of its
-# chain. Chains 4L+3 of each lane and the top's chain 19 end in ring_clk, and
-# the rest in rx_clkL or core_clk, which share the 1 GHz budget.
-[[timing.port]]
-name = ["scan_out[3]", "scan_out[7]", "scan_out[11]", "scan_out[15]", "scan_out[19]"]
-modes = ["func"]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.5]
-
-# MACROS
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["build/eco/src/tb/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "trg_lane"
-lef = "$lane_views/trg_lane.lef"
-gds = "$build/eco/trg_lane/6_final.gds"
-lib = { slow = "$lane_views/trg_lane_SS.lib", typical = "$lane_views/trg_lane_TT.lib", fast = "$lane_views/trg_lane_FF.lib" }
-report = "build/signoff_full/trg_lane/report.json"
-model = [
-    "build/eco/src/rtl/trg_pkg.sv",
-    "build/eco/src/rtl/trg_clock_gate.sv",
-    "build/eco/src/rtl/trg_clock_mux.sv",
-    "build/eco/src/rtl/trg_crossing_finder.sv",
-    "build/eco/src/rtl/trg_dfe.sv",
-    "build/eco/src/rtl/trg_lane.sv",
-    "build/eco/src/rtl/trg_lane_align.sv",
-    "build/eco/src/rtl/trg_lane_regs.sv",
-    "build/eco/src/rtl/trg_mask_slice.sv",
-    "build/eco/src/rtl/trg_mask_tester.sv",
-    "build/eco/src/rtl/trg_preamble_matcher.sv",
-    "build/eco/src/rtl/trg_reset_sync.sv",
-    "build/eco/src/rtl/trg_ring_node.sv",
-    "build/eco/src/rtl/trg_rx_capture.sv",
-    "build/eco/src/rtl/trg_rx_fifo.sv",
-    "build/eco/src/rtl/trg_strobe_timer.sv",
-    "build/eco/src/rtl/trg_sync.sv",
-    "build/eco/src/rtl/trg_ui_sampler.sv",
-]
-
-# CROSSINGS
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_master.u_node.request", "u_ring_master.apply_request"]
-reason = "Ring side requests of the four-phase handshakes for node 0 accesses and for the apply."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_master.u_node.acknowledge", "u_ring_master.apply_acknowledge"]
-reason = "Core side acknowledges of the same handshakes."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_master.u_node.held_write", "u_ring_master.u_node.held_addr", "u_ring_master.u_node.held_data"]
-reason = "The ring command is held from before the request rises until the acknowledge returns, and the core side takes it on the synchronized request."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_master.u_node.read_data"]
-reason = "Read data is held from before the acknowledge rises until the next access, and the ring side takes it on the synchronized acknowledge."
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n", "rx_rst_n*"]
-to = ["u_lane*.core_rst_n", "u_lane*.ring_rst_n", "u_lane*.rx_rst_n"]
-reason = "Each lane takes its resets raw and clears each of its domains through its own two-stage reset synchronizer, which the lane's own sign-off run checks under its reset crossings."
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n"]
-reason = "Resets are asynchronous at the pins and each reaches only the two-stage reset synchronizers of the domains it clears."
-
-# EXTRA BENCH
-
-# The bench of design.json holds at most twelve runs, so the directed runs for
-# the mutants, for invalid words and for the rules of release 1.1 run from
-# here, with the same testbench.
-[[extra_bench]]
-top = "trg_tb"
-files = ["build/eco/src/tb/models/fakeram_256x64.sv", "build/eco/src/tb/trg_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = [
-    "+case=window_edges",
-    "+case=late_ready",
-    "+case=rise_in_reset",
-    "+case=invalid_words",
-    "+case=late_lanes",
-    "+case=apply_cut",
-]
-
-# SCAN
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "The top's own chains are stitched during layout and the lanes bring theirs from their own layout, so the RTL ties the top's scan_out bits low."
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "Chain 19 passes from core_clk into the ring_clk tree through one DLLx1 lockup latch, clocked by the core_clk flop before it and open while that clock is low. Its output reaches only a scan input, which scan_en holds off in func."
+vars = { CLOCK_PERIOD = "1000" }
 
 # POWER
 
-# The bump feed points of the drop analysis are in trg_top.bumps.toml,
-# written by scripts/bump_sources.py (make bump-sources).
 [power]
-mode = "func"
 macro_mw.fakeram_256x64 = 4.0

@@ -2,6 +2,7 @@
 # names must not clash with theirs.
 set flat_mode $::env(SIGNOFF_MODE)
 set flat_corner $::env(CORNER)
+set flat_period [expr {[info exists ::env(CLOCK_PERIOD)] ? $::env(CLOCK_PERIOD) : 1000}]
 set lane_instances $::env(LANE_INSTANCES)
 set failures 0
 
@@ -34,7 +35,14 @@ link_design -hier trg_top
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 if {$flat_mode eq "func"} {
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk*] -to [get_clocks core_clk]
+    # The top's constraints were written for one grade, and the crossing
+    # bound must be that of the same grade.
+    set flat_sdc_period [get_property [get_clocks core_clk] period]
+    if {abs($flat_sdc_period - $flat_period) > 0.5} {
+        error "flat timing: core_clk has a period of $flat_sdc_period ps in $::env(SDC_FILE), but CLOCK_PERIOD is $flat_period"
+    }
+    puts "NOTE $flat_mode $flat_corner core_clk and rx_clk period $flat_period ps"
+    set_max_delay $flat_period -ignore_clock_latency -from [get_clocks rx_clk*] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks rx_clk*] -to [get_clocks core_clk]
 }
 

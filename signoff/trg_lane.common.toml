@@ -1,0 +1,189 @@
+design = "designs/trg_lane.json"
+
+# Release 1.2 is the timing ECO of the 1.1 lane, which keeps its 1.0
+# synthesis, and both grades judge the same layout. A trial layout is judged
+# with -D results=FOLDER, and one in another build folder with -D
+# build=FOLDER as well.
+[vars]
+build = "build"
+results = "$build/speed"
+
+[files]
+synth = "$build/trg_lane/1_synth.v"
+def = "$results/trg_lane/6_final.def"
+gds = "$results/trg_lane/6_final.gds"
+
+# ECO
+
+# The spare cells of 1.1 stand in both layouts, so no entry is needed for
+# them. The ECO's sizes, threshold swaps and buffers, those in the clock
+# leaves among them, need none either, since the logic comparison takes them
+# as sizes and buffers.
+[frozen]
+start = "$build/eco/trg_lane/6_final.def"
+keep = ["logic", "pins", "pin_order", "outline"]
+reason = "Release 1.2 changes only the timing of the 1.1 lane, so its function, its abutment with the top and its outline stay as they were."
+
+# Hold at FF must stay at +5 ps or more in both modes at either grade, as in
+# release 1.1. The ECO's changes are recorded.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "cells_moved"
+
+[[goal]]
+figure = "nets_rerouted"
+
+# PORT BUDGETS
+# The budgets on core_clk follow the grade and stand in each grade's own
+# file, after these.
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["strobe_in*", "config_apply", "align_start"]
+modes = ["shift"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["sample_out*", "cross_out*", "align_ready", "burst_window*", "mask_hit*", "status_run"]
+modes = ["shift"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["ring_in*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["ring_out*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["rx_data*", "rx_valid*"]
+modes = ["shift"]
+input_ns = [0.12, 0.45]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 6.0]
+
+# In func a scan output is timed against the domain of the last flop of its
+# chain. Chain 3 ends in ring_clk. Chain 0 ends in rx_clk and chains 1 and 2
+# in core_clk, which share the core_clk budget of the grade.
+[[timing.port]]
+name = ["scan_out[3]"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray"]
+reason = "The FIFO write pointer crosses into core_clk in Gray code, one bit changing per rx_clk cycle."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry"]
+reason = "A FIFO word is read only once the synchronized write pointer shows it, and it holds for at least two core cycles after that."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request"]
+reason = "Ring side request of the four-phase register handshake."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge"]
+reason = "Core side acknowledge of the four-phase register handshake."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_write", "u_ring_node.held_addr", "u_ring_node.held_data"]
+reason = "The ring command is held from before the request rises until the acknowledge returns, and the core side takes it on the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_data"]
+reason = "Read data is held from before the acknowledge rises until the next access, and the ring side takes it on the synchronized acknowledge."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "ring_rst_n"]
+reason = "Resets are asynchronous at the pins and each reaches only the two-stage reset synchronizers of the domains it clears."
+
+# EXTRA BENCH
+
+# The bench of design.json holds at most twelve runs, so the directed runs for
+# the mutants, for invalid words and for the rules of release 1.1 run from
+# here, with the same testbench.
+[[extra_bench]]
+top = "trg_tb"
+files = [
+    "build/eco/src/rtl/trg_sram_256x64.sv",
+    "build/eco/src/rtl/trg_ring_master.sv",
+    "build/eco/src/rtl/trg_top_regs.sv",
+    "build/eco/src/rtl/trg_strobe_broadcast.sv",
+    "build/eco/src/rtl/trg_align_control.sv",
+    "build/eco/src/rtl/trg_trigger_qualifier.sv",
+    "build/eco/src/rtl/trg_timestamp.sv",
+    "build/eco/src/rtl/trg_history_writer.sv",
+    "build/eco/src/rtl/trg_readout.sv",
+    "build/eco/src/rtl/trg_top.sv",
+    "build/eco/src/tb/models/fakeram_256x64.sv",
+    "build/eco/src/tb/trg_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = [
+    "+case=window_edges",
+    "+case=late_ready",
+    "+case=rise_in_reset",
+    "+case=invalid_words",
+    "+case=late_lanes",
+    "+case=apply_cut",
+]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in and stitched into chains during layout, so the RTL ties scan_out low."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Chains 0 and 3 each pass from core_clk into another domain's tree through one DLLx1 lockup latch, clocked by the core_clk flop before it and open while that clock is low. Its output reaches only a scan input, which scan_en holds off in func."
+
+# POWER
+
+# The lane is fed over its M6 block pins, which the top joins from M7, so no sources are given.
+[power]
+mode = "func"

@@ -1,0 +1,34 @@
+include = ["signoff/trg_top.limits.toml", "signoff/trg_top.common.toml"]
+
+# 1.1 GHz GRADE
+# The same layout as at 1.0 GHz, with core_clk and the receive clocks at 909 ps.
+
+[vars]
+lane_report = "$build/signoff_full_1g1/trg_lane/report.json"
+
+# Setup must clear zero by 10 ps, so that the flow's and sign-off's readings
+# of the same paths both stay positive, and hold must keep 5 ps.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trg_top.sdc"]
+vars = { CLOCK_PERIOD = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trg_top.sdc"]
+vars = { CLOCK_PERIOD = "909" }
+
+# POWER
+
+[power]
+macro_mw.fakeram_256x64 = 4.4

@@ -129,12 +129,14 @@ The whole build and sign-off:
 builds both levels of release 1.0 from synthesis to GDS and holds them to
 eco/base_1.0.txt (`make check-base`), runs the ECO of release 1.1 on them
 (`make eco`: the top's patch, the spare cells, the incremental route with the
-routed repair, and the final databases, GDS and views in `build/eco/`), writes
-the hand-off views of 1.1 (`make handoff`, into `build/handoff/`: GDS, LEF,
-Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and the pin order of
-each level; `make handoff-base` writes those of 1.0), checks the bump feed
-points of the drop analysis against the routed top, runs the whole sign-off
-of the lane and then of the top, and then the project's own checks (`make -k
+routed repair, and the final databases, GDS and views in `build/eco/`), takes
+release 1.2 from the results of its timing ECO (`RELEASE_RESULTS`,
+`build/speed/` by default), writes the hand-off views of 1.2 at both speed
+grades (`make handoff`, into `build/handoff/`: GDS, LEF, Liberty at SS, TT and
+FF, netlist, SPEF, SDC per mode and the pin order of each level; `make
+handoff-base` writes those of 1.0), checks the bump feed points of the drop
+analysis against the routed top, runs the whole sign-off of the lane and then
+of the top at each grade, and then the project's own checks (`make -k
 checks`: scan shift through every chain, the four-state run, SLVT share,
 utilization, flat timing of the whole hierarchy with the receive table and
 clock figures, the per-lane capture table that it writes into
@@ -145,17 +147,33 @@ against 1.0, the spare cells, the top's chains, the patched and both routed
 netlists proved against their RTL, the metal-only trial and the directed runs
 of 1.1) and each check on a bad input of its own (`make check-faults`, `make
 eco-faults`, among them the run `late_lanes` failing on the 1.0 RTL).
-`SIGNOFF_FLAGS=--record` renews runs/signoff.csv. On a clean clone of commit
-1e866a0, `make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=8` took
-54 minutes on this 15-core machine: trg_lane PASS, trg_top OPEN on the
-two items above, every project check passing and every fault target failing
-as it should (runs/release_1_1.rst). `make hold-report` writes the 1.0 top's
-hold cells by path. Other targets: `make final-lane`, `make final-top`, `make
-place-lane`, `make place-top`, `make check`, `make images-routed`, and `make
-ir-bump-shifts`, which runs the top's drop analysis with the bump grid moved
-by half a pitch (doc/integration.rst, Power feed). `build/`
-is best a link to a folder outside the checkout; every result is rebuilt from
-the committed files.
+`SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+
+In release 1.1, on a clean clone of commit 1e866a0, `make signoff
+SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=8` took 54 minutes on this
+15-core machine: trg_lane PASS, trg_top OPEN on the two items above, every
+project check passing and every fault target failing as it should
+(runs/release_1_1.rst).
+
+The speed grade is chosen by `GRADE`: `1g0` (the default, 1000 ps on
+core_clk and the receive clocks) or `1g1` (909 ps), which reaches the
+constraints as `CLOCK_PERIOD`. One layout serves both grades, so only the
+hand-off constraints, flat timing, the capture table, the read-back and the
+sign-off runs depend on it. At `1g1` they go to `build/handoff_1g1/`,
+`build/checks_1g1/`, `build/signoff_full_1g1/` and doc/capture_table_1g1.rst,
+and sign-off reads signoff/trg_lane_1g1.toml and signoff/trg_top_1g1.toml.
+`make checks GRADE=1g1` runs only the checks that read the constraints, and
+`make signoff-levels GRADE=1g1` the whole sign-off of both levels at that
+grade. `make signoff` runs the two grades' sign-off side by side, with
+`SIGNOFF_JOBS` (4) jobs each, and the project checks at both grades, with the
+ECO's checks and the fault targets once, at 1g0.
+
+`make hold-report` writes the 1.0 top's hold cells by path. Other targets:
+`make final-lane`, `make final-top`, `make place-lane`, `make place-top`,
+`make check`, `make images-routed`, and `make ir-bump-shifts`, which runs the
+top's drop analysis with the bump grid moved by half a pitch
+(doc/integration.rst, Power feed). `build/` is best a link to a folder
+outside the checkout; every result is rebuilt from the committed files.
 
 Needed on the machine: the sign-off command `signoff`, the synthesis, layout
 and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD's
