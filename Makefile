@@ -427,7 +427,7 @@ check-bump-sources-fault: $(BUMP_DEF)
 # in x, in y and in both. Neither CI nor make signoff runs it. Each position
 # runs even when one before it fails, and the target fails if any run fails or
 # any rail is over its limit. IR_POSITIONS="base x y xy" adds the unmoved grid.
-IR_SHIFTS = $(BUILD)/ir_shifts
+IR_SHIFTS = $(BUILD)/ir_shifts$(GRADE_SUFFIX)
 IR_POSITIONS = x y xy
 IR_GRID_base = --shift 0 0
 IR_GRID_x = --shift 25 0
@@ -440,7 +440,7 @@ IR_JOBS = 4
 # ir_position NAME
 ir_position = rm -rf $(IR_SHIFTS)/$(1) && mkdir -p $(IR_SHIFTS)/$(1) && echo "== drop with the bumps at $(1)" \
   && python3 scripts/bump_sources.py $(IR_GRID_$(1)) $(BUMP_DEF) $(IR_SHIFTS)/$(1)/bumps.toml \
-  && signoff run signoff/$(TOP).toml --only power,ir $(SIGNOFF_DEFINES) \
+  && signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml --only power,ir $(SIGNOFF_DEFINES) \
      -D bumps=$(IR_SHIFTS)/$(1)/bumps.toml --out $(IR_SHIFTS)/$(1)/signoff -j $(IR_JOBS) > $(IR_SHIFTS)/$(1)/signoff.log 2>&1
 
 ir-bump-shifts: $(BUMP_DEF)
@@ -503,7 +503,7 @@ signoff_log = $(BUILD)/signoff_full$(call grade_suffix,$(1))/runs.log
 signoff:
 	@$(MAKE) --no-print-directory gds
 	@$(MAKE) --no-print-directory check-base
-	@$(MAKE) --no-print-directory eco-src eco
+	@$(MAKE) --no-print-directory eco-src eco speed
 	@$(foreach grade,$(GRADES),$(MAKE) --no-print-directory handoff GRADE=$(grade) &&) true
 	@$(MAKE) --no-print-directory check-bump-sources
 	@status=0; runs=; \
@@ -511,8 +511,9 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-levels GRADE=$(grade) > $(call signoff_log,$(grade)) 2>&1 & runs="$$runs $$!";) \
 	for run in $$runs; do wait $$run || status=1; done; \
 	grep -h '^SIGNOFF ' $(foreach grade,$(GRADES),$(call signoff_log,$(grade))) || status=1; \
-	$(MAKE) --no-print-directory -k checks GRADE=1g0 $(SIGNOFF_FAULTS) $(ECO_CHECKS) $(ECO_FAULTS) || status=1; \
-	$(MAKE) --no-print-directory -k checks GRADE=1g1 || status=1; \
+	$(MAKE) --no-print-directory -k checks GRADE=1g0 $(SIGNOFF_FAULTS) $(ECO_CHECKS) $(ECO_FAULTS) $(SPEED_CHECKS) \
+	  || status=1; \
+	$(MAKE) --no-print-directory -k checks ir-bump-shifts GRADE=1g1 || status=1; \
 	exit $$status
 
 clean-lane:
@@ -537,14 +538,14 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 images: runs/img/trg_lane_placed.png runs/img/trg_top_placed.png
 images-routed: runs/img/trg_lane_routed.png runs/img/trg_top_routed.png
 
-# The routed pictures are those of release 1.1, the ECO's results.
-runs/img/$(LANE)_routed.png: $(ECO)/$(LANE)/6_final.def
+# The routed pictures are those of release 1.2.
+runs/img/$(LANE)_routed.png: $(RELEASE_RESULTS)/$(LANE)/6_final.def
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/layout_image.py $< $@ 360 860
 
-runs/img/$(TOP)_routed.png: $(ECO)/$(TOP)/6_final.def $(ECO_LANE_VIEWS)/$(LANE).lef
+runs/img/$(TOP)_routed.png: $(RELEASE_RESULTS)/$(TOP)/6_final.def $(RELEASE_LANE_VIEWS)/$(LANE).lef
 	@mkdir -p $(@D)
-	MACRO_LEFS="$(SRAM_LEF) $(abspath $(ECO_LANE_VIEWS)/$(LANE).lef)" $(PYTHON_EXE) scripts/layout_image.py $< $@ 900 680
+	MACRO_LEFS="$(SRAM_LEF) $(abspath $(RELEASE_LANE_VIEWS)/$(LANE).lef)" $(PYTHON_EXE) scripts/layout_image.py $< $@ 900 680
 
 runs/img/$(LANE)_placed.png: $(BUILD)/$(LANE)/3_place.def
 	@mkdir -p $(@D)

@@ -125,6 +125,7 @@ check-speed-abstract: $(ECO_LANE_VIEWS)/$(LANE).lef $(SPEED_LANE_VIEWS)/$(LANE).
 .PHONY: speed-equivalence-final-top speed-equivalence-final-lane
 SPEED_FINAL_PROOF_TOP := $(SPEED)/$(TOP)/equivalence_final
 SPEED_FINAL_PROOF_LANE := $(SPEED)/$(LANE)/equivalence_final
+SPEED_FINAL_NETLIST_TOP := $(SPEED)/$(TOP)/6_final.v
 
 speed-equivalence-final-top: $(SPEED_FINAL_PROOF_TOP)/done
 speed-equivalence-final-lane: $(SPEED_FINAL_PROOF_LANE)/done
@@ -139,7 +140,7 @@ $(SPEED_FINAL_PROOF_TOP)/done: private BUILD = $(ECO_EQUIVALENCE_BUILD)
 $(SPEED_FINAL_PROOF_TOP)/done: private LIBS_SS = $(ECO_EQUIVALENCE_LIBS)
 $(SPEED_FINAL_PROOF_TOP)/done: $(SPEED_FINAL_PROOF_TOP)/inputs.sha
 	@echo "== $(TOP) routed 1.2 netlist equivalence with the 1.1 RTL"
-	$(call equivalence_check,$(SPEED)/$(TOP)/6_final.v,$(TOP),$(SPEED_FINAL_PROOF_TOP)/run,$(ECO_CLOCKS))
+	$(call equivalence_check,$(SPEED_FINAL_NETLIST_TOP),$(TOP),$(SPEED_FINAL_PROOF_TOP)/run,$(ECO_CLOCKS))
 	@touch $@
 
 $(SPEED_FINAL_PROOF_LANE)/inputs.sha: FORCE $(SPEED)/$(LANE)/6_final.v $(BUILD)/$(LANE)/1_synth.v
