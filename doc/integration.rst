@@ -125,48 +125,70 @@ Lane port budgets
 -----------------
 
 Lane port budgets are counted from the mean clock arrival at the lane's registers, except for the
-receive pins, which are timed against the rx_clk pin.
+receive pins, which are timed against the rx_clk pin. A core_clk port leaves 300 ps to the lane at
+either grade and the rest of the period to the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 22 32
+   :widths: 30 10 20 20 20
 
    * - Lane ports
      - Clock
-     - Outside the lane
+     - Outside, 1.0 GHz
+     - Outside, 1.1 GHz
      - Inside the lane
    * - strobe_in, config_apply, align_start
      - core_clk
      - 700 ps
+     - 609 ps
      - 300 ps
    * - sample_out, cross_out, align_ready, burst_window, mask_hit, status_run
      - core_clk
      - 700 ps
+     - 609 ps
      - 300 ps
    * - rx_data, rx_valid
      - rx_clk
      - input delay 450 ps max, 120 ps min at the pin
+     - the same
      - capture band, hold met by the delay cells
    * - ring_in, ring_out
      - ring_clk
+     - 6 ns
      - 6 ns
      - 4 ns
    * - scan_in, scan_out (shift mode)
      - scan_clk
      - 6 ns
+     - 6 ns
      - 4 ns
    * - scan_out[0] (functional mode)
      - rx_clk
      - 700 ps
+     - 609 ps
      - 300 ps
    * - scan_out[1], scan_out[2] (functional mode)
      - core_clk
      - 700 ps
+     - 609 ps
      - 300 ps
    * - scan_out[3] (functional mode)
      - ring_clk
      - 6 ns
+     - 6 ns
      - 4 ns
+
+The split at 1.1 GHz comes from the paths of the 1.1 layouts timed at 909 ps (runs/grade_1g1_start.rst).
+Inside the lane the worst core_clk input path kept 78.9 ps and the worst output path 116.4 ps of
+its 300 ps share, so the lane needs at most 191 ps of it. Across the border in flat timing the paths
+into the lanes kept 150.2 ps. The one path out of a lane that failed was the top's align patch cone,
+top logic that a different split would not move, and the 1.2 ECO closed it. A smaller lane share
+would take slack from the lane for nothing, and a larger one would take it from the top's side of
+the strobe broadcast, so the split of 1.0 GHz stays.
+
+The top times each lane's ``scan_out[0]`` in functional mode from its own rx_clk pin, since the top
+has no rx_clk register, with its 500 ps output delay. Of the 409 ps that this leaves at 1.1 GHz the
+lane takes its receive tree and chain end, about 330 ps, and the top's port buffer about 40 ps.
 
 Each lane chain ends in one clock domain (chain 0 rx_clk, chains 1 and 2 core_clk, chain 3
 ring_clk), so in functional mode its scan output is timed against that clock. In shift mode every

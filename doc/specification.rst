@@ -879,8 +879,8 @@ capture hold slack              36.9 ps    57.5 ps
 Port budgets
 ~~~~~~~~~~~~
 
-A core_clk port of the lane gets 300 ps inside the lane and the rest of the period, 700 ps, in the
-top, counted from the mean clock arrival. The ring and scan ports of the lane get 4 ns inside. The
+A core_clk port of the lane gets 300 ps inside the lane and the rest of the period, 700 ps (609 ps
+at the 1.1 GHz grade), in the top, counted from the mean clock arrival. The ring and scan ports of the lane get 4 ns inside. The
 lane's budgets are tabled in Thimbleberry-TRG integration notes, section Lane port budgets. The top's
 ports are these:
 
@@ -956,7 +956,8 @@ Timing exceptions
 
 No pair of clocks is declared asynchronous as a whole, and there is no false path or multicycle
 path inside one clock. The resets and the clock crossings are bounded from the start point with a
-maximum delay of 1.0 ns that ignores clock latency, and only their hold check is cut. No setup path
+maximum delay of one core period (1.0 ns, or 909 ps at the 1.1 GHz grade) that ignores clock
+latency, and only their hold check is cut. No setup path
 is false. The SDC gives the reason beside each of these:
 
 * reset pins into their synchronizers, because assertion needs no clock and the release is
@@ -1028,9 +1029,11 @@ hierarchy, at both grades. At 1.1 GHz we aim at +10 ps of setup or more at each 
 so that the readings of the flow and of sign-off stay clear of zero, and at least +5 ps of hold at
 FF at each level.
 
-The 1.1 layouts leave about 80 ps of setup in the lane and 90 ps in the top at 1.0 GHz, and 72 ps
-in flat timing, so the grade needs about 20 to 30 ps more on the worst paths than the routed 1.1
-databases give. The plan is a timing ECO on those databases (release 1.2), as a scripted stage like
+The 1.1 layouts leave 80.2 ps of setup in the lane and 89.7 ps in the top at 1.0 GHz, and 72.3 ps
+in flat timing (release run of 1.1, commit 1e866a0), so the grade needs about 20 to 30 ps more on
+the worst paths than the routed 1.1 databases give. Timed at 909 ps with no change to the layout,
+15 lane ends, 2 top ends and 63 ends in flat timing fail, the worst by 21.0 ps, and every class
+fails by cell choice, not by logic depth that only a retiming could cure (runs/grade_1g1_start.rst). The plan is a timing ECO on those databases (release 1.2), as a scripted stage like
 that of 1.1, with the frozen check against 1.1 (outline, pins, pin order, the lane's abstract and
 its spare cells kept):
 
