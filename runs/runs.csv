@@ -66,3 +66,11 @@ release 1.1 checks and fault targets on 1.0 stand-ins: all pass and every fault 
 trg_lane 1.1 whole sign-off on the 1.0 stand-in: 24 passed and fails coverage mutants frozen goals (commit 048cdc9),80.1,,0.8,,0,6408.5
 trg_lane release 1.1 run of commit 1e866a0 (make signoff clean clone),80.2,0.0,7.3,,0,6509.9
 trg_top release 1.1 run of commit 1e866a0 (make signoff clean clone),89.7,0.0,11.3,,0,1390.1
+trg_lane 1.1 layout timed at 909 ps (flow extraction; constraints of commit 3eb3ee2),-8.4,-61.6,,,,6509.9
+trg_top 1.1 layout timed at 909 ps (flow extraction; constraints of commit 3eb3ee2),-21.0,-22.1,,,,1390.1
+flat hierarchy of 1.1 timed at 909 ps (flow extraction; constraints of commit 3eb3ee2),-18.7,-273.7,,,,
+trg_lane 1.2 s1_repair first run at 909 ps (trial before commit 3f774ed),25.8,0.0,6.6,,0,6507.4
+trg_top 1.2 s1_repair first run at 909 ps (trial before commit 3f774ed),-1.1,-1.1,12.1,,0,1389.3
+trg_top 1.2 s1_repair with SLVT port buffers (trial before commit 3f774ed),6.0,0.0,12.1,,0,1389.6
+trg_lane 1.2 s1_repair with the scan output guard (commit 3f774ed),25.8,0.0,6.6,,0,6507.1
+trg_top 1.2 s1_repair on the guarded lane (commit 3f774ed),23.8,0.0,12.1,,0,1389.3

@@ -38,3 +38,9 @@ output_ns = [0.0, 0.609]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.609]
+
+# POWER
+# The workload runs at the grade's period, so that its activity gives the
+# power of the 1.1 GHz part.
+[power]
+workload = "case=workload +period_ns=0.909"

@@ -30,5 +30,9 @@ vars = { CLOCK_PERIOD = "909" }
 
 # POWER
 
+# The workload runs at the grade's period, so that its activity gives the
+# power of the 1.1 GHz part, and each SRAM counts 4.4 mW, the requirements'
+# 4 mW at 1 GHz scaled with frequency.
 [power]
+workload = "case=workload +period_ns=0.909"
 macro_mw.fakeram_256x64 = 4.4
