@@ -376,8 +376,9 @@ table.
        buffers are kept out of the repair.
      - sign-off hold in shift at FF at both levels, flat shift hold at FF, scan shift of the ECO
        netlists
-     - planned
-     -
+     - passed
+     - hold at FF in shift +7.3 ps (lane) and +11.3 ps (top) at both grades, flat +7.4 ps; 4 of 4
+       and 20 of 20 chains shift on the 1.2 netlists (release run of 1.2)
    * - R5-3
      - A retiming of the strobe timer changes its 118 registers, so that the routed netlist no
        longer proves equal to the frozen RTL, the chains must be balanced again and the 1.0 GHz
@@ -387,8 +388,8 @@ table.
        keeps to swaps, sizing and buffering and the RTL stays that of 1.1. A retiming would be an
        RTL change under the freeze rule, with both grades signed off again.
      - equivalence of the routed 1.2 netlists with the 1.1 RTL
-     - planned
-     -
+     - passed
+     - both routed 1.2 netlists proved equal (``make speed-checks``, release run of 1.2)
    * - R5-4
      - The drop scales with current. At 4.4 mW per SRAM and the logic at 1.1 times its power, the
        top's drop rises from 1.17% to about 1.29% at the assumed bumps and from 1.42% to about
@@ -398,8 +399,9 @@ table.
      - The drop is analysed at the grade's power (4.4 mW SRAMs, the workload's activity at 909 ps)
        at the assumed bumps and at the four positions of the integration notes.
      - sign-off ir of the 1.1 GHz configuration, ``make ir-bump-shifts GRADE=1g1``
-     - planned
-     -
+     - passed
+     - top 1.28% at the assumed bumps and at most 1.552% (VSS, grid moved north) at the four
+       positions, lane 0.25%, at 16.7 and 162.0 mW (release run of 1.2)
    * - R5-5
      - 3% of 909 ps is 27.3 ps, so constraints that take 3% of the period would run 2.7 ps looser
        than the grade's table.
@@ -407,8 +409,8 @@ table.
      - The constraints keep the setup uncertainty at 30 ps at either grade, and only the period
        moves.
      - the grade's constraints as sign-off reads them (sdc)
-     - planned
-     -
+     - passed
+     - sdc passes at 909 ps at both levels with 30 ps of setup uncertainty (release run of 1.2)
 
 Worked through with no fault: the lane's 300 ps share at 909 ps (270 ps after uncertainty, as at
 1.0 GHz), the trigger and readout ports (509 and 409 ps inside), receive capture (hold does not

@@ -116,6 +116,13 @@ a, b    VDD     VSS     Margin to 1.6%
 
 The least margin is 0.185% (1.30 mV), on VSS with the grid at a = 0, b = 25 um.
 
+At the 1.1 GHz grade the top draws 162.0 mW (TT, workload at 909 ps, each SRAM at 4.4 mW), and the
+same positions give 1.28% on the worse rail at a = b = 0 (sign-off), and 1.489% and 0.874%, 0.792%
+and 1.552%, and 1.174% and 1.146% (VDD and VSS) at the other three (``make ir-bump-shifts
+GRADE=1g1``, release run of 1.2, commit 627b8a3). The least margin is 0.048% (0.34 mV), on VSS with
+the grid at a = 0, b = 25 um, so the 1.1 GHz part leaves the chip almost no room on the bump
+positions that this section allows.
+
 Other offsets are not covered, and some are worse. Where a row or column of one rail lies so close
 to a die edge that its pads leave the die, that rail is fed from the next row or column in, up to
 58 um from an end of the SRAM row. The same analysis with the grid at a = 2, b = 14 um gives 1.948%

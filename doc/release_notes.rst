@@ -1,6 +1,76 @@
 Thimbleberry-TRG release notes
 ==============================
 
+Release 1.2
+-----------
+
+Release 1.2 adds a 1.1 GHz speed grade for DDR5-8800 on the layout of 1.1: core_clk and rx_clk0 to
+rx_clk3 at 909 ps, with the function, registers, outline, pins and pin order of 1.1. One layout is
+signed off at both grades, so one GDS serves both parts. The grade's figures and their derivation
+are in Thimbleberry-TRG specification, section 1.1 GHz grade. Its figures are those of the whole
+``make signoff`` run on a clean clone of commit 627b8a3 (runs/release_1_2.rst, runs/signoff.csv).
+
+Changes
+~~~~~~~
+
+* The constraints take the grade from ``CLOCK_PERIOD`` (1000 ps by default, 909 ps). The core and
+  rx clock periods, the lane's core_clk port budgets (300 ps inside the lane at either grade) and
+  the bounds of the resets and crossings follow it. The setup uncertainty stays at 30 ps, the
+  interface and clock budgets stay absolute. With the default the 1.0 base rebuilds bit-identical.
+* Timed at 909 ps with no change, the 1.1 layouts failed setup on 15 lane ends, 2 top ends and 63
+  flat ends, the worst by 21.0 ps, every class by cell choice (runs/grade_1g1_start.rst). The worst
+  flat path of 1.1, which cost 5.7 ps against 1.0, is the cone of the 1.1 align patch.
+* A timing ECO on the routed 1.1 databases (``make speed``, speed/speed.mk): one routed repair at
+  909 ps per level with threshold swaps to SLVT, sizing and buffering, then hold at both corners in
+  the merged mode, so that the shift hops are repaired as well (runs/speed_eco.rst). Port buffers on
+  ports that miss take the SLVT cell of their size. The lane's stages also hold ``scan_out[0]`` to
+  the top's need from the rx_clk pin. No RTL change: 1.2 keeps the RTL of 1.1.
+* Against 1.1 the lane added 79 cells (hold buffers), swapped 104 to SLVT and resized 21, and the
+  top added 1, swapped 9 and resized 4. The outline, pins, pin order, logic of both levels (sign-off
+  frozen against 1.1), the lane abstract (``make check-speed-abstract``) and the spare cells are
+  those of 1.1, and both routed netlists are proved equal to the 1.1 RTL.
+* Sign-off configurations for the 1.1 GHz grade (signoff/trg_lane_1g1.toml,
+  signoff/trg_top_1g1.toml) share with those of 1.0 GHz one common file per level. The 1.1 GHz
+  power runs the workload at 909 ps and counts each SRAM at 4.4 mW.
+* ``GRADE=1g1`` writes the hand-off views, flat timing, the capture table
+  (doc/capture_table_1g1.rst) and the read-back of the 1.1 GHz grade into folders of their own.
+  ``make signoff`` runs both grades, with the drop at the four bump positions at 1.1 GHz.
+
+Figures
+~~~~~~~
+
+====================================== ==================== ==================== ====================
+Figure                                 1.2 at 1.0 GHz       1.2 at 1.1 GHz       1.1 at 1.0 GHz
+====================================== ==================== ==================== ====================
+trg_lane verdict                       SIGNOFF PASS         SIGNOFF PASS         SIGNOFF PASS
+trg_top verdict                        OPEN, two tool items OPEN, two tool items OPEN, two tool items
+Setup slack at SS, lane and top        +57.6, +114.6 ps     +31.5, +23.6 ps      +80.2, +89.7 ps
+Hold slack at FF, lane and top         +7.3, +11.3 ps       +7.3, +11.3 ps       +7.3, +11.3 ps
+Flat timing, setup SS and hold FF      +115.8, +7.4 ps      +24.8, +7.4 ps       +72.3, +7.4 ps
+Receive spread and skew at SS          3.4, 4.0 ps          3.4, 4.0 ps          3.4, 4.0 ps
+core_clk skew and insertion, hierarchy 51.2, 417.6 ps       51.2, 417.6 ps       50.8, 417.5 ps
+Static IR drop, lane and top           0.23%, 1.17%         0.25%, 1.28%         0.23%, 1.17%
+Power at TT, lane and top              15.3, 148.0 mW       16.7, 162.0 mW       15.3, 147.9 mW
+Leakage at TT, lane and top            0.059, 1.563 mW      0.059, 1.563 mW      0.057, 1.562 mW
+SLVT share, lane and top               1.0%, 3.0%           1.0%, 3.0%           0.7%, 2.9%
+Mutants, lane and top (all)            100%, 93.3%          100%, 93.3%          100%, 93.3%
+====================================== ==================== ==================== ====================
+
+The 1.1 layouts at 1.1 GHz, before the ECO, read -8.4 ps of setup in the lane, -21.0 ps in the top
+and -18.7 ps in flat timing (the flow's timing, runs/grade_1g1_start.rst).
+
+Costs against 1.1:
+
+* The lane's setup at 1.0 GHz falls from +80.2 ps to +57.6 ps. Its worst end is now the
+  ``strobe_in[53]`` input, whose budget follows the period, so it keeps the same slack at both
+  grades. The ECO's hold pass padded 79 ends that its threshold swaps had brought under the 5 ps
+  margin, and one of its cells (32.5 ps) lies on that path. The lane's goal at 1.0 GHz is therefore
+  the grades' +10 ps aim, not the 1.1 rule of at most 5 ps lost.
+* 110 more SLVT cells in the lane and 10 in the top. Leakage at TT rises from 0.057 to 0.059 mW in
+  the lane and stays at 1.56 mW in the top.
+* At 1.1 GHz the top's drop with the bump grid moved north by half a pitch is 1.552% on VSS, 0.048%
+  under the top's 1.6% share (Thimbleberry-TRG integration notes, section Power feed).
+
 Release 1.1
 -----------
 

@@ -74,3 +74,7 @@ trg_top 1.2 s1_repair first run at 909 ps (trial before commit 3f774ed),-1.1,-1.
 trg_top 1.2 s1_repair with SLVT port buffers (trial before commit 3f774ed),6.0,0.0,12.1,,0,1389.6
 trg_lane 1.2 s1_repair with the scan output guard (commit 3f774ed),25.8,0.0,6.6,,0,6507.1
 trg_top 1.2 s1_repair on the guarded lane (commit 3f774ed),23.8,0.0,12.1,,0,1389.3
+trg_lane release 1.2 run of commit 627b8a3 at 1.0 GHz (make signoff clean clone),57.6,0.0,7.3,,0,6515.5
+trg_lane release 1.2 run of commit 627b8a3 at 1.1 GHz (make signoff clean clone),31.5,0.0,7.3,,0,6515.5
+trg_top release 1.2 run of commit 627b8a3 at 1.0 GHz (make signoff clean clone),114.6,0.0,11.3,,0,1390.2
+trg_top release 1.2 run of commit 627b8a3 at 1.1 GHz (make signoff clean clone),23.6,0.0,11.3,,0,1390.2

@@ -13,72 +13,78 @@ history per lane in 12 SRAMs and streams each record out.
 
 The routed lane (left, 68.1 x 169.0 um) and the routed top (middle, 309.3 x
 221.9 um) with its four lanes on the south edge, the spine, the row of 12
-SRAMs and the north band, and the lane with the cells of the 1.1 ECO marked
-(right: spare cells white, the hold repair red). Pictures from the 1.1 build
-of commit 1e866a0.
+SRAMs and the north band (pictures from the 1.2 build of commit 627b8a3),
+and the lane with the cells of the 1.1 ECO marked (right: spare cells white,
+the hold repair red, from the 1.1 build of commit 1e866a0).
 
 ## Status
 
-This is release 1.1, an ECO on the routed databases of release 1.0
-(doc/release_notes.rst). `make` rebuilds the 1.0 databases from the
-unchanged rtl/, constraints/ and flow/ and holds them to the record of
-their hashes (eco/base_1.0.txt); the ECO then patches the top's align
-control from eco/align_start.patch, adds spare cells at both levels, routes
-only the changed nets and runs the routed repair. The outline, the pins and
-the lane's abstract are those of 1.0.
+This is release 1.2, which adds a 1.1 GHz speed grade for DDR5-8800 (core_clk
+and the receive clocks at 909 ps) on the layout of release 1.1, signed off at
+both grades so that one GDS serves both parts (doc/release_notes.rst). `make`
+rebuilds the 1.0 databases from the unchanged rtl/, constraints/ (at their
+default period of 1000 ps) and flow/, holds them to the record of their hashes
+(eco/base_1.0.txt), runs the 1.1 ECO on them (the top's align patch from
+eco/align_start.patch, spare cells, incremental route and routed repair), and
+then the 1.2 timing ECO on the routed 1.1 databases (speed/: one routed
+repair at 909 ps per level with threshold swaps to SLVT, sizing and
+buffering). 1.2 keeps the RTL, outline, pins, pin order, logic, lane abstract
+and spare cells of 1.1. Releases 1.0 and 1.1 are built by the same `make` on
+the way, and stay buildable at their own commits (5fa9f03 and 14a2679).
 
-**trg_lane is signed off** (SIGNOFF PASS). **trg_top is not signed off by
-the sign-off command**: its run is OPEN on two items that stand in
-`signoff/pending` as faults of the command, not of the design, tried again
-with sign-off 1.6d in this release. Both come from the receive pins of the
-top, which lie on the lane pins below them with no wire: the command reads
-those 524 nets as unrouted (`parasitics`) and the 520 receive inputs as
-unbuffered (`electrical:port_buffers`), although the lane's own run finds a
-buffer or delay cell behind each. The project's check `make check-abutted`
-stands in for both and passes. Everything else passes at both levels, in both
-modes, at SS, TT and FF, with the frozen outline, pins and pin order against
-1.0 and the ECO's own slack goals.
+**trg_lane is signed off at both grades** (SIGNOFF PASS at 1.0 GHz and at
+1.1 GHz). **trg_top is not signed off by the sign-off command at either
+grade**: both runs are OPEN on the two items that stand in `signoff/pending`
+as faults of the command, not of the design, tried again with sign-off 1.6d
+in this release. Both come from the receive pins of the top, which lie on the
+lane pins below them with no wire: the command reads those 524 nets as
+unrouted (`parasitics`) and the 520 receive inputs as unbuffered
+(`electrical:port_buffers`), although the lane's own run finds a buffer or
+delay cell behind each. The project's check `make check-abutted` stands in
+for both and passes. Everything else passes at both levels, both grades, in
+both modes, at SS, TT and FF, with the frozen outline, pins, pin order and
+logic against 1.1, the goals of each grade, every project check and every
+fault target failing as it should. At 1.1 GHz setup clears the +10 ps aim at
+each level and in flat timing.
 
 The figures below are from one `make signoff SIGNOFF_FLAGS=--record` on a
-clean clone of commit 1e866a0 (runs/release_1_1.rst, runs/signoff.csv),
-unless a row names another run. Later commits change documents only.
+clean clone of commit 627b8a3 (runs/release_1_2.rst, runs/signoff.csv),
+unless a row names another run. The 1.1 column is that of the release run of
+commit 1e866a0. Later commits change documents only.
 
-| Target | Specification | Release 1.1 | Release 1.0 | Run |
-|---|---|---|---|---|
-| Samples per cycle, least over the lanes | 16 | 16 | 16 | sign-off bench, workload |
-| UIs per cycle, least over the DQ lanes at 8000 MT/s | 8 | 8 | 8 | sign-off bench, workload |
-| Rx pins to trigger port | at most 26 cycles | 23 on the workload, 24 with a lane not enabled | 23 | sign-off bench; copies of `late_lanes` and `late_ready` (runs/late_lanes.rst) |
-| Bench runs | 12 of 12, both levels | 12 of 12 and the 6 extra runs, both levels | 12 and 4 | sign-off bench and mutants |
-| Mutants caught, all and control | 85% and 70% | lane 100% and 95%, top 93.3% and 70% | the same | sign-off mutants |
-| Line and branch coverage | 90% | lane 100% and 99.7%, top 99.8% and 99.1% | lane 99.9% and 99.3% | sign-off coverage, also in CI |
-| Setup slack at SS, both modes | no violation, and 1.1 within 5 ps of 1.0 | lane +80.2 ps, top +89.7 ps | +80.1 ps, +89.1 ps | sign-off slack, goals |
-| Hold slack at FF, both modes | no violation; 1.1: lane at least +5 ps | lane +7.3 ps, top +11.3 ps | +0.8 ps, +11.3 ps | sign-off slack, goals |
-| Flat timing of the hierarchy, setup at SS and hold at FF | no violation | func +72.3 ps and +7.4 ps, shift +573.9 ps and +7.4 ps | func +78.0 and +7.4 ps | `make checks` |
-| rx capture skew, insertion, data spread | 80 ps, 350 ps, 40 ps | 4.0 ps, 154.4 ps, 3.4 ps (SS, worst lane); at FF 90.1 ps insertion | the same | `make checks`, doc/capture_table.rst |
-| core_clk skew and insertion in a lane | 80 ps, 350 ps | 26.6 ps, 286.1 ps (SS, worst lane) | 26.6 ps, 285.9 ps | `make checks` |
-| core_clk skew and insertion over the hierarchy | 100 ps, 600 ps | 50.8 ps, 417.5 ps (SS) | 49.1 ps, 416.0 ps | `make checks` |
-| Static IR drop | 0.4% lane, 1.6% top | lane 0.23%, top 1.17% | the same | sign-off ir |
-| DRC and LVS | clean | clean, both levels | clean | sign-off drc, lvs |
-| Frozen against 1.0 | outline, pins, pin order; lane logic | unchanged; lane abstract unchanged | | sign-off frozen, `make check-eco-abstract` |
-| Cells added, removed, resized, moved; nets rerouted | | lane 975, 0, 21, 0; 752. top 316, 6, 1, 2; 1,859 | | sign-off frozen |
-| SLVT share | at most 35% per level | lane 0.7%, top 2.9% | 0.8%, 3.0% | `make checks` |
-| Utilization by the specification's definition | 54% lane, 52% top at the start | lane 57.8%, top 64.0% routed | 56.9%, 62.3% | `make checks` |
-| Die area (goal at RTL freeze) | lane 11,519 um2, top 68,649 um2 | lane 11,518 um2, top 68,649 um2 | the same | sign-off goals |
-| Scan chains within 10% of the level's mean, shift through every chain | all chains | lane 4 x 2,059 flops, top's own 515 to 516; 4 of 4 and 20 of 20 shift | top 513 to 514 | `make check`, `make checks` |
-| Spare cells | | lane 680 in 40 clusters, top 272 in 16 | none | `make check-eco-spares`, runs/spare_cells.rst |
-| Lane cells | 37,500 synthesized, 40,800 routed (requirements: 27,000) | 37,526 synthesized, 41,905 placed with spares | 37,526 | sign-off size |
-| Top cells | 6,100 synthesized, 12,000 routed (requirements: 14,000) | 6,132 synthesized | 6,117 | sign-off size |
-| Power at TT on the workload | none given | lane 15.3 mW, top 147.9 mW | 15.2 mW, 147.6 mW | sign-off power |
+| Target | Specification | 1.2 at 1.0 GHz | 1.2 at 1.1 GHz | 1.1 at 1.0 GHz | Run |
+|---|---|---|---|---|---|
+| Samples per cycle, least over the lanes | 16 | 16 | 16 | 16 | sign-off bench, workload |
+| UIs per cycle, least over the DQ lanes | 8 | 8 | 8 | 8 | sign-off bench, workload |
+| Rx pins to trigger port | at most 26 cycles | 23 on the workload, 24 with a lane not enabled | the same cycles | the same | sign-off bench; runs/late_lanes.rst |
+| Mutants caught, all and control | 85% and 70% | lane 100% and 95%, top 93.3% and 70% | the same | lane 100% and 95%, top 93.3% and 70% | sign-off mutants |
+| Line and branch coverage | 90% | lane 100% and 99.7%, top 99.8% and 99.1% | the same | lane 100% and 99.7%, top 99.8% and 99.1% | sign-off coverage |
+| Setup slack at SS, both modes | no violation; at 1.1 GHz aim +10 ps | lane +57.6 ps, top +114.6 ps | lane +31.5 ps, top +23.6 ps | lane +80.2 ps, top +89.7 ps | sign-off slack, goals |
+| Hold slack at FF, both modes | no violation; lane at least +5 ps | lane +7.3 ps, top +11.3 ps | lane +7.3 ps, top +11.3 ps | lane +7.3 ps, top +11.3 ps | sign-off slack, goals |
+| Flat timing, setup at SS and hold at FF | no violation; at 1.1 GHz aim +10 ps | func +115.8 and +7.4 ps, shift +574.9 and +7.4 ps | func +24.8 and +7.4 ps, shift +483.9 and +7.4 ps | func +72.3 and +7.4 ps | `make checks` |
+| rx capture skew, insertion, data spread (SS, worst lane) | 80 ps, 350 ps, 40 ps | 4.0, 154.4, 3.4 ps | 4.0, 154.4, 3.4 ps | 4.0, 154.4, 3.4 ps | doc/capture_table.rst, doc/capture_table_1g1.rst |
+| core_clk skew and insertion over the hierarchy | 100 ps, 600 ps | 51.2, 417.6 ps | 51.2, 417.6 ps | 50.8, 417.5 ps | `make checks` |
+| Static IR drop at the assumed bumps | 0.4% lane, 1.6% top | lane 0.23%, top 1.17% | lane 0.25%, top 1.28% | lane 0.23%, top 1.17% | sign-off ir |
+| Static IR drop, top, bump grid moved by half a pitch | 1.6% | not run in 1.2 | 1.489% (VDD, east), 1.552% (VSS, north), 0.048% margin | 1.42% at most (1.0) | `make ir-bump-shifts` |
+| Power at TT on the workload, lane and top | none given | 15.3, 148.0 mW | 16.7, 162.0 mW | 15.3, 147.9 mW | sign-off power |
+| Leakage at TT, lane and top's own cells | none given | 0.059, 1.563 mW | the same cells | 0.057, 1.562 mW | sign-off power |
+| SLVT share | at most 35% per level | lane 1.0%, top 3.0% | the same cells | lane 0.7%, top 2.9% | `make checks` |
+| DRC and LVS | clean | clean, both levels | the same layout | clean | sign-off drc, lvs |
+| Frozen against 1.1 | outline, pins, pin order, logic | unchanged at both levels; lane abstract unchanged | the same layout | | sign-off frozen, `make check-speed-abstract` |
+| Cells added, removed, resized, moved; nets rerouted | | lane 79, 0, 125, 4; 647. top 1, 0, 13, 4; 262 | the same layout | | sign-off frozen |
+| Utilization by the specification's definition | 54% lane, 52% top at the start | lane 57.8%, top 64.0% routed | the same | lane 57.8%, top 64.0% | `make checks` |
+| Die area | lane 11,519 um2, top 68,649 um2 | lane 11,518 um2, top 68,649 um2 | the same | the same | sign-off goals |
+| Scan chains, shift through every chain | within 10% of the mean | lane 4 x 2,059, top's own 515 to 516; 4 of 4 and 20 of 20 shift | the same | the same | `make checks` |
+| Spare cells | | lane 680 in 40 clusters, top 272 in 16, as in 1.1 | the same | the same | sign-off frozen |
 
-Costs against release 1.0:
+Costs against release 1.1:
 
-* Flat timing of the hierarchy gives setup +72.3 ps at SS against +78.0 ps.
-  Both levels alone are within 0.6 ps of 1.0, and the worst flat path was not
-  examined in this release.
-* The top's utilization rises from 62.3% to 64.0% and the lane's from 56.9%
-  to 57.8%, for the spare cells and the lane's hold repair.
-* With a lane not enabled that never reaches READY, every trigger takes the
-  worst latency (runs/late_lanes.rst).
+* The lane's setup at 1.0 GHz falls from +80.2 ps to +57.6 ps. The ECO's hold
+  pass padded 79 ends that its threshold swaps had brought under the 5 ps
+  margin, one of them on the `strobe_in[53]` input path, whose budget follows
+  the period, so that end now binds at both grades with the same slack. The
+  lane's setup goal at 1.0 GHz is therefore the grades' +10 ps aim.
+* 110 more SLVT cells in the lane and 10 more in the top.
 
 The planned sizes are those of the frozen RTL with four rectangles, the
 smallest accepted value. The lane is 39% over the requirements' 27,000
@@ -95,7 +101,9 @@ check, which allows 1.5 times the planned size, passes against either.
 
 Release 1.1 changes the top's align control by the patch in eco/, which
 `make eco-src` applies to a copy of rtl/, so that rtl/ stays the 1.0 design
-that the ECO starts from. The RTL is frozen at commit a169ed0, with two later changes that each had a
+that the ECO starts from. Release 1.2 changes no RTL: no path at 909 ps
+missed by logic depth that threshold swaps could not recover
+(runs/grade_1g1_start.rst). The RTL is frozen at commit a169ed0, with two later changes that each had a
 reason from a report and went through the whole flow and sign-off again: the
 test clock mux as one AO22 with each clock on one pin (review finding R3-4,
 commit 6e72ed6) and the ring node's core side held off while the ring reset
@@ -118,9 +126,8 @@ the mutants at the top under the sign-off command, takes the lane through
 global placement with its equivalence proof, places both levels, holds them
 to the floorplan and scan targets, and runs the early sign-off checks on both
 placed levels. The bench runs on the 1.1 sources of `make eco-src`. A clean
-clone of commit 1e866a0 passed it in 19.6 minutes with no environment but
-PATH, HOME and CI, beside the release run on the same machine, and a clean
-clone of commit e3283aa passed it in 15.0 minutes on the machine alone.
+clone of commit b6e9693 passed it in 19.2 minutes with no environment but
+PATH, HOME and CI, while a whole sign-off shared the machine.
 
 The whole build and sign-off:
 
@@ -149,11 +156,11 @@ of 1.1) and each check on a bad input of its own (`make check-faults`, `make
 eco-faults`, among them the run `late_lanes` failing on the 1.0 RTL).
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
-In release 1.1, on a clean clone of commit 1e866a0, `make signoff
-SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=8` took 54 minutes on this
-15-core machine: trg_lane PASS, trg_top OPEN on the two items above, every
-project check passing and every fault target failing as it should
-(runs/release_1_1.rst).
+On a clean clone of commit 627b8a3, `make signoff SIGNOFF_FLAGS=--record
+THREADS=8 SIGNOFF_JOBS=4` took 94 minutes on this 15-core machine and exited
+0: trg_lane PASS and trg_top OPEN on the two items above at both grades,
+every project check passing and every fault target failing as it should
+(runs/release_1_2.rst).
 
 The speed grade is chosen by `GRADE`: `1g0` (the default, 1000 ps on
 core_clk and the receive clocks) or `1g1` (909 ps), which reaches the
@@ -187,9 +194,10 @@ with pytest. Which tool runs each step is in tools/README.rst.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file, as in release 1.0 |
 | `eco/` | release 1.1: the RTL patch, the record of the 1.0 base and the ECO's make rules |
+| `speed/` | release 1.2: the make rules of the timing ECO for the 1.1 GHz grade |
 | `tb/` | the self-checking testbench and the SRAM simulation model |
 | `model/` | the reference model and the generator of `tests/cases/` |
-| `constraints/` | one SDC per level for both modes |
+| `constraints/` | one SDC per level for both modes and both grades, and the ECOs' flow-only guards |
 | `flow/`, `scripts/` | layout stages and the project's own checks |
 | `tools/` | everything that names the tools, with their versions |
 | `signoff/` | sign-off configurations; the limits files are locked |
