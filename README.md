@@ -127,7 +127,8 @@ global placement with its equivalence proof, places both levels, holds them
 to the floorplan and scan targets, and runs the early sign-off checks on both
 placed levels. The bench runs on the 1.1 sources of `make eco-src`. A clean
 clone of commit b6e9693 passed it in 19.2 minutes with no environment but
-PATH, HOME and CI, while a whole sign-off shared the machine.
+PATH, HOME and CI, while a whole sign-off shared the machine, and a clean
+clone of commit 0bc223b in 16.8 minutes on the machine alone.
 
 The whole build and sign-off:
 
