@@ -30,4 +30,7 @@ vars = { CLOCK_PERIOD = "1000" }
 # POWER
 
 [power]
-macro_mw.fakeram_256x64 = 4.0
+# The power check adds this to what the SRAM's Liberty gives, which is 2.828 mW
+# per instance on the 1.2 workload, so 4.0 - 2.828 brings each SRAM to the
+# specification's 4 mW in total.
+macro_mw.fakeram_256x64 = 1.172

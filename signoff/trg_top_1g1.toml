@@ -31,8 +31,9 @@ vars = { CLOCK_PERIOD = "909" }
 # POWER
 
 # The workload runs at the grade's period, so that its activity gives the
-# power of the 1.1 GHz part, and each SRAM counts 4.4 mW, the requirements'
-# 4 mW at 1 GHz scaled with frequency.
+# power of the 1.1 GHz part. Each SRAM must total 4.4 mW, the specification's
+# 4 mW scaled with frequency, and the power check adds macro_mw to the 3.098 mW
+# that the SRAM's Liberty gives per instance on this workload, so 4.4 - 3.098.
 [power]
 workload = "case=workload +period_ns=0.909"
-macro_mw.fakeram_256x64 = 4.4
+macro_mw.fakeram_256x64 = 1.302
