@@ -1,24 +1,24 @@
 {
   "top": "trg_lane",
   "files": [
-    "build/eco/src/rtl/trg_pkg.sv",
-    "build/eco/src/rtl/trg_sync.sv",
-    "build/eco/src/rtl/trg_reset_sync.sv",
-    "build/eco/src/rtl/trg_clock_gate.sv",
-    "build/eco/src/rtl/trg_clock_mux.sv",
-    "build/eco/src/rtl/trg_rx_capture.sv",
-    "build/eco/src/rtl/trg_rx_fifo.sv",
-    "build/eco/src/rtl/trg_lane_align.sv",
-    "build/eco/src/rtl/trg_crossing_finder.sv",
-    "build/eco/src/rtl/trg_preamble_matcher.sv",
-    "build/eco/src/rtl/trg_strobe_timer.sv",
-    "build/eco/src/rtl/trg_ui_sampler.sv",
-    "build/eco/src/rtl/trg_dfe.sv",
-    "build/eco/src/rtl/trg_mask_slice.sv",
-    "build/eco/src/rtl/trg_mask_tester.sv",
-    "build/eco/src/rtl/trg_lane_regs.sv",
-    "build/eco/src/rtl/trg_ring_node.sv",
-    "build/eco/src/rtl/trg_lane.sv"
+    "rtl/trg_pkg.sv",
+    "rtl/trg_sync.sv",
+    "rtl/trg_reset_sync.sv",
+    "rtl/trg_clock_gate.sv",
+    "rtl/trg_clock_mux.sv",
+    "rtl/trg_rx_capture.sv",
+    "rtl/trg_rx_fifo.sv",
+    "rtl/trg_lane_align.sv",
+    "rtl/trg_crossing_finder.sv",
+    "rtl/trg_preamble_matcher.sv",
+    "rtl/trg_strobe_timer.sv",
+    "rtl/trg_ui_sampler.sv",
+    "rtl/trg_dfe.sv",
+    "rtl/trg_mask_slice.sv",
+    "rtl/trg_mask_tester.sv",
+    "rtl/trg_lane_regs.sv",
+    "rtl/trg_ring_node.sv",
+    "rtl/trg_lane.sv"
   ],
   "inc": [],
   "clocks": [
@@ -63,18 +63,18 @@
   "bench": {
     "top": "trg_tb",
     "files": [
-      "build/eco/src/rtl/trg_sram_256x64.sv",
-      "build/eco/src/rtl/trg_ring_master.sv",
-      "build/eco/src/rtl/trg_top_regs.sv",
-      "build/eco/src/rtl/trg_strobe_broadcast.sv",
-      "build/eco/src/rtl/trg_align_control.sv",
-      "build/eco/src/rtl/trg_trigger_qualifier.sv",
-      "build/eco/src/rtl/trg_timestamp.sv",
-      "build/eco/src/rtl/trg_history_writer.sv",
-      "build/eco/src/rtl/trg_readout.sv",
-      "build/eco/src/rtl/trg_top.sv",
-      "build/eco/src/tb/models/fakeram_256x64.sv",
-      "build/eco/src/tb/trg_tb.sv"
+      "rtl/trg_sram_256x64.sv",
+      "rtl/trg_ring_master.sv",
+      "rtl/trg_top_regs.sv",
+      "rtl/trg_strobe_broadcast.sv",
+      "rtl/trg_align_control.sv",
+      "rtl/trg_trigger_qualifier.sv",
+      "rtl/trg_timestamp.sv",
+      "rtl/trg_history_writer.sv",
+      "rtl/trg_readout.sv",
+      "rtl/trg_top.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/trg_tb.sv"
     ],
     "inc": [],
     "data": [

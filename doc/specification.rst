@@ -804,6 +804,74 @@ integration notes, section Power feed, gives the bump positions that this holds 
 the top, feed points spread over each pad give about 1.5% (est.), close to its share, where a single
 point per bump at the same pitch gives about 3.2% (est.).
 
+Clock gating
+------------
+
+Release 1.3 gates the clocks of the lane's datapath registers, which 1.2 clocked in every cycle. The
+workload holds a valid word in a lane in about half of its cycles (rx_valid high in 50.3% of them, in
+one run of about 9,600 words after the settings are written), and between runs the datapath only
+reloads idle words, which the alignment forces to zero. Each gate is an ICGx1 behind
+trg_clock_gate, enabled by a condition that the logic already has, and opened by scan_en in shift
+mode as the settings gates are. The ports and the register file of both levels behave exactly as in
+1.2 in every cycle, so the interface is unchanged.
+
+================================ ============================= ===== ======================= ========
+Gated group                      Registers                     Flops Enable                  Open on
+                                                                                             workload
+================================ ============================= ===== ======================= ========
+receive FIFO entries (rx_clk)    entry[0] to entry[3]          520   its write select        25.0%
+                                                                     (not wr_rst)
+receive FIFO data register       rd_data                       128   the held word's valid   50.3%
+alignment delay line             delay_data[1:2]               256   valid_word or           50.3%
+                                                                     delay_valid[1]
+lane word delay line             data_delay[1:8]               1,024 datapath_busy           50.3%
+crossing finder                  stage 1 and 2 data            622   datapath_busy           50.3%
+preamble matcher                 stages 1 to 9                 2,117 datapath_busy           50.3%
+mask tester, each of 4 slices    positions, samples, offsets,  287   datapath_busy           50.3%
+                                 counts, time hits, levels
+================================ ============================= ===== ======================= ========
+
+The flop counts are those of the 1.3 synthesis. The share of workload cycles in which a gate is open
+is taken from the 1.2 workload's activity, where datapath_busy follows rx_valid to within the 14
+cycles of each run's tail. A run of L valid words keeps the busy gates open for L + 14 cycles, so
+traffic in short runs saves less than the workload does (a third less at L = 30).
+
+datapath_busy is ``rst | word_valid | (|valid_delay[13:1])``, from registers that the lane already
+has. It opens with the first valid word of a run and stays open until the invalid word behind the
+last one has reached the deepest gated stages, the matcher's stage 9 and the slices' levels, which
+hold word k in cycle A(k)+12. Each gated stage therefore ends a run holding
+an invalid word, whose flags and valid bits are zero, as in 1.2. Registers that carry state from word
+to word (the matcher's gap counter, history and window state, the crossing finder's hysteresis state
+and crossing flags, the slices' edge distance), the valid, start and test flags of the crossing
+finder and the slices, and every output register keep the free clock, so they evolve as in 1.2 on
+the zero words. The matcher's valid, start and flag bits travel with its stage data and are gated
+with it. Every read of a gated register is behind a valid, start or test flag that is loaded in the
+same cycle, and every run begins with run_start, which the matcher, the crossing finder (hysteresis
+state 0) and the mask slices use in place of what they held from the run before. A gated register can
+therefore hold another value than in 1.2 only in cycles in which nothing reads it. Settings that
+change between runs reach the gated stages with the first word of the next run, as the new word's own
+compares and windows are computed from the settings of that cycle.
+
+An apply restarts the matcher through the start bit of the word that enters its stage 1. With the
+gate closed between runs, an apply in that time marks no word, and one in the last cycles of a run's
+tail can leave its start bit in a middle stage until the next run. In 1.2 such a start bit cleared
+the history and window state during the idle time. In 1.3 the next run's own start clears them before
+its first word reaches stage 10, and burst_window stays masked by valid_delay[13] until then, so no
+port sees the difference.
+
+The reset term of datapath_busy keeps the rule that a clock gate is open while its domain is in
+reset, for the gated registers that have a reset. The FIFO and alignment gates have no reset term,
+since their registers have none. Of the lane's 7,529 registers, 5,815 are behind the new gates and
+954 behind the settings gates of the register file and the slices, which load on an apply as before.
+The 760 that keep the free clock are the capture band, the FIFO pointers and hold register, the
+strobe timer, the UI sampler, the DFE, the valid and start pipeline, the carried state and the output
+registers.
+
+The prediction for the lane at TT on the workload is about 5 mW less, a third of its 1.2 power. The
+clock-pin power of the gated flops is 3.5 mW less for the datapath groups and 0.5 mW for the FIFO
+entries, and the tree below the gates about 1 mW. The top's own registers are not gated, since its
+history writer already enables the SRAMs only on a write or a selected read.
+
 Timing plan
 -----------
 

@@ -1,4 +1,4 @@
-// Common alignment start for the enabled lanes.
+// Common alignment start for the enabled lanes, joined by lanes that are not enabled when the deskew allows.
 module trg_align_control (
   input  logic       clk,
   input  logic       rst,
@@ -7,18 +7,43 @@ module trg_align_control (
   output logic       align_start
 );
 
-  logic all_ready;
-  logic all_ready_last;
+  // READY AGE
 
-  assign all_ready = (lane_enable != 4'd0) && ((align_ready | ~lane_enable) == 4'hF);
+  // A lane whose align_ready has been high for three cycles takes the start
+  // at its deskew limit (tap 2), so the start can wait no longer for a lane
+  // that is not enabled.
+  logic [3:0] ready_last;
+  logic [3:0] ready_before;
+  logic [3:0] ready_oldest;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      all_ready_last <= 1'b0;
+      ready_last <= 4'd0;
+      ready_before <= 4'd0;
+    end else begin
+      ready_last <= align_ready;
+      ready_before <= ready_last;
+    end
+  end
+
+  assign ready_oldest = align_ready & ready_last & ready_before;
+
+  // START
+
+  logic enabled_ready;
+  logic start_due;
+  logic start_due_last;
+
+  assign enabled_ready = (lane_enable != 4'd0) && ((align_ready | ~lane_enable) == 4'hF);
+  assign start_due     = enabled_ready && ((align_ready == 4'hF) || (ready_oldest != 4'd0));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_due_last <= 1'b0;
       align_start <= 1'b0;
     end else begin
-      all_ready_last <= all_ready;
-      align_start <= all_ready && !all_ready_last;
+      start_due_last <= start_due;
+      align_start <= start_due && !start_due_last;
     end
   end
 

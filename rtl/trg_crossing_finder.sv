@@ -2,6 +2,8 @@
 module trg_crossing_finder (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
+  input  logic         datapath_busy,   // lane pipeline holds a valid word
   input  logic [127:0] word_data,
   input  logic         word_valid,
   input  logic         run_start,
@@ -34,6 +36,18 @@ module trg_crossing_finder (
             (ge[1] && !ge[2]) || (ge[3] && !ge[4]) || (ge[5] && !ge[6]) || ge[7]};
   endfunction
 
+  // DATA CLOCK
+  // Stage data is read only behind the valid and start bits, which keep the
+  // free clock.
+  logic data_clk;
+
+  trg_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (datapath_busy),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
   // STAGE 1: THRESHOLD COMPARES
 
   logic [7:0]  s1_x [16];
@@ -43,7 +57,7 @@ module trg_crossing_finder (
   logic        s1_valid;
   logic        s1_start;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     for (int s = 0; s < 16; s++) begin
       s1_x[s]   <= word_data[8*s +: 8];
       s1_hi[s]  <= word_data[8*s +: 8] >= thr_hi;
@@ -115,7 +129,7 @@ module trg_crossing_finder (
   logic [7:0] s2_a_thr [16];
   logic [7:0] s2_b     [16];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     for (int s = 0; s < 16; s++) begin
       s2_a_mid[s] <= abs_diff(thr_mid, s1_x[s]);
       s2_a_thr[s] <= h[s] ? abs_diff(thr_lo, s1_x[s]) : abs_diff(thr_hi, s1_x[s]);
@@ -136,7 +150,7 @@ module trg_crossing_finder (
   logic [14:0] s2_rise_mid;
   logic [14:0] s2_fall_mid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     s2_h_end     <= h[15];
     s2_mid_last  <= s1_mid[15];
     s2_rise_flip <= rise_flip;

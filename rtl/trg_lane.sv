@@ -221,6 +221,7 @@ module trg_lane
     .cap_forced   (cap_forced),
     .core_clk     (core_clock),
     .rst          (rst),
+    .scan_en      (scan_en),
     .rd_data      (rd_data),
     .rd_present   (rd_present),
     .rd_valid     (rd_valid),
@@ -235,6 +236,7 @@ module trg_lane
   trg_lane_align u_align (
     .clk               (core_clock),
     .rst               (rst),
+    .scan_en           (scan_en),
     .rd_data           (rd_data),
     .rd_present        (rd_present),
     .rd_valid          (rd_valid),
@@ -256,7 +258,24 @@ module trg_lane
   logic [13:1]       valid_delay;
   logic [9:1]        start_delay;
 
-  always_ff @(posedge core_clock) begin
+  // DATAPATH CLOCK GATE
+  // The word pipeline after the alignment loads while a valid word is in it
+  // and until the invalid word behind the last one has reached stage 13, then
+  // holds until the next run. Every run begins with run_start, which the
+  // stages use in place of what they held from the run before.
+  logic datapath_busy;
+  logic delay_clock;
+
+  assign datapath_busy = rst | word_valid | (|valid_delay);
+
+  trg_clock_gate u_delay_gate (
+    .clk     (core_clock),
+    .enable  (datapath_busy),
+    .scan_en (scan_en),
+    .gclk    (delay_clock)
+  );
+
+  always_ff @(posedge delay_clock) begin
     data_delay <= {data_delay[7:1], word_data};
   end
 
@@ -280,6 +299,8 @@ module trg_lane
   trg_crossing_finder u_crossing (
     .clk             (core_clock),
     .rst             (rst),
+    .scan_en         (scan_en),
+    .datapath_busy   (datapath_busy),
     .word_data       (word_data),
     .word_valid      (word_valid),
     .run_start       (run_start),
@@ -295,6 +316,8 @@ module trg_lane
   trg_preamble_matcher u_preamble (
     .clk             (core_clock),
     .rst             (rst),
+    .scan_en         (scan_en),
+    .datapath_busy   (datapath_busy),
     .cross_word      (cross_word),
     .cross_dir       (cross_dir),
     .cross_valid     (cross_valid),
@@ -359,6 +382,7 @@ module trg_lane
     .clk          (core_clock),
     .rst          (rst),
     .scan_en      (scan_en),
+    .datapath_busy (datapath_busy),
     .config_load  (apply_late),
     .slot_valid   (slot_valid),
     .slot_pos     (slot_pos),

@@ -2,6 +2,7 @@
 module trg_lane_align (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [127:0] rd_data,
   input  logic         rd_present,
   input  logic         rd_valid,
@@ -41,7 +42,18 @@ module trg_lane_align (
   logic [127:0] delay_data [1:2];
   logic         delay_valid [1:2];
 
-  always_ff @(posedge clk) begin
+  // The delay line loads only valid words, since a word is selected only
+  // with its valid.
+  logic delay_clk;
+
+  trg_clock_gate u_delay_gate (
+    .clk     (clk),
+    .enable  (valid_word | delay_valid[1]),
+    .scan_en (scan_en),
+    .gclk    (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
     delay_data[1] <= rd_data;
     delay_data[2] <= delay_data[1];
   end

@@ -9,6 +9,7 @@ module trg_mask_slice
   input  logic                         clk,
   input  logic                         rst,
   input  logic                         scan_en,
+  input  logic                         datapath_busy,  // lane pipeline holds a valid word
   input  logic                         config_load,  // cycle after the active registers load
   input  logic [UI_SLOTS-1:0]          slot_valid,
   input  logic [UI_SLOTS-1:0][6:0]     slot_pos,
@@ -35,22 +36,40 @@ module trg_mask_slice
   logic                     copy_run_start;
   logic [3:0][7:0]          copy_samples;
 
+  // DATA CLOCK
+  // Positions, samples, offsets and levels are read only behind the edge and
+  // test flags, which keep the free clock.
+  logic data_clk;
+
+  trg_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (datapath_busy),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       edge_valid <= '0;
-      edge_pos <= '0;
       copy_valid <= 1'b0;
       copy_run_start <= 1'b0;
     end else begin
       edge_valid <= slot_valid;
-      edge_pos <= slot_pos;
       copy_valid <= word_valid;
       copy_run_start <= run_start;
     end
   end
 
+  always_ff @(posedge data_clk) begin
+    if (rst) begin
+      edge_pos <= '0;
+    end else begin
+      edge_pos <= slot_pos;
+    end
+  end
+
   // Samples need no reset because a sample only counts behind its test flag.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     copy_samples <= samples;
   end
 
@@ -150,13 +169,19 @@ module trg_mask_slice
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      tested_q <= '0;
+    end else begin
+      tested_q <= tested;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (rst) begin
       offset_q <= '0;
       count_q <= '0;
-      tested_q <= '0;
     end else begin
       offset_q <= offset;
       count_q <= count;
-      tested_q <= tested;
     end
   end
 
@@ -168,9 +193,16 @@ module trg_mask_slice
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      tested_t <= '0;
+    end else begin
+      tested_t <= tested_q;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (rst) begin
       in_time <= '0;
       count_t <= '0;
-      tested_t <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         for (int r = 0; r < MASK_RECTS; r++) begin
@@ -178,11 +210,10 @@ module trg_mask_slice
         end
       end
       count_t <= count_q;
-      tested_t <= tested_q;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     samples_q <= copy_samples;
     samples_t <= samples_q;
   end
@@ -213,15 +244,21 @@ module trg_mask_slice
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_time_c <= '0;
       tested_c <= '0;
     end else begin
-      in_time_c <= in_time;
       tested_c <= tested_t;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
+    if (rst) begin
+      in_time_c <= '0;
+    end else begin
+      in_time_c <= in_time;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
     for (int i = 0; i < 4; i++) begin
       level[i] <= history_wide[count_t[i]] ? lowered[i] : raised[i];
     end

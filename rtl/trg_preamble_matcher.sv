@@ -2,6 +2,8 @@
 module trg_preamble_matcher (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
+  input  logic        datapath_busy,    // lane pipeline holds a valid word
   input  logic [63:0] cross_word,
   input  logic [15:0] cross_dir,
   input  logic        cross_valid,
@@ -63,6 +65,19 @@ module trg_preamble_matcher (
     end
     return left - 6'd1;
   endfunction
+
+  // STAGE CLOCK
+  // The stage registers flush the invalid word behind a run and then hold.
+  // The state carried between words keeps the free clock, and a run start
+  // replaces what it held.
+  logic stage_clk;
+
+  trg_clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (datapath_busy),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
 
   // GAP THRESHOLDS
 
@@ -143,7 +158,7 @@ module trg_preamble_matcher (
   logic [15:0] s1_rising;
   logic [10:0] s1_gap [16];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     s1_info   <= clear_info(in_info, rst);
     s1_rising <= cross_dir;
     s1_gap    <= gap;
@@ -176,7 +191,7 @@ module trg_preamble_matcher (
   logic [15:0] s2_rising;
   shift_t      s2_step [16];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     s2_info   <= clear_info(s1_info, rst);
     s2_rising <= s1_rising;
     s2_step   <= step;
@@ -204,7 +219,7 @@ module trg_preamble_matcher (
   logic [15:0] s3_rising;
   shift_t      s3_step [16];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     s3_info   <= clear_info(s2_info, rst);
     s3_rising <= s2_rising;
     s3_step   <= prefix_low[2];
@@ -227,7 +242,7 @@ module trg_preamble_matcher (
   logic [15:0] s4_rising;
   shift_t      s4_step [16];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     s4_info   <= clear_info(s3_info, rst);
     s4_rising <= s3_rising;
     s4_step   <= prefix_high[2];
@@ -260,7 +275,7 @@ module trg_preamble_matcher (
   word_info_t  s5_info;
   logic [15:0] s5_match;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     s5_info  <= clear_info(s4_info, rst);
     s5_match <= match;
   end
@@ -299,7 +314,7 @@ module trg_preamble_matcher (
   logic [5:0]  s6_left [4][5];
   logic        s6_open [4][5];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     s6_info  <= clear_info(s5_info, rst);
     s6_match <= s5_match;
     s6_left  <= quarter_left_mid;
@@ -331,7 +346,7 @@ module trg_preamble_matcher (
   logic [2:0] s7_open  [4][5];
   logic [2:0] s7_edges [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     s7_info  <= clear_info(s6_info, rst);
     s7_left  <= quarter_left;
     s7_open  <= quarter_open;
@@ -374,7 +389,7 @@ module trg_preamble_matcher (
   logic [7:0] s8_open  [2][9];
   logic [3:0] s8_edges [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     s8_info  <= clear_info(s7_info, rst);
     s8_left  <= half_left;
     s8_open  <= half_open;
@@ -414,7 +429,7 @@ module trg_preamble_matcher (
   logic [15:0] s9_open [17];
   logic [4:0]  s9_edges;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     s9_info  <= clear_info(s8_info, rst);
     s9_left  <= word_left;
     s9_open  <= word_open;

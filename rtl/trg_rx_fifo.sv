@@ -7,6 +7,7 @@ module trg_rx_fifo (
   input  logic         cap_forced,
   input  logic         core_clk,
   input  logic         rst,
+  input  logic         scan_en,
   output logic [127:0] rd_data,
   output logic         rd_present,
   output logic         rd_valid,
@@ -16,16 +17,26 @@ module trg_rx_fifo (
 
   // WRITE SIDE
 
-  logic [129:0] entry [4];   // {forced, valid, data}
+  logic [3:0][129:0] entry;   // {forced, valid, data}
   logic [2:0]   wr_ptr;
   logic [2:0]   wr_ptr_next;
   logic [2:0]   wr_gray;
 
   assign wr_ptr_next = wr_ptr + 3'd1;
 
-  always_ff @(posedge rx_clk) begin
-    if (!wr_rst) begin
-      entry[wr_ptr[1:0]] <= {cap_forced, cap_valid, cap_data};
+  // Each entry has a clock gate of its own, opened by its write select.
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic entry_clk;
+
+    trg_clock_gate u_entry_gate (
+      .clk     (rx_clk),
+      .enable  (!wr_rst && wr_ptr[1:0] == 2'(i)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= {cap_forced, cap_valid, cap_data};
     end
   end
 
@@ -94,8 +105,18 @@ module trg_rx_fifo (
   end
 
   // OUTPUT REGISTER
+  // The data register loads only valid words, since the alignment reads it
+  // only behind rd_valid.
+  logic data_clk;
 
-  always_ff @(posedge core_clk) begin
+  trg_clock_gate u_data_gate (
+    .clk     (core_clk),
+    .enable  (hold[128]),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     rd_data <= hold[127:0];
   end
 
