@@ -28,9 +28,9 @@ export SDC_HELPER_DIR = /opt/signoff
 # SPEED GRADES
 # One layout is signed off at 1.0 GHz (1g0) and at 1.1 GHz (1g1). Whatever
 # the grade changes is written to folders and files of its own, which take
-# the suffix _1g1 at 1.1 GHz. Releases 1.0 and 1.1 are built at 1.0 GHz, so
-# every recipe gets that period unless it names the grade's own. A period
-# left in the caller's environment would otherwise reach the 1.0 flow.
+# the suffix _1g1 at 1.1 GHz. Release 1.3 is laid out at the 1.1 GHz period,
+# so every recipe gets that period unless it names the grade's own. A period
+# left in the caller's environment would otherwise reach the flow.
 GRADES = 1g0 1g1
 GRADE = 1g0
 GRADE_PERIOD_1g0 = 1000
@@ -39,12 +39,15 @@ GRADE_PERIOD = $(GRADE_PERIOD_$(GRADE))
 $(if $(GRADE_PERIOD),,$(error GRADE is one of $(GRADES), not $(GRADE)))
 grade_suffix = $(if $(filter 1g0,$(1)),,_$(1))
 GRADE_SUFFIX = $(call grade_suffix,$(GRADE))
-export CLOCK_PERIOD = $(GRADE_PERIOD_1g0)
+export CLOCK_PERIOD = $(GRADE_PERIOD_1g1)
 
 # SETTINGS BY LEVEL
 DESIGN_$(LANE) = $(LANE)
 DESIGN_$(TOP) = $(TOP)
-SDC_$(LANE) = constraints/$(LANE).sdc
+# The lane's flow reads its sign-off constraints with the flow's own guards on
+# the scan output and the slow port budgets, which no mode of sign-off reads.
+SDC_$(LANE) = constraints/$(LANE)_speed.sdc
+SDC_SOURCES_$(LANE) = constraints/$(LANE).sdc constraints/$(LANE)_eco.sdc
 SDC_$(TOP) = constraints/$(TOP).sdc
 FLOORPLAN_$(LANE) = flow/floorplan_lane.tcl
 FLOORPLAN_$(TOP) = flow/floorplan_top.tcl
@@ -68,13 +71,16 @@ MACRO_LEFS_$(TOP) = $(FINAL_VIEWS)/$(LANE).lef $(SRAM_LEF)
 MACRO_LEFS_$(TOP_CI) = $(VIEWS)/$(LANE).lef $(SRAM_LEF)
 BLACKBOXES_$(LANE) =
 BLACKBOXES_$(TOP) = $(LANE)
-LEVEL_$(LANE) = SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) SCAN_CHAINS="$(LANE_SCAN_CHAINS)" RX_CLOCK_PORT=rx_clk
-LEVEL_$(TOP) = SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
+# Release 1.3 keeps the north pins of 1.2 at both levels.
+PIN_REFERENCE_$(LANE) = signoff/frozen/$(LANE)_1_2.def
+PIN_REFERENCE_$(TOP) = signoff/frozen/$(TOP)_1_2.def
+LEVEL_$(LANE) = PIN_REFERENCE=$(PIN_REFERENCE_$(LANE)) SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) SCAN_CHAINS="$(LANE_SCAN_CHAINS)" RX_CLOCK_PORT=rx_clk
+LEVEL_$(TOP) = PIN_REFERENCE=$(PIN_REFERENCE_$(TOP)) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
   DIRECT_CLOCK_PORTS="rx_clk0 rx_clk1 rx_clk2 rx_clk3" \
   HOLD_DELAY_CELLS="$(TOP_HOLD_DELAY_CELLS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_REPAIR_OPTIONS="$(HOLD_ENDS_MISSED_ONLY)" \
   HOLD_RECOVERY_GUARD=$(TOP_HOLD_RECOVERY_GUARD) \
   ROUTE_LAYER_ADJUSTMENT=$(TOP_ROUTE_LAYER_ADJUSTMENT) ROUTE_ENTRY_OVERFLOW=$(TOP_ROUTE_ENTRY_OVERFLOW)
-$(foreach setting,DESIGN SDC FLOORPLAN PDN BLACKBOXES LEVEL,$(eval $(setting)_$(TOP_CI) = $$($(setting)_$(TOP))))
+$(foreach setting,DESIGN SDC FLOORPLAN PDN BLACKBOXES LEVEL PIN_REFERENCE,$(eval $(setting)_$(TOP_CI) = $$($(setting)_$(TOP))))
 
 .PHONY: all synth-lane place-lane views-lane synth-top place-top check check-fault ci-flow clean-lane clean-top FORCE
 .PHONY: cts-lane route-lane final-lane final-views-lane cts-top route-top final-top gds signoff
@@ -100,7 +106,7 @@ gds: final-lane final-top
 # SYNTHESIS
 # The stamp of a stage holds the contents of everything the stage reads.
 $(BUILD)/%/1_synth.sha: FORCE
-	@$(STAMP) $@ tools/synth.tcl tools/flow.mk flow/config.mk $(RTL_FILES) $(SDC_$*) $(MACRO_LIBS_$*) \
+	@$(STAMP) $@ tools/synth.tcl tools/flow.mk flow/config.mk $(RTL_FILES) $(SDC_$*) $(SDC_SOURCES_$*) $(MACRO_LIBS_$*) \
 	  --text "$(LIBS_SS) $(SYNTH_DONT_USE)"
 
 $(BUILD)/$(TOP)/1_synth.sha: $(MACRO_LIBS_$(TOP))
@@ -120,7 +126,8 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sha
 # stage before and writes its own.
 define layout_stage
 $(BUILD)/$(1)/$(2).sha: FORCE $(BUILD)/$(1)/$(4)
-	@$$(STAMP) $$@ $(3) flow/load.tcl flow/receive_band.tcl flow/config.mk tools/flow.mk $(SDC_$(1)) $(BUILD)/$(1)/$(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) \
+	@$$(STAMP) $$@ $(3) flow/load.tcl flow/receive_band.tcl flow/reference_pins.tcl $(PIN_REFERENCE_$(1)) flow/config.mk tools/flow.mk \
+	  $(SDC_$(1)) $(SDC_SOURCES_$(1)) $(BUILD)/$(1)/$(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) \
 	  --text "$$(LIBS_SS) $$(LAYOUT_DONT_USE) $(subst $(dquote),,$(LEVEL_$(1)))"
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
@@ -134,7 +141,7 @@ endef
 # From the clock tree on, each stage also reads the fast corner.
 define timing_stage
 $(BUILD)/$(1)/$(2).sha: FORCE $(BUILD)/$(1)/$(4)
-	@$$(STAMP) $$@ $(3) flow/load.tcl flow/report_stage.tcl flow/receive_band.tcl flow/config.mk tools/flow.mk $(SDC_$(1)) $(BUILD)/$(1)/$(4) \
+	@$$(STAMP) $$@ $(3) flow/load.tcl flow/report_stage.tcl flow/receive_band.tcl flow/config.mk tools/flow.mk $(SDC_$(1)) $(SDC_SOURCES_$(1)) $(BUILD)/$(1)/$(4) \
 	  $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(FAST_MACRO_LIBS_$(1)) \
 	  --text "$$(LIBS_SS) $$(LIBS_FF) $$(LAYOUT_DONT_USE) $(subst $(dquote),,$(LEVEL_$(1)))"
 
@@ -162,7 +169,7 @@ $(foreach level,$(LANE) $(TOP),$(eval $(call timing_stage,$(level),5_eco,flow/ec
 $(foreach level,$(LANE) $(TOP),$(eval $(call timing_stage,$(level),6_final,flow/finish.tcl,5_eco.odb)))
 
 $(BUILD)/%/reports/3_place_timing.sha: FORCE $(BUILD)/%/3_place.odb
-	@$(STAMP) $@ flow/report_place.tcl flow/load.tcl flow/config.mk $(SDC_$*) $(BUILD)/$*/3_place.odb
+	@$(STAMP) $@ flow/report_place.tcl flow/load.tcl flow/config.mk $(SDC_$*) $(SDC_SOURCES_$*) $(BUILD)/$*/3_place.odb
 
 $(BUILD)/%/reports/3_place_timing.rpt: $(BUILD)/%/reports/3_place_timing.sha
 	@echo "== $* placed timing"
@@ -174,7 +181,7 @@ $(BUILD)/%/reports/3_place_timing.rpt: $(BUILD)/%/reports/3_place_timing.sha
 # Each corner is written in a session of its own, and the constraints leave
 # out the input drivers under TIMING_VIEWS, so that no arc carries a driver.
 $(VIEWS)/views.sha: FORCE $(BUILD)/$(LANE)/3_place.odb
-	@$(STAMP) $@ flow/write_abstract.tcl flow/write_timing_model.tcl flow/load.tcl flow/config.mk $(SDC_$(LANE)) \
+	@$(STAMP) $@ flow/write_abstract.tcl flow/write_timing_model.tcl flow/load.tcl flow/config.mk $(SDC_$(LANE)) $(SDC_SOURCES_$(LANE)) \
 	  $(BUILD)/$(LANE)/3_place.odb --text "$(LIBS_SS) $(LIBS_TT) $(LIBS_FF)"
 
 $(VIEWS)/$(LANE).lef: $(VIEWS)/views.sha
@@ -194,7 +201,7 @@ $(BUILD)/$(TOP_CI)/1_synth.sha $(BUILD)/$(TOP_CI)/2_floorplan.sha: $(LANE_VIEWS)
 # wires and the propagated tree.
 $(FINAL_VIEWS)/views.sha: FORCE $(BUILD)/$(LANE)/6_final.odb
 	@mkdir -p $(@D)
-	@$(STAMP) $@ flow/write_abstract.tcl flow/write_final_model.tcl flow/load.tcl flow/config.mk $(SDC_$(LANE)) \
+	@$(STAMP) $@ flow/write_abstract.tcl flow/write_final_model.tcl flow/load.tcl flow/config.mk $(SDC_$(LANE)) $(SDC_SOURCES_$(LANE)) \
 	  $(BUILD)/$(LANE)/6_final.odb --text "$(LIBS_SS) $(LIBS_TT) $(LIBS_FF)"
 
 $(FINAL_VIEWS)/$(LANE).lef: $(FINAL_VIEWS)/views.sha
@@ -285,7 +292,7 @@ $(2)/$(1)/$(1).lef: $(4)/$(1).lef ; $$(copy)
 $(2)/$(1)/$(1)_%.lib: $(4)/$(1)_%.lib ; $$(copy)
 
 $(2)/work/$(1)_sdc.sha: FORCE $(3)/6_final.odb $(5)
-	@$$(STAMP) $$@ flow/write_mode_sdc.tcl flow/load.tcl flow/config.mk $(SDC_$(1)) $(3)/6_final.odb \
+	@$$(STAMP) $$@ flow/write_mode_sdc.tcl flow/load.tcl flow/config.mk $(SDC_$(1)) $(SDC_SOURCES_$(1)) $(3)/6_final.odb \
 	  $(5) --text "$$(LIBS_SS) $$(LAYOUT_DONT_USE) $(subst $(dquote),,$(LEVEL_$(1))) CLOCK_PERIOD=$(6)"
 
 $(2)/$(1)/$(1)_%.sdc: $(2)/work/$(1)_sdc.sha
@@ -368,8 +375,16 @@ include scripts/sizes.mk
 # Release 1.1, an ECO on the routed 1.0 databases.
 include eco/eco.mk
 
-# Release 1.2, a timing ECO on the routed 1.1 databases for the 1.1 GHz grade.
+# The closing repair at 909 ps and the finish to GDS and views, first written
+# for release 1.2.
 include speed/speed.mk
+
+# RELEASE 1.3
+# The ports of both levels against those of release 1.2 in every cycle of the
+# bench.
+include scripts/checks/gating_trace.mk
+RELEASE_CHECKS = check-gating-trace
+RELEASE_FAULTS = check-gating-trace-fault check-gate-open-fault
 
 # CI FLOW
 # The lane through global placement and scan stitching, held to its
@@ -378,7 +393,7 @@ CI = $(BUILD)/$(LANE)/ci
 ci-flow: $(CI)/equivalence.done
 
 $(CI)/checks.sha: FORCE $(BUILD)/$(LANE)/3_stitch.odb
-	@$(STAMP) $@ flow/ci_checks.tcl flow/config.mk $(SDC_$(LANE)) $(BUILD)/$(LANE)/3_stitch.odb
+	@$(STAMP) $@ flow/ci_checks.tcl flow/config.mk $(SDC_$(LANE)) $(SDC_SOURCES_$(LANE)) $(BUILD)/$(LANE)/3_stitch.odb
 
 $(CI)/checks.done: $(CI)/checks.sha
 	@echo "== $(LANE) ci checks"
@@ -458,19 +473,20 @@ ir-bump-shifts-fault: $(BUMP_DEF)
 	@echo "ir-bump-shifts-fault: the sparse bump grid was found over the limit"
 
 # SIGN-OFF
-# The 1.0 base is rebuilt to GDS and held to its record before the ECO starts
-# from it. Releases 1.1 and 1.2 then run to GDS, and the hand-off views of 1.2
-# are written at both grades. Each grade gets the whole sign-off of the lane
+# Both levels run to GDS from the RTL, take the spare cells and the closing
+# repair, and the hand-off views are written at both grades. Each grade gets
+# the whole sign-off of the lane
 # and then of the top, whose run reads the lane's report for its macro, and
-# the two grades run side by side. The project's own checks follow at both
-# grades, and the ECO's checks and every fault target once. Once the ECO is
+# the two grades run side by side. The project's own checks and the drop at
+# the shifted bumps follow at both grades side by side, and the ECO's checks
+# and every fault target once. Once the ECO is
 # built, each step runs even when one before it fails, and the target fails
 # if any does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FULL = $(BUILD)/signoff_full$(GRADE_SUFFIX)
 SIGNOFF_JOBS = 4
 SIGNOFF_FLAGS =
 SIGNOFF_DEFINES = -D build=$(BUILD) -D results=$(RELEASE_RESULTS)
-SIGNOFF_FAULTS = check-faults check-base-fault pins-fault check-fault check-scan-balance-fault \
+SIGNOFF_FAULTS = check-faults pins-fault check-fault check-scan-balance-fault \
   check-bump-sources-fault ir-bump-shifts-fault
 # HOLD CELLS BY PATH
 # A report, not a check: the top's hold cells counted by the kind of path
@@ -502,7 +518,6 @@ signoff_log = $(BUILD)/signoff_full$(call grade_suffix,$(1))/runs.log
 
 signoff:
 	@$(MAKE) --no-print-directory gds
-	@$(MAKE) --no-print-directory check-base
 	@$(MAKE) --no-print-directory eco-src eco speed
 	@$(foreach grade,$(GRADES),$(MAKE) --no-print-directory handoff GRADE=$(grade) &&) true
 	@$(MAKE) --no-print-directory check-bump-sources
@@ -511,9 +526,11 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-levels GRADE=$(grade) > $(call signoff_log,$(grade)) 2>&1 & runs="$$runs $$!";) \
 	for run in $$runs; do wait $$run || status=1; done; \
 	grep -h '^SIGNOFF ' $(foreach grade,$(GRADES),$(call signoff_log,$(grade))) || status=1; \
-	$(MAKE) --no-print-directory -k checks GRADE=1g0 $(SIGNOFF_FAULTS) $(ECO_CHECKS) $(ECO_FAULTS) $(SPEED_CHECKS) \
-	  || status=1; \
-	$(MAKE) --no-print-directory -k checks ir-bump-shifts GRADE=1g1 || status=1; \
+	$(MAKE) --no-print-directory -k checks ir-bump-shifts GRADE=1g1 > $(BUILD)/checks_1g1.log 2>&1 & late=$$!; \
+	$(MAKE) --no-print-directory -k checks ir-bump-shifts GRADE=1g0 $(SIGNOFF_FAULTS) $(ECO_CHECKS) $(ECO_FAULTS) \
+	  $(SPEED_CHECKS) $(RELEASE_CHECKS) $(RELEASE_FAULTS) || status=1; \
+	wait $$late || status=1; \
+	echo "== checks at 1g1"; cat $(BUILD)/checks_1g1.log; \
 	exit $$status
 
 clean-lane:

@@ -79,7 +79,7 @@ $(ECO)/$(TOP)/6_final.gds: $(ECO)/$(TOP)/6_final_own.gds $(ECO)/$(LANE)/6_final.
 # without the input drivers.
 $(ECO_LANE_VIEWS)/views.sha: FORCE $(ECO_FINAL_$(LANE))
 	@mkdir -p $(@D)
-	@$(STAMP) $@ flow/write_abstract.tcl flow/write_final_model.tcl flow/load.tcl flow/config.mk $(SDC_$(LANE)) \
+	@$(STAMP) $@ flow/write_abstract.tcl flow/write_final_model.tcl flow/load.tcl flow/config.mk $(SDC_$(LANE)) $(SDC_SOURCES_$(LANE)) \
 	  $(ECO_FINAL_$(LANE)) --text "$(LIBS_SS) $(LIBS_TT) $(LIBS_FF)"
 
 $(ECO_LANE_VIEWS)/$(LANE).lef: $(ECO_LANE_VIEWS)/views.sha

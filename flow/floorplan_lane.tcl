@@ -80,8 +80,14 @@ foreach term [$block getBTerms] {
         lappend north_pins $name
     }
 }
-set_io_pin_constraint -pin_names $north_pins -region top:*
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# A level that keeps the pins of an earlier release takes them from its DEF.
+if {[info exists ::env(PIN_REFERENCE)]} {
+    source flow/reference_pins.tcl
+    place_reference_pins $::env(PIN_REFERENCE) $north_pins
+} else {
+    set_io_pin_constraint -pin_names $north_pins -region top:*
+    place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
 
 # M6 TRACKS FOR THE TOP
 # Every third M6 track is blocked inside the lane and stays open in its

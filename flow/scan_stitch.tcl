@@ -1,5 +1,16 @@
 source flow/load.tcl
 
+# Whether a flop's clock comes from a clock gate.
+proc behind_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # SCAN FLOPS BY DOMAIN
 # The shift clock reaches every flop through the clock muxes, so it names no
 # domain.
@@ -187,9 +198,10 @@ foreach bit $bits {
     }
 
     # A chain must not end on the first stage of a synchronizer, which would
-    # then reach a port without being synchronized.
+    # then reach a port without being synchronized, nor behind a clock gate,
+    # whose insertion the scan output's budget does not allow for.
     set end [expr {[llength $chain] - 1}]
-    while {$end > 0 && [string match *stage1* [[lindex $chain $end 1] getName]]} {
+    while {$end > 0 && ([string match *stage1* [[lindex $chain $end 1] getName]] || [behind_gate [lindex $chain $end 1]])} {
         incr end -1
     }
     set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]

@@ -41,7 +41,7 @@ $(SIZES)/$(1)/%/cells.rpt: $(SIZES)/$(1)/%/unit.sha
 	@$$(call unit_synthesis,$$(@D),$$*,$$(@D)/unit.sdc,$$(UNIT_MACRO_LIBS_$(1)),,$$(RTL_FILES))
 
 $(SIZES)/$(1)/$(1)/unit.sha: FORCE
-	@$$(STAMP) $$@ tools/synth.tcl tools/flow.mk flow/config.mk $$(RTL_FILES) $$(SDC_$(1)) $$(REST_MACRO_LIBS_$(1)) \
+	@$$(STAMP) $$@ tools/synth.tcl tools/flow.mk flow/config.mk $$(RTL_FILES) $$(SDC_$(1)) $$(SDC_SOURCES_$(1)) $$(REST_MACRO_LIBS_$(1)) \
 	  --text "$$(LIBS_SS) $$(SYNTH_DONT_USE) $$(REST_BLACKBOXES_$(1))"
 
 $(SIZES)/$(1)/$(1)/cells.rpt: $(SIZES)/$(1)/$(1)/unit.sha
@@ -49,7 +49,7 @@ $(SIZES)/$(1)/$(1)/cells.rpt: $(SIZES)/$(1)/$(1)/unit.sha
 	@$$(call unit_synthesis,$$(@D),$(1),$$(SDC_$(1)),$$(REST_MACRO_LIBS_$(1)),$$(REST_BLACKBOXES_$(1)),$$(RTL_FILES))
 
 $(SIZES)/$(1)/kept/unit.sha: FORCE
-	@$$(STAMP) $$@ tools/synth.tcl tools/synth_kept.tcl tools/flow.mk flow/config.mk $$(RTL_FILES) $$(SDC_$(1)) $$(MACRO_LIBS_$(1)) \
+	@$$(STAMP) $$@ tools/synth.tcl tools/synth_kept.tcl tools/flow.mk flow/config.mk $$(RTL_FILES) $$(SDC_$(1)) $$(SDC_SOURCES_$(1)) $$(MACRO_LIBS_$(1)) \
 	  --text "$$(LIBS_SS) $$(SYNTH_DONT_USE) $$(BLACKBOXES_$(1)) $$(UNITS_$(1))"
 
 $(SIZES)/$(1)/kept/cells.rpt: $(SIZES)/$(1)/kept/unit.sha

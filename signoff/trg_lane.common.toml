@@ -1,9 +1,9 @@
 design = "designs/trg_lane.json"
 
-# Release 1.2 is the timing ECO of the 1.1 lane, which keeps its 1.0
-# synthesis, and both grades judge the same layout. A trial layout is judged
-# with -D results=FOLDER, and one in another build folder with -D
-# build=FOLDER as well.
+# Release 1.3 is the lane laid out anew from the clock-gated RTL, with its
+# spare cells and closing repair, and both grades judge the same layout. A
+# trial layout is judged with -D results=FOLDER, and one in another build
+# folder with -D build=FOLDER as well.
 [vars]
 build = "build"
 results = "$build/speed"
@@ -13,19 +13,16 @@ synth = "$build/trg_lane/1_synth.v"
 def = "$results/trg_lane/6_final.def"
 gds = "$results/trg_lane/6_final.gds"
 
-# ECO
-
-# The spare cells of 1.1 stand in both layouts, so no entry is needed for
-# them. The ECO's sizes, threshold swaps and buffers, those in the clock
-# leaves among them, need none either, since the logic comparison takes them
-# as sizes and buffers.
+# OUTLINE AND PINS OF 1.2
+# The reference holds the outline, rows and pins of the routed 1.2 lane, from
+# which its floorplan takes the north pins, and the capture band's flops.
 [frozen]
-start = "$build/eco/trg_lane/6_final.def"
-keep = ["logic", "pins", "pin_order", "outline"]
-reason = "Release 1.2 changes only the timing of the 1.1 lane, so its function, its abutment with the top and its outline stay as they were."
+start = "signoff/frozen/trg_lane_1_2.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "Release 1.3 is a new layout of the 1.2 lane from new RTL, so only its abutment with the top, its pin order and its outline must stay those of 1.2."
 
 # Hold at FF must stay at +5 ps or more in both modes at either grade, as in
-# release 1.1. The ECO's changes are recorded.
+# release 1.2.
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min = 0.005
@@ -33,21 +30,6 @@ min = 0.005
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min = 0.005
-
-[[goal]]
-figure = "cells_removed"
-
-[[goal]]
-figure = "cells_added"
-
-[[goal]]
-figure = "cells_resized"
-
-[[goal]]
-figure = "cells_moved"
-
-[[goal]]
-figure = "nets_rerouted"
 
 # PORT BUDGETS
 # The budgets on core_clk follow the grade and stand in each grade's own
@@ -146,18 +128,18 @@ reason = "Resets are asynchronous at the pins and each reaches only the two-stag
 [[extra_bench]]
 top = "trg_tb"
 files = [
-    "build/eco/src/rtl/trg_sram_256x64.sv",
-    "build/eco/src/rtl/trg_ring_master.sv",
-    "build/eco/src/rtl/trg_top_regs.sv",
-    "build/eco/src/rtl/trg_strobe_broadcast.sv",
-    "build/eco/src/rtl/trg_align_control.sv",
-    "build/eco/src/rtl/trg_trigger_qualifier.sv",
-    "build/eco/src/rtl/trg_timestamp.sv",
-    "build/eco/src/rtl/trg_history_writer.sv",
-    "build/eco/src/rtl/trg_readout.sv",
-    "build/eco/src/rtl/trg_top.sv",
-    "build/eco/src/tb/models/fakeram_256x64.sv",
-    "build/eco/src/tb/trg_tb.sv",
+    "rtl/trg_sram_256x64.sv",
+    "rtl/trg_ring_master.sv",
+    "rtl/trg_top_regs.sv",
+    "rtl/trg_strobe_broadcast.sv",
+    "rtl/trg_align_control.sv",
+    "rtl/trg_trigger_qualifier.sv",
+    "rtl/trg_timestamp.sv",
+    "rtl/trg_history_writer.sv",
+    "rtl/trg_readout.sv",
+    "rtl/trg_top.sv",
+    "tb/models/fakeram_256x64.sv",
+    "tb/trg_tb.sv",
 ]
 timescale = "1ns/1ps"
 plusargs = [

@@ -1,10 +1,10 @@
 include = "$bumps"
 design = "design.json"
 
-# Release 1.2 is the timing ECO of the 1.1 top, judged against the synthesis
-# of the 1.1 RTL, and both grades judge the same layout. A trial layout is
-# judged with -D results=FOLDER, one in another build folder with -D
-# build=FOLDER as well, and a moved bump grid with -D bumps=FILE (make
+# Release 1.3 is the top laid out anew from the clock-gated RTL, with its
+# spare cells and closing repair, and both grades judge the same layout. A
+# trial layout is judged with -D results=FOLDER, one in another build folder
+# with -D build=FOLDER as well, and a moved bump grid with -D bumps=FILE (make
 # ir-bump-shifts).
 [vars]
 build = "build"
@@ -13,35 +13,17 @@ lane_views = "$results/trg_lane/final_views"
 bumps = "signoff/trg_top.bumps.toml"
 
 [files]
-synth = "$build/eco/trg_top/synth/1_synth.v"
+synth = "$build/trg_top/1_synth.v"
 def = "$results/trg_top/6_final.def"
 gds = "$results/trg_top/6_final.gds"
 
-# ECO
-
-# The ECO keeps the patched netlist of 1.1. Its sizes, threshold swaps and
-# buffers need no entry, since the logic comparison takes them as sizes and
-# buffers, but a register that it retimes would need one under except.
+# OUTLINE, PINS AND MACROS OF 1.2
+# The reference holds the outline, rows, pins and macro placement of the
+# routed 1.2 top, from which its floorplan takes the north pins.
 [frozen]
-start = "$build/eco/trg_top/6_final.def"
-keep = ["logic", "pins", "pin_order", "outline"]
-reason = "Release 1.2 changes only the timing of the 1.1 top, so its function, every pin where the lanes and the chip expect it and its outline stay as they were."
-
-# The ECO's changes are recorded.
-[[goal]]
-figure = "cells_removed"
-
-[[goal]]
-figure = "cells_added"
-
-[[goal]]
-figure = "cells_resized"
-
-[[goal]]
-figure = "cells_moved"
-
-[[goal]]
-figure = "nets_rerouted"
+start = "signoff/frozen/trg_top_1_2.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "Release 1.3 is a new layout of the 1.2 top from new RTL, so every pin where the lanes and the chip expect it, its pin order, its outline and the SRAMs and lanes must stay where 1.2 placed them."
 
 # PORT BUDGETS
 
@@ -108,7 +90,7 @@ output_ns = [0.0, 0.5]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/eco/src/tb/models/fakeram_256x64.sv"]
+model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "trg_lane"
@@ -117,24 +99,24 @@ gds = "$results/trg_lane/6_final.gds"
 lib = { slow = "$lane_views/trg_lane_SS.lib", typical = "$lane_views/trg_lane_TT.lib", fast = "$lane_views/trg_lane_FF.lib" }
 report = "$lane_report"
 model = [
-    "build/eco/src/rtl/trg_pkg.sv",
-    "build/eco/src/rtl/trg_clock_gate.sv",
-    "build/eco/src/rtl/trg_clock_mux.sv",
-    "build/eco/src/rtl/trg_crossing_finder.sv",
-    "build/eco/src/rtl/trg_dfe.sv",
-    "build/eco/src/rtl/trg_lane.sv",
-    "build/eco/src/rtl/trg_lane_align.sv",
-    "build/eco/src/rtl/trg_lane_regs.sv",
-    "build/eco/src/rtl/trg_mask_slice.sv",
-    "build/eco/src/rtl/trg_mask_tester.sv",
-    "build/eco/src/rtl/trg_preamble_matcher.sv",
-    "build/eco/src/rtl/trg_reset_sync.sv",
-    "build/eco/src/rtl/trg_ring_node.sv",
-    "build/eco/src/rtl/trg_rx_capture.sv",
-    "build/eco/src/rtl/trg_rx_fifo.sv",
-    "build/eco/src/rtl/trg_strobe_timer.sv",
-    "build/eco/src/rtl/trg_sync.sv",
-    "build/eco/src/rtl/trg_ui_sampler.sv",
+    "rtl/trg_pkg.sv",
+    "rtl/trg_clock_gate.sv",
+    "rtl/trg_clock_mux.sv",
+    "rtl/trg_crossing_finder.sv",
+    "rtl/trg_dfe.sv",
+    "rtl/trg_lane.sv",
+    "rtl/trg_lane_align.sv",
+    "rtl/trg_lane_regs.sv",
+    "rtl/trg_mask_slice.sv",
+    "rtl/trg_mask_tester.sv",
+    "rtl/trg_preamble_matcher.sv",
+    "rtl/trg_reset_sync.sv",
+    "rtl/trg_ring_node.sv",
+    "rtl/trg_rx_capture.sv",
+    "rtl/trg_rx_fifo.sv",
+    "rtl/trg_strobe_timer.sv",
+    "rtl/trg_sync.sv",
+    "rtl/trg_ui_sampler.sv",
 ]
 
 # CROSSINGS
@@ -177,7 +159,7 @@ reason = "Resets are asynchronous at the pins and each reaches only the two-stag
 # here, with the same testbench.
 [[extra_bench]]
 top = "trg_tb"
-files = ["build/eco/src/tb/models/fakeram_256x64.sv", "build/eco/src/tb/trg_tb.sv"]
+files = ["tb/models/fakeram_256x64.sv", "tb/trg_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
     "+case=window_edges",

@@ -77,7 +77,7 @@ $(SPEED)/$(TOP)/6_final.gds: $(SPEED)/$(TOP)/6_final_own.gds $(SPEED)/$(LANE)/6_
 # input drivers. The models do not depend on the grade.
 $(SPEED_LANE_VIEWS)/views.sha: FORCE $(SPEED_FINAL_$(LANE))
 	@mkdir -p $(@D)
-	@$(STAMP) $@ flow/write_abstract.tcl flow/write_final_model.tcl flow/load.tcl flow/config.mk $(SDC_$(LANE)) \
+	@$(STAMP) $@ flow/write_abstract.tcl flow/write_final_model.tcl flow/load.tcl flow/config.mk $(SDC_$(LANE)) $(SDC_SOURCES_$(LANE)) \
 	  $(SPEED_FINAL_$(LANE)) --text "$(LIBS_SS) $(LIBS_TT) $(LIBS_FF)"
 
 $(SPEED_LANE_VIEWS)/$(LANE).lef: $(SPEED_LANE_VIEWS)/views.sha
@@ -130,9 +130,9 @@ SPEED_FINAL_NETLIST_TOP := $(SPEED)/$(TOP)/6_final.v
 speed-equivalence-final-top: $(SPEED_FINAL_PROOF_TOP)/done
 speed-equivalence-final-lane: $(SPEED_FINAL_PROOF_LANE)/done
 
-$(SPEED_FINAL_PROOF_TOP)/inputs.sha: FORCE $(SPEED)/$(TOP)/6_final.v $(ECO)/$(TOP)/1_synth.v
+$(SPEED_FINAL_PROOF_TOP)/inputs.sha: FORCE $(SPEED)/$(TOP)/6_final.v $(BUILD)/$(TOP)/1_synth.v
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(SPEED)/$(TOP)/6_final.v $(ECO)/$(TOP)/1_synth.v $(ECO_RTL_FILES) $(MACRO_LIBS_$(TOP)) \
+	@$(STAMP) $@ $(SPEED)/$(TOP)/6_final.v $(BUILD)/$(TOP)/1_synth.v $(RTL_FILES) $(MACRO_LIBS_$(TOP)) \
 	  scripts/remove_ports.py tools/flow.mk --text "$(LIBS_SS) $(ECO_CLOCKS)"
 
 $(SPEED_FINAL_PROOF_TOP)/done: private RTL_FILES = $(ECO_EQUIVALENCE_RTL)
