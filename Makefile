@@ -564,6 +564,15 @@ runs/img/$(TOP)_routed.png: $(RELEASE_RESULTS)/$(TOP)/6_final.def $(RELEASE_LANE
 	@mkdir -p $(@D)
 	MACRO_LEFS="$(SRAM_LEF) $(abspath $(RELEASE_LANE_VIEWS)/$(LANE).lef)" $(PYTHON_EXE) scripts/layout_image.py $< $@ 900 680
 
+# The lane with its clock gates in white and the registers behind each kind
+# of gate in a colour of its own.
+GATE_GROUPS = '^u_preamble\.s[1-9]_=E04040' '^u_mask_tester\..*\.(edge_pos|copy_samples|offset_q|count_[qt]|in_time|samples_[qt]|level)=40A0FF' \
+  '^u_crossing\.s[12]_=40E040' '^data_delay=E0C000' '^u_fifo\.(entry|rd_data)=E040E0' '^u_align\.delay_data=40E0E0'
+images-gates: runs/img/$(LANE)_clock_gates.png
+runs/img/$(LANE)_clock_gates.png: $(RELEASE_RESULTS)/$(LANE)/6_final.def scripts/clock_gates_image.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/clock_gates_image.py $< $@ $(addprefix --group ,$(GATE_GROUPS))
+
 runs/img/$(LANE)_placed.png: $(BUILD)/$(LANE)/3_place.def
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/layout_image.py $< $@ 360 860
@@ -580,7 +589,7 @@ runs/img/$(TOP)_placed.png: $(BUILD)/$(TOP_CI)/3_place.def
 # and scan targets, the chain length check on an unbalanced lane, and the early
 # sign-off checks of both placed levels.
 SIGNOFF_CI = $(BUILD)/ci
-.PHONY: ci ci-model ci-bench ci-early images images-routed
+.PHONY: ci ci-model ci-bench ci-early images images-routed images-gates
 ci: ci-model ci-bench ci-flow check check-fault check-scan-balance-fault ci-early
 
 ci-model:

@@ -2,14 +2,15 @@ include = ["signoff/trg_lane.limits.toml", "signoff/trg_lane.common.toml"]
 
 # 1.0 GHz GRADE
 
-# Setup keeps the grades' aim of +10 ps. The 1.1 rule of at most 5 ps lost
-# against the earlier release cannot hold here: the hold repair of the 1.2 ECO
-# pads the strobe_in path whose budget follows the period, so the worst end
-# at 1.0 GHz keeps the slack that it has at 1.1 GHz (+57.6 ps against +80.2
-# ps in 1.1, trial run of commit 3f774ed).
+# Setup keeps the grades' aim of +10 ps. The power at TT on the workload must
+# be at least 25% under the 15.265 mW of release 1.2 (runs/power_1_2.rst).
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
+
+[[goal]]
+figure = "power_mw"
+max = 11.45
 
 # MODES
 

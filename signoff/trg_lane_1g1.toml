@@ -9,6 +9,12 @@ include = ["signoff/trg_lane.limits.toml", "signoff/trg_lane.common.toml"]
 figure = "setup_slack_ns"
 min = 0.010
 
+# The power at TT on the workload must be at least 25% under the 16.662 mW of
+# release 1.2 (runs/power_1_2.rst).
+[[goal]]
+figure = "power_mw"
+max = 12.50
+
 # MODES
 
 [[mode]]

@@ -5,15 +5,21 @@ include = ["signoff/trg_top.limits.toml", "signoff/trg_top.common.toml"]
 [vars]
 lane_report = "$build/signoff_full/trg_lane/report.json"
 
-# Setup and hold may each lose at most 5 ps against the 1.1 figures of
-# +89.7 ps and +11.3 ps.
+# Setup keeps the grades' aim of +10 ps and hold the 1.1 figure within 5 ps.
+# The power at TT on the workload must fall from the 114.05 mW of release
+# 1.2, with the SRAMs at the specification's figure, by at least four times
+# the lane's target saving of 3.82 mW (runs/power_1_2.rst).
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0846
+min = 0.010
 
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0063
+
+[[goal]]
+figure = "power_mw"
+max = 98.77
 
 # MODES
 

@@ -16,6 +16,13 @@ min = 0.010
 figure = "hold_slack_ns"
 min = 0.005
 
+# The power at TT on the workload must fall from the 124.87 mW of release
+# 1.2, with the SRAMs at the specification's figure, by at least four times
+# the lane's target saving of 4.17 mW (runs/power_1_2.rst).
+[[goal]]
+figure = "power_mw"
+max = 108.21
+
 # MODES
 
 [[mode]]
