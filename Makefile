@@ -383,6 +383,10 @@ include speed/speed.mk
 # The ports of both levels against those of release 1.2 in every cycle of the
 # bench.
 include scripts/checks/gating_trace.mk
+# The netlists of 1.3 against the RTL of 1.2, with the clock gates read as
+# load enables. make signoff leaves it out, since what the checker leaves
+# undecided depends on its time budget (runs/rtl_equivalence_1_2.rst).
+include scripts/checks/rtl_1_2.mk
 RELEASE_CHECKS = check-gating-trace
 RELEASE_FAULTS = check-gating-trace-fault check-gate-open-fault
 
