@@ -279,6 +279,11 @@ module trg_lane
     data_delay <= {data_delay[7:1], word_data};
   end
 
+  // A datapath gate passes an edge only in reset, in shift or while a valid
+  // word or its tail is in the pipeline.
+  assert property (@(posedge delay_clock) rst || scan_en || word_valid || valid_delay != '0)
+    else $error("datapath clock gate open on an idle lane");
+
   always_ff @(posedge core_clock) begin
     if (rst) begin
       valid_delay <= '0;

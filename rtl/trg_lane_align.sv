@@ -58,6 +58,9 @@ module trg_lane_align (
     delay_data[2] <= delay_data[1];
   end
 
+  assert property (@(posedge delay_clk) scan_en || valid_word || delay_valid[1])
+    else $error("alignment delay clocked without a valid word");
+
   always_ff @(posedge clk) begin
     if (rst) begin
       delay_valid[1] <= 1'b0;

@@ -83,6 +83,11 @@ module trg_lane_regs
     .gclk    (active_clk)
   );
 
+  assert property (@(posedge shadow_clk) rst || scan_en || (write && shadow_addr))
+    else $error("shadow registers clocked without a write");
+  assert property (@(posedge active_clk) rst || scan_en || config_apply)
+    else $error("active registers clocked without an apply");
+
   // SHADOW BANK
   logic [7:0]             mid_s;
   logic [7:0]             lo_s;

@@ -86,6 +86,9 @@ module trg_mask_slice
     .gclk    (settings_clk)
   );
 
+  assert property (@(posedge settings_clk) rst || config_load || scan_en)
+    else $error("settings copy clocked without an apply");
+
   always_ff @(posedge settings_clk) begin
     if (rst) begin
       copy_en <= '0;

@@ -38,6 +38,9 @@ module trg_rx_fifo (
     always_ff @(posedge entry_clk) begin
       entry[i] <= {cap_forced, cap_valid, cap_data};
     end
+
+    assert property (@(posedge entry_clk) scan_en || (!wr_rst && wr_ptr[1:0] == 2'(i)))
+      else $error("FIFO entry written out of turn");
   end
 
   // The Gray copy is a register of its own, so the synchronizer never sees
@@ -119,6 +122,9 @@ module trg_rx_fifo (
   always_ff @(posedge data_clk) begin
     rd_data <= hold[127:0];
   end
+
+  assert property (@(posedge data_clk) scan_en || hold[128])
+    else $error("FIFO data register clocked without a valid word");
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
