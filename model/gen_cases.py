@@ -1282,9 +1282,9 @@ def opened_before(word_start, count):
     return [opening - 6, opening - 2, opening] + spaced
 
 
-def window_edges():
-    traffic = ExactTraffic(560, 1313, [DQ_REST, DQ_REST, DQ_REST, STROBE_LOW])
-    case = Case("window_edges", traffic, phases=(250, 500, 750, 0), jitter=5)
+def window_edges(name="window_edges", dqs=3, seed=1313):
+    traffic = ExactTraffic(560, seed, [STROBE_LOW if l == dqs else DQ_REST for l in range(LANES)])
+    case = Case(name, traffic, phases=(250, 500, 750, 0), jitter=5)
     uis = 10
     hi = 0x91
 
@@ -1292,11 +1292,11 @@ def window_edges():
     for node in range(1, 5):
         case.write(SETUP, node, THR_HYST, hi << 8 | 0x6F)
         case.write(SETUP, node, PREAMBLE, 0x0F06)
-    for node in range(1, 4):
+    for node in [l + 1 for l in range(LANES) if l != dqs]:
         case.write(SETUP, node, RECT_EN, 1)
         case.write(SETUP, node, rect_time(0), 0xC800)
         case.write(SETUP, node, rect_amp(0), (PROBE + 8) << 8 | (PROBE - 8))
-    case.program(SETUP, dqs=3, taps=[0] * LANES, burst_uis=uis, events=3)
+    case.program(SETUP, dqs=dqs, taps=[0] * LANES, burst_uis=uis, events=3)
     traffic.restart(0, 16)
 
     # Run start above an odd hi
@@ -1334,13 +1334,13 @@ def window_edges():
     word = 318
     for edges, probe_offsets in blocks:
         start = 16 * word
-        place_edges(traffic, 3, [start + n for n in edges])
+        place_edges(traffic, dqs, [start + n for n in edges])
         probes += [start + n for n in probe_offsets]
         word += 6
 
     # A close exactly on sample 10
     start = 16 * word
-    place_edges(traffic, 3, opened_before(start, uis - 1) + [start + 10], on_sample=[start + 10])
+    place_edges(traffic, dqs, opened_before(start, uis - 1) + [start + 10], on_sample=[start + 10])
     probes.append(start + 10)
     word += 6
 
@@ -1349,11 +1349,11 @@ def window_edges():
     # sample 10. The record holds the run start above.
     for closing in (10, 14):
         start = 16 * word
-        place_edges(traffic, 3, opened_before(start, uis - 1) + [start + closing])
+        place_edges(traffic, dqs, opened_before(start, uis - 1) + [start + closing])
         probes.append(start + closing - 1)
         word += 6
     start = 16 * word
-    place_edges(traffic, 3, [start + 4, start + 8, start + 10], on_sample=[start + 10])
+    place_edges(traffic, dqs, [start + 4, start + 8, start + 10], on_sample=[start + 10])
     probes.append(start + 10)
     case.plan(word, 1)
 
@@ -1545,7 +1545,12 @@ def apply_cut():
     return case
 
 
-RUNS += [window_edges, late_ready, rise_in_reset, invalid_words, late_lanes, apply_cut]
+def window_edges_dqs2():
+    # The same windows with lane 2 as DQS, so that the window logic of a second lane is judged too.
+    return window_edges("window_edges_dqs2", dqs=2, seed=1717)
+
+
+RUNS += [window_edges, late_ready, rise_in_reset, invalid_words, late_lanes, apply_cut, window_edges_dqs2]
 
 
 def main():

@@ -101,6 +101,30 @@ The two targets took 1 minute 53 seconds together from an empty folder on 4
 threads, of which about 57 seconds were the comparison of 1.2 and 1.3. The
 three builds leave 1.3 GB of traces.
 
+Gate checker
+------------
+
+The clock-gated builds also carry ``tests/gating/gate_check.sv``, bound to
+each lane, which fails a run in which a clock gate passes an edge that its
+registers do not need: a datapath gate outside reset, shift and the valid
+window (kept by the checker in a shift register of its own, apart from the
+lane's ``valid_delay``), the alignment delay or FIFO data register without a
+valid word, or a FIFO entry out of its write turn. The condition is read at
+the gated edge, where the registers still show the values of the cycle in
+which the gate latched its enable. ``make check-gating-trace`` fails on any
+such message in a 1.3 run, and none appears in the 12 cases.
+
+The second bad input holds the datapath gates open (``datapath_busy`` tied
+high), which clocks those registers as 1.2 did. Its ports equal those of 1.2,
+so the trace comparison passes it, and the checker fails it in the first
+cycle of every case (``make check-gate-open-fault``)::
+
+    [1000] %Error: gate_check.sv:44: Assertion failed in trg_tb.dut.u_lane0.u_gate_check: gate check: data_delay clocked in an idle cycle
+
+The sign-off bench may not reach inside the design, so the sign-off command
+does not run this checker. The RTL holds assertions of the same rules at each
+gate instead, written from signals apart from the gate's own enable.
+
 Not covered
 -----------
 
