@@ -819,8 +819,6 @@ mode as the settings gates are. The ports and the register file of both levels b
 Gated group                      Registers                     Flops Enable                  Open on
                                                                                              workload
 ================================ ============================= ===== ======================= ========
-receive FIFO entries (rx_clk)    entry[0] to entry[3]          520   its write select        25.0%
-                                                                     (not wr_rst)
 receive FIFO data register       rd_data                       128   the held word's valid   50.3%
 alignment delay line             delay_data[1:2]               256   valid_word or           50.3%
                                                                      delay_valid[1]
@@ -831,7 +829,11 @@ mask tester, each of 4 slices    positions, samples, offsets,  287   datapath_bu
                                  counts, time hits, levels
 ================================ ============================= ===== ======================= ========
 
-The flop counts are those of the 1.3 synthesis. The share of workload cycles in which a gate is open
+The flop counts are those of the 1.3 synthesis. The receive FIFO's entries, each written one rx_clk
+cycle in four, keep the free clock. Behind gates of their own at their write select they arrived
+about 80 ps after the capture band at SS, and as 520 of the lane's 656 rx_clk registers they moved
+the mean rx_clk arrival 72 ps away from the band's flops, where sign-off allows its port registers
+5% of the period. The share of workload cycles in which a gate is open
 is taken from the 1.2 workload's activity, where datapath_busy follows rx_valid to within the 14
 cycles of each run's tail. A run of L valid words keeps the busy gates open for L + 14 cycles, so
 traffic in short runs saves less than the workload does (a third less at L = 30).
@@ -860,16 +862,17 @@ its first word reaches stage 10, and burst_window stays masked by valid_delay[13
 port sees the difference.
 
 The reset term of datapath_busy keeps the rule that a clock gate is open while its domain is in
-reset, for the gated registers that have a reset. The FIFO and alignment gates have no reset term,
-since their registers have none. Of the lane's 7,529 registers, 5,815 are behind the new gates and
-954 behind the settings gates of the register file and the slices, which load on an apply as before.
-The 760 that keep the free clock are the capture band, the FIFO pointers and hold register, the
-strobe timer, the UI sampler, the DFE, the valid and start pipeline, the carried state and the output
-registers.
+reset, for the gated registers that have a reset. The FIFO data and alignment gates have no reset
+term, since their registers have none. Of the lane's 7,529 registers, 5,295 are behind the new gates
+and 954 behind the settings gates of the register file and the slices, which load on an apply as
+before. The 1,280 that keep the free clock are the capture band, the FIFO entries, pointers and hold
+register, the strobe timer, the UI sampler, the DFE, the valid and start pipeline, the carried state
+and the output registers. Each gate carries an assertion that it passes an edge only in reset, in
+shift or when its registers must load, written from signals apart from its enable.
 
-The prediction for the lane at TT on the workload is about 5 mW less, a third of its 1.2 power. The
-clock-pin power of the gated flops is 3.5 mW less for the datapath groups and 0.5 mW for the FIFO
-entries, and the tree below the gates about 1 mW. The top's own registers are not gated, since its
+The prediction for the lane at TT on the workload was about 5 mW less, a third of its 1.2 power: the
+clock-pin power of the gated flops 3.5 mW less for the datapath groups and 0.5 mW for the FIFO
+entries, and the tree below the gates about 1 mW. Without the FIFO entries it is about 4.5 mW. The top's own registers are not gated, since its
 history writer already enables the SRAMs only on a write or a selected read.
 
 Timing plan

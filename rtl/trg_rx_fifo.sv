@@ -17,30 +17,20 @@ module trg_rx_fifo (
 
   // WRITE SIDE
 
-  logic [3:0][129:0] entry;   // {forced, valid, data}
+  logic [129:0] entry [4];   // {forced, valid, data}
   logic [2:0]   wr_ptr;
   logic [2:0]   wr_ptr_next;
   logic [2:0]   wr_gray;
 
   assign wr_ptr_next = wr_ptr + 3'd1;
 
-  // Each entry has a clock gate of its own, opened by its write select.
-  for (genvar i = 0; i < 4; i++) begin : g_entry
-    logic entry_clk;
-
-    trg_clock_gate u_entry_gate (
-      .clk     (rx_clk),
-      .enable  (!wr_rst && wr_ptr[1:0] == 2'(i)),
-      .scan_en (scan_en),
-      .gclk    (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry[i] <= {cap_forced, cap_valid, cap_data};
+  // The entries keep the free clock. Behind clock gates they arrived some
+  // 80 ps after the capture band at SS and took the mean rx_clk arrival past
+  // the skew that sign-off allows the band's port registers.
+  always_ff @(posedge rx_clk) begin
+    if (!wr_rst) begin
+      entry[wr_ptr[1:0]] <= {cap_forced, cap_valid, cap_data};
     end
-
-    assert property (@(posedge entry_clk) scan_en || (!wr_rst && wr_ptr[1:0] == 2'(i)))
-      else $error("FIFO entry written out of turn");
   end
 
   // The Gray copy is a register of its own, so the synchronizer never sees

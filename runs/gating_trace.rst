@@ -108,8 +108,8 @@ The clock-gated builds also carry ``tests/gating/gate_check.sv``, bound to
 each lane, which fails a run in which a clock gate passes an edge that its
 registers do not need: a datapath gate outside reset, shift and the valid
 window (kept by the checker in a shift register of its own, apart from the
-lane's ``valid_delay``), the alignment delay or FIFO data register without a
-valid word, or a FIFO entry out of its write turn. The condition is read at
+lane's ``valid_delay``), or the alignment delay or FIFO data register without
+a valid word. The condition is read at
 the gated edge, where the registers still show the values of the cycle in
 which the gate latched its enable. ``make check-gating-trace`` fails on any
 such message in a 1.3 run, and none appears in the 12 cases.
@@ -123,7 +123,14 @@ cycle of every case (``make check-gate-open-fault``)::
 
 The sign-off bench may not reach inside the design, so the sign-off command
 does not run this checker. The RTL holds assertions of the same rules at each
-gate instead, written from signals apart from the gate's own enable.
+gate, written from signals apart from the gate's own enable, which the
+sign-off bench runs. With them in the RTL the same bad input stops at the
+lane's own assertion first::
+
+    [1000] %Error: trg_lane.sv:285: Assertion failed in trg_tb.dut.u_lane0: datapath clock gate open on an idle lane
+
+The sign-off command draws its mutants from the RTL without its assertions, so
+neither catches a mutant there.
 
 Not covered
 -----------

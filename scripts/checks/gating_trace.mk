@@ -53,8 +53,8 @@ $(GATING_TRACE)/busy_short/rtl/.copied: $(GATING_TRACE)/1_3/rtl/.copied scripts/
 	@touch $@
 
 # The second bad input holds the lane's datapath gates open, as 1.2 clocked
-# those registers. Its ports equal those of 1.2, and only the gate checker
-# finds it.
+# those registers. Its ports equal those of 1.2, and only the gate checker and
+# the RTL's own gate assertions find it.
 $(GATING_TRACE)/gate_open/rtl/.copied: $(GATING_TRACE)/1_3/rtl/.copied scripts/checks/gating_trace.mk
 	@rm -rf $(@D) && mkdir -p $(@D)
 	cp $(GATING_TRACE)/1_3/rtl/*.sv $(@D)/
@@ -108,5 +108,6 @@ check-gating-trace-fault: $(GATING_TRACE)/1_2/traces/.done $(GATING_TRACE)/busy_
 	@echo "check-gating-trace-fault: the gate enable without the valid_delay window was found"
 
 check-gate-open-fault: $(GATING_TRACE)/gate_open/traces/.done
-	@grep -h -m1 'gate check: .* clocked in an idle cycle' $(GATING_TRACE)/gate_open/traces/*/bench.log | head -1
+	@grep -h -m1 -E 'gate check: .* clocked in an idle cycle|datapath clock gate open on an idle lane' \
+	  $(GATING_TRACE)/gate_open/traces/*/bench.log | head -1
 	@echo "check-gate-open-fault: the datapath gates held open were found"

@@ -1,22 +1,18 @@
 // Checks that each clock gate of a lane passes an edge only in a cycle whose registers must load.
 module trg_lane_gate_check (
   input logic       core_clock,
-  input logic       rx_clock,
   input logic       rst,
-  input logic       wr_rst,
   input logic       scan_en,
   input logic       word_valid,
   input logic       valid_word,
   input logic       delay_valid_first,
   input logic       held_valid,
-  input logic [2:0] wr_ptr,
   input logic       delay_clock,
   input logic       crossing_clock,
   input logic       stage_clock,
   input logic [3:0] slice_clock,
   input logic       align_clock,
-  input logic       data_clock,
-  input logic [3:0] entry_clock
+  input logic       data_clock
 );
 
   // OWN COPY OF THE VALID WINDOW
@@ -36,7 +32,6 @@ module trg_lane_gate_check (
   // the condition is read there. An unknown condition allows the edge.
   logic busy;
   logic align_busy;
-  logic [3:0] entry_due;
 
   assign busy = rst | scan_en | word_valid | (|word_history);
   assign align_busy = scan_en | valid_word | delay_valid_first;
@@ -47,33 +42,25 @@ module trg_lane_gate_check (
   always @(posedge align_clock) if (align_busy === 1'b0) $error("gate check: alignment delay clocked without a valid word");
   always @(posedge data_clock) if ((scan_en | held_valid) === 1'b0) $error("gate check: FIFO data register clocked without a valid word");
 
-  for (genvar i = 0; i < 4; i++) begin : g_lanes_of_gates
-    assign entry_due[i] = scan_en | (~wr_rst & (wr_ptr[1:0] == 2'(i)));
-
+  for (genvar i = 0; i < 4; i++) begin : g_slices
     always @(posedge slice_clock[i]) if (busy === 1'b0) $error("gate check: mask slice %0d clocked in an idle cycle", i);
-    always @(posedge entry_clock[i]) if (entry_due[i] === 1'b0) $error("gate check: FIFO entry %0d clocked out of turn", i);
   end
 
 endmodule
 
 bind trg_lane trg_lane_gate_check u_gate_check (
   .core_clock        (core_clock),
-  .rx_clock          (rx_clock),
   .rst               (rst),
-  .wr_rst            (wr_rst),
   .scan_en           (scan_en),
   .word_valid        (word_valid),
   .valid_word        (u_align.valid_word),
   .delay_valid_first (u_align.delay_valid[1]),
   .held_valid        (u_fifo.hold[128]),
-  .wr_ptr            (u_fifo.wr_ptr),
   .delay_clock       (delay_clock),
   .crossing_clock    (u_crossing.data_clk),
   .stage_clock       (u_preamble.stage_clk),
   .slice_clock       ({u_mask_tester.g_slice[3].u_slice.data_clk, u_mask_tester.g_slice[2].u_slice.data_clk,
                        u_mask_tester.g_slice[1].u_slice.data_clk, u_mask_tester.g_slice[0].u_slice.data_clk}),
   .align_clock       (u_align.delay_clk),
-  .data_clock        (u_fifo.data_clk),
-  .entry_clock       ({u_fifo.g_entry[3].entry_clk, u_fifo.g_entry[2].entry_clk,
-                       u_fifo.g_entry[1].entry_clk, u_fifo.g_entry[0].entry_clk})
+  .data_clock        (u_fifo.data_clk)
 );
