@@ -168,6 +168,7 @@ plusargs = [
     "+case=invalid_words",
     "+case=late_lanes",
     "+case=apply_cut",
+    "+case=window_edges_dqs2",
 ]
 
 # SCAN
