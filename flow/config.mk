@@ -132,8 +132,10 @@ export ROUTE_LAYER_ADJUSTMENT = 0.25
 TOP_ROUTE_LAYER_ADJUSTMENT = 0.05
 # Detailed routing starts only from global routes within these limits. With
 # the lanes' capture band fixed, six edges of the top's spine band stay one
-# track over, and detailed routing clears them with no marker.
-export ROUTE_ENTRY_OVERFLOW = 0
+# track over, and detailed routing clears them with no marker. The 1.3 lane
+# keeps one edge one track over west of the matcher (13.7, 149.3 um), which
+# detailed routing clears as well.
+export ROUTE_ENTRY_OVERFLOW = 1
 TOP_ROUTE_ENTRY_OVERFLOW = 6
 export ROUTE_ENTRY_SETUP_WNS = -30
 export ROUTE_ENTRY_HOLD_WNS = -10
