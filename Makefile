@@ -571,7 +571,7 @@ runs/img/$(TOP)_routed.png: $(RELEASE_RESULTS)/$(TOP)/6_final.def $(RELEASE_LANE
 # The lane with its clock gates in white and the registers behind each kind
 # of gate in a colour of its own.
 GATE_GROUPS = '^u_preamble\.s[1-9]_=E04040' '^u_mask_tester\..*\.(edge_pos|copy_samples|offset_q|count_[qt]|in_time|samples_[qt]|level)=40A0FF' \
-  '^u_crossing\.s[12]_=40E040' '^data_delay=E0C000' '^u_fifo\.(entry|rd_data)=E040E0' '^u_align\.delay_data=40E0E0'
+  '^u_crossing\.s[12]_(x|hi|lo|mid|a_|b|h_end|rise|fall)=40E040' '^data_delay=E0C000' '^u_fifo\.rd_data=E040E0' '^u_align\.delay_data=40E0E0'
 images-gates: runs/img/$(LANE)_clock_gates.png
 runs/img/$(LANE)_clock_gates.png: $(RELEASE_RESULTS)/$(LANE)/6_final.def scripts/clock_gates_image.py
 	@mkdir -p $(@D)

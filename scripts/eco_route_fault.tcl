@@ -17,7 +17,8 @@ if {[llength $changed] == 0} {
 remove_fillers
 set expected {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_L" && [llength $expected] < 6} {
+    # Buffers that the flow keeps untouched are left out.
+    if {[[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_L" && [llength $expected] < 6 && ![$inst isDoNotTouch]} {
         $inst swapMaster [$db findMaster BUFx6f_ASAP7_75t_L]
         lappend expected [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
     }
