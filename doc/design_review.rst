@@ -420,6 +420,119 @@ est.), the shift mode (nothing in it depends on the core period), the latency (c
 26 x 0.909 = 23.6 ns), the SLVT cap (14,278 cells in the lane) and the skew limits. Synchronizer
 MTBF at 1.1 GHz was not worked out, since neither document gives the flops' resolution time.
 
+Review of the clock gating
+--------------------------
+
+The clock-gating plan of release 1.3 (Thimbleberry-TRG specification, section Clock gating) and its
+RTL change were reviewed by a reviewer who had no part in them and had only the requirements, the
+specification and the change. The reviewer worked enable timing at the gates, the gated trees
+against the budgets, shift mode, each reset, apply and run start, a lane that is not enabled, the
+elastic FIFO, the reads of gated registers and the enable mutants, and found these faults. The
+cases that worked out are listed below the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 14 7 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+     - Result
+   * - R6-1
+     - With rd_data and the alignment delay loading only valid words, idle cycles would carry
+       copies of the last valid word to sample_out and cross_out, which the history stores in
+       every cycle, where 1.2 carried the received idle words.
+     - high
+     - None needed. The alignment forces word_data to zero on every invalid word, in 1.2 as in
+       1.3 (``word_valid ? selected_data : '0``), so the lane shows zeros in idle cycles in both,
+       and the gated data registers are read only through that selection. The change did not
+       show that part of the alignment.
+     - ``make check-gating-trace``
+     - passed
+     - every port of the top and the four lanes equal to 1.2 in every cycle of the 12 bench
+       cases (312,892 cycles at each scope)
+   * - R6-2
+     - The last word of a run reads the next word's first sample (crossing finder interval 15,
+       UI sampler window), which 1.3 would replace by a copy of the last word.
+     - high
+     - None needed, for the same reason: the next word is invalid, so it enters the crossing
+       finder and the delay line as zero in both releases, and data_delay holds exactly the
+       values of 1.2.
+     - ``make check-gating-trace``
+     - passed
+     - as R6-1
+   * - R6-3
+     - The matcher's valid and start bits are gated with its stage data, against the plan's
+       text, so an apply while the lane is idle marks no word, and one in a run's tail can leave
+       its start bit in a middle stage until the next run.
+     - medium
+     - The specification now says that the matcher's flags travel with its data, and why no port
+       sees it: the next run's start clears the history and window state before its first word
+       reaches stage 10, and burst_window is masked by valid_delay[13] until then. No RTL change.
+     - ``make check-gating-trace`` (role_change and the reset cases apply while lanes are idle)
+     - passed
+     - as R6-1
+   * - R6-4
+     - The hysteresis copy ``s2_h_end`` is gated, and the plan did not give the hysteresis state
+       at a run start.
+     - medium
+     - The state after the last sample (``h_state``) keeps the free clock, ``s2_h_end`` is a
+       stage copy read only behind ``next_in_run``, and a run starts with the state at 0
+       (``h_in = s1_start ? 0 : h_state``), as in 1.2. The specification now says so.
+     - ``make check-gating-trace``
+     - passed
+     - as R6-1
+   * - R6-5
+     - One ICGx1 in front of 2,117 matcher flops may add about 80 ps against the free sinks and
+       break the 100 ps hierarchy skew, and the gated FIFO entries move the mean rx_clk arrival
+       away from the capture band.
+     - medium
+     - The tree builder balances the branches behind the gates against the free ones. The FIFO
+       entries failed as predicted: the trial sign-off of commit 340c852 put the capture band
+       72 ps from the mean rx_clk arrival at SS against 5% of the period, so the entries keep the
+       free clock in the release.
+     - flat timing core_clk skew and insertion per lane and over the hierarchy, capture table,
+       sign-off clocks
+     - passed after the fix
+     - flat timing at SS: core_clk skew 35.4 ps in each lane and 80.0 ps over the hierarchy,
+       insertion 315.4 ps and 446.3 ps; capture skew 4.6 ps and spread 3.1 ps; sign-off clocks
+       passes at both grades (release trial of commit be709c3)
+   * - R6-6
+     - A mutant that holds a gate open clocks its registers as 1.2 did and shows at no port, so
+       the bench cannot catch it.
+     - medium
+     - A checker bound to each lane in the project's trace check fails any gate edge that its
+       registers do not need, and the RTL asserts the same rule at the datapath, FIFO data,
+       alignment and settings gates from signals apart from each enable, which the sign-off bench
+       runs. Both fail the gates held open. The sign-off command draws its mutants from the RTL
+       without its assertions, so its figures still count such a mutant as a survivor. The
+       valid_delay[13] term stays as one cycle of margin.
+     - ``make check-gate-open-fault``, sign-off mutants
+     - passed
+     - both fail the gates held open; sign-off's mutants still count such mutants (lane 18 of 20
+       control, top 12 of 20, open in signoff/pending)
+   * - R6-7
+     - The power figures did not agree: 5 mW is a third of 15 mW but the power section said 11
+       mW per lane, the open share ignored each run's tail, and the ungated count did not add up.
+     - low
+     - The specification gives the register counts (7,529, of which 5,815 behind the new gates,
+       954 behind the settings gates and 760 free), the share for short runs, and the measured
+       lane power.
+     - sign-off power at both grades
+     - passed
+     - lane 11.29 mW at 1.0 GHz and 12.06 mW at 1.1 GHz, 26% and 28% under 1.2 (release trial of
+       commit be709c3)
+
+Worked through with no fault: enable setup at SS in both modes and both grades (the enables come
+from leaf registers with a few gates of logic, about +490 ps at 909 ps, est.), enable hold at FF
+(every gate stands ahead of its own leaves, about +50 ps at the tightest, est.), the window of
+datapath_busy against the deepest gated stage (one cycle to spare), shift and capture with scan_en
+opening every gate, each reset alone, the elastic FIFO at both grades, run start and settings that
+change between runs, the SRAMs and the top.
+
 Findings of the runs
 --------------------
 

@@ -1,6 +1,78 @@
 Thimbleberry-TRG release notes
 ==============================
 
+Release 1.3
+-----------
+
+Release 1.3 cuts the power of the lane by clock gating its datapath registers, with the function,
+registers, ports, outline, pins, pin order and SRAM placement of 1.2, as a new layout from RTL at
+909 ps signed off at both grades. The figures are those of the whole ``make signoff`` run on a
+clean clone of commit be709c3 (runs/release_1_3.rst). That run ended with exit 1 on one fault
+target alone (``eco-route-fault``, whose bad input resized a buffer that the flow keeps); commit
+b778084 mends the bad input, and the target passes on the same build. A whole run of b778084 was
+not made.
+
+Changes
+~~~~~~~
+
+* Clock gates behind trg_clock_gate on the word delay line, the crossing finder, the preamble
+  matcher and the mask slices (datapath_busy: a valid word or its 14-cycle tail in the pipeline, or
+  reset), on the alignment delay and on the FIFO data register (a valid word), 5,295 of the lane's
+  7,529 registers (Thimbleberry-TRG specification, section Clock gating). The FIFO entries keep the
+  free clock, since gated they broke sign-off's port-register skew on rx_clk.
+* Every port of both levels equals 1.2 in every cycle of the 12 bench cases (``make
+  check-gating-trace``); a gate checker and assertions in the RTL fail a gate held open. The top's
+  own logic is proved equal to 1.2 by the equivalence checker; the lane is not proved
+  (runs/rtl_equivalence_1_2.rst).
+* The flow lays both levels out from synthesis at 909 ps, reads the north pins of 1.2 from
+  committed references of its routed DEFs, reads the lane's flow guards from the start, ends no scan
+  chain behind a clock gate, then runs the spare cells of 1.1 and the closing repair of 1.2
+  (runs/layout_1_3.rst). The 1.1 patch is part of rtl/. The frozen check holds outline, pins and
+  pin order of both levels and the macro placement of the top to 1.2.
+* The SRAM model of the power check now totals the specification's 4 mW (4.4 mW at 1.1 GHz) per
+  SRAM, so 1.2's top reads 114.05 and 124.87 mW (runs/power_1_2.rst).
+* Synchronizer MTBF at both grades (specification, section Synchronizer MTBF).
+* Release 1.2 stays buildable at commit 0e4c5ce (``git checkout 0e4c5ce``, then ``make signoff``).
+
+Figures
+~~~~~~~
+
+====================================== ==================== ==================== ==================== ====================
+Figure                                 1.3 at 1.0 GHz       1.3 at 1.1 GHz       1.2 at 1.0 GHz       1.2 at 1.1 GHz
+====================================== ==================== ==================== ==================== ====================
+trg_lane verdict                       SIGNOFF PASS         SIGNOFF PASS         SIGNOFF PASS         SIGNOFF PASS
+trg_top verdict                        OPEN, two tool items OPEN, two tool items OPEN, two tool items OPEN, two tool items
+                                       and top mutants      and top mutants
+Power at TT, lane                      11.29 mW             12.06 mW             15.27 mW             16.66 mW
+Power at TT, top (SRAMs at 4 mW)       98.11 mW             106.40 mW            114.05 mW            124.87 mW
+Lane flops, clock tree                 6.94, 2.50 mW        7.42, 2.68 mW        10.06, 3.33 mW       11.02, 3.67 mW
+Leakage at TT, lane and top            0.060, 1.564 mW      0.060, 1.564 mW      0.059, 1.563 mW      0.059, 1.563 mW
+Setup slack at SS, lane and top        +48.3, +136.4 ps     +38.6, +45.4 ps      +57.6, +114.6 ps     +31.5, +23.6 ps
+Hold slack at FF, lane and top         +7.2, +9.1 ps        +7.2, +9.1 ps        +7.3, +11.3 ps       +7.3, +11.3 ps
+Flat timing, setup SS and hold FF      +95.6, +7.4 ps       +30.0, +7.4 ps       +115.8, +7.4 ps      +24.8, +7.4 ps
+core_clk skew, insertion, hierarchy    80.0, 446.3 ps       the same             51.2, 417.6 ps       the same
+Receive spread and skew at SS          3.1, 4.6 ps          3.1, 4.6 ps          3.4, 4.0 ps          3.4, 4.0 ps
+IR drop at the assumed bumps, top      0.71%                0.78%                0.72%                0.79%
+IR drop, bump grid moved, worst        0.857%               0.942%               0.867%               0.953%
+SLVT share, lane and top               1.0%, 4.3%           the same cells       1.0%, 3.0%           the same cells
+Mutants lane, all and control          96.7%, 90%           the same             100%, 95%            the same
+Mutants top, all and control           93.3%, 60%           the same             93.3%, 70%           the same
+Coverage lane, top (lines, branches)   100/99.7, 99.8/99.1  the same             100/99.7, 99.8/99.1  the same
+Chip MTBF at SS                        1e54 years           1e47 years           not worked out       not worked out
+====================================== ==================== ==================== ==================== ====================
+
+The 1.2 power and drop figures are those with the corrected SRAM model (runs/power_1_2.rst). The
+lane saves 3.97 mW (26%) at 1.0 GHz and 4.60 mW (28%) at 1.1 GHz, against the aim of 25%; the top
+falls by 15.94 and 18.47 mW, at least four times the lane's saving at each grade.
+
+Costs and open items:
+
+* The top's control mutants come to 12 of 20 against the bar of 14 and 1.2's 14, open in
+  signoff/pending (Thimbleberry-TRG test plan, Mutants of release 1.3). The lane's are 29 of 30 and
+  18 of 20 against 30 and 19.
+* The core_clk skew over the hierarchy at SS is 80.0 ps of the 100 ps budget (51.2 ps in 1.2).
+* The lane is not proved equal to 1.2 by the equivalence checker; the port traces stand for it.
+
 Release 1.2
 -----------
 

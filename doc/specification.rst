@@ -221,6 +221,41 @@ first preamble, so their mask hits fell inside that stale window and triggered f
 that the restart cuts short lies inside the 32-cycle apply guard, because a window spans at most
 63 UIs.
 
+Synchronizer MTBF
+~~~~~~~~~~~~~~~~~
+
+Each crossing that its protocol does not hold stable passes a two-flop synchronizer: the three Gray
+write pointer bits of each FIFO, the request and acknowledge of each ring node and of the ring
+master's apply, and the first stage of each reset synchronizer, whose release can fall near a clock
+edge. Synthesis maps the data synchronizers to SDFHx1 and the reset synchronizers to DFFASRHQNx1
+with the reset on SETN. The MTBF is ``exp(t_r / tau) / (T0 f_clk f_data)``, with tau and T0 fitted
+to transient runs of the kit's schematic cell netlists and ``t_r`` the stage-one to stage-two setup
+slack of the routed layout at SS, which still holds the setup uncertainty and the derates. The data
+rates are bounds: half and a quarter of rx_clk for the pointer bits, half of ring_clk for a
+four-phase request or acknowledge, and one reset release per millisecond. The chip figure adds the
+failure rates of four lanes and the top.
+
+========================================= =========== ============== ========== ============ ============
+Synchronizer                              Cell        f_data         Least t_r  MTBF at      MTBF at
+                                                                     at 1.1 GHz 1.0 GHz, SS  1.1 GHz, SS
+========================================= =========== ============== ========== ============ ============
+FIFO write pointer bit, rx_clk to core    SDFHx1      250 or 500 MHz 744 ps     1e68 years   1e59 years
+ring request into core_clk                SDFHx1      50 MHz         759 ps     1e70 years   1e61 years
+acknowledge into ring_clk                 SDFHx1      50 MHz         9,546 ps   1e918 years  1e918 years
+reset release into core_clk or rx_clk     DFFASRHQNx1 1 kHz          724 ps     1e54 years   1e47 years
+reset release into ring_clk               DFFASRHQNx1 1 kHz          9,602 ps   1e729 years  1e729 years
+chip, four lanes and the top                                                    1e54 years   1e47 years
+========================================= =========== ============== ========== ============ ============
+
+The fits at SS give tau 4.46 ps and T0 1.62 ps for SDFHx1 on D, and tau 5.66 ps and T0 6.74 ps for
+DFFASRHQNx1 on the release of SETN. The figures are those of the release run of 1.3. At TT the chip
+comes to 1e91 years at 1.0 GHz and 1e80 years at 1.1 GHz. A core-rate synchronizer would reach
+1,000 years with about 170 ps of resolution time at SS. The figures assume a uniform phase between
+rx_clk and core_clk; a phase that stays at the window, which the common reference allows, raises the
+pointer bits' failure rate by about 400 for 1 ps rms of jitter. The fits use the schematic netlists
+without extracted wiring, and the FF corner and the second stage's own metastability are left out
+(Thimbleberry-TRG run record Synchronizer MTBF at 1.0 and 1.1 GHz).
+
 Lane
 ----
 
@@ -799,8 +834,8 @@ its scaled estimate is about 0.2% (est.). The whole sign-off of the flow of comm
 in the lane. The top reads 1.17% with the bumps where they are assumed and 1.42% at most with the
 bump grid moved by half a pitch (``make ir-bump-shifts`` on the flow of commit 77baf9a), the worst
 at the SRAMs at the two ends of the SRAM row, the furthest from a bump of their rail. Thimbleberry-TRG
-integration notes, section Power feed, gives the bump positions that this holds for. Power is about 103 mW (est.), of which the 12 SRAMs take
-48 mW at 4 mW each and each lane about 11 mW (est.). On 0.0557 mm2 that is 1.85 W/mm2 (est.). For
+integration notes, section Power feed, gives the bump positions that this holds for. Power was planned at about 103 mW (est.), of which the 12 SRAMs take
+48 mW at 4 mW each and each lane about 11 mW (est.). Release 1.3 reads 98.1 mW at TT on the workload with the SRAMs at 4 mW, and 11.3 mW in each lane. On 0.0557 mm2 that is 1.85 W/mm2 (est.). For
 the top, feed points spread over each pad give about 1.5% (est.), close to its share, where a single
 point per bump at the same pitch gives about 3.2% (est.).
 
@@ -872,7 +907,7 @@ shift or when its registers must load, written from signals apart from its enabl
 
 The prediction for the lane at TT on the workload was about 5 mW less, a third of its 1.2 power: the
 clock-pin power of the gated flops 3.5 mW less for the datapath groups and 0.5 mW for the FIFO
-entries, and the tree below the gates about 1 mW. Without the FIFO entries it is about 4.5 mW. The top's own registers are not gated, since its
+entries, and the tree below the gates about 1 mW. Without the FIFO entries it is about 4.5 mW, and the release reads 3.97 mW less (11.29 mW). The top's own registers are not gated, since its
 history writer already enables the SRAMs only on a write or a selected read.
 
 Timing plan

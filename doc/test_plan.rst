@@ -622,6 +622,50 @@ shadow register clock, the ``HOLDOFF`` count at 65,535, and ``CONTROL.run``
 cleared in FILL or during READOUT. A ring command takes about 330 cycles on the RTL, so a stop sent
 right after an arm lands after FILL.
 
+Mutants of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock gates change the text of the gated registers' blocks, so the draw of 1.3 differs from
+that of 1.2 where those blocks stand. The figures are those of the release run of 1.3
+(runs/release_1_3.rst).
+
+========== ============ ============ ====================================================
+Draw       All          Control      Against 1.2
+========== ============ ============ ====================================================
+trg_lane   29 of 30     18 of 20     30 of 30 and 19 of 20
+top        27 of 30     12 of 20     28 of 30 and 14 of 20, open in signoff/pending
+========== ============ ============ ====================================================
+
+==================================== ======================= ====================================
+Survivor of the 1.3 draw             Outcome                 Run or reason
+==================================== ======================= ====================================
+lane: ``samples_q`` bit 3 of sample  kept, miss              no run tests sample 7 with bit 3 low
+7 held at 1                                                  next to an amplitude edge
+lane: ``|valid_delay`` held at 1 in  caught outside          ``make check-gate-open-fault``
+``datapath_busy``                    sign-off                (h) below
+lane: ``valid_delay`` without reset  kept                    (g) above, (h) below
+top: lane 2 ``s6_open[6]`` inverted  kept, miss              window_edges_dqs2 does not reach it
+top: settings gate ``config_load``   kept                    (h) below; 1.2's run set it aside
+held at 1
+top: the six survivors of 1.2        kept                    (a) to (f) above
+(lane 3 ``thr_hi[0]``, lane 1
+``held_write`` and ``reg_access``,
+``fill_count`` bit 6, ``apply``,
+lane 0 position, lane 2 FIFO write
+reset)
+==================================== ======================= ====================================
+
+h. A clock gate held open clocks its registers as 1.2 did, so no port shows it. The gate checker of
+   ``make check-gating-trace`` and the gate assertions of the RTL fail it in the first cycle of
+   every case, but the sign-off bench may not hold the checker, and the command draws its mutants
+   from the RTL without its assertions. In the lane the command's proofs replaced six mutants as
+   equivalent. On the whole top they decided none: the proof that the settings-gate mutant reaches
+   no output, which took 8.3 s in 1.2, did not finish within its CPU limit.
+
+The new case window_edges_dqs2 repeats the windows of window_edges with lane 2 as DQS and runs in
+both extra benches. Coverage is 100% of the lane's lines and 99.7% of its branches, and 99.8% and
+98.9% at the top.
+
 Decided points
 --------------
 

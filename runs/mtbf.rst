@@ -126,3 +126,12 @@ What is estimated and what was not checked
 * The shift mode, the lockup latch of lane chain 0 and the static test pins were not counted,
   because none of them crosses clocks in func mode.
 * The FF corner was not characterised, because it resolves fastest.
+
+Release 1.3
+-----------
+
+``mtbf.py`` ran again on the netlists and sign-off timing of the release run of 1.3
+(runs/release_1_3.rst), with the same fits. The least resolution times at 1.1 GHz and SS are 744 ps
+for a FIFO pointer bit, 759 ps for a ring request and 724 ps for the top's core reset release. The
+chip comes to 1e54 years at 1.0 GHz and 1e47 years at 1.1 GHz at SS, and 1e91 and 1e80 years at
+TT. The top's core reset synchronizer, with its SLVT second stage, sets the chip figure.

@@ -19,33 +19,21 @@ the hold repair red, from the 1.1 build of commit 1e866a0).
 
 ## Status
 
-This is release 1.2, which adds a 1.1 GHz speed grade for DDR5-8800 (core_clk
-and the receive clocks at 909 ps) on the layout of release 1.1, signed off at
-both grades so that one GDS serves both parts (doc/release_notes.rst). `make`
-rebuilds the 1.0 databases from the unchanged rtl/, constraints/ (at their
-default period of 1000 ps) and flow/, holds them to the record of their hashes
-(eco/base_1.0.txt), runs the 1.1 ECO on them (the top's align patch from
-eco/align_start.patch, spare cells, incremental route and routed repair), and
-then the 1.2 timing ECO on the routed 1.1 databases (speed/: one routed
-repair at 909 ps per level with threshold swaps to SLVT, sizing and
-buffering). 1.2 keeps the RTL, outline, pins, pin order, logic, lane abstract
-and spare cells of 1.1. Releases 1.0 and 1.1 are built by the same `make` on
-the way, and stay buildable at their own commits (5fa9f03 and 14a2679).
+This is release 1.3: clock gates on the lane datapath cut the lane's power at TT on the workload
+from 15.27 to 11.29 mW at 1.0 GHz (26%) and from 16.66 to 12.06 mW at 1.1 GHz (28%), and the top's
+from 114.05 to 98.11 mW and 124.87 to 106.40 mW (SRAMs at the specification's 4 mW), on the
+function, registers, ports, outline, pins, pin order and SRAM placement of 1.2, as a new layout from
+RTL at 909 ps signed off at both grades (doc/release_notes.rst, runs/release_1_3.rst). Release 1.2
+stays buildable at commit 0e4c5ce (`git checkout 0e4c5ce && make signoff`).
 
-**trg_lane is signed off at both grades** (SIGNOFF PASS at 1.0 GHz and at
-1.1 GHz). **trg_top is not signed off by the sign-off command at either
-grade**: both runs are OPEN on the two items that stand in `signoff/pending`
-as faults of the command, not of the design, tried again with sign-off 1.6d
-in this release. Both come from the receive pins of the top, which lie on the
-lane pins below them with no wire: the command reads those 524 nets as
-unrouted (`parasitics`) and the 520 receive inputs as unbuffered
-(`electrical:port_buffers`), although the lane's own run finds a buffer or
-delay cell behind each. The project's check `make check-abutted` stands in
-for both and passes. Everything else passes at both levels, both grades, in
-both modes, at SS, TT and FF, with the frozen outline, pins, pin order and
-logic against 1.1, the goals of each grade, every project check and every
-fault target failing as it should. At 1.1 GHz setup clears the +10 ps aim at
-each level and in flat timing.
+**trg_lane is signed off at both grades** (SIGNOFF PASS). **trg_top is OPEN at both grades** on
+the two 'tool:' rows of earlier releases (parasitics and port_buffers of the abutted receive pins,
+`make check-abutted` stands in) and on one row of the project's own: the top's control mutants come
+to 12 of 20 against the bar of 14 after three attempts (runs/layout_1_3.rst). Every goal passes.
+These figures come from `make signoff` on a clean clone of commit be709c3, which ended with exit 1
+on one fault target alone (`eco-route-fault`, whose bad input b778084 mends; the target then
+passed on that build). A whole run of a later commit was not made. The table of 1.2 below is kept
+for reference; the 1.3 table is in doc/release_notes.rst.
 
 The figures below are from one `make signoff SIGNOFF_FLAGS=--record` on a
 clean clone of commit 627b8a3 (runs/release_1_2.rst, runs/signoff.csv),
