@@ -269,6 +269,13 @@ apply_cut        rectangle 0 of lane 1 in the shadow only,  release 1.1    10,00
                  an apply cut by a ring reset 145 cycles                          after the first apply, a trigger
                  after its first byte, a lane 1 runt, then                        on lane 1 after the second, 2
                  the same apply cut at 245 cycles                                 records
+window_edges_    the windows of window_edges with lane 2    survivors      560    as window_edges
+dqs2             as DQS
+window_probes_   DQS lane 2, a rectangle of one code: 16    survivors      560    all 32 probes count, the last
+dqs2             probes on sample 1 of each quarter with 1                        triggers, a record
+                 to 4 window edges left and none before in
+                 the word, 16 on samples 0 to 15 with 5 to
+                 10 left
 ================ ========================================== ============== ====== =================================
 
 The second half of ``strobe_drift`` holds lane 1 at 220 and lane 2 at 37
@@ -639,12 +646,13 @@ top        27 of 30     12 of 20     28 of 30 and 14 of 20, open in signoff/pend
 ==================================== ======================= ====================================
 Survivor of the 1.3 draw             Outcome                 Run or reason
 ==================================== ======================= ====================================
-lane: ``samples_q`` bit 3 of sample  kept, miss              no run tests sample 7 with bit 3 low
-7 held at 1                                                  next to an amplitude edge
+lane: ``samples_q`` bit 3 of sample  caught                  window_probes_dqs2, a probe on
+7 held at 1                                                  sample 7 in a rectangle of one code
 lane: ``|valid_delay`` held at 1 in  caught outside          ``make check-gate-open-fault``
 ``datapath_busy``                    sign-off                (h) below
 lane: ``valid_delay`` without reset  kept                    (g) above, (h) below
-top: lane 2 ``s6_open[6]`` inverted  kept, miss              window_edges_dqs2 does not reach it
+top: lane 2 ``s6_open[6]`` inverted  caught                  window_probes_dqs2, a probe on sample
+                                                             9 with three window edges left
 top: settings gate ``config_load``   kept                    (h) below; 1.2's run set it aside
 held at 1
 top: the six survivors of 1.2        kept                    (a) to (f) above
@@ -663,7 +671,20 @@ h. A clock gate held open clocks its registers as 1.2 did, so no port shows it. 
    no output, which took 8.3 s in 1.2, did not finish within its CPU limit.
 
 The new case window_edges_dqs2 repeats the windows of window_edges with lane 2 as DQS and runs in
-both extra benches. Coverage is 100% of the lane's lines and 99.7% of its branches, and 99.8% and
+both extra benches. It does not reach ``s6_open[6]``, which is ``s6_open[2][3]``: the open state
+after the first sample of quarter 2 for a window that enters the quarter with three edges left,
+always 1 in the design. Its probes that count lie where one edge is left. The case
+window_probes_dqs2, in both extra benches as well, puts one probe on sample 1 of each quarter for
+each entry state 1 to 4, with no strobe edge before it in its word, so that every bit of
+``s6_open`` of the DQS lane is read once, and one probe on each of samples 0 to 15 in a rectangle
+that takes only the probe's code, so that a sample bit changed in a mask slice drops the probe.
+All 32 probes must count for the trigger. Built locally with Verilator, the bench fails this case
+with ``s6_open[2][3]`` inverted and with bit 3 of sample 7 held at 1 in slice 1, and passes
+window_edges and window_edges_dqs2 with either change. A mutants-only sign-off run of the top with
+the case caught ``s6_open[6]``: 13 of 20 control mutants. ``patience = 4`` in that run left the
+proofs' CPU limits at 20 and 78 s, and the proof of the settings-gate mutant again stopped
+undecided; the key was taken out again. The command's proof limit is the cause of the open row,
+and no port can show the remaining survivors. Coverage is 100% of the lane's lines and 99.7% of its branches, and 99.8% and
 98.9% at the top.
 
 Decided points

@@ -1553,6 +1553,55 @@ def window_edges_dqs2():
 RUNS += [window_edges, late_ready, rise_in_reset, invalid_words, late_lanes, apply_cut, window_edges_dqs2]
 
 
+def window_probes_dqs2():
+    """Lane 2 is DQS, and every probe lies in an open window and counts. Sixteen probes lie on sample 1 of a
+    quarter, with no strobe edge in the word before them and 1 to 4 edges of the window left: each reads the
+    window state after the quarter's first sample for one entry state. Sixteen more lie on samples 0 to 15,
+    one each, in windows with 5 to 10 edges left. The rectangle takes only the probe's own code, so that a
+    bit of a sample changed on its way through a mask slice drops the probe. The last of the 32 probes
+    triggers."""
+    traffic = ExactTraffic(560, 1919, [STROBE_LOW if l == 2 else DQ_REST for l in range(LANES)])
+    case = Case("window_probes_dqs2", traffic, phases=(250, 500, 750, 0), jitter=5)
+    uis = 10
+    hi = 0x91
+
+    for node in range(1, 5):
+        case.write(SETUP, node, THR_HYST, hi << 8 | 0x6F)
+        case.write(SETUP, node, PREAMBLE, 0x0F06)
+    for node in (1, 2, 4):
+        case.write(SETUP, node, RECT_EN, 1)
+        case.write(SETUP, node, rect_time(0), 0xC800)
+        case.write(SETUP, node, rect_amp(0), PROBE << 8 | PROBE)
+    blocks = []
+    for quarter in range(4):
+        for entry in range(1, 5):
+            probe = 4 * quarter + 1
+            blocks.append((entry, probe))
+    for sample in range(16):
+        blocks.append((5 + sample % 6, sample))
+    case.program(SETUP, dqs=2, taps=[0] * LANES, burst_uis=uis, events=len(blocks))
+    traffic.restart(0, 16)
+
+    probes = []
+    word = 318
+    for entry, probe in blocks:
+        start = 16 * word
+        # The count edges end two UIs before the word, so that no run of exactly two UIs before a
+        # closing edge gives the preamble again.
+        closing = [start + probe + 1 + 2 * i for i in range(entry)]
+        place_edges(traffic, 2, opened_before(start - 2, uis - entry) + closing)
+        probes.append(start + probe)
+        word += 6
+    case.plan(word - 6, 1)
+
+    for n in probes:
+        traffic.put(1, n, [PROBE])
+    return case
+
+
+RUNS += [window_probes_dqs2]
+
+
 def main():
     root = os.path.join("tests", "cases")
     names = sys.argv[1:]

@@ -150,6 +150,7 @@ plusargs = [
     "+case=late_lanes",
     "+case=apply_cut",
     "+case=window_edges_dqs2",
+    "+case=window_probes_dqs2",
 ]
 
 # SCAN
