@@ -7,10 +7,7 @@ Release 1.3
 Release 1.3 cuts the power of the lane by clock gating its datapath registers, with the function,
 registers, ports, outline, pins, pin order and SRAM placement of 1.2, as a new layout from RTL at
 909 ps signed off at both grades. The figures are those of the whole ``make signoff`` run on a
-clean clone of commit be709c3 (runs/release_1_3.rst). That run ended with exit 1 on one fault
-target alone (``eco-route-fault``, whose bad input resized a buffer that the flow keeps); commit
-b778084 mends the bad input, and the target passes on the same build. A whole run of b778084 was
-not made.
+clean clone of commit 3e3cf24, which took 82 minutes and exited 0 (runs/release_1_3.rst).
 
 Changes
 ~~~~~~~
@@ -32,6 +29,8 @@ Changes
 * The SRAM model of the power check now totals the specification's 4 mW (4.4 mW at 1.1 GHz) per
   SRAM, so 1.2's top reads 114.05 and 124.87 mW (runs/power_1_2.rst).
 * Synchronizer MTBF at both grades (specification, section Synchronizer MTBF).
+* The case window_probes_dqs2 (Thimbleberry-TRG test plan, Mutants of release 1.3) in the extra
+  benches of both levels.
 * Release 1.2 stays buildable at commit 0e4c5ce (``git checkout 0e4c5ce``, then ``make signoff``).
 
 Figures
@@ -55,8 +54,8 @@ Receive spread and skew at SS          3.1, 4.6 ps          3.1, 4.6 ps         
 IR drop at the assumed bumps, top      0.71%                0.78%                0.72%                0.79%
 IR drop, bump grid moved, worst        0.857%               0.942%               0.867%               0.953%
 SLVT share, lane and top               1.0%, 4.3%           the same cells       1.0%, 3.0%           the same cells
-Mutants lane, all and control          96.7%, 90%           the same             100%, 95%            the same
-Mutants top, all and control           93.3%, 60%           the same             93.3%, 70%           the same
+Mutants lane, all and control          100%, 90%            the same             100%, 95%            the same
+Mutants top, all and control           93.3%, 65%           the same             93.3%, 70%           the same
 Coverage lane, top (lines, branches)   100/99.7, 99.8/99.1  the same             100/99.7, 99.8/99.1  the same
 Chip MTBF at SS                        1e54 years           1e47 years           not worked out       not worked out
 ====================================== ==================== ==================== ==================== ====================
@@ -67,9 +66,10 @@ falls by 15.94 and 18.47 mW, at least four times the lane's saving at each grade
 
 Costs and open items:
 
-* The top's control mutants come to 12 of 20 against the bar of 14 and 1.2's 14, open in
-  signoff/pending (Thimbleberry-TRG test plan, Mutants of release 1.3). The lane's are 29 of 30 and
-  18 of 20 against 30 and 19.
+* The top's control mutants come to 13 of 20 against the bar of 14 and 1.2's 14, open in
+  signoff/pending (Thimbleberry-TRG test plan, Mutants of release 1.3). The lane's control mutants
+  are 18 of 20 against 1.2's 19: above the bar of 14, below 1.2's rate. Both lane survivors are
+  clock-gate enables that change only power, which the command's proofs did not decide.
 * The core_clk skew over the hierarchy at SS is 80.0 ps of the 100 ps budget (51.2 ps in 1.2).
 * The lane is not proved equal to 1.2 by the equivalence checker; the port traces stand for it.
 

@@ -633,14 +633,15 @@ Mutants of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The clock gates change the text of the gated registers' blocks, so the draw of 1.3 differs from
-that of 1.2 where those blocks stand. The figures are those of the release run of 1.3
-(runs/release_1_3.rst).
+that of 1.2 where those blocks stand. The figures are those of the release run of 1.3 on commit
+3e3cf24 (runs/release_1_3.rst), with window_probes_dqs2; the survivors below are those of the
+earlier trial on commit be709c3, and the outcome column gives what the release run found.
 
 ========== ============ ============ ====================================================
 Draw       All          Control      Against 1.2
 ========== ============ ============ ====================================================
-trg_lane   29 of 30     18 of 20     30 of 30 and 19 of 20
-top        27 of 30     12 of 20     28 of 30 and 14 of 20, open in signoff/pending
+trg_lane   30 of 30     18 of 20     30 of 30 and 19 of 20
+top        28 of 30     13 of 20     28 of 30 and 14 of 20, open in signoff/pending
 ========== ============ ============ ====================================================
 
 ==================================== ======================= ====================================

@@ -60,7 +60,7 @@ setup at SS and +5.7 ps of hold at FF before the closing repair (trial build of 
 Top mutants
 -----------
 
-The top's control mutants came to 12 of 20 in every run of the clock-gated RTL, against 14 in 1.2
+The top's control mutants came to 12 of 20 in every run of the clock-gated RTL before window_probes_dqs2, against 14 in 1.2
 and the bar of 14. Six survivors are those of 1.2 that Thimbleberry-TRG test plan shows invisible at
 the interface. In 1.2 two drawn mutants were replaced: the settings gate's ``config_load`` held at 1
 was set aside by the command's proof that its difference reaches no output (8.3 s), and a ring-node
@@ -75,8 +75,11 @@ recover the two mutants:
 * a gate checker bound to each lane, which the sign-off bench may not hold, since a bench may not
   reach inside the design (it runs in ``make check-gating-trace`` instead).
 
-``patience = 3`` in the top's common configuration left the proof limits unchanged. The row stands
-in signoff/pending.
+``patience = 3`` in the top's common configuration left the proof limits unchanged, and so did
+``patience = 4`` in trg_top.toml itself (a mutants-only run: 20 s and 78 s of CPU as before). A
+fourth attempt, the case window_probes_dqs2, catches ``s6_open[6]`` and, in the lane, bit 3 of
+sample 7 in a mask slice: the release run of commit 3e3cf24 reads 13 of 20 at the top and 30 of 30
+over the lane's whole draw. The row stands in signoff/pending at 13 of 20.
 
 Runs
 ----

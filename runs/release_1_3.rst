@@ -2,16 +2,23 @@ Release run of 1.3
 ==================
 
 One ``make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=4`` on a clean clone of commit
-be709c3 beside the locked limits, with an empty build folder, on this 15-core machine. It took 97.6
-minutes. It built both levels from the RTL at 909 ps, the spare-cell stages and the closing repair,
-wrote the hand-off views at both grades, ran the whole sign-off of both levels at both grades side
-by side, the project checks, the drop at the shifted bumps at both grades and every fault target.
-It exited 1 on one fault target alone: ``eco-route-fault`` stopped on ODB-0368 when its bad input
-tried to resize a buffer that the flow keeps (``rebuffer131``). Commit b778084 leaves such buffers
-out of the bad input, and the target then passed on the same build (7 of the 7 edited nets found).
-A whole run of b778084 was started and stopped unfinished, to land in time; it was not repeated.
-The run's ``runs/signoff.csv`` stayed in its clone and is not committed, so that file still holds
-1.2's record.
+3e3cf24 beside the locked limits, with an empty build folder, on this 15-core machine. It took 82
+minutes and exited 0. It built both levels from the RTL at 909 ps, the spare-cell stages and the
+closing repair, wrote the hand-off views at both grades, ran the whole sign-off of both levels at
+both grades side by side, the project checks at both grades, the drop at the shifted bumps at both
+grades and every fault target, each of which failed as it should. Its only changes to the checkout
+were runs/signoff.csv and the two capture tables, which are committed from it, so the tables'
+headers name commit 3e3cf24 with those changes.
+
+The layout is that of the earlier trial on a clean clone of commit be709c3 (97.6 minutes, exit 1 on
+``eco-route-fault`` alone, whose bad input tried to resize a buffer that the flow keeps; commit
+b778084 mended it): commits since then change the route-fault check's bad input, records and the
+bench's extra cases, and every figure of the layout and of timing, power and drop below came out
+the same in both runs. Commit 3e3cf24 adds the case window_probes_dqs2, so the mutant figures differ.
+
+``.ci/run`` on a clean clone of commit 3e3cf24, with no environment but PATH, HOME (empty) and CI,
+passed in 851 seconds on the machine alone (top mutants OPEN through the pending row, as in the
+release run).
 
 Verdicts
 --------
@@ -24,8 +31,14 @@ Verdicts
     SIGNOFF OPEN trg_top_1g1 (not signed off): 27 passed; open: mutants, parasitics, electrical; not applicable: antenna, rebuilt, faults, record
 
 The lock check passed at both levels. ``parasitics`` and ``electrical:port_buffers`` are the two
-'tool:' rows of earlier releases; ``mutants:control`` is the row of runs/layout_1_3.rst. Every goal
-passed, the power goals among them.
+'tool:' rows of earlier releases, tried again in this run under sign-off 1.6d with the same outcome;
+``mutants:control`` is the row of runs/layout_1_3.rst, now at 13 of 20 against the bar of 14 (top
+all 28 of 30; lane 30 of 30 and 18 of 20). Every goal passed, the power goals among them.
+
+Lane timing views: each corner's view is written in a session of its own from constraints without
+input drivers (Makefile, LANE VIEWS), so the fast view holds fast delays. In this run's views the
+lane's clock-to-output arcs start at 342 ps at SS, 253 ps at TT and 203 ps at FF (first values of
+the first rising-edge tables, build/speed/trg_lane/final_views).
 
 Figures
 -------
@@ -60,5 +73,5 @@ logic, all units            1.85        1.81
 total                       11.292      15.265
 ==========================  ==========  ==========
 
-Not run or not checked: the whole run of b778084, the flat timing of the release at FF setup (no
+Not run or not checked: the flat timing of the release at FF setup (no
 limit), and the equivalence of the 1.3 lane with 1.2 (undecided, runs/rtl_equivalence_1_2.rst).

@@ -78,3 +78,7 @@ trg_lane release 1.2 run of commit 627b8a3 at 1.0 GHz (make signoff clean clone)
 trg_lane release 1.2 run of commit 627b8a3 at 1.1 GHz (make signoff clean clone),31.5,0.0,7.3,,0,6515.5
 trg_top release 1.2 run of commit 627b8a3 at 1.0 GHz (make signoff clean clone),114.6,0.0,11.3,,0,1390.2
 trg_top release 1.2 run of commit 627b8a3 at 1.1 GHz (make signoff clean clone),23.6,0.0,11.3,,0,1390.2
+trg_lane release 1.3 run of commit 3e3cf24 at 1.0 GHz (make signoff clean clone),48.3,0.0,7.2,,0,6574.0
+trg_lane release 1.3 run of commit 3e3cf24 at 1.1 GHz (make signoff clean clone),38.6,0.0,7.2,,0,6574.0
+trg_top release 1.3 run of commit 3e3cf24 at 1.0 GHz (make signoff clean clone),136.4,0.0,9.1,,0,1390.7
+trg_top release 1.3 run of commit 3e3cf24 at 1.1 GHz (make signoff clean clone),45.4,0.0,9.1,,0,1390.7

@@ -9,13 +9,15 @@ every corrected sample against a programmable eye mask. The top (`trg_top`)
 broadcasts the strobe edges, qualifies the trigger, keeps 256 cycles of
 history per lane in 12 SRAMs and streams each record out.
 
-<img src="runs/img/trg_lane_routed.png" alt="trg_lane routed" height="300"> <img src="runs/img/trg_top_routed.png" alt="trg_top routed" height="300"> <img src="runs/img/trg_lane_eco_cells.png" alt="trg_lane ECO and spare cells" height="300">
+<img src="runs/img/trg_lane_routed.png" alt="trg_lane routed" height="300"> <img src="runs/img/trg_top_routed.png" alt="trg_top routed" height="300"> <img src="runs/img/trg_lane_clock_gates.png" alt="trg_lane clock gates" height="300">
 
 The routed lane (left, 68.1 x 169.0 um) and the routed top (middle, 309.3 x
 221.9 um) with its four lanes on the south edge, the spine, the row of 12
-SRAMs and the north band (pictures from the 1.2 build of commit 627b8a3),
-and the lane with the cells of the 1.1 ECO marked (right: spare cells white,
-the hold repair red, from the 1.1 build of commit 1e866a0).
+SRAMs and the north band, and the lane with its clock gates white and the
+gated registers coloured by group (right). `make images-routed images-gates`
+in the build of the release run of commit 3e3cf24 wrote these three pictures
+byte for byte as committed. The lane with the cells of the 1.1 ECO marked is
+runs/img/trg_lane_eco_cells.png (1.1 build of commit 1e866a0).
 
 ## Status
 
@@ -28,51 +30,55 @@ stays buildable at commit 0e4c5ce (`git checkout 0e4c5ce && make signoff`).
 
 **trg_lane is signed off at both grades** (SIGNOFF PASS). **trg_top is OPEN at both grades** on
 the two 'tool:' rows of earlier releases (parasitics and port_buffers of the abutted receive pins,
-`make check-abutted` stands in) and on one row of the project's own: the top's control mutants come
-to 12 of 20 against the bar of 14 after three attempts (runs/layout_1_3.rst). Every goal passes.
-These figures come from `make signoff` on a clean clone of commit be709c3, which ended with exit 1
-on one fault target alone (`eco-route-fault`, whose bad input b778084 mends; the target then
-passed on that build). A whole run of a later commit was not made. The table of 1.2 below is kept
-for reference; the 1.3 table is in doc/release_notes.rst.
+tried again under sign-off 1.6d with the same outcome; `make check-abutted` stands in) and on one
+row of the project's own: the top's control mutants come to 13 of 20 against the bar of 14 after
+four attempts (signoff/pending, runs/layout_1_3.rst). Every goal passes, every project check passes
+and every fault target fails as it should. The lane's control mutants, 18 of 20, pass the bar but
+stay under 1.2's 19.
 
-The figures below are from one `make signoff SIGNOFF_FLAGS=--record` on a
-clean clone of commit 627b8a3 (runs/release_1_2.rst, runs/signoff.csv),
-unless a row names another run. The 1.1 column is that of the release run of
-commit 1e866a0. Later commits change documents only.
+The figures below are from one `make signoff SIGNOFF_FLAGS=--record
+THREADS=8 SIGNOFF_JOBS=4` on a clean clone of commit 3e3cf24 (82 minutes,
+exit 0; runs/release_1_3.rst, runs/signoff.csv) for 1.3, and of commit
+627b8a3 for 1.2, with 1.2's power and drop read again with the corrected
+SRAM model (runs/power_1_2.rst). Later commits change records only.
 
-| Target | Specification | 1.2 at 1.0 GHz | 1.2 at 1.1 GHz | 1.1 at 1.0 GHz | Run |
-|---|---|---|---|---|---|
-| Samples per cycle, least over the lanes | 16 | 16 | 16 | 16 | sign-off bench, workload |
-| UIs per cycle, least over the DQ lanes | 8 | 8 | 8 | 8 | sign-off bench, workload |
-| Rx pins to trigger port | at most 26 cycles | 23 on the workload, 24 with a lane not enabled | the same cycles | the same | sign-off bench; runs/late_lanes.rst |
-| Mutants caught, all and control | 85% and 70% | lane 100% and 95%, top 93.3% and 70% | the same | lane 100% and 95%, top 93.3% and 70% | sign-off mutants |
-| Line and branch coverage | 90% | lane 100% and 99.7%, top 99.8% and 99.1% | the same | lane 100% and 99.7%, top 99.8% and 99.1% | sign-off coverage |
-| Setup slack at SS, both modes | no violation; at 1.1 GHz aim +10 ps | lane +57.6 ps, top +114.6 ps | lane +31.5 ps, top +23.6 ps | lane +80.2 ps, top +89.7 ps | sign-off slack, goals |
-| Hold slack at FF, both modes | no violation; lane at least +5 ps | lane +7.3 ps, top +11.3 ps | lane +7.3 ps, top +11.3 ps | lane +7.3 ps, top +11.3 ps | sign-off slack, goals |
-| Flat timing, setup at SS and hold at FF | no violation; at 1.1 GHz aim +10 ps | func +115.8 and +7.4 ps, shift +574.9 and +7.4 ps | func +24.8 and +7.4 ps, shift +483.9 and +7.4 ps | func +72.3 and +7.4 ps | `make checks` |
-| rx capture skew, insertion, data spread (SS, worst lane) | 80 ps, 350 ps, 40 ps | 4.0, 154.4, 3.4 ps | 4.0, 154.4, 3.4 ps | 4.0, 154.4, 3.4 ps | doc/capture_table.rst, doc/capture_table_1g1.rst |
-| core_clk skew and insertion over the hierarchy | 100 ps, 600 ps | 51.2, 417.6 ps | 51.2, 417.6 ps | 50.8, 417.5 ps | `make checks` |
-| Static IR drop at the assumed bumps | 0.4% lane, 1.6% top | lane 0.23%, top 1.17% | lane 0.25%, top 1.28% | lane 0.23%, top 1.17% | sign-off ir |
-| Static IR drop, top, bump grid moved by half a pitch | 1.6% | not run in 1.2 | 1.489% (VDD, east), 1.552% (VSS, north), 0.048% margin | 1.42% at most (1.0) | `make ir-bump-shifts` |
-| Power at TT on the workload, lane and top | none given | 15.3, 148.0 mW | 16.7, 162.0 mW | 15.3, 147.9 mW | sign-off power |
-| Leakage at TT, lane and top's own cells | none given | 0.059, 1.563 mW | the same cells | 0.057, 1.562 mW | sign-off power |
-| SLVT share | at most 35% per level | lane 1.0%, top 3.0% | the same cells | lane 0.7%, top 2.9% | `make checks` |
-| DRC and LVS | clean | clean, both levels | the same layout | clean | sign-off drc, lvs |
-| Frozen against 1.1 | outline, pins, pin order, logic | unchanged at both levels; lane abstract unchanged | the same layout | | sign-off frozen, `make check-speed-abstract` |
-| Cells added, removed, resized, moved; nets rerouted | | lane 79, 0, 125, 4; 647. top 1, 0, 13, 4; 262 | the same layout | | sign-off frozen |
-| Utilization by the specification's definition | 54% lane, 52% top at the start | lane 57.8%, top 64.0% routed | the same | lane 57.8%, top 64.0% | `make checks` |
-| Die area | lane 11,519 um2, top 68,649 um2 | lane 11,518 um2, top 68,649 um2 | the same | the same | sign-off goals |
-| Scan chains, shift through every chain | within 10% of the mean | lane 4 x 2,059, top's own 515 to 516; 4 of 4 and 20 of 20 shift | the same | the same | `make checks` |
-| Spare cells | | lane 680 in 40 clusters, top 272 in 16, as in 1.1 | the same | the same | sign-off frozen |
+| Target | Specification | 1.3 at 1.0 GHz | 1.3 at 1.1 GHz | 1.2 at 1.0 GHz | 1.2 at 1.1 GHz | Run |
+|---|---|---|---|---|---|---|
+| Samples per cycle, least over the lanes | 16 | 16 | 16 | 16 | 16 | sign-off bench, workload |
+| UIs per cycle, least over the DQ lanes | 8 | 8 | 8 | 8 | 8 | sign-off bench, workload |
+| Rx pins to trigger port | at most 26 cycles | 23 on the workload | the same cycles | 23, 24 with a lane not enabled | the same | sign-off bench; runs/late_lanes.rst |
+| Mutants caught, all and control | 85% and 70% | lane 100% and 90%, top 93.3% and 65% (open) | the same | lane 100% and 95%, top 93.3% and 70% | the same | sign-off mutants |
+| Line and branch coverage | 90% | lane 100% and 99.7%, top 99.8% and 99.1% | the same | lane 100% and 99.7%, top 99.8% and 99.1% | the same | sign-off coverage |
+| Setup slack at SS, both modes | no violation; at 1.1 GHz aim +10 ps | lane +48.3 ps, top +136.4 ps | lane +38.6 ps, top +45.4 ps | lane +57.6 ps, top +114.6 ps | lane +31.5 ps, top +23.6 ps | sign-off slack, goals |
+| Hold slack at FF, both modes | no violation; lane at least +5 ps | lane +7.2 ps, top +9.1 ps | lane +7.2 ps, top +9.1 ps | lane +7.3 ps, top +11.3 ps | the same | sign-off slack, goals |
+| Flat timing, setup at SS and hold at FF | no violation; at 1.1 GHz aim +10 ps | func +95.6 and +7.4 ps, shift +524.2 and +7.4 ps | func +30.0 and +7.4 ps, shift +433.2 and +7.4 ps | func +115.8 and +7.4 ps | func +24.8 and +7.4 ps | `make checks` |
+| rx capture skew, insertion, data spread (SS, worst lane) | 80 ps, 350 ps, 40 ps | 4.6, 152.4, 3.1 ps | the same | 4.0, 154.4, 3.4 ps | the same | doc/capture_table.rst, doc/capture_table_1g1.rst |
+| core_clk skew and insertion over the hierarchy (SS) | 100 ps, 600 ps | 80.0, 446.3 ps | the same | 51.2, 417.6 ps | the same | `make checks` |
+| Static IR drop at the assumed bumps | 0.4% lane, 1.6% top | lane 0.22%, top 0.71% | lane 0.25%, top 0.78% | top 0.72% | top 0.79% | sign-off ir; runs/power_1_2.rst |
+| Static IR drop, top, bump grid moved by half a pitch | 1.6% | 0.857% (VSS), margin 0.743% | 0.942% (VSS), margin 0.658% | 0.867% | 0.953% | `make ir-bump-shifts` |
+| Power at TT on the workload, lane and top | lane 25% under 1.2 (release aim) | 11.29, 98.11 mW | 12.06, 106.40 mW | 15.27, 114.05 mW | 16.66, 124.87 mW | sign-off power, goals |
+| Leakage at TT, lane and top's own cells | none given | 0.060, 1.564 mW | the same cells | 0.059, 1.563 mW | the same cells | sign-off power |
+| SLVT share | at most 35% per level | lane 1.0%, top 4.3% | the same cells | lane 1.0%, top 3.0% | the same cells | `make checks` |
+| DRC and LVS | clean | clean, both levels | the same layout | clean | the same layout | sign-off drc, lvs |
+| Frozen against 1.2 | outline, pins, pin order, SRAM placement | unchanged at both levels | the same layout | | | sign-off frozen |
+| Utilization by the specification's definition | 54% lane, 52% top at the start | lane 58.4%, top 64.0% routed | the same | lane 57.8%, top 64.0% | the same | `make checks` |
+| Die area | lane 11,519 um2, top 68,649 um2 | lane 11,518 um2, top 68,649 um2 | the same | the same | the same | sign-off goals |
+| Scan chains, shift through every chain | within 10% of the mean | lane 4 x 2,059, top's own 515 to 516; 4 of 4 and 20 of 20 shift | the same | the same | the same | `make checks` |
+| Spare cells | | lane 680, top 272, as in 1.1 | the same | the same | the same | `make checks` |
+| Synchronizer MTBF, chip, at SS | | 1e54 years | 1e47 years | not worked out | | runs/mtbf.rst |
 
-Costs against release 1.1:
+Costs against release 1.2:
 
-* The lane's setup at 1.0 GHz falls from +80.2 ps to +57.6 ps. The ECO's hold
-  pass padded 79 ends that its threshold swaps had brought under the 5 ps
-  margin, one of them on the `strobe_in[53]` input path, whose budget follows
-  the period, so that end now binds at both grades with the same slack. The
-  lane's setup goal at 1.0 GHz is therefore the grades' +10 ps aim.
-* 110 more SLVT cells in the lane and 10 more in the top.
+* The core_clk skew over the hierarchy at SS rises from 51.2 to 80.0 ps of the
+  100 ps budget, from the gated branches of the lane's tree.
+* The lane's setup at 1.0 GHz falls from +57.6 to +48.3 ps, and its hold at
+  FF from +7.3 to +7.2 ps; the top's hold from +11.3 to +9.1 ps.
+* The lane's control mutants fall from 19 to 18 of 20 and the top's from 14 to
+  13 of 20 (open): gate enables that change only power survive, since the
+  command's proofs do not decide them on the gated design.
+* The lane is not proved equal to 1.2 by the equivalence checker; the port
+  trace of every bench case stands for it (runs/rtl_equivalence_1_2.rst,
+  runs/gating_trace.rst).
 
 The planned sizes are those of the frozen RTL with four rectangles, the
 smallest accepted value. The lane is 39% over the requirements' 27,000
@@ -87,11 +93,14 @@ check, which allows 1.5 times the planned size, passes against either.
 
 ### RTL freeze
 
-Release 1.1 changes the top's align control by the patch in eco/, which
-`make eco-src` applies to a copy of rtl/, so that rtl/ stays the 1.0 design
-that the ECO starts from. Release 1.2 changes no RTL: no path at 909 ps
-missed by logic depth that threshold swaps could not recover
-(runs/grade_1g1_start.rst). The RTL is frozen at commit a169ed0, with two later changes that each had a
+Release 1.3 is the first RTL change since the freeze, with its reason in
+runs/power_1_2.rst: clock gates behind the clock-gate wrapper on the lane's
+datapath registers (commits 8c66ee0 and 6bde20e, Thimbleberry-TRG
+specification, section Clock gating), and the align patch of 1.1, which
+rtl/ now holds, so that `make eco-src` copies rtl/ unchanged. Every port of
+both levels equals 1.2 in every cycle of the bench cases (`make
+check-gating-trace`, runs/gating_trace.rst). Release 1.2 changed no RTL.
+Before 1.3 the RTL was frozen at commit a169ed0, with two later changes that each had a
 reason from a report and went through the whole flow and sign-off again: the
 test clock mux as one AO22 with each clock on one pin (review finding R3-4,
 commit 6e72ed6) and the ring node's core side held off while the ring reset
@@ -113,43 +122,43 @@ them with the committed ones, runs the bench with coverage at both levels and
 the mutants at the top under the sign-off command, takes the lane through
 global placement with its equivalence proof, places both levels, holds them
 to the floorplan and scan targets, and runs the early sign-off checks on both
-placed levels. The bench runs on the 1.1 sources of `make eco-src`. A clean
-clone of commit b6e9693 passed it in 19.2 minutes with no environment but
-PATH, HOME and CI, while a whole sign-off shared the machine, and a clean
-clone of commit 0bc223b in 16.8 minutes on the machine alone.
+placed levels. The bench runs on the copy of rtl/ and tb/ that `make eco-src` makes. A clean
+clone of commit 3e3cf24 passed `.ci/run` in 14.2 minutes with no environment but PATH, HOME and
+CI, on the machine alone.
 
 The whole build and sign-off:
 
     make signoff
 
-builds both levels of release 1.0 from synthesis to GDS and holds them to
-eco/base_1.0.txt (`make check-base`), runs the ECO of release 1.1 on them
-(`make eco`: the top's patch, the spare cells, the incremental route with the
-routed repair, and the final databases, GDS and views in `build/eco/`), takes
-release 1.2 from the results of its timing ECO (`RELEASE_RESULTS`,
-`build/speed/` by default), writes the hand-off views of 1.2 at both speed
-grades (`make handoff`, into `build/handoff/`: GDS, LEF, Liberty at SS, TT and
-FF, netlist, SPEF, SDC per mode and the pin order of each level; `make
-handoff-base` writes those of 1.0), checks the bump feed points of the drop
-analysis against the routed top, runs the whole sign-off of the lane and then
-of the top at each grade, and then the project's own checks (`make -k
-checks`: scan shift through every chain, the four-state run, SLVT share,
-utilization, flat timing of the whole hierarchy with the receive table and
-clock figures, the per-lane capture table that it writes into
-doc/capture_table.rst, the abutted receive ports, the top timed from its
-hand-off views against its sign-off slacks, and the proof of a mutant kept as
-equivalent), the ECO's own checks (`make eco-checks`: the lane abstract
-against 1.0, the spare cells, the top's chains, the patched and both routed
-netlists proved against their RTL, the metal-only trial and the directed runs
-of 1.1) and each check on a bad input of its own (`make check-faults`, `make
-eco-faults`, among them the run `late_lanes` failing on the 1.0 RTL).
+builds both levels of release 1.3 from synthesis at 909 ps to GDS (`make gds`:
+the lane, then the top against the routed lane's views, with the north pins,
+outline and SRAM placement of 1.2 read from signoff/frozen/), adds the spare
+cells of 1.1 and routes them (`make eco`, into `build/eco/`), runs the closing
+repair of 1.2 (`make speed`, into `build/speed/`, whose results are the
+release's, `RELEASE_RESULTS`), writes the hand-off views at both speed grades
+(`make handoff`, into `build/handoff/` and `build/handoff_1g1/`: GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and the pin order of
+each level), checks the bump feed points of the drop analysis against the
+routed top, runs the whole sign-off of the lane and then of the top at each
+grade, and then the project's own checks at both grades (`make -k checks`:
+scan shift through every chain, the four-state run, SLVT share, utilization,
+flat timing of the whole hierarchy with the receive table and clock figures,
+the per-lane capture table that it writes into doc/capture_table.rst and
+doc/capture_table_1g1.rst, the abutted receive ports, the top timed from its
+hand-off views against its sign-off slacks, the random-start reset runs and
+the proof of a mutant kept as equivalent), the drop with the bump grid moved by
+half a pitch at both grades, the checks of the spare-cell and repair stages
+(lane abstract, spare cells, metal-only trial, both routed netlists proved
+against the RTL), the port trace of 1.3 against the 1.2 RTL with the gate
+checker (`make check-gating-trace`), and each check on a bad input of its own
+(`make check-faults` and the `*-fault` targets).
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
-On a clean clone of commit 627b8a3, `make signoff SIGNOFF_FLAGS=--record
-THREADS=8 SIGNOFF_JOBS=4` took 94 minutes on this 15-core machine and exited
-0: trg_lane PASS and trg_top OPEN on the two items above at both grades,
+On a clean clone of commit 3e3cf24, `make signoff SIGNOFF_FLAGS=--record
+THREADS=8 SIGNOFF_JOBS=4` took 82 minutes on this 15-core machine and exited
+0: trg_lane PASS and trg_top OPEN on the three rows above at both grades,
 every project check passing and every fault target failing as it should
-(runs/release_1_2.rst).
+(runs/release_1_3.rst).
 
 The speed grade is chosen by `GRADE`: `1g0` (the default, 1000 ps on
 core_clk and the receive clocks) or `1g1` (909 ps), which reaches the
@@ -181,9 +190,9 @@ with pytest. Which tool runs each step is in tools/README.rst.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels, one module per file, as in release 1.0 |
-| `eco/` | release 1.1: the RTL patch, the record of the 1.0 base and the ECO's make rules |
-| `speed/` | release 1.2: the make rules of the timing ECO for the 1.1 GHz grade |
+| `rtl/` | SystemVerilog of both levels, one module per file, of release 1.3 |
+| `eco/` | the spare-cell and routing stages of release 1.1, which 1.3 runs; 1.1's RTL patch and 1.0 base record, which it leaves out |
+| `speed/` | the closing repair of release 1.2 at 909 ps, which 1.3 runs |
 | `tb/` | the self-checking testbench and the SRAM simulation model |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `constraints/` | one SDC per level for both modes and both grades, and the ECOs' flow-only guards |
