@@ -121,3 +121,39 @@ routed-sizes-fault: $(BUILD)/$(LANE)/6_final.def $(BUILD)/$(TOP)/6_final.def
 	@grep '^FAIL unit_sizes: .*$(LANE).def: [0-9]* components read, [0-9]* declared' $(ROUTED_FAULT)/check.log
 	@test ! -e $(ROUTED_FAULT)/routed_sizes.txt
 	@echo "routed-sizes-fault: the missing component was found"
+
+# ROUTED AREA
+# The routed cells of the released levels (spare cells and closing repair
+# included) by unit and by kind, in cells and in area. The units are given by
+# their instance names.
+AREA_LANE_DEF = $(RELEASE_RESULTS)/$(LANE)/6_final.def
+AREA_TOP_DEF = $(RELEASE_RESULTS)/$(TOP)/6_final.def
+AREA_LEFS = $(CELL_LEFS) $(RELEASE_LANE_VIEWS)/$(LANE).lef $(SRAM_LEF)
+LANE_UNIT_INSTANCES = u_capture u_fifo u_align u_crossing u_preamble u_strobe_timer u_ui_sampler u_dfe \
+  u_mask_tester u_regs u_ring_node
+TOP_UNIT_INSTANCES = u_ring_master u_regs u_strobe u_align u_timestamp u_qualifier u_history u_readout
+
+routed_area = python3 scripts/unit_sizes.py area --lef $(AREA_LEFS) \
+  --level $(LANE) $(BUILD)/$(LANE)/synth $(1) $(LANE_UNIT_INSTANCES) \
+  --level $(TOP) $(BUILD)/$(TOP)/synth $(2) $(TOP_UNIT_INSTANCES) --rst $(3).rst --csv $(3).csv
+
+.PHONY: routed-area routed-area-fault
+routed-area: $(AREA_LANE_DEF) $(AREA_TOP_DEF) $(AREA_LEFS)
+	@echo "== routed area"
+	@mkdir -p $(SIZES) && rm -f $(SIZES)/routed_area.rst $(SIZES)/routed_area.csv
+	@$(call routed_area,$(AREA_LANE_DEF),$(AREA_TOP_DEF),$(SIZES)/routed_area)
+
+# The bad input is the routed lane with the master of one hold buffer
+# renamed to a cell that no LEF holds.
+AREA_FAULT = $(SIZES)/area_fault
+routed-area-fault: $(AREA_LANE_DEF) $(AREA_TOP_DEF) $(AREA_LEFS)
+	@rm -rf $(AREA_FAULT) && mkdir -p $(AREA_FAULT)
+	@awk '!done && /^ *- hold[0-9]+ / { sub(/ [A-Za-z0-9]+_ASAP7_75t_[A-Z]+ /, " BUFx7_ASAP7_75t_L "); done = 1 } 1' \
+	  $(AREA_LANE_DEF) > $(AREA_FAULT)/$(LANE).def
+	@! cmp -s $(AREA_LANE_DEF) $(AREA_FAULT)/$(LANE).def
+	@! $(call routed_area,$(AREA_FAULT)/$(LANE).def,$(AREA_TOP_DEF),$(AREA_FAULT)/routed_area) \
+	  > $(AREA_FAULT)/check.log 2>&1
+	@grep '^FAIL unit_sizes: .*$(LANE).def:[0-9]*: hold[0-9]* is a BUFx7_ASAP7_75t_L, which is in none of the LEFs' \
+	  $(AREA_FAULT)/check.log
+	@test ! -e $(AREA_FAULT)/routed_area.rst
+	@echo "routed-area-fault: the unknown master was found"
