@@ -387,8 +387,13 @@ include scripts/checks/gating_trace.mk
 # load enables. make signoff leaves it out, since what the checker leaves
 # undecided depends on its time budget (runs/rtl_equivalence_1_2.rst).
 include scripts/checks/rtl_1_2.mk
-RELEASE_CHECKS = check-gating-trace
-RELEASE_FAULTS = check-gating-trace-fault check-gate-open-fault
+
+# RELEASE 1.4
+# The ports of both levels against those of release 1.3 in every cycle of
+# every bench case.
+include scripts/checks/release_trace.mk
+RELEASE_CHECKS = check-gating-trace check-release-trace
+RELEASE_FAULTS = check-gating-trace-fault check-gate-open-fault check-release-trace-fault
 
 # CI FLOW
 # The lane through global placement and scan stitching, held to its

@@ -10,13 +10,13 @@ module trg_mask_slice
   input  logic                         rst,
   input  logic                         scan_en,
   input  logic                         datapath_busy,  // lane pipeline holds a valid word
-  input  logic                         config_load,  // cycle after the active registers load
-  input  logic [UI_SLOTS-1:0]          slot_valid,
-  input  logic [UI_SLOTS-1:0][6:0]     slot_pos,
-  input  logic                         word_valid,
-  input  logic                         run_start,
+  input  logic [UI_SLOTS-1:0]          edge_valid,     // strobe edges in the tester's copy
+  input  logic [UI_SLOTS-1:0][6:0]     edge_pos,
+  input  logic                         copy_valid,
+  input  logic                         entry_seen,     // an edge of an earlier word counts
+  input  logic [7:0]                   distance,       // from that edge to the word start
   input  logic [3:0][7:0]              samples,
-  input  logic [6:0]                   tap,
+  input  logic [6:0]                   tap,            // settings in the tester's copy
   input  logic [MASK_RECTS-1:0]        rect_en,
   input  rect_t [MASK_RECTS-1:0]       rect,
   input  logic [UI_SLOTS-1:0]          decision,
@@ -29,16 +29,11 @@ module trg_mask_slice
     saturate = sum[8] ? 8'd255 : sum[7:0];
   endfunction
 
-  // LOCAL COPIES
-  logic [UI_SLOTS-1:0]      edge_valid;
-  logic [UI_SLOTS-1:0][6:0] edge_pos;
-  logic                     copy_valid;
-  logic                     copy_run_start;
-  logic [3:0][7:0]          copy_samples;
+  logic [3:0][7:0] copy_samples;
 
   // DATA CLOCK
-  // Positions, samples, offsets and levels are read only behind the edge and
-  // test flags, which keep the free clock.
+  // Offsets, samples and levels are read only behind the test flags, which
+  // keep the free clock.
   logic data_clk;
 
   trg_clock_gate u_data_gate (
@@ -48,89 +43,9 @@ module trg_mask_slice
     .gclk    (data_clk)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      edge_valid <= '0;
-      copy_valid <= 1'b0;
-      copy_run_start <= 1'b0;
-    end else begin
-      edge_valid <= slot_valid;
-      copy_valid <= word_valid;
-      copy_run_start <= run_start;
-    end
-  end
-
-  always_ff @(posedge data_clk) begin
-    if (rst) begin
-      edge_pos <= '0;
-    end else begin
-      edge_pos <= slot_pos;
-    end
-  end
-
   // Samples need no reset because a sample only counts behind its test flag.
   always_ff @(posedge data_clk) begin
     copy_samples <= samples;
-  end
-
-  // SETTINGS COPY
-  logic                   settings_clk;
-  logic [MASK_RECTS-1:0]  copy_en;
-  logic [6:0]             copy_tap;
-  rect_t [MASK_RECTS-1:0] copy_rect;
-
-  trg_clock_gate u_settings_gate (
-    .clk     (clk),
-    .enable  (rst | config_load),
-    .scan_en (scan_en),
-    .gclk    (settings_clk)
-  );
-
-  assert property (@(posedge settings_clk) rst || config_load || scan_en)
-    else $error("settings copy clocked without an apply");
-
-  always_ff @(posedge settings_clk) begin
-    if (rst) begin
-      copy_en <= '0;
-      copy_tap <= '0;
-      copy_rect <= '0;
-    end else begin
-      copy_en <= rect_en;
-      copy_tap <= tap;
-      copy_rect <= rect;
-    end
-  end
-
-  // EDGE CARRIED FROM EARLIER WORDS
-  // The distance runs from the last kept edge to the start of the word in
-  // the copy registers and saturates at 255.
-  logic       seen_q;
-  logic [7:0] distance_q;
-  logic       entry_seen;
-  logic [6:0] final_pos;
-
-  assign entry_seen = seen_q & ~copy_run_start;
-
-  always_comb begin
-    final_pos = '0;
-    for (int j = 0; j < UI_SLOTS; j++) begin
-      if (edge_valid[j]) begin
-        final_pos = edge_pos[j];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      seen_q <= 1'b0;
-      distance_q <= 8'd255;
-    end else if (edge_valid[0]) begin
-      seen_q <= 1'b1;
-      distance_q <= 8'd128 - {1'b0, final_pos};
-    end else begin
-      seen_q <= entry_seen;
-      distance_q <= distance_q[7] ? 8'd255 : distance_q + 8'd128;
-    end
   end
 
   // TIME FROM EDGE AND SLOT COUNT
@@ -158,7 +73,7 @@ module trg_mask_slice
       if (earlier[i][0]) begin
         offset[i] = {1'b0, 7'(8 * (FIRST + i)) - near_pos[i]};
       end else begin
-        offset[i] = saturate({1'b0, distance_q} + 9'(8 * (FIRST + i)));
+        offset[i] = saturate({1'b0, distance} + 9'(8 * (FIRST + i)));
       end
 
       tested[i] = copy_valid & (earlier[i][0] | entry_seen);
@@ -209,7 +124,7 @@ module trg_mask_slice
     end else begin
       for (int i = 0; i < 4; i++) begin
         for (int r = 0; r < MASK_RECTS; r++) begin
-          in_time[i][r] <= copy_en[r] && offset_q[i] >= copy_rect[r].t_lo && offset_q[i] <= copy_rect[r].t_hi;
+          in_time[i][r] <= rect_en[r] && offset_q[i] >= rect[r].t_lo && offset_q[i] <= rect[r].t_hi;
         end
       end
       count_t <= count_q;
@@ -240,8 +155,8 @@ module trg_mask_slice
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      raised[i] = saturate({1'b0, samples_t[i]} + {2'b00, copy_tap});
-      lowered[i] = samples_t[i] > {1'b0, copy_tap} ? samples_t[i] - {1'b0, copy_tap} : 8'd0;
+      raised[i] = saturate({1'b0, samples_t[i]} + {2'b00, tap});
+      lowered[i] = samples_t[i] > {1'b0, tap} ? samples_t[i] - {1'b0, tap} : 8'd0;
     end
   end
 
@@ -275,7 +190,7 @@ module trg_mask_slice
       for (int i = 0; i < 4; i++) begin
         hit[i] <= 1'b0;
         for (int r = 0; r < MASK_RECTS; r++) begin
-          if (tested_c[i] && in_time_c[i][r] && level[i] >= copy_rect[r].a_lo && level[i] <= copy_rect[r].a_hi) begin
+          if (tested_c[i] && in_time_c[i][r] && level[i] >= rect[r].a_lo && level[i] <= rect[r].a_hi) begin
             hit[i] <= 1'b1;
           end
         end

@@ -10,6 +10,7 @@ module trg_lane_gate_check (
   input logic       delay_clock,
   input logic       crossing_clock,
   input logic       stage_clock,
+  input logic       tester_clock,
   input logic [3:0] slice_clock,
   input logic       align_clock,
   input logic       data_clock
@@ -42,6 +43,8 @@ module trg_lane_gate_check (
   always @(posedge align_clock) if (align_busy === 1'b0) $error("gate check: alignment delay clocked without a valid word");
   always @(posedge data_clock) if ((scan_en | held_valid) === 1'b0) $error("gate check: FIFO data register clocked without a valid word");
 
+  always @(posedge tester_clock) if (busy === 1'b0) $error("gate check: mask tester edge copy clocked in an idle cycle");
+
   for (genvar i = 0; i < 4; i++) begin : g_slices
     always @(posedge slice_clock[i]) if (busy === 1'b0) $error("gate check: mask slice %0d clocked in an idle cycle", i);
   end
@@ -59,6 +62,7 @@ bind trg_lane trg_lane_gate_check u_gate_check (
   .delay_clock       (delay_clock),
   .crossing_clock    (u_crossing.data_clk),
   .stage_clock       (u_preamble.stage_clk),
+  .tester_clock      (u_mask_tester.data_clk),
   .slice_clock       ({u_mask_tester.g_slice[3].u_slice.data_clk, u_mask_tester.g_slice[2].u_slice.data_clk,
                        u_mask_tester.g_slice[1].u_slice.data_clk, u_mask_tester.g_slice[0].u_slice.data_clk}),
   .align_clock       (u_align.delay_clk),
