@@ -28,7 +28,7 @@ export SDC_HELPER_DIR = /opt/signoff
 # SPEED GRADES
 # One layout is signed off at 1.0 GHz (1g0) and at 1.1 GHz (1g1). Whatever
 # the grade changes is written to folders and files of its own, which take
-# the suffix _1g1 at 1.1 GHz. Release 1.3 is laid out at the 1.1 GHz period,
+# the suffix _1g1 at 1.1 GHz. Release 1.4 is laid out at the 1.1 GHz period,
 # so every recipe gets that period unless it names the grade's own. A period
 # left in the caller's environment would otherwise reach the flow.
 GRADES = 1g0 1g1
@@ -71,7 +71,8 @@ MACRO_LEFS_$(TOP) = $(FINAL_VIEWS)/$(LANE).lef $(SRAM_LEF)
 MACRO_LEFS_$(TOP_CI) = $(VIEWS)/$(LANE).lef $(SRAM_LEF)
 BLACKBOXES_$(LANE) =
 BLACKBOXES_$(TOP) = $(LANE)
-# Release 1.3 keeps the north pins of 1.2 at both levels.
+# Release 1.4 keeps the order of the north pins of 1.3 (those of 1.2) at both
+# levels, and places them along its own smaller outlines.
 PIN_REFERENCE_$(LANE) = signoff/frozen/$(LANE)_1_2.def
 PIN_REFERENCE_$(TOP) = signoff/frozen/$(TOP)_1_2.def
 LEVEL_$(LANE) = PIN_REFERENCE=$(PIN_REFERENCE_$(LANE)) SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) SCAN_CHAINS="$(LANE_SCAN_CHAINS)" RX_CLOCK_PORT=rx_clk

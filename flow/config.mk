@@ -46,10 +46,6 @@ export PORT_BUFFER = BUFx2_ASAP7_75t_L
 export LANE_UTILIZATION = 54
 export LANE_ASPECT = 2.5
 export LANE_CORE_MARGIN = 0.54
-# Core of the outline frozen with the RTL at commit a169ed0 (die 68.148 x
-# 169.020 um). A later RTL change that moved the derived width by one site
-# would break the die area goals.
-export LANE_CORE_SIZE = 67.068 167.940
 export TOP_UTILIZATION = 52
 export TOP_LANE_CHANNEL = 6.48
 export TOP_SIDE_MARGIN = 8.64

@@ -23,8 +23,6 @@ set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height
 puts [format "lane outline from the cells: core %.3f x %.3f um, %.1f%% used" $core_width $core_height \
     [expr {100.0 * $cell_area / $core_width / $core_height}]]
 
-# The outline is frozen with the RTL, so a later change of the cells keeps it.
-lassign $::env(LANE_CORE_SIZE) core_width core_height
 set margin $::env(LANE_CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -80,10 +78,11 @@ foreach term [$block getBTerms] {
         lappend north_pins $name
     }
 }
-# A level that keeps the pins of an earlier release takes them from its DEF.
+# A level that keeps the pin order of an earlier release takes it from that
+# release's DEF, with the positions scaled to its own north edge.
 if {[info exists ::env(PIN_REFERENCE)]} {
     source flow/reference_pins.tcl
-    place_reference_pins $::env(PIN_REFERENCE) $north_pins
+    place_ordered_pins $::env(PIN_REFERENCE) $north_pins
 } else {
     set_io_pin_constraint -pin_names $north_pins -region top:*
     place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -229,10 +229,11 @@ foreach term [$block getBTerms] {
         lappend north_pins [$term getName]
     }
 }
-# A level that keeps the pins of an earlier release takes them from its DEF.
+# A level that keeps the pin order of an earlier release takes it from that
+# release's DEF, with the positions scaled to its own north edge.
 if {[info exists ::env(PIN_REFERENCE)]} {
     source flow/reference_pins.tcl
-    place_reference_pins $::env(PIN_REFERENCE) $north_pins
+    place_ordered_pins $::env(PIN_REFERENCE) $north_pins
 } else {
     set_io_pin_constraint -pin_names $north_pins -region top:*
     place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -1,6 +1,6 @@
 design = "designs/trg_lane.json"
 
-# Release 1.3 is the lane laid out anew from the clock-gated RTL, with its
+# Release 1.4 is the lane laid out anew in a smaller outline from the RTL of 1.4, with its
 # spare cells and closing repair, and both grades judge the same layout. A
 # trial layout is judged with -D results=FOLDER, and one in another build
 # folder with -D build=FOLDER as well.
@@ -13,13 +13,21 @@ synth = "$build/trg_lane/1_synth.v"
 def = "$results/trg_lane/6_final.def"
 gds = "$results/trg_lane/6_final.gds"
 
-# OUTLINE AND PINS OF 1.2
-# The reference holds the outline, rows and pins of the routed 1.2 lane, from
-# which its floorplan takes the north pins, and the capture band's flops.
+# PIN ORDER OF 1.3
+# The reference holds the pins of the routed 1.2 lane, which release 1.3 kept,
+# and the floorplan takes the order of the north pins from it.
 [frozen]
 start = "signoff/frozen/trg_lane_1_2.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "Release 1.3 is a new layout of the 1.2 lane from new RTL, so only its abutment with the top, its pin order and its outline must stay those of 1.2."
+keep = ["pin_order"]
+reason = "Release 1.4 is a new layout of the lane in a smaller outline from new RTL, so its pins move with the outline, and only the order of its pins on each edge must stay that of 1.3 (and of 1.2)."
+
+# OUTLINE OF 1.4
+# The floorplan derives the outline from the synthesized cells at 54% and an
+# aspect of about 2.5 (62.154 x 153.900 um), Thimbleberry-TRG specification,
+# section Lane outline.
+[[goal]]
+figure = "die_area_um2"
+max = 9565.6
 
 # Hold at FF must stay at +5 ps or more in both modes at either grade, as in
 # release 1.2.

@@ -1,7 +1,7 @@
 include = "$bumps"
 design = "design.json"
 
-# Release 1.3 is the top laid out anew from the clock-gated RTL, with its
+# Release 1.4 is the top laid out anew around the smaller lanes, with its
 # spare cells and closing repair, and both grades judge the same layout. A
 # trial layout is judged with -D results=FOLDER, one in another build folder
 # with -D build=FOLDER as well, and a moved bump grid with -D bumps=FILE (make
@@ -17,13 +17,21 @@ synth = "$build/trg_top/1_synth.v"
 def = "$results/trg_top/6_final.def"
 gds = "$results/trg_top/6_final.gds"
 
-# OUTLINE, PINS AND MACROS OF 1.2
-# The reference holds the outline, rows, pins and macro placement of the
-# routed 1.2 top, from which its floorplan takes the north pins.
+# PIN ORDER OF 1.3
+# The reference holds the pins of the routed 1.2 top, which release 1.3 kept,
+# and the floorplan takes the order of the north pins from it.
 [frozen]
 start = "signoff/frozen/trg_top_1_2.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-reason = "Release 1.3 is a new layout of the 1.2 top from new RTL, so every pin where the lanes and the chip expect it, its pin order, its outline and the SRAMs and lanes must stay where 1.2 placed them."
+keep = ["pin_order"]
+reason = "Release 1.4 lays the top out anew around the smaller lanes, so its outline, pins and macros move with the lanes, and only the order of its pins on each edge must stay that of 1.3 (and of 1.2)."
+
+# OUTLINE OF 1.4
+# The floorplan derives the die from the lane outline, the channels and the
+# top's cells at 52% of its rows (285.336 x 207.360 um), Thimbleberry-TRG
+# specification, section Top outline.
+[[goal]]
+figure = "die_area_um2"
+max = 59167.4
 
 # PORT BUDGETS
 
