@@ -480,18 +480,21 @@ bits. None of this lies on the pipeline path.
 Mask tester
 ~~~~~~~~~~~
 
-Each of the 16 samples meets 2 x MASK_RECTS time bounds and 2 x MASK_RECTS amplitude bounds. Built
-flat, each bound would drive 16 comparators spread over the whole width of the lane. We build four
-slices of four samples (trg_mask_slice), placed west to east in sample order. Each slice keeps its
-own registered copy of the UI slots and of the settings it uses (RECT_EN, DFE_TAP and the rectangle
-bounds), so a bound drives four comparators and a sample's offset or amplitude drives
-2 x MASK_RECTS. A slice tests every sample once, against the one corrected amplitude that the DFE
+Each of the 16 samples meets 2 x MASK_RECTS time bounds and 2 x MASK_RECTS amplitude bounds. We
+build four slices of four samples (trg_mask_slice), placed west to east in sample order. The tester
+keeps one registered copy of the UI slots, the word's valid and run-start bits, the distance carried
+from the last edge, and the settings that the slices use (RECT_EN, DFE_TAP and the rectangle
+bounds), and all four slices read it. A bound therefore drives 16 comparators, one per sample, the
+fan-out that the plan allows, and a sample's offset or amplitude drives 2 x MASK_RECTS. Release 1.3
+kept one copy in each slice, 666 registers more for the same values (Lane area in release 1.4
+below). A slice tests every sample once, against the one corrected amplitude that the DFE
 selects.
 
 ================ ======================================================================================
 Word k in        Slice stage
 ================ ======================================================================================
-A(k)+9           copies of the slot valid bits and positions, the four samples, valid and run start
+A(k)+9           the tester's copies of the slot valid bits and positions, valid and run start, and the
+                 slice's copy of its four samples
 A(k)+10          ``dt`` of each sample and the number of edges of its word at or before it
 A(k)+11          time-window hit of each sample against each rectangle, with RECT_EN
 A(k)+12          corrected amplitude, ``x - tap`` or ``x + tap`` clamped, chosen by the decision of
@@ -499,7 +502,7 @@ A(k)+12          corrected amplitude, ``x - tap`` or ``x + tap`` clamped, chosen
 A(k)+13          amplitude windows compared, ANDed with the time hits and ORed over the rectangles
 ================ ======================================================================================
 
-The slice works out ``dt`` from its own copy of the slot positions. A sample takes the latest slot
+The slice works out ``dt`` from the tester's copy of the slot positions. A sample takes the latest slot
 edge of its word at or before its time. If there is none, it takes the distance carried from the
 last edge of earlier words, which grows by 128 eighths a word and saturates at 255. A sample with no
 edge since the run start is not tested. The number ``m`` of edges of the word at or before the
@@ -512,7 +515,7 @@ sample gives its UI, and the correction takes the decision of the UI before that
 
 The DFE registers the previous word's last two decisions beside the nine new ones for this.
 
-The slice copies of the settings load one cycle after the active bank, from a second register of
+The tester's copy of the settings loads one cycle after the active bank, from a second register of
 config_apply in trg_lane. They are clocked through a gate of their own that is open only on that
 load and during reset. Words that are in the slices at an apply are tested partly under the old
 settings, which the 32-cycle apply guard of the qualifier covers.
@@ -522,24 +525,32 @@ Preamble matcher
 
 Each lane runs the matcher on the edges of its own stream, with no limit of nine, taking the
 crossing word and the edge directions from the finder in ``A(k)+3``. The matcher is a pipeline of
-ten stages and needs no delay line, since its last register is burst_window in ``A(k)+13``, the
-cycle of the mask result.
+five stages and a window state register, followed by five registers that bring burst_window to
+``A(k)+13``, the cycle of the mask result.
 
 ================ ======================================================================================
 Word k in        Matcher stage
 ================ ======================================================================================
 A(k)+4           gap of each edge in eighths from the edge before it, through a prefix over the word
-                 and a distance carried from earlier words (saturating at 2,047)
-A(k)+5           gap in UIs, eight comparisons of ``2*(E(j) - E(j-1))`` against ``(2*m - 1)*u``,
-                 as a shift count and fill for the history
-A(k)+6, A(k)+7   history ``H`` after each edge, a prefix of the shift steps over the word in two
-                 stages of two levels
-A(k)+8           masked match of each rising edge, history carried to the next word
-A(k)+9, A(k)+10  burst window over each quarter of four samples, for every entry state 0 to 4
-A(k)+11          quarters joined into halves
-A(k)+12          halves joined into the word
-A(k)+13          window state carried to the next word, burst_window per sample
+                 and a distance carried from earlier words (saturating at 2,047), and the gap in UIs,
+                 eight comparisons of ``2*(E(j) - E(j-1))`` against ``(2*m - 1)*u``, as a shift
+                 count and fill for the history
+A(k)+5           history ``H`` after each edge, a prefix of the shift steps over the word in four
+                 levels
+A(k)+6           masked match of each rising edge, history carried to the next word
+A(k)+7           burst window over each quarter of four samples, for every entry state 0 to 4
+A(k)+8           window state carried to the next word, through the four quarters in turn, and the
+                 window of each sample
+A(k)+9 to +13    the window delayed to burst_window
 ================ ======================================================================================
+
+The window state register reads the quarter tables of its word in series: the state after the
+previous word picks the entry of the first quarter, whose end state picks the entry of the second,
+and so on, and an entry state above 4 only counts down by the quarter's edges. Release 1.3 joined
+the quarters into halves and the halves into a 17-entry word table in two more stages, and took the
+gaps, the UI counts and the history prefix in four stages. The shorter pipeline holds 1,293
+registers fewer. The five delay registers cost 80 flops, where the stages that they replace carried
+the state of every sample.
 
 The products ``(2*m - 1)*u`` are registered from UI_TIME on their own and stay off the pipeline. A
 history depends on at most the eight previous edges, since a gap is at least one UI, so a shift
@@ -694,20 +705,21 @@ starting utilization ``u = 0.54`` and the aspect ratio ``r = 2.5``::
 The flow counts every flop at the size of the scan flop that replaces it, rounds W to whole sites
 and H to pairs of rows, and adds a core margin of 0.54 um on each side.
 
-=========================== ============================ ====================================
-Figure                      Planned (est.)               Frozen RTL, routed build
-=========================== ============================ ====================================
-cell area ``A``             4,000 um2                    6,075.0 um2
-core, W x H                 55.08 x 136.08 um            67.068 x 167.940 um
-lane outline                55.08 x 136.08 um            68.148 x 169.020 um, 11,518 um2
-utilization of the core     53.4%                        54.0% planned, 56.8% routed
-=========================== ============================ ====================================
+=========================== ===================== ============================= ==============================
+Figure                      Planned (est.)        Releases 1.0 to 1.3           Release 1.4
+=========================== ===================== ============================= ==============================
+cell area ``A``             4,000 um2             6,075.0 um2                   5,036.6 um2
+core, W x H                 55.08 x 136.08 um     67.068 x 167.940 um           61.074 x 152.820 um
+lane outline                55.08 x 136.08 um     68.148 x 169.020 um,          62.154 x 153.900 um,
+                                                  11,518 um2                    9,566 um2
+=========================== ===================== ============================= ==============================
 
-The frozen lane synthesizes to 37,461 cells and 5,474.6 um2, which is 6,075.0 um2 with every flop
-counted as its scan flop. Then ``W = sqrt(6075.0 / (0.54 x 2.5)) = 67.08 um``, rounded to 1,242
-sites of 0.054 um (67.068 um), and ``H = 2.5 x 67.08 = 167.70 um``, rounded up to pairs of 0.27 um
-rows (167.940 um). The margin of 0.54 um on each side gives the outline of 68.148 x 169.020 um. The
-routed utilization is that of the project's check on the routed lane, fill cells aside.
+The 1.4 lane synthesizes to 32,008 cells, which is 5,036.6 um2 with every flop counted as its scan
+flop. Then ``W = sqrt(5036.6 / (0.54 x 2.5)) = 61.08 um``, rounded to 1,131 sites of 0.054 um
+(61.074 um), and ``H = A / (u x W) = 152.72 um``, rounded to pairs of 0.27 um rows (152.820 um).
+The margin of 0.54 um on each side gives the outline of 62.154 x 153.900 um, 17% less area than
+the outline of releases 1.0 to 1.3, which all kept the outline derived from the 1.0 RTL. Release 1.4 derives it from its own
+synthesis in every build, and sign-off holds the die area to the figure above.
 
 From south to north the lane holds the capture band and FIFO, the alignment and crossing finder, the
 matcher, strobe timer, UI sampler and DFE, the four mask slices, and at the north edge the output
@@ -715,8 +727,8 @@ registers, the register file and the ring node. Samples keep their west-to-east 
 lane, as on both pin edges.
 
 The 131 south pins are spread evenly over the core width, each on the nearest M5 track, which gives
-a pitch of 0.512 um (pins 0.480 or 0.528 um apart on the M5 tracks) at the frozen width. A 1.35 um
-scan flop then spans about 2.6 pins. The delay cells fill the bottom row, each over its pin, and
+a pitch of 0.466 um (pins 0.432 or 0.480 um apart on the M5 tracks) at the 1.4 width. A 1.35 um
+scan flop then spans about 2.9 pins. The delay cells fill the bottom row, each over its pin, and
 the 129 capture flops stand in the four rows above, each over its pin (see Capture band).
 
 ===== ========================================== ======= ====== ====================================
@@ -724,8 +736,10 @@ Edge  Pins                                       Count   Layer  Placement
 ===== ========================================== ======= ====== ====================================
 south rx pins, deserializer order                131     M5     core width / 131, on the nearest
                                                                 track, centred
-north core-side pins                             307     M5     by the pin placer, at least two
-                                                                tracks apart
+north core-side pins                             307     M5     in the order of 1.3, at the 1.3
+                                                                position scaled to the width, on
+                                                                the nearest track at least two
+                                                                tracks from the pin before
 west  ring_in[7:0]                               8       M4     from 12 um below the north edge
                                                                 down, four tracks apart
 east  ring_out[7:0]                              8       M4     at the heights of ring_in
@@ -734,13 +748,15 @@ east  ring_out[7:0]                              8       M4     at the heights o
 The south order is given in Thimbleberry-TRG integration notes, section Receive pin order. The north
 edge carries 230 outputs (sample_out, cross_out, burst_window, mask_hit, align_ready, status_run,
 scan_out) and 77 inputs (strobe_in, config_apply, align_start, scan_in and seven clock, reset and
-test pins). At two tracks each the 307 pins need 29.5 um of the 68.96 um edge, and the pin placer
-orders them by wire length within the north edge. ring_in and ring_out stand at the same heights so
+test pins). At two tracks each the 307 pins need 29.5 um of the 62.15 um edge. The pin placer
+ordered them by wire length in release 1.0, and every release since keeps that order, because the
+top's spine and the chip expect it. The floorplan takes the order and the 1.3 positions from the pin
+reference of 1.2 (signoff/frozen, unchanged in 1.3) and scales the positions to the new width. ring_in and ring_out stand at the same heights so
 that a hop between abutting lanes runs straight across the channel.
 
 The lane routes signals on M2 to M6, with M1 for the rails. The top reserves every third M6 track
-over each lane for its readout and broadcast buses. In the routed lane 880 M6 tracks are reserved
-in this way and left free in the lane's abstract. The lane's 298 M6 supply straps, each one
+over each lane for its readout and broadcast buses. In the routed 1.3 lane 880 M6 tracks were
+reserved in this way (801 in the 153.9 um high lane of 1.4) and left free in the lane's abstract. The lane's 298 M6 supply straps, each one
 track wide, sit on the tracks that it keeps.
 
 Top outline
@@ -753,7 +769,8 @@ Each lane's origin is then moved to a multiple of 0.432 um, so that its pins and
 top's, which leaves channels of 6.588, 6.588 and 6.156 um. The die width is::
 
     2 x 12 + 4 x 55.08 + 3 x 12 = 280.32 um        (est.)
-    2 x 8.64 + 4 x 68.148 + 3 x 6.48 = 309.312 um  (frozen RTL)
+    2 x 8.64 + 4 x 68.148 + 3 x 6.48 = 309.312 um  (release 1.3)
+    2 x 8.64 + 4 x 62.154 + 3 x 6.48 = 285.336 um  (release 1.4)
 
 Three bands lie above the lanes:
 
@@ -763,7 +780,8 @@ Three bands lie above the lanes:
   that both M4 pin edges face a wire-only channel between them. We planned 9 um channels and a
   2 um halo (est.), which take 12 x 16.72 + 6 x 9 + 5 x 4 + 2 x 2 = 278.64 um of the die width and
   46 um of height. The flow keeps a 1.08 um halo and gives the channels all the width that the lanes
-  leave, 17.93 um each at the frozen width. Each lane's three SRAMs stand as close north of it as
+  leave, 17.93 um each in 1.3 and 13.93 um in 1.4. Below a lane width of about 60.5 um the row of
+  SRAMs with 9 um channels would set the die width. Each lane's three SRAMs stand as close north of it as
   the pairs allow.
 * The north band holds the readout, the trigger qualifier, the timestamp, the ring master, the
   port registers and the top's north pins.
@@ -779,27 +797,28 @@ the top itself. The lanes, the channels and margins beside them, the SRAMs with 
 pin channels hold no rows and are left out. Only the spine and the north band count, both at full
 die width. The die height follows from the starting utilization of 52%.
 
-================================= ========================================= ================================
-Quantity                          Planned (est.)                            Frozen RTL, routed build
-================================= ========================================= ================================
-top cells                         14,000, with about 890 SRAM hold buffers  6,113 synthesized, 12,105 routed
-standard-cell area                2,400 um2 at about 0.17 um2 per cell      1,094.7 um2 with scan flops
-tapped rows needed at 52%         2,400 / 0.52 = 4,615 um2                  2,105 um2
-band height at the die width      16.46 um, rounded to 61 rows (16.47 um)   7.02 um (2,171 um2 of rows)
-spine and north band              8.10 um and 8.37 um                       3.24 um and 3.78 um
-die height                        136.08 + 8.10 + 46 + 8.37 = 198.55 um     221.94 um
-die                               280.32 x 198.55 um, 0.0557 mm2            309.312 x 221.94 um, 0.0686 mm2
-utilization of the tapped rows    52%                                       50.4% planned, 53.5% placed,
-                                                                            74.0% routed
-================================= ========================================= ================================
+================================= ======================================== ======================== ========================
+Quantity                          Planned (est.)                           Releases 1.0 to 1.3      Release 1.4
+================================= ======================================== ======================== ========================
+top cells                         14,000, with about 890 SRAM hold buffers 6,113 synthesized,       6,157 synthesized
+                                                                           12,105 routed
+standard-cell area                2,400 um2 at about 0.17 um2 per cell     1,094.7 um2 with scan    1,100.1 um2 with scan
+                                                                           flops                    flops
+tapped rows needed at 52%         2,400 / 0.52 = 4,615 um2                 2,105 um2                2,116 um2
+spine and north band              8.10 um and 8.37 um                      3.24 um and 3.78 um      3.78 um and 3.78 um
+die height                        136.08 + 8.10 + 46 + 8.37 = 198.55 um    221.94 um                207.36 um
+die                               280.32 x 198.55 um, 0.0557 mm2           309.312 x 221.94 um,     285.336 x 207.36 um,
+                                                                           0.0686 mm2               0.0592 mm2
+================================= ======================================== ======================== ========================
 
-At the frozen RTL the spine takes half of the 2,105 um2 of rows, 1,052 / 309.312 = 3.40 um, which
-rounds to 3.24 um in pairs of rows (12 rows), and the north band the rest, 3.78 um (14 rows). The rows start at
-169.02 + 1.08 = 170.10 um, above the lanes and their halo, so the SRAM row starts at 170.10 + 3.24 +
-1.08 = 174.42 um and ends at 216.42 um. The north band starts at the next row pair above its halo,
-217.62 um, and ends at 221.40 um, and the die reaches 0.54 um further so that the supply straps stop
-short of the north pins. The routed utilization includes about 2,900 hold delay cells and the clock
-trees, which the starting figure does not.
+In 1.4 the spine takes half of the 2,116 um2 of rows, 1,058 / 285.336 = 3.71 um, which rounds to
+3.78 um in pairs of rows (14 rows), and the north band the rest, 3.78 um (14 rows). The rows start
+at 153.90 + 1.08 = 154.98 um, above the lanes and their halo, so the SRAM row starts at 154.98 + 3.78
++ 1.08 = 159.84 um and ends at 201.84 um. The north band starts at the next row pair above its
+halo, 203.04 um, and ends at 206.82 um, and the die reaches 0.54 um further so that the supply
+straps stop short of the north pins. The top's north pins keep the order of 1.3 and are placed as
+the lane's are, at their 1.3 positions scaled to the new width. Each lane's receive pins lie on the
+die edge over the lane's own pins, as before.
 
 The top came out at less than half its estimated size, so its bands are thin and the die is set by
 the lanes and the SRAM row. The top routes signals on M2 to M7, with M1 for the rails, and keeps M8
@@ -859,12 +878,14 @@ alignment delay line             delay_data[1:2]               256   valid_word 
                                                                      delay_valid[1]
 lane word delay line             data_delay[1:8]               1,024 datapath_busy           50.3%
 crossing finder                  stage 1 and 2 data            622   datapath_busy           50.3%
-preamble matcher                 stages 1 to 9                 2,117 datapath_busy           50.3%
-mask tester, each of 4 slices    positions, samples, offsets,  287   datapath_busy           50.3%
-                                 counts, time hits, levels
+preamble matcher                 stages 1 to 4                 744   datapath_busy           50.3%
+mask tester                      slot positions                63    datapath_busy           50.3%
+mask tester, each of 4 slices    samples, offsets, counts,     224   datapath_busy           50.3%
+                                 time hits, levels
 ================================ ============================= ===== ======================= ========
 
-The flop counts are those of the 1.3 synthesis. The receive FIFO's entries, each written one rx_clk
+The flop counts are those of the 1.4 synthesis (1.3 gated 2,117 matcher flops and 287 in each
+slice, with the slot positions in every slice). The receive FIFO's entries, each written one rx_clk
 cycle in four, keep the free clock. Behind gates of their own at their write select they arrived
 about 80 ps after the capture band at SS, and as 520 of the lane's 656 rx_clk registers they moved
 the mean rx_clk arrival 72 ps away from the band's flops, where sign-off allows its port registers
@@ -875,8 +896,8 @@ traffic in short runs saves less than the workload does (a third less at L = 30)
 
 datapath_busy is ``rst | word_valid | (|valid_delay[13:1])``, from registers that the lane already
 has. It opens with the first valid word of a run and stays open until the invalid word behind the
-last one has reached the deepest gated stages, the matcher's stage 9 and the slices' levels, which
-hold word k in cycle A(k)+12. Each gated stage therefore ends a run holding
+last one has reached the deepest gated stages, the slices' levels, which hold word k in cycle
+A(k)+12. The matcher's last gated stage holds it in A(k)+7. Each gated stage therefore ends a run holding
 an invalid word, whose flags and valid bits are zero, as in 1.2. Registers that carry state from word
 to word (the matcher's gap counter, history and window state, the crossing finder's hysteresis state
 and crossing flags, the slices' edge distance), the valid, start and test flags of the crossing
@@ -892,9 +913,9 @@ compares and windows are computed from the settings of that cycle.
 An apply restarts the matcher through the start bit of the word that enters its stage 1. With the
 gate closed between runs, an apply in that time marks no word, and one in the last cycles of a run's
 tail can leave its start bit in a middle stage until the next run. In 1.2 such a start bit cleared
-the history and window state during the idle time. In 1.3 the next run's own start clears them before
-its first word reaches stage 10, and burst_window stays masked by valid_delay[13] until then, so no
-port sees the difference.
+the history and window state during the idle time. From 1.3 on the next run's own start clears them
+before its first word reaches the window state register, and burst_window stays masked by
+valid_delay[13] until then, so no port sees the difference.
 
 The reset term of datapath_busy keeps the rule that a clock gate is open while its domain is in
 reset, for the gated registers that have a reset. The FIFO data and alignment gates have no reset

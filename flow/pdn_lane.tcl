@@ -32,9 +32,13 @@ foreach net_name {VDD VSS} track_in_group {0 1} {
     set net [$block findNet $net_name]
     set swire [lindex [$net getSWires] 0]
     set m5_straps {}
+    set m5_low [$core yMax]
+    set m5_high [$core yMin]
     foreach box [$swire getWires] {
         if {![$box isVia] && [$box getTechLayer] eq $m5} {
             lappend m5_straps [list [$box xMin] [$box xMax]]
+            set m5_low [expr {min($m5_low, [$box yMin])}]
+            set m5_high [expr {max($m5_high, [$box yMax])}]
         }
     }
 
@@ -48,11 +52,15 @@ foreach net_name {VDD VSS} track_in_group {0 1} {
     set pin [odb::dbBPin_create $term]
     $pin setPlacementStatus FIRM
 
+    # An M6 strap stands only where its vias land on the M5 straps. At some
+    # core heights the generator ends the M5 straps below the last M6 track of
+    # a group, and vias there would be left unconnected.
     set index 0
     foreach y $tracks {
         set group [expr {$index / 3}]
         if {$index % 3 == $track_in_group && $group % $strap_groups == 0
-                && $y - $m6_half >= [$core yMin] && $y + $m6_half <= [$core yMax]} {
+                && $y - $m6_half >= [$core yMin] && $y + $m6_half <= [$core yMax]
+                && $y >= $m5_low && $y <= $m5_high} {
             odb::dbSBox_create $swire $m6 [$core xMin] [expr {$y - $m6_half}] [$core xMax] [expr {$y + $m6_half}] STRIPE
             odb::dbBox_create $pin $m6 [$core xMin] [expr {$y - $m6_half}] [$core xMax] [expr {$y + $m6_half}]
             foreach strap $m5_straps {
