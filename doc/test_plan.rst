@@ -688,6 +688,50 @@ undecided; the key was taken out again. The command's proof limit is the cause o
 and no port can show the remaining survivors. Coverage is 100% of the lane's lines and 99.7% of its branches, and 99.8% and
 98.9% at the top.
 
+Mutants of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The area changes of 1.4 rewrite the matcher and the mask tester, so the command draws new mutants
+in both. Mutants-only runs of the lane and the top on the RTL of commit 0c123f6 left three lane
+survivors over all modules and three in control logic. Three new cases answer the lane survivors
+of the whole draw, and run in the extra benches of both levels. Each uses the stimulus of
+window_edges, 560 words, no DFE tap and one planned trigger.
+
+==================================== ======================= ====================================
+Survivor of the 1.4 draw             Outcome                 Case or reason
+==================================== ======================= ====================================
+lane: the tester's copy of rectangle caught                  mask_rect3_time_edge
+3 ``t_lo``, bit 5 held at 0
+lane: sample 10's gap from an edge   caught                  gap_threshold_dqs
+of an earlier word, bit 1 held at 1
+lane: the carried edge distance,     caught                  carried_distance
+bit 5 held at 0 (control)
+lane: bit 0 of the sum in the        kept, equivalent        every count of 8 or more acts alike
+history compose's saturation                                 in shift_history and compose
+compare held at 0
+lane: ``|valid_delay`` held at 1,    kept                    as in 1.3, (g) and (h) above
+``valid_delay`` without reset
+(control)
+==================================== ======================= ====================================
+
+* mask_rect3_time_edge enables rectangle 3 alone with a time window of 44 to 200 eighths (bit 5
+  of ``t_lo`` set) and probes 4, 12, 36 and 44 eighths after three strobe edges. Only the probe
+  at 44 counts. With the bit held at 0 the window starts at 12 and the trigger comes one window
+  early.
+* carried_distance ends each window's word with its last edge on sample 11 + 1/2, so that the
+  distance carried into the next word is 36 eighths (bit 5 set), and probes sample 0 (36 eighths,
+  in a 36 to 44 rectangle) and sample 4 (68 eighths, out). With the bit held at 0 the two swap.
+* gap_threshold_dqs sets a UI of 36 eighths and puts the preamble's two high UIs across a word
+  boundary on sample 10, a gap of 88 eighths just under the three-UI limit of 90. With bit 1 held
+  at 1 the gap reads 90, the history gives no match and no window opens.
+
+Each case fails a Verilator build of the bench with its mutation (and only that case fails of the
+23), and passes on the unchanged RTL. A mutants-only run of the lane with the three cases catches
+29 of 30 over all modules and 18 of 20 in control logic (1.3: 30 and 18). The one survivor of the
+whole draw is the equivalent compare above, which the command's proof did not decide within its
+limit, so the lane stays under 1.3's rate of 30 of 30 by that mutant. At the top the draw of 1.4
+catches 27 of 30 and 14 of 20 without the new cases (1.3: 28 and 13).
+
 Decided points
 --------------
 

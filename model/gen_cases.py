@@ -1602,6 +1602,94 @@ def window_probes_dqs2():
 RUNS += [window_probes_dqs2]
 
 
+def strobe_blocks(name, seed, dqs):
+    """Exact traffic with the thresholds and the preamble of window_edges, for runs of single windows."""
+    traffic = ExactTraffic(560, seed, [STROBE_LOW if l == dqs else DQ_REST for l in range(LANES)])
+    case = Case(name, traffic, phases=(250, 500, 750, 0), jitter=5)
+    for node in range(1, 5):
+        case.write(SETUP, node, THR_HYST, 0x91 << 8 | 0x6F)
+        case.write(SETUP, node, PREAMBLE, 0x0F06)
+    traffic.restart(0, 16)
+    return case, traffic
+
+
+def box_rectangle(case, dqs, rect, t_lo, t_hi):
+    for node in [l + 1 for l in range(LANES) if l != dqs]:
+        case.write(SETUP, node, RECT_EN, 1 << rect)
+        case.write(SETUP, node, rect_time(rect), t_hi << 8 | t_lo)
+        case.write(SETUP, node, rect_amp(rect), (PROBE + 8) << 8 | (PROBE - 8))
+
+
+def mask_rect3_time_edge():
+    """Rectangle 3 alone, from 44 eighths after the strobe edge (bit 5 of t_lo set). Each block opens a window
+    on the preamble at sample 2 and closes it ten edges later, and its probes on lane 3 lie behind the opening
+    edge or the first count edge. Probes 4, 12 and 36 eighths after their edge lie before t_lo and must not
+    count. The probe exactly on t_lo is the one event, and it triggers."""
+    case, traffic = strobe_blocks("mask_rect3_time_edge", 2020, 0)
+    uis = 10
+    box_rectangle(case, 0, 3, 44, 200)
+    case.program(SETUP, dqs=0, taps=[0] * LANES, burst_uis=uis)
+
+    # Gap after the opening edge, and probe offsets from the opening edge
+    blocks = [(2, [1, 4]), (5, [5]), (6, [6])]
+    word = 318
+    for gap, offsets in blocks:
+        start = 16 * word
+        opening = start + 2
+        counted = [opening + gap + 2 * i for i in range(uis)]
+        place_edges(traffic, 0, [opening - 6, opening - 2, opening] + counted)
+        for offset in offsets:
+            traffic.put(3, opening + offset, [PROBE])
+        word += 6
+    case.plan(word - 6, 3)
+    return case
+
+
+def carried_distance():
+    """Lane 1 is DQS, and each window spans a word boundary. The last strobe edge before the boundary lies on
+    sample 11 + 1/2, so the distance carried into the next word is 36 eighths (bit 5 set), and the next edge
+    comes on sample 4 + 1/2 of that word. The rectangle of lanes 0, 2 and 3 runs from 36 to 44 eighths. A
+    probe on sample 4 is 68 eighths after the edge and must not count, and the probe on sample 0, at 36
+    eighths, triggers."""
+    case, traffic = strobe_blocks("carried_distance", 2121, 1)
+    uis = 10
+    box_rectangle(case, 1, 0, 36, 44)
+    case.program(SETUP, dqs=1, taps=[0] * LANES, burst_uis=uis)
+
+    word = 318
+    for probe in (4, 0):
+        start = 16 * word
+        opening = start - 9
+        counted = [start - 7, start - 5] + [start + 4 + 2 * i for i in range(uis - 2)]
+        place_edges(traffic, 1, [opening - 6, opening - 2, opening] + counted)
+        traffic.put(2, start + probe, [PROBE])
+        word += 6
+    case.plan(word - 6, 2)
+    return case
+
+
+def gap_threshold_dqs():
+    """Lane 3 is DQS with a UI of 36 eighths (3600 MT/s). The preamble's two high UIs run from sample 15 + 1/2
+    of one word to sample 10 + 1/2 of the next, a gap of 88 eighths that has no edge of its own word before it
+    and lies just below the three-UI threshold of 90. The history at the next rising edge is 0110, which opens
+    the window in which the probe on lane 0 triggers."""
+    case, traffic = strobe_blocks("gap_threshold_dqs", 2222, 3)
+    uis = 10
+    for node in range(1, 5):
+        case.write(SETUP, node, UI_TIME, 0x2412)
+    box_rectangle(case, 3, 0, 0, 200)
+    case.program(SETUP, dqs=3, taps=[0] * LANES, burst_uis=uis)
+
+    start = 16 * 318
+    place_edges(traffic, 3, [start - 1, start + 10, start + 14] + [start + 18 + 4 * i for i in range(uis)])
+    traffic.put(0, start + 16, [PROBE])
+    case.plan(318, 0)
+    return case
+
+
+RUNS += [mask_rect3_time_edge, carried_distance, gap_threshold_dqs]
+
+
 def main():
     root = os.path.join("tests", "cases")
     names = sys.argv[1:]

@@ -178,6 +178,9 @@ plusargs = [
     "+case=apply_cut",
     "+case=window_edges_dqs2",
     "+case=window_probes_dqs2",
+    "+case=mask_rect3_time_edge",
+    "+case=carried_distance",
+    "+case=gap_threshold_dqs",
 ]
 
 # SCAN
