@@ -393,8 +393,9 @@ include scripts/checks/rtl_1_2.mk
 # The ports of both levels against those of release 1.3 in every cycle of
 # every bench case.
 include scripts/checks/release_trace.mk
-RELEASE_CHECKS = check-gating-trace check-release-trace
-RELEASE_FAULTS = check-gating-trace-fault check-gate-open-fault check-release-trace-fault
+include scripts/checks/matcher_compare.mk
+RELEASE_CHECKS = check-gating-trace check-release-trace check-matcher-compare
+RELEASE_FAULTS = check-gating-trace-fault check-gate-open-fault check-release-trace-fault check-matcher-compare-fault
 
 # CI FLOW
 # The lane through global placement and scan stitching, held to its

@@ -95,13 +95,55 @@ module trg_preamble_matcher (
     .gclk    (stage_clk)
   );
 
-  // GAP THRESHOLDS
-
+  // SETTINGS
+  // The words reach each stage in the cycle in which release 1.3 read its
+  // setting there, or one cycle later, so the settings read later take a
+  // register of their own. A new setting then acts on exactly the words that
+  // it acted on in 1.3.
+  logic [7:0]  ui_len_late;
+  logic [5:0]  burst_uis_late;
   logic [11:0] gap_limit [1:8];   // (2m-1)*ui_len
 
   always_ff @(posedge clk) begin
+    ui_len_late    <= ui_len;
+    burst_uis_late <= burst_uis;
+  end
+
+  always_ff @(posedge clk) begin
     for (int m = 1; m <= 8; m++) begin
-      gap_limit[m] <= 12'(2 * m - 1) * {4'b0000, ui_len};
+      gap_limit[m] <= 12'(2 * m - 1) * {4'b0000, ui_len_late};
+    end
+  end
+
+  // WORD DELAY
+  // Two registers hold the crossing word ahead of the gap stage.
+  typedef struct packed {
+    logic        valid;
+    logic        start;
+    logic [63:0] crossing;
+    logic [15:0] rising;
+  } word_t;
+
+  word_t word_in;
+  word_t word_delay [2];
+
+  always_comb begin
+    word_in.valid    = cross_valid;
+    // An apply restarts the matcher as a run start does, so that no window that a lane
+    // opened on data edges outlasts a change of DQS lane.
+    word_in.start    = cross_run_start || restart;
+    word_in.crossing = cross_word;
+    word_in.rising   = cross_dir;
+  end
+
+  always_ff @(posedge stage_clk) begin
+    word_delay[0] <= word_in;
+    word_delay[1] <= word_delay[0];
+    if (rst) begin
+      word_delay[0].valid <= 1'b0;
+      word_delay[0].start <= 1'b0;
+      word_delay[1].valid <= 1'b0;
+      word_delay[1].start <= 1'b0;
     end
   end
 
@@ -110,13 +152,11 @@ module trg_preamble_matcher (
   word_info_t in_info;
 
   always_comb begin
-    in_info.valid = cross_valid;
-    // An apply restarts the matcher as a run start does, so that no window that a lane
-    // opened on data edges outlasts a change of DQS lane.
-    in_info.start = cross_run_start || restart;
+    in_info.valid = word_delay[1].valid;
+    in_info.start = word_delay[1].start;
     for (int s = 0; s < 16; s++) begin
-      in_info.flag[s]      = cross_word[4*s+3];
-      in_info.on_sample[s] = cross_word[4*s +: 3] == 3'd0;
+      in_info.flag[s]      = word_delay[1].crossing[4*s+3];
+      in_info.on_sample[s] = word_delay[1].crossing[4*s +: 3] == 3'd0;
     end
   end
 
@@ -130,7 +170,7 @@ module trg_preamble_matcher (
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       prev_has[0][s]  = in_info.flag[s];
-      prev_time[0][s] = {4'(s), cross_word[4*s +: 3]};
+      prev_time[0][s] = {4'(s), word_delay[1].crossing[4*s +: 3]};
     end
     for (int level = 0; level < 4; level++) begin
       for (int s = 0; s < 16; s++) begin
@@ -186,7 +226,7 @@ module trg_preamble_matcher (
                          (reached[2] && !reached[4]) || (reached[6] && !reached[8]),
                          (reached[1] && !reached[2]) || (reached[3] && !reached[4]) ||
                          (reached[5] && !reached[6]) || (reached[7] && !reached[8])};
-        step[s].fill  = cross_dir[s] ? 8'h00 : reached;
+        step[s].fill  = word_delay[1].rising[s] ? 8'h00 : reached;
       end else begin
         step[s] = '0;
       end
@@ -199,7 +239,7 @@ module trg_preamble_matcher (
 
   always_ff @(posedge stage_clk) begin
     s1_info   <= clear_info(in_info, rst);
-    s1_rising <= cross_dir;
+    s1_rising <= word_delay[1].rising;
     s1_step   <= step;
   end
 
@@ -262,6 +302,15 @@ module trg_preamble_matcher (
     s3_match <= match;
   end
 
+  // One register holds the matches ahead of the quarter steps.
+  word_info_t  match_info;
+  logic [15:0] match_delay;
+
+  always_ff @(posedge stage_clk) begin
+    match_info  <= clear_info(s3_info, rst);
+    match_delay <= s3_match;
+  end
+
   // STAGE 4: WINDOW PER QUARTER
 
   // Every quarter of four samples is run for each entry state 0 to 4. An
@@ -274,13 +323,15 @@ module trg_preamble_matcher (
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      quarter_edges[q] = 3'($countones(s3_info.flag[4*q +: 4]));
+      quarter_edges[q] = 3'($countones(match_info.flag[4*q +: 4]));
       for (int v = 0; v < 5; v++) begin
         logic [5:0] left;
         left = 6'(v);
         for (int k = 0; k < 4; k++) begin
-          if (s3_info.flag[4*q+k]) begin
-            left = window_step(left, s3_match[4*q+k], burst_uis);
+          // The first two steps take the setting of the cycle before, as
+          // their stage of 1.3 did.
+          if (match_info.flag[4*q+k]) begin
+            left = window_step(left, match_delay[4*q+k], (k < 2) ? burst_uis_late : burst_uis);
           end
           if (k < 3) begin
             quarter_open[q][v][k] = left != 6'd0;
@@ -297,7 +348,7 @@ module trg_preamble_matcher (
   logic [2:0] s4_edges [4];
 
   always_ff @(posedge stage_clk) begin
-    s4_info  <= late_info(s3_info, rst);
+    s4_info  <= late_info(match_info, rst);
     s4_left  <= quarter_left;
     s4_open  <= quarter_open;
     s4_edges <= quarter_edges;
@@ -338,8 +389,8 @@ module trg_preamble_matcher (
   end
 
   // OUTPUT
-  // Six registers keep the window at the lane's burst depth.
-  logic [4:0][15:0] window_delay;
+  // Three registers keep the window at the lane's burst depth.
+  logic [1:0][15:0] window_delay;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -348,8 +399,8 @@ module trg_preamble_matcher (
       burst_window <= '0;
     end else begin
       window_left  <= left_entry[4];
-      window_delay <= {window_delay[3:0], window_next};
-      burst_window <= window_delay[4];
+      window_delay <= {window_delay[0], window_next};
+      burst_window <= window_delay[1];
     end
   end
 

@@ -37,8 +37,8 @@ $(RELEASE_TRACE)/current/rtl/.copied: $(RELEASE_TRACE)/current/src.sha
 $(RELEASE_TRACE)/late_window/rtl/.copied: $(RELEASE_TRACE)/current/rtl/.copied scripts/checks/release_trace.mk
 	@rm -rf $(@D) && mkdir -p $(@D)
 	cp $(RELEASE_TRACE)/current/rtl/*.sv $(@D)/
-	sed -i 's/^      burst_window <= window_delay\[4\];/      burst_window <= window_delay[3];/' $(@D)/trg_preamble_matcher.sv
-	@grep -q '^      burst_window <= window_delay\[3\];' $(@D)/trg_preamble_matcher.sv
+	sed -i 's/^      burst_window <= window_delay\[1\];/      burst_window <= window_delay[0];/' $(@D)/trg_preamble_matcher.sv
+	@grep -q '^      burst_window <= window_delay\[0\];' $(@D)/trg_preamble_matcher.sv
 	@touch $@
 
 # BUILD AND RUNS
