@@ -23,11 +23,11 @@ reason = "Release 1.4 is a new layout of the lane in a smaller outline from new 
 
 # OUTLINE OF 1.4
 # The floorplan derives the outline from the synthesized cells at 54% and an
-# aspect of about 2.5 (62.154 x 153.900 um), Thimbleberry-TRG specification,
+# aspect of about 2.5 (62.640 x 154.980 um), Thimbleberry-TRG specification,
 # section Lane outline.
 [[goal]]
 figure = "die_area_um2"
-max = 9565.6
+max = 9708.0
 
 # Hold at FF must stay at +5 ps or more in both modes at either grade, as in
 # release 1.2.

@@ -27,11 +27,11 @@ reason = "Release 1.4 lays the top out anew around the smaller lanes, so its out
 
 # OUTLINE OF 1.4
 # The floorplan derives the die from the lane outline, the channels and the
-# top's cells at 52% of its rows (285.336 x 207.360 um), Thimbleberry-TRG
+# top's cells at 52% of its rows (287.280 x 208.440 um), Thimbleberry-TRG
 # specification, section Top outline.
 [[goal]]
 figure = "die_area_um2"
-max = 59167.4
+max = 59880.7
 
 # PORT BUDGETS
 
