@@ -394,6 +394,9 @@ include scripts/checks/rtl_1_2.mk
 # every bench case.
 include scripts/checks/release_trace.mk
 include scripts/checks/matcher_compare.mk
+# The 1.4 lane netlist against the 1.3 lane RTL, left out of make signoff for
+# the same reason as the comparison with 1.2 (runs/rtl_equivalence_1_3.rst).
+include scripts/checks/rtl_1_3.mk
 RELEASE_CHECKS = check-gating-trace check-release-trace check-matcher-compare
 RELEASE_FAULTS = check-gating-trace-fault check-gate-open-fault check-release-trace-fault check-matcher-compare-fault
 
