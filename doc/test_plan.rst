@@ -693,8 +693,9 @@ Mutants of release 1.4
 
 The area changes of 1.4 rewrite the matcher and the mask tester, so the command draws new mutants
 in both. Mutants-only runs of the lane and the top on the RTL of commit 0c123f6 left three lane
-survivors over all modules and three in control logic. Three new cases answer the lane survivors
-of the whole draw, and run in the extra benches of both levels. Each uses the stimulus of
+survivors over all modules and three in control logic, and the release run on commit 2ae6f66's RTL
+drew one more. Four new cases answer the lane survivors, and run in the extra benches of both
+levels. Each uses the stimulus of
 window_edges, 560 words, no DFE tap and one planned trigger.
 
 ==================================== ======================= ====================================
@@ -706,6 +707,8 @@ lane: sample 10's gap from an edge   caught                  gap_threshold_dqs
 of an earlier word, bit 1 held at 1
 lane: the carried edge distance,     caught                  carried_distance
 bit 5 held at 0 (control)
+lane: ``match_delay`` bit 5 held at  caught                  preamble_edge_sample5
+0 (the release run's draw)
 lane: bit 0 of the sum in the        kept, equivalent        every count of 8 or more acts alike
 history compose's saturation                                 in shift_history and compose
 compare held at 0
@@ -725,9 +728,16 @@ lane: ``|valid_delay`` held at 1,    kept                    as in 1.3, (g) and 
   boundary on sample 10, a gap of 88 eighths just under the three-UI limit of 90. With bit 1 held
   at 1 the gap reads 90, the history gives no match and no window opens.
 
+* preamble_edge_sample5 puts the one rising edge of lane 2 (DQS) that matches the preamble on
+  sample 5 of its word, the second sample of quarter 1, and a probe on lane 0 one sample later
+  inside the window that it opens. With bit 5 of the held matches at 0 the window never opens. The
+  matcher of commit 2ae6f66 holds the matches a cycle ahead of the quarter steps, and the release
+  run drew this register.
+
 Each case fails a Verilator build of the bench with its mutation (and only that case fails of the
-23), and passes on the unchanged RTL. A mutants-only run of the lane with the three cases catches
-29 of 30 over all modules and 18 of 20 in control logic (1.3: 30 and 18). The one survivor of the
+23), and passes on the unchanged RTL. A mutants-only run of the lane on the RTL of commit 2ae6f66
+with the four cases catches 29 of 30 over all modules and 18 of 20 in control logic (1.3: 30 and 18);
+the release run, without preamble_edge_sample5, caught 28 and 18. The one survivor of the
 whole draw is the equivalent compare above, which the command's proof did not decide within its
 limit, so the lane stays under 1.3's rate of 30 of 30 by that mutant. At the top the draw of 1.4
 catches 27 of 30 and 14 of 20 without the new cases (1.3: 28 and 13).

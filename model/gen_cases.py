@@ -1690,6 +1690,27 @@ def gap_threshold_dqs():
 RUNS += [mask_rect3_time_edge, carried_distance, gap_threshold_dqs]
 
 
+def preamble_edge_sample5():
+    """Lane 2 is DQS, and the rising edge that ends its preamble lies on sample 5 of its word, the second sample
+    of quarter 1. No other strobe edge matches the preamble, so only that match opens the window, and the probe
+    on lane 0 one sample later triggers."""
+    case, traffic = strobe_blocks("preamble_edge_sample5", 2323, 2)
+    uis = 10
+    box_rectangle(case, 2, 0, 0, 200)
+    case.program(SETUP, dqs=2, taps=[0] * LANES, burst_uis=uis)
+
+    start = 16 * 318
+    opening = start + 5
+    counted = [opening + 2 + 2 * i for i in range(uis)]
+    place_edges(traffic, 2, [opening - 6, opening - 2, opening] + counted)
+    traffic.put(0, opening + 1, [PROBE])
+    case.plan(318, 0)
+    return case
+
+
+RUNS += [preamble_edge_sample5]
+
+
 def main():
     root = os.path.join("tests", "cases")
     names = sys.argv[1:]

@@ -181,6 +181,7 @@ plusargs = [
     "+case=mask_rect3_time_edge",
     "+case=carried_distance",
     "+case=gap_threshold_dqs",
+    "+case=preamble_edge_sample5",
 ]
 
 # SCAN
