@@ -533,6 +533,87 @@ datapath_busy against the deepest gated stage (one cycle to spare), shift and ca
 opening every gate, each reset alone, the elastic FIFO at both grades, run start and settings that
 change between runs, the SRAMs and the top.
 
+Review of the area plan
+-----------------------
+
+The area plan of release 1.4 (runs/area_1_3.rst), its RTL change (commit 0c123f6) and its outlines
+(commit 98ba006) were reviewed by a reviewer who had no part in them and had the requirements, the
+specification and the plan. The reviewer worked each restructured unit at its limits, the new paths
+at SS at both grades, the pins on the narrower edges, the top at its new width, the drop and power of
+the smaller dies, the scan chains and the new mutant draw, with comparison benches of the 1.3 and
+1.4 matchers and mask testers on one stimulus, and found these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 14 7 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+     - Result
+   * - R7-1
+     - The merged matcher stages read the gap limits one cycle, PREAMBLE two and BURST up to three
+       cycles earlier than 1.3 for the same word. An apply that changes them while the DQS lane
+       streams moves burst_window at the lane port (47 cycles in 4,000 with PREAMBLE changing).
+       The top's trigger port stays inside the apply guard. No bench case changes these settings in
+       mid-traffic, so the release trace did not see it.
+     - medium
+     - The word is held two cycles ahead of the gap stage and the matches one cycle ahead of the
+       quarter steps, with one-cycle copies of the UI length and of BURST for the first two steps
+       of a quarter, so that every setting is read in its 1.3 cycle (commit 2ae6f66, 180
+       registers).
+     - ``make check-matcher-compare`` (the reviewer's benches, committed), ``make
+       check-release-trace``
+     - passed
+     - 14 runs equal to 1.3 in every cycle, with resets and setting changes at applies; the fault
+       target finds 84 cycles on the matcher of 0c123f6; 23 bench cases equal at every port
+   * - R7-2
+     - At the derived lane height the last M6 VDD strap lay above the M5 strap ends, and its 47 via
+       landings were cut off, so sign-off's grid check failed and the VDD drop was not measured.
+     - high
+     - An M6 strap stands only where its vias land on the M5 straps (commit de7f80a).
+     - sign-off grid and ir of the lane
+     - passed
+     - release run of commit 6fe815f
+   * - R7-3
+     - The new RTL was weakly tested in the tester's settings copy, the distance carried across
+       words, the bounds of rectangle 3 and gaps across a word boundary near a UI threshold. Three
+       lane mutants of the whole draw and one in control logic survived, and by the design's own
+       bench alone the lane caught 25 of 30.
+     - high
+     - Cases mask_rect3_time_edge, carried_distance and gap_threshold_dqs in both extra benches
+       (commit 5b47fc7). The compose mutant is equivalent. The command counts the design's own bench
+       alone only at a release bar, which the project's sign-off runs do not use.
+     - sign-off mutants of the lane
+     - passed
+     - release run of commit 6fe815f
+   * - R7-4
+     - The derived outline moves by a site for about 3.4 um2 of cells, and the die area goals and
+       the assumed bumps are fixed figures, so any later RTL change breaks them.
+     - medium
+     - The goals and bump sources are written in the same commit as the last RTL change, from a
+       build of it (commit 6fe815f). A later RTL change fails the die area goal and the bump check,
+       which is the reminder to derive them again. We keep the outline derived, because a frozen
+       size would hide that the outline no longer follows its cells.
+     - sign-off goals, ``make check-bump-sources``
+     - passed
+     - release run of commit 6fe815f
+
+Worked and found sound: the matcher apart from R7-1 over 2.1 million random cycles with run starts,
+resets, fully masked preambles, 1 to 4 tCK preambles and windows open across words and runs; the
+latency of 10 cycles through the matcher; the mask tester over 900,000 cycles with every rectangle,
+none and random sets; four scan chains of 1,569 to 1,570 flops; the restructured paths at SS
+(+38.2 to +74.5 ps at 909 ps, the DFE loop +136.5 ps) and the lane's worst path at +29.7 ps; the
+307 north pins in 1.2 order at least two tracks apart and the 131 south pins 0.432 or 0.480 um apart,
+with capture skew 18.7 ps, insertion 146.9 ps and spread 4.3 ps; the top's channels of 6.534 um, its
+SRAM row and its rows at 51.0%; the drop (top at most 1.33%, lane VSS 0.25%) and lane power (9.72 and
+10.40 mW against 11.29 and 12.06 mW). These figures are of the trial build of commit 98ba006, before
+the fixes above. The reviewer did not check core_clk skew over the hierarchy, the capture table of the
+four placed lanes and the lane's VDD drop, which the release run measures.
+
 Findings of the runs
 --------------------
 

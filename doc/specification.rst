@@ -57,6 +57,17 @@ figures. Sign-off's size check allows 1.5 times the planned size and counts 37,4
 6,104 top cells (buffers and ties aside). It passes against the locked figures, the requirements'
 figures and the sizes planned here alike.
 
+Lane area in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 takes out the lane registers that the function does not need, on the same ports,
+registers and clock gates (runs/area_1_3.rst). The four mask slices share one copy of the strobe
+edges, the word flags, the carried edge distance and the settings, held in the tester, where 1.3
+kept one in each slice (666 registers). The preamble matcher takes the gaps and UI counts in one
+stage, the history prefix in one and the four window steps of a quarter in one, and reads the window
+state straight from the quarter tables (1,113 registers). The lane synthesizes to 32,593 cells
+and 6,467 registers (1.3: 37,636 and 8,246).
+
 Each unit was also synthesized on its own with the same libraries, dont-use list and register
 policy, and with every port given a whole cycle of each of its clocks. The rest of a level is the
 level synthesized with its units as black boxes and with its own constraints. A third run
@@ -524,33 +535,42 @@ Preamble matcher
 ~~~~~~~~~~~~~~~~
 
 Each lane runs the matcher on the edges of its own stream, with no limit of nine, taking the
-crossing word and the edge directions from the finder in ``A(k)+3``. The matcher is a pipeline of
-five stages and a window state register, followed by five registers that bring burst_window to
+crossing word and the edge directions from the finder in ``A(k)+3``. It holds the word for two
+cycles, runs it through four stages and a window state register, and brings burst_window to
 ``A(k)+13``, the cycle of the mask result.
 
 ================ ======================================================================================
 Word k in        Matcher stage
 ================ ======================================================================================
-A(k)+4           gap of each edge in eighths from the edge before it, through a prefix over the word
+A(k)+4, A(k)+5   crossing word, edge directions, valid and start held
+A(k)+6           gap of each edge in eighths from the edge before it, through a prefix over the word
                  and a distance carried from earlier words (saturating at 2,047), and the gap in UIs,
                  eight comparisons of ``2*(E(j) - E(j-1))`` against ``(2*m - 1)*u``, as a shift
                  count and fill for the history
-A(k)+5           history ``H`` after each edge, a prefix of the shift steps over the word in four
+A(k)+7           history ``H`` after each edge, a prefix of the shift steps over the word in four
                  levels
-A(k)+6           masked match of each rising edge, history carried to the next word
-A(k)+7           burst window over each quarter of four samples, for every entry state 0 to 4
-A(k)+8           window state carried to the next word, through the four quarters in turn, and the
-                 window of each sample
-A(k)+9 to +13    the window delayed to burst_window
+A(k)+8           masked match of each rising edge, history carried to the next word
+A(k)+9           matches held
+A(k)+10          burst window over each quarter of four samples, for every entry state 0 to 4
+A(k)+11          window state after the word, through the four quarters in turn, and the window of
+                 each sample
+A(k)+12          window held
+A(k)+13          burst_window
 ================ ======================================================================================
 
 The window state register reads the quarter tables of its word in series: the state after the
 previous word picks the entry of the first quarter, whose end state picks the entry of the second,
 and so on, and an entry state above 4 only counts down by the quarter's edges. Release 1.3 joined
 the quarters into halves and the halves into a 17-entry word table in two more stages, and took the
-gaps, the UI counts and the history prefix in four stages. The shorter pipeline holds 1,293
-registers fewer. The five delay registers cost 80 flops, where the stages that they replace carried
-the state of every sample.
+gaps, the UI counts and the history prefix in four stages.
+
+Each stage reads its setting in the cycle in which the 1.3 stage that it replaces read it, so an
+apply acts on exactly the words that it acted on in 1.3. The gap stage reads the products of a
+one-cycle copy of UI_TIME's UI length, the match reads PREAMBLE, and the quarter steps read BURST
+for the last two edges of a quarter and a one-cycle copy of it for the first two, where 1.3 took
+those in an earlier stage. That is why the word is held ahead of the gap stage and the matches
+ahead of the quarter steps, rather than the window at the end. The pipeline holds 1,113 registers
+fewer than in 1.3.
 
 The products ``(2*m - 1)*u`` are registered from UI_TIME on their own and stay off the pipeline. A
 history depends on at most the eight previous edges, since a gap is at least one UI, so a shift
@@ -708,16 +728,16 @@ and H to pairs of rows, and adds a core margin of 0.54 um on each side.
 =========================== ===================== ============================= ==============================
 Figure                      Planned (est.)        Releases 1.0 to 1.3           Release 1.4
 =========================== ===================== ============================= ==============================
-cell area ``A``             4,000 um2             6,075.0 um2                   5,036.6 um2
-core, W x H                 55.08 x 136.08 um     67.068 x 167.940 um           61.074 x 152.820 um
-lane outline                55.08 x 136.08 um     68.148 x 169.020 um,          62.154 x 153.900 um,
-                                                  11,518 um2                    9,566 um2
+cell area ``A``             4,000 um2             6,075.0 um2                   5,116.3 um2
+core, W x H                 55.08 x 136.08 um     67.068 x 167.940 um           61.560 x 153.900 um
+lane outline                55.08 x 136.08 um     68.148 x 169.020 um,          62.640 x 154.980 um,
+                                                  11,518 um2                    9,708 um2
 =========================== ===================== ============================= ==============================
 
-The 1.4 lane synthesizes to 32,008 cells, which is 5,036.6 um2 with every flop counted as its scan
-flop. Then ``W = sqrt(5036.6 / (0.54 x 2.5)) = 61.08 um``, rounded to 1,131 sites of 0.054 um
-(61.074 um), and ``H = A / (u x W) = 152.72 um``, rounded to pairs of 0.27 um rows (152.820 um).
-The margin of 0.54 um on each side gives the outline of 62.154 x 153.900 um, 17% less area than
+The 1.4 lane synthesizes to 32,593 cells, which is 5,116.3 um2 with every flop counted as its scan
+flop. Then ``W = sqrt(5116.3 / (0.54 x 2.5)) = 61.56 um``, rounded to 1,140 sites of 0.054 um
+(61.560 um), and ``H = A / (u x W) = 153.91 um``, rounded to pairs of 0.27 um rows (153.900 um).
+The margin of 0.54 um on each side gives the outline of 62.640 x 154.980 um, 16% less area than
 the outline of releases 1.0 to 1.3, which all kept the outline derived from the 1.0 RTL. Release 1.4 derives it from its own
 synthesis in every build, and sign-off holds the die area to the figure above.
 
@@ -727,7 +747,7 @@ registers, the register file and the ring node. Samples keep their west-to-east 
 lane, as on both pin edges.
 
 The 131 south pins are spread evenly over the core width, each on the nearest M5 track, which gives
-a pitch of 0.466 um (pins 0.432 or 0.480 um apart on the M5 tracks) at the 1.4 width. A 1.35 um
+a pitch of 0.470 um (pins 0.432 or 0.480 um apart on the M5 tracks) at the 1.4 width. A 1.35 um
 scan flop then spans about 2.9 pins. The delay cells fill the bottom row, each over its pin, and
 the 129 capture flops stand in the four rows above, each over its pin (see Capture band).
 
@@ -748,7 +768,7 @@ east  ring_out[7:0]                              8       M4     at the heights o
 The south order is given in Thimbleberry-TRG integration notes, section Receive pin order. The north
 edge carries 230 outputs (sample_out, cross_out, burst_window, mask_hit, align_ready, status_run,
 scan_out) and 77 inputs (strobe_in, config_apply, align_start, scan_in and seven clock, reset and
-test pins). At two tracks each the 307 pins need 29.5 um of the 62.15 um edge. The pin placer
+test pins). At two tracks each the 307 pins need 29.5 um of the 62.64 um edge. The pin placer
 ordered them by wire length in release 1.0, and every release since keeps that order, because the
 top's spine and the chip expect it. The floorplan takes the order and the 1.3 positions from the pin
 reference of 1.2 (signoff/frozen, unchanged in 1.3) and scales the positions to the new width. ring_in and ring_out stand at the same heights so
@@ -756,7 +776,7 @@ that a hop between abutting lanes runs straight across the channel.
 
 The lane routes signals on M2 to M6, with M1 for the rails. The top reserves every third M6 track
 over each lane for its readout and broadcast buses. In the routed 1.3 lane 880 M6 tracks were
-reserved in this way (801 in the 153.9 um high lane of 1.4) and left free in the lane's abstract. The lane's 298 M6 supply straps, each one
+reserved in this way (807 in the 155.0 um high lane of 1.4) and left free in the lane's abstract. The lane's 298 M6 supply straps, each one
 track wide, sit on the tracks that it keeps.
 
 Top outline
@@ -770,7 +790,7 @@ top's, which leaves channels of 6.588, 6.588 and 6.156 um. The die width is::
 
     2 x 12 + 4 x 55.08 + 3 x 12 = 280.32 um        (est.)
     2 x 8.64 + 4 x 68.148 + 3 x 6.48 = 309.312 um  (release 1.3)
-    2 x 8.64 + 4 x 62.154 + 3 x 6.48 = 285.336 um  (release 1.4)
+    2 x 8.64 + 4 x 62.640 + 3 x 6.48 = 287.280 um  (release 1.4)
 
 Three bands lie above the lanes:
 
@@ -780,7 +800,7 @@ Three bands lie above the lanes:
   that both M4 pin edges face a wire-only channel between them. We planned 9 um channels and a
   2 um halo (est.), which take 12 x 16.72 + 6 x 9 + 5 x 4 + 2 x 2 = 278.64 um of the die width and
   46 um of height. The flow keeps a 1.08 um halo and gives the channels all the width that the lanes
-  leave, 17.93 um each in 1.3 and 13.93 um in 1.4. Below a lane width of about 60.5 um the row of
+  leave, 17.93 um each in 1.3 and 14.26 um in 1.4. Below a lane width of about 60.5 um the row of
   SRAMs with 9 um channels would set the die width. Each lane's three SRAMs stand as close north of it as
   the pairs allow.
 * The north band holds the readout, the trigger qualifier, the timestamp, the ring master, the
@@ -800,22 +820,22 @@ die width. The die height follows from the starting utilization of 52%.
 ================================= ======================================== ======================== ========================
 Quantity                          Planned (est.)                           Releases 1.0 to 1.3      Release 1.4
 ================================= ======================================== ======================== ========================
-top cells                         14,000, with about 890 SRAM hold buffers 6,113 synthesized,       6,157 synthesized
+top cells                         14,000, with about 890 SRAM hold buffers 6,113 synthesized,       6,155 synthesized
                                                                            12,105 routed
-standard-cell area                2,400 um2 at about 0.17 um2 per cell     1,094.7 um2 with scan    1,100.1 um2 with scan
+standard-cell area                2,400 um2 at about 0.17 um2 per cell     1,094.7 um2 with scan    1,099.7 um2 with scan
                                                                            flops                    flops
-tapped rows needed at 52%         2,400 / 0.52 = 4,615 um2                 2,105 um2                2,116 um2
+tapped rows needed at 52%         2,400 / 0.52 = 4,615 um2                 2,105 um2                2,115 um2
 spine and north band              8.10 um and 8.37 um                      3.24 um and 3.78 um      3.78 um and 3.78 um
-die height                        136.08 + 8.10 + 46 + 8.37 = 198.55 um    221.94 um                207.36 um
-die                               280.32 x 198.55 um, 0.0557 mm2           309.312 x 221.94 um,     285.336 x 207.36 um,
-                                                                           0.0686 mm2               0.0592 mm2
+die height                        136.08 + 8.10 + 46 + 8.37 = 198.55 um    221.94 um                208.44 um
+die                               280.32 x 198.55 um, 0.0557 mm2           309.312 x 221.94 um,     287.280 x 208.44 um,
+                                                                           0.0686 mm2               0.0599 mm2
 ================================= ======================================== ======================== ========================
 
-In 1.4 the spine takes half of the 2,116 um2 of rows, 1,058 / 285.336 = 3.71 um, which rounds to
+In 1.4 the spine takes half of the 2,115 um2 of rows, 1,058 / 287.280 = 3.68 um, which rounds to
 3.78 um in pairs of rows (14 rows), and the north band the rest, 3.78 um (14 rows). The rows start
-at 153.90 + 1.08 = 154.98 um, above the lanes and their halo, so the SRAM row starts at 154.98 + 3.78
-+ 1.08 = 159.84 um and ends at 201.84 um. The north band starts at the next row pair above its
-halo, 203.04 um, and ends at 206.82 um, and the die reaches 0.54 um further so that the supply
+at 154.98 + 1.08 = 156.06 um, above the lanes and their halo, so the SRAM row starts at 156.06 + 3.78
++ 1.08 = 160.92 um and ends at 202.92 um. The north band starts at the next row pair above its
+halo, 204.12 um, and ends at 207.90 um, and the die reaches 0.54 um further so that the supply
 straps stop short of the north pins. The top's north pins keep the order of 1.3 and are placed as
 the lane's are, at their 1.3 positions scaled to the new width. Each lane's receive pins lie on the
 die edge over the lane's own pins, as before.
@@ -878,7 +898,7 @@ alignment delay line             delay_data[1:2]               256   valid_word 
                                                                      delay_valid[1]
 lane word delay line             data_delay[1:8]               1,024 datapath_busy           50.3%
 crossing finder                  stage 1 and 2 data            622   datapath_busy           50.3%
-preamble matcher                 stages 1 to 4                 744   datapath_busy           50.3%
+preamble matcher                 word delay and stages         958   datapath_busy           50.3%
 mask tester                      slot positions                63    datapath_busy           50.3%
 mask tester, each of 4 slices    samples, offsets, counts,     224   datapath_busy           50.3%
                                  time hits, levels
@@ -897,7 +917,7 @@ traffic in short runs saves less than the workload does (a third less at L = 30)
 datapath_busy is ``rst | word_valid | (|valid_delay[13:1])``, from registers that the lane already
 has. It opens with the first valid word of a run and stays open until the invalid word behind the
 last one has reached the deepest gated stages, the slices' levels, which hold word k in cycle
-A(k)+12. The matcher's last gated stage holds it in A(k)+7. Each gated stage therefore ends a run holding
+A(k)+12. The matcher's last gated stage holds it in A(k)+10. Each gated stage therefore ends a run holding
 an invalid word, whose flags and valid bits are zero, as in 1.2. Registers that carry state from word
 to word (the matcher's gap counter, history and window state, the crossing finder's hysteresis state
 and crossing flags, the slices' edge distance), the valid, start and test flags of the crossing
