@@ -1,7 +1,8 @@
 # LANE ABSTRACT
 # The top was routed against the 1.0 lane abstract, so the 1.1 abstract must
 # keep its size, every pin shape and the obstructions. The bad input is the
-# 1.1 abstract with align_start moved by one M5 track.
+# 1.1 abstract with the first shape of align_start moved 0.216 um east, found
+# by name so that it follows the outline.
 .PHONY: check-eco-abstract check-eco-abstract-fault
 ECO_ABSTRACT_CHECK = $(BUILD)/checks/eco_abstract
 
@@ -10,8 +11,8 @@ check-eco-abstract: $(FINAL_VIEWS)/$(LANE).lef $(ECO_LANE_VIEWS)/$(LANE).lef
 
 check-eco-abstract-fault: $(FINAL_VIEWS)/$(LANE).lef $(ECO_LANE_VIEWS)/$(LANE).lef
 	@mkdir -p $(ECO_ABSTRACT_CHECK)
-	@sed 's/RECT  58.416 168.936 58.44 169.02/RECT  58.632 168.936 58.656 169.02/' $(word 2,$^) \
-	  > $(ECO_ABSTRACT_CHECK)/moved_pin.lef
+	@awk '/^  PIN align_start$$/ { pin = 1 } pin && !moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.216); \
+	  $$4 = sprintf("%.3f", $$4 + 0.216); $$0 = "        " $$0; moved = 1 } 1' $(word 2,$^) > $(ECO_ABSTRACT_CHECK)/moved_pin.lef
 	@! cmp -s $(word 2,$^) $(ECO_ABSTRACT_CHECK)/moved_pin.lef
 	@! python3 scripts/eco/compare_abstract.py $(word 1,$^) $(ECO_ABSTRACT_CHECK)/moved_pin.lef \
 	  > $(ECO_ABSTRACT_CHECK)/fault.log 2>&1
