@@ -39,11 +39,11 @@ Position, from west Pin                                    Content
 =================== ====================================== ===========================
 
 The pins divide the lane's core width into 131 equal steps, and each pin stands at the middle of
-its step, moved to the nearest M5 track. Each pin is 0.024 um wide and 0.384 um deep. In the routed
-build of commit 69cc18f the core is 67.068 um wide inside a 0.54 um margin, so the lane is 68.148 um
-wide. The step is 0.512 um (10 or 11 tracks, 0.480 or 0.528 um from pin to pin), position 0 is
-0.780 um from the lane's west edge and rx_clk is 34.092 um from it, on the M5 track nearest the
-centre at 34.074 um.
+its step, moved to the nearest M5 track. Each pin is 0.024 um wide and 0.384 um deep. In release 1.4
+(release run of commit 6fe815f) the core is 61.560 um wide inside a 0.54 um margin, so the lane is
+62.640 um wide. The step is 0.470 um (9 or 10 tracks, 0.432 or 0.480 um from pin to pin), position 0
+is 0.780 um from the lane's west edge and rx_clk is 31.308 um from it. Releases 1.0 to 1.3 had a lane
+of 68.148 um with a step of 0.512 um and rx_clk at 34.092 um.
 
 The top's receive pins (rx_dataN, rx_validN, rx_clkN and rx_rst_nN) are placed on the die's south
 edge directly over the matching pins of lane N, on the same layer and at the same x, so the order
@@ -52,17 +52,17 @@ above holds on the die as well.
 The lane of width ``w`` starts at ``8.64 + L x (w + 6.48)`` um from the die's west edge, with a
 margin of 8.64 um west of lane 0 and channels of 6.48 um between lanes. Each start is then rounded
 to the nearest multiple of 0.432 um (nine M5 tracks, eight sites), so that the lane's pins fall on
-the top's tracks. rx_clkN lies ``w / 2`` further east, to within one M5 track. In the routed build
-of commit 69cc18f, with the lane of 68.148 um, the rounding leaves channels of 6.588, 6.588 and
-6.156 um and a margin of 8.748 um east of lane 3, and the positions are these:
+the top's tracks. rx_clkN lies ``w / 2`` further east, to within one M5 track. In release 1.4, with the
+lane of 62.640 um, the channels are 6.480 um and the margin east of lane 3 is 8.640 um, and the
+positions are these:
 
 ====== ================================ ===========================
 Lane   West edge of the lane on the die rx_clkN on the die
 ====== ================================ ===========================
-0      8.640 um                         42.732 um
-1      83.376 um                        117.468 um
-2      158.112 um                       192.204 um
-3      232.416 um                       266.508 um
+0      8.640 um                         39.948 um
+1      77.760 um                        109.068 um
+2      146.880 um                       178.188 um
+3      216.000 um                       247.308 um
 ====== ================================ ===========================
 
 Integration rules
@@ -101,32 +101,30 @@ assumes these bumps, which the chip must provide:
 * A pad of 16 um on each bump, joined to every M9 strap of its rail under it. Only bumps whose pad
   lies wholly on the die feed the top in the analysis.
 
-At 147.3 mW (TT, workload) the four positions give the drops below, from ``make ir-bump-shifts``
-with the unmoved grid added, on the flow of commit 77baf9a. The worst point is always one of the
-two SRAMs at the ends of the SRAM row.
+In release 1.4 the top's die is 287.280 x 208.440 um. At 92.98 mW (TT, workload, each SRAM at 4
+mW, the lanes' own power included in the top's run) the four positions give the drops below, from
+``make ir-bump-shifts`` and sign-off in the release run of commit 6fe815f. The worst point is one
+of the two SRAMs at the west end of the SRAM row or the SRAM clock trunk.
 
 ======= ======= ======= =============
 a, b    VDD     VSS     Margin to 1.6%
 ======= ======= ======= =============
-0, 0    0.996%  1.171%  0.429%
-25, 0   1.357%  0.792%  0.243%
-0, 25   0.719%  1.415%  0.185%
-25, 25  1.071%  1.041%  0.529%
+0, 0    0.505%  0.799%  0.801%
+25, 0   0.730%  0.442%  0.870%
+0, 25   0.416%  0.815%  0.785%
+25, 25  0.698%  0.526%  0.902%
 ======= ======= ======= =============
 
-The least margin is 0.185% (1.30 mV), on VSS with the grid at a = 0, b = 25 um.
-
-At the 1.1 GHz grade the top draws 162.0 mW (TT, workload at 909 ps, each SRAM at 4.4 mW), and the
-same positions give 1.28% on the worse rail at a = b = 0 (sign-off), and 1.489% and 0.874%, 0.792%
-and 1.552%, and 1.174% and 1.146% (VDD and VSS) at the other three (``make ir-bump-shifts
-GRADE=1g1``, release run of 1.2, commit 627b8a3). The least margin is 0.048% (0.34 mV), on VSS with
-the grid at a = 0, b = 25 um, so the 1.1 GHz part leaves the chip almost no room on the bump
-positions that this section allows.
+The least margin is 0.785% (5.50 mV), on VSS with the grid at a = 0, b = 25 um. At the 1.1 GHz grade
+(101.00 mW) the same positions give 0.555% and 0.877%, 0.802% and 0.486%, 0.457% and 0.895%, and
+0.766% and 0.577% (VDD and VSS), a least margin of 0.705% on VSS at a = 0, b = 25 um. Release 1.3,
+on its larger die, left 0.185% and 0.048% at the same positions (figures of its 1.0 and 1.2 runs).
 
 Other offsets are not covered, and some are worse. Where a row or column of one rail lies so close
 to a die edge that its pads leave the die, that rail is fed from the next row or column in, up to
-58 um from an end of the SRAM row. The same analysis with the grid at a = 2, b = 14 um gives 1.948%
-on VSS, and at a = 27, b = 39 um 1.894% on VDD, both over the 1.6%.
+58 um from an end of the SRAM row. On the 1.3 die the same analysis with the grid at a = 2, b = 14 um
+gave 1.948% on VSS, and at a = 27, b = 39 um 1.894% on VDD, both over the 1.6%. These offsets were
+not run on the 1.4 die.
 
 Lane port budgets
 -----------------
@@ -210,25 +208,27 @@ pins, and test_mode and scan_en are constant in each mode.
 Scan chains
 -----------
 
-Each lane has four chains of 2,059 flops, and the top four of its own of 513 or 514. Top bits
-``scan_in[4L+3:4L]`` and ``scan_out[4L+3:4L]`` reach chains 0 to 3 of lane L directly, with no top
-flop on the way, and bits 16 to 19 are the top's own chains. Every chain is inverted from scan_in to
-scan_out except chain 19, which has an even number of flops.
+Each lane has four chains of 1,614 or 1,615 flops in release 1.4 (2,059 in 1.0 to 1.3), and the
+top four of its own of 515 or 516. Top bits ``scan_in[4L+3:4L]`` and ``scan_out[4L+3:4L]`` reach
+chains 0 to 3 of lane L directly, with no top flop on the way, and bits 16 to 19 are the top's own
+chains. Whether a chain inverts from scan_in to scan_out follows from the number of flops that
+store their data inverted on it; the scan shift check of the release run reports lane chains 0 to 2
+as not inverted and chain 3 as inverted.
 
 =============== ==================== ====== ====================================================
 Chain           Domains in order     Flops  Lockup latch
 =============== ==================== ====== ====================================================
-4L              core_clk, rx_clk     2,059  ``scan_lockup_0_0`` in lane L, on core_clk
-4L+1            core_clk             2,059
-4L+2            core_clk             2,059
-4L+3            core_clk, ring_clk   2,059  ``scan_lockup_3_0`` in lane L, on core_clk
-16, 17, 18      core_clk             513
-19              core_clk, ring_clk   514    ``scan_lockup_19_0`` in the top, on core_clk
+4L              core_clk, rx_clk     1,614  ``scan_lockup_0_0`` in lane L, on core_clk
+4L+1            core_clk             1,614
+4L+2            core_clk             1,614
+4L+3            core_clk, ring_clk   1,615  ``scan_lockup_3_0`` in lane L, on core_clk
+16, 17, 18      core_clk             515
+19              core_clk, ring_clk   516    ``scan_lockup_19_0`` in the top, on core_clk
 =============== ==================== ====== ====================================================
 
 A lockup latch is a DLLx1 on the clock of the flop before it, open while that clock is low. It
 adds no shift cycle, so a tester shifts each chain for as many cycles as it has flops, and a full
-load of the top takes 2,059 scan_clk cycles.
+load of the top takes 1,615 scan_clk cycles.
 
 Test clock muxes
 ----------------
@@ -324,8 +324,9 @@ Spare cells
 
 Release 1.1 places spare cells at both levels so that a later fix can be made in the metal layers
 alone. Each cluster holds 2 NAND2x1, 2 NOR2x1, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, 2 INVx1,
-INVx4, BUFx2, BUFx4, one SDFHx1 scan flop and one TIELOx1, all LVT. The lane has 40 clusters (4 x 10
-at 16.8 um, 680 cells, none in the receive band) and the top 16 (272 cells, in its two row bands).
+INVx4, BUFx2, BUFx4, one SDFHx1 scan flop and one TIELOx1, all LVT, at the same pitch since 1.1.
+In release 1.4 the lane has 36 clusters (4 x 9, 612 cells, none in the receive band; 40 and 680 in
+the larger lane of 1.1 to 1.3) and the top 14 (238 cells, in its two row bands; 16 and 272 before).
 The instances are named ``spare_*``. Their inputs are held low by the cluster's tie cell, their
 outputs are open, and the spare flops are clocked from the nearest core_clk leaf and left out of the
 scan chains. ``make eco-metal-trial`` shows the metal-only mode mapping a small change onto them,

@@ -41,16 +41,17 @@ about 950 cells.
 Planned sizes
 ~~~~~~~~~~~~~
 
-We plan each level at the size of its frozen RTL with four rectangles. The synthesized counts are
-those of the flat synthesis of each level. The routed counts are the standard cells of the routed
-level without tap and fill cells, which is what sign-off reports as placed cells.
+We plan each level at the size of its RTL with four rectangles. The synthesized counts are those
+of the flat synthesis of each level. The routed counts are the standard cells of the routed level
+without tap and fill cells, which is what sign-off reports as placed cells. The table gives the
+RTL of release 1.4 (release run of commit 6fe815f) and the frozen RTL of 1.0.
 
-========= ============ ============= ========== =====================
-Level     Requirements Synthesized   Routed     Locked limit files
-========= ============ ============= ========== =====================
-trg_lane  27,000       37,461        40,795     54,000
-trg_top   14,000       6,110 own     12,023 own 28,000
-========= ============ ============= ========== =====================
+========= ============ ============= ============= ============= ========== =====================
+Level     Requirements 1.4 synthesis 1.4 routed    1.0 synthesis 1.0 routed Locked limit files
+========= ============ ============= ============= ============= ========== =====================
+trg_lane  27,000       32,593        37,655        37,461        40,795     54,000
+trg_top   14,000       6,139 own     10,304 own    6,110 own     12,023 own 28,000
+========= ============ ============= ============= ============= ========== =====================
 
 The locked limit files give planned sizes of 54,000 and 28,000 cells, twice the requirements'
 figures. Sign-off's size check allows 1.5 times the planned size and counts 37,455 lane cells and
@@ -66,7 +67,25 @@ edges, the word flags, the carried edge distance and the settings, held in the t
 kept one in each slice (666 registers). The preamble matcher takes the gaps and UI counts in one
 stage, the history prefix in one and the four window steps of a quarter in one, and reads the window
 state straight from the quarter tables (1,113 registers). The lane synthesizes to 32,593 cells
-and 6,467 registers (1.3: 37,636 and 8,246).
+and 6,467 registers (1.3: 37,636 and 8,246). ``make unit-sizes`` on the release build of commit
+6fe815f gives the units below, beside those of the 1.0 tables that follow.
+
+=============================== ====== ========= ============ ================
+Lane unit                       Cells  Registers 1.0 cells    1.0 registers
+=============================== ====== ========= ============ ================
+preamble matcher                8,692  1,141     12,467       2,254
+mask tester with its 4 slices   6,957  1,182     7,931        1,848
+crossing finder                 5,388  711       5,311        711
+elastic FIFO                    2,477  798       2,456        798
+register file                   2,242  536       2,242        536
+the rest, others                7,525  2,099     7,519        2,097
+sum of the units                33,281 6,467     37,926       8,244
+flat synthesis                  32,593 6,467     37,461       8,244
+=============================== ====== ========= ============ ================
+
+The routed lane of the release run has 37,655 cells in 5,605.7 um2 (1.3: 42,662 in 6,574.0
+um2), with 6,505 flops (spare flops included) in 2,378.9 um2, 19,089 other logic cells in
+2,449.0 um2 and 3,226 hold cells in 250.9 um2 (``make routed-area``, runs/area_1_3.rst for 1.3).
 
 Each unit was also synthesized on its own with the same libraries, dont-use list and register
 policy, and with every port given a whole cycle of each of its clocks. The rest of a level is the

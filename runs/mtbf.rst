@@ -135,3 +135,14 @@ Release 1.3
 for a FIFO pointer bit, 759 ps for a ring request and 724 ps for the top's core reset release. The
 chip comes to 1e54 years at 1.0 GHz and 1e47 years at 1.1 GHz at SS, and 1e91 and 1e80 years at
 TT. The top's core reset synchronizer, with its SLVT second stage, sets the chip figure.
+
+Release 1.4
+-----------
+
+``mtbf.py`` ran on the netlists and sign-off timing of the release run of 1.4 (runs/release_1_4.rst,
+commit 6fe815f). The top's ring acknowledge synchronizer now starts with an SDFHx2, which repair
+chose, so ``flop_sweep.py`` swept that cell at SS for both edges of D as above (tau 4.671 and 4.576
+ps, T0 0.946 and 1.264 ps) and ``fit.py`` joined it to the earlier fits. The least resolution times
+at 1.1 GHz and SS are 769 ps for a FIFO pointer bit, 765 ps for a ring request and 740 ps for the
+top's ring reset release into core_clk, which now sets the chip figure. The chip comes to 1e55 years
+at 1.0 GHz and 1e48 years at 1.1 GHz at SS (1.3: 1e54 and 1e47). TT was not run for 1.4.

@@ -82,3 +82,9 @@ trg_lane release 1.3 run of commit 3e3cf24 at 1.0 GHz (make signoff clean clone)
 trg_lane release 1.3 run of commit 3e3cf24 at 1.1 GHz (make signoff clean clone),38.6,0.0,7.2,,0,6574.0
 trg_top release 1.3 run of commit 3e3cf24 at 1.0 GHz (make signoff clean clone),136.4,0.0,9.1,,0,1390.7
 trg_top release 1.3 run of commit 3e3cf24 at 1.1 GHz (make signoff clean clone),45.4,0.0,9.1,,0,1390.7
+trg_lane 1.4 first trial at 909 ps (RTL of 0c123f6 in the outlines of 98ba006; flow figures),29.0,0.0,5.6,,0,5480.2
+trg_lane 1.4 second trial at 909 ps (RTL of 2ae6f66; flow figures),28.5,0.0,7.5,,0,5605.7
+trg_lane release 1.4 run of commit 6fe815f at 1.0 GHz (make signoff clean clone),47.0,0.0,7.4,,0,5605.7
+trg_lane release 1.4 run of commit 6fe815f at 1.1 GHz (make signoff clean clone),36.2,0.0,7.4,,0,5605.7
+trg_top release 1.4 run of commit 6fe815f at 1.0 GHz (make signoff clean clone),132.2,0.0,11.5,,0,1457.6
+trg_top release 1.4 run of commit 6fe815f at 1.1 GHz (make signoff clean clone),41.2,0.0,11.5,,0,1457.6

@@ -11,81 +11,88 @@ history per lane in 12 SRAMs and streams each record out.
 
 <img src="runs/img/trg_lane_routed.png" alt="trg_lane routed" height="300"> <img src="runs/img/trg_top_routed.png" alt="trg_top routed" height="300"> <img src="runs/img/trg_lane_clock_gates.png" alt="trg_lane clock gates" height="300">
 
-The routed lane (left, 68.1 x 169.0 um) and the routed top (middle, 309.3 x
-221.9 um) with its four lanes on the south edge, the spine, the row of 12
+The routed lane (left, 62.6 x 155.0 um) and the routed top (middle, 287.3 x
+208.4 um) with its four lanes on the south edge, the spine, the row of 12
 SRAMs and the north band, and the lane with its clock gates white and the
 gated registers coloured by group (right). `make images-routed images-gates`
-in the build of the release run of commit 3e3cf24 wrote these three pictures
-byte for byte as committed. The lane with the cells of the 1.1 ECO marked is
+in the build of the release run of commit 6fe815f wrote these three pictures.
+The lane with the cells of the 1.1 ECO marked is
 runs/img/trg_lane_eco_cells.png (1.1 build of commit 1e866a0).
 
 ## Status
 
-This is release 1.3: clock gates on the lane datapath cut the lane's power at TT on the workload
-from 15.27 to 11.29 mW at 1.0 GHz (26%) and from 16.66 to 12.06 mW at 1.1 GHz (28%), and the top's
-from 114.05 to 98.11 mW and 124.87 to 106.40 mW (SRAMs at the specification's 4 mW), on the
-function, registers, ports, outline, pins, pin order and SRAM placement of 1.2, as a new layout from
-RTL at 909 ps signed off at both grades (doc/release_notes.rst, runs/release_1_3.rst). Release 1.2
-stays buildable at commit 0e4c5ce (`git checkout 0e4c5ce && make signoff`).
+This is release 1.4: the lane keeps the function, ports, register map, pin order and clock gating
+of 1.3 with 1,779 registers fewer (32,593 cells synthesized against 37,636), and both levels are
+laid out in smaller outlines derived from their synthesized cells, lane 62.640 x 154.980 um (1.3:
+68.148 x 169.020 um) and top 287.280 x 208.440 um (1.3: 309.312 x 221.940 um), as a new layout
+from RTL at 909 ps signed off at both grades (doc/release_notes.rst, runs/release_1_4.rst,
+runs/area_1_3.rst). The routed lane's cells take 5,605.7 um2, 14.7% less than 1.3's 6,574.0 um2,
+against an aim of 15%. Release 1.3 stays buildable at commit 720874e (`git checkout 720874e &&
+make signoff`).
 
 **trg_lane is signed off at both grades** (SIGNOFF PASS). **trg_top is OPEN at both grades** on
-the two 'tool:' rows of earlier releases (parasitics and port_buffers of the abutted receive pins,
-tried again under sign-off 1.6d with the same outcome; `make check-abutted` stands in) and on one
-row of the project's own: the top's control mutants come to 13 of 20 against the bar of 14 after
-four attempts (signoff/pending, runs/layout_1_3.rst). Every goal passes, every project check passes
-and every fault target fails as it should. The lane's control mutants, 18 of 20, pass the bar but
-stay under 1.2's 19.
+the two 'tool:' rows of earlier releases alone (parasitics and port_buffers of the abutted receive
+pins; `make check-abutted` stands in). The top's control mutants now pass their bar. Every goal
+passes. Two things are open in this release:
 
-The figures below are from one `make signoff SIGNOFF_FLAGS=--record
-THREADS=8 SIGNOFF_JOBS=4` on a clean clone of commit 3e3cf24 (82 minutes,
-exit 0; runs/release_1_3.rst, runs/signoff.csv) for 1.3, and of commit
-627b8a3 for 1.2, with 1.2's power and drop read again with the corrected
-SRAM model (runs/power_1_2.rst). Later commits change records only.
+* One project check fails: the read-back of the hand-off views on sign-off's own extraction gives
+  6.16 ps more setup slack in func at SS than sign-off, against a tolerance of 1 ps, on the path
+  from hist_ready. The delivered constraints take the port budgets against a register that the
+  layout session chose as nearest the mean clock arrival, and sign-off against another. Every
+  other read-back figure agrees. It stands in signoff/pending.
+* The lane's cell area misses the aim of 15% by 0.3% of 1.3's area (runs/layout_1_4.rst), and its
+  mutants over all modules came to 28 of 30 in the release run against 1.3's 30 of 30. A case
+  added after the run (commit 52e6228) catches one of the two; the other is equivalent. The top's
+  came to 27 of 30 against 1.3's 28 (doc/release_notes.rst, Release 1.4).
 
-| Target | Specification | 1.3 at 1.0 GHz | 1.3 at 1.1 GHz | 1.2 at 1.0 GHz | 1.2 at 1.1 GHz | Run |
+The figures below are from one `make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=4` on a
+clean clone of commit 6fe815f (93.5 minutes, exit 1 on the read-back check and on the fault
+target of the lane abstract check, whose bad input named a pin by the coordinates of the 1.3
+outline, mended in commit 397c948; runs/release_1_4.rst, runs/signoff.csv) for 1.4, and of commit
+3e3cf24 for 1.3. Later commits add the case above, the RTL equivalence check outside make signoff
+and records.
+
+| Target | Specification | 1.4 at 1.0 GHz | 1.4 at 1.1 GHz | 1.3 at 1.0 GHz | 1.3 at 1.1 GHz | Run |
 |---|---|---|---|---|---|---|
 | Samples per cycle, least over the lanes | 16 | 16 | 16 | 16 | 16 | sign-off bench, workload |
 | UIs per cycle, least over the DQ lanes | 8 | 8 | 8 | 8 | 8 | sign-off bench, workload |
-| Rx pins to trigger port | at most 26 cycles | 23 on the workload | the same cycles | 23, 24 with a lane not enabled | the same | sign-off bench; runs/late_lanes.rst |
-| Mutants caught, all and control | 85% and 70% | lane 100% and 90%, top 93.3% and 65% (open) | the same | lane 100% and 95%, top 93.3% and 70% | the same | sign-off mutants |
-| Line and branch coverage | 90% | lane 100% and 99.7%, top 99.8% and 99.1% | the same | lane 100% and 99.7%, top 99.8% and 99.1% | the same | sign-off coverage |
-| Setup slack at SS, both modes | no violation; at 1.1 GHz aim +10 ps | lane +48.3 ps, top +136.4 ps | lane +38.6 ps, top +45.4 ps | lane +57.6 ps, top +114.6 ps | lane +31.5 ps, top +23.6 ps | sign-off slack, goals |
-| Hold slack at FF, both modes | no violation; lane at least +5 ps | lane +7.2 ps, top +9.1 ps | lane +7.2 ps, top +9.1 ps | lane +7.3 ps, top +11.3 ps | the same | sign-off slack, goals |
-| Flat timing, setup at SS and hold at FF | no violation; at 1.1 GHz aim +10 ps | func +95.6 and +7.4 ps, shift +524.2 and +7.4 ps | func +30.0 and +7.4 ps, shift +433.2 and +7.4 ps | func +115.8 and +7.4 ps | func +24.8 and +7.4 ps | `make checks` |
-| rx capture skew, insertion, data spread (SS, worst lane) | 80 ps, 350 ps, 40 ps | 4.6, 152.4, 3.1 ps | the same | 4.0, 154.4, 3.4 ps | the same | doc/capture_table.rst, doc/capture_table_1g1.rst |
-| core_clk skew and insertion over the hierarchy (SS) | 100 ps, 600 ps | 80.0, 446.3 ps | the same | 51.2, 417.6 ps | the same | `make checks` |
-| Static IR drop at the assumed bumps | 0.4% lane, 1.6% top | lane 0.22%, top 0.71% | lane 0.25%, top 0.78% | top 0.72% | top 0.79% | sign-off ir; runs/power_1_2.rst |
-| Static IR drop, top, bump grid moved by half a pitch | 1.6% | 0.857% (VSS), margin 0.743% | 0.942% (VSS), margin 0.658% | 0.867% | 0.953% | `make ir-bump-shifts` |
-| Power at TT on the workload, lane and top | lane 25% under 1.2 (release aim) | 11.29, 98.11 mW | 12.06, 106.40 mW | 15.27, 114.05 mW | 16.66, 124.87 mW | sign-off power, goals |
-| Leakage at TT, lane and top's own cells | none given | 0.060, 1.564 mW | the same cells | 0.059, 1.563 mW | the same cells | sign-off power |
-| SLVT share | at most 35% per level | lane 1.0%, top 4.3% | the same cells | lane 1.0%, top 3.0% | the same cells | `make checks` |
+| Rx pins to trigger port | at most 26 cycles | 23 on the workload | the same cycles | 23 | the same | sign-off bench |
+| Lane cell area, routed | 15% under 1.3 (release aim) | 5,605.7 um2, 14.7% under | the same layout | 6,574.0 um2 | the same | `make routed-area`, sign-off |
+| Die area, lane and top | derived outlines | 9,708 um2, 59,881 um2 | the same layout | 11,518 um2, 68,649 um2 | the same | sign-off goals |
+| Mutants caught, all and control | 85% and 70% | lane 93.3% and 90%, top 90% and 70% | the same | lane 100% and 90%, top 93.3% and 65% (open) | the same | sign-off mutants |
+| Line and branch coverage | 90% | lane 100% and 99.6%, top 99.8% and 99.1% | the same | lane 100% and 99.7%, top 99.8% and 99.1% | the same | sign-off coverage |
+| Setup slack at SS, both modes | no violation; at 1.1 GHz aim +10 ps | lane +47.0 ps, top +132.2 ps | lane +36.2 ps, top +41.2 ps | lane +48.3 ps, top +136.4 ps | lane +38.6 ps, top +45.4 ps | sign-off slack, goals |
+| Hold slack at FF, both modes | no violation; at least +5 ps | lane +7.4 ps, top +11.5 ps | the same | lane +7.2 ps, top +9.1 ps | the same | sign-off slack, goals |
+| Flat timing, setup at SS and hold at FF | no violation; at 1.1 GHz aim +10 ps | func +95.8 and +7.6 ps, shift +510.2 and +7.6 ps | func +28.5 and +7.6 ps, shift +419.2 and +7.6 ps | func +95.6 and +7.4 ps | func +30.0 and +7.4 ps | `make checks` |
+| rx capture skew, insertion, data spread (SS, worst lane) | 80 ps, 350 ps, 40 ps | 3.3, 151.2, 3.0 ps | the same | 4.6, 152.4, 3.1 ps | the same | doc/capture_table.rst, doc/capture_table_1g1.rst |
+| core_clk skew and insertion over the hierarchy (SS) | 100 ps, 600 ps | 40.3, 444.7 ps | the same | 80.0, 446.3 ps | the same | `make checks` |
+| Static IR drop at the assumed bumps | 0.4% lane, 1.6% top | lane 0.25%, top 0.80% | lane 0.28%, top 0.88% | lane 0.22%, top 0.71% | lane 0.25%, top 0.78% | sign-off ir |
+| Static IR drop, top, bump grid moved by half a pitch | 1.6% | 0.815% (VSS), margin 0.785% | 0.895% (VSS), margin 0.705% | 0.857% | 0.942% | `make ir-bump-shifts` |
+| Power at TT on the workload, lane and top | lane at most 1.3's | 9.97, 92.98 mW | 10.67, 101.00 mW | 11.29, 98.11 mW | 12.06, 106.40 mW | sign-off power |
+| Leakage at TT, lane and top's own cells | none given | 0.056, 1.567 mW | the same cells | 0.060, 1.564 mW | the same cells | sign-off power |
+| SLVT share | at most 35% per level | lane 1.8%, top 6.6% | the same cells | lane 1.0%, top 4.3% | the same cells | `make checks` |
 | DRC and LVS | clean | clean, both levels | the same layout | clean | the same layout | sign-off drc, lvs |
-| Frozen against 1.2 | outline, pins, pin order, SRAM placement | unchanged at both levels | the same layout | | | sign-off frozen |
-| Utilization by the specification's definition | 54% lane, 52% top at the start | lane 58.4%, top 64.0% routed | the same | lane 57.8%, top 64.0% | the same | `make checks` |
-| Die area | lane 11,519 um2, top 68,649 um2 | lane 11,518 um2, top 68,649 um2 | the same | the same | the same | sign-off goals |
-| Scan chains, shift through every chain | within 10% of the mean | lane 4 x 2,059, top's own 515 to 516; 4 of 4 and 20 of 20 shift | the same | the same | the same | `make checks` |
-| Spare cells | | lane 680, top 272, as in 1.1 | the same | the same | the same | `make checks` |
-| Synchronizer MTBF, chip, at SS | | 1e54 years | 1e47 years | not worked out | | runs/mtbf.rst |
+| Pin order against 1.3 | both levels | unchanged | the same layout | | | sign-off frozen |
+| Utilization by the specification's definition | 54% lane, 52% top at the start | lane 59.2%, top 67.1% routed | the same | lane 58.4%, top 64.0% | the same | `make checks` |
+| Scan chains, shift through every chain | within 10% of the mean | lane 4 x 1,614 to 1,615, top's own 515 to 516; every chain shifts | the same | lane 4 x 2,059 | the same | `make checks` |
+| Spare cells | 1.1's density | lane 612, top 238 | the same | lane 680, top 272 | the same | `make checks` |
+| Synchronizer MTBF, chip, at SS | | 1e55 years | 1e48 years | 1e54 years | 1e47 years | runs/mtbf.rst |
 
-Costs against release 1.2:
+Costs against release 1.3:
 
-* The core_clk skew over the hierarchy at SS rises from 51.2 to 80.0 ps of the
-  100 ps budget, from the gated branches of the lane's tree.
-* The lane's setup at 1.0 GHz falls from +57.6 to +48.3 ps, and its hold at
-  FF from +7.3 to +7.2 ps; the top's hold from +11.3 to +9.1 ps.
-* The lane's control mutants fall from 19 to 18 of 20 and the top's from 14 to
-  13 of 20 (open): gate enables that change only power survive, since the
-  command's proofs do not decide them on the gated design.
-* The lane is not proved equal to 1.2 by the equivalence checker; the port
-  trace of every bench case stands for it (runs/rtl_equivalence_1_2.rst,
-  runs/gating_trace.rst).
+* The top's own cells grow from 1,390.7 to 1,457.6 um2, mostly repair buffers on the longer way
+  from the smaller lanes to the SRAM row, and its drop rises from 0.71% to 0.80%.
+* The lane's SLVT share rises from 1.0% to 1.8% and the top's from 4.3% to 6.6%, from the merged
+  matcher stages and the narrower top.
+* Setup at 1.1 GHz falls from +38.6 to +36.2 ps in the lane and from +45.4 to +41.2 ps at the top.
+* The lane's burst_window and mask_hit are not proved equal to 1.3 by the equivalence checker; the
+  port trace of every bench case and the matcher comparison stand for them
+  (runs/rtl_equivalence_1_3.rst).
 
-The planned sizes are those of the frozen RTL with four rectangles, the
-smallest accepted value. The lane is 39% over the requirements' 27,000
-cells, and the preamble matcher alone takes 12,467, a third of the lane. The
-specification (Planned sizes) breaks both levels down by unit with the
-figures of 1.0 (runs/unit_sizes.rst). Figures that touch the SRAMs are
-estimates, since the SRAM has a typical timing view only.
+The planned sizes are those of the 1.4 RTL with four rectangles, the
+smallest accepted value. The lane is 21% over the requirements' 27,000
+cells. Figures that touch the SRAMs are estimates, since the SRAM has a
+typical timing view only.
 
 The locked limits give a planned size of 54,000 cells for the lane and 28,000
 for the top, twice the requirements' 27,000 and 14,000. Sign-off's size
@@ -93,23 +100,25 @@ check, which allows 1.5 times the planned size, passes against either.
 
 ### RTL freeze
 
-Release 1.3 is the first RTL change since the freeze, with its reason in
-runs/power_1_2.rst: clock gates behind the clock-gate wrapper on the lane's
-datapath registers (commits 8c66ee0 and 6bde20e, Thimbleberry-TRG
-specification, section Clock gating), and the align patch of 1.1, which
-rtl/ now holds, so that `make eco-src` copies rtl/ unchanged. Every port of
-both levels equals 1.2 in every cycle of the bench cases (`make
-check-gating-trace`, runs/gating_trace.rst). Release 1.2 changed no RTL.
-Before 1.3 the RTL was frozen at commit a169ed0, with two later changes that each had a
-reason from a report and went through the whole flow and sign-off again: the
-test clock mux as one AO22 with each clock on one pin (review finding R3-4,
-commit 6e72ed6) and the ring node's core side held off while the ring reset
-pin is low (run finding RUN-3, commit 24665d6). The outline is frozen with it:
+Release 1.4 changes three lane files for area, with its reason in runs/area_1_3.rst: the mask
+tester's shared copies, the shorter matcher with every setting read in its 1.3 cycle (commits
+0c123f6 and 2ae6f66, Thimbleberry-TRG specification, sections Mask tester, Preamble matcher and
+Lane area in release 1.4). Every port of both levels equals 1.3 in every cycle of the 24 bench
+cases (`make check-release-trace`), the matcher equals 1.3's under setting changes at applies
+(`make check-matcher-compare`), and the equivalence checker proves every lane output but
+burst_window and mask_hit equal to the 1.3 RTL (`make rtl-equivalence-1-3`, outside make signoff,
+runs/rtl_equivalence_1_3.rst). Release 1.3 added the clock gates (runs/power_1_2.rst), and 1.2
+changed no RTL. The RTL was first frozen at commit a169ed0, with two later changes that each had a
+reason from a report (review finding R3-4, commit 6e72ed6, and run finding RUN-3, commit 24665d6).
+
+The outline is no longer frozen: the floorplans derive it from each synthesis, and sign-off's goals
+hold the die areas of the 1.4 RTL, so a later RTL change that moves an outline fails them and the
+bump check until the goals and bump sources are written again from its build (review R7-4):
 
 | Level | Die | Area | From |
 |---|---|---|---|
-| trg_lane | 68.148 x 169.020 um | 11,518 um2 | 6,075.0 um2 of cells with scan flops at 54%, aspect 2.5 |
-| trg_top | 309.312 x 221.94 um | 68,649 um2 | the four lanes with channels and margins, and 1,094.7 um2 of own cells at 52% |
+| trg_lane | 62.640 x 154.980 um | 9,708 um2 | 5,116.3 um2 of cells with scan flops at 54%, aspect 2.5 |
+| trg_top | 287.280 x 208.440 um | 59,881 um2 | the four lanes with channels and margins, and 1,099.7 um2 of own cells at 52% |
 
 ## Building and testing
 
@@ -123,16 +132,17 @@ the mutants at the top under the sign-off command, takes the lane through
 global placement with its equivalence proof, places both levels, holds them
 to the floorplan and scan targets, and runs the early sign-off checks on both
 placed levels. The bench runs on the copy of rtl/ and tb/ that `make eco-src` makes. A clean
-clone of commit 3e3cf24 passed `.ci/run` in 14.2 minutes with no environment but PATH, HOME and
-CI, on the machine alone.
+clone of commit 397c948 passed `.ci/run` in 13.8 minutes with no environment but PATH, HOME and
+CI (commit 52e6228 in 17.1 minutes while a release run shared the machine).
 
 The whole build and sign-off:
 
     make signoff
 
-builds both levels of release 1.3 from synthesis at 909 ps to GDS (`make gds`:
-the lane, then the top against the routed lane's views, with the north pins,
-outline and SRAM placement of 1.2 read from signoff/frozen/), adds the spare
+builds both levels of release 1.4 from synthesis at 909 ps to GDS (`make gds`:
+the lane, then the top against the routed lane's views, each in the outline that
+its floorplan derives from its cells, with the order of the north pins of 1.3
+read from signoff/frozen/), adds the spare
 cells of 1.1 and routes them (`make eco`, into `build/eco/`), runs the closing
 repair of 1.2 (`make speed`, into `build/speed/`, whose results are the
 release's, `RELEASE_RESULTS`), writes the hand-off views at both speed grades
@@ -149,16 +159,17 @@ hand-off views against its sign-off slacks, the random-start reset runs and
 the proof of a mutant kept as equivalent), the drop with the bump grid moved by
 half a pitch at both grades, the checks of the spare-cell and repair stages
 (lane abstract, spare cells, metal-only trial, both routed netlists proved
-against the RTL), the port trace of 1.3 against the 1.2 RTL with the gate
-checker (`make check-gating-trace`), and each check on a bad input of its own
+against the RTL), the port traces of the RTL against 1.2 and 1.3 with the gate
+checker (`make check-gating-trace`, `make check-release-trace`), the matcher
+against 1.3's (`make check-matcher-compare`), and each check on a bad input of its own
 (`make check-faults` and the `*-fault` targets).
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
-On a clean clone of commit 3e3cf24, `make signoff SIGNOFF_FLAGS=--record
-THREADS=8 SIGNOFF_JOBS=4` took 82 minutes on this 15-core machine and exited
-0: trg_lane PASS and trg_top OPEN on the three rows above at both grades,
-every project check passing and every fault target failing as it should
-(runs/release_1_3.rst).
+On a clean clone of commit 6fe815f, `make signoff SIGNOFF_FLAGS=--record
+THREADS=8 SIGNOFF_JOBS=4` took 93.5 minutes on this 15-core machine: trg_lane
+PASS and trg_top OPEN on the two tool rows at both grades, every project check
+passing but the hand-off read-back, and every fault target failing as it should
+but that of the lane abstract check, mended since (runs/release_1_4.rst).
 
 The speed grade is chosen by `GRADE`: `1g0` (the default, 1000 ps on
 core_clk and the receive clocks) or `1g1` (909 ps), which reaches the
@@ -190,9 +201,9 @@ with pytest. Which tool runs each step is in tools/README.rst.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels, one module per file, of release 1.3 |
-| `eco/` | the spare-cell and routing stages of release 1.1, which 1.3 runs; 1.1's RTL patch and 1.0 base record, which it leaves out |
-| `speed/` | the closing repair of release 1.2 at 909 ps, which 1.3 runs |
+| `rtl/` | SystemVerilog of both levels, one module per file, of release 1.4 |
+| `eco/` | the spare-cell and routing stages of release 1.1, which 1.4 runs; 1.1's RTL patch and 1.0 base record, which it leaves out |
+| `speed/` | the closing repair of release 1.2 at 909 ps, which 1.4 runs |
 | `tb/` | the self-checking testbench and the SRAM simulation model |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `constraints/` | one SDC per level for both modes and both grades, and the ECOs' flow-only guards |
