@@ -46,10 +46,11 @@ passes. Two things are open in this release:
   came to 27 of 30 against 1.3's 28 (doc/release_notes.rst, Release 1.4).
 
 The figures below are from one `make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=4` on a
-clean clone of commit 6fe815f (93.5 minutes, exit 1 on the read-back check and on the fault
+clean clone of commit 6fe815f (93.5 minutes, make exit 2 on the read-back check and on the fault
 target of the lane abstract check, whose bad input named a pin by the coordinates of the 1.3
 outline, mended in commit 397c948; runs/release_1_4.rst, runs/signoff.csv) for 1.4, and of commit
-3e3cf24 for 1.3. Later commits add the case above, the RTL equivalence check outside make signoff
+3e3cf24 for 1.3. Later commits add the case above, mend the abstract fault target, list the read-back
+in signoff/pending, and add the RTL equivalence check outside make signoff
 and records.
 
 | Target | Specification | 1.4 at 1.0 GHz | 1.4 at 1.1 GHz | 1.3 at 1.0 GHz | 1.3 at 1.1 GHz | Run |
