@@ -32,7 +32,7 @@ Changes
   of both levels keep the order of 1.3 at their scaled positions, and sign-off holds both levels to
   that order and to the new die areas. The lane's M6 straps stand only where their vias land on the
   M5 straps (review R7-2). The assumed bumps follow the smaller top.
-* Four cases in both extra benches for the survivors of the new mutant draw (Thimbleberry-TRG test
+* Six cases in both extra benches for the survivors of the new mutant draw (Thimbleberry-TRG test
   plan, Mutants of release 1.4). The top's control mutants pass their bar, and their pending row is
   gone.
 * Release 1.3 stays buildable at commit 720874e (``git checkout 720874e``, then ``make signoff``).
@@ -82,11 +82,11 @@ Costs and open items:
 * The lane's mutants over all modules came to 28 of 30 in the release run (1.3: 30 of 30). The
   case preamble_edge_sample5, added after the run, catches one, and a mutants run with it gives 29
   of 30; the other is an equivalent saturation compare that the command's proof did not decide.
-  The top's come to 27 of 30 over all modules (1.3: 28 of 30), also in CI on commit 397c948: lane
-  2's ring reset synchronizer, lane 3's high threshold bit 0 in a subtractor that changes an output
-  only when a lane's low threshold is above its high one (which the interface leaves unspecified),
-  and a fraction bit of sample 4 in lane 3's matcher word delay, a new register that no case with
-  lane 3 as DQS reaches.
+  The top's came to 27 of 30 over all modules in the run (1.3: 28 of 30). The case
+  gap_sample4_dqs3, added after it, catches a fraction bit of sample 4 in lane 3's new matcher word
+  delay, and a mutants run with it gives 28 of 30. The two left are lane 2's ring reset synchronizer
+  and lane 3's high threshold bit 0 in a subtractor, which changes an output only when a lane's low
+  threshold is above its high one, a setting that the interface leaves unspecified.
 * The top's own cells grow by 4.8%, mostly repair buffers, and its drop and SLVT share rise.
 * burst_window and mask_hit are not proved equal to 1.3 by the equivalence checker; the port
   traces and the matcher comparison stand for them.

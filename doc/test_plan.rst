@@ -709,6 +709,9 @@ lane: the carried edge distance,     caught                  carried_distance
 bit 5 held at 0 (control)
 lane: ``match_delay`` bit 5 held at  caught                  preamble_edge_sample5
 0 (the release run's draw)
+top: lane 3's matcher word delay,    caught                  gap_sample4_dqs3
+bit 1 of sample 4's fraction held
+at 1 (the release run's draw)
 lane: bit 0 of the sum in the        kept, equivalent        every count of 8 or more acts alike
 history compose's saturation                                 in shift_history and compose
 compare held at 0
@@ -734,13 +737,21 @@ lane: ``|valid_delay`` held at 1,    kept                    as in 1.3, (g) and 
   matcher of commit 2ae6f66 holds the matches a cycle ahead of the quarter steps, and the release
   run drew this register.
 
+* gap_sample4_dqs3 repeats gap_threshold_dqs with lane 3 as DQS and the edge that ends the
+  preamble's high UIs on sample 4 + 1/2, 88 eighths after the edge before it. Read 2 eighths late,
+  the gap counts three UIs and no window opens.
+
 Each case fails a Verilator build of the bench with its mutation (and only that case fails of the
 23), and passes on the unchanged RTL. A mutants-only run of the lane on the RTL of commit 2ae6f66
 with the four cases catches 29 of 30 over all modules and 18 of 20 in control logic (1.3: 30 and 18);
 the release run, without preamble_edge_sample5, caught 28 and 18. The one survivor of the
 whole draw is the equivalent compare above, which the command's proof did not decide within its
-limit, so the lane stays under 1.3's rate of 30 of 30 by that mutant. At the top the draw of 1.4
-catches 27 of 30 and 14 of 20 without the new cases (1.3: 28 and 13).
+limit, so the lane stays under 1.3's rate of 30 of 30 by that mutant. At the top the release run's draw
+caught 27 of 30 and 14 of 20 (1.3: 28 and 13), and a mutants-only run with gap_sample4_dqs3 catches 28
+and 14. Its two survivors of the whole draw are lane 2's ring reset synchronizer, first stage held at
+0, which changes nothing under the interface's reset rules, and lane 3's high threshold bit 0 in a
+subtractor, which changes an output only with a low threshold above the high one. The interface leaves
+that setting unspecified, so no case tests it.
 
 Decided points
 --------------

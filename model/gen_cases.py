@@ -1711,6 +1711,28 @@ def preamble_edge_sample5():
 RUNS += [preamble_edge_sample5]
 
 
+def gap_sample4_dqs3():
+    """Lane 3 is DQS with a UI of 36 eighths, as in gap_threshold_dqs. The preamble's two high UIs run from
+    sample 9 + 1/2 of one word to sample 4 + 1/2 of the next, a gap of 88 eighths just below the three-UI
+    threshold of 90, so an edge on sample 4 seen 2 eighths late loses the match. The history at the next
+    rising edge, on sample 8, is 0110, which opens the window in which the probe on lane 0 triggers."""
+    case, traffic = strobe_blocks("gap_sample4_dqs3", 2424, 3)
+    uis = 10
+    for node in range(1, 5):
+        case.write(SETUP, node, UI_TIME, 0x2412)
+    box_rectangle(case, 3, 0, 0, 200)
+    case.program(SETUP, dqs=3, taps=[0] * LANES, burst_uis=uis)
+
+    start = 16 * 318
+    place_edges(traffic, 3, [start - 7, start + 4, start + 8] + [start + 12 + 4 * i for i in range(uis)])
+    traffic.put(0, start + 10, [PROBE])
+    case.plan(318, 0)
+    return case
+
+
+RUNS += [gap_sample4_dqs3]
+
+
 def main():
     root = os.path.join("tests", "cases")
     names = sys.argv[1:]

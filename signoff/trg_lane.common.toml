@@ -163,6 +163,7 @@ plusargs = [
     "+case=carried_distance",
     "+case=gap_threshold_dqs",
     "+case=preamble_edge_sample5",
+    "+case=gap_sample4_dqs3",
 ]
 
 # SCAN

@@ -43,13 +43,14 @@ passes. Two things are open in this release:
 * The lane's cell area misses the aim of 15% by 0.3% of 1.3's area (runs/layout_1_4.rst), and its
   mutants over all modules came to 28 of 30 in the release run against 1.3's 30 of 30. A case
   added after the run (commit 52e6228) catches one of the two; the other is equivalent. The top's
-  came to 27 of 30 against 1.3's 28 (doc/release_notes.rst, Release 1.4).
+  came to 27 of 30 against 1.3's 28, and a case added after the run brings a mutants run to 28
+  (doc/release_notes.rst, Release 1.4).
 
 The figures below are from one `make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=4` on a
 clean clone of commit 6fe815f (93.5 minutes, make exit 2 on the read-back check and on the fault
 target of the lane abstract check, whose bad input named a pin by the coordinates of the 1.3
 outline, mended in commit 397c948; runs/release_1_4.rst, runs/signoff.csv) for 1.4, and of commit
-3e3cf24 for 1.3. Later commits add the case above, mend the abstract fault target, list the read-back
+3e3cf24 for 1.3. Later commits add the two cases above, mend the abstract fault target, list the read-back
 in signoff/pending, and add the RTL equivalence check outside make signoff
 and records.
 
