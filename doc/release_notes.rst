@@ -32,7 +32,7 @@ Changes
   of both levels keep the order of 1.3 at their scaled positions, and sign-off holds both levels to
   that order and to the new die areas. The lane's M6 straps stand only where their vias land on the
   M5 straps (review R7-2). The assumed bumps follow the smaller top.
-* Six cases in both extra benches for the survivors of the new mutant draw (Thimbleberry-TRG test
+* Five cases in both extra benches for the survivors of the new mutant draw (Thimbleberry-TRG test
   plan, Mutants of release 1.4). The top's control mutants pass their bar, and their pending row is
   gone.
 * Release 1.3 stays buildable at commit 720874e (``git checkout 720874e``, then ``make signoff``).
