@@ -96,5 +96,7 @@ The lane's power at TT on the workload is 9.97 mW at 1.0 GHz and 10.67 mW at 1.1
 11.6% under 1.3. The power by group was not broken down for this run.
 
 Not run or not checked: the flat timing of the release at FF setup (no limit), the equivalence of
-the lane's burst_window and mask_hit with 1.3 (open, runs/rtl_equivalence_1_3.rst), the top's
-mutants with the case preamble_edge_sample5, which came after this run, and the drop at TT.
+the lane's burst_window and mask_hit with 1.3 (open, runs/rtl_equivalence_1_3.rst), and the drop
+at TT. The cases preamble_edge_sample5 and gap_sample4_dqs3 came after this run. Mutants-only runs
+with them, each of one level in a build of its own, catch 29 of 30 in the lane and 28 of 30 at the
+top; no whole run has them yet.
