@@ -134,8 +134,8 @@ the mutants at the top under the sign-off command, takes the lane through
 global placement with its equivalence proof, places both levels, holds them
 to the floorplan and scan targets, and runs the early sign-off checks on both
 placed levels. The bench runs on the copy of rtl/ and tb/ that `make eco-src` makes. A clean
-clone of commit 397c948 passed `.ci/run` in 13.8 minutes with no environment but PATH, HOME and
-CI (commit 52e6228 in 17.1 minutes while a release run shared the machine).
+clone of commit 31e3d5c passed `.ci/run` in 14.2 minutes with no environment but PATH, HOME and
+CI (commit 397c948 in 13.8 minutes, and 52e6228 in 17.1 while a release run shared the machine).
 
 The whole build and sign-off:
 
