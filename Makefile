@@ -283,7 +283,7 @@ PIN_GROUPS_$(LANE) =
 PIN_GROUPS_$(TOP) = --lanes 4
 
 # Each mode's constraints are written from the routed database with the
-# built trees, at SS and with the input drivers.
+# built trees and the delivered wires, at SS and with the input drivers.
 # handoff_level LEVEL, FOLDER, RESULTS, VIEWS, MACRO LIBS, PERIOD
 define handoff_level
 $(2)/$(1)/$(1).gds: $(3)/6_final.gds ; $$(copy)
@@ -292,14 +292,15 @@ $(2)/$(1)/$(1).spef: $(3)/6_final.spef ; $$(copy)
 $(2)/$(1)/$(1).lef: $(4)/$(1).lef ; $$(copy)
 $(2)/$(1)/$(1)_%.lib: $(4)/$(1)_%.lib ; $$(copy)
 
-$(2)/work/$(1)_sdc.sha: FORCE $(3)/6_final.odb $(5)
+$(2)/work/$(1)_sdc.sha: FORCE $(3)/6_final.odb $(3)/6_final.spef $(5)
 	@$$(STAMP) $$@ flow/write_mode_sdc.tcl flow/load.tcl flow/config.mk $(SDC_$(1)) $(SDC_SOURCES_$(1)) $(3)/6_final.odb \
-	  $(5) --text "$$(LIBS_SS) $$(LAYOUT_DONT_USE) $(subst $(dquote),,$(LEVEL_$(1))) CLOCK_PERIOD=$(6)"
+	  $(3)/6_final.spef $(5) --text "$$(LIBS_SS) $$(LAYOUT_DONT_USE) $(subst $(dquote),,$(LEVEL_$(1))) CLOCK_PERIOD=$(6)"
 
 $(2)/$(1)/$(1)_%.sdc: $(2)/work/$(1)_sdc.sha
 	@echo "== $(1) $$* constraints at $(6) ps"
 	@mkdir -p $$(@D)
-	@DESIGN=$(1) INPUT=$(3)/6_final.odb OUTPUT=$$@ SIGNOFF_MODE=$$* CLOCK_PERIOD=$(6) CLOCK_TREE_BUILT=1 SDC_FILE=$(SDC_$(1)) \
+	@DESIGN=$(1) INPUT=$(3)/6_final.odb LOAD_SPEF=$(3)/6_final.spef OUTPUT=$$@ SIGNOFF_MODE=$$* CLOCK_PERIOD=$(6) \
+	CLOCK_TREE_BUILT=1 SDC_FILE=$(SDC_$(1)) \
 	LIB_FILES="$$(LIBS_SS)" MACRO_LEFS= MACRO_LIBS="$(5)" $(LEVEL_$(1)) \
 	$$(run_layout) flow/write_mode_sdc.tcl 2>&1 | tee $(2)/work/$(1)_$$*_sdc.log
 

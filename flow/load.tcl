@@ -31,6 +31,12 @@ if {[string match *.v $::env(INPUT)]} {
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set ::clock_tree_built 1
 }
+# A session that writes constraints for delivery reads the delivered wires
+# first, so that the port budgets' reference pins are chosen on extracted
+# wires, as sign-off chooses them.
+if {[info exists ::env(LOAD_SPEF)]} {
+    read_spef $::env(LOAD_SPEF)
+}
 read_sdc $::env(SDC_FILE)
 source $::env(RC_TCL)
 set_dont_use $::env(LAYOUT_DONT_USE)

@@ -35,8 +35,8 @@ $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
   check-flat-timing check-faults check-scan-fault check-scan-sync-fault check-scan-lockup-fault check-four-state-fault \
   check-slvt-fault check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted \
   check-abutted-fault check-capture-table check-capture-table-fault check-capture-table-lane-fault check-handoff \
-  check-handoff-fault check-handoff-missing-fault check-mutant-proof check-mutant-proof-fault check-band-fault \
-  check-random-start check-random-start-fault
+  check-handoff-fault check-handoff-missing-fault check-handoff-swap-fault check-mutant-proof check-mutant-proof-fault \
+  check-band-fault check-random-start check-random-start-fault
 CHECKS_AT_GRADE = check-capture-table check-handoff
 CHECKS_ONCE = check-scan check-four-state check-slvt check-utilization check-abutted check-mutant-proof \
   check-random-start
@@ -351,31 +351,46 @@ check-capture-table-lane-fault:
 # HAND-OFF READ-BACK
 # The top is timed from its delivered views alone, in a fresh session for each
 # mode and corner, and compared with the slacks of its whole sign-off run. Each
-# session runs twice, on the delivered SPEF and on sign-off's own extraction of
-# the same layout, where only the reference pins of the port budgets may differ.
+# session runs three times: on the delivered SPEF; on sign-off's own
+# extraction of the same layout; and on that extraction with a copy of the
+# delivered constraints whose port budgets count from the reference pins that
+# sign-off's session of that mode and corner chose. Sign-off chooses a pin at
+# each corner on its own extraction, and the delivered file holds one pin for
+# all corners, chosen on the delivered SPEF; the third run must give sign-off's
+# slack, and the second shows what the delivered pin moves.
 # The router's timer reads an output budget against the early arrival at its
 # reference pin, where sign-off takes the late one, so these sessions run in
 # OpenROAD as sign-off's do.
 HANDOFF_CHECKED ?= $(HANDOFF)
 SIGNOFF_CHECKED ?= $(SIGNOFF_FULL)/$(TOP)
-# The delivered SPEF may differ from sign-off by 2% of the period, as far as
-# sign-off's own record lets a slack move.
+# The delivered SPEF, and the delivered reference pins, may differ from
+# sign-off by 2% of the period, as far as sign-off's own record lets a slack
+# move.
 READBACK_TOLERANCE_PS = $(shell awk 'BEGIN { print $(GRADE_PERIOD) * 0.02 }')
 READBACK_SAME_EXTRACTION_PS = 1
 run_timing = openroad -threads $(THREADS) -no_init -no_splash -exit
 
-# handoff_timing MODE, CORNER, LOG, VIEWS, SPEF
-handoff_timing = echo "== read-back timing $(1) $(2) on $(5)" && { SIGNOFF_MODE=$(1) CORNER=$(2) CLOCK_PERIOD=$(GRADE_PERIOD) \
-  LANE_LEF=$(4)/$(LANE)/$(LANE).lef LIB_FILES="$(LIBS_$(2)) $(SRAM_LIB) $(4)/$(LANE)/$(LANE)_$(2).lib" \
-  TOP_NETLIST=$(4)/$(TOP)/$(TOP).v TOP_SPEF=$(5) SDC_FILE=$(4)/$(TOP)/$(TOP)_$(1).sdc DETAILS=$(basename $(3)) \
+# handoff_timing MODE, CORNER, LOG, VIEWS, SPEF, SDC
+handoff_timing = echo "== read-back timing $(1) $(2) on $(5) with $(6)" && { SIGNOFF_MODE=$(1) CORNER=$(2) \
+  CLOCK_PERIOD=$(GRADE_PERIOD) LANE_LEF=$(4)/$(LANE)/$(LANE).lef LIB_FILES="$(LIBS_$(2)) $(SRAM_LIB) $(4)/$(LANE)/$(LANE)_$(2).lib" \
+  TOP_NETLIST=$(4)/$(TOP)/$(TOP).v TOP_SPEF=$(5) SDC_FILE=$(6) DETAILS=$(basename $(3)) \
   timeout $(CHECK_TIMEOUT_S) $(run_timing) scripts/checks/handoff_timing.tcl > $(3) 2>&1 || true; }
 
+# A copy that cannot be written leaves its session without constraints, so
+# that the read-back fails on its log.
+# handoff_runs FOLDER, VIEWS, SIGN-OFF RUN, MODE, CORNER
+handoff_runs = $(call handoff_timing,$(4),$(5),$(1)/delivered/$(4)_$(5).log,$(2),$(2)/$(TOP)/$(TOP).spef,$(2)/$(TOP)/$(TOP)_$(4).sdc) && \
+  $(call handoff_timing,$(4),$(5),$(1)/extracted/$(4)_$(5).log,$(2),$(3)/parasitics/$(5).spef,$(2)/$(TOP)/$(TOP)_$(4).sdc) && \
+  { python3 scripts/checks/swap_reference_pins.py $(2)/$(TOP)/$(TOP)_$(4).sdc $(3)/timing/$(4)/$(5)/effective.sdc \
+    $(1)/swapped/$(4)_$(5).sdc || true; } && \
+  $(call handoff_timing,$(4),$(5),$(1)/swapped/$(4)_$(5).log,$(2),$(3)/parasitics/$(5).spef,$(1)/swapped/$(4)_$(5).sdc)
+
 # handoff_check FOLDER, VIEWS, SIGN-OFF RUN
-handoff_check = rm -rf $(1) && mkdir -p $(1)/delivered $(1)/extracted && $(foreach mode,func shift,$(foreach corner,SS FF,\
-  $(call handoff_timing,$(mode),$(corner),$(1)/delivered/$(mode)_$(corner).log,$(2),$(2)/$(TOP)/$(TOP).spef) && \
-  $(call handoff_timing,$(mode),$(corner),$(1)/extracted/$(mode)_$(corner).log,$(2),$(3)/parasitics/$(corner).spef) &&)) \
+handoff_check = rm -rf $(1) && mkdir -p $(1)/delivered $(1)/extracted $(1)/swapped && \
+  $(foreach mode,func shift,$(foreach corner,SS FF,$(call handoff_runs,$(1),$(2),$(3),$(mode),$(corner)) &&)) \
   python3 scripts/checks/handoff_readback.py --handoff $(2) --report $(3)/report.json --delivered $(1)/delivered \
-  --extracted $(1)/extracted --tolerance $(READBACK_TOLERANCE_PS) --same-extraction-tolerance $(READBACK_SAME_EXTRACTION_PS)
+  --extracted $(1)/extracted --swapped $(1)/swapped --tolerance $(READBACK_TOLERANCE_PS) \
+  --same-extraction-tolerance $(READBACK_SAME_EXTRACTION_PS)
 
 check-handoff:
 	@$(call handoff_check,$(GRADE_CHECKS)/handoff,$(HANDOFF_CHECKED),$(SIGNOFF_CHECKED))
@@ -395,6 +410,19 @@ check-handoff-fault:
 	@grep -E '^FAIL (func|shift) FF setup' $(HANDOFF_FAULT)/check.log
 	@grep '^FAIL handoff_readback: trg_lane/trg_lane_FF.lib is not' $(HANDOFF_FAULT)/check.log
 	@echo "check-handoff-fault: the lane's SS model delivered as its FF one was found"
+
+# The copy with sign-off's reference pins must not be written when sign-off's
+# constraints give core_clk no reference pin.
+HANDOFF_SWAP_FAULT = $(GRADE_CHECKS)/handoff_swap_fault
+check-handoff-swap-fault:
+	@rm -rf $(HANDOFF_SWAP_FAULT) && mkdir -p $(HANDOFF_SWAP_FAULT)
+	@grep -v -- '-clock \[get_clocks {core_clk}\].*-reference_pin' $(SIGNOFF_CHECKED)/timing/func/SS/effective.sdc \
+	  > $(HANDOFF_SWAP_FAULT)/signoff.sdc
+	@! python3 scripts/checks/swap_reference_pins.py $(HANDOFF_CHECKED)/$(TOP)/$(TOP)_func.sdc \
+	  $(HANDOFF_SWAP_FAULT)/signoff.sdc $(HANDOFF_SWAP_FAULT)/swapped.sdc > $(HANDOFF_SWAP_FAULT)/check.log 2>&1
+	@grep '^FAIL swap_reference_pins: core_clk has no reference pin' $(HANDOFF_SWAP_FAULT)/check.log
+	@test ! -e $(HANDOFF_SWAP_FAULT)/swapped.sdc
+	@echo "check-handoff-swap-fault: sign-off's constraints without a core_clk reference pin were refused"
 
 HANDOFF_MISSING_FAULT = $(GRADE_CHECKS)/handoff_missing_fault
 check-handoff-missing-fault:
@@ -437,4 +465,4 @@ check-band-fault: $(BUILD)/$(LANE)/3_place.odb
 check-faults: check-scan-fault check-scan-sync-fault check-scan-lockup-fault check-four-state-fault check-slvt-fault \
   check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted-fault \
   check-capture-table-fault check-capture-table-lane-fault check-handoff-fault check-handoff-missing-fault \
-  check-mutant-proof-fault check-band-fault check-random-start-fault
+  check-handoff-swap-fault check-mutant-proof-fault check-band-fault check-random-start-fault
