@@ -142,7 +142,8 @@ endef
 # From the clock tree on, each stage also reads the fast corner.
 define timing_stage
 $(BUILD)/$(1)/$(2).sha: FORCE $(BUILD)/$(1)/$(4)
-	@$$(STAMP) $$@ $(3) flow/load.tcl flow/report_stage.tcl flow/receive_band.tcl flow/config.mk tools/flow.mk $(SDC_$(1)) $(SDC_SOURCES_$(1)) $(BUILD)/$(1)/$(4) \
+	@$$(STAMP) $$@ $(3) flow/load.tcl flow/report_stage.tcl flow/receive_band.tcl flow/scan_by_leaf.tcl flow/config.mk tools/flow.mk \
+	  $(SDC_$(1)) $(SDC_SOURCES_$(1)) $(BUILD)/$(1)/$(4) \
 	  $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(FAST_MACRO_LIBS_$(1)) \
 	  --text "$$(LIBS_SS) $$(LIBS_FF) $$(LAYOUT_DONT_USE) $(subst $(dquote),,$(LEVEL_$(1)))"
 

@@ -1226,20 +1226,34 @@ to its own chains and to the pieces it gives away, in the order of the mean heig
 domain in each chain, so that a piece lies near the flops it joins. A piece runs in the direction
 that ends nearer the first flop of the domain after it.
 
+From release 1.4 the clock tree stage orders each chain again once the trees are built
+(flow/scan_by_leaf.tcl). A shift path has no logic on it, so wherever two neighbours of a chain hang
+on different leaves of the tree, the skew between the leaves needed hold cells on the scan input: in
+the 1.4 layout before this step, 1,924 of the lane's hold cells were added at the clock tree stage,
+most of them on scan inputs. Each piece of a chain between two fixed points (a port, a lockup latch,
+a kept capture flop, or the chain's first and last flop) keeps its flops, and the flops between its
+ends are ordered by the leaf net at their clock pins, the leaves in the mean position that the
+order by place gave their flops and the flops of one leaf in that order. Chains, their lengths, their
+domains, the lockup latches and the chain ends are unchanged. In the lane this takes the changes of
+leaf along the chains from 2,737 to 223 and the hold cells of the clock tree stage from 1,924 to 534;
+in the top, from 220 to 98 changes (trial build of the commit that adds the step,
+runs/layout_1_4.rst).
+
 =========== ====== ==================== ================ ===============
 Level       Chain  Domains in order     Flops            Lockup latches
 =========== ====== ==================== ================ ===============
-lane        0      core_clk, rx_clk     1,403 + 656      1
-lane        1      core_clk             2,059            0
-lane        2      core_clk             2,059            0
-lane        3      core_clk, ring_clk   2,002 + 57       1
-top         16     core_clk             513              0
-top         17     core_clk             513              0
-top         18     core_clk             513              0
-top         19     core_clk, ring_clk   399 + 115        1
+lane        0      core_clk, rx_clk     958 + 656        1
+lane        1      core_clk             1,614            0
+lane        2      core_clk             1,614            0
+lane        3      core_clk, ring_clk   1,558 + 57       1
+top         16     core_clk             515              0
+top         17     core_clk             515              0
+top         18     core_clk             515              0
+top         19     core_clk, ring_clk   401 + 115        1
 =========== ====== ==================== ================ ===============
 
-The means are 2,059 flops in the lane and 513.25 in the top. Top bits ``scan_in[4L+3:4L]`` feed
+The figures are those of release 1.4 (stitch logs of the layout, with 6,457 lane flops and 2,061
+top flops). The means are 1,614.25 flops in the lane and 515.25 in the top. Top bits ``scan_in[4L+3:4L]`` feed
 chains 0 to 3 of lane L, and ``scan_in[19:16]`` the top's chains in order. In shift, test_mode puts
 all domains on scan_clk and scan_en opens the clock gates through their SE pins. scan_en gets a
 buffer tree.

@@ -287,6 +287,9 @@ dict for {name root} $sram_clocks {
 }
 detailed_placement
 
+# SCAN ORDER
+source flow/scan_by_leaf.tcl
+
 # CONSTRAINTS WITH THE TREE
 # The flow's constraints add the port delays of both modes with -add_delay, so
 # the delays from before the tree are removed before they are read again.
