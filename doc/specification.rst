@@ -1276,6 +1276,14 @@ no shift cycle, so a chain's length in shift cycles is its flop count. The latch
 the flop after it, because the wire from the flop before it then adds to the hold margin at the
 latch, where launch and capture share one edge.
 
+The latch's D input is a load in every mode, where a flop's scan input is cut off by scan_en in
+func. The flop before a latch is therefore never the first stage of a synchronizer, which must feed
+its second stage and nothing else: where a piece of a domain would end on one, the stitch moves the
+nearest other flop of the piece to its end (flow/scan_stitch.tcl). In release 1.4 this moves
+``u_timestamp.high[14]`` ahead of the top's latch, which the order by place had put behind
+``u_ring_master.u_request_sync.stage1``; sign-off's crossings check failed that order in the top's
+release run of commit 812870a (runs/release_1_4.rst).
+
 Every domain change in the chains runs from core_clk into a smaller domain, so every latch is a
 sink of a core_clk tree and the receive clock tree keeps its own sinks. Chain ends keep the
 domains they had, so the func budgets of the scan outputs are unchanged. In func scan_en holds

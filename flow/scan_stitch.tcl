@@ -170,6 +170,25 @@ foreach bit $bits {
             lset pieces $index [lreverse $piece]
         }
     }
+    # A piece followed by another domain ends on a lockup latch, whose D input
+    # is a load in every mode. The first stage of a synchronizer must feed its
+    # second stage alone, so the last flop before a latch is the nearest
+    # other flop of the piece, moved to its end.
+    for {set index 0} {$index < [llength $order] - 1} {incr index} {
+        set piece [lindex $pieces $index]
+        set end [expr {[llength $piece] - 1}]
+        while {$end >= 0 && [string match *stage1* [[lindex $piece $end] getName]]} {
+            incr end -1
+        }
+        if {$end < 0} {
+            error "scan: the [lindex $order $index] piece of chain $bit holds only first stages of synchronizers"
+        }
+        if {$end < [llength $piece] - 1} {
+            set moved [lindex $piece $end]
+            puts "chain $bit: [$moved getName] moved to the end of its piece, ahead of a lockup latch"
+            lset pieces $index [concat [lreplace $piece $end $end] [list $moved]]
+        }
+    }
     set chain {}
     foreach domain $order piece $pieces {
         foreach inst $piece {
