@@ -753,6 +753,34 @@ and 14. Its two survivors of the whole draw are lane 2's ring reset synchronizer
 subtractor, which changes an output only with a low threshold above the high one. The interface leaves
 that setting unspecified, so no case tests it.
 
+The equivalent compare was also given to the project's equivalence checker twice, as a patch of
+``trg_preamble_matcher`` (with ``trg_clock_gate`` read unchanged on both sides) proved against the
+unpatched module from a reset with the registers free, 900 s of wall time on two threads each, in a
+scratch folder outside the checkout: once with the settings of ``make check-mutant-proof``, and once
+with the registers that the reset leaves unset chosen alike in both designs. Both runs ended INCONCLUSIVE (no relation between
+the registers found within the budget), so the mutant stays unproved and the lane's rate stays at
+29 of 30. Neither run is part of make signoff.
+
+Coverage of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of commit 812870a covered 283 of the lane's 284 branches (99.6%, 1.3: 99.7%). The
+one branch left is the shadow bank's hold in trg_lane_regs (``else`` of ``if (write)``): its clock
+gate opens on reset, on a shadow write or on scan_en, and the main bench ties scan_en low, so in
+every run the gated clock only ticks when the bank loads. 1.3 missed the same branch; the matcher of
+1.4 has fewer branches, so the one miss weighs more.
+
+The bench ``trg_lane_scan_en_tb`` (tests/benches/lane_scan_en_tb.sv) covers it. It holds one lane
+idle with the interface's default settings, raises scan_en for 16 core cycles with test_mode low,
+and checks that every output keeps its idle value for 100 core cycles before and after the pulse and
+that nine shadow settings read back over the ring at their reset values. It runs in the lane's
+extra benches, so it also counts for the lane's mutants. On a copy of the RTL whose shadow bank
+clears ``THR_MID`` when the gate opens without a write, the bench fails with ``register 00 reads
+0000 after the scan_en pulse, its reset value is 0080``; with ``cross_out`` taking scan_en into bit
+0 it fails with ``cross_out changed from 0 to 1``. A coverage-only sign-off run of the lane with it
+covered 284 of 284 branches. The sign-off command's note says that at a release only the design's
+own bench binds (99.3% of the lane's branches), and that figure is unchanged.
+
 Decided points
 --------------
 

@@ -166,6 +166,14 @@ plusargs = [
     "+case=gap_sample4_dqs3",
 ]
 
+# scan_en on idle lane
+[[extra_bench]]
+top = "trg_lane_scan_en_tb"
+files = [
+    "tests/benches/lane_scan_en_tb.sv",
+]
+timescale = "1ns/1ps"
+
 # SCAN
 
 [[inserted]]
