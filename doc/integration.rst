@@ -344,42 +344,54 @@ compared with the figures ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_C
 top's whole sign-off report of the same grade (``build/signoff_full/trg_top/report.json``, and
 ``build/signoff_full_1g1/trg_top/report.json`` at 1.1 GHz).
 
-Each session runs twice, with its own tolerance:
+The SDC of each mode is written in a session that reads the routed database and the delivered SPEF
+before the constraints, so that ``at_mean_arrival`` picks the reference pin of each port budget on
+extracted wires, and it names that pin in the file. Sign-off picks its own reference pin on its own
+extraction, and at each corner apart, so a delivered file that holds one pin for all corners cannot
+match it exactly. Each session therefore runs three times, with its own tolerance:
 
 * On sign-off's own extraction of the same layout (``parasitics/SS.spef`` and ``FF.spef`` of the
-  sign-off run), the figures must agree within 1 ps. Only the reference pins of the port budgets can
-  differ here, because the delivered SDC names the pins that were chosen when it was written and
-  sign-off chooses its own.
-* On the delivered SPEF, they must agree within 2% of the period, 20 ps at 1.0 GHz and 18.2 ps at
-  1.1 GHz. The delivered SPEF is the layout's own extraction, which gives the top 44.6 pF of wire
-  capacitance where sign-off's extraction gives 41.3 pF, so its slacks are lower.
+  sign-off run), with a copy of the delivered SDC in which each port budget counts from the
+  reference pin that sign-off's session of that mode and corner chose (its ``effective.sdc``;
+  scripts/checks/swap_reference_pins.py), the figures must agree within 1 ps. This shows that the
+  delivered netlist, Liberty and constraints time the layout as sign-off does.
+* On the same extraction with the delivered SDC as it stands, within 2% of the period. The gap is
+  what the delivered choice of reference pins moves.
+* On the delivered SPEF, within 2% of the period, 20 ps at 1.0 GHz and 18.2 ps at 1.1 GHz. The
+  delivered SPEF is the layout's own extraction, which gives the top more wire capacitance than
+  sign-off's extraction, so its slacks are lower.
 
 The check also fails when one of the 20 delivered files is missing, when the top's GDS or the lane's
 LEF or Liberty differs from the file that the report lists among its inputs, or when a mode's SDC
 sets no early or no late derate. ``make check-handoff-fault`` (the lane's SS model delivered as its
-FF one) and ``make check-handoff-missing-fault`` (no shift SDC of the top) show it failing. The
+FF one), ``make check-handoff-missing-fault`` (no shift SDC of the top) and ``make
+check-handoff-swap-fault`` (sign-off's constraints with no reference pin for core_clk) show it
+failing. The
 sessions run in OpenROAD, as sign-off's do, because the layout tool reads output budgets against
 the early arrival at their reference pin (tools/README.rst).
 
-On the reference build every delivered file was present, and the read-back agreed with sign-off
-(runs/handoff_readback.rst):
+In the release run of commit a850fdd every delivered file was present, and the read-back of the
+top at 1.0 GHz gave these figures (runs/release_1_4.rst):
 
-============ ======= ============ =============== ===============
-Mode, corner Slack   Sign-off     Read back on    Read back on
-                                  sign-off SPEF   delivered SPEF
-============ ======= ============ =============== ===============
-func, SS     setup   +62.43 ps    +62.34 ps       +58.77 ps
-func, SS     hold    +29.07 ps    +29.07 ps       +28.35 ps
-func, FF     setup   +243.71 ps   +243.71 ps      +243.87 ps
-func, FF     hold    +11.57 ps    +11.57 ps       +11.27 ps
-shift, SS    setup   +699.14 ps   +699.14 ps      +686.31 ps
-shift, SS    hold    +29.07 ps    +29.07 ps       +28.35 ps
-shift, FF    setup   +870.40 ps   +870.40 ps      +865.54 ps
-shift, FF    hold    +11.57 ps    +11.57 ps       +11.27 ps
-============ ======= ============ =============== ===============
+============ ======= ============ ============= ============= ==============
+Mode, corner Slack   Sign-off     Sign-off SPEF Sign-off SPEF Delivered SPEF
+                                  and pins      and delivered and SDC
+                                                SDC
+============ ======= ============ ============= ============= ==============
+func, SS     setup   +106.06 ps   +106.06 ps    +105.87 ps    +107.22 ps
+func, SS     hold    +33.29 ps    +33.29 ps     +33.29 ps     +33.70 ps
+func, FF     setup   +251.27 ps   +251.27 ps    +251.27 ps    +252.77 ps
+func, FF     hold    +11.63 ps    +11.63 ps     +11.63 ps     +12.21 ps
+shift, SS    setup   +869.11 ps   +869.11 ps    +869.11 ps    +862.29 ps
+shift, SS    hold    +33.29 ps    +33.29 ps     +33.29 ps     +33.70 ps
+shift, FF    setup   +948.10 ps   +948.10 ps    +948.10 ps    +945.22 ps
+shift, FF    hold    +11.63 ps    +11.63 ps     +11.63 ps     +12.21 ps
+============ ======= ============ ============= ============= ==============
 
-The largest gap on the delivered SPEF is 12.8 ps, on the path from ``core_rst_n`` to
-``u_lane0/core_rst_n`` in shift at SS, which runs through six buffers across the top.
+The delivered reference pin moves func setup at SS by 0.19 ps, on the path from ``hist_ready`` to
+``u_readout.credit[2]``. The largest gap on the delivered SPEF is 6.82 ps, on the path to
+``u_lane0/core_rst_n`` in shift at SS, which runs through six buffers across the top. At 1.1 GHz the
+same run gave +15.06 ps of func setup at SS in sign-off and on the swapped copy.
 
 Open sign-off items
 -------------------

@@ -7,9 +7,7 @@ Release 1.4
 Release 1.4 recovers lane area on the function, ports, register map, pin order and clock gating of
 1.3, lays both levels out in smaller outlines derived from their synthesized cells, and is signed off
 at both grades. The figures are those of the whole ``make signoff`` run on a clean clone of commit
-6fe815f, which took 94 minutes and ended with make's error on two project targets alone: the read-back of
-the hand-off views (open, below) and the fault target of the lane abstract check, mended in commit
-397c948 (runs/release_1_4.rst).
+a850fdd, which took 84 minutes and exited 0 (runs/release_1_4.rst).
 
 Changes
 ~~~~~~~
@@ -21,7 +19,7 @@ Changes
   its setting in the cycle of 1.3 (review R7-1). The lane synthesizes to 32,593 cells and 6,467
   registers (1.3: 37,636 and 8,246). Where the area went and what was considered is in
   runs/area_1_3.rst.
-* Every port of both levels equals 1.3 in every cycle of the 24 bench cases (``make
+* Every port of both levels equals 1.3 in every cycle of the 25 bench cases (``make
   check-release-trace``), and the matcher equals that of 1.3 under setting changes at applies
   (``make check-matcher-compare``). The equivalence checker proves every lane output but
   burst_window and mask_hit equal to the 1.3 RTL, and leaves those two open
@@ -32,9 +30,17 @@ Changes
   of both levels keep the order of 1.3 at their scaled positions, and sign-off holds both levels to
   that order and to the new die areas. The lane's M6 straps stand only where their vias land on the
   M5 straps (review R7-2). The assumed bumps follow the smaller top.
-* Five cases in both extra benches for the survivors of the new mutant draw (Thimbleberry-TRG test
-  plan, Mutants of release 1.4). The top's control mutants pass their bar, and their pending row is
-  gone.
+* The clock tree stage orders each scan chain again by the leaf nets of the trees, between the
+  chain's fixed points, so that neighbours in a chain mostly share a leaf (specification section
+  Scan). The lane's hold cells fall from 3,226 to 1,439. The stitch no longer puts a synchronizer's
+  first stage ahead of a lockup latch (specification section Lockup latches).
+* The delivered SDC of each mode is written on the delivered SPEF, and the read-back of the hand-off
+  views times the layout a third time, with sign-off's reference pins in a copy of the delivered
+  constraints (integration notes, Read-back of the hand-off views). It passes at both grades.
+* Five cases in both extra benches for the survivors of the new mutant draw, and a lane bench that
+  raises scan_en on an idle lane for the shadow bank's hold branch (Thimbleberry-TRG test plan,
+  Mutants of release 1.4 and Coverage of release 1.4). The top's control mutants pass their bar,
+  and their pending row is gone.
 * Release 1.3 stays buildable at commit 720874e (``git checkout 720874e``, then ``make signoff``).
 
 Figures
@@ -46,48 +52,39 @@ Figure                                 1.4 at 1.0 GHz       1.4 at 1.1 GHz      
 trg_lane verdict                       SIGNOFF PASS         SIGNOFF PASS         SIGNOFF PASS         SIGNOFF PASS
 trg_top verdict                        OPEN, two tool items OPEN, two tool items OPEN, two tool items OPEN, two tool items
                                                                                  and top mutants      and top mutants
-Lane cells synthesized, routed         32,593, 37,655       the same             37,636, 42,662       the same
-Lane cell area, routed                 5,605.7 um2          the same             6,574.0 um2          the same
+Lane cells synthesized, routed         32,593, 35,942       the same             37,636, 42,662       the same
+Lane cell area, routed                 5,470.6 um2          the same             6,574.0 um2          the same
 Lane and top die                       62.640 x 154.980,    the same             68.148 x 169.020,    the same
                                        287.280 x 208.440 um                      309.312 x 221.940 um
-Top's own cell area, routed            1,457.6 um2          the same             1,390.7 um2          the same
-Power at TT, lane                      9.97 mW              10.67 mW             11.29 mW             12.06 mW
-Power at TT, top (SRAMs at 4 mW)       92.98 mW             101.00 mW            98.11 mW             106.40 mW
-Leakage at TT, lane and top            0.056, 1.567 mW      0.056, 1.567 mW      0.060, 1.564 mW      0.060, 1.564 mW
-Setup slack at SS, lane and top        +47.0, +132.2 ps     +36.2, +41.2 ps      +48.3, +136.4 ps     +38.6, +45.4 ps
-Hold slack at FF, lane and top         +7.4, +11.5 ps       +7.4, +11.5 ps       +7.2, +9.1 ps        +7.2, +9.1 ps
-Flat timing, setup SS and hold FF      +95.8, +7.6 ps       +28.5, +7.6 ps       +95.6, +7.4 ps       +30.0, +7.4 ps
-core_clk skew, insertion, hierarchy    40.3, 444.7 ps       the same             80.0, 446.3 ps       the same
+Top's own cell area, routed            1,460.0 um2          the same             1,390.7 um2          the same
+Power at TT, lane                      9.89 mW              10.58 mW             11.29 mW             12.06 mW
+Power at TT, top (SRAMs at 4 mW)       92.62 mW             100.63 mW            98.11 mW             106.40 mW
+Leakage at TT, lane and top            0.055, 1.567 mW      0.055, 1.567 mW      0.060, 1.564 mW      0.060, 1.564 mW
+Setup slack at SS, lane and top        +48.8, +106.1 ps     +34.4, +15.1 ps      +48.3, +136.4 ps     +38.6, +45.4 ps
+Hold slack at FF, lane and top         +5.9, +11.6 ps       +5.9, +11.6 ps       +7.2, +9.1 ps        +7.2, +9.1 ps
+Flat timing, setup SS and hold FF      +97.0, +7.2 ps       +16.7, +7.2 ps       +95.6, +7.4 ps       +30.0, +7.4 ps
+core_clk skew, insertion, hierarchy    46.5, 437.7 ps       the same             80.0, 446.3 ps       the same
 Receive spread and skew at SS          3.0, 3.3 ps          3.0, 3.3 ps          3.1, 4.6 ps          3.1, 4.6 ps
 IR drop at the assumed bumps, lane     0.25%                0.28%                0.22%                0.25%
-IR drop at the assumed bumps, top      0.80%                0.88%                0.71%                0.78%
-IR drop, bump grid moved, worst        0.815%               0.895%               0.857%               0.942%
-SLVT share, lane and top               1.8%, 6.6%           the same cells       1.0%, 4.3%           the same cells
-Mutants lane, all and control          93.3%, 90%           the same             100%, 90%            the same
-Mutants top, all and control           90%, 70%             the same             93.3%, 65%           the same
-Coverage lane, top (lines, branches)   100/99.6, 99.8/99.1  the same             100/99.7, 99.8/99.1  the same
-Chip MTBF at SS                        1e55 years           1e48 years           1e54 years           1e47 years
+IR drop at the assumed bumps, top      0.80%                0.87%                0.71%                0.78%
+IR drop, bump grid moved, worst        0.812%               0.891%               0.857%               0.942%
+SLVT share, lane and top               1.9%, 6.3%           the same cells       1.0%, 4.3%           the same cells
+Mutants lane, all and control          96.7%, 90%           the same             100%, 90%            the same
+Mutants top, all and control           93.3%, 70%           the same             93.3%, 65%           the same
+Coverage lane, top (lines, branches)   100/100, 99.8/99.1   the same             100/99.7, 99.8/99.1  the same
+Chip MTBF at SS                        1e56.6 years         1e49.5 years         1e54 years           1e47 years
 ====================================== ==================== ==================== ==================== ====================
 
 Costs and open items:
 
-* The routed lane's cell area is 14.7% under 1.3's, against the aim of 15%. The step-1 prediction
-  of 15 to 17% held before review R7-1, whose fix took 180 registers, and the lane's hold cells
-  rose from 2,751 to 3,226, most of them on scan inputs (runs/layout_1_4.rst). Stitching the chains
-  by clock leaf is the next candidate.
-* The read-back of the hand-off views on sign-off's own extraction gives 6.16 ps more setup slack
-  than sign-off in func at SS, on the path from hist_ready, against a tolerance of 1 ps: the
-  delivered constraints and sign-off take the port budgets against different registers near the
-  mean clock arrival. It stands in signoff/pending.
-* The lane's mutants over all modules came to 28 of 30 in the release run (1.3: 30 of 30). The
-  case preamble_edge_sample5, added after the run, catches one, and a mutants run with it gives 29
-  of 30; the other is an equivalent saturation compare that the command's proof did not decide.
-  The top's came to 27 of 30 over all modules in the run (1.3: 28 of 30). The case
-  gap_sample4_dqs3, added after it, catches a fraction bit of sample 4 in lane 3's new matcher word
-  delay, and a mutants run with it gives 28 of 30. The two left are lane 2's ring reset synchronizer
-  and lane 3's high threshold bit 0 in a subtractor, which changes an output only when a lane's low
-  threshold is above its high one, a setting that the interface leaves unspecified.
-* The top's own cells grow by 4.8%, mostly repair buffers, and its drop and SLVT share rise.
+* The lane's mutants over all modules come to 29 of 30 (1.3: 30 of 30). The survivor is an
+  equivalent saturation compare in the matcher. The sign-off command's proof did not decide it, and
+  two runs of the equivalence checker ended inconclusive, so the rate stays under 1.3's.
+* Setup at 1.1 GHz at the top falls from +45.4 to +15.1 ps and the flat figure from +30.0 to +16.7
+  ps, both above the aim of +10 ps. The top's worst path from hist_ready carries a hold cell that
+  the flow added against its own reference pin (runs/layout_1_4.rst). Hold at FF in the lane falls
+  from +7.2 to +5.9 ps, in shift mode.
+* The top's own cells grow by 5.0%, mostly repair buffers, and its drop and SLVT share rise.
 * burst_window and mask_hit are not proved equal to 1.3 by the equivalence checker; the port
   traces and the matcher comparison stand for them.
 

@@ -751,7 +751,9 @@ caught 27 of 30 and 14 of 20 (1.3: 28 and 13), and a mutants-only run with gap_s
 and 14. Its two survivors of the whole draw are lane 2's ring reset synchronizer, first stage held at
 0, which changes nothing under the interface's reset rules, and lane 3's high threshold bit 0 in a
 subtractor, which changes an output only with a low threshold above the high one. The interface leaves
-that setting unspecified, so no case tests it.
+that setting unspecified, so no case tests it. The release run of commit a850fdd, with every case
+and the scan_en bench below, caught 29 of 30 and 18 of 20 in the lane and 28 of 30 and 14 of 20 at
+the top, with the same survivors over all modules.
 
 The equivalent compare was also given to the project's equivalence checker twice, as a patch of
 ``trg_preamble_matcher`` (with ``trg_clock_gate`` read unchanged on both sides) proved against the

@@ -112,7 +112,11 @@ Considered and not taken:
   where neighbouring flops of a chain hang on different leaves of the tree
   (23 ps of skew on one such pair at FF against 7 ps of hold and 10 ps of
   uncertainty). Stitching the chains by clock leaf, or taking scan data from
-  the inverter behind QN, might save 50 to 100 um2. Neither was tried in 1.4.
+  the inverter behind QN, might save 50 to 100 um2. Release 1.4 orders the
+  chains by clock leaf once the trees are built: the lane's hold cells fell
+  from 3,226 to 1,439 and its routed cells from 5,605.7 to 5,470.6 um2
+  (runs/layout_1_4.rst, runs/release_1_4.rst). Scan data from the inverter
+  was not tried.
 
 Outlines that follow
 --------------------

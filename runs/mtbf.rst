@@ -139,10 +139,19 @@ TT. The top's core reset synchronizer, with its SLVT second stage, sets the chip
 Release 1.4
 -----------
 
-``mtbf.py`` ran on the netlists and sign-off timing of the release run of 1.4 (runs/release_1_4.rst,
-commit 6fe815f). The top's ring acknowledge synchronizer now starts with an SDFHx2, which repair
-chose, so ``flop_sweep.py`` swept that cell at SS for both edges of D as above (tau 4.671 and 4.576
-ps, T0 0.946 and 1.264 ps) and ``fit.py`` joined it to the earlier fits. The least resolution times
-at 1.1 GHz and SS are 769 ps for a FIFO pointer bit, 765 ps for a ring request and 740 ps for the
-top's ring reset release into core_clk, which now sets the chip figure. The chip comes to 1e55 years
-at 1.0 GHz and 1e48 years at 1.1 GHz at SS (1.3: 1e54 and 1e47). TT was not run for 1.4.
+``mtbf.py`` ran on the netlists and sign-off timing of the first release run of 1.4
+(runs/release_1_4.rst, commit 6fe815f). The top's ring acknowledge synchronizer then started with an
+SDFHx2, which repair chose, so ``flop_sweep.py`` swept that cell at SS for both edges of D as above
+(tau 4.671 and 4.576 ps, T0 0.946 and 1.264 ps) and ``fit.py`` joined it to the earlier fits. The
+least resolution times at 1.1 GHz and SS were 769 ps for a FIFO pointer bit, 765 ps for a ring
+request and 740 ps for the top's ring reset release into core_clk, and the chip came to 1e55 years
+at 1.0 GHz and 1e48 years at 1.1 GHz at SS (1.3: 1e54 and 1e47).
+
+The release layout of commit a850fdd orders the scan chains by clock leaf, and its top is a new
+layout, so ``mtbf.py`` ran again on the netlists and sign-off timing of that run. The five SS sweeps
+(SDFHx1 and SDFHx2 on both edges of D, DFFASRHQNx1 on SETN) were run again in a folder outside the
+checkout and gave the fits above to the last digit. Every synchronizer now starts with SDFHx1 or
+DFFASRHQNx1. The least resolution times at 1.1 GHz and SS are 764.5 ps for the lane's ring request,
+759.5 ps for the top's and 756.4 ps for the top's core reset release, whose SLVT second stage sets
+the chip figure. The chip comes to 1e56.6 years at 1.0 GHz and 1e49.5 years at 1.1 GHz at SS. TT was
+not run for 1.4.

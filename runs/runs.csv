@@ -88,3 +88,12 @@ trg_lane release 1.4 run of commit 6fe815f at 1.0 GHz (make signoff clean clone)
 trg_lane release 1.4 run of commit 6fe815f at 1.1 GHz (make signoff clean clone),36.2,0.0,7.4,,0,5605.7
 trg_top release 1.4 run of commit 6fe815f at 1.0 GHz (make signoff clean clone),132.2,0.0,11.5,,0,1457.6
 trg_top release 1.4 run of commit 6fe815f at 1.1 GHz (make signoff clean clone),41.2,0.0,11.5,,0,1457.6
+trg_lane 1.4 third trial at 909 ps (commit 812870a, scan order by clock leaf; flow figures),28.3,0.0,5.4,,0,5481.8
+trg_lane release 1.4 run of commit 812870a at 1.0 GHz (make signoff clean clone),48.8,0.0,5.9,,0,5470.6
+trg_lane release 1.4 run of commit 812870a at 1.1 GHz (make signoff clean clone),34.4,0.0,5.9,,0,5470.6
+trg_top release 1.4 run of commit 812870a at 1.0 GHz (make signoff clean clone; crossings failed),104.5,0.0,11.7,,0,1446.9
+trg_top release 1.4 run of commit 812870a at 1.1 GHz (make signoff clean clone; crossings failed),13.5,0.0,11.7,,0,1446.9
+trg_lane release 1.4 run of commit a850fdd at 1.0 GHz (make signoff clean clone),48.8,0.0,5.9,,0,5470.6
+trg_lane release 1.4 run of commit a850fdd at 1.1 GHz (make signoff clean clone),34.4,0.0,5.9,,0,5470.6
+trg_top release 1.4 run of commit a850fdd at 1.0 GHz (make signoff clean clone),106.1,0.0,11.6,,0,1460.0
+trg_top release 1.4 run of commit a850fdd at 1.1 GHz (make signoff clean clone),15.1,0.0,11.6,,0,1460.0

@@ -15,7 +15,7 @@ The routed lane (left, 62.6 x 155.0 um) and the routed top (middle, 287.3 x
 208.4 um) with its four lanes on the south edge, the spine, the row of 12
 SRAMs and the north band, and the lane with its clock gates white and the
 gated registers coloured by group (right). `make images-routed images-gates`
-in the build of the release run of commit 6fe815f wrote these three pictures.
+in the build of the release run of commit a850fdd wrote these three pictures.
 The lane with the cells of the 1.1 ECO marked is
 runs/img/trg_lane_eco_cells.png (1.1 build of commit 1e866a0).
 
@@ -26,67 +26,65 @@ of 1.3 with 1,779 registers fewer (32,593 cells synthesized against 37,636), and
 laid out in smaller outlines derived from their synthesized cells, lane 62.640 x 154.980 um (1.3:
 68.148 x 169.020 um) and top 287.280 x 208.440 um (1.3: 309.312 x 221.940 um), as a new layout
 from RTL at 909 ps signed off at both grades (doc/release_notes.rst, runs/release_1_4.rst,
-runs/area_1_3.rst). The routed lane's cells take 5,605.7 um2, 14.7% less than 1.3's 6,574.0 um2,
-against an aim of 15%. Release 1.3 stays buildable at commit 720874e (`git checkout 720874e &&
-make signoff`).
+runs/area_1_3.rst). The scan chains are ordered by clock leaf once the trees are built, which took
+the lane's hold cells from 3,226 to 1,439. The routed lane's cells take 5,470.6 um2, 16.8% less
+than 1.3's 6,574.0 um2 (aim 15%). Release 1.3 stays buildable at commit 720874e (`git checkout
+720874e && make signoff`).
 
 **trg_lane is signed off at both grades** (SIGNOFF PASS). **trg_top is OPEN at both grades** on
 the two 'tool:' rows of earlier releases alone (parasitics and port_buffers of the abutted receive
-pins; `make check-abutted` stands in). The top's control mutants now pass their bar. Every goal
-passes. Two things are open in this release:
+pins; `make check-abutted` stands in). The top's control mutants pass their bar. Every goal passes,
+every project check passes, the read-back of the hand-off views among them, and every fault target
+fails as it should. Open against the release's aims:
 
-* One project check fails: the read-back of the hand-off views on sign-off's own extraction gives
-  6.16 ps more setup slack in func at SS than sign-off, against a tolerance of 1 ps, on the path
-  from hist_ready. The delivered constraints take the port budgets against a register that the
-  layout session chose as nearest the mean clock arrival, and sign-off against another. Every
-  other read-back figure agrees. It stands in signoff/pending.
-* The lane's cell area misses the aim of 15% by 0.3% of 1.3's area (runs/layout_1_4.rst), and its
-  mutants over all modules came to 28 of 30 in the release run against 1.3's 30 of 30. A case
-  added after the run (commit 52e6228) catches one of the two; the other is equivalent. The top's
-  came to 27 of 30 against 1.3's 28, and a case added after the run brings a mutants run to 28
-  (doc/release_notes.rst, Release 1.4).
+* The lane's mutants come to 29 of 30 over all modules against 1.3's 30 of 30. The survivor is a
+  saturation compare in the matcher (bit 0 of the sum in `total > 5'd8`) that changes no output:
+  every count of 8 or more acts alike. The sign-off command's proof did not decide it, and two
+  runs of the equivalence checker, with the registers free and with the reset's unset registers
+  chosen alike, ended inconclusive (Thimbleberry-TRG test plan, Mutants of release 1.4).
+* Setup at 1.1 GHz at the top falls from +45.4 ps in 1.3 to +15.1 ps, above the aim of +10 ps. The
+  worst path, from hist_ready to `u_readout.credit[2]`, carries a hold cell that the flow added
+  against a reference pin of its own choosing with both corners loaded (runs/layout_1_4.rst).
 
 The figures below are from one `make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=4` on a
-clean clone of commit 6fe815f (93.5 minutes, make exit 2 on the read-back check and on the fault
-target of the lane abstract check, whose bad input named a pin by the coordinates of the 1.3
-outline, mended in commit 397c948; runs/release_1_4.rst, runs/signoff.csv) for 1.4, and of commit
-3e3cf24 for 1.3. Later commits add the two cases above, mend the abstract fault target, list the read-back
-in signoff/pending, and add the RTL equivalence check outside make signoff
-and records.
+clean clone of commit a850fdd (83.8 minutes, make exit 0; runs/release_1_4.rst, runs/signoff.csv) for
+1.4, and of commit 3e3cf24 for 1.3. Later commits add records only.
 
 | Target | Specification | 1.4 at 1.0 GHz | 1.4 at 1.1 GHz | 1.3 at 1.0 GHz | 1.3 at 1.1 GHz | Run |
 |---|---|---|---|---|---|---|
 | Samples per cycle, least over the lanes | 16 | 16 | 16 | 16 | 16 | sign-off bench, workload |
 | UIs per cycle, least over the DQ lanes | 8 | 8 | 8 | 8 | 8 | sign-off bench, workload |
 | Rx pins to trigger port | at most 26 cycles | 23 on the workload | the same cycles | 23 | the same | sign-off bench |
-| Lane cell area, routed | 15% under 1.3 (release aim) | 5,605.7 um2, 14.7% under | the same layout | 6,574.0 um2 | the same | `make routed-area`, sign-off |
+| Lane cell area, routed | 15% under 1.3 (release aim) | 5,470.6 um2, 16.8% under | the same layout | 6,574.0 um2 | the same | `make routed-area`, sign-off |
 | Die area, lane and top | derived outlines | 9,708 um2, 59,881 um2 | the same layout | 11,518 um2, 68,649 um2 | the same | sign-off goals |
-| Mutants caught, all and control | 85% and 70% | lane 93.3% and 90%, top 90% and 70% | the same | lane 100% and 90%, top 93.3% and 65% (open) | the same | sign-off mutants |
-| Line and branch coverage | 90% | lane 100% and 99.6%, top 99.8% and 99.1% | the same | lane 100% and 99.7%, top 99.8% and 99.1% | the same | sign-off coverage |
-| Setup slack at SS, both modes | no violation; at 1.1 GHz aim +10 ps | lane +47.0 ps, top +132.2 ps | lane +36.2 ps, top +41.2 ps | lane +48.3 ps, top +136.4 ps | lane +38.6 ps, top +45.4 ps | sign-off slack, goals |
-| Hold slack at FF, both modes | no violation; at least +5 ps | lane +7.4 ps, top +11.5 ps | the same | lane +7.2 ps, top +9.1 ps | the same | sign-off slack, goals |
-| Flat timing, setup at SS and hold at FF | no violation; at 1.1 GHz aim +10 ps | func +95.8 and +7.6 ps, shift +510.2 and +7.6 ps | func +28.5 and +7.6 ps, shift +419.2 and +7.6 ps | func +95.6 and +7.4 ps | func +30.0 and +7.4 ps | `make checks` |
-| rx capture skew, insertion, data spread (SS, worst lane) | 80 ps, 350 ps, 40 ps | 3.3, 151.2, 3.0 ps | the same | 4.6, 152.4, 3.1 ps | the same | doc/capture_table.rst, doc/capture_table_1g1.rst |
-| core_clk skew and insertion over the hierarchy (SS) | 100 ps, 600 ps | 40.3, 444.7 ps | the same | 80.0, 446.3 ps | the same | `make checks` |
-| Static IR drop at the assumed bumps | 0.4% lane, 1.6% top | lane 0.25%, top 0.80% | lane 0.28%, top 0.88% | lane 0.22%, top 0.71% | lane 0.25%, top 0.78% | sign-off ir |
-| Static IR drop, top, bump grid moved by half a pitch | 1.6% | 0.815% (VSS), margin 0.785% | 0.895% (VSS), margin 0.705% | 0.857% | 0.942% | `make ir-bump-shifts` |
-| Power at TT on the workload, lane and top | lane at most 1.3's | 9.97, 92.98 mW | 10.67, 101.00 mW | 11.29, 98.11 mW | 12.06, 106.40 mW | sign-off power |
-| Leakage at TT, lane and top's own cells | none given | 0.056, 1.567 mW | the same cells | 0.060, 1.564 mW | the same cells | sign-off power |
-| SLVT share | at most 35% per level | lane 1.8%, top 6.6% | the same cells | lane 1.0%, top 4.3% | the same cells | `make checks` |
+| Mutants caught, all and control | 85% and 70% | lane 96.7% and 90%, top 93.3% and 70% | the same | lane 100% and 90%, top 93.3% and 65% (open) | the same | sign-off mutants |
+| Line and branch coverage | 90% | lane 100% and 100%, top 99.8% and 99.1% | the same | lane 100% and 99.7%, top 99.8% and 99.1% | the same | sign-off coverage |
+| Setup slack at SS, both modes | no violation; at 1.1 GHz aim +10 ps | lane +48.8 ps, top +106.1 ps | lane +34.4 ps, top +15.1 ps | lane +48.3 ps, top +136.4 ps | lane +38.6 ps, top +45.4 ps | sign-off slack, goals |
+| Hold slack at FF, both modes | no violation; at least +5 ps | lane +5.9 ps, top +11.6 ps | the same | lane +7.2 ps, top +9.1 ps | the same | sign-off slack, goals |
+| Flat timing, setup at SS and hold at FF | no violation; at 1.1 GHz aim +10 ps | func +97.0 and +7.8 ps, shift +593.9 and +7.2 ps | func +16.7 and +7.8 ps, shift +502.9 and +7.2 ps | func +95.6 and +7.4 ps | func +30.0 and +7.4 ps | `make checks` |
+| rx capture skew, insertion, data spread (SS, worst lane) | 80 ps, 350 ps, 40 ps | 3.3, 151.1, 3.0 ps | the same | 4.6, 152.4, 3.1 ps | the same | doc/capture_table.rst, doc/capture_table_1g1.rst |
+| core_clk skew and insertion over the hierarchy (SS) | 100 ps, 600 ps | 46.5, 437.7 ps | the same | 80.0, 446.3 ps | the same | `make checks` |
+| Static IR drop at the assumed bumps | 0.4% lane, 1.6% top | lane 0.25%, top 0.80% | lane 0.28%, top 0.87% | lane 0.22%, top 0.71% | lane 0.25%, top 0.78% | sign-off ir |
+| Static IR drop, top, bump grid moved by half a pitch | 1.6% | 0.812% (VSS), margin 0.788% | 0.891% (VSS), margin 0.709% | 0.857% | 0.942% | `make ir-bump-shifts` |
+| Power at TT on the workload, lane and top | lane at most 1.3's | 9.89, 92.62 mW | 10.58, 100.63 mW | 11.29, 98.11 mW | 12.06, 106.40 mW | sign-off power |
+| Leakage at TT, lane and top's own cells | none given | 0.055, 1.567 mW | the same cells | 0.060, 1.564 mW | the same cells | sign-off power |
+| SLVT share | at most 35% per level | lane 1.9%, top 6.3% | the same cells | lane 1.0%, top 4.3% | the same cells | `make checks` |
 | DRC and LVS | clean | clean, both levels | the same layout | clean | the same layout | sign-off drc, lvs |
 | Pin order against 1.3 | both levels | unchanged | the same layout | | | sign-off frozen |
-| Utilization by the specification's definition | 54% lane, 52% top at the start | lane 59.2%, top 67.1% routed | the same | lane 58.4%, top 64.0% | the same | `make checks` |
+| Utilization by the specification's definition | 54% lane, 52% top at the start | lane 57.7%, top 67.2% routed | the same | lane 58.4%, top 64.0% | the same | `make checks` |
 | Scan chains, shift through every chain | within 10% of the mean | lane 4 x 1,614 to 1,615, top's own 515 to 516; every chain shifts | the same | lane 4 x 2,059 | the same | `make checks` |
 | Spare cells | 1.1's density | lane 612, top 238 | the same | lane 680, top 272 | the same | `make checks` |
-| Synchronizer MTBF, chip, at SS | | 1e55 years | 1e48 years | 1e54 years | 1e47 years | runs/mtbf.rst |
+| Synchronizer MTBF, chip, at SS | | 1e56.6 years | 1e49.5 years | 1e54 years | 1e47 years | runs/mtbf.rst |
 
 Costs against release 1.3:
 
-* The top's own cells grow from 1,390.7 to 1,457.6 um2, mostly repair buffers on the longer way
+* The top's own cells grow from 1,390.7 to 1,460.0 um2, mostly repair buffers on the longer way
   from the smaller lanes to the SRAM row, and its drop rises from 0.71% to 0.80%.
-* The lane's SLVT share rises from 1.0% to 1.8% and the top's from 4.3% to 6.6%, from the merged
+* The lane's SLVT share rises from 1.0% to 1.9% and the top's from 4.3% to 6.3%, from the merged
   matcher stages and the narrower top.
-* Setup at 1.1 GHz falls from +38.6 to +36.2 ps in the lane and from +45.4 to +41.2 ps at the top.
+* Setup at 1.1 GHz falls from +38.6 to +34.4 ps in the lane and from +45.4 to +15.1 ps at the top,
+  and the flat figure from +30.0 to +16.7 ps. Hold at FF in the lane falls from +7.2 to +5.9 ps in
+  shift mode.
 * The lane's burst_window and mask_hit are not proved equal to 1.3 by the equivalence checker; the
   port trace of every bench case and the matcher comparison stand for them
   (runs/rtl_equivalence_1_3.rst).
@@ -105,7 +103,7 @@ check, which allows 1.5 times the planned size, passes against either.
 Release 1.4 changes three lane files for area, with its reason in runs/area_1_3.rst: the mask
 tester's shared copies, the shorter matcher with every setting read in its 1.3 cycle (commits
 0c123f6 and 2ae6f66, Thimbleberry-TRG specification, sections Mask tester, Preamble matcher and
-Lane area in release 1.4). Every port of both levels equals 1.3 in every cycle of the 24 bench
+Lane area in release 1.4). Every port of both levels equals 1.3 in every cycle of the 25 bench
 cases (`make check-release-trace`), the matcher equals 1.3's under setting changes at applies
 (`make check-matcher-compare`), and the equivalence checker proves every lane output but
 burst_window and mask_hit equal to the 1.3 RTL (`make rtl-equivalence-1-3`, outside make signoff,
@@ -167,11 +165,11 @@ against 1.3's (`make check-matcher-compare`), and each check on a bad input of i
 (`make check-faults` and the `*-fault` targets).
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
-On a clean clone of commit 6fe815f, `make signoff SIGNOFF_FLAGS=--record
-THREADS=8 SIGNOFF_JOBS=4` took 93.5 minutes on this 15-core machine: trg_lane
-PASS and trg_top OPEN on the two tool rows at both grades, every project check
-passing but the hand-off read-back, and every fault target failing as it should
-but that of the lane abstract check, mended since (runs/release_1_4.rst).
+On a clean clone of commit a850fdd, `make signoff SIGNOFF_FLAGS=--record
+THREADS=8 SIGNOFF_JOBS=4` took 83.8 minutes on this 15-core machine and exited
+0: trg_lane PASS and trg_top OPEN on the two tool rows at both grades, every
+project check passing and every fault target failing as it should
+(runs/release_1_4.rst).
 
 The speed grade is chosen by `GRADE`: `1g0` (the default, 1000 ps on
 core_clk and the receive clocks) or `1g1` (909 ps), which reaches the
