@@ -839,18 +839,18 @@ die width. The die height follows from the starting utilization of 52%.
 ================================= ======================================== ======================== ========================
 Quantity                          Planned (est.)                           Releases 1.0 to 1.3      Release 1.4
 ================================= ======================================== ======================== ========================
-top cells                         14,000, with about 890 SRAM hold buffers 6,113 synthesized,       6,155 synthesized
+top cells                         14,000, with about 890 SRAM hold buffers 6,113 synthesized,       6,154 synthesized
                                                                            12,105 routed
-standard-cell area                2,400 um2 at about 0.17 um2 per cell     1,094.7 um2 with scan    1,099.7 um2 with scan
+standard-cell area                2,400 um2 at about 0.17 um2 per cell     1,094.7 um2 with scan    1,100.1 um2 with scan
                                                                            flops                    flops
-tapped rows needed at 52%         2,400 / 0.52 = 4,615 um2                 2,105 um2                2,115 um2
+tapped rows needed at 52%         2,400 / 0.52 = 4,615 um2                 2,105 um2                2,116 um2
 spine and north band              8.10 um and 8.37 um                      3.24 um and 3.78 um      3.78 um and 3.78 um
 die height                        136.08 + 8.10 + 46 + 8.37 = 198.55 um    221.94 um                208.44 um
 die                               280.32 x 198.55 um, 0.0557 mm2           309.312 x 221.94 um,     287.280 x 208.44 um,
                                                                            0.0686 mm2               0.0599 mm2
 ================================= ======================================== ======================== ========================
 
-In 1.4 the spine takes half of the 2,115 um2 of rows, 1,058 / 287.280 = 3.68 um, which rounds to
+In 1.4 the spine takes half of the 2,116 um2 of rows, 1,058 / 287.280 = 3.68 um, which rounds to
 3.78 um in pairs of rows (14 rows), and the north band the rest, 3.78 um (14 rows). The rows start
 at 154.98 + 1.08 = 156.06 um, above the lanes and their halo, so the SRAM row starts at 156.06 + 3.78
 + 1.08 = 160.92 um and ends at 202.92 um. The north band starts at the next row pair above its

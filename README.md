@@ -118,7 +118,7 @@ bump check until the goals and bump sources are written again from its build (re
 | Level | Die | Area | From |
 |---|---|---|---|
 | trg_lane | 62.640 x 154.980 um | 9,708 um2 | 5,116.3 um2 of cells with scan flops at 54%, aspect 2.5 |
-| trg_top | 287.280 x 208.440 um | 59,881 um2 | the four lanes with channels and margins, and 1,099.7 um2 of own cells at 52% |
+| trg_top | 287.280 x 208.440 um | 59,881 um2 | the four lanes with channels and margins, and 1,100.1 um2 of own cells at 52% |
 
 ## Building and testing
 
