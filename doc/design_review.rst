@@ -671,3 +671,24 @@ and covered by the run that found it.
      - ``late_lanes``, ``make eco-bench-fault``
      - passed
      - fails on the 1.0 RTL, passes on 1.1 in the release run of commit 1e866a0
+   * - RUN-5
+     - In the top's layout of commit 812870a the stitch by place left the first stage of
+       ``u_ring_master.u_request_sync`` last in the core_clk piece of chain 19, so it fed the lockup
+       latch as well as its second stage. Sign-off's crossings check failed the top at both grades.
+     - serious
+     - A piece of a chain that another domain follows ends on the nearest flop that is not a first
+       stage (commit dc2aa12, specification section Lockup latches).
+     - sign-off crossings of the top
+     - passed
+     - fails in the release run of commit 812870a, passes in that of a850fdd
+   * - RUN-6
+     - The lane's shadow bank holds its settings when its gate opens on scan_en without a write, and
+       no bench raised scan_en, so that branch and any fault in it went untested (283 of 284
+       branches).
+     - minor
+     - The bench trg_lane_scan_en_tb raises scan_en on an idle lane and reads the settings back
+       (commit a850fdd).
+     - sign-off coverage and mutants of the lane
+     - passed
+     - 284 of 284 branches in the release run of commit a850fdd; fails on a shadow bank that
+       clears on the gate
