@@ -132,8 +132,9 @@ the mutants at the top under the sign-off command, takes the lane through
 global placement with its equivalence proof, places both levels, holds them
 to the floorplan and scan targets, and runs the early sign-off checks on both
 placed levels. The bench runs on the copy of rtl/ and tb/ that `make eco-src` makes. A clean
-clone of commit 31e3d5c passed `.ci/run` in 14.2 minutes with no environment but PATH, HOME and
-CI (commit 397c948 in 13.8 minutes, and 52e6228 in 17.1 while a release run shared the machine).
+clone of commit 1eebb63 passed `.ci/run` in 13.5 minutes (810 s) with no environment but PATH,
+HOME (empty) and CI, and commit a850fdd, the release run's, in 13.6 minutes. Later commits add
+records only.
 
 The whole build and sign-off:
 
