@@ -830,3 +830,9 @@ Weaknesses found
   difference) change the ports only where the interface leaves the outcome
   open. Neither a run nor a proof can remove them, and they count against
   the catch rate in every draw that picks them.
+* Run by the simulator in its four-state mode, the bench prints ``BENCH PASS`` and still exits 1:
+  while core_clk runs in reset, the enable of the FIFO data register's clock gate is unknown, and
+  its assertion, which has no reset term, reports each such edge (``trg_rx_fifo.sv:117``, about 200
+  messages in the first 200 ns of the scan_en bench, 467 in reset_defaults). The project's runs
+  judge the bench by its ``BENCH PASS`` line, and Verilator, which the sign-off command uses, runs
+  in two states and reports none. The assertion is unchanged in 1.4.
