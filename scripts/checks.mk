@@ -35,11 +35,12 @@ $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
   check-flat-timing check-faults check-scan-fault check-scan-sync-fault check-scan-lockup-fault check-four-state-fault \
   check-slvt-fault check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted \
   check-abutted-fault check-capture-table check-capture-table-fault check-capture-table-lane-fault check-handoff \
-  check-handoff-fault check-handoff-missing-fault check-handoff-swap-fault check-mutant-proof check-mutant-proof-fault \
-  check-band-fault check-random-start check-random-start-fault
+  check-handoff-fault check-handoff-missing-fault check-handoff-swap-fault check-handoff-budget-fault check-pending-fault check-mutant-proof check-mutant-proof-fault \
+  check-band-fault check-random-start check-random-start-fault check-four-state-synth check-four-state-routed \
+  check-four-state-synth-fault
 CHECKS_AT_GRADE = check-capture-table check-handoff
-CHECKS_ONCE = check-scan check-four-state check-slvt check-utilization check-abutted check-mutant-proof \
-  check-random-start
+CHECKS_ONCE = check-scan check-four-state check-four-state-synth check-four-state-routed check-slvt check-utilization \
+  check-abutted check-mutant-proof check-random-start
 checks: $(if $(filter 1g0,$(GRADE)),$(CHECKS_ONCE)) $(CHECKS_AT_GRADE)
 
 # Each check is one shell command, so that a fault target can expect it to
@@ -111,28 +112,52 @@ check-scan-lockup-fault: $(LANE_NETLIST) $(CELL_MODELS)
 	@echo "check-scan-lockup-fault: the chain that changes tree without a lockup latch was found"
 
 # FOUR-STATE RUN
+# The same run takes the RTL, the synthesized netlists and the routed ones.
+# Every lane instance takes the lane's netlist, and every flop of a netlist
+# starts unknown.
 FOUR_STATE_RTL = $(patsubst rtl/%,$(CHECKED_SOURCES)/rtl/%,$(RTL_FILES))
+FOUR_STATE_SRAM = $(CHECKED_SOURCES)/tb/models/fakeram_256x64.sv
+SYNTH_LANE_NETLIST ?= $(BUILD)/$(LANE)/1_synth.v
+SYNTH_TOP_NETLIST ?= $(BUILD)/$(TOP)/1_synth.v
 
-# four_state_check FOLDER, RTL
-four_state_check = rm -rf $(1) && mkdir -p $(1) && echo "== four-state run of $(TOP)" \
-  && { $(call simulate,$(1),four_state_tb,$(CHECKS)/cells/asap7_L.v $(CHECKED_SOURCES)/tb/models/fakeram_256x64.sv $(2) \
-  scripts/checks/four_state_tb.sv,$(1)/simulation.log) || true; } \
-  && $(call finished,$(1)/simulation.log,^four-state run: .* 0 items failed)
+# four_state_check FOLDER, DESIGN, FILES
+four_state_check = rm -rf $(1) && mkdir -p $(1) && echo "== four-state run of $(TOP), $(2)" \
+  && { $(call simulate,$(1),four_state_tb,$(3) $(FOUR_STATE_SRAM) scripts/checks/four_state_tb.sv,$(1)/simulation.log) \
+  || true; } && $(call finished,$(1)/simulation.log,^four-state run: .* 0 items failed)
 
-check-four-state: $(FOUR_STATE_RTL) $(CHECKED_SOURCES)/tb/models/fakeram_256x64.sv $(CHECKS)/cells/asap7_L.v
-	@$(call four_state_check,$(CHECKS)/four_state,$(FOUR_STATE_RTL))
+check-four-state: $(FOUR_STATE_RTL) $(FOUR_STATE_SRAM) $(CHECKS)/cells/asap7_L.v
+	@$(call four_state_check,$(CHECKS)/four_state,RTL,$(CHECKS)/cells/asap7_L.v $(FOUR_STATE_RTL))
+
+check-four-state-synth: $(SYNTH_LANE_NETLIST) $(SYNTH_TOP_NETLIST) $(FOUR_STATE_SRAM) $(CELL_MODELS)
+	@$(call four_state_check,$(CHECKS)/four_state_synth,synthesized netlists,$(CELL_MODELS) $(SYNTH_LANE_NETLIST) \
+	  $(SYNTH_TOP_NETLIST))
+
+check-four-state-routed: $(LANE_NETLIST) $(TOP_NETLIST) $(FOUR_STATE_SRAM) $(CELL_MODELS)
+	@$(call four_state_check,$(CHECKS)/four_state_routed,$(CHECKED_STAGE) netlists,$(CELL_MODELS) $(LANE_NETLIST) $(TOP_NETLIST))
 
 # The bad input is the RTL with the reset of trig_lane taken out.
 FOUR_STATE_FAULT = $(CHECKS)/four_state_fault
-check-four-state-fault: $(FOUR_STATE_RTL) $(CHECKED_SOURCES)/tb/models/fakeram_256x64.sv $(CHECKS)/cells/asap7_L.v
+check-four-state-fault: $(FOUR_STATE_RTL) $(FOUR_STATE_SRAM) $(CHECKS)/cells/asap7_L.v
 	@rm -rf $(FOUR_STATE_FAULT) && mkdir -p $(FOUR_STATE_FAULT)/rtl
 	@cp $(FOUR_STATE_RTL) $(FOUR_STATE_FAULT)/rtl/
 	@sed -i "/if (rst) begin/,/end else begin/{/trig_lane <= 2'd0;/d}" $(FOUR_STATE_FAULT)/rtl/trg_trigger_qualifier.sv
 	@! cmp -s $(CHECKED_SOURCES)/rtl/trg_trigger_qualifier.sv $(FOUR_STATE_FAULT)/rtl/trg_trigger_qualifier.sv
-	@! ( $(call four_state_check,$(FOUR_STATE_FAULT)/run,$(patsubst $(CHECKED_SOURCES)/rtl/%,$(FOUR_STATE_FAULT)/rtl/%,$(FOUR_STATE_RTL))) ) \
-	  > $(FOUR_STATE_FAULT)/check.log 2>&1
+	@! ( $(call four_state_check,$(FOUR_STATE_FAULT)/run,RTL without the trig_lane reset,$(CHECKS)/cells/asap7_L.v \
+	  $(patsubst $(CHECKED_SOURCES)/rtl/%,$(FOUR_STATE_FAULT)/rtl/%,$(FOUR_STATE_RTL))) ) > $(FOUR_STATE_FAULT)/check.log 2>&1
 	@grep '^FAIL four_state trig_lane' $(FOUR_STATE_FAULT)/check.log
 	@echo "check-four-state-fault: the trig_lane without reset was found"
+
+# The bad input is the synthesized top in which both trig_lane flops hold
+# their value in reset, as the RTL fault does.
+FOUR_STATE_SYNTH_FAULT = $(CHECKS)/four_state_synth_fault
+check-four-state-synth-fault: $(SYNTH_LANE_NETLIST) $(SYNTH_TOP_NETLIST) $(FOUR_STATE_SRAM) $(CELL_MODELS)
+	@rm -rf $(FOUR_STATE_SYNTH_FAULT) && mkdir -p $(FOUR_STATE_SYNTH_FAULT)
+	@python3 scripts/checks/cut_flop_reset.py $(SYNTH_TOP_NETLIST) $(FOUR_STATE_SYNTH_FAULT)/$(TOP).v $(TOP) \
+	  'u_qualifier.trig_lane[' u_core_reset_sync.stage2
+	@! ( $(call four_state_check,$(FOUR_STATE_SYNTH_FAULT)/run,synthesized netlists without the trig_lane reset,\
+	  $(CELL_MODELS) $(SYNTH_LANE_NETLIST) $(FOUR_STATE_SYNTH_FAULT)/$(TOP).v) ) > $(FOUR_STATE_SYNTH_FAULT)/check.log 2>&1
+	@grep '^FAIL four_state trig_lane' $(FOUR_STATE_SYNTH_FAULT)/check.log
+	@echo "check-four-state-synth-fault: the trig_lane flops without reset were found"
 
 # RANDOM START
 # resets_min raises each reset after its own minimum at power-on and reads
@@ -288,11 +313,44 @@ check-flat-timing-setup-fault: $(FLAT_INPUTS)
 # buffer of each stands inside the lane. The sign-off command reads such nets
 # as unrouted and such ports as unbuffered, and this check stands in: each top
 # pin lies on its lane pin, on the same layer, with no other load, and each
-# receive input of the lane but rx_clk meets one buffer or delay cell.
+# receive input of the lane but rx_clk meets one buffer or delay cell. It also
+# reads the top's whole sign-off run at each grade and fails unless the items
+# that the two pending rows cover are exactly the 524 receive nets without
+# parasitics and the 520 receive inputs without a buffer, each set found again
+# from sign-off's own netlist and SPEF.
 LANE_LEF ?= $(CHECKED_RESULTS)/$(LANE)/final_views/$(LANE).lef
+PENDING_RUNS ?= $(foreach grade,$(GRADES),$(BUILD)/signoff_full$(call grade_suffix,$(grade))/$(TOP))
 check-abutted: $(TOP_DEF) $(LANE_LEF) $(LANE_NETLIST)
 	@echo "== abutted receive ports"
 	@python3 scripts/checks/abutted_ports.py $(TOP_DEF) $(LANE_LEF) $(LANE_NETLIST)
+	@echo "== open items of the top's sign-off"
+	@python3 scripts/checks/pending_items.py $(PENDING_RUNS)
+
+# The bad inputs are two copies of the first sign-off run, one whose SS
+# extraction lost the wire of hist_data[3], and one whose port_buffers item
+# also names trig_pulse.
+PENDING_FAULT = $(CHECKS)/pending_fault
+check-pending-fault:
+	@rm -rf $(PENDING_FAULT) && mkdir -p $(PENDING_FAULT)/wire/parasitics $(PENDING_FAULT)/buffer/parasitics
+	@for run in wire buffer; do \
+	  mkdir -p $(PENDING_FAULT)/$$run/layout && ln -s $$(realpath $(firstword $(PENDING_RUNS))/layout/final.v) \
+	    $(PENDING_FAULT)/$$run/layout/final.v; \
+	  for corner in SS TT FF; do ln -sf $$(realpath $(firstword $(PENDING_RUNS))/parasitics/$$corner.spef) \
+	    $(PENDING_FAULT)/$$run/parasitics/$$corner.spef; done; done
+	@cp $(firstword $(PENDING_RUNS))/report.json $(PENDING_FAULT)/wire/report.json
+	@rm $(PENDING_FAULT)/wire/parasitics/SS.spef
+	@awk '/^\*D_NET / { skip = ($$2 == "hist_data[3]" || $$2 == map) } /^\*[0-9]+ hist_data\[3\]$$/ { map = $$1 } \
+	  !skip { print } /^\*END/ { skip = 0 }' $(firstword $(PENDING_RUNS))/parasitics/SS.spef \
+	  > $(PENDING_FAULT)/wire/parasitics/SS.spef
+	@! cmp -s $(firstword $(PENDING_RUNS))/parasitics/SS.spef $(PENDING_FAULT)/wire/parasitics/SS.spef
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  item = [entry for entry in report["checks"]["electrical"]["items"] if entry["name"] == "port_buffers"][0]; \
+	  item["text"] = item["text"].replace("520 ports", "521 ports").replace("between: ", "between: trig_pulse, "); \
+	  json.dump(report, open(sys.argv[2], "w"))' $(firstword $(PENDING_RUNS))/report.json $(PENDING_FAULT)/buffer/report.json
+	@! python3 scripts/checks/pending_items.py $(PENDING_FAULT)/wire $(PENDING_FAULT)/buffer > $(PENDING_FAULT)/check.log 2>&1
+	@grep -E '^FAIL pending_items .*/wire: parasitics SS: 525 loaded nets' $(PENDING_FAULT)/check.log
+	@grep -E '^FAIL pending_items .*/buffer: port_buffers: 521 ports' $(PENDING_FAULT)/check.log
+	@echo "check-pending-fault: the lost wire and the unbuffered trig_pulse were found"
 
 # The bad input is the top with lane 1 lifted 1 um off the die edge.
 ABUTTED_FAULT = $(CHECKS)/abutted_fault
@@ -356,17 +414,19 @@ check-capture-table-lane-fault:
 # delivered constraints whose port budgets count from the reference pins that
 # sign-off's session of that mode and corner chose. Sign-off chooses a pin at
 # each corner on its own extraction, and the delivered file holds one pin for
-# all corners, chosen on the delivered SPEF; the third run must give sign-off's
-# slack, and the second shows what the delivered pin moves.
+# all corners, chosen on the delivered SPEF. The second and third runs must
+# each give sign-off's slack within 1 ps, and the third tells a moved budget
+# from a moved reference pin.
 # The router's timer reads an output budget against the early arrival at its
 # reference pin, where sign-off takes the late one, so these sessions run in
 # OpenROAD as sign-off's do.
 HANDOFF_CHECKED ?= $(HANDOFF)
 SIGNOFF_CHECKED ?= $(SIGNOFF_FULL)/$(TOP)
-# The delivered SPEF, and the delivered reference pins, may differ from
-# sign-off by 2% of the period, as far as sign-off's own record lets a slack
-# move.
-READBACK_TOLERANCE_PS = $(shell awk 'BEGIN { print $(GRADE_PERIOD) * 0.02 }')
+# On sign-off's own extraction the delivered constraints must give sign-off's
+# slack within 1 ps, with the delivered reference pins as with sign-off's, so
+# that a port budget that moves by more fails. Only the delivered SPEF may
+# differ by 2% of the period, because it is the layout's own extraction.
+READBACK_SPEF_TOLERANCE_PS = $(shell awk 'BEGIN { print $(GRADE_PERIOD) * 0.02 }')
 READBACK_SAME_EXTRACTION_PS = 1
 run_timing = openroad -threads $(THREADS) -no_init -no_splash -exit
 
@@ -389,7 +449,7 @@ handoff_runs = $(call handoff_timing,$(4),$(5),$(1)/delivered/$(4)_$(5).log,$(2)
 handoff_check = rm -rf $(1) && mkdir -p $(1)/delivered $(1)/extracted $(1)/swapped && \
   $(foreach mode,func shift,$(foreach corner,SS FF,$(call handoff_runs,$(1),$(2),$(3),$(mode),$(corner)) &&)) \
   python3 scripts/checks/handoff_readback.py --handoff $(2) --report $(3)/report.json --delivered $(1)/delivered \
-  --extracted $(1)/extracted --swapped $(1)/swapped --tolerance $(READBACK_TOLERANCE_PS) \
+  --extracted $(1)/extracted --swapped $(1)/swapped --spef-tolerance $(READBACK_SPEF_TOLERANCE_PS) \
   --same-extraction-tolerance $(READBACK_SAME_EXTRACTION_PS)
 
 check-handoff:
@@ -410,6 +470,20 @@ check-handoff-fault:
 	@grep -E '^FAIL (func|shift) FF setup' $(HANDOFF_FAULT)/check.log
 	@grep '^FAIL handoff_readback: trg_lane/trg_lane_FF.lib is not' $(HANDOFF_FAULT)/check.log
 	@echo "check-handoff-fault: the lane's SS model delivered as its FF one was found"
+
+# The third bad input is the delivered func constraints with every late port
+# budget 3 ps larger, which the old 2% tolerance let through.
+HANDOFF_BUDGET_FAULT = $(GRADE_CHECKS)/handoff_budget_fault
+check-handoff-budget-fault:
+	@$(call handoff_links,$(HANDOFF_BUDGET_FAULT)/views)
+	@rm $(HANDOFF_BUDGET_FAULT)/views/$(TOP)/$(TOP)_func.sdc
+	@awk '/^set_(input|output)_delay / && / -max / { $$2 = sprintf("%.4f", $$2 + 3) } 1' \
+	  $(HANDOFF_CHECKED)/$(TOP)/$(TOP)_func.sdc > $(HANDOFF_BUDGET_FAULT)/views/$(TOP)/$(TOP)_func.sdc
+	@! cmp -s $(HANDOFF_CHECKED)/$(TOP)/$(TOP)_func.sdc $(HANDOFF_BUDGET_FAULT)/views/$(TOP)/$(TOP)_func.sdc
+	@! ( $(call handoff_check,$(HANDOFF_BUDGET_FAULT)/run,$(HANDOFF_BUDGET_FAULT)/views,$(SIGNOFF_CHECKED)) ) \
+	  > $(HANDOFF_BUDGET_FAULT)/check.log 2>&1
+	@grep -E '^FAIL func SS setup +sign-off SPEF' $(HANDOFF_BUDGET_FAULT)/check.log
+	@echo "check-handoff-budget-fault: the port budgets 3 ps late were found"
 
 # The copy with sign-off's reference pins must not be written when sign-off's
 # constraints give core_clk no reference pin.
@@ -462,7 +536,8 @@ check-band-fault: $(BUILD)/$(LANE)/3_place.odb
 
 # FAULTS
 # Each check must fail on a bad input of its own.
-check-faults: check-scan-fault check-scan-sync-fault check-scan-lockup-fault check-four-state-fault check-slvt-fault \
+check-faults: check-scan-fault check-scan-sync-fault check-scan-lockup-fault check-four-state-fault \
+  check-four-state-synth-fault check-slvt-fault \
   check-utilization-fault check-flat-timing-fault check-flat-timing-setup-fault check-abutted-fault \
   check-capture-table-fault check-capture-table-lane-fault check-handoff-fault check-handoff-missing-fault \
-  check-handoff-swap-fault check-mutant-proof-fault check-band-fault check-random-start-fault
+  check-handoff-swap-fault check-handoff-budget-fault check-pending-fault check-mutant-proof-fault check-band-fault check-random-start-fault

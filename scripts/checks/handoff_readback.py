@@ -71,9 +71,9 @@ def main():
     parser.add_argument("--extracted", required=True, help="logs of the sessions on sign-off's own SPEF")
     parser.add_argument("--swapped", required=True,
                         help="logs of the sessions on sign-off's own SPEF with sign-off's reference pins")
-    parser.add_argument("--tolerance", type=float, required=True, help="ps, delivered SPEF against sign-off")
+    parser.add_argument("--spef-tolerance", type=float, required=True, help="ps, delivered SPEF against sign-off")
     parser.add_argument("--same-extraction-tolerance", type=float, required=True,
-                        help="ps, sign-off's SPEF against sign-off")
+                        help="ps, sign-off's SPEF against sign-off, with either reference pins")
     arguments = parser.parse_args()
     failures = []
 
@@ -117,15 +117,15 @@ def main():
             failures.append(f"{name} is not the {keys[0]} that sign-off judged")
 
     # SLACK
-    print(f"NOTE tolerance {arguments.same_extraction_tolerance:.1f} ps on sign-off's own extraction with "
-          f"sign-off's reference pins, and {arguments.tolerance:.1f} ps on it with the delivered reference pins "
-          f"and on the delivered SPEF, which comes from the layout's own extraction")
+    print(f"NOTE tolerance {arguments.same_extraction_tolerance:.1f} ps on sign-off's own extraction, with "
+          f"sign-off's and with the delivered reference pins, and {arguments.spef_tolerance:.1f} ps on the "
+          f"delivered SPEF, which comes from the layout's own extraction")
     for mode in MODES:
         for corner in CORNERS_TIMED:
             for folder, tolerance, parasitics in (
                     (arguments.swapped, arguments.same_extraction_tolerance, "sign-off pins"),
-                    (arguments.extracted, arguments.tolerance, "sign-off SPEF"),
-                    (arguments.delivered, arguments.tolerance, "delivered SPEF")):
+                    (arguments.extracted, arguments.same_extraction_tolerance, "sign-off SPEF"),
+                    (arguments.delivered, arguments.spef_tolerance, "delivered SPEF")):
                 found, error = read_log(os.path.join(folder, f"{mode}_{corner}.log"), mode, corner)
                 if error:
                     failures.append(error)
