@@ -218,12 +218,13 @@ class Op:
 
 
 class Event:
-    def __init__(self, word, kind, low, offset=0, flags=0):
+    def __init__(self, word, kind, low, offset=0, flags=0, tight=False):
         self.word = word
         self.kind = kind
         self.low = low
         self.offset = offset
         self.flags = flags
+        self.tight = tight
         self.op = None
         self.after = None
 
@@ -267,8 +268,8 @@ class Case:
     def apply(self, word, node=0):
         return self._add(Op(word, [header(OP_APPLY, node), 0, 0, 0]))
 
-    def reset(self, word, kind, low, offset=0, flags=0):
-        event = Event(word, kind, low, offset, flags)
+    def reset(self, word, kind, low, offset=0, flags=0, tight=False):
+        event = Event(word, kind, low, offset, flags, tight)
         self.events.append(event)
         if offset or flags & 1:
             self.links.append(event)
@@ -368,13 +369,16 @@ def run_model(case, samples, timing):
     def reset_windows(event, start):
         late = pick()
         end = start + event.low * (10 if event.kind in (2, 34) else 1)
+        # A tight reset keeps to the synchronizer bounds. Word end + 1 is the first one captured after the
+        # release, and at most three words from it are lost or forced, so that a low of four still aligns.
+        lost_after, forced_after = ((1, 3), (2, 3)) if event.tight else ((4, 10), (2, 5))
         if event.kind in (1, 32, 33):
             begin = start - 20 if not late else start + 2
-            lost.append((begin, end + (4 if not late else 10)))
+            lost.append((begin, end + lost_after[late]))
             actions.append((begin, 0, "core", None))
         if 16 <= event.kind < 20 or event.kind in (32, 33):
             for l in (range(LANES) if event.kind in (32, 33) else [event.kind - 16]):
-                forced[l].append((start + (0 if not late else 2), end + (2 if not late else 5)))
+                forced[l].append((start + (0 if not late else 2), end + forced_after[late]))
         if event.kind == 33:
             # the ring reset ends last
             return start + 10 * event.low + 1
@@ -1049,7 +1053,7 @@ def core_reset_cuts_readout(case, word):
     case.reset(word, 1, 8, flags=1 | 2)
     case.read(word, 0, STATE, note="first access after the core reset that cut the readout")
     traffic.restart(word + 9, 16)
-    case.read(word + 300, 0, STATE, note="lanes ready, none enabled")
+    case.read(word + 300, 0, STATE, note="lanes run with none enabled")
     case.read(word + 300, 0, TRIG_COUNT)
 
 
@@ -1412,7 +1416,7 @@ def rise_in_reset():
     case.read(600, 0, STATE, mask=0xFFFFFFFC, note="lanes wait after rx_valid rose in the reset")
     case.write(600, 0, TRIG_CFG, 0x0F)
     case.apply(600)
-    case.read(600, 0, STATE, mask=0xFFFFFFFC, note="lanes still wait once enabled")
+    case.read(600, 0, STATE, mask=0xFFFFFFFC, note="lanes still wait for a pin low after the apply")
     fill(case, 700, 2300, runt_every=2)
 
     traffic.restart(2400, 12)
@@ -1731,6 +1735,133 @@ def gap_sample4_dqs3():
 
 
 RUNS += [gap_sample4_dqs3]
+
+
+# ALIGNMENT WITHOUT THE LANE ENABLES
+
+def expect_reads(name, ops, values):
+    def check(outcome):
+        for op, value in zip(ops, values):
+            got = (op.expected[2] << 8 | op.expected[3]) & op.mask
+            if got != value:
+                raise ModelError("%s: %s reads %04x, expected %04x" % (name, op.note, got, value))
+    return check
+
+
+def bring_up():
+    """Every reset at its minimum, the deserializers restarting together right after it, and the lanes set up
+    and enabled only about 4000 cycles later, as a host brings the part up. Every lane must be in the run by
+    then, with no align_error, and the first violation must trigger. Once its record is out, a second bring-up
+    holds the restart low for only the four words the interface asks after a core reset, and applies TRIG_CFG
+    1000 cycles after writing it."""
+    traffic = Traffic(17850, 2525, dqs=2)
+    case = Case("bring_up", traffic, phases=(137, 412, 688, 903), jitter=5)
+    traffic.restart(0, 16)
+    fill(case, 40, 280, dqs=2)
+
+    word = 300
+    case.reset(word, 33, 8)
+    traffic.restart(word + 9, 12)
+    rise = word + 21
+
+    # settings from 100 cycles after rx_valid rose, the apply about 4000 cycles after it
+    word = rise + 100
+    for l in range(LANES):
+        if l != 2:
+            case.write(word, l + 1, DFE_TAP, RATES[8000][1])
+    mask_rectangles(case, word, 1, 1, 8000)
+    case.write(word, 0, TRIG_CFG, 0x0F | 2 << 4)
+    case.apply(rise + 4000)
+    state = case.read(rise + 4100, 0, STATE, note="every lane runs once enabled")
+    statuses = [case.read(rise + 4100, l + 1, STATUS, note="status lane %d" % l) for l in range(LANES)]
+    case.write(rise + 4100, 0, CONTROL, 1)
+
+    fill(case, rise + 30, 7400, dqs=2)
+    after = violation(case, 7420, 0, dqs=2)
+    fill(case, after, 10680, dqs=2)
+    case.read(7799, 0, TRIG_COUNT)
+
+    # second bring-up once the first record is out
+    word = 10700
+    case.reset(word, 33, 8, tight=True)
+
+    # The bench pulls the resets low on the core_clk fall after word 10700 and lets core_rst_n rise on the fall
+    # eight cycles later, which lies between the capture edges of words 10708 and 10709 in every lane, whatever
+    # its phase. Words 10709 to 10712 are therefore the four low words after the release.
+    traffic.restart(word + 9, 4)
+    rise = word + 13
+
+    # lane settings, TRIG_CFG once they are in and the apply 1000 cycles after it
+    word = rise + 100
+    for l in range(LANES):
+        if l != 2:
+            case.write(word, l + 1, DFE_TAP, RATES[8000][1])
+    mask_rectangles(case, word, 4, 1, 8000)
+    word += 6 * RING_MAX + 100
+    case.write(word, 0, TRIG_CFG, 0x0F | 2 << 4)
+    case.apply(word + 1000)
+    word += 1100
+    state_again = case.read(word, 0, STATE, note="every lane runs after the four-word low")
+    statuses_again = [case.read(word, l + 1, STATUS, note="status lane %d after the four-word low" % l)
+                      for l in range(LANES)]
+    case.write(word, 0, CONTROL, 1)
+
+    fill(case, rise + 30, 17480, dqs=2)
+    after = violation(case, 17500, 3, dqs=2)
+    fill(case, after, 17840, dqs=2)
+    case.read(17849, 0, TRIG_COUNT)
+
+    reads = [state] + statuses + [state_again] + statuses_again
+    case.checks.append(expect_reads("bring_up", reads, ([0x00F0] + [0x0001] * LANES) * 2))
+    return case
+
+
+def dead_lane():
+    """Every lane enabled and running, then a common restart after which the deserializer of lane 1 stays low.
+    Lanes 0, 2 and 3 must run on without waiting for it, stay in the run when the host takes lane 1 out of
+    TRIG_CFG.lane_en, and trigger on lane 2. Lane 1 comes back for four more restarts, in each of which one lane
+    raises rx_valid six words before the others and runs alone, while the others wait in READY."""
+    traffic = Traffic(9400, 2626)
+    case = Case("dead_lane", traffic, phases=(250, 600, 900, 50), jitter=5)
+    case.program(SETUP, rects=[(2, 1), (3, 1)], arm=False)
+    traffic.restart(0, 16)
+    fill(case, 40, 1580)
+
+    # lane 1 low from the common restart on
+    traffic.restart(1600, 12)
+    for w in range(1600, 6600):
+        traffic.valid[1][w] = 0
+    before = case.read(1700, 0, STATE, note="lane 1 dead, lanes 0, 2 and 3 run")
+    case.write(2100, 0, TRIG_CFG, 0x0D)
+    case.apply(2100)
+    state = case.read(2200, 0, STATE, note="lane 1 out of the enables")
+    statuses = [case.read(2200, l + 1, STATUS, note="status lane %d" % l) for l in range(LANES)]
+    case.write(2200, 0, CONTROL, 1)
+
+    fill(case, 1630, 5580)
+    after = violation(case, 5600, 2)
+    fill(case, after, 6590)
+
+    # one lane alone in the run, the others ready six words later
+    alone = []
+    for lane in range(LANES):
+        first = 6600 + 600 * lane
+        traffic.restart(first, 12)
+        for l in range(LANES):
+            if l != lane:
+                for w in range(first + 12, first + 18):
+                    traffic.valid[l][w] = 0
+        alone.append(case.read(first + 60, 0, STATE, mask=0xFFFFFFFC, note="lane %d alone in the run" % lane))
+        fill(case, first + 40, first + 580)
+    case.read(9399, 0, TRIG_COUNT)
+
+    expected = [0x00D0, 0x00D0, 0x0001, 0x0000, 0x0001, 0x0001]
+    expected += [(0xF ^ 1 << lane) << 8 | 1 << lane + 4 for lane in range(LANES)]
+    case.checks.append(expect_reads("dead_lane", [before, state] + statuses + alone, expected))
+    return case
+
+
+RUNS += [bring_up, dead_lane]
 
 
 def main():

@@ -253,13 +253,19 @@ def test_lane_not_enabled_two_late_joins_in_step():
     assert outputs[9][3].sample_out == pack_samples([(8 + 150) % 200] * 16)
 
 
-def test_enabled_lane_late_holds_the_start():
+def test_enabled_lane_one_phase_late_joins():
     top, outputs = run_alignment([4] * 4, 0xB, delays=(0, 0, 0, 1))
     assert ring(top, OP_READ, 0, STATE)[2:] == [0x00, 0xF0]
+
+
+# The start takes no account of TRIG_CFG.lane_en, so an enabled lane that is late fails like any other, and the
+# lanes in time never wait for it.
+def test_enabled_lane_ready_after_the_start_fails():
     top, outputs = run_alignment([4, 4, 4, 7], 0xF)
-    assert ring(top, OP_READ, 0, STATE)[2:] == [0x00, 0x80]
+    assert ring(top, OP_READ, 0, STATE)[2:] == [0x00, 0x70]
+    assert ring(top, OP_READ, 4, STATUS)[2:] == [0x04, 0x00]
     for node in (1, 2, 3):
-        assert ring(top, OP_READ, node, STATUS)[2:] == [0x04, 0x00]
+        assert ring(top, OP_READ, node, STATUS)[2:] == [0x00, 0x01]
 
 
 def test_lane_ready_after_the_start_fails():
@@ -281,6 +287,61 @@ def test_lane_not_enabled_never_ready_delays_the_start():
     assert [o.valid for o in outputs[9]] == [False] * 4
     assert [o.valid for o in outputs[10]] == [True, True, True, False]
     assert outputs[10][0].sample_out == pack_samples([7] * 16)
+
+
+def test_lanes_run_with_no_lane_enabled():
+    # After a core reset TRIG_CFG is 0. Enabling the lanes much later changes nothing in the run.
+    top, outputs = run_alignment([4] * 4, 0x0, words=400)
+    assert ring(top, OP_READ, 0, STATE)[2:] == [0x00, 0xF0]
+    assert [o.valid for o in outputs[8]] == [True] * 4
+    ring(top, OP_WRITE, 0, TRIG_CFG, 0x0F)
+    ring(top, OP_APPLY, 0)
+    reader = reader_from([4] * 4, lambda l, w: [(w + 50 * l) % 200] * 16)
+    for k in range(400, 420):
+        top.step(k, reader)
+    assert ring(top, OP_READ, 0, STATE)[2:] == [0x00, 0xF0]
+    for node in range(1, 5):
+        assert ring(top, OP_READ, node, STATUS)[2:] == [0x00, 0x01]
+
+
+def test_enabled_lane_never_ready_leaves_the_others_running():
+    top, outputs = run_alignment([4, 1000, 4, 4], 0xF, words=400)
+    assert ring(top, OP_READ, 0, STATE)[2:] == [0x00, 0xD0]
+    assert [o.valid for o in outputs[10]] == [True, False, True, True]
+    assert outputs[10][0].sample_out == pack_samples([7] * 16)
+    assert ring(top, OP_READ, 2, STATUS)[2:] == [0x00, 0x00]
+    ring(top, OP_WRITE, 0, TRIG_CFG, 0x0D)
+    ring(top, OP_APPLY, 0)
+    assert ring(top, OP_READ, 0, STATE)[2:] == [0x00, 0xD0]
+    for node in (1, 3, 4):
+        assert ring(top, OP_READ, node, STATUS)[2:] == [0x00, 0x01]
+
+
+def test_lane_ready_during_a_run_waits_whatever_the_enable():
+    for lane_enable in (0x7, 0xF):
+        top, _ = run_alignment([4, 4, 4, 30], lane_enable, words=60)
+        assert ring(top, OP_READ, 0, STATE)[2:] == [0x08, 0x70]
+        assert ring(top, OP_READ, 4, STATUS)[2:] == [0x00, 0x02]
+
+
+def test_lane_left_in_ready_fails_once_the_run_ends():
+    # Lanes 0 to 2 leave their run on forced lows, which lane 3 does not see. The next start finds lane 3 in
+    # READY far past its deskew.
+    def reader(l, w):
+        if w < 0:
+            return None, [0] * 16
+        if l < 3 and 50 <= w < 54:
+            return "forced", [0] * 16
+        return ("valid" if w >= (30 if l == 3 else 4) else "low"), [w % 200] * 16
+
+    top = Top()
+    for k in range(-READ_LEAD, 44):
+        top.step(k, reader)
+    assert ring(top, OP_READ, 0, STATE)[2:] == [0x08, 0x70]
+    for k in range(44, 70):
+        top.step(k, reader)
+    assert ring(top, OP_READ, 0, STATE)[2:] == [0x00, 0x00]
+    assert ring(top, OP_READ, 4, STATUS)[2:] == [0x04, 0x00]
 
 
 def test_trigger_record_and_rearm():

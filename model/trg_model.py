@@ -661,8 +661,8 @@ class Top:
     # ALIGNMENT START
     # Counted in core cycles, in which each lane reads its words delays[lane] cycles after a lane of delay 0. The
     # pipeline runs in the same cycles, so a lane in a run presents stimulus word k - lag[lane] in step k. With
-    # every lane enabled and raising rx_valid on the same word the lag is 0. A start that waits for a later lane
-    # raises it, and a record that spans two runs then shows the words of the earlier run shifted.
+    # every lane raising rx_valid on the same word the lag is 0. A start that waits for a later lane raises it,
+    # and a record that spans two runs then shows the words of the earlier run shifted.
 
     def _late_ready(self, lane, cycle):
         # A lane that reaches READY one or two cycles after the start was due finds align_start with one or two
@@ -672,11 +672,12 @@ class Top:
             lane.state = WAIT_LOW
 
     def _align_control(self, cycle):
-        lane_enable = self.active[TRIG_CFG] & 0xF
+        # TRIG_CFG.lane_en takes no part. A lane with a start on its way counts as running, so that a lane
+        # reaching READY behind the start cannot raise a second one.
         since = [lane.ready_cycle if lane.state == READY else None for lane in self.lanes]
-        enabled_ready = all(since[l] is not None for l in range(LANES) if (lane_enable >> l) & 1)
+        running = any(lane.state == RUN or lane.start_pending for lane in self.lanes)
         held = any(s is not None and cycle - s >= DESKEW for s in since)
-        due = lane_enable != 0 and enabled_ready and (all(s is not None for s in since) or held)
+        due = not running and (all(s is not None for s in since) or held)
         if due and not self.start_due:
             self._start(cycle, since)
         self.start_due = due

@@ -1,9 +1,9 @@
-// Common alignment start for the enabled lanes, joined by lanes that are not enabled when the deskew allows.
+// Common alignment start for every lane in READY while no lane runs.
 module trg_align_control (
   input  logic       clk,
   input  logic       rst,
-  input  logic [3:0] lane_enable,
   input  logic [3:0] align_ready,    // straight from the lane ports
+  input  logic [3:0] lane_run,       // straight from the lane ports
   output logic       align_start
 );
 
@@ -11,7 +11,7 @@ module trg_align_control (
 
   // A lane whose align_ready has been high for three cycles takes the start
   // at its deskew limit (tap 2), so the start can wait no longer for a lane
-  // that is not enabled.
+  // that is not ready.
   logic [3:0] ready_last;
   logic [3:0] ready_before;
   logic [3:0] ready_oldest;
@@ -30,12 +30,14 @@ module trg_align_control (
 
   // START
 
-  logic enabled_ready;
+  // The start does not follow lane_enable. A lane that waited in READY for
+  // an enable would be past its deskew when the start came, and fail. While
+  // any lane runs, a lane that becomes ready cannot join it in step, so it
+  // waits for the next common restart.
   logic start_due;
   logic start_due_last;
 
-  assign enabled_ready = (lane_enable != 4'd0) && ((align_ready | ~lane_enable) == 4'hF);
-  assign start_due     = enabled_ready && ((align_ready == 4'hF) || (ready_oldest != 4'd0));
+  assign start_due = (lane_run == 4'd0) && ((align_ready == 4'hF) || (ready_oldest != 4'd0));
 
   always_ff @(posedge clk) begin
     if (rst) begin

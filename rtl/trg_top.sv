@@ -307,8 +307,8 @@ module trg_top (
   trg_align_control u_align (
     .clk         (core_clock),
     .rst         (rst),
-    .lane_enable (lane_enable),
     .align_ready (lane_align_ready),
+    .lane_run    (lane_run),
     .align_start (align_start)
   );
 

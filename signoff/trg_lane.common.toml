@@ -164,6 +164,8 @@ plusargs = [
     "+case=gap_threshold_dqs",
     "+case=preamble_edge_sample5",
     "+case=gap_sample4_dqs3",
+    "+case=bring_up",
+    "+case=dead_lane",
 ]
 
 # scan_en on idle lane

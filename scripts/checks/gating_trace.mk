@@ -1,12 +1,14 @@
 # PORT TRACES OF RELEASE 1.2 AGAINST THE CLOCK-GATED RTL
 # Every bench case runs on the RTL of release 1.2 (the 1.0 RTL of commit
-# 0e4c5ce with the align patch) and on rtl/, with a recorder bound to the top
+# 0e4c5ce with the align patch, and the alignment start of 1.5) and on rtl/, with a recorder bound to the top
 # and to each lane that writes all of their ports at every core_clk edge. The
 # check fails on any output that differs once all resets are released, on any
 # input that differs at all, and on a trace that is missing, short or unreadable.
 GATING_TRACE ?= $(BUILD)/gating_trace
 GATING_BASE = 0e4c5ce
 GATING_JOBS ?= 4
+# The alignment start of release 1.5, for the copies of earlier releases.
+ALIGN_START_PATCH = tests/cases/align_start/run_gate.patch
 GATING_CASES := $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 GATING_CASE_FILES := $(wildcard $(addprefix tests/cases/,$(addsuffix /*,$(GATING_CASES))))
 GATING_SOURCES = tests/gating/cells.sv tb/models/fakeram_256x64.sv tb/trg_tb.sv tests/gating/port_probe.sv
@@ -27,12 +29,13 @@ GATING_RUN_FLAGS = +verilator+seed+1 +period_ns=1
 
 # RTL OF EACH BUILD
 $(GATING_TRACE)/1_2/src.sha: FORCE
-	@$(STAMP) --text $(GATING_BASE) $@ scripts/checks/gating_trace.mk
+	@$(STAMP) --text $(GATING_BASE) $@ scripts/checks/gating_trace.mk $(ALIGN_START_PATCH)
 
 $(GATING_TRACE)/1_2/rtl/.copied: $(GATING_TRACE)/1_2/src.sha
 	@rm -rf $(GATING_TRACE)/1_2/rtl $(GATING_TRACE)/1_2/eco && mkdir -p $(GATING_TRACE)/1_2
 	git archive $(GATING_BASE) rtl eco/align_start.patch | tar -x -C $(GATING_TRACE)/1_2
 	cd $(GATING_TRACE)/1_2 && patch -p1 < eco/align_start.patch
+	patch -p1 -s -d $(GATING_TRACE)/1_2 < $(ALIGN_START_PATCH)
 	@touch $@
 
 $(GATING_TRACE)/1_3/src.sha: FORCE

@@ -3,7 +3,9 @@
 # RTL of release 1.3 (commit 3e3cf24) and on rtl/, with the recorder of the
 # gating traces bound to the top and to each lane. The comparison rules are
 # those of check-gating-trace. The gate checker is bound to rtl/ alone, since
-# it names the clock gates of 1.4.
+# it names the clock gates of 1.4. The 1.3 copy takes the alignment start of
+# 1.5 (ALIGN_START_PATCH, written by git diff ecc2077 of the two files it
+# holds), so that the traces compare the area changes of 1.4 alone.
 RELEASE_TRACE ?= $(BUILD)/release_trace
 RELEASE_TRACE_BASE = 3e3cf24
 RELEASE_TRACE_JOBS ?= $(GATING_JOBS)
@@ -17,11 +19,12 @@ RELEASE_TRACE_EXTRA_late_window = tests/gating/gate_check.sv
 
 # RTL OF EACH BUILD
 $(RELEASE_TRACE)/base/src.sha: FORCE
-	@$(STAMP) --text $(RELEASE_TRACE_BASE) $@ scripts/checks/release_trace.mk
+	@$(STAMP) --text $(RELEASE_TRACE_BASE) $@ scripts/checks/release_trace.mk $(ALIGN_START_PATCH)
 
 $(RELEASE_TRACE)/base/rtl/.copied: $(RELEASE_TRACE)/base/src.sha
 	@rm -rf $(RELEASE_TRACE)/base/rtl && mkdir -p $(RELEASE_TRACE)/base
 	git archive $(RELEASE_TRACE_BASE) rtl | tar -x -C $(RELEASE_TRACE)/base
+	patch -p1 -s -d $(RELEASE_TRACE)/base < $(ALIGN_START_PATCH)
 	@touch $@
 
 $(RELEASE_TRACE)/current/src.sha: FORCE
