@@ -76,8 +76,9 @@ The design relies on these rules at the chip level:
   followed by a valid word. A lane whose deserializer keeps rx_valid high stays out of the run.
 * The rx clocks may differ in phase from each other and from core_clk by any amount, at the same
   frequency. The word of one ADC instant reaches the receive pins of all four lanes within one
-  rx_clk period. Lanes further apart fall outside the deskew, and a lane that is not enabled, the
-  DQS lane among them, can then be left out of the run.
+  rx_clk period. A lane whose valid word 0 comes more than 2 core cycles after the first lane's is
+  left out of the run, enabled or not. It sets align_error if it is in READY with one or two valid
+  words when the start comes, and otherwise waits in READY until the next common restart.
 * The receive pins meet an input delay of 450 ps max and 120 ps min against the lane's rx_clk pin.
 * The clocks named for each reset in Thimbleberry-TRG interface, section Resets, run while that reset
   is low, for at least the minimum low time given there.

@@ -101,9 +101,11 @@ sample_out, cross_out                  A(k) + 4
 mask_hit, burst_window                 A(k) + 14
 ====================================== =================
 
-From the rx_clk edge that captures word ``k`` at the pins to ``A(k)`` takes 5
+From the rx_clk edge that captures word ``k`` at the pins to ``A(k)`` takes 4
 to 8 core cycles, depending on the rx_clk phase and the lane's deskew. The
-latency from the rx pins to ``trig_pulse`` is therefore 22 to 25 cycles.
+latency from the rx pins to ``trig_pulse`` is therefore 21 to 25 cycles, the
+lower figure only when the rx_clk and core_clk edges coincide within their
+jitter.
 
 The strobe word that the lane needs for word ``k`` arrives on ``strobe_in``
 in cycle ``A(k) + 6`` (the top's input register and one broadcast register),
@@ -138,7 +140,8 @@ The capture band takes ``rx_data`` and ``rx_valid`` on every rising edge of
 rx_clk. Each captured word is written into a 4-entry elastic FIFO on the next
 rising edge of rx_clk, together with a flag that marks a word written while the
 lane's rx reset is active. Such a word always has valid 0; we call it a forced
-low, as against a pin low, which the deserializer sends.
+low, as against a pin low, which the deserializer sends. Up to three words
+captured after ``rx_rst_n`` rises are still forced lows.
 
 The reader starts in the first core cycle in which the synchronized write
 pointer shows one entry, and then reads one word every core cycle. A single
@@ -147,7 +150,8 @@ the word was written well before. When in the next cycle the synchronized
 pointer still does not cover the word that was read through, the lane counts
 an underflow: that word and every later word are invalid, the sticky
 ``underflow`` bit is set, and the reader waits again for one visible entry. A
-pointer that keeps advancing, however late by one, never gives an underflow. An rx reset never moves
+pointer that keeps advancing, however late by one, never gives an underflow.
+An rx_clk that stops gives an underflow in its lane. An rx reset never moves
 either pointer. A core reset clears both.
 
 Alignment
@@ -169,39 +173,51 @@ A lane in RUN or READY that reads a pin low goes to WAIT_HIGH; one that reads
 a forced low or counts an underflow goes to WAIT_LOW. In RUN the invalid word
 ends the run, and every later word of the lane is invalid until the next run.
 
-The top sends ``align_start`` to all lanes in one cycle, and only when at
-least one lane is enabled. A lane is enabled when its bit of the active
-``TRIG_CFG.lane_en`` is set. The top waits for every enabled lane, and for the lanes
-that are not enabled as long as the deskew can still hold the earliest lane:
-``align_start`` leaves the top after the first cycle in which every enabled
-lane reports ``align_ready`` and either all four lanes report it or one lane
-has reported it for three cycles in a row. It sends one pulse each time this
-condition becomes true, and the lanes that start leave READY, so the
-condition falls again. With all four lanes enabled the pulse follows the
-cycle in which the last of them reports ``align_ready``. Each lane then keeps 0 to 2
-words of delay so that every lane that was in READY presents the same word in
-the same cycle. Number the valid words after the pin low 0, 1, 2 and so on, in
+The top sends ``align_start`` to all four lanes in one cycle. The pulse
+leaves the top after the first cycle in which no lane reports ``status_run``
+and either all four lanes report ``align_ready`` or one lane has reported it
+for three cycles in a row. One pulse is sent each time this condition becomes
+true, and the lanes that start leave READY, so the condition falls again. A
+second pulse can follow two cycles after the first, when a lane that was
+ready reads a pin low, and the lanes that took the first are then in RUN and
+ignore it. ``TRIG_CFG.lane_en``, which selects the lanes whose violations the
+trigger qualifier counts, plays no part in the start. Each lane then keeps 0
+to 2 words of delay so that every lane that takes the start presents the same
+word in the same cycle. Number the valid words after the pin low 0, 1, 2 and so on, in
 each lane. The first word of the run (the aligned word 0, entering the pipeline
 in cycle ``A(0)``) is valid word 3 of every lane.
 
-A lane in READY takes ``align_start`` only when it has read 3 to 5 valid words
-by then. A lane with more (its valid word 0 came more than 2 cycles before the
-start was due) sets its sticky ``align_error`` bit, does not start, and returns
-to WAIT_LOW, whether it is enabled or not. A lane that reads a pin low while the start is on its way goes to
-WAIT_HIGH and ignores it.
+After a core reset and the deserializers' common restart, every lane that
+reaches READY within the deskew window of 2 core cycles therefore joins the
+run at once, whether enabled or not. The host's later ``TRIG_CFG`` write and
+apply find these lanes running (``STATE`` bits 7:4 set), and the deserializers
+need not restart again.
 
-A lane that is not enabled and reaches READY within the window above joins the
-run like an enabled lane, so its samples, crossings and history stand in step
-with the others. One that reaches READY after the start was due cannot present
-the common word. If ``align_start`` finds it in READY with one or two valid
-words read, it sets ``align_error`` and returns to WAIT_LOW. If it reaches READY
-later still, it ignores ``align_start``, stays in READY and does not start.
-Either way it stays out of the run until the next restart, and ``STATE`` shows
-its ``align_ready`` set or clear with ``status_run`` clear. A not-enabled lane
-that never reaches READY delays the start by up to 2 cycles. The wait comes out
-of the deskew, since no lane in the run then holds more than 2 words, so the
-latency from the receive pins to ``trig_pulse`` keeps its worst case. With
-the lanes in step and such a lane, every trigger reaches that worst case.
+A lane in READY takes ``align_start`` only when it has read 3 to 5 valid words
+by then. At the lane ports, ``align_ready`` is 1 from the cycle after valid
+word 0 is read, and ``align_start`` is taken when ``align_ready`` has been 1
+for 2 to 4 cycles, the cycle in which ``align_start`` is at the port included.
+``align_ready`` and ``status_run`` each leave the lane's alignment state
+through one register. A lane with more than 5 sets its sticky ``align_error`` bit, does not start,
+and returns to WAIT_LOW. This happens to a lane whose valid word 0 came more
+than 2 cycles before the start was due, and to a lane left waiting in READY
+when the running lanes leave RUN through a forced low or an underflow. A lane
+that reaches READY one or two cycles after the start was due is found with one
+or two valid words read, and fails in the same way. A lane that reads a pin
+low while the start is on its way goes to WAIT_HIGH and ignores it.
+
+A lane that reaches READY while any lane runs gets no start. It stays in READY,
+out of the run, until the next common restart, in which every deserializer
+drops and raises ``rx_valid`` together. ``STATE`` shows its ``align_ready`` set
+with ``status_run`` clear. A lane that restarts alone thus never joins running
+lanes out of step.
+
+A deserializer that never raises ``rx_valid`` holds back no other lane. The
+others start at the deskew limit, when one lane has reported ``align_ready`` for
+three cycles, which is at most 2 cycles later than with all four lanes ready.
+The wait comes out of the deskew, since no lane in the run then holds more than
+2 words, so the latency from the receive pins to ``trig_pulse`` keeps its worst
+case. With the other lanes in step, each of them then holds 2 words.
 
 The integration rule behind this: every deserializer raises ``rx_valid`` on
 the word of the same ADC instant, after a low of at least 4 words. After any
@@ -365,8 +381,8 @@ READOUT     history frozen and streamed out on the readout port
   cycle, then READOUT. ``trig_timestamp`` is the timestamp counter's value in
   the cycle of ``trig_pulse``. ``trig_timestamp`` and ``trig_lane`` hold until
   the next trigger. ``TRIG_COUNT`` counts triggers.
-* After the last readout word is accepted, the qualifier goes to FILL when
-  ``CONTROL.run`` is 1, else to IDLE.
+* Two cycles after the last readout word moves, the qualifier goes to FILL
+  when ``CONTROL.run`` is 1, else to IDLE.
 * The apply guard of 32 cycles covers the words that the lanes' pipelines
   hold at an apply, which are processed partly under the old settings.
 * The timestamp counts core cycles from 0, starting in the first cycle after
@@ -418,8 +434,9 @@ Node 0 is the top and node ``1 + L`` is lane L. Opcodes: 1 write, 2 read,
   four lanes in the same core cycle, where every active register takes its
   shadow value.
 * A command addressed to a node that does not exist comes back unchanged.
-* A byte with bit 7 clear outside a command is ignored. A command with opcode
-  0, 5, 6 or 7 is forwarded unchanged by every node.
+* A byte with bit 7 clear outside a command is dropped, and idle goes on in
+  its place. A command with opcode 0, 5, 6 or 7 is forwarded unchanged by
+  every node.
 
 The host keeps one command in the ring: it sends the next command only after
 the previous one has come back on ``ring_out``. A node drops bytes that reach it
@@ -440,7 +457,8 @@ Addr   Name          Access Reset        Fields
 0x10   STATE         RO     -            [1:0] 0 IDLE, 1 FILL, 2 ARMED, 3 READOUT;
                                          [7:4] lanes with status_run;
                                          [11:8] lanes with align_ready
-0x11   TRIG_COUNT    RO     0x0000       [15:0] triggers since core reset
+0x11   TRIG_COUNT    RO     0x0000       [15:0] triggers since core reset, wraps
+                                         after 65,535
 ====== ============= ====== ============ ============================================
 
 Lane registers (node 1 + L)
@@ -462,11 +480,13 @@ Addr      Name          Access Reset   Fields
                                        [8] edge_overflow, [9] underflow,
                                        [10] align_error; write 1 to [8], [9] or
                                        [10] to clear it; write 1 to [15] to clear
-                                       BITCNT and BITSIG
+                                       BITCNT and BITSIG; [15] reads 0
 0x21      BITCNT_LO     RO     0x0000  [15:0]; reading it holds bits 31:16
-0x22      BITCNT_HI     RO     0x0000  [15:0] the held bits 31:16
+0x22      BITCNT_HI     RO     0x0000  [15:0] the held bits 31:16; a clear by
+                                       STATUS[15] leaves the held bits
 0x23      BITSIG_LO     RO     0x0000  [15:0]; reading it holds bits 31:16
-0x24      BITSIG_HI     RO     0x0000  [15:0] the held bits 31:16
+0x24      BITSIG_HI     RO     0x0000  [15:0] the held bits 31:16; a clear by
+                                       STATUS[15] leaves the held bits
 ========= ============= ====== ======= ==============================================
 
 RW/A registers are written into a shadow copy and used from the next
@@ -483,14 +503,20 @@ Case                                                 Outcome
 apply while a ring access is in flight               cannot happen: one command in the ring
 apply while armed                                    settings change in one core cycle at every
                                                      node; the apply guard drops events for 32
-                                                     cycles; the arm state is kept
+                                                     cycles; the state, the events counted and
+                                                     the cycles since ARMED began are kept; an
+                                                     ``EVENT_COUNT`` at or below the events
+                                                     already counted makes the next counted
+                                                     event trigger
 ``CONTROL.run = 1`` during READOUT                   the readout finishes, then FILL
 a trigger during READOUT                             none: events are not counted in READOUT
 two lanes violate in the same word                   one event; ``trig_lane`` is the lowest
 more than nine strobe edges in a word                the first nine are kept, ``edge_overflow``
 write and read of one register in one cycle          cannot happen: accesses are serial
 core reset during a ring access                      the access completes after the reset ends;
-                                                     a write may land in the shadow register
+                                                     a write may land in the shadow register; a
+                                                     read returns the value from before the
+                                                     reset or the reset value
 ring reset during a ring access                      the command is lost; a write may or may not
                                                      reach the shadow register
 ring reset in an apply before its request rises      nothing is applied; the command is lost
@@ -498,6 +524,15 @@ ring reset in an apply after its request rose        the apply takes effect once
                                                      the same core cycle; the command is lost
 rx reset while a lane runs                           forced low words end the run (WAIT_LOW)
 ``align_start`` while a lane is not in READY         ignored by that lane
+``align_start`` as a lane reads an invalid word      a lane outside its window of 3 to 5 words
+                                                     sets ``align_error`` (WAIT_LOW); otherwise
+                                                     the word decides (WAIT_HIGH after a pin low,
+                                                     WAIT_LOW after a forced low or underflow)
+                                                     and the lane does not run, though with a
+                                                     deskew of 1 or 2 words the words already in
+                                                     its delay line enter its pipeline
+``STATUS[15]`` clear while decisions arrive          ``BITCNT`` and ``BITSIG`` restart together
+                                                     between two words; which word is free
 ==================================================== ===========================================
 
 An apply is carried from the ring master to the core side by its own
@@ -549,12 +584,22 @@ Integration rules
 
 * Every deserializer raises ``rx_valid`` on the word of the same ADC instant,
   after a low of at least 4 words, and drops and raises it together after any
-  restart.
+  restart. After a core reset, and after an rx reset, the common low of
+  ``rx_valid`` holds at least four words after the last release.
 * The rx clocks may differ from each other and from core_clk in phase by any
   amount, at the same frequency. The word of one ADC instant reaches the
   receive pins of all lanes within one rx_clk period, so that every lane's
-  valid word 0 is read within 2 core cycles of the others. Lanes further
-  apart are outside the design's deskew: one that is not enabled, the DQS
-  lane among them, can then be left out of the run with ``align_error``.
+  valid word 0 is read within 2 core cycles of the others. A lane whose valid
+  word 0 comes more than 2 core cycles after the first lane's is left out of
+  the run, enabled or not. It sets ``align_error`` if it is in READY with one
+  or two valid words when the start comes, and otherwise waits in READY until
+  the next common restart.
+* An rx clock keeps its phase against core_clk through an rx reset. A new
+  phase needs a core reset.
+* A lane whose deserializer is faulty is kept out of every start by holding
+  its ``rx_rst_n`` low, which keeps it in WAIT_LOW.
+* When ``STATE`` shows a lane with ``align_ready`` and without ``status_run``,
+  or a lane sets ``underflow``, the lane stays out of the run until the host
+  has every deserializer restart together.
 * The host sends the apply again after any ring reset.
 * The host keeps one ring command in flight.

@@ -249,7 +249,8 @@ role_change run found why this is needed. A DQ lane that matched the preamble on
 hold its window open across a change of DQS lane. The lanes sit at mid during the new DQS lane's
 first preamble, so their mask hits fell inside that stale window and triggered falsely. Any burst
 that the restart cuts short lies inside the 32-cycle apply guard, because a window spans at most
-63 UIs.
+63 UIs, which keeps it inside the guard for UI_TIME.ui_len up to about 65 eighths, every DDR5 rate.
+With longer UIs the rest of a cut burst is not qualified.
 
 Synchronizer MTBF
 ~~~~~~~~~~~~~~~~~
@@ -317,7 +318,7 @@ register, counted from ``A(k)``, the cycle in which word ``k`` enters the lane p
      - trg_lane_align
      - 0 to 2 words
      - A(k)
-     - holds the first valid word until the common align_start
+     - delays the valid words from word 3 on by 0 to 2 words, chosen at align_start
    * - crossing finder
      - trg_crossing_finder
      - 3
@@ -402,14 +403,16 @@ bit is set and the reader waits again for one visible entry. A pointer that keep
 late by one cycle, never gives an underflow.
 
 Alignment waits for a pin low word followed by a valid word and then reports align_ready. A forced
-low does not count as the pin low. A lane that restarts alone therefore cannot align against lanes
-that keep running. trg_align_control in the top raises align_start in all lanes in one cycle once
-all enabled lanes are ready. From release 1.1 it also waits for the lanes that are not enabled
-while the deskew can still hold the earliest lane, that is until all four lanes are ready or one
-of them has been ready for three cycles. It keeps align_ready of each lane for two cycles to tell.
-A channel left out of the trigger then still records its history in step with the others. Each lane then keeps 0 to 2 words of delay so that all lanes present
-their valid word 3 as aligned word 0 in the same cycle ``A(0)``. The states and the align_error rule
-are in Thimbleberry-TRG interface, section Alignment.
+low does not count as the pin low. trg_align_control in the top raises align_start in all four lanes
+in one cycle while no lane reports status_run, once all four lanes are ready or one of them has been
+ready for three cycles. It keeps align_ready of each lane for two cycles to tell. TRIG_CFG.lane_en
+takes no part, so every lane that is ready within the deskew joins the run and records its history
+in step with the others, and a lane that never becomes ready delays the start by at most 2 cycles,
+which the deskew absorbs. A lane that becomes ready while others run gets no start and waits for the
+next common restart, so a lane that restarts alone cannot join running lanes out of step. Each lane
+then keeps 0 to 2 words of delay so that all lanes present their valid word 3 as aligned word 0 in
+the same cycle ``A(0)``. The states and the align_error rule are in Thimbleberry-TRG interface,
+section Alignment.
 
 ============================================= ===========
 Front end, from the capture edge of word k    Core cycles
@@ -420,11 +423,14 @@ two synchronizer flops                        2
 phase of core_clk against rx_clk              0 to 1
 read-through stage                            1
 deskew into stage A(k)                        0 to 2
-rx pin to A(k)                                5 to 8
+rx pin to A(k)                                4 to 8
 ============================================= ===========
 
 The phase row includes the cycle lost when an edge pair falls inside the synchronizer's window. The
-deskew is largest in the lane whose word arrives first.
+lower figure of 4 occurs only when the rx_clk and core_clk edges coincide within their jitter. Their
+order then changes from edge to edge, the reader can start on a pointer seen one cycle early, and a
+later word whose rx edge falls just after its core edge takes one cycle less. The deskew is largest
+in the lane whose word arrives first.
 
 Crossing finder
 ~~~~~~~~~~~~~~~
@@ -651,7 +657,9 @@ Top
    * - lane input registers
      - trg_top
      - A(k)+5, A(k)+15
-     - sample and crossing words, then mask_hit, burst_window, align_ready and status_run
+     - sample and crossing words, then mask_hit and burst_window; align_ready and status_run, which
+       follow the lanes' alignment state and no word, are registered for STATE, while the align
+       control takes them straight from the lane ports
    * - strobe broadcast
      - trg_strobe_broadcast
      - A(k)+6
@@ -660,8 +668,8 @@ Top
    * - lane alignment
      - trg_align_control
      -
-     - align_start to all lanes in one cycle once all enabled lanes report align_ready, waiting up
-       to 2 cycles more for lanes that are not enabled (release 1.1)
+     - align_start to all four lanes in one cycle while no lane runs, once all four report
+       align_ready or one has reported it for three cycles
    * - trigger qualifier
      - trg_trigger_qualifier
      - A(k)+16
@@ -708,7 +716,7 @@ Latency from rx pin to trigger port
 ================================================= ============ ===========
 Step                                              Word k in    Cycles
 ================================================= ============ ===========
-front end, capture edge to A(k)                   A(k)         5 to 8
+front end, capture edge to A(k)                   A(k)         4 to 8
 crossing finder                                   A(k)+3       3
 lane output register (cross_out)                  A(k)+4       1
 top input register                                A(k)+5       1
@@ -722,13 +730,14 @@ lane output register (mask_hit, burst_window)     A(k)+14      1
 top input register                                A(k)+15      1
 trigger qualifier                                 A(k)+16      1
 trigger port register (trig_pulse)                A(k)+17      1
-rx pin to trigger port                                         22 to 25
+rx pin to trigger port                                         21 to 25
 ================================================= ============ ===========
 
-The worst case leaves one cycle within the target of 26 cycles. The testbench counts from the rx_clk
-edge that captures the violating word to the cycle in which trig_pulse is high, and prints the worst
-case over triggers and rx_clk phases as ``FIGURE trigger_latency_cycles N``. The workload run gives
-23 at commit 166e32c.
+The lower figure occurs only when the rx_clk and core_clk edges coincide within their jitter (see
+Front end). The worst case leaves one cycle within the target of 26 cycles. The testbench counts
+from the rx_clk edge that captures the violating word to the cycle in which trig_pulse is high, and
+prints the worst case over triggers and rx_clk phases as ``FIGURE trigger_latency_cycles N``. The
+workload run gives 23 at commit 166e32c.
 
 Floorplan
 ---------

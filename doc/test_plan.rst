@@ -126,6 +126,67 @@ bench starts every register from 0. Random start states are run by ``make
 check-random-start``, which takes ``resets_min`` through the simulator's
 two-state run with every register of ``trg_top`` drawn from seeds 1 to 48.
 
+Four-state run
+~~~~~~~~~~~~~~
+
+The four-state run has a testbench of its own,
+``scripts/checks/four_state_tb.sv``, and reads no case files. ``make
+check-four-state`` runs it on the RTL, ``make check-four-state-synth`` on the
+synthesized netlist of the top and ``make check-four-state-routed`` on the
+routed one (``TOP_NETLIST``). A netlist run puts the lane's netlist of the
+same stage in all four lane instances, with the kit's cell models and the
+SRAM model, and every flop starts unknown. Inside the design the testbench
+refers to lane ports only, which the netlists keep.
+
+After 120 core cycles of reset the run goes through these steps:
+
+* Every lane reads 32 pin lows and then valid words, and the four lanes align
+  together while no lane is enabled yet.
+* The ring writes ``THR_MID``, ``THR_HYST``, ``UI_TIME``, ``PREAMBLE``,
+  ``BURST`` and rectangle 0 (dt 4 to 12, codes 104 to 152) in every lane and
+  ``TRIG_CFG`` with all lanes enabled and lane 1 as the DQS lane, then sends
+  an apply and sets ``CONTROL.run``.
+* Once ``STATE`` reads ARMED with all lanes running, lane 1 carries one read
+  at 8000 MT/s with clean steps (the 2 tCK preamble, 16 data UIs and the
+  postamble). The other lanes carry data bits, and lane 2 holds code 136 in
+  data UI 6.
+* The record is read out with ``hist_ready`` low in about one cycle of four,
+  and ``TRIG_COUNT`` is read at the end.
+
+From the release of the resets to the end, no sample of ``trig_pulse``,
+``trig_lane``, ``hist_valid``, ``ring_out``, ``trig_timestamp`` or
+``hist_data`` of the top, or of ``align_ready``, ``status_run``,
+``burst_window``, ``mask_hit``, ``cross_out`` or ``ring_out`` of a lane
+instance, may be unknown. A run in which nothing happens fails as well.
+Every lane must run, every ring command must come back, the read must give
+exactly one ``trig_pulse`` with ``trig_lane`` 2, ``TRIG_COUNT`` must read 1,
+and the readout must move exactly 3,072 words. Each output and each of these
+four activity checks is one item of the summary line. On the RTL the simulator still
+exits 1 on clock gate assertions in reset (492 messages of the FIFO's, see
+Weaknesses found, and 24 of five others at the first two core_clk edges), so
+the checks read the run's summary line.
+
+The bad inputs are the RTL without the reset of ``trig_lane`` (``make
+check-four-state-fault``) and the synthesized top with a multiplexer that
+holds both ``trig_lane`` flops in reset (``make
+check-four-state-synth-fault``). Synthesis merges that reset into the enable
+logic, so no single gate input can be cut. Both runs must report
+``trig_lane`` unknown, and they do from the release of the reset to the
+trigger.
+
+================================ ====================================== ==================================
+Target                           Design                                 Result
+================================ ====================================== ==================================
+``check-four-state``             RTL                                    0 of 16 items failed, 1.5 s
+``check-four-state-synth``       ``1_synth.v`` of both levels           0 of 16 items failed, 4.4 s
+``check-four-state-routed``      ``6_final.v`` of both levels in        0 of 16 items failed, 5.8 s
+                                 ``build/speed``
+``check-four-state-fault``       RTL without the ``trig_lane`` reset    ``trig_lane`` unknown in 11,903
+                                                                        samples, found
+``check-four-state-synth-fault`` ``1_synth.v`` with the ``trig_lane``   ``trig_lane`` unknown in 11,903
+                                 flops held in reset                    samples, found
+================================ ====================================== ==================================
+
 Case files
 ----------
 
@@ -783,6 +844,73 @@ clears ``THR_MID`` when the gate opens without a write, the bench fails with ``r
 covered 284 of 284 branches. The sign-off command's note says that at a release only the design's
 own bench binds (99.3% of the lane's branches), and that figure is unchanged.
 
+Coverage of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The alignment start does not follow ``TRIG_CFG.lane_en`` (Thimbleberry-TRG interface, section
+Alignment). Two cases drive the situations in which lanes would otherwise wait in READY past their
+deskew for an apply, a bring-up after a core reset with no lane enabled and a deserializer that
+never raises ``rx_valid``. Both run in the extra benches of both levels.
+
+========= ============================================= ===========================================
+Run       Drives                                        Checks
+========= ============================================= ===========================================
+bring_up  every reset at its minimum, all deserializers STATE 0x00F0 and STATUS 0x0001 of every
+          low for 12 words after it, lane settings 100  lane 100 cycles after the apply, a trigger
+          cycles after ``rx_valid`` rose, ``TRIG_CFG``  on lane 0 at the first counted violation,
+          0x2F and the apply 4,000 cycles after it,     its record, ``TRIG_COUNT``
+          DQS lane 2 and a runt on lane 0 once armed
+dead_lane all lanes enabled, lane 1 low after a common  STATE 0x00D0 before and after the apply,
+          restart, ``lane_en`` 0xD applied 500 cycles   STATUS 0x0001 of lanes 0, 2 and 3 and
+          later, a runt on lane 2 once armed, then four 0x0000 of lane 1, a trigger on lane 2 and
+          restarts in which one lane raises             its record, then in each restart STATE
+          ``rx_valid`` six words before the others      with the early lane alone in the run and
+                                                        the others in READY
+========= ============================================= ===========================================
+
+After its first record, bring_up also holds the common low of ``rx_valid`` at the minimum of
+four words after the release of a second reset, and expects the same STATE and STATUS reads and
+a trigger.
+
+Both cases fail on a Verilator build of the bench with the align control and top of commit ecc2077
+and the rest of the RTL unchanged. bring_up reads STATE as 0x0000 and STATUS as 0x0400 in every
+lane and sees no trigger (first error: ``ring command 8 (a0100000) came back as c0100000, expected
+c01000f0``). dead_lane reads lanes 0, 2 and 3 in READY (``ring command 11 (a0100000) came back as
+c0100d00, expected c01000d0``), and after the apply STATE reads 0x0000 and STATUS 0x0400 in those
+lanes. Both pass on the new RTL.
+
+Regenerating every case changed two of the old ones, in their ring returns only. After a core reset
+with ``TRIG_CFG`` at 0 and a common restart the lanes now run, so STATE reads 0x00F0 instead of
+0x0F00 and STATUS reads 0x0001 instead of 0x0002. That is the STATE and STATUS read at word 1800 of
+reset_defaults and the two STATE reads after the core reset that cuts a readout in resets_alone.
+Both cases fail on the old RTL at those reads. All 27 cases and the scan_en bench pass on the new
+RTL.
+
+A lane that becomes ready while another lane runs must stay in READY. Restart 5 of late_lanes checks
+this with three lanes running, and fails when the ``status_run`` term is taken out of the start
+condition (STATE 0x00F2 against 0x0870). A condition that ignores one bit of ``status_run`` still
+passes late_lanes and late_ready. The last four restarts of dead_lane leave each lane alone in the
+run in turn, and fail each of the four one-bit versions. These five mutated designs were built
+locally with Verilator and are not part of the sign-off draw.
+
+The model self-test adds five alignment checks. They cover a start with no lane enabled, an enabled
+lane that never becomes ready, a lane that becomes ready during a run (with any enables), and a lane
+left in READY that fails once the run ends on forced lows. The fifth is an enabled lane that becomes
+ready one cycle after the start and fails. Each fails on the model of commit ecc2077.
+
+================================ ================ ================ ================================
+Sign-off run on the 1.5 RTL      Mutants, all     Mutants, control Lines and branches
+================================ ================ ================ ================================
+top, ``--only`` with mutants     28 of 30         14 of 20         99.8% (1,166 of 1,168), 99.1%
+                                                                   (430 of 434)
+trg_lane, ``--only``, no mutants not run          not run          100% (854), 100% (284)
+================================ ================ ================ ================================
+
+The top keeps the figures of release 1.4 and the same eight survivors. The draw placed one mutant
+in trg_align_control (the reset value of ``align_start`` inverted), which reset_defaults catches.
+The lane's own bench alone still reaches 99.9% of its lines and 99.3% of its branches, and the top's
+reaches 99.7% and 98.8%.
+
 Decided points
 --------------
 
@@ -795,11 +923,6 @@ Decided points
   model decides none. invalid_words reads both counts of a lane held out by
   an rx reset while the strobe runs, and late_ready reads ``BITCNT`` of a lane
   that stays in READY.
-* A lane that is not enabled and reaches READY one or two cycles after the
-  last enabled lane sets ``align_error`` when ``align_start`` reaches it, as
-  the frozen RTL does (interface, Alignment). The model did not place this
-  before, because it took the start in the same word as the last lane's
-  valid word 0.
 
 Open points
 -----------
@@ -815,9 +938,6 @@ Open points
 Weaknesses found
 ----------------
 
-* A lane that is not enabled but has a later rx phase than every enabled lane
-  is left out of the run with ``align_error`` until the next restart, so its
-  three record buffers hold zeros.
 * The crossing finder takes its threshold compares and its differences in
   two stages, so a word that an apply catches between them is processed with
   both settings. Only the apply guard covers it.
@@ -836,3 +956,10 @@ Weaknesses found
   messages in the first 200 ns of the scan_en bench, 467 in reset_defaults). The project's runs
   judge the bench by its ``BENCH PASS`` line, and Verilator, which the sign-off command uses, runs
   in two states and reports none. The assertion is unchanged in 1.4.
+* A lane whose deserializer raises ``rx_valid`` more than two core cycles before the others, which
+  the integration rules do not allow, takes the run alone, enabled or not, and the other lanes then
+  wait in READY without ``align_error`` until the next common restart. With lane 0 not enabled and
+  8 words early, STATE reads 0x0E10 and no enabled lane can trigger. The alignment start must not
+  follow ``lane_en``, or an apply could find lanes waiting past their deskew, so the remedy is the
+  integration rule that holds a faulty lane's ``rx_rst_n`` low. dead_lane runs such a lane six words
+  early in each of its last four restarts.
