@@ -284,23 +284,36 @@ PIN_GROUPS_$(LANE) =
 PIN_GROUPS_$(TOP) = --lanes 4
 
 # Each mode's constraints are written from the routed database with the
-# built trees and the delivered wires, at SS and with the input drivers.
-# handoff_level LEVEL, FOLDER, RESULTS, VIEWS, MACRO LIBS, PERIOD
+# built trees and the delivered wires, at SS and with the input drivers. The
+# delivered SPEF is extracted from the final DEF by the open extraction that
+# sign-off's timing reads (tools/README.rst), the lane's LEF standing in for
+# each lane of the top.
+# handoff_level LEVEL, FOLDER, RESULTS, VIEWS, MACRO LIBS, PERIOD, MACRO LEFS
+run_open_layout = openroad -threads $(THREADS) -no_init -no_splash -exit
 define handoff_level
 $(2)/$(1)/$(1).gds: $(3)/6_final.gds ; $$(copy)
 $(2)/$(1)/$(1).v: $(3)/6_final.v ; $$(copy)
-$(2)/$(1)/$(1).spef: $(3)/6_final.spef ; $$(copy)
 $(2)/$(1)/$(1).lef: $(4)/$(1).lef ; $$(copy)
 $(2)/$(1)/$(1)_%.lib: $(4)/$(1)_%.lib ; $$(copy)
 
-$(2)/work/$(1)_sdc.sha: FORCE $(3)/6_final.odb $(3)/6_final.spef $(5)
+$(2)/work/$(1)_spef.sha: FORCE $(3)/6_final.def $(7)
+	@mkdir -p $$(@D)
+	@$$(STAMP) $$@ flow/write_spef.tcl flow/config.mk $(3)/6_final.def $(7)
+
+$(2)/$(1)/$(1).spef: $(2)/work/$(1)_spef.sha
+	@echo "== $(1) delivered parasitics"
+	@mkdir -p $$(@D)
+	@INPUT=$(3)/6_final.def OUTPUT=$$@ MACRO_LEFS="$(7)" $$(run_open_layout) flow/write_spef.tcl \
+	  > $(2)/work/$(1)_spef.log 2>&1 || { tail -20 $(2)/work/$(1)_spef.log; rm -f $$@; exit 1; }
+
+$(2)/work/$(1)_sdc.sha: FORCE $(3)/6_final.odb $(2)/$(1)/$(1).spef $(5)
 	@$$(STAMP) $$@ flow/write_mode_sdc.tcl flow/load.tcl flow/config.mk $(SDC_$(1)) $(SDC_SOURCES_$(1)) $(3)/6_final.odb \
-	  $(3)/6_final.spef $(5) --text "$$(LIBS_SS) $$(LAYOUT_DONT_USE) $(subst $(dquote),,$(LEVEL_$(1))) CLOCK_PERIOD=$(6)"
+	  $(2)/$(1)/$(1).spef $(5) --text "$$(LIBS_SS) $$(LAYOUT_DONT_USE) $(subst $(dquote),,$(LEVEL_$(1))) CLOCK_PERIOD=$(6)"
 
 $(2)/$(1)/$(1)_%.sdc: $(2)/work/$(1)_sdc.sha
 	@echo "== $(1) $$* constraints at $(6) ps"
 	@mkdir -p $$(@D)
-	@DESIGN=$(1) INPUT=$(3)/6_final.odb LOAD_SPEF=$(3)/6_final.spef OUTPUT=$$@ SIGNOFF_MODE=$$* CLOCK_PERIOD=$(6) \
+	@DESIGN=$(1) INPUT=$(3)/6_final.odb LOAD_SPEF=$(2)/$(1)/$(1).spef OUTPUT=$$@ SIGNOFF_MODE=$$* CLOCK_PERIOD=$(6) \
 	CLOCK_TREE_BUILT=1 SDC_FILE=$(SDC_$(1)) \
 	LIB_FILES="$$(LIBS_SS)" MACRO_LEFS= MACRO_LIBS="$(5)" $(LEVEL_$(1)) \
 	$$(run_layout) flow/write_mode_sdc.tcl 2>&1 | tee $(2)/work/$(1)_$$*_sdc.log
@@ -313,7 +326,7 @@ $(2)/$(1)/$(1)_pins.csv: $(2)/work/$(1)_pins.sha
 	@mkdir -p $$(@D)
 	python3 scripts/pin_order.py --receive-order doc/integration.rst $(PIN_GROUPS_$(1)) $(3)/6_final.def $$@
 endef
-$(foreach level,$(LANE) $(TOP),$(eval $(call handoff_level,$(level),$(HANDOFF_BASE),$(BUILD)/$(level),$(VIEWS_OF_$(level)),$(MACRO_LIBS_$(level)),$(GRADE_PERIOD_1g0))))
+$(foreach level,$(LANE) $(TOP),$(eval $(call handoff_level,$(level),$(HANDOFF_BASE),$(BUILD)/$(level),$(VIEWS_OF_$(level)),$(MACRO_LIBS_$(level)),$(GRADE_PERIOD_1g0),$(MACRO_LEFS_$(level)))))
 
 # Release 1.2 at the grade of GRADE. Only the constraints differ between the
 # grades, but each folder holds every view, so that each grade is delivered
@@ -322,8 +335,8 @@ $(foreach level,$(LANE) $(TOP),$(eval $(call handoff_level,$(level),$(HANDOFF_BA
 # only.
 handoff: $(foreach level,$(LANE) $(TOP),$(call handoff_files,$(level),$(HANDOFF)))
 
-$(eval $(call handoff_level,$(LANE),$(HANDOFF),$(RELEASE_RESULTS)/$(LANE),$(RELEASE_LANE_VIEWS),,$(GRADE_PERIOD)))
-$(eval $(call handoff_level,$(TOP),$(HANDOFF),$(RELEASE_RESULTS)/$(TOP),$(RELEASE_TOP_VIEWS),$(RELEASE_LANE_VIEWS)/$(LANE)_SS.lib $(SRAM_LIB),$(GRADE_PERIOD)))
+$(eval $(call handoff_level,$(LANE),$(HANDOFF),$(RELEASE_RESULTS)/$(LANE),$(RELEASE_LANE_VIEWS),,$(GRADE_PERIOD),))
+$(eval $(call handoff_level,$(TOP),$(HANDOFF),$(RELEASE_RESULTS)/$(TOP),$(RELEASE_TOP_VIEWS),$(RELEASE_LANE_VIEWS)/$(LANE)_SS.lib $(SRAM_LIB),$(GRADE_PERIOD),$(RELEASE_LANE_VIEWS)/$(LANE).lef $(SRAM_LEF)))
 
 # The pin order must fail on a routed lane whose first two receive pins trade
 # places, and on that failure alone.

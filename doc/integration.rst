@@ -356,11 +356,14 @@ match it exactly. Each session therefore runs three times, with its own toleranc
   reference pin that sign-off's session of that mode and corner chose (its ``effective.sdc``;
   scripts/checks/swap_reference_pins.py), the figures must agree within 1 ps. This shows that the
   delivered netlist, Liberty and constraints time the layout as sign-off does.
-* On the same extraction with the delivered SDC as it stands, within 2% of the period. The gap is
-  what the delivered choice of reference pins moves.
+* On the same extraction with the delivered SDC as it stands, also within 1 ps, because the
+  integrators time the top with that file. The delivered choice of reference pins may move a slack
+  by no more. ``make check-handoff-budget-fault`` (every late port budget of the func SDC 3 ps
+  larger) shows this bound failing where 2% of the period would pass.
 * On the delivered SPEF, within 2% of the period, 20 ps at 1.0 GHz and 18.2 ps at 1.1 GHz. The
-  delivered SPEF is the layout's own extraction, which gives the top more wire capacitance than
-  sign-off's extraction, so its slacks are lower.
+  delivered SPEF is extracted from the final DEF by OpenROAD with the platform's rules, as
+  sign-off's is, but with the technology's own via resistances, where sign-off sets its own. Its
+  slacks are therefore a few ps higher on long paths, most on the reset paths across the top.
 
 The check also fails when one of the 20 delivered files is missing, when the top's GDS or the lane's
 LEF or Liberty differs from the file that the report lists among its inputs, or when a mode's SDC
