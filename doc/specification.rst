@@ -391,7 +391,8 @@ crosses into core_clk through a trg_sync.
 
 The reader starts in the first core cycle in which the synchronized write pointer shows one entry,
 and from then on reads one word every cycle. A word therefore stays two to three cycles in the FIFO
-at any phase and is read at least one cycle before it is overwritten. When the rx_clk and core_clk
+at any phase, one cycle less when the rx_clk and core_clk edges coincide within their jitter (see
+the front end table below), and is read at least one cycle before it is overwritten. When the rx_clk and core_clk
 edges nearly coincide, the synchronizer can show a pointer update one cycle late. The reader then
 reads through the cycle without a visible entry, because that word was written well before.
 

@@ -33,8 +33,8 @@ phase within the jitter of 500 ps or of 0 ps can give either, and the model
 then runs with both (see Exact outcomes). The alignment start follows the
 interface in these cycles. Each lane that joins a run presents its words with
 a lag of its own, the cycles that the start waited beyond the latest read
-delay of the run. With every lane enabled and raising ``rx_valid`` on the same
-word the lag is 0. A trigger names the word of the triggering lane, and a
+delay of the run. With every lane raising ``rx_valid`` on the same word the
+lag is 0. A trigger names the word of the triggering lane, and a
 record that spans two runs with different lags shows the earlier run shifted
 by the difference, as the RTL does.
 
@@ -386,14 +386,13 @@ Restart Lanes enabled      Lane 3                        Expected
 ======= ================== ============================= =================================
 1       0 to 2             one cycle late                joins, in step in the record
 2       0 to 2             one cycle and one word late   joins, its words one word off
-3       0, 1 and 3         one cycle late, enabled       every lane joins (1.0 behaviour)
+3       0, 1 and 3         one cycle late, enabled       every lane joins
 4       0 to 2             one cycle and two words late  ``align_error``, out of the record
 5       0 to 2             one cycle and four words late stays in READY, out of the record
 ======= ================== ============================= =================================
 
-On the 1.0 RTL the start leaves on the last enabled lane alone, so lane 3
-fails in the first restart already and the first STATE read shows lanes 0 to
-2 alone in the run. ``make eco-bench-fault`` requires exactly that failure.
+The enables take no part in the start, so restarts 1 and 3 differ only in
+which lanes the qualifier counts.
 
 Reset rules
 -----------
@@ -478,13 +477,11 @@ Left unchecked:
 
 * An apply cut by a ring reset within 30 cycles of its request, where either
   outcome passes.
-* A lane that is not enabled and whose rx phase lies within its jitter of 0
-  or 500 ps. Its read cycle is not fixed, and no run has one.
-* The trigger latency figure of a run with a lane not enabled. Only the
-  workload run prints FIGURE lines, and its lanes are all enabled. Every
-  trigger of every run is still held to 26 cycles by the testbench.
-* ``late_ready`` now expects the 1.1 start and fails on the 1.0 RTL, which the
-  extra bench of the sign-off configurations still runs.
+* A lane late by one rx phase whose phase lies within its jitter of 0 or
+  500 ps. Its read cycle is not fixed, and no run has one.
+* The trigger latency figure of a run that starts at the deskew limit, such
+  as dead_lane. Only the workload run prints FIGURE lines. Every trigger of
+  every run is still held to 26 cycles by the testbench.
 * Which value a write cut by a ring or core reset leaves in its register.
   The interface leaves it open, so the runs compare the write after it.
 * Resets in shift mode, and resets shorter than their minimum.
@@ -567,8 +564,7 @@ with and without the fallback, nine and ten strobe edges in one word, the DFE
 recurrence, the ``BITSIG`` CRC against the standard check value, the mask
 correction by the previous decision, a burst window from a 2 tCK preamble,
 a window that outlasts an apply unless the matcher restarts, alignment on
-valid word 3, a lane that is not enabled and fails to align two words after
-the others, and a trigger with its record and re-arm. Each check was seen to
+valid word 3, a lane that fails to align two words after the others, and a trigger with its record and re-arm. Each check was seen to
 fail on a changed input.
 
 Mutants and coverage
@@ -929,8 +925,8 @@ Open points
 
 * The ring bounds above are estimates. A ring slower than 400 cycles a
   command would show as a mismatch in a read of a live value.
-* The model counts words, so a lane that is not enabled may reach READY after
-  the enabled lanes only by a later word. late_ready gives every lane the
+* The model counts words, so a lane may reach READY after the others only by
+  a later word. late_ready gives every lane the
   same rx phase, so that a word count equals a cycle count, and the lane
   that comes late comes by whole words. A later rx phase alone, which the
   integration rule allows, is not modelled.
