@@ -614,6 +614,83 @@ SRAM row and its rows at 51.0%; the drop (top at most 1.33%, lane VSS 0.25%) and
 the fixes above. The reviewer did not check core_clk skew over the hierarchy, the capture table of the
 four placed lanes and the lane's VDD drop, which the release run measures.
 
+Review of the alignment start
+-----------------------------
+
+The alignment start of release 1.5 (RUN-7 below, Thimbleberry-TRG interface, section Alignment) was
+reviewed by a reviewer who had no part in it and had only the requirements, the specification and
+the interface. The reviewer worked lanes late by one to five cycles, a deserializer that never
+raises rx_valid, a lane that restarts alone, common restarts, rx resets of every lane, ring and
+core resets alone and together, applies that change lane_en or dqs_lane, and the latency, and
+found no cycle in which the start rule itself fails. The faults were in what surrounds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 14 7 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+     - Result
+   * - R8-1
+     - The integration rules gave no low of rx_valid after a core reset. A deserializer that raises
+       rx_valid two rx edges after core_rst_n rises can have its first high word written first,
+       before the write side leaves its reset, so the lane sees no pin low and stays in WAIT_LOW.
+     - moderate
+     - Integration rule: after a core reset, as after an rx reset, the common low holds at least
+       four words after the last release.
+     - ``bring_up``
+     - passed
+     - passes in the release run of commit 56f23c1, with the low of four words after the release
+   * - R8-2
+     - Since lane_en no longer takes part in the start, the host had no documented way to keep a
+       faulty deserializer out of the run. One whose rx_valid toggles starts runs of its own, and
+       the good lanes then fail with align_error.
+     - moderate
+     - Integration rules: holding a lane's rx_rst_n low keeps it in WAIT_LOW and out of every
+       start, and the host has every deserializer restart together when STATE shows a lane ready
+       and not running or a lane sets underflow.
+     - documents only
+     - done
+     - no run
+   * - R8-3
+     - The specification's unit table put align_ready and status_run in the lane input register of
+       word k + 15. Built so, status_run would fall 9 cycles after the lanes are ready, and every
+       lane would fail its window.
+     - moderate
+     - The table says that both follow the alignment state through one register at the lane port,
+       and that the align control takes them straight from the lane ports, as the RTL does.
+     - documents only
+     - done
+     - no run
+   * - R8-4
+     - No run started at the deskew limit, where every running lane holds 2 words and the latency
+       to trig_pulse is longest.
+     - minor
+     - ``dead_lane`` starts lanes 0, 2 and 3 at the deskew limit with lane 1 silent and triggers.
+     - ``dead_lane``
+     - passed
+     - passes in the release run of commit 56f23c1; its latency is not printed (test plan, Left unchecked)
+   * - R8-5
+     - Ambiguous text: the cycle at the lane ports in which a start is taken, a start in the cycle
+       of an invalid word, a second pulse two cycles after the first, and "after the release" with
+       staggered rx resets.
+     - minor
+     - Interface, sections Alignment, Where requests meet and Integration rules, state each.
+     - documents only
+     - done
+     - no run
+
+Worked and found sound: lanes late by 1 or 2 cycles join; late by 3 or 4 they set align_error; late
+by 5 or more they wait in READY and never join out of step; a silent deserializer leaves the others
+at most 2 words of deskew; a lone pin low followed by a common restart; a lone rx reset under the
+common low; all lanes restarting from RUN; ring reset alone and with core reset; applies that change
+lane_en or dqs_lane; the record and trigger of lanes in one run. A rx clock that stops and restarts
+with a new phase was left as the interface states it (the reader waits again for one visible entry).
+
 Findings of the runs
 --------------------
 
@@ -692,3 +769,16 @@ and covered by the run that found it.
      - passed
      - 284 of 284 branches in the release run of commit a850fdd; fails on a shadow bank that
        clears on the gate
+   * - RUN-7
+     - After a core reset ``TRIG_CFG`` is 0, so no lane was enabled and the align control sent no
+       start while the lanes passed their deskew in READY. The host's apply that enabled them
+       brought the start thousands of cycles later, every lane set ``align_error``, and no trigger
+       came until the deserializers restarted again. An apply that took a dead lane out of
+       ``lane_en`` did the same to the lanes that waited for it.
+     - serious
+     - The align control starts every lane in READY while no lane runs, once all four are ready or
+       one has been ready for three cycles, and ``lane_en`` takes no part (release 1.5, commit
+       42dd910). Review R8-1 to R8-5.
+     - ``bring_up``, ``dead_lane``, the four-state run
+     - passed
+     - both cases fail on the RTL of commit ecc2077 and pass on 1.5 (release run of commit 56f23c1)

@@ -374,28 +374,28 @@ failing. The
 sessions run in OpenROAD, as sign-off's do, because the layout tool reads output budgets against
 the early arrival at their reference pin (tools/README.rst).
 
-In the release run of commit a850fdd every delivered file was present, and the read-back of the
-top at 1.0 GHz gave these figures (runs/release_1_4.rst):
+In the release run of commit 56f23c1 every delivered file was present, and the read-back of the
+top at 1.0 GHz gave these figures (runs/release_1_5.rst):
 
 ============ ======= ============ ============= ============= ==============
 Mode, corner Slack   Sign-off     Sign-off SPEF Sign-off SPEF Delivered SPEF
                                   and pins      and delivered and SDC
                                                 SDC
 ============ ======= ============ ============= ============= ==============
-func, SS     setup   +106.06 ps   +106.06 ps    +105.87 ps    +107.22 ps
-func, SS     hold    +33.29 ps    +33.29 ps     +33.29 ps     +33.70 ps
-func, FF     setup   +251.27 ps   +251.27 ps    +251.27 ps    +252.77 ps
-func, FF     hold    +11.63 ps    +11.63 ps     +11.63 ps     +12.21 ps
-shift, SS    setup   +869.11 ps   +869.11 ps    +869.11 ps    +862.29 ps
-shift, SS    hold    +33.29 ps    +33.29 ps     +33.29 ps     +33.70 ps
-shift, FF    setup   +948.10 ps   +948.10 ps    +948.10 ps    +945.22 ps
-shift, FF    hold    +11.63 ps    +11.63 ps     +11.63 ps     +12.21 ps
+func, SS     setup   +116.05 ps   +116.05 ps    +116.05 ps    +116.43 ps
+func, SS     hold    +30.48 ps    +30.48 ps     +30.48 ps     +30.60 ps
+func, FF     setup   +239.31 ps   +239.31 ps    +239.31 ps    +239.74 ps
+func, FF     hold    +11.85 ps    +11.85 ps     +11.85 ps     +12.12 ps
+shift, SS    setup   +772.59 ps   +772.59 ps    +772.59 ps    +777.69 ps
+shift, SS    hold    +30.48 ps    +30.48 ps     +30.48 ps     +30.60 ps
+shift, FF    setup   +895.59 ps   +895.59 ps    +895.59 ps    +901.61 ps
+shift, FF    hold    +11.85 ps    +11.85 ps     +11.85 ps     +12.12 ps
 ============ ======= ============ ============= ============= ==============
 
-The delivered reference pin moves func setup at SS by 0.19 ps, on the path from ``hist_ready`` to
-``u_readout.credit[2]``. The largest gap on the delivered SPEF is 6.82 ps, on the path to
-``u_lane0/core_rst_n`` in shift at SS, which runs through six buffers across the top. At 1.1 GHz the
-same run gave +15.06 ps of func setup at SS in sign-off and on the swapped copy.
+The delivered SDC gives sign-off's slack on sign-off's extraction in every row. The largest gap on
+the delivered SPEF is 6.02 ps, on the reset path to ``u_lane0/core_rst_n`` in shift at FF, which runs
+through eight buffers across the top. At 1.1 GHz the same run gave +25.05 ps of func setup at SS in
+sign-off and in both runs on sign-off's extraction.
 
 Open sign-off items
 -------------------
@@ -413,7 +413,12 @@ and are joined to them with no wire:
 
 ``make check-abutted`` stands in for both. It passes when each of the 524 top pins lies on its lane
 pin, on the same layer, with no other load, and each of the 130 receive inputs of the lane other
-than ``rx_clk`` meets one buffer or delay cell. On the reference build at commit a1eed16 it found
+than ``rx_clk`` meets one buffer or delay cell. It also reads the top's whole sign-off run at each
+grade and fails unless each corner's ``parasitics`` item counts exactly the 524 receive nets and the
+``port_buffers`` item exactly the 520 receive inputs, each set found again from sign-off's own SPEF
+and netlist (scripts/checks/pending_items.py). The ``parasitics`` items are the corners, so the
+pending row cannot name the nets itself. ``make check-pending-fault`` plants a lost wire on
+``hist_data[3]`` and an unbuffered ``trig_pulse`` in copies of the run, and both are found. On the reference build at commit a1eed16 it found
 524 of 524 and 130 of 130, and ``make check-abutted-fault`` (lane 1 lifted 1 um off the die edge)
 found 393 of 524. The delivered SPEF gives each of these nets a small resistance and capacitance between the two
 pins (7.5 ohm and 0.027 fF on ``rx_data0[0]``), so a session on the delivered views finds no

@@ -1,6 +1,67 @@
 Thimbleberry-TRG release notes
 ==============================
 
+Release 1.5
+-----------
+
+Release 1.5 mends the alignment start of 1.4 and holds the project's own checks to their targets
+again. The lane's RTL, layout and views are those of 1.4, and the top is laid out anew from its RTL
+by the same flow. The figures are those of the whole ``make signoff`` run on a clean clone of commit
+56f23c1 (runs/release_1_5.rst).
+
+Changes
+~~~~~~~
+
+* The align control starts every lane in READY while no lane reports status_run, once all four
+  lanes report align_ready or one has reported it for three cycles. ``TRIG_CFG.lane_en`` takes no
+  part. After a core reset and the deserializers' common restart the lanes run at once, and the
+  host's later apply finds them running. In 1.4 they waited in READY for an enable, and the start
+  that the apply brought found each past its deskew, so every lane set align_error and no trigger
+  came (runs/align_start_1_5.rst, design review RUN-7 and R8-1 to R8-5).
+* Cases bring_up and dead_lane in the extra benches of both levels. Both fail on the 1.4 RTL.
+* The delivered SDC must give sign-off's slack within 1 ps on sign-off's own extraction, with the
+  delivered reference pins as with sign-off's. The delivered SPEF is extracted by the open
+  extraction that sign-off's timing reads, from the final DEF (tools/README.rst).
+* ``make check-abutted`` reads the top's sign-off report at both grades and fails unless the items
+  of the two 'tool:' rows are exactly the 524 receive nets and the 520 receive inputs.
+* The four-state run programs the lanes, takes a trigger and a whole readout, and runs on the RTL and
+  on the synthesized and routed netlists.
+* Interface and specification: the alignment start, the integration rules after a core reset and
+  for a faulty deserializer, and the corrected latency range of 21 to 25 cycles.
+* Release 1.4 stays buildable at commit ecc2077.
+
+Figures
+~~~~~~~
+
+====================================== ==================== ==================== ==================== ====================
+Figure                                 1.5 at 1.0 GHz       1.5 at 1.1 GHz       1.4 at 1.0 GHz       1.4 at 1.1 GHz
+====================================== ==================== ==================== ==================== ====================
+trg_lane verdict                       SIGNOFF PASS         SIGNOFF PASS         SIGNOFF PASS         SIGNOFF PASS
+trg_top verdict                        OPEN, two tool items OPEN, two tool items OPEN, two tool items OPEN, two tool items
+Top cells synthesized, routed          6,139, 10,225        the same             6,154, 10,378        the same
+Top's own cell area, routed            1,468.8 um2          the same             1,460.0 um2          the same
+Power at TT, top (SRAMs at 4 mW)       92.66 mW             100.68 mW            92.62 mW             100.63 mW
+Setup slack at SS, lane and top        +48.8, +116.1 ps     +34.4, +25.1 ps      +48.8, +106.1 ps     +34.4, +15.1 ps
+Hold slack at FF, lane and top         +5.9, +11.8 ps       +5.9, +11.8 ps       +5.9, +11.6 ps       +5.9, +11.6 ps
+Flat timing, setup SS and hold FF      +87.8, +7.2 ps       +25.1, +7.2 ps       +97.0, +7.2 ps       +16.7, +7.2 ps
+core_clk skew, insertion, hierarchy    52.9, 458.9 ps       the same             46.5, 437.7 ps       the same
+IR drop at the assumed bumps, top      0.80%                0.88%                0.80%                0.87%
+IR drop, bump grid moved, worst        0.815%               0.895%               0.812%               0.891%
+SLVT share, top                        7.4%                 the same cells       6.3%                 the same cells
+Mutants top, all and control           93.3%, 70%           the same             93.3%, 70%           the same
+====================================== ==================== ==================== ==================== ====================
+
+The lane's figures equal those of 1.4 in every row of the 1.4 table below.
+
+Costs and open items:
+
+* The lane's mutants stay at 29 of 30 over all modules, with the equivalent survivor of 1.4.
+* The top's control mutants are caught at 70.0%, exactly their bar.
+* A deserializer that raises rx_valid more than two cycles before the others takes the run alone
+  (test plan, Weaknesses found).
+* Flat setup at SS at 1.0 GHz falls from +97.0 to +87.8 ps and core_clk skew rises to 52.9 ps with
+  the new top layout. The synchronizer MTBF was not computed again for it.
+
 Release 1.4
 -----------
 

@@ -97,3 +97,8 @@ trg_lane release 1.4 run of commit a850fdd at 1.0 GHz (make signoff clean clone)
 trg_lane release 1.4 run of commit a850fdd at 1.1 GHz (make signoff clean clone),34.4,0.0,5.9,,0,5470.6
 trg_top release 1.4 run of commit a850fdd at 1.0 GHz (make signoff clean clone),106.1,0.0,11.6,,0,1460.0
 trg_top release 1.4 run of commit a850fdd at 1.1 GHz (make signoff clean clone),15.1,0.0,11.6,,0,1460.0
+trg_top trial of commit 42dd910 at 1.0 GHz (make signoff in the session's build; hand-off read-back failed on the delivered SPEF),116.1,0.0,11.8,,0,1468.8
+trg_lane release 1.5 run of commit 56f23c1 at 1.0 GHz (make signoff clean clone),48.8,0.0,5.9,,0,5470.6
+trg_lane release 1.5 run of commit 56f23c1 at 1.1 GHz (make signoff clean clone),34.4,0.0,5.9,,0,5470.6
+trg_top release 1.5 run of commit 56f23c1 at 1.0 GHz (make signoff clean clone),116.1,0.0,11.8,,0,1468.8
+trg_top release 1.5 run of commit 56f23c1 at 1.1 GHz (make signoff clean clone),25.1,0.0,11.8,,0,1468.8
