@@ -138,9 +138,9 @@ the mutants at the top under the sign-off command, takes the lane through
 global placement with its equivalence proof, places both levels, holds them
 to the floorplan and scan targets, and runs the early sign-off checks on both
 placed levels. The bench runs on the copy of rtl/ and tb/ that `make eco-src` makes. A clean
-clone of commit 56f23c1, the release run's, passed `.ci/run` in 19.2 minutes (1,152 s) with no
-environment but PATH, HOME (empty) and CI, while the release run shared the machine. Later commits
-add records only.
+clone of commit d5a920b passed `.ci/run` in 13.4 minutes (806 s) with no environment but PATH,
+HOME (empty) and CI, and commit 56f23c1, the release run's, in 19.2 minutes (1,152 s) while the
+release run shared the machine. Later commits add records only.
 
 The whole build and sign-off:
 
