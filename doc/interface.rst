@@ -197,9 +197,10 @@ A lane in READY takes ``align_start`` only when it has read 3 to 5 valid words
 by then. At the lane ports, ``align_ready`` is 1 from the cycle after valid
 word 0 is read, and ``align_start`` is taken when ``align_ready`` has been 1
 for 2 to 4 cycles, the cycle in which ``align_start`` is at the port included.
-``align_ready`` and ``status_run`` each leave the lane's alignment state
-through one register. A lane with more than 5 sets its sticky ``align_error`` bit, does not start,
-and returns to WAIT_LOW. This happens to a lane whose valid word 0 came more
+``status_run`` changes one cycle later than ``align_ready`` would: it falls
+at the lane port two cycles after the word that ends the run is read. A lane
+with more than 5 sets its sticky ``align_error`` bit, does not start, and
+returns to WAIT_LOW. This happens to a lane whose valid word 0 came more
 than 2 cycles before the start was due, and to a lane left waiting in READY
 when the running lanes leave RUN through a forced low or an underflow. A lane
 that reaches READY one or two cycles after the start was due is found with one

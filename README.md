@@ -21,11 +21,8 @@ runs/img/trg_lane_eco_cells.png (1.1 build of commit 1e866a0).
 
 ## Status
 
-This is release 1.5: the alignment start of 1.4 mended, with the lane, its layout and its views
-unchanged and the top laid out anew from its RTL in the same flow. After a core reset TRIG_CFG is 0,
-and the align control of 1.4 started the lanes only once every enabled lane was ready, so the lanes
-waited in READY past their deskew, and the host's apply that enabled them brought a start that every
-lane refused with align_error. The top now starts every lane in READY while no lane runs, and
+This is release 1.5. The lane, its layout and its views are those of 1.4, and the top is laid out
+anew from its RTL in the same flow. The top starts every lane in READY while no lane runs, and
 lane_en takes no part (Thimbleberry-TRG interface, section Alignment; runs/align_start_1_5.rst;
 doc/release_notes.rst). Two new cases, bring_up and dead_lane, fail on the 1.4 RTL and pass. The
 project's checks that were weaker than their targets are held to them again: the delivered SDC
