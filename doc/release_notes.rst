@@ -49,6 +49,7 @@ IR drop at the assumed bumps, top      0.80%                0.88%               
 IR drop, bump grid moved, worst        0.815%               0.895%               0.812%               0.891%
 SLVT share, top                        7.4%                 the same cells       6.3%                 the same cells
 Mutants top, all and control           93.3%, 70%           the same             93.3%, 70%           the same
+Chip MTBF at SS                        1e54.3 years         1e47.3 years         1e56.6 years         1e49.5 years
 ====================================== ==================== ==================== ==================== ====================
 
 The lane's figures equal those of 1.4 in every row of the 1.4 table below.
@@ -60,7 +61,9 @@ Costs and open items:
 * A deserializer that raises rx_valid more than two cycles before the others takes the run alone
   (test plan, Weaknesses found).
 * Flat setup at SS at 1.0 GHz falls from +97.0 to +87.8 ps and core_clk skew rises to 52.9 ps with
-  the new top layout. The synchronizer MTBF was not computed again for it.
+  the new top layout. The chip's synchronizer MTBF at SS falls from 1e56.6 to 1e54.3 years at
+  1.0 GHz and from 1e49.5 to 1e47.3 years at 1.1 GHz, because the top's core reset release has about
+  30 ps less resolution time (runs/mtbf.rst, computed on the build of the release run).
 
 Release 1.4
 -----------

@@ -258,8 +258,8 @@ Synchronizer MTBF
 Each crossing that its protocol does not hold stable passes a two-flop synchronizer: the three Gray
 write pointer bits of each FIFO, the request and acknowledge of each ring node and of the ring
 master's apply, and the first stage of each reset synchronizer, whose release can fall near a clock
-edge. Synthesis maps the data synchronizers to SDFHx1 and the reset synchronizers to DFFASRHQNx1
-with the reset on SETN. The MTBF is ``exp(t_r / tau) / (T0 f_clk f_data)``, with tau and T0 fitted
+edge. Synthesis maps the data synchronizers to SDFHx1, which repair may upsize to SDFHx2, and the reset
+synchronizers to DFFASRHQNx1 with the reset on SETN. The MTBF is ``exp(t_r / tau) / (T0 f_clk f_data)``, with tau and T0 fitted
 to transient runs of the kit's schematic cell netlists and ``t_r`` the stage-one to stage-two setup
 slack of the routed layout at SS, which still holds the setup uncertainty and the derates. The data
 rates are bounds: half and a quarter of rx_clk for the pointer bits, half of ring_clk for a
@@ -270,17 +270,19 @@ failure rates of four lanes and the top.
 Synchronizer                              Cell        f_data         Least t_r  MTBF at      MTBF at
                                                                      at 1.1 GHz 1.0 GHz, SS  1.1 GHz, SS
 ========================================= =========== ============== ========== ============ ============
-FIFO write pointer bit, rx_clk to core    SDFHx1      250 or 500 MHz 744 ps     1e68 years   1e59 years
-ring request into core_clk                SDFHx1      50 MHz         759 ps     1e70 years   1e61 years
-acknowledge into ring_clk                 SDFHx1      50 MHz         9,546 ps   1e918 years  1e918 years
-reset release into core_clk or rx_clk     DFFASRHQNx1 1 kHz          724 ps     1e54 years   1e47 years
-reset release into ring_clk               DFFASRHQNx1 1 kHz          9,602 ps   1e729 years  1e729 years
+FIFO write pointer bit, rx_clk to core    SDFHx1      250 or 500 MHz 770 ps     1e71 years   1e62 years
+ring request into core_clk                SDFHx1      50 MHz         761 ps     1e71 years   1e62 years
+acknowledge into ring_clk                 SDFHx2      50 MHz         9,546 ps   1e876 years  1e876 years
+reset release into core_clk or rx_clk     DFFASRHQNx1 1 kHz          727 ps     1e54 years   1e47 years
+reset release into ring_clk               DFFASRHQNx1 1 kHz          9,603 ps   1e729 years  1e729 years
 chip, four lanes and the top                                                    1e54 years   1e47 years
 ========================================= =========== ============== ========== ============ ============
 
-The fits at SS give tau 4.46 ps and T0 1.62 ps for SDFHx1 on D, and tau 5.66 ps and T0 6.74 ps for
-DFFASRHQNx1 on the release of SETN. The figures are those of the release run of 1.3. At TT the chip
-comes to 1e91 years at 1.0 GHz and 1e80 years at 1.1 GHz. A core-rate synchronizer would reach
+The fits at SS give tau 4.46 ps and T0 1.62 ps for SDFHx1 on D, tau 4.67 ps and T0 1.26 ps for
+SDFHx2, and tau 5.66 ps and T0 6.74 ps for DFFASRHQNx1 on the release of SETN. The cell column
+gives the first stage of the worst synchronizer of each row. The figures are those of the release run
+of 1.5 at SS, and TT was last worked out for 1.3 (1e91 years at 1.0 GHz and 1e80 years at 1.1 GHz).
+A core-rate synchronizer would reach
 1,000 years with about 170 ps of resolution time at SS. The figures assume a uniform phase between
 rx_clk and core_clk; a phase that stays at the window, which the common reference allows, raises the
 pointer bits' failure rate by about 400 for 1 ps rms of jitter. The fits use the schematic netlists

@@ -155,3 +155,28 @@ DFFASRHQNx1. The least resolution times at 1.1 GHz and SS are 764.5 ps for the l
 759.5 ps for the top's and 756.4 ps for the top's core reset release, whose SLVT second stage sets
 the chip figure. The chip comes to 1e56.6 years at 1.0 GHz and 1e49.5 years at 1.1 GHz at SS. TT was
 not run for 1.4.
+
+Release 1.5
+-----------
+
+The top of 1.5 is a new layout, so ``mtbf.py`` ran on the netlists and sign-off timing of the
+release run of commit 56f23c1 (runs/release_1_5.rst), in its build folder. The five SS sweeps were
+run again in a folder outside the checkout and gave the fits of 1.4 to the last digit. Repair again
+chose SDFHx2 for the first stage of both of the top's ring acknowledge synchronizers and for the
+second stage of its ring request synchronizer. The least resolution times at 1.1 GHz and SS are
+770.2 ps for a lane FIFO pointer bit, 761.0 ps for the top's ring request and 726.8 ps for the top's
+core reset release, whose SLVT second stage again sets the chip figure.
+
+======================================= ========== ========== ======== ========
+Synchronizer                            t_r at 1.0 t_r at 1.1 SS 1.0   SS 1.1
+======================================= ========== ========== ======== ========
+top u_core_reset_sync                   817.8 ps   726.8 ps   54.4     47.4
+top u_ring_reset_core_sync              827.4 ps   736.4 ps   55.1     48.1
+top u_ring_master.u_node.u_request_sync 852.0 ps   761.0 ps   70.6     61.7
+lane u_core_rst_sync                    870.2 ps   779.2 ps   58.4     51.4
+chip, four lanes and the top                                  54.3     47.3
+======================================= ========== ========== ======== ========
+
+The chip comes to 1e54.3 years at 1.0 GHz and 1e47.3 years at 1.1 GHz at SS (1.4: 1e56.6 and
+1e49.5). The top's core reset release lost about 30 ps of resolution time in the new layout. TT was
+not run for 1.5.

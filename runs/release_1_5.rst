@@ -92,6 +92,9 @@ port budget of the func SDC 3 ps larger) failed the 1 ps bound at -3.00 ps, as i
 The routed netlists of both levels were proved equal to the 1.5 RTL by the equivalence checker
 (``speed-equivalence-final-top`` and ``-lane``, both EQUIVALENT).
 
-Not run in this release: the synchronizer MTBF of the new top (runs/mtbf.rst keeps the figures of
-1.4), and ``make rtl-equivalence-1-2``, ``-1-2-top`` and ``-1-3``, which run outside ``make
-signoff``. The top's comparison with 1.2 would now also find align_start changed.
+The synchronizer MTBF was worked out after the run on the netlists and sign-off timing in its build
+folder (runs/mtbf.rst, section Release 1.5): the chip comes to 1e54.3 years at 1.0 GHz and 1e47.3
+years at 1.1 GHz at SS.
+
+Not run in this release: ``make rtl-equivalence-1-2``, ``-1-2-top`` and ``-1-3``, which run outside
+``make signoff``. The top's comparison with 1.2 would now also find align_start changed.

@@ -46,12 +46,11 @@ aims:
 * A deserializer that raises rx_valid more than two cycles before the others, against the
   integration rules, takes the run alone and holds the other lanes out until the next common
   restart. The remedy is to hold its rx_rst_n low (test plan, Weaknesses found).
-* The synchronizer MTBF of the new top was not computed again. The figure below is that of 1.4,
-  whose synchronizers are the same cells (runs/mtbf.rst).
 
 The figures below are from one `make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=4` on a
 clean clone of commit 56f23c1 (109.4 minutes, make exit 0; runs/release_1_5.rst,
-runs/signoff.csv) for 1.5, and of commit a850fdd for 1.4. Later commits add records only.
+runs/signoff.csv) for 1.5, and of commit a850fdd for 1.4. Later commits add records only. The 1.5
+MTBF row was worked out after that run from the netlists and timing in its build folder.
 
 | Target | Specification | 1.5 at 1.0 GHz | 1.5 at 1.1 GHz | 1.4 at 1.0 GHz | 1.4 at 1.1 GHz | Run |
 |---|---|---|---|---|---|---|
@@ -79,7 +78,7 @@ runs/signoff.csv) for 1.5, and of commit a850fdd for 1.4. Later commits add reco
 | Scan chains, shift through every chain | within 10% of the mean | lane 4 x 1,614 to 1,615, top's own 515 to 516; every chain shifts | the same | the same lengths | the same | `make checks` |
 | Four-state run, trigger and readout | no control output unknown | RTL, synthesized and routed netlists, 0 of 16 items failed | | RTL, no trigger | | `make checks` |
 | Hand-off read-back on sign-off's extraction | within 1 ps | 0.00 ps, delivered SPEF within 6.02 ps | 0.00 ps, delivered SPEF within 6.02 ps | 0.19 ps | | `make check-handoff` |
-| Synchronizer MTBF, chip, at SS | | 1e56.6 years (1.4, not rerun) | 1e49.5 years (1.4, not rerun) | 1e56.6 years | 1e49.5 years | runs/mtbf.rst |
+| Synchronizer MTBF, chip, at SS | | 1e54.3 years | 1e47.3 years | 1e56.6 years | 1e49.5 years | runs/mtbf.rst |
 
 Costs against release 1.4:
 
