@@ -39,6 +39,9 @@ stand-in found their items to be exactly the receive nets and inputs at both gra
     PASS pending_items build/signoff_full_1g1/trg_top: the open items are the 524 receive nets and the 520 receive inputs
 
 Each corner's ``parasitics`` item read 524 of 12,285 loaded nets, and ``port_buffers`` 520 ports.
+The two rows were tried again after the run with ``signoff run signoff/trg_top.toml --only
+parasitics,electrical`` (sign-off command 1.6d) on this run's build, in a folder of its own. They
+failed with the same counts, and every other item of the two checks passed.
 Every goal passed at both levels, the die areas of 1.4 among them, and the frozen check held both
 levels to 1.3's pin order. The lane's figures equal those of the release run of 1.4 in every field
 of the report. The lane's mutants came to 29 of 30 over all modules and 18 of 20 in control logic,
