@@ -1864,6 +1864,71 @@ def dead_lane():
 RUNS += [bring_up, dead_lane]
 
 
+# STICKY OVERFLOW ACROSS A CORE RESET AND GAPS ACROSS WORDS WITHOUT EDGES
+
+def overflow_reset():
+    """Lane 0 is DQS and toggles on every sample, sixteen edges a word, for 900 words around a core reset, while
+    every lane runs. Before the reset lane 0's STATUS shows edge_overflow. The reset clears it, and the lanes then
+    wait with rx_valid held high, so no word reaches the strobe timer and every lane's STATUS reads 0 after it: a
+    timer or a flag that kept its overflow through the reset shows as bit 8."""
+    traffic = ExactTraffic(2800, 2626, [STROBE_LOW if l == 0 else DQ_REST for l in range(LANES)])
+    case = Case("overflow_reset", traffic, phases=(250, 500, 750, 0), jitter=5)
+    for node in range(1, 5):
+        case.write(SETUP, node, THR_HYST, 0x91 << 8 | 0x6F)
+    traffic.restart(0, 16)
+    for n in range(16 * 200, 16 * 1100):
+        traffic.put(0, n, [STROBE_HIGH if n % 2 else STROBE_LOW])
+    before = case.read(300, 1, STATUS, note="lane 0 status in the overflow")
+    case.reset(1000, 1, 8, flags=1)
+    after = [case.read(1000, l + 1, STATUS, note="lane %d status after the core reset" % l) for l in range(LANES)]
+
+    def check(outcome):
+        if not before.expected[2] & 1:
+            raise ModelError("overflow_reset: the toggles did not set edge_overflow before the reset")
+        for op in after:
+            if op.expected[2] or op.expected[3]:
+                raise ModelError("overflow_reset: %s reads %02x%02x, expected 0000" % (
+                    op.note, op.expected[2], op.expected[3]))
+
+    case.checks.append(check)
+    return case
+
+
+def gap_idle_words():
+    """Lane 2 is DQS with the 4 tCK preamble (pattern 0x0A under mask 0xFF), which needs four low UIs before its
+    first rising edge. In each block the strobe falls on sample 12 of a word, after a high of four UIs, and the
+    preamble's first rising edge comes on sample 2 of a later word, with one and then four words without a
+    strobe edge between them. The gap is then at least 176 eighths, eight UIs, and the preamble matches. A gap
+    that left out the words without an edge would be 48 eighths, three UIs, and would keep the high UI of the
+    fall in bit 7 of the history, so that no window opens. A probe on lane 1 one sample after each opening is an
+    event, and the second one triggers."""
+    dqs = 2
+    traffic = ExactTraffic(560, 2727, [STROBE_LOW if l == dqs else DQ_REST for l in range(LANES)])
+    case = Case("gap_idle_words", traffic, phases=(250, 500, 750, 0), jitter=5)
+    uis = 10
+    for node in range(1, 5):
+        case.write(SETUP, node, THR_HYST, 0x91 << 8 | 0x6F)
+    box_rectangle(case, dqs, 0, 0, 200)
+    case.program(SETUP, dqs=dqs, taps=[0] * LANES, burst_uis=uis, events=2, preamble=4)
+    traffic.restart(0, 16)
+
+    word = 318
+    for empty in (1, 4):
+        fall = 16 * word + 12
+        first = 16 * (word + empty + 1) + 2
+        opening = first + 8
+        counted = [opening + 2 + 2 * i for i in range(uis)]
+        place_edges(traffic, dqs, [fall - 8, fall] + [first + 2 * i for i in range(5)] + counted)
+        traffic.put(1, opening + 1, [PROBE])
+        last = word + empty + 1
+        word = last + 8
+    case.plan(last, 1)
+    return case
+
+
+RUNS += [overflow_reset, gap_idle_words]
+
+
 def main():
     root = os.path.join("tests", "cases")
     names = sys.argv[1:]

@@ -185,6 +185,8 @@ plusargs = [
     "+case=gap_sample4_dqs3",
     "+case=bring_up",
     "+case=dead_lane",
+    "+case=overflow_reset",
+    "+case=gap_idle_words",
 ]
 
 # SCAN

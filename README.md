@@ -32,6 +32,12 @@ and the four-state run takes a trigger and a whole readout on the RTL and on the
 routed netlists. Release 1.4 stays buildable at commit ecc2077 (`git checkout ecc2077 && make
 signoff`).
 
+Two cases of the extra benches, overflow_reset and gap_idle_words, hold the strobe timer's overflow
+flag through a core reset and the matcher's gap across words without a strobe edge (test plan,
+Overflow across a core reset and gaps across words without edges). Each fails on the one-line RTL
+fault that it answers and that no other run shows. They change no RTL and are not in the release
+run below, which ran the 27 cases before them.
+
 **trg_lane is signed off at both grades** (SIGNOFF PASS). **trg_top is OPEN at both grades** on
 the two 'tool:' rows alone (parasitics and port_buffers of the abutted receive pins), which `make
 check-abutted` stands in for and holds to the 524 receive nets and 520 receive inputs. Every goal
@@ -104,7 +110,7 @@ releases' RTL the same start (tests/cases/align_start/run_gate.patch), so that t
 the clock gating and the area changes alone. Release 1.4 changes three lane files for area, with its reason in runs/area_1_3.rst: the mask
 tester's shared copies, the shorter matcher with every setting read in its 1.3 cycle (commits
 0c123f6 and 2ae6f66, Thimbleberry-TRG specification, sections Mask tester, Preamble matcher and
-Lane area in release 1.4). Every port of both levels equals 1.3 in every cycle of the 27 bench
+Lane area in release 1.4). Every port of both levels equals 1.3 in every cycle of the 29 bench
 cases (`make check-release-trace`), the matcher equals 1.3's under setting changes at applies
 (`make check-matcher-compare`), and the equivalence checker proves every lane output but
 burst_window and mask_hit equal to the 1.3 RTL (`make rtl-equivalence-1-3`, outside make signoff,
