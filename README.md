@@ -140,7 +140,7 @@ the mutants at the top under the sign-off command, takes the lane through
 global placement with its equivalence proof, places both levels, holds them
 to the floorplan and scan targets, and runs the early sign-off checks on both
 placed levels. The bench runs on the copy of rtl/ and tb/ that `make eco-src` makes. A clean
-clone of commit 20fa004 passed `.ci/run` in 13.7 minutes (820 s) with no environment but PATH,
+clone of commit 3665554 passed `.ci/run` in 10.9 minutes (655 s) with no environment but PATH,
 HOME (empty) and CI, and commit 56f23c1, the release run's, in 19.2 minutes (1,152 s) while the
 release run shared the machine. Later commits change records and documents only.
 
